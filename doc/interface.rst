@@ -1,0 +1,277 @@
+Alaotra-CF interface
+====================
+
+Alaotra-CF is a cuckoo filter that the join engine uses as a runtime join filter.
+You load it from the build stream with the keys of one side of a join, then stream the keys of the other side through the probe stream and read back one bit per probe key on the bitmap stream.
+A bit of zero means that the key was never inserted.
+A bit of one means that it probably was.
+
+This page gives everything that can be seen at the ports: signals, packet formats, configuration state, the hash functions, the outcome of every request, and what a reset does.
+The block has one clock, ``clk``, and every port is timed against it.
+
+Ports
+-----
+
+Every input is captured in a register at its pin, and every output leaves from a register.
+All streams use valid/ready handshakes: a transfer happens at a rising edge of ``clk`` at which both valid and ready are high.
+A source must hold its beat stable while valid is high and ready is low.
+
+=================  =====  =====  =====================================================================
+Port               Dir    Bits   Meaning
+=================  =====  =====  =====================================================================
+``clk``            in     1      Clock, 1.4 GHz in functional mode, 200 MHz in scan shift
+``rst_n``          in     1      Synchronous reset, active low
+``probe_valid``    in     1      Probe beat offered
+``probe_ready``    out    1      Probe beat accepted at this edge if valid
+``probe_data``     in     256    Four 64-bit keys, key k in bits [64k+63:64k]
+``probe_keep``     in     4      Bit k set: key k is present
+``probe_last``     in     1      Last beat of a probe batch
+``probe_tag``      in     8      Batch tag, taken from the first beat of a batch
+``build_valid``    in     1      Build beat offered
+``build_ready``    out    1      Build beat accepted at this edge if valid
+``build_data``     in     128    Two keys, four merge pairs or one command
+``build_kind``     in     2      0 keys, 1 merge pairs, 2 command, 3 reserved
+``build_keep``     in     4      Which keys (bits 1:0) or merge pairs (bits 3:0) are present
+``build_last``     in     1      Last beat of a build batch
+``bitmap_valid``   out    1      Bitmap word or status packet offered
+``bitmap_ready``   in     1      The join engine takes the word at this edge if valid
+``bitmap_data``    out    64     Result bits, or a status packet
+``bitmap_status``  out    1      Set on a status packet
+``bitmap_last``    out    1      Last word of a probe batch, and set on every status packet
+``bitmap_tag``     out    8      Tag of the probe batch, or of the sync command
+``bitmap_count``   out    7      Number of valid result bits, 0 to 64 (0 on a status packet)
+``scan_en``        in     1      Scan shift enable, held low in functional mode
+``scan_in``        in     16     Scan chain inputs
+``scan_out``       out    16     Scan chain outputs
+=================  =====  =====  =====================================================================
+
+The scan ports serve manufacturing test only.
+In functional mode ``scan_en`` must be low, ``scan_in`` is ignored and ``scan_out`` carries no meaning.
+
+Hash functions
+--------------
+
+The hashes are H3 universal hashes, as in "Chapter 4, Bloom Filter", section 4.3.1 (H3 Class of Universal Hash Function).
+Each output bit is the parity of the input ANDed with one row of a programmable coefficient matrix.
+
+For a 64-bit key ``k`` and the key matrix ``K`` (29 rows ``K[0]`` to ``K[28]`` of 64 bits):
+
+* ``h[r] = parity(k & K[r])`` for r = 0 to 28,
+* the primary bucket index is ``i1 = h[12:0]``,
+* the fingerprint is ``fp = h[28:13]``, except that a value of zero is replaced by one.
+
+For a fingerprint ``fp`` and the alternate matrix ``A`` (12 rows ``A[0]`` to ``A[11]`` of 16 bits):
+
+* ``alt[r] = parity(fp & A[r])`` for r = 0 to 11, and ``alt[12] = 1``,
+* the alternate bucket index is ``i2 = i1 ^ alt``.
+
+Because ``alt[12]`` is always one, ``i1`` and ``i2`` differ in bit 12, and the two buckets of a key always lie in different arms and therefore in different banks.
+Since ``alt`` depends only on ``fp``, ``i1 = i2 ^ alt`` as well, so either bucket of an item gives the other.
+
+A bucket index splits into the bank ``index[12:8]`` and the row ``index[7:0]``.
+Banks 0 to 15 form the east arm and banks 16 to 31 the north arm.
+A bucket holds four 16-bit slots, slot s in bits [16s+15:16s] of the bank word, and a slot of zero is empty.
+
+Items and results
+-----------------
+
+An item is a fingerprint together with its pair of buckets, ``(fp, {i1, i2})``.
+Two keys that give the same item cannot be told apart by the filter, and the second one is a duplicate.
+
+A probe of key ``k`` returns one when any of these holds, and zero otherwise:
+
+* pass-all is in force (see `Configuration state`_), or the filter is unconfigured,
+* an item with the fingerprint of ``k`` is stored in bucket ``i1`` or ``i2`` of ``k``,
+* a stash entry holds the fingerprint of ``k`` with a bucket index equal to ``i1`` or ``i2`` of ``k``.
+
+Two items with the same fingerprint have either the same bucket pair or two disjoint ones, so the result depends only on the set of stored items and the pass-all state, and not on where the evictions placed them.
+A reference model can therefore predict every result bit exactly.
+In particular, every key that was inserted since the last clear returns one, and a key that was not returns one only if it shares an item with an inserted key (a false positive).
+
+Build stream
+------------
+
+A build batch is a run of beats ending with one that has ``build_last`` set.
+Batches matter only to the stream arbiter (see `Ordering and conflicts`_).
+The kind of each beat is given by ``build_kind``.
+
+Keys (``build_kind`` = 0)
+   Key 0 is ``build_data[63:0]`` and key 1 is ``build_data[127:64]``.
+   ``build_keep[0]`` and ``build_keep[1]`` tell which are present, and ``build_keep[3:2]`` is ignored.
+   Present keys are inserted in the order key 0, key 1.
+
+Merge pairs (``build_kind`` = 1)
+   Four 32-bit slots, pair j in ``build_data[32j+31:32j]``.
+   A pair holds a bucket index in bits [12:0] and a fingerprint in bits [28:13]; bits [31:29] are ignored.
+   ``build_keep[j]`` tells whether pair j is present, and present pairs are inserted in the order 0 to 3.
+   The item is ``(fp, {index, index ^ alt(fp)})``.
+   A pair with a fingerprint of zero is dropped and counted as an error.
+   Merging is meaningful only between filters loaded with the same coefficients.
+   The join engine must load the same coefficients before it merges, because the filter cannot check this.
+
+Command (``build_kind`` = 2)
+   One command a beat, whatever ``build_keep`` holds.
+   The opcode is ``build_data[7:0]``, the argument ``build_data[15:8]``, the tag ``build_data[23:16]`` and the value ``build_data[127:64]``.
+
+Reserved (``build_kind`` = 3)
+   The beat is dropped and counted as an error.
+
+Commands:
+
+======  ==================  =======================================================================================
+Code    Command             Effect
+======  ==================  =======================================================================================
+0x01    Write key row       ``K[argument] = value`` for argument 0 to 28; marks the filter unconfigured
+0x02    Write alternate     ``A[argument] = value[15:0]`` for argument 0 to 11; marks the filter unconfigured
+0x03    Commit              Starts the clear sweep and marks the filter configured
+0x04    Clear               Starts the clear sweep; the configured state is unchanged
+0x05    Set kick limit      Kick limit = ``value[7:0]``, where values above 128 give 128
+0x06    Set mode            Forced pass-all = ``value[0]``
+0x07    Sync                Queues a status packet with the command's tag
+======  ==================  =======================================================================================
+
+A write with an argument out of range, and any other opcode, does nothing but count an error.
+
+Every command takes effect after every earlier build entry has completed, evictions included, and before any later one starts.
+A command is accepted like any other beat, so the join engine never waits for it at the port.
+While the filter drains for a command, ``build_ready`` is low.
+
+Configuration state
+-------------------
+
+=====================  ===========  ============================================================================
+State                  After reset  Meaning
+=====================  ===========  ============================================================================
+Key matrix ``K``       unknown      29 rows of 64 bits
+Alternate ``A``        unknown      12 rows of 16 bits
+Configured             0            Set by commit; cleared by any coefficient write
+Kick limit             128          Kicks an eviction walk may make before its item goes to the stash
+Forced pass-all        0            Every probe returns one while set
+Overflow               0            Set when an item finds the stash full; cleared by the clear sweep
+Stash                  empty        Eight entries of (fingerprint, bucket index); emptied by the clear sweep
+Item count             0            Items stored since the last clear sweep (24 bits, saturating)
+Error count            0            Dropped entries and unknown commands since reset (16 bits, saturating)
+=====================  ===========  ============================================================================
+
+Pass-all is in force while forced pass-all or overflow is set.
+While the filter is unconfigured, every probe returns one without a bank access, and every key and merge pair is dropped and counted as an error.
+
+The clear sweep writes zero to every row of every bank, 256 cycles with all 32 banks in parallel.
+It also empties the stash and clears the overflow flag and the item count.
+Both ready outputs stay low while it runs.
+The bank contents are never trusted from power-up: the sweep runs after every reset.
+
+Status packets
+--------------
+
+A sync command queues one status packet, which leaves on the bitmap stream with ``bitmap_status`` = 1, ``bitmap_last`` = 1, ``bitmap_count`` = 0 and ``bitmap_tag`` equal to the command's tag.
+It reports the state after every build entry ahead of the sync has completed.
+
+==========  ==============================================================
+Bits        Field
+==========  ==============================================================
+[0]         Configured
+[1]         Overflow
+[2]         Forced pass-all
+[3]         Zero
+[7:4]       Stash entries in use, 0 to 8
+[15:8]      Kick limit
+[31:16]     Error count
+[55:32]     Item count
+[59:56]     Number of probe lanes (``LANES``)
+[63:60]     Zero
+==========  ==============================================================
+
+Inserting
+---------
+
+Each key is hashed to its item, and each merge pair gives its item directly.
+An item equal to one already stored (in a bucket or the stash) or on its way in is dropped as a duplicate, and does not count as an error.
+Otherwise it goes into the first empty slot of bucket ``i1``, or else of bucket ``i2``.
+When both are full, an eviction walk moves it into one of the eight slots and carries the item it displaces to that item's other bucket, repeating up to the kick limit.
+A walk that reaches the limit puts the item it carries into the stash.
+An item that finds the stash full sets the overflow flag and is lost, and from then on every probe returns one until the next clear.
+
+Which slot each item ends in, and which item is lost at overflow, depend on the eviction order and are not part of this interface.
+Until overflow every inserted item is stored, so every probe result is predictable.
+After it, every probe returns one.
+The item count after overflow is implementation dependent.
+
+Probe stream
+------------
+
+A probe batch is a run of beats ending with one that has ``probe_last`` set.
+Its keys are the present keys of its beats, in beat order and within a beat in the order key 0 to key 3.
+A beat with ``probe_keep`` of zero is allowed and adds no key, and a batch may be empty.
+The tag of a batch is ``probe_tag`` of its first beat.
+
+Bitmap stream
+-------------
+
+Each probe batch yields one or more bitmap words, in batch order, each with the batch's tag.
+Bit j of a word, for j below ``bitmap_count``, is the result of the next key of the batch in order, and the bits above ``bitmap_count`` are zero.
+The last word of a batch has ``bitmap_last`` set.
+An empty batch yields exactly one word with ``bitmap_count`` = 0 and ``bitmap_last`` set.
+A word never holds bits of two batches.
+
+Where a batch's bits are split into words is not part of this interface.
+A word is sent as soon as it holds 64 bits, when its batch ends, and when its oldest bit would otherwise miss the latency bound, so words shorter than 64 bits are normal.
+
+Status packets and bitmap words leave in stream order.
+A status packet follows every word of every probe batch accepted before the build batch that holds its sync command, and precedes every word of later probe batches.
+
+Ordering and conflicts
+----------------------
+
+The build and probe streams never use the filter at the same time.
+The stream arbiter gives the filter to one side for a whole batch, drains it, and switches only at a batch boundary.
+When both sides wait, it alternates between them batch by batch, and when only one waits, that side keeps the filter.
+The order between the two streams is therefore free, and a join engine that needs a build to finish before probing must wait for the status packet of a sync command at the end of the build.
+
+When the other side is waiting, the ready output of the active side falls at the edge that accepts its last beat, so a batch that follows directly is not started before the switch.
+
+==========================================  ==============================================================================
+Requests that meet                          Outcome
+==========================================  ==============================================================================
+Two probe keys on one bank in one cycle     Both are served, one a cycle later (round-robin per bank); results unchanged
+Probe of a bucket being inserted            Cannot happen: a probe batch starts only after every earlier build entry, evictions included, has completed
+Two inserts on one bucket                   Served in arrival order; the second sees the first's write
+An eviction walk and a new key, one bucket  Served one after the other, in either order; the stored set is the same, placement may differ
+Duplicate keys in flight together           The later one is dropped
+A command and traffic                       The command takes effect between the build entries before and after it; probe batches see the state before or after it, by the order of the batches
+Build and probe batches                     Whole batches, alternating when both wait; order between the streams is free
+Status packet and bitmap words              Stream order, as above
+Reset and any of these                      Reset discards all that is in flight (see below)
+==========================================  ==============================================================================
+
+Reset
+-----
+
+There is one clock domain, so a reset always resets the whole block.
+Let edge R be the first edge at which ``rst_n`` is sampled low.
+
+* A beat transferred on the probe or build stream at edge R is discarded.
+* From edge R on, ``probe_ready``, ``build_ready`` and ``bitmap_valid`` are low, so no transfer happens at edge R + 1 or later.
+  A bitmap word transferred at edge R is a normal transfer.
+* Every key, item, status packet and word in flight is discarded.
+  The configuration state takes the values in the table above, and the bank contents are cleared by the sweep.
+* A reset of a single edge has the full effect.
+
+Let edge E be the first edge at which ``rst_n`` is sampled high again.
+The clear sweep then runs, and ``probe_ready`` and ``build_ready`` rise together at most 300 edges after E.
+The first beat offered at that point is accepted and handled normally.
+After a reset the filter is unconfigured, so probes return ones and keys are dropped until a commit.
+
+Rates and latency
+-----------------
+
+=================================================  ==========================================================
+Figure                                             Requirement
+=================================================  ==========================================================
+Peak probe rate                                    ``LANES`` keys a cycle
+Sustained probe rate, random keys                  at least 0.8 of peak
+Probe latency without bank conflicts               at most 13 cycles, from the edge that accepts a key's beat to the edge that transfers the word with its bit, with ``bitmap_ready`` high
+Insert rate, empty filter to 90% load              at least one key per two cycles on average
+=================================================  ==========================================================
+
+The latency bound holds for every key, including the first key of a word, and when the probe input pauses in mid-word.
