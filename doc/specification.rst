@@ -1,0 +1,192 @@
+Alaotra-CF specification
+========================
+
+Alaotra-CF is the runtime join filter of a database accelerator.
+It is a cuckoo filter of 8,192 buckets, each holding four 16-bit fingerprints, stored in 32 single-port 256 x 64 SRAM banks (``fakeram_256x64``).
+You load it with the keys of the build side of a join from a 128-bit build stream, and then send the probe side's keys, four at a time, on a 256-bit probe stream.
+For each probe key one bit leaves on the 64-bit bitmap stream to the join engine.
+The accelerator carries 16 of these filters, one per join pipeline.
+
+The block is implemented flat in ASAP7 at 1.4 GHz (714 ps) in an L-shaped outline, with about 85,000 standard cells.
+What is visible at the ports is specified in ``interface.rst``, and the floorplan is derived in ``floorplan.rst``.
+This page covers the function, the units and their pipeline, the memories, clocking and test, and the budgets.
+
+The filter follows the cuckoo filter as described in "An Analysis of the Hardware-Friendliness of AMQ Data Structures for Network Security", section 2.3 (Cuckoo Filter and Its Variants): partial-key cuckoo hashing with buckets of four fingerprints and an alternate bucket formed by XOR with a hash of the fingerprint.
+The hashes are of the H3 class described in "Chapter 4, Bloom Filter", section 4.3.1.
+
+Function
+--------
+
+Each 64-bit key is hashed by a programmable AND-XOR matrix into a 13-bit bucket index ``i1`` and a 16-bit fingerprint, and the alternate bucket is ``i2 = i1 ^ alt(fp)``.
+The exact definitions are in ``interface.rst``.
+Bit 12 of ``alt`` is always one, and bit 12 of an index selects the arm, so a key's two buckets always lie in different arms.
+A simple model of filling to overflow showed no loss of load factor from this restriction (stash overflow at 95.6% load with and without it).
+
+Inserting and probing never overlap.
+A stream arbiter hands the filter to the build side or the probe side for whole batches and drains the active side before it switches.
+Because of this, evictions are never visible to a probe, and an inserted key is never reported absent.
+
+The coefficients are loaded by commands on the build stream.
+Any coefficient write marks the filter unconfigured, and a commit command ends the load, clears the table and marks it configured.
+A table is therefore never probed with coefficients other than those it was built with.
+While the filter is unconfigured, probes return ones and build entries are dropped.
+
+Units
+-----
+
+================  =========================  =========================================================================
+Unit              Module                     Content
+================  =========================  =========================================================================
+Probe ingress     ``cf_probe_ingress``       Probe port registers, skid buffer, carry of up to three keys, key distribution to the lanes, sequence numbers
+Probe lanes       ``cf_probe_lane``          One per lane: own key and alternate hash units with their own coefficient copies, one request queue per arm, fingerprint and sequence delay lines, compare of four slots per arm and eight stash entries
+Hash units        ``cf_key_hash``,           AND-XOR hashes with a local, clock-gated copy of their coefficient matrix
+                  ``cf_alt_hash``
+Bank crossbar     ``cf_crossbar``            Per-bank round-robin arbiters, corner command registers, bank command pipeline, AND-OR read chain along each arm, write data broadcast
+Bank slices       ``cf_bank_slice``          Bank command register and the SRAM wrapper ``cf_sram_bank``
+Insert engine     ``cf_insert_engine``       Own hash units, bucket read-modify-write with duplicate drop, lock table, retry entries, four eviction contexts, stash, overflow
+Bitmap packer     ``cf_bitmap_packer``       128-entry reorder buffer, in-order retire, word packing per batch with a deadline flush, status merge, bitmap port registers
+Packet decoder    ``cf_packet_decoder``      Build port registers, beat parsing, commands, configuration bus, clear sweep, counters, status packets
+Stream arbiter    ``cf_stream_arbiter``      Batch-granular round robin between the build and probe streams
+Reset             ``cf_reset_ctrl``          Two port registers on ``rst_n`` and a pipelined, replicated reset tree
+================  =========================  =========================================================================
+
+The sizing parameter is ``LANES``, the number of probe lanes.
+It is 4, and 2 to 4 are accepted.
+
+Probe path
+~~~~~~~~~~
+
+The ingress registers each probe beat at the west edge and hands one key a cycle to each lane.
+With fewer than four lanes it carries up to three keys into the next cycle, so that a beat of four keys does not take two cycles on three lanes.
+Each key gets a 7-bit sequence number in batch order, and the ingress stalls when the 128-entry reorder buffer has no free entry.
+
+A lane hashes its key in two stages, computes the alternate bucket in a third, and writes one request into each of its two arm queues.
+Each queue is four deep, and a request can pass straight through an empty queue in the cycle it is written.
+The lane keeps the fingerprint and sequence number of each request in a delay line matched to the fixed read latency.
+When a bucket returns, the lane compares its four slots with the fingerprint and sends one hit bit for that arm, with the sequence number, to the reorder buffer.
+The stash hit is computed at hash time and travels with the east-arm result.
+
+The reorder buffer holds, for each sequence number, whether each arm has reported and whether either hit.
+Complete entries retire in order into the word register, four a cycle.
+A word is sent when it holds 64 bits, when its batch ends, and when its oldest bit reaches its deadline.
+
+Probe pipeline, counted in clock edges from the edge that accepts the beat:
+
+====  =================================================================  =======================
+Edge  Stage                                                              Where
+====  =================================================================  =======================
+0     Beat register                                                      west edge
+1, 2  Hash stages, ``i1`` and the fingerprint at edge 2                  lane
+3     Alternate hash, ``i2``, requests written or bypassed into queues   lane
+4     Arbitration and grant, corner command register                     crossbar hub
+5     Bank command register, drives the SRAM pins                        arm channel
+6     SRAM samples the command                                           macro
+7     Arm read register after the AND-OR read chain                      arm inner end
+8     Lane read register and compare                                     lane
+9     Hit bits into the reorder buffer                                   packer
+10    In-order retire into the word register                             packer
+11    Bitmap output register                                             north-facing edge
+====  =================================================================  =======================
+
+The word is transferred at edge 12 when ``bitmap_ready`` is high, so a key's bit leaves 12 cycles after its key enters, within the bound of 13.
+The spare cycle is used by the deadline flush, which lets a word collect the bits of consecutive cycles.
+
+Bank crossbar
+~~~~~~~~~~~~~
+
+Each arm has ``LANES + 1`` requesters: one queue of each lane, and the insert engine's own port, which is the only one that writes.
+Every cycle the head of each queue is presented to the round-robin arbiter of its bank.
+The grant returns to the queue in the same cycle, so a granted head leaves at the next edge.
+A losing head stays at the head and is presented again in the next cycle, which forms the crossbar's replay queue.
+
+A read granted in cycle t passes the corner command register at edge t+1 and the bank command register at edge t+2, the SRAM samples it at edge t+3, and the arm read register captures the data at edge t+4.
+The latency is fixed, so the returning data needs no tag, and each requester drives its own read select from the bank number it asked for.
+Accesses to one bank are served in grant order, so a read granted after a write to the same bank returns the written word.
+
+The arm read data would not fit the spine as raw SRAM outputs (1,024 bits an arm).
+The read select is therefore an AND-OR chain: at each channel of four banks, every requester selects among that channel's banks and ORs the result into its own 64-bit chain, 320 bits in all at four lanes.
+
+Insert engine
+~~~~~~~~~~~~~
+
+The engine takes one build key a cycle, hashing it with its own hash units, or one merge pair, which already holds its bucket index and fingerprint.
+Up to six items can be in flight between admission and their decision.
+Each admitted item first reserves one of six retry entries, then locks both of its buckets, and a later item that needs a locked bucket waits at admission.
+Reserving a retry entry for every item in flight is what keeps the engine free of deadlock (see ``design_review.rst``, R5 and the second review's case 1).
+
+With both locks held, the item reads both buckets, one in each arm.
+When the data returns it is checked, together with the stash, the items carried by eviction contexts and the parked retry entries, for a duplicate.
+A duplicate is dropped.
+Otherwise the item is written into the first empty slot of ``i1``, or else of ``i2``, by writing the whole bucket back, and the lock is released when that write is granted.
+
+When both buckets are full, the item is handed to a free eviction context.
+If no context is free, the item releases its locks and parks in its retry entry until a context frees up.
+A context carries one item and a bucket.
+For each kick it locks the bucket, reads it, writes the carried fingerprint into a slot chosen by an LFSR, releases the lock, and carries the displaced item on to that item's other bucket.
+It never holds more than one lock, and never waits for a lock while holding one.
+A walk that finds an empty slot ends with a write, and one that reaches the kick limit puts its item into the stash.
+
+A key costs two reads and a write, and each kick a read and a write.
+During a build, the engine also issues reads through the idle lanes' requester inputs, so its reads are not limited to one a cycle per arm.
+A model of filling to 90% load gave 0.33 kicks per key on average, and with four contexts beside the main pipeline the estimate is 1.25 cycles per key against the requirement of 2.
+
+Packet decoder
+~~~~~~~~~~~~~~
+
+The decoder registers the build port, splits each beat into items, and passes them to the insert engine in order.
+Before a command takes effect it waits until the engine is idle.
+Coefficient writes go out on a registered configuration bus to every coefficient copy, so no coefficient net leaves its unit.
+The decoder also runs the clear sweep, keeps the counters and forms status packets, which the packer sends between batches.
+
+Memories, clocks, reset and test
+--------------------------------
+
+Each bank is one ``fakeram_256x64`` (16.72 x 42 um, all pins on its west edge in M4, 218 ps clock to output, 50 ps setup and hold).
+The macro has a typical view only, so its timing is derated by 10% and every SRAM timing figure is an estimate.
+Its clock is never gated, and ``ce_in`` is driven only for a granted access or the sweep.
+Its output holds until the next access, so the arm read register captures it directly and the bank slice has no read register.
+The platform's behavioural model ORs a write into the old word, and the project's simulations use a model that overwrites (``tb/fakeram_256x64.v``).
+
+There is one clock, ``clk``, in two modes:
+
+=========  ==========  ======================================================================
+Mode       Period      Conditions
+=========  ==========  ======================================================================
+``func``   714 ps      Setup uncertainty 20 ps, hold 8 ps, 5% OCV, SS 0.63 V 100 C, hold also at FF
+``shift``  5 ns        ``scan_en`` held at one
+=========  ==========  ======================================================================
+
+Clock gates stand behind the wrapper ``cf_clock_gate``, with the test enable tied to ``scan_en``.
+They cover the coefficient copies, the stash, each lane and the insert engine.
+Every gate's enable includes the unit's reset and the clear, so that a synchronous reset reaches the registers behind it.
+
+``rst_n`` is registered twice at the port and fanned out through a pipelined, replicated reset tree.
+The ready output registers also take ``rst_n`` from the pin, so the ports stop accepting at the first edge at which it is sampled low.
+No port accepts a transfer until the reset and the clear sweep are over.
+
+Full scan uses 16 chains, each confined to one region (east arm, north arm or corner) and stitched by location after global placement.
+ASAP7 scan flops give only QN, so the chains invert between cells.
+
+Budgets
+-------
+
+========================  ====================================================================================
+Item                      Derivation
+========================  ====================================================================================
+Stage time                714 ps less 20 ps setup uncertainty and the 5% late derate leaves about 660 ps for clock-to-output, logic, wire and setup
+SRAM read stage           218 ps clock to output, 240 ps with the 10% derate, leaves about 400 ps for the AND-OR chain and the spine to the arm read register
+Probe latency             11 edges to the bitmap output register, transfer at edge 12, bound 13
+Probe rate                A queueing model of the crossbar gave 0.90 keys per lane per cycle at four lanes and 0.96 at two, against 0.8
+Insert rate               1.25 cycles per key estimated, against 2
+Macro area                32 x 702.2 = 22,470 um2
+Outline                   0.75 W H = (cell area + 22,470 um2) / 0.63 with H = W / 2; with 14,000 um2 of cells, W = 393 um, so W is at least 394 um
+Clock                     Skew at most 60 ps over every flop and SRAM clock pin, counting each SRAM's internal latency; insertion delay at most 380 ps
+SRAM hold                 55 ps of derated hold plus 8 ps uncertainty against about 32 ps from a command register in the same channel; the SRAM clock pins sit about 25 ps ahead of their command registers, and HB delay cells repair the rest
+Hold buffers              Under 7% of cell area
+Threshold voltage         SLVT at most 28% of cells; LVT unrestricted
+Static IR drop            At most 3% per rail at the workload's power, each SRAM counted at 3.5 mW
+Utilization               63% at the start; the outline is fixed at RTL freeze
+========================  ====================================================================================
+
+Port budgets count from the mean clock arrival at the registers, as the sign-off timing does.
+The port registers are therefore placed and clocked near the mean arrival, within 30 ps, rather than early in the tree.
