@@ -1,0 +1,17 @@
+# Alaotra-CF scan shift mode
+
+# Clock clk at 200 MHz
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Shift mode: hold scan_en high so that every scan flop loads its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# Every port
+set_input_delay {*}$outside -max 1000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 1000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
