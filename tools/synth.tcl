@@ -67,7 +67,9 @@ set total 0
 foreach cell [get_cells -hierarchical *] {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
-    set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top)"}]
+    if {![regexp {^([^./]+)[./]} $name -> unit]} {
+        set unit "(top)"
+    }
     dict incr cells_in $unit
     if {[string match DFF* $master]} {
         dict incr flops_in $unit
