@@ -34,3 +34,32 @@ $(BUILD)/bench/passed: $(BUILD)/bench/inputs.sha256
 		fi; \
 	done < <(python3 -c 'import json; [print(a.replace(" ", ",").lstrip("+").replace(",+", ","), a) for a in json.load(open("design.json"))["bench"]["plusargs"]]'); \
 	[ $$failed = 0 ] && touch $@
+
+# Equivalence of the synthesised netlist with the RTL, run in the real build folder because the checker refuses links
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+EQUIV_LIBS += $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+EQUIV_WALL_S ?= 1800
+
+$(SYNTH_DIR)/equiv.pass: $(SYNTH_NETLIST)
+	@rm -f $@
+	@mkdir -p $(SYNTH_DIR)/equiv
+	@{ echo "input_paths:"; \
+	   echo "  - ['synth/reference.v', 'synth/reference.v.boxes']"; \
+	   echo "  - ['synth/$(TOP).v', 'synth/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$(TOP)'"; \
+	   echo "verilog_design2_top: '$(TOP)'"; \
+	   printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "hints: ['synth/stages']"; \
+	   echo "report_json: 'synth/equiv/report.json'"; \
+	   echo "log_file: 'synth/equiv/log.txt'"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(SYNTH_DIR)/equiv/job.yaml
+	@echo "equivalence of $(SYNTH_NETLIST) with the RTL"
+	cd $(realpath $(BUILD)) && $(EQCHECK) --config synth/equiv/job.yaml > synth/equiv/run.txt 2>&1 \
+		|| { tail -n 3 synth/equiv/run.txt; exit 1; }
+	@tail -n 1 $(SYNTH_DIR)/equiv/run.txt
+	@touch $@
