@@ -21,7 +21,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth model bench signoff ci ci-function ci-flow ci-early ci-floorplan FORCE
+.PHONY: all synth equiv model bench signoff ci ci-function ci-flow ci-early ci-floorplan FORCE
 all: synth
 
 # Rewrite a stage's input digest only when an input's content changes, so that stages follow content and not dates
@@ -39,6 +39,9 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call digest,design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
+
+# Equivalence of the synthesised netlist with the RTL
+equiv: $(SYNTH_DIR)/equiv.pass
 
 # Protocol models, outside CI
 model:
