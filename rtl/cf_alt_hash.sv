@@ -1,0 +1,50 @@
+// Alternate bucket hash
+
+module cf_alt_hash
+  import cf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  cfg_valid,
+  input  logic [CFG_ADDR_W-1:0] cfg_addr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [WORD_W-1:0]     cfg_data,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [FP_W-1:0]       fp,
+  output logic [IDX_W-1:0]      alt
+);
+
+  logic [ALT_ROWS-1:0][FP_W-1:0] coeff;
+  logic [ALT_ROWS-1:0]           row_write;
+  logic [ALT_ROWS-1:0]           row_clk;
+
+  // Coefficient rows, one clock gate each
+  for (genvar row = 0; row < ALT_ROWS; row++) begin : g_row
+    logic [FP_W-1:0] row_coeff;
+
+    assign row_write[row] = rst | (cfg_valid & (cfg_addr == CFG_ALT_BASE + CFG_ADDR_W'(row)));
+
+    cf_clock_gate u_gate (
+      .clk(clk),
+      .enable(row_write[row]),
+      .test_enable(scan_en),
+      .gated_clk(row_clk[row])
+    );
+
+    always_ff @(posedge row_clk[row]) begin
+      row_coeff <= cfg_data[FP_W-1:0];
+    end
+
+    assign coeff[row] = row_coeff;
+  end
+
+  // Parity of each row, the top bit always set
+  always_comb begin
+    for (int row = 0; row < ALT_ROWS; row++) begin
+      alt[row] = ^(fp & coeff[row]);
+    end
+    alt[IDX_W-1] = 1'b1;
+  end
+
+endmodule
