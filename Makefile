@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+export FLOW_HOME ?= /opt/orfs/flow
+
 TOP := alaotra_cf
 BUILD := build
 CONFIG := signoff/$(TOP).toml
