@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/alaotra_cf.v"
-def = "build/flow/final/alaotra_cf.def"
-gds = "build/flow/final/alaotra_cf.gds"
+def = "build/layout/5_final.def"
+gds = "build/layout/5_final.gds"
 
 # Modes
 [[mode]]
