@@ -22,7 +22,7 @@
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": ["constraints/func.sdc"]
   },
   "goal": {"figure": "area", "claimed": null},
