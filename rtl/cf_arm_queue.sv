@@ -13,47 +13,81 @@ module cf_arm_queue #(
   output logic [WIDTH-1:0] head_data
 );
 
-  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int RING = DEPTH - 1;
+  localparam int POINTER_W = (RING > 1) ? $clog2(RING) : 1;
+  localparam int COUNT_W = $clog2(RING + 1);
 
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [DEPTH-1:0]            entry_valid;
-  logic [COUNT_W-1:0]          count;
-  logic [COUNT_W-1:0]          write_slot;
+  logic [WIDTH-1:0]              head;
+  logic [RING-1:0][WIDTH-1:0]    ring;
+  logic [POINTER_W-1:0]          read_pointer;
+  logic [POINTER_W-1:0]          write_pointer;
+  logic [COUNT_W-1:0]            ring_count;
+  logic                          ring_empty;
+  logic                          ring_filled;
+  logic [WIDTH-1:0]              ring_head;
+  logic                          ring_push;
+  logic [WIDTH-1:0]              pop_head;
+  logic [WIDTH-1:0]              stay_head;
+  logic                          pop_valid;
+  logic [POINTER_W-1:0]          read_next;
+  logic [POINTER_W-1:0]          write_next;
 
-  // The head is always entry 0, so requests leave straight from a register.
-  // A pop shifts every entry down by one.
-  assign head_valid = entry_valid[0];
-  assign head_data = entry[0];
+  // The head is a register of its own, so requests leave without a read
+  // mux, and a pop only reloads the head and the pointers. The entries
+  // behind it sit in a ring that a pop does not touch.
+  assign head_data = head;
+  assign ring_empty = ring_count == '0;
+  assign ring_filled = ~ring_empty;
+  assign ring_head = ring[read_pointer];
+  assign read_next = (read_pointer == POINTER_W'(RING - 1)) ? '0 : read_pointer + POINTER_W'(1);
+  assign write_next = (write_pointer == POINTER_W'(RING - 1)) ? '0 : write_pointer + POINTER_W'(1);
 
-  // Slot that a push fills after this edge's shift
-  assign write_slot = pop ? count - COUNT_W'(1) : count;
+  // A push goes behind a valid head; it goes to the head itself when the
+  // queue is empty, or when the only entry leaves at this edge
+  assign ring_push = push & head_valid;
 
-  // Count and valid bits
+  // Head after a pop: the oldest ring entry, else the pushed request
+  assign pop_head = ring_empty ? push_data : ring_head;
+  assign pop_valid = ~ring_empty | push;
+
+  // Ring entries
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count <= '0;
-      entry_valid <= '0;
-    end else begin
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        if (push & (write_slot == COUNT_W'(slot))) begin
-          entry_valid[slot] <= 1'b1;
-        end else if (pop) begin
-          entry_valid[slot] <= (slot < DEPTH - 1) ? entry_valid[(slot + 1) % DEPTH] : 1'b0;
-        end
+    for (int slot = 0; slot < RING; slot++) begin
+      if (ring_push & (write_pointer == POINTER_W'(slot))) begin
+        ring[slot] <= push_data;
       end
     end
   end
 
-  // Entries
+  // Head, pointers and count; pop chooses last between the two outcomes
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (push & (write_slot == COUNT_W'(slot))) begin
-        entry[slot] <= push_data;
-      end else if (pop & (slot < DEPTH - 1)) begin
-        entry[slot] <= entry[(slot + 1) % DEPTH];
+    if (rst) begin
+      head_valid <= 1'b0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      ring_count <= '0;
+    end else if (pop) begin
+      head_valid <= pop_valid;
+      if (~ring_empty) begin
+        read_pointer <= read_next;
       end
+      if (ring_push & ~ring_empty) begin
+        write_pointer <= write_next;
+      end
+      ring_count <= ring_count - COUNT_W'(ring_filled) + COUNT_W'(ring_push & ring_filled);
+    end else begin
+      head_valid <= head_valid | push;
+      if (ring_push) begin
+        write_pointer <= write_next;
+      end
+      ring_count <= ring_count + COUNT_W'(ring_push);
     end
+  end
+
+  assign stay_head = head_valid ? head : push_data;
+
+  always_ff @(posedge clk) begin
+    head <= pop ? pop_head : stay_head;
   end
 
 endmodule
