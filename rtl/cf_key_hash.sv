@@ -28,8 +28,6 @@ module cf_key_hash
   logic                           partial_valid;
   logic [KEY_ROWS-1:0]            hash;
   logic [FP_W-1:0]                fp_raw;
-  logic                           stage_enable;
-  logic                           stage_clk;
 
   // Coefficient rows, one clock gate each
   for (genvar row = 0; row < KEY_ROWS; row++) begin : g_row
@@ -60,18 +58,8 @@ module cf_key_hash
     end
   end
 
-  // Gate both stages while no key is in flight
-  assign stage_enable = rst | in_valid | partial_valid | out_valid;
-
-  cf_clock_gate u_stage_gate (
-    .clk(clk),
-    .enable(stage_enable),
-    .test_enable(scan_en),
-    .gated_clk(stage_clk)
-  );
-
   // Stage 1
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       partial_valid <= 1'b0;
     end else begin
@@ -90,7 +78,7 @@ module cf_key_hash
   assign fp_raw = hash[KEY_ROWS-1:IDX_W];
 
   // Stage 2, with a zero fingerprint replaced by one
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else begin

@@ -14,6 +14,7 @@ module cf_probe_lane
   input  logic [WORD_W-1:0]                        cfg_data,
   input  logic                                     configured,
   input  logic                                     pass_all,
+  input  logic                                     key_wake,
   input  logic                                     key_valid,
   input  logic [KEY_W-1:0]                         key,
   input  logic [SEQ_W-1:0]                         key_seq,
@@ -81,9 +82,12 @@ module cf_probe_lane
   pending_t [ARMS-1:0][READ_DELAY-1:0] pending;
   logic [ARMS-1:0]         slot_hit;
 
-  // Clock gate for the lane's own registers; the hash and alternate units gate themselves
+  // Clock gate for the lane and its hash stages. The ingress wakes the lane
+  // in every cycle in which it may send a key, from registers alone, because
+  // key_valid itself comes too late for the gate. The coefficient rows gate
+  // their own clocks behind this one, so a coefficient write opens it too.
   assign busy = valid_1 | hashed_valid | (|head_valid) | (|pending_valid) | (|result_valid);
-  assign lane_enable = rst | key_valid | busy;
+  assign lane_enable = rst | key_wake | cfg_valid | busy;
   assign idle = ~busy;
 
   cf_clock_gate u_lane_gate (
@@ -95,7 +99,7 @@ module cf_probe_lane
 
   // Hash stages 1 and 2
   cf_key_hash u_hash (
-    .clk(clk),
+    .clk(lane_clk),
     .rst(rst),
     .scan_en(scan_en),
     .cfg_valid(cfg_valid),
@@ -189,8 +193,9 @@ module cf_probe_lane
     assign req_bank[arm] = head[arm].bank;
     assign req_row[arm] = head[arm].row;
 
-    // A granted head leaves at the next edge; a pass-all head leaves at once
-    assign pop[arm] = head_valid[arm] & (head[arm].pass | req_grant[arm]);
+    // A granted head leaves at the next edge; a pass-all head leaves at once.
+    // A grant answers a presented request, so it needs no qualifier here.
+    assign pop[arm] = req_grant[arm] | (head_valid[arm] & head[arm].pass);
 
     // Fingerprint and sequence number wait for the read data
     always_ff @(posedge lane_clk) begin
@@ -232,10 +237,13 @@ module cf_probe_lane
 
   end
 
-  // Read data must come back exactly when the delay line expects it
+  // Grants answer requests, and read data comes back exactly when the
+  // delay line expects it
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int arm = 0; arm < ARMS; arm++) begin
+        assert (!req_grant[arm] || req_valid[arm])
+          else $error("lane %0d arm %0d: grant without a request", LANE, arm);
         assert (rd_valid[arm] == (pending_valid[arm][READ_DELAY-1] & ~pending[arm][READ_DELAY-1].pass))
           else $error("lane %0d arm %0d: read data out of step with its request", LANE, arm);
       end
