@@ -18,6 +18,7 @@ module cf_probe_ingress
   output logic                               probe_ready,
   input  logic                               probe_open,
   output logic                               probe_idle,
+  output logic [LANES-1:0]                   key_wake,
   output logic [LANES-1:0]                   key_valid,
   output logic [LANES-1:0][KEY_W-1:0]        key,
   output logic [LANES-1:0][SEQ_W-1:0]        key_seq,
@@ -43,6 +44,7 @@ module cf_probe_ingress
   typedef struct packed {
     logic [PROBE_KEYS-1:0][KEY_W-1:0] data;
     logic [PROBE_KEYS-1:0]            keep;
+    logic [2:0]                       keys;
     logic                             last;
     logic [TAG_W-1:0]                 tag;
   } beat_t;
@@ -66,6 +68,7 @@ module cf_probe_ingress
   logic [SEQ_W:0]                 alloc_ptr;
   logic                           in_batch;
   logic [LANES-1:0]               lane_open;
+  logic [LANES-1:0]               lane_open_next;
   logic                           rob_open;
   logic [ROB_COUNT_W-1:0]         rob_count;
   logic [ROB_COUNT_W-1:0]         rob_count_next;
@@ -73,41 +76,66 @@ module cf_probe_ingress
   logic [LANES-1:0][ARMS-1:0][CREDIT_W-1:0] in_lane_next;
 
   logic                           allow;
+  logic                           allow_q;
   logic [2:0]                     head_keys;
   logic [PROBE_KEYS-1:0][2:0]     head_rank;
   logic [2:0]                     open_lanes;
+  logic [2:0]                     open_lanes_next;
   logic [LANES-1:0][2:0]          lane_rank;
   logic                           take;
   logic [2:0]                     offered;
   logic [2:0]                     issued;
+  logic [2:0]                     issued_take;
+  logic [2:0]                     issued_hold;
   logic [LANES-1:0][SOURCES-1:0]  lane_pick;
+  logic [PROBE_KEYS-1:0][2:0]     pin_rank;
+  logic [PROBE_KEYS-1:0][2:0]     second_rank;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [2:0]                     carry_left_take;
+  logic [2:0]                     carry_left_hold;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [LANES-1:0][SOURCES-1:0]  take_pick;
+  logic [LANES-1:0][SOURCES-1:0]  hold_pick;
+  logic [LANES-1:0][2:0]          lane_rank_next;
   logic [CARRY-1:0][SOURCES-1:0]  carry_pick;
   logic [SOURCES-1:0][KEY_W-1:0]  source;
 
-  // Keys present in the head beat and the rank of each among them
-  always_comb begin
-    head_keys = '0;
+  // Rank of each present key among the keys of its beat
+  function automatic logic [PROBE_KEYS-1:0][2:0] rank_keys(input logic [PROBE_KEYS-1:0] keep);
+    logic [2:0] count;
+    logic [PROBE_KEYS-1:0][2:0] rank;
+    count = '0;
     for (int slot = 0; slot < PROBE_KEYS; slot++) begin
-      head_rank[slot] = head_keys;
-      head_keys = head_keys + 3'(head.keep[slot]);
+      rank[slot] = count;
+      count = count + 3'(keep[slot]);
     end
-  end
+    return rank;
+  endfunction
 
-  // Lanes with room, and the rank of each among them
-  always_comb begin
-    open_lanes = '0;
+  // Rank of each open lane among the open lanes
+  function automatic logic [LANES-1:0][2:0] rank_lanes(input logic [LANES-1:0] open);
+    logic [2:0] count;
+    logic [LANES-1:0][2:0] rank;
+    count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_rank[lane] = open_lanes;
-      open_lanes = open_lanes + 3'(lane_open[lane]);
+      rank[lane] = count;
+      count = count + 3'(open[lane]);
     end
-  end
+    return rank;
+  endfunction
+
+  assign head_rank = rank_keys(head.keep);
+  assign head_keys = head.keys;
+  assign open_lanes_next = lane_rank_next[LANES-1] + 3'(lane_open_next[LANES-1]);
 
   // Take the head beat only when the carry leaves this cycle and the rest fits in it
-  assign allow = port_allow & ~rst & rob_open;
+  assign allow = allow_q & rob_open;
   assign take = allow & record_room & head_valid & (open_lanes >= 3'(carry_count))
                 & (3'(carry_count) + head_keys <= open_lanes + 3'(CARRY));
   assign offered = take ? 3'(carry_count) + head_keys : 3'(carry_count);
-  assign issued = ~allow ? 3'd0 : (offered < open_lanes) ? offered : open_lanes;
+  assign issued_take = (3'(carry_count) + head_keys < open_lanes) ? 3'(carry_count) + head_keys : open_lanes;
+  assign issued_hold = ~allow ? 3'd0 : (3'(carry_count) < open_lanes) ? 3'(carry_count) : open_lanes;
+  assign issued = take ? issued_take : issued_hold;
   assign carry_left = offered - issued;
 
   // Sources in key order: the carry first, then the head beat
@@ -120,22 +148,55 @@ module cf_probe_ingress
     end
   end
 
-  // One-hot choice of the source of list position `position`
-  function automatic logic [SOURCES-1:0] pick(input logic [2:0] position);
+  // One-hot choice of the source of list position `position`, for a carry
+  // of `count` keys followed by the present keys of a beat
+  function automatic logic [SOURCES-1:0] pick(input logic [2:0] position, input logic [1:0] count,
+                                              input logic [PROBE_KEYS-1:0] keep,
+                                              input logic [PROBE_KEYS-1:0][2:0] rank);
     logic [SOURCES-1:0] choice;
     for (int slot = 0; slot < CARRY; slot++) begin
-      choice[slot] = (position == 3'(slot)) & (3'(slot) < 3'(carry_count));
+      choice[slot] = (position == 3'(slot)) & (3'(slot) < 3'(count));
     end
     for (int slot = 0; slot < PROBE_KEYS; slot++) begin
-      choice[CARRY + slot] = head.keep[slot] & (position == 3'(carry_count) + head_rank[slot]);
+      choice[CARRY + slot] = keep[slot] & (position == 3'(count) + rank[slot]);
     end
     return choice;
   endfunction
 
-  // Select one key per open lane
+  // The lanes' key selects are registers, formed one cycle ahead from the
+  // next carry, the next head beat and the next open lanes. This keeps the
+  // select decode out of the path from the beat register into the hash.
+  // Carry left after this cycle, formed for both outcomes of take so that
+  // take chooses last
+  assign carry_left_take = (3'(carry_count) + head_keys > open_lanes) ? 3'(carry_count) + head_keys - open_lanes : 3'd0;
+  assign carry_left_hold = ~allow ? 3'(carry_count) : (3'(carry_count) > open_lanes) ? 3'(carry_count) - open_lanes : 3'd0;
+
+  // Next selects for both outcomes of take, with the beat from the pins
+  // formed apart, so that probe_keep passes few gates before the registers
+  assign lane_rank_next = rank_lanes(lane_open_next);
+  assign pin_rank = rank_keys(probe_keep);
+  assign second_rank = rank_keys(second.keep);
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_pick[lane] = pick(lane_rank[lane]);
+      // head taken: the next head is the second beat or the beat at the pins
+      take_pick[lane] = second_valid ? pick(lane_rank_next[lane], carry_left_take[1:0], second.keep, second_rank)
+                                     : pick(lane_rank_next[lane], carry_left_take[1:0], probe_keep, pin_rank);
+      // head kept, or no head: the pins fill an empty head
+      hold_pick[lane] = head_valid ? pick(lane_rank_next[lane], carry_left_hold[1:0], head.keep, head_rank)
+                                   : pick(lane_rank_next[lane], carry_left_hold[1:0], probe_keep, pin_rank);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pick[lane] <= take ? take_pick[lane] : hold_pick[lane];
+    end
+  end
+
+  // Keys to the lanes
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
       key_valid[lane] = lane_open[lane] & (lane_rank[lane] < issued);
       key_seq[lane] = alloc_ptr[SEQ_W-1:0] + SEQ_W'(lane_rank[lane]);
       key[lane] = '0;
@@ -144,20 +205,47 @@ module cf_probe_ingress
       end
     end
     for (int slot = 0; slot < CARRY; slot++) begin
-      carry_pick[slot] = pick(issued + 3'(slot));
+      carry_pick[slot] = pick(open_lanes + 3'(slot), carry_count, head.keep, head_rank);
     end
   end
 
-  // Carry the keys that found no lane
+  // Wake the lanes that may get a key in this cycle; every input here is a register
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      key_wake[lane] = lane_open[lane] & (head_valid | (carry_count != 2'd0));
+    end
+  end
+
+  // The registered selects must agree with the current state
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!key_valid[lane] || lane_pick[lane] == pick(lane_rank[lane], carry_count, head.keep, head_rank))
+          else $error("ingress: lane %0d key select out of step", lane);
+      end
+    end
+  end
+
+  // Carry the keys that found no lane. Whenever keys are left over, every
+  // open lane got one, so the first key left is at list position open_lanes
+  // and the choice does not wait for this cycle's count.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < CARRY; slot++) begin
-      carry[slot] <= '0;
-      for (int from = 0; from < SOURCES; from++) begin
-        if (carry_pick[slot][from]) begin
-          carry[slot] <= source[from];
+      if (allow) begin
+        carry[slot] <= '0;
+        for (int from = 0; from < SOURCES; from++) begin
+          if (carry_pick[slot][from]) begin
+            carry[slot] <= source[from];
+          end
         end
       end
     end
+  end
+
+  // Local copy of the port permission; the unit resets that follow it clear
+  // whatever a beat sends on in the cycle before the copy falls
+  always_ff @(posedge clk) begin
+    allow_q <= port_allow;
   end
 
   always_ff @(posedge clk) begin
@@ -177,6 +265,7 @@ module cf_probe_ingress
   // Beat registers at the pins: the head and one more beat behind it
   assign pin_beat.data = probe_data;
   assign pin_beat.keep = probe_keep;
+  assign pin_beat.keys = pin_rank[PROBE_KEYS-1] + 3'(probe_keep[PROBE_KEYS-1]);
   assign pin_beat.last = probe_last;
   assign pin_beat.tag = probe_tag;
   assign arrive = probe_valid & probe_ready;
@@ -233,7 +322,7 @@ module cf_probe_ingress
       batch_start_valid <= 1'b0;
       batch_end_valid <= 1'b0;
     end else begin
-      alloc_ptr <= alloc_ptr + (SEQ_W + 1)'(issued);
+      alloc_ptr <= take ? alloc_ptr + (SEQ_W + 1)'(issued_take) : alloc_ptr + (SEQ_W + 1)'(issued_hold);
       if (take) begin
         in_batch <= ~head.last;
       end
@@ -248,36 +337,40 @@ module cf_probe_ingress
     batch_end_pos <= alloc_ptr + (SEQ_W + 1)'(carry_count) + (SEQ_W + 1)'(head_keys);
   end
 
-  // Credits: keys sent to a lane and not yet out of its arm queues
+  // Credits: keys sent to a lane and not yet out of its arm queues. A lane
+  // stays open only if it has room for a key even when it gets one in this
+  // cycle, so the open flags need not wait for this cycle's choice.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_open_next[lane] = 1'b1;
       for (int arm = 0; arm < ARMS; arm++) begin
         in_lane_next[lane][arm] = in_lane[lane][arm] + CREDIT_W'(key_valid[lane]) - CREDIT_W'(key_credit[lane][arm]);
+        if (in_lane[lane][arm] + CREDIT_W'(1) - CREDIT_W'(key_credit[lane][arm]) >= CREDIT_W'(QUEUE_DEPTH)) begin
+          lane_open_next[lane] = 1'b0;
+        end
       end
     end
   end
 
-  // Reorder buffer entries in use
-  assign rob_count_next = rob_count + ROB_COUNT_W'(issued) - ROB_COUNT_W'(retire_count);
+  // Reorder buffer entries in use, counted from the registered allocation;
+  // the margin covers the keys allocated in this cycle
+  assign rob_count_next = rob_count + ROB_COUNT_W'(alloc_valid ? alloc_count : 3'd0) - ROB_COUNT_W'(retire_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_lane <= '0;
       lane_open <= '0;
+      lane_rank <= '0;
+      open_lanes <= '0;
       rob_count <= '0;
       rob_open <= 1'b0;
     end else begin
       in_lane <= in_lane_next;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_open[lane] <= 1'b1;
-        for (int arm = 0; arm < ARMS; arm++) begin
-          if (in_lane_next[lane][arm] >= CREDIT_W'(QUEUE_DEPTH)) begin
-            lane_open[lane] <= 1'b0;
-          end
-        end
-      end
+      lane_open <= lane_open_next;
+      lane_rank <= lane_rank_next;
+      open_lanes <= open_lanes_next;
       rob_count <= rob_count_next;
-      rob_open <= rob_count_next <= ROB_COUNT_W'(ROB_ENTRIES - LANES);
+      rob_open <= rob_count_next <= ROB_COUNT_W'(ROB_ENTRIES - 2 * LANES);
     end
   end
 
