@@ -35,15 +35,21 @@ module cf_bitmap_packer
   output logic [COUNT_W-1:0]                    bitmap_count
 );
 
-  localparam int STAMP_W = 4;
+  localparam int STAMP_W = 2;
+  localparam int COLUMNS = PROBE_KEYS;
+  localparam int COLUMN_W = $clog2(COLUMNS);
+  localparam int ROB_ROWS = ROB_ENTRIES / COLUMNS;
+  localparam int ROW_INDEX_W = SEQ_W - COLUMN_W;
   localparam int RECORDS = 16;
   localparam int RECORD_W = $clog2(RECORDS);
   localparam int RECORD_COUNT_W = $clog2(RECORDS + 1);
   localparam int RECORD_MARGIN = 4;
 
   // Age of a key, counted from the cycle that its allocation reaches this
-  // unit, at which its bit can first retire when no bank conflict delays it
-  localparam logic [STAMP_W-1:0] FIRST_RETIRE_AGE = STAMP_W'(8);
+  // unit, at which its bit can first retire when no bank conflict delays it.
+  // Stamps keep the age modulo four, which tells the first two retire cycles
+  // apart; a key that is later than that has missed the bound already.
+  localparam logic [STAMP_W-1:0] FIRST_RETIRE_AGE = STAMP_W'(8 % (1 << STAMP_W));
 
   typedef struct packed {
     logic [WORD_W-1:0]  data;
@@ -53,65 +59,73 @@ module cf_bitmap_packer
     logic [COUNT_W-1:0] count;
   } word_t;
 
-  logic [STAMP_W-1:0]                    now;
+  logic [STAMP_W-1:0]                          now;
 
-  logic [ROB_ENTRIES-1:0]                east_done;
-  logic [ROB_ENTRIES-1:0]                north_done;
-  logic [ROB_ENTRIES-1:0]                hit;
-  logic [ROB_ENTRIES-1:0][STAMP_W-1:0]   stamp;
-  logic [ROB_ENTRIES-1:0]                complete;
-  logic [ROB_ENTRIES-1:0]                east_set;
-  logic [ROB_ENTRIES-1:0]                north_set;
-  logic [ROB_ENTRIES-1:0]                hit_set;
-  logic [ROB_ENTRIES-1:0]                stamp_write;
-  logic [ROB_ENTRIES-1:0]                retire_clear;
+  // Reorder buffer, entry (row, column) holds sequence number 4 x row + column
+  logic [ROB_ROWS-1:0][COLUMNS-1:0]                east_done;
+  logic [ROB_ROWS-1:0][COLUMNS-1:0]                north_done;
+  logic [ROB_ROWS-1:0][COLUMNS-1:0]                hit;
+  logic [ROB_ROWS-1:0][COLUMNS-1:0][STAMP_W-1:0]   stamp;
+  logic [ROB_ROWS-1:0][COLUMNS-1:0]                east_set;
+  logic [ROB_ROWS-1:0][COLUMNS-1:0]                north_set;
+  logic [ROB_ROWS-1:0][COLUMNS-1:0]                hit_set;
+  logic [ROB_ROWS-1:0][COLUMNS-1:0]                stamp_write;
+  logic [ROB_ROWS-1:0][COLUMNS-1:0]                retire_clear;
+  logic [LANES-1:0][ARMS-1:0][ROB_ROWS-1:0]   result_row;
+  logic [LANES-1:0][ARMS-1:0][COLUMNS-1:0]    result_column;
+  logic [COLUMN_W-1:0]                         alloc_column;
+  logic [ROW_INDEX_W-1:0]                      alloc_row;
+  logic [COLUMNS-1:0][COLUMN_W-1:0]            alloc_offset;
+  logic [COLUMNS-1:0][ROW_INDEX_W-1:0]         alloc_row_index;
 
-  logic [ROB_ENTRIES-1:0]                head_onehot;
-  logic [SEQ_W:0]                        head_pos;
-  logic [LANES-1:0]                      window_done;
-  logic [LANES-1:0]                      window_hit;
-  logic [STAMP_W-1:0]                    head_stamp;
-  logic [STAMP_W-1:0]                    head_age;
-  logic [2:0]                            run;
-  logic [2:0]                            retire;
+  logic [SEQ_W:0]                              head_pos;
+  logic [COLUMN_W-1:0]                         head_column;
+  logic [COLUMNS-1:0][ROB_ROWS-1:0]                column_row;
+  logic [COLUMNS-1:0][COLUMN_W-1:0]            column_offset;
+  logic [COLUMNS-1:0]                          column_done;
+  logic [COLUMNS-1:0]                          column_hit;
+  logic [COLUMNS-1:0][STAMP_W-1:0]             column_stamp;
+  logic [COLUMNS-1:0]                          column_retire;
+  logic [STAMP_W-1:0]                          head_stamp;
+  logic [STAMP_W-1:0]                          head_age;
+  logic [2:0]                                  retire;
 
-  logic [RECORDS-1:0][TAG_W-1:0]         tag_fifo;
-  logic [RECORD_W-1:0]                   tag_read;
-  logic [RECORD_W-1:0]                   tag_write;
-  logic [RECORD_COUNT_W-1:0]             tag_count;
-  logic [RECORD_COUNT_W-1:0]             tag_count_next;
-  logic [RECORDS-1:0][SEQ_W:0]           end_fifo;
-  logic [RECORD_W-1:0]                   end_read;
-  logic [RECORD_W-1:0]                   end_write;
-  logic [RECORD_COUNT_W-1:0]             end_count;
-  logic [RECORD_COUNT_W-1:0]             end_count_next;
-  logic                                  end_here;
-  logic                                  limit_valid;
-  logic [SEQ_W:0]                        limit_pos;
-  logic [SEQ_W:0]                        limit_distance;
-  logic                                  batch_done;
+  logic [RECORDS-1:0][TAG_W-1:0]               tag_fifo;
+  logic [RECORD_W-1:0]                         tag_read;
+  logic [RECORD_W-1:0]                         tag_write;
+  logic [RECORD_COUNT_W-1:0]                   tag_count;
+  logic [RECORD_COUNT_W-1:0]                   tag_count_next;
+  logic [RECORDS-1:0][SEQ_W:0]                 end_fifo;
+  logic [RECORD_COUNT_W-1:0]                   end_count;
+  logic [RECORD_COUNT_W-1:0]                   end_count_next;
+  logic [RECORD_COUNT_W-1:0]                   end_slot;
+  logic                                        end_here;
+  logic                                        limit_valid;
+  logic [COLUMNS-1:0][SEQ_W:0]                 column_seq;
+  logic [COLUMNS-1:0]                          column_at_end;
+  logic                                        batch_done;
 
-  logic [WORD_W-1:0]                     word_data;
-  logic [COUNT_W-1:0]                    word_count;
-  logic                                  word_hold;
-  logic                                  word_due;
-  logic                                  word_flush;
-  logic                                  word_stall;
-  logic [COUNT_W-1:0]                    word_base;
-  logic [WORD_W-1:0]                     word_add;
+  logic [WORD_W-1:0]                           word_data;
+  logic [COUNT_W-1:0]                          word_count;
+  logic                                        word_hold;
+  logic                                        word_due;
+  logic                                        word_flush;
+  logic                                        word_stall;
+  logic [COUNT_W-1:0]                          word_base;
+  logic [WORD_W-1:0]                           word_add;
 
-  logic                                  pending_valid;
-  logic [WORD_W-1:0]                     pending_data;
-  logic [TAG_W-1:0]                      pending_tag;
-  logic [RECORD_COUNT_W-1:0]             pending_ahead;
-  logic                                  status_go;
+  logic                                        pending_valid;
+  logic [WORD_W-1:0]                           pending_data;
+  logic [TAG_W-1:0]                            pending_tag;
+  logic [RECORD_COUNT_W-1:0]                   pending_ahead;
+  logic                                        status_go;
 
-  logic                                  push;
-  word_t                                 push_word;
-  word_t                                 out_word;
-  word_t                                 skid_word;
-  logic                                  skid_valid;
-  logic                                  out_free;
+  logic                                        push;
+  word_t                                       push_word;
+  word_t                                       out_word;
+  word_t                                       skid_word;
+  logic                                        skid_valid;
+  logic                                        out_free;
 
   // Free-running time stamp counter
   always_ff @(posedge clk) begin
@@ -122,33 +136,66 @@ module cf_bitmap_packer
     end
   end
 
-  // Reorder buffer writes: results by sequence number, stamps by allocation
+  // Decode the results by sequence number, row and column apart
   always_comb begin
-    for (int entry = 0; entry < ROB_ENTRIES; entry++) begin
-      east_set[entry] = 1'b0;
-      north_set[entry] = 1'b0;
-      hit_set[entry] = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (result_valid[lane][0] & (result_seq[lane][0] == SEQ_W'(entry))) begin
-          east_set[entry] = 1'b1;
-          hit_set[entry] = hit_set[entry] | result_hit[lane][0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int arm = 0; arm < ARMS; arm++) begin
+        for (int row = 0; row < ROB_ROWS; row++) begin
+          result_row[lane][arm][row] = result_valid[lane][arm] & (result_seq[lane][arm][SEQ_W-1:COLUMN_W] == ROW_INDEX_W'(row));
         end
-        if (result_valid[lane][1] & (result_seq[lane][1] == SEQ_W'(entry))) begin
-          north_set[entry] = 1'b1;
-          hit_set[entry] = hit_set[entry] | result_hit[lane][1];
+        for (int column = 0; column < COLUMNS; column++) begin
+          result_column[lane][arm][column] = result_seq[lane][arm][COLUMN_W-1:0] == COLUMN_W'(column);
         end
       end
-      stamp_write[entry] = 1'b0;
-      for (int offset = 0; offset < LANES; offset++) begin
-        if (alloc_valid & (3'(offset) < alloc_count) & (alloc_first + SEQ_W'(offset) == SEQ_W'(entry))) begin
-          stamp_write[entry] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    east_set = '0;
+    north_set = '0;
+    hit_set = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int row = 0; row < ROB_ROWS; row++) begin
+        for (int column = 0; column < COLUMNS; column++) begin
+          east_set[row][column] = east_set[row][column] | (result_row[lane][0][row] & result_column[lane][0][column]);
+          north_set[row][column] = north_set[row][column] | (result_row[lane][1][row] & result_column[lane][1][column]);
+          hit_set[row][column] = hit_set[row][column]
+                                 | (result_row[lane][0][row] & result_column[lane][0][column] & result_hit[lane][0])
+                                 | (result_row[lane][1][row] & result_column[lane][1][column] & result_hit[lane][1]);
         end
       end
-      retire_clear[entry] = 1'b0;
-      for (int offset = 0; offset < LANES; offset++) begin
-        if (head_onehot[(entry - offset + ROB_ENTRIES) % ROB_ENTRIES] & (3'(offset) < retire)) begin
-          retire_clear[entry] = 1'b1;
-        end
+    end
+  end
+
+  // Decode the allocated entries, up to one per column
+  assign alloc_column = alloc_first[COLUMN_W-1:0];
+  assign alloc_row = alloc_first[SEQ_W-1:COLUMN_W];
+
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      alloc_offset[column] = COLUMN_W'(column) - alloc_column;
+      alloc_row_index[column] = alloc_row + ROW_INDEX_W'(COLUMN_W'(column) < alloc_column);
+      for (int row = 0; row < ROB_ROWS; row++) begin
+        stamp_write[row][column] = alloc_valid & (3'(alloc_offset[column]) < alloc_count)
+                                   & (alloc_row_index[column] == ROW_INDEX_W'(row));
+      end
+    end
+  end
+
+  // Offset of each column from the head inside the retire window
+  assign head_column = head_pos[COLUMN_W-1:0];
+
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_offset[column] = COLUMN_W'(column) - head_column;
+    end
+  end
+
+  // Clear the retired entries
+  always_comb begin
+    for (int row = 0; row < ROB_ROWS; row++) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        retire_clear[row][column] = column_row[column][row] & column_retire[column];
       end
     end
   end
@@ -166,46 +213,45 @@ module cf_bitmap_packer
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ROB_ENTRIES; entry++) begin
-      if (stamp_write[entry]) begin
-        stamp[entry] <= now - STAMP_W'(alloc_wait);
+    for (int row = 0; row < ROB_ROWS; row++) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (stamp_write[row][column]) begin
+          stamp[row][column] <= now - STAMP_W'(alloc_wait);
+        end
       end
     end
   end
 
-  assign complete = east_done & north_done;
-
-  // Read the entries at the retire pointer through its one-hot copy
+  // Read the retire window column by column
   always_comb begin
-    for (int offset = 0; offset < LANES; offset++) begin
-      window_done[offset] = 1'b0;
-      window_hit[offset] = 1'b0;
-      for (int entry = 0; entry < ROB_ENTRIES; entry++) begin
-        window_done[offset] = window_done[offset] | (head_onehot[entry] & complete[(entry + offset) % ROB_ENTRIES]);
-        window_hit[offset] = window_hit[offset] | (head_onehot[entry] & hit[(entry + offset) % ROB_ENTRIES]);
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_done[column] = 1'b0;
+      column_hit[column] = 1'b0;
+      column_stamp[column] = '0;
+      for (int row = 0; row < ROB_ROWS; row++) begin
+        column_done[column] = column_done[column] | (column_row[column][row] & east_done[row][column] & north_done[row][column]);
+        column_hit[column] = column_hit[column] | (column_row[column][row] & hit[row][column]);
+        column_stamp[column] = column_stamp[column] | ({STAMP_W{column_row[column][row]}} & stamp[row][column]);
       end
     end
-    head_stamp = '0;
-    for (int entry = 0; entry < ROB_ENTRIES; entry++) begin
-      head_stamp = head_stamp | ({STAMP_W{head_onehot[entry]}} & stamp[entry]);
-    end
+    head_stamp = column_stamp[head_column];
   end
 
   assign head_age = now - head_stamp;
 
-  // Completed entries in order from the head
+  // Batch ends: the head record ends here, the next one limits this cycle's retire
+  assign end_here = (end_count != '0) & (end_fifo[0] == head_pos);
+  assign limit_valid = end_here ? (end_count > RECORD_COUNT_W'(1)) : (end_count != '0);
+
+  // A column whose entry is the limiting batch end stops the retire there.
+  // Each column keeps the full sequence number of its next entry, so this is
+  // an equality test on registers.
   always_comb begin
-    run = '0;
-    for (int offset = LANES - 1; offset >= 0; offset--) begin
-      run = window_done[offset] ? run + 3'd1 : 3'd0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_at_end[column] = limit_valid & (end_here ? (column_seq[column] == end_fifo[1])
+                                                      : (column_seq[column] == end_fifo[0]));
     end
   end
-
-  // Batch ends: the head record ends here, the next one limits this cycle's retire
-  assign end_here = (end_count != '0) & (end_fifo[end_read] == head_pos);
-  assign limit_valid = end_here ? (end_count > RECORD_COUNT_W'(1)) : (end_count != '0);
-  assign limit_pos = end_here ? end_fifo[end_read + RECORD_W'(1)] : end_fifo[end_read];
-  assign limit_distance = limit_pos - head_pos;
 
   // Word register: send when full, at the end of its batch, or when its
   // oldest bit would miss the latency bound by waiting longer
@@ -215,22 +261,36 @@ module cf_bitmap_packer
   assign word_stall = word_due & ~word_flush;
   assign word_base = word_flush ? '0 : word_count;
 
+  // A column retires when it and every column ahead of it in the window are
+  // complete, and its entry lies before the limiting batch end. The order of
+  // the columns follows from the head column alone, so no rotation of the
+  // window stands in the path.
   always_comb begin
-    if (word_stall) begin
-      retire = '0;
-    end else if (limit_valid & (limit_distance < (SEQ_W + 1)'(run))) begin
-      retire = limit_distance[2:0];
-    end else begin
-      retire = run;
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_retire[column] = ~word_stall & (3'(column_offset[column]) < 3'(LANES))
+                              & column_done[column] & ~column_at_end[column];
+      for (int ahead = 0; ahead < COLUMNS; ahead++) begin
+        if (column_offset[ahead] < column_offset[column]) begin
+          column_retire[column] = column_retire[column] & column_done[ahead] & ~column_at_end[ahead];
+        end
+      end
     end
   end
 
   always_comb begin
+    retire = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      retire = retire + 3'(column_retire[column]);
+    end
+  end
+
+  // Place the retiring bits behind the bits already in the word
+  always_comb begin
     for (int position = 0; position < WORD_W; position++) begin
       word_add[position] = 1'b0;
-      for (int offset = 0; offset < LANES; offset++) begin
-        if ((word_base + COUNT_W'(offset) == COUNT_W'(position)) & (3'(offset) < retire)) begin
-          word_add[position] = window_hit[offset];
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (column_retire[column] & (word_base + COUNT_W'(column_offset[column]) == COUNT_W'(position))) begin
+          word_add[position] = column_hit[column];
         end
       end
     end
@@ -247,45 +307,48 @@ module cf_bitmap_packer
     word_data <= ((word_base == '0) ? '0 : word_data) | word_add;
   end
 
-  // Retire pointer, binary and one-hot
+  // Retire pointer. Each column keeps a one-hot copy of the row of its next
+  // entry, which moves on when that entry retires.
   always_ff @(posedge clk) begin
     if (rst) begin
       head_pos <= '0;
-      head_onehot <= ROB_ENTRIES'(1);
+      for (int column = 0; column < COLUMNS; column++) begin
+        column_row[column] <= ROB_ROWS'(1);
+        column_seq[column] <= (SEQ_W + 1)'(column);
+      end
       retire_count <= '0;
     end else begin
       head_pos <= head_pos + (SEQ_W + 1)'(retire);
-      for (int entry = 0; entry < ROB_ENTRIES; entry++) begin
-        head_onehot[entry] <= head_onehot[(entry - int'(retire) + ROB_ENTRIES) % ROB_ENTRIES];
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (column_retire[column]) begin
+          column_row[column] <= {column_row[column][ROB_ROWS-2:0], column_row[column][ROB_ROWS-1]};
+          column_seq[column] <= column_seq[column] + (SEQ_W + 1)'(COLUMNS);
+        end
       end
       retire_count <= retire;
     end
   end
 
-  // Batch records
+  // Batch records: tags in a ring, batch ends in a shift register whose
+  // first two entries are read without a mux
   assign batch_done = word_flush & end_here;
   assign tag_count_next = tag_count + RECORD_COUNT_W'(batch_start_valid) - RECORD_COUNT_W'(batch_done);
   assign end_count_next = end_count + RECORD_COUNT_W'(batch_end_valid) - RECORD_COUNT_W'(batch_done);
+  assign end_slot = batch_done ? end_count - RECORD_COUNT_W'(1) : end_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_read <= '0;
       tag_write <= '0;
       tag_count <= '0;
-      end_read <= '0;
-      end_write <= '0;
       end_count <= '0;
       record_room <= 1'b0;
     end else begin
       if (batch_start_valid) begin
         tag_write <= tag_write + RECORD_W'(1);
       end
-      if (batch_end_valid) begin
-        end_write <= end_write + RECORD_W'(1);
-      end
       if (batch_done) begin
         tag_read <= tag_read + RECORD_W'(1);
-        end_read <= end_read + RECORD_W'(1);
       end
       tag_count <= tag_count_next;
       end_count <= end_count_next;
@@ -298,8 +361,12 @@ module cf_bitmap_packer
     if (batch_start_valid) begin
       tag_fifo[tag_write] <= batch_start_tag;
     end
-    if (batch_end_valid) begin
-      end_fifo[end_write] <= batch_end_pos;
+    for (int slot = 0; slot < RECORDS; slot++) begin
+      if (batch_end_valid & (end_slot == RECORD_COUNT_W'(slot))) begin
+        end_fifo[slot] <= batch_end_pos;
+      end else if (batch_done & (slot < RECORDS - 1)) begin
+        end_fifo[slot] <= end_fifo[(slot + 1) % RECORDS];
+      end
     end
   end
 
@@ -357,7 +424,7 @@ module cf_bitmap_packer
     if (out_free) begin
       out_word <= skid_valid ? skid_word : push_word;
     end
-    if (push & (skid_valid | ~out_free)) begin
+    if (push) begin
       skid_word <= push_word;
     end
   end
