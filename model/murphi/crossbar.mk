@@ -2,11 +2,10 @@
 
 CROSSBAR_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 CROSSBAR_BUILD ?= $(CROSSBAR_DIR)../../build/murphi-crossbar
+CROSSBAR_THREADS ?= $(if $(THREADS),$(THREADS),4)
+CROSSBAR_TIME_LIMIT ?= $(if $(TIME_LIMIT),$(TIME_LIMIT),300)
+CROSSBAR_CFLAGS ?= -std=c11 -O2 -mcx16
 RUMUR ?= rumur
-MODEL_CC ?= cc
-MODEL_CFLAGS ?= -std=c11 -O2 -mcx16
-MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 300
 
 # Each mutation must stop the checker with its own message
 CROSSBAR_MUTATION_1 := engine receives the return of a probe
@@ -16,43 +15,66 @@ CROSSBAR_MUTATION_4 := receives a word other than the one it was granted
 CROSSBAR_MUTATION_5 := reorder write to an entry that is not open
 CROSSBAR_MUTATIONS := 1 2 3 4 5
 
-MODEL_TARGETS += crossbar crossbar-mutations
+CROSSBAR_RUNS := crossbar $(addprefix crossbar_mutation_,$(CROSSBAR_MUTATIONS))
+CROSSBAR_RESULTS := $(foreach run,$(CROSSBAR_RUNS),$(CROSSBAR_BUILD)/$(run).result)
+MODEL_TARGETS += crossbar
 
-# Pattern rules do not apply to phony targets, so the mutation runs are forced instead
-.PHONY: crossbar crossbar-mutations crossbar-force
+.PHONY: crossbar
+.SECONDARY:
 
-$(CROSSBAR_BUILD)/crossbar: $(CROSSBAR_DIR)crossbar.m
+crossbar: $(CROSSBAR_RESULTS)
+	@echo "crossbar model summary"
+	@cat $(CROSSBAR_RESULTS)
+
+# set the mutation in a copy of the model
+$(CROSSBAR_BUILD)/crossbar.m: $(CROSSBAR_DIR)crossbar.m
 	@mkdir -p $(CROSSBAR_BUILD)
-	$(RUMUR) --threads $(MODEL_THREADS) $< --output $(CROSSBAR_BUILD)/crossbar.c
-	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $(CROSSBAR_BUILD)/crossbar.c -lpthread
+	cp $< $@
 
-crossbar: $(CROSSBAR_BUILD)/crossbar
-	@echo "crossbar: exploring the model, log in $(CROSSBAR_BUILD)/crossbar.log"
-	@timeout $(MODEL_TIMEOUT) $< > $(CROSSBAR_BUILD)/crossbar.log 2>&1 || \
-	  { tail -60 $(CROSSBAR_BUILD)/crossbar.log; echo "crossbar: FAIL (exit $$?)"; exit 1; }
-	@grep -q "No error found" $(CROSSBAR_BUILD)/crossbar.log || \
-	  { echo "crossbar: FAIL, no verdict in the log"; exit 1; }
-	@grep "states, " $(CROSSBAR_BUILD)/crossbar.log
-	@echo "crossbar: PASS"
+$(CROSSBAR_BUILD)/crossbar_mutation_%.m: $(CROSSBAR_DIR)crossbar.m
+	@mkdir -p $(CROSSBAR_BUILD)
+	@sed 's/^  MUTATION: 0;/  MUTATION: $*;/' $< > $@.tmp
+	@grep -q '^  MUTATION: $*;' $@.tmp || { echo "crossbar: mutation $* could not be set"; exit 1; }
+	@mv $@.tmp $@
 
-crossbar-mutations: $(addprefix crossbar-mutation-,$(CROSSBAR_MUTATIONS))
+$(CROSSBAR_BUILD)/%.c: $(CROSSBAR_BUILD)/%.m
+	$(RUMUR) --threads $(CROSSBAR_THREADS) --output $@ $<
 
-crossbar-mutation-%: $(CROSSBAR_DIR)crossbar.m crossbar-force
-	@mkdir -p $(CROSSBAR_BUILD)/mutation-$*
-	@sed 's/^  MUTATION: 0;/  MUTATION: $*;/' $< > $(CROSSBAR_BUILD)/mutation-$*/crossbar.m
-	@grep -q '^  MUTATION: $*;' $(CROSSBAR_BUILD)/mutation-$*/crossbar.m || \
-	  { echo "crossbar: mutation $* could not be applied"; exit 1; }
-	@$(RUMUR) --threads $(MODEL_THREADS) $(CROSSBAR_BUILD)/mutation-$*/crossbar.m \
-	  --output $(CROSSBAR_BUILD)/mutation-$*/crossbar.c
-	@$(MODEL_CC) $(MODEL_CFLAGS) -o $(CROSSBAR_BUILD)/mutation-$*/crossbar \
-	  $(CROSSBAR_BUILD)/mutation-$*/crossbar.c -lpthread
-	@echo "crossbar: mutation $*, expecting: $(CROSSBAR_MUTATION_$*)"
-	@if timeout $(MODEL_TIMEOUT) $(CROSSBAR_BUILD)/mutation-$*/crossbar \
-	  > $(CROSSBAR_BUILD)/mutation-$*/crossbar.log 2>&1; then \
-	  echo "crossbar: FAIL, mutation $* passed the model"; exit 1; fi
-	@grep -qF "$(CROSSBAR_MUTATION_$*)" $(CROSSBAR_BUILD)/mutation-$*/crossbar.log || \
-	  { tail -40 $(CROSSBAR_BUILD)/mutation-$*/crossbar.log; \
-	    echo "crossbar: FAIL, mutation $* stopped for another reason"; exit 1; }
-	@echo "crossbar: mutation $* caught"
+$(CROSSBAR_BUILD)/%.verifier: $(CROSSBAR_BUILD)/%.c
+	$(CC) $(CROSSBAR_CFLAGS) -o $@ $< -lpthread
 
-crossbar-force:
+# run the verifier; the design must pass and each mutation must fail with its message
+$(CROSSBAR_BUILD)/%.result: $(CROSSBAR_BUILD)/%.verifier
+	@run=$*; \
+	mutation=$${run#crossbar_mutation_}; \
+	if [ "$$run" = crossbar ]; then expect='No error found'; else \
+	  case $$mutation in \
+	    1) expect='$(CROSSBAR_MUTATION_1)';; \
+	    2) expect='$(CROSSBAR_MUTATION_2)';; \
+	    3) expect='$(CROSSBAR_MUTATION_3)';; \
+	    4) expect='$(CROSSBAR_MUTATION_4)';; \
+	    5) expect='$(CROSSBAR_MUTATION_5)';; \
+	    *) echo "$$run: no expected message"; exit 1;; \
+	  esac; \
+	fi; \
+	echo "checking $$run, expecting: $$expect"; \
+	rm -f $@; \
+	start=$$(date +%s); \
+	timeout $(CROSSBAR_TIME_LIMIT) $< > $(CROSSBAR_BUILD)/$$run.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, .*/\1/p' $(CROSSBAR_BUILD)/$$run.log); \
+	if [ $$status -eq 124 ]; then echo "$$run: FAIL, over $(CROSSBAR_TIME_LIMIT) s"; exit 1; fi; \
+	if [ -z "$$states" ]; then echo "$$run: FAIL, no state count in $(CROSSBAR_BUILD)/$$run.log"; exit 1; fi; \
+	if [ "$$run" = crossbar ]; then \
+	  if [ $$status -ne 0 ] || ! grep -qF "$$expect" $(CROSSBAR_BUILD)/$$run.log; then \
+	    echo "$$run: FAIL, see $(CROSSBAR_BUILD)/$$run.log"; exit 1; \
+	  fi; \
+	  outcome='passes'; \
+	else \
+	  if [ $$status -eq 0 ] || ! grep -qF "$$expect" $(CROSSBAR_BUILD)/$$run.log; then \
+	    echo "$$run: FAIL, expected '$$expect', see $(CROSSBAR_BUILD)/$$run.log"; exit 1; \
+	  fi; \
+	  outcome="fails as expected: $$expect"; \
+	fi; \
+	printf '%-26s %9s states %5s s  %s\n' "$$run" "$$states" "$$seconds" "$$outcome" | tee $@
