@@ -78,7 +78,6 @@ module cf_probe_ingress
   logic                           allow;
   logic                           allow_q;
   logic [2:0]                     head_keys;
-  logic [PROBE_KEYS-1:0][2:0]     head_rank;
   logic [2:0]                     open_lanes;
   logic [2:0]                     open_lanes_next;
   logic [LANES-1:0][2:0]          lane_rank;
@@ -89,7 +88,6 @@ module cf_probe_ingress
   logic [2:0]                     issued_hold;
   logic [LANES-1:0][SOURCES-1:0]  lane_pick;
   logic [PROBE_KEYS-1:0][2:0]     pin_rank;
-  logic [PROBE_KEYS-1:0][2:0]     second_rank;
   // verilator lint_off UNUSEDSIGNAL
   logic [2:0]                     carry_left_take;
   logic [2:0]                     carry_left_hold;
@@ -124,7 +122,6 @@ module cf_probe_ingress
     return rank;
   endfunction
 
-  assign head_rank = rank_keys(head.keep);
   assign head_keys = head.keys;
   assign open_lanes_next = lane_rank_next[LANES-1] + 3'(lane_open_next[LANES-1]);
 
@@ -149,42 +146,48 @@ module cf_probe_ingress
   end
 
   // One-hot choice of the source of list position `position`, for a carry
-  // of `count` keys followed by the present keys of a beat
+  // of `count` keys followed by the present keys of a beat. Head key k is
+  // chosen when it is present and the keys ahead of it number position - count;
+  // that difference is decoded first, so keep passes few gates.
   function automatic logic [SOURCES-1:0] pick(input logic [2:0] position, input logic [1:0] count,
-                                              input logic [PROBE_KEYS-1:0] keep,
-                                              input logic [PROBE_KEYS-1:0][2:0] rank);
+                                              input logic [PROBE_KEYS-1:0] keep);
     logic [SOURCES-1:0] choice;
+    logic [2:0] head_position;
+    logic [PROBE_KEYS-1:0] wanted;
+    logic [2:0] present_ahead;
+    head_position = position - 3'(count);
+    for (int rank = 0; rank < PROBE_KEYS; rank++) begin
+      wanted[rank] = (position >= 3'(count)) & (head_position == 3'(rank));
+    end
     for (int slot = 0; slot < CARRY; slot++) begin
       choice[slot] = (position == 3'(slot)) & (3'(slot) < 3'(count));
     end
+    present_ahead = '0;
     for (int slot = 0; slot < PROBE_KEYS; slot++) begin
-      choice[CARRY + slot] = keep[slot] & (position == 3'(count) + rank[slot]);
+      choice[CARRY + slot] = keep[slot] & wanted[present_ahead[1:0]] & (present_ahead < 3'(PROBE_KEYS));
+      present_ahead = present_ahead + 3'(keep[slot]);
     end
     return choice;
   endfunction
 
-  // The lanes' key selects are registers, formed one cycle ahead from the
-  // next carry, the next head beat and the next open lanes. This keeps the
-  // select decode out of the path from the beat register into the hash.
   // Carry left after this cycle, formed for both outcomes of take so that
   // take chooses last
   assign carry_left_take = (3'(carry_count) + head_keys > open_lanes) ? 3'(carry_count) + head_keys - open_lanes : 3'd0;
   assign carry_left_hold = ~allow ? 3'(carry_count) : (3'(carry_count) > open_lanes) ? 3'(carry_count) - open_lanes : 3'd0;
 
   // Next selects for both outcomes of take, with the beat from the pins
-  // formed apart, so that probe_keep passes few gates before the registers
+  // formed apart, so that probe_keep passes few gates present_ahead the registers
   assign lane_rank_next = rank_lanes(lane_open_next);
   assign pin_rank = rank_keys(probe_keep);
-  assign second_rank = rank_keys(second.keep);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       // head taken: the next head is the second beat or the beat at the pins
-      take_pick[lane] = second_valid ? pick(lane_rank_next[lane], carry_left_take[1:0], second.keep, second_rank)
-                                     : pick(lane_rank_next[lane], carry_left_take[1:0], probe_keep, pin_rank);
+      take_pick[lane] = second_valid ? pick(lane_rank_next[lane], carry_left_take[1:0], second.keep)
+                                     : pick(lane_rank_next[lane], carry_left_take[1:0], probe_keep);
       // head kept, or no head: the pins fill an empty head
-      hold_pick[lane] = head_valid ? pick(lane_rank_next[lane], carry_left_hold[1:0], head.keep, head_rank)
-                                   : pick(lane_rank_next[lane], carry_left_hold[1:0], probe_keep, pin_rank);
+      hold_pick[lane] = head_valid ? pick(lane_rank_next[lane], carry_left_hold[1:0], head.keep)
+                                   : pick(lane_rank_next[lane], carry_left_hold[1:0], probe_keep);
     end
   end
 
@@ -205,7 +208,7 @@ module cf_probe_ingress
       end
     end
     for (int slot = 0; slot < CARRY; slot++) begin
-      carry_pick[slot] = pick(open_lanes + 3'(slot), carry_count, head.keep, head_rank);
+      carry_pick[slot] = pick(open_lanes + 3'(slot), carry_count, head.keep);
     end
   end
 
@@ -220,7 +223,7 @@ module cf_probe_ingress
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        assert (!key_valid[lane] || lane_pick[lane] == pick(lane_rank[lane], carry_count, head.keep, head_rank))
+        assert (!key_valid[lane] || lane_pick[lane] == pick(lane_rank[lane], carry_count, head.keep))
           else $error("ingress: lane %0d key select out of step", lane);
       end
     end
@@ -243,7 +246,7 @@ module cf_probe_ingress
   end
 
   // Local copy of the port permission; the unit resets that follow it clear
-  // whatever a beat sends on in the cycle before the copy falls
+  // whatever a beat sends on in the cycle present_ahead the copy falls
   always_ff @(posedge clk) begin
     allow_q <= port_allow;
   end
