@@ -65,6 +65,7 @@ module cf_probe_ingress
   logic [1:0]                     carry_wait;
   logic [2:0]                     carry_left;
 
+  logic [SEQ_W:0]                 alloc_base;
   logic [SEQ_W:0]                 alloc_ptr;
   logic                           in_batch;
   logic [LANES-1:0]               lane_open;
@@ -316,16 +317,22 @@ module cf_probe_ingress
     probe_ready <= rst_n & port_allow & ~rst & probe_open & (held_next <= 2'd1);
   end
 
-  // Sequence numbers and batch records
+  // Sequence numbers and batch records. The pointer register holds the
+  // value from the start of the previous cycle, and that cycle's registered
+  // allocation brings it up to date, so this cycle's count stays off the
+  // pointer's own path.
+  assign alloc_ptr = alloc_base + (SEQ_W + 1)'(alloc_valid ? alloc_count : 3'd0);
+  assign alloc_first = alloc_base[SEQ_W-1:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      alloc_ptr <= '0;
+      alloc_base <= '0;
       in_batch <= 1'b0;
       alloc_valid <= 1'b0;
       batch_start_valid <= 1'b0;
       batch_end_valid <= 1'b0;
     end else begin
-      alloc_ptr <= take ? alloc_ptr + (SEQ_W + 1)'(issued_take) : alloc_ptr + (SEQ_W + 1)'(issued_hold);
+      alloc_base <= alloc_ptr;
       if (take) begin
         in_batch <= ~head.last;
       end
@@ -333,7 +340,6 @@ module cf_probe_ingress
       batch_start_valid <= take & ~in_batch;
       batch_end_valid <= take & head.last;
     end
-    alloc_first <= alloc_ptr[SEQ_W-1:0];
     alloc_count <= issued;
     alloc_wait <= (carry_count != 2'd0) ? carry_wait : head_wait;
     batch_start_tag <= head.tag;
