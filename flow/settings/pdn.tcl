@@ -1,0 +1,22 @@
+# Power grid settings
+
+set rail_width 0.018
+
+# M5 straps over rows and banks
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+
+# M8 straps
+set m8_width 1.0
+set m8_pitch 10.8
+set m8_offset 2.0
+
+# M9 straps, the block's supply pins
+set m9_width 1.6
+set m9_pitch 21.6
+set m9_offset 4.0
+
+# Via cut pitch between stacked straps
+set cut_pitch_m5_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
