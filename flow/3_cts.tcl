@@ -1,0 +1,161 @@
+# Clock tree
+
+source $::env(LAYOUT_FLOW)/load.tcl
+source $::env(LAYOUT_FLOW)/settings/place.tcl
+source $::env(LAYOUT_FLOW)/settings/cts.tcl
+read_db $results/2_place.odb
+read_sdc $::env(LAYOUT_SDC)
+source $::env(LAYOUT_FLOW)/parasitics.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Take the bank clock pins off the clock net, so that the tree builder does not give the banks a tree of
+# their own; they are hung on the register tree below.
+set banks [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set pin [$inst findITerm clk]
+    lappend banks [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+puts "clock tree: [llength $banks] bank clock pins taken off the clock net"
+
+# Build the tree from the clock pin at the concave corner
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -balance_levels
+stage_hook cts_built
+
+# Find the register that drives a bank input, through any buffers
+proc driving_register {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Hang each bank clock pin on its command registers' leaf net nearest to it, and put the registers of
+# each leaf behind a buffer, so that the bank is clocked ahead of the registers that drive its inputs.
+# This buys hold time at the bank's inputs in the fast corner, where its view asks for 50 ps.
+set dbu [$block getDefUnits]
+set lead_buffers 0
+set bank_leaves [dict create]
+foreach entry $banks {
+  lassign $entry inst original
+  set registers [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      set register [driving_register [$iterm getNet]]
+      if {$register eq ""} {
+        error "no command register found for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      dict set registers [$register getName] $register
+    }
+  }
+
+  # Take the leaf whose buffer is nearest the bank's clock pin
+  set pin_box [[$inst findITerm clk] getBBox]
+  set leaf ""
+  set best 0
+  dict for {name register} $registers {
+    set net [[$register findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+        if {$leaf eq "" || $distance < $best} {
+          set leaf $net
+          set best $distance
+        }
+      }
+    }
+  }
+  [$inst findITerm clk] connect $leaf
+  dict set bank_leaves [$leaf getName] $leaf
+
+  # Put the command registers of each leaf behind one lead buffer
+  set groups [dict create]
+  dict for {name register} $registers {
+    dict lappend groups [[[$register findITerm CLK] getNet] getName] $register
+  }
+  dict for {net_name group} $groups {
+    set pins [list]
+    set x 0.0
+    set y 0.0
+    foreach register $group {
+      lappend pins [get_pins "[$register getName]/CLK"]
+      set box [$register getBBox]
+      set x [expr {$x + [$box xMin] / double($dbu)}]
+      set y [expr {$y + [$box yMin] / double($dbu)}]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $sram_lead_buffer -load_pins $pins \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+      -buffer_name clkbuf_bank_lead -net_name clknet_bank_lead
+    incr lead_buffers
+  }
+  puts "clock tree: [$inst getName] on [$leaf getName], [dict size $registers] command registers\
+    behind [dict size $groups] lead buffers"
+}
+puts "clock tree: $lead_buffers lead buffers in front of bank command registers"
+
+# Drive the leaves that carry a bank clock pin, which loads 25 fF, with the strongest tree buffer
+dict for {name net} $bank_leaves {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      replace_cell [$iterm getInst] $cts_bank_leaf_buffer
+    }
+  }
+}
+detailed_placement
+
+# Time the design with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYOUT_FLOW)/flow_constraints.tcl
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+source $::env(LAYOUT_FLOW)/bank_clock_report.tcl
+
+# Repair setup, then hold with the delay cells
+repair_timing -setup -setup_margin $setup_margin_cts -skip_pin_swap
+report_checks -path_delay min -group_path_count 100000 -slack_max 0 -format end \
+  > $results/reports/3_cts_hold_before_repair.rpt
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing behind the tree
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_clock_latency
+source $::env(LAYOUT_FLOW)/bank_clock_report.tcl
+report_checks -path_delay max -group_path_count 20 -format end > $results/reports/3_cts_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $results/reports/3_cts_hold_ends.rpt
+report_design_area
+
+write_db $results/3_cts.odb
+write_def $results/3_cts.def

@@ -1,0 +1,33 @@
+# Fill, extraction and reports
+
+source $::env(LAYOUT_FLOW)/load.tcl
+source $::env(LAYOUT_FLOW)/settings/route.tcl
+read_db $results/4_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYOUT_FLOW)/flow_constraints.tcl
+source $::env(LAYOUT_FLOW)/parasitics.tcl
+
+# Fill every row gap and join the fillers to the grid
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Extract and time both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_final.spef
+read_spef $results/5_final.spef
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -group_path_count 50 -format end > $results/reports/5_final_setup_ends.rpt
+report_checks -path_delay min -group_path_count 50 -format end > $results/reports/5_final_hold_ends.rpt
+report_design_area
+
+write_db $results/5_final.odb
+write_def $results/5_final.def
+write_verilog $results/5_final.v

@@ -1,0 +1,15 @@
+# Placement settings
+
+# Cells
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set port_buffer BUFx2_ASAP7_75t_R
+set place_density 0.62
+set cell_pad_sites 1
+
+# Placed timing
+set setup_margin 0.0
+set max_repair_buffer_share 0.10
+
+# Scan chains, each within one region; regions are taken in this order of chain index
+set scan_chains 16
+set scan_regions {north corner east}

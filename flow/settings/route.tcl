@@ -1,0 +1,20 @@
+# Routing settings
+
+# Global routing capacity kept back by layer, for the detailed router's vias and pin access
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set congestion_iterations 100
+
+# Repair on global routes
+set setup_margin_route 0
+set hold_margin_route 3
+
+# Detailed routing
+set route_end_iterations 64
+
+# Fill, in every threshold flavour so that each gap can match its neighbours' implant
+set fill_cells [list]
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
