@@ -1,0 +1,99 @@
+# Layout flow: floorplan, placement, clock tree, routing and final views
+
+LAYOUT_DIR := $(BUILD)/layout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Every stage reads its inputs from the environment
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_FLOW=$(CURDIR)/flow LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
+	LAYOUT_THREADS=$(TOOL_THREADS) LAYOUT_NETLIST=$(abspath $(SYNTH_NETLIST)) LAYOUT_SDC=$(abspath $(FUNC_SDC)) \
+	SCAN_EN_FREE=1 $(if $(LAYOUT_HOOKS_DIR),LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS_DIR)))
+
+# Run one stage, keeping its log
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@echo "layout stage $(1)"
+	$(LAYOUT_ENV) $(PNR) -exit flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
+endef
+
+LAYOUT_COMMON := flow/flow.mk flow/load.tcl flow/parasitics.tcl flow/settings/floorplan.tcl $(SDC_FILES)
+
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/1_floorplan.tcl \
+	flow/scan_swap.tcl flow/pdn.tcl flow/settings/pdn.tcl
+PLACE_INPUTS := $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_COMMON) flow/2_place.tcl flow/scan_stitch.tcl \
+	flow/settings/place.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/2_place.def $(LAYOUT_COMMON) flow/3_cts.tcl flow/settings/place.tcl \
+	flow/settings/cts.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/3_cts.def $(LAYOUT_COMMON) flow/4_route.tcl flow/settings/route.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/4_route.def $(LAYOUT_COMMON) flow/5_final.tcl flow/settings/route.tcl
+
+.PHONY: layout floorplan place cts route final layout-picture check-floorplan-case
+
+layout: final
+floorplan: $(LAYOUT_DIR)/1_floorplan.def
+place: $(LAYOUT_DIR)/2_place.def
+cts: $(LAYOUT_DIR)/3_cts.def
+route: $(LAYOUT_DIR)/4_route.def
+final: $(LAYOUT_DIR)/5_final.def
+
+# Floorplan: outline and banks from the netlist's area, pins, scan flops, taps and grid
+$(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call digest,$(FLOORPLAN_INPUTS))
+
+$(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.sha256
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --settings flow/settings/floorplan.tcl \
+		--lef $(LAYOUT_LEFS) --json $(LAYOUT_DIR)/floorplan.json --tcl $(LAYOUT_DIR)/floorplan_geometry.tcl
+	python3 flow/pins.py --netlist $(SYNTH_NETLIST) --settings flow/settings/floorplan.tcl \
+		--floorplan $(LAYOUT_DIR)/floorplan.json --tcl $(LAYOUT_DIR)/pins.tcl --order $(LAYOUT_DIR)/pin_order.tsv
+	$(call run_stage,1_floorplan)
+
+# Placement with scan stitching by location
+$(LAYOUT_DIR)/2_place.sha256: $(LAYOUT_DIR)/1_floorplan.def FORCE
+	$(call digest,$(PLACE_INPUTS))
+
+$(LAYOUT_DIR)/2_place.def: $(LAYOUT_DIR)/2_place.sha256
+	$(call run_stage,2_place)
+
+# Clock tree, with the bank clock pins hung on the register tree, and repair
+$(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_place.def FORCE
+	$(call digest,$(CTS_INPUTS))
+
+$(LAYOUT_DIR)/3_cts.def: $(LAYOUT_DIR)/3_cts.sha256
+	$(call run_stage,3_cts)
+
+# Global and detailed routing
+$(LAYOUT_DIR)/4_route.sha256: $(LAYOUT_DIR)/3_cts.def FORCE
+	$(call digest,$(ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/4_route.def: $(LAYOUT_DIR)/4_route.sha256
+	$(call run_stage,4_route)
+
+# Fill, extraction, reports and views
+$(LAYOUT_DIR)/5_final.sha256: $(LAYOUT_DIR)/4_route.def FORCE
+	$(call digest,$(FINAL_INPUTS))
+
+$(LAYOUT_DIR)/5_final.def: $(LAYOUT_DIR)/5_final.sha256
+	$(call run_stage,5_final)
+
+# Pictures of the floorplan and of the latest placement
+layout-picture: $(LAYOUT_DIR)/1_floorplan.def
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(LAYOUT_DIR)/1_floorplan.def --lef $(LAYOUT_LEFS) \
+		--style floorplan --width 900 --png doc/images/floorplan.png
+
+# Show that the floorplan check fails on a bank turned away from its channel
+check-floorplan-case:
+	@mkdir -p $(LAYOUT_DIR)
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_turned_bank.def --no-scan \
+		> $(LAYOUT_DIR)/check_floorplan_case.log; then \
+		echo "check_floorplan passed a turned bank"; exit 1; fi
+	@grep "FAILED  every bank's pin edge faces" $(LAYOUT_DIR)/check_floorplan_case.log
+
+# Hand-over to the top Makefile
+FLOW_CI_TARGETS := $(LAYOUT_DIR)/4_route.def
+FLOW_PLACED_DEF := $(LAYOUT_DIR)/2_place.def
+FLOW_SIGNOFF_TARGETS := $(LAYOUT_DIR)/5_final.def
