@@ -1,0 +1,136 @@
+Floorplan
+=========
+
+The block is an L: a rectangle of core width W and height H = W/2 less its northeast quarter, where the join engine sits.
+Each of the three remaining quadrants is W/2 wide and H/2 tall.
+The corner quadrant (southwest) holds the probe ingress, the lanes, the insert engine, the packet decoder and, near the concave corner, the crossbar hub and the bitmap packer.
+The east arm (southeast) holds banks 0 to 15 and the north arm (northwest) banks 16 to 31.
+
+.. image:: images/floorplan.png
+   :width: 100%
+
+The picture shows the banks (blue), the M5, M8 and M9 straps of the power grid, the blocked notch and the signal pins (green).
+``make layout-picture`` draws it from the floorplan stage's DEF with ``scripts/layout_picture.py``.
+
+The floorplan is made by ``flow/floorplan.py``, which sizes the outline and places the banks, and ``flow/pins.py``, which places the pins.
+Both read ``flow/settings/floorplan.tcl`` and write Tcl that the floorplan stage (``flow/1_floorplan.tcl``) sources.
+``scripts/check_floorplan.py`` holds the placed design to the rules on this page.
+
+Outline
+-------
+
+The core is sized so that the standard cells of the synthesized netlist and the 32 banks fill 63% of the L:
+
+.. math::
+
+   0.75\,W H = \frac{A_\mathrm{cells} + 32 \times 702.24\ \mu m^2}{0.63}, \qquad H = W/2
+
+so :math:`W = \sqrt{(A_\mathrm{cells} + 22{,}472) / (0.63 \times 0.375)}`.
+For the plan's estimate of 14,000 um2 of cells this gives W = 392.9 um.
+The quadrant width W/2 is then rounded up to a multiple of 0.216 um, four site widths, so that the four bank pairs of an arm fall on the site grid.
+The quadrant height is rounded to whole rows (0.27 um), and is at least two banks and a spine, 2 x 42 + 14.54 = 98.54 um, so 98.55 um.
+At H = 197.1 um that minimum binds, and the core is 393.12 x 197.1 um with 62.8% utilization for 14,000 um2 of cells
+(``flow/floorplan.py --cell-area 14000``).
+The outline is fixed from the synthesized netlist's own cell area when the RTL is frozen, by setting ``core_width``.
+
+The die is the core grown by 1.08 um (four rows) on every side, notch edges included.
+Pins sit on the die edge and the banks are flush with the core edge.
+
+Banks
+-----
+
+Each arm holds 16 banks in two rows of eight, one row along each of its long edges.
+The banks of a row form four mirrored pairs, and the two banks of a pair face each other across a vertical channel.
+All bank pins lie on the west edge of the macro, so the west bank of a pair is mirrored (MY) and the east bank is not (R0).
+The upper row is also flipped in y (R180 and MX), so that the clock, address and control pins of both rows sit next to the spine between them.
+The backs of neighbouring pairs abut, and the outer pairs are flush with the core edge, so no row stands beside a bank in a gap too narrow for a tap.
+
+The pair pitch is W/8, and the channel is the rest of the pitch after two banks:
+
+=========================  ==========================  ==================================================
+Size                       Value (W = 393.12 um)       Rule
+=========================  ==========================  ==================================================
+Pair pitch                 49.14 um                    W/8
+Channel                    15.70 um                    W/8 - 2 x 16.72 um, at least 14 um of rows plus the halos
+Spine                      14.55 um                    H/2 - 2 x 42 um
+Row halo at a bank         0.54 um (x), 0.27 um (y)    two sites and one row, to keep pin access clear
+=========================  ==========================  ==================================================
+
+Rows shorter than 14 um beside a bank would get no tap, so the channel must keep 14 um of rows after the halos, which needs W of at least 388.2 um.
+Each bank's pins must lie on M4 tracks (0.048 um pitch from 0.012 um), so each row is moved up (lower rows) or down (upper rows) by less than one track to the nearest place where they do.
+The east arm's upper row is kept one further track below the north arm's lower row, because their corners meet at the concave corner and M4 needs 0.048 um between them.
+
+A bank's number is read from its instance name (``u_bank_slice[N]``).
+Within an arm, the slot is 4 x column + 2 x row + side, where column 0 is the pair nearest the concave corner, row 0 is the lower row and side 0 the west bank of the pair.
+A channel column therefore holds four consecutive banks, which is the group that the arm's AND-OR read chain selects from at that column.
+
+=======  ===============  ===================  ==============================
+Banks    Arm              Column 0 at          Orientation (lower, upper row)
+=======  ===============  ===================  ==============================
+0-15     east (SE)        x = W/2, going east   MY and R0, R180 and MX
+16-31    north (NW)       x = W/2, going west   MY and R0, R180 and MX
+=======  ===============  ===================  ==============================
+
+The bank command registers sit in the channels, next to the pins they drive.
+The spine carries the commands along the arm and the read chain back to its inner end.
+The east spine opens straight into the corner quadrant, 42 um below the concave corner.
+The north spine reaches it through the innermost channel of its lower row, which opens into the corner quadrant 16 to 32 um west of the concave corner.
+
+Notch
+-----
+
+Nothing is placed or routed in the notch.
+The floorplan has no rows there, a placement blockage covers it, and routing blockages cover it on every metal and cut layer.
+The routing blockages start 0.2 um inside the notch, and the pins on the notch edges stand 0.1 um back from the edge, because the router treats the die's notch as an obstruction and its end-of-line keep-out on M5 and M6 reaches 0.048 um.
+
+Pins
+----
+
+===================================  ====================================  =======  ======================
+Pins                                 Edge                                  Layer    Order
+===================================  ====================================  =======  ======================
+``probe_*``, ``rst_n``, ``build_*``  west edge of the corner quadrant      M4       south to north
+``bitmap_*``                         north-facing edge below the notch,    M5       west to east
+                                     from 2.16 um east of the corner
+``clk``                              east-facing notch edge, 2.16 um       M6
+                                     above the concave corner
+``scan_*``                           south edge of the corner quadrant     M5       west to east
+===================================  ====================================  =======  ======================
+
+Pins are 0.192 um apart (four tracks) and keep 2.16 um from the corners.
+On the west edge the probe, reset and build groups share the free length equally between them.
+Within a group, the control pins come first and then each bus in bit order, so ``probe_data[64k+63:64k]`` (key k) is a contiguous run.
+The scan pins are spread evenly along the south edge, with ``scan_in[i]`` beside ``scan_out[i]`` and ``scan_en`` in the middle.
+``flow/pins.py`` writes the full pin order, with positions, to ``build/layout/pin_order.tsv`` for the join engine.
+
+Power grid
+----------
+
+=====  ===========  ===================  ==================================================
+Layer  Direction    Width, pitch         Role
+=====  ===========  ===================  ==================================================
+M1/M2  horizontal   0.018 um, each row   rails along the cell rows
+M5     vertical     0.12 um, 5.4 um      straps over the rows and over every bank
+M8     horizontal   1.0 um, 10.8 um      straps
+M9     vertical     1.6 um, 21.6 um      straps, and the block's supply pins
+=====  ===========  ===================  ==================================================
+
+Each bank's M4 supply stripes reach the M5 straps run over it by M4-M5 vias.
+The M5 straps reach M8 through stacked vias, whose cuts are set 0.078 um apart so that V6 keeps its spacing, and M8 reaches M9 with cuts 0.114 um apart.
+Signals route on M2 to M7, so M8 and M9 carry the grid alone.
+
+Taps
+----
+
+Taps (``TAPCELL_ASAP7_75t_R``) are placed every 50 um in each row, offset by 25 um between neighbouring rows, and at both ends of every row piece.
+Because a cell shares each of its wells with a neighbouring row, no cell is more than 25 um from a tap along either well, inside the kit's 30 um.
+
+Scan chains
+-----------
+
+Every flop is replaced by its scan twin (``SDFHx*``, same size and threshold) after the floorplan, keeping its name.
+After global placement the flops are sorted into the three quadrants by where they lie, and the 16 chains are shared out in proportion to each quadrant's flops, at least one each.
+Each quadrant is cut into vertical strips of equal flop count, one per chain, and each chain runs up the west half of its strip and back down the east half.
+Both ends of every chain are then near the south edge, where its ``scan_in`` and ``scan_out`` pins are, so the scan ports meet their functional budget of 320 ps.
+Chains 0 upward take the north arm, then the corner, then the east arm.
+Because the flops keep only QN, each chain inverts between cells.

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Layout picture of alaotra_cf from a DEF, drawn with KLayout."""
+
+import argparse
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Layer, fill colour, frame colour, dither pattern
+STYLES = {
+    "floorplan": [
+        ("OUTLINE", 0x000000, 0xffffff, 1),
+        ("M4.OBS", 0x2c4a66, 0x9fd3ff, 0),
+        ("PLACEMENT_BLK", 0x553344, 0x885566, 5),
+        ("M5", 0x803030, 0x803030, 0),
+        ("M8", 0x604890, 0x604890, 0),
+        ("M9", 0xc0c040, 0xc0c040, 0),
+        ("M4.PIN", 0x40ff40, 0x40ff40, 0),
+        ("M5.PIN", 0x40ff40, 0x40ff40, 0),
+        ("M6.PIN", 0x40ffff, 0x40ffff, 0),
+    ],
+    "placed": [
+        ("OUTLINE", 0x000000, 0xffffff, 1),
+        ("M1", 0x406080, 0x406080, 0),
+        ("M4.OBS", 0x4a6f8a, 0x9fd3ff, 0),
+        ("PLACEMENT_BLK", 0x553344, 0x885566, 5),
+        ("M9", 0xc0c040, 0xc0c040, 0),
+        ("M4.PIN", 0x40ff40, 0x40ff40, 0),
+        ("M5.PIN", 0x40ff40, 0x40ff40, 0),
+        ("M6.PIN", 0x40ffff, 0x40ffff, 0),
+    ],
+    "routed": [
+        ("OUTLINE", 0x000000, 0xffffff, 1),
+        ("M2", 0x3050a0, 0x3050a0, 0),
+        ("M3", 0x30a050, 0x30a050, 0),
+        ("M4", 0xa0a030, 0xa0a030, 0),
+        ("M5", 0xa05030, 0xa05030, 0),
+        ("M6", 0xa030a0, 0xa030a0, 0),
+        ("M7", 0x30a0a0, 0x30a0a0, 0),
+        ("M4.OBS", 0x4a6f8a, 0x9fd3ff, 5),
+    ],
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--png", required=True)
+    parser.add_argument("--style", choices=sorted(STYLES), default="floorplan")
+    parser.add_argument("--width", type=int, default=1000)
+    args = parser.parse_args()
+
+    # Load the DEF with the technology, cell and bank LEFs
+    options = db.LoadLayoutOptions()
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.macro_resolution_mode = 1
+    view = lay.LayoutView()
+    view.load_layout(args.def_file, options, True)
+    view.max_hier()
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+
+    # Show only the layers of the chosen style
+    styles = {name: (fill, frame, dither) for name, fill, frame, dither in STYLES[args.style]}
+    shown = 0
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current().dup()
+        name = properties.source.split(" ")[0]
+        if name in styles:
+            fill, frame, dither = styles[name]
+            properties.visible = True
+            properties.fill_color = fill
+            properties.frame_color = frame
+            properties.dither_pattern = dither
+            shown += 1
+        else:
+            properties.visible = False
+        view.set_layer_properties(layer, properties)
+        layer.next()
+    if shown == 0:
+        sys.exit("layout_picture: none of the style's layers is in the layout")
+    markers = []
+
+    # Mark the signal pins, which are too small to see at this scale
+    layout = view.active_cellview().layout()
+    top = layout.top_cell()
+    marked = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if not (info.name or "").endswith(".PIN") or info.name.startswith("M9"):
+            continue
+        for shape in top.shapes(index).each():
+            marker = lay.Marker(view)
+            marker.set(shape.dbbox().enlarged(1.2, 1.2))
+            marker.color = 0x40ff40
+            marker.frame_color = 0x40ff40
+            marker.dither_pattern = 0
+            markers.append(marker)
+            marked += 1
+
+    # Keep the picture's shape to the die's
+    box = view.active_cellview().layout().top_cell().dbbox()
+    height = max(1, int(args.width * box.height() / box.width()))
+    view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
+    os.makedirs(os.path.dirname(os.path.abspath(args.png)), exist_ok=True)
+    view.save_image(args.png, args.width, height)
+    print(f"layout_picture: {args.png} ({args.width} x {height}, {shown} layers, {marked} pins marked)")
+
+
+if __name__ == "__main__":
+    main()
