@@ -2,10 +2,15 @@
 
 set rail_width 0.018
 
-# M5 straps over rows and banks
+# M5 straps over the rows
 set m5_width 0.12
 set m5_pitch 5.4
 set m5_offset 0.3
+
+# M5 straps over each bank, twice as dense, since each bank draws its 5 mA through its M4 stripes
+set bank_m5_width 0.12
+set bank_m5_pitch 2.7
+set bank_m5_offset 0.3
 
 # M8 straps
 set m8_width 1.0
