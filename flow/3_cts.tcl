@@ -48,12 +48,13 @@ proc driving_register {net} {
   return ""
 }
 
-# Hang each bank clock pin on its command registers' leaf net nearest to it, and put the registers of
-# each leaf behind a buffer, so that the bank is clocked ahead of the registers that drive its inputs.
-# This buys hold time at the bank's inputs in the fast corner, where its view asks for 50 ps.
+# Hang each bank clock pin on its command registers' leaf net nearest to it, and move all of the bank's
+# command registers behind one buffer on that leaf, so that the bank is clocked ahead of the registers
+# that drive its inputs. This buys hold time at the bank's inputs in the fast corner, where its view
+# asks for 50 ps.
 set dbu [$block getDefUnits]
-set lead_buffers 0
 set bank_leaves [dict create]
+set bank_leads [list]
 foreach entry $banks {
   lassign $entry inst original
   set registers [dict create]
@@ -87,31 +88,52 @@ foreach entry $banks {
   [$inst findITerm clk] connect $leaf
   dict set bank_leaves [$leaf getName] $leaf
 
-  # Put the command registers of each leaf behind one lead buffer
-  set groups [dict create]
+  # Put the lead buffer at the registers' centre, driving those on the leaf, then move the rest onto it
+  set on_leaf [list]
+  set x 0.0
+  set y 0.0
   dict for {name register} $registers {
-    dict lappend groups [[[$register findITerm CLK] getNet] getName] $register
-  }
-  dict for {net_name group} $groups {
-    set pins [list]
-    set x 0.0
-    set y 0.0
-    foreach register $group {
-      lappend pins [get_pins "[$register getName]/CLK"]
-      set box [$register getBBox]
-      set x [expr {$x + [$box xMin] / double($dbu)}]
-      set y [expr {$y + [$box yMin] / double($dbu)}]
+    if {[[$register findITerm CLK] getNet] eq $leaf} {
+      lappend on_leaf [get_pins "$name/CLK"]
     }
-    set count [llength $group]
-    insert_buffer -buffer_cell $sram_lead_buffer -load_pins $pins \
-      -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-      -buffer_name clkbuf_bank_lead -net_name clknet_bank_lead
-    incr lead_buffers
+    set box [$register getBBox]
+    set x [expr {$x + [$box xMin] / double($dbu)}]
+    set y [expr {$y + [$box yMin] / double($dbu)}]
   }
-  puts "clock tree: [$inst getName] on [$leaf getName], [dict size $registers] command registers\
-    behind [dict size $groups] lead buffers"
+  set count [dict size $registers]
+  set lead [insert_buffer -buffer_cell $sram_lead_buffer -load_pins $on_leaf \
+    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+    -buffer_name clkbuf_bank_lead -net_name clknet_bank_lead]
+  set lead_net [[[$block findInst [get_full_name $lead]] findITerm Y] getNet]
+  dict for {name register} $registers {
+    [$register findITerm CLK] connect $lead_net
+  }
+  lappend bank_leads [list $inst [get_full_name $lead] [dict keys $registers]]
+  puts "clock tree: [$inst getName] on [$leaf getName], its $count command registers behind [get_full_name $lead]"
 }
-puts "clock tree: $lead_buffers lead buffers in front of bank command registers"
+
+# Size each lead buffer for the lead that is aimed at in the fast corner
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach entry $bank_leads {
+  lassign $entry inst lead names
+  set bank_pin [get_pins "[$inst getName]/clk"]
+  set register_pins [get_pins [lmap name $names {string cat $name /CLK}]]
+  set best ""
+  foreach cell $sram_lead_buffers {
+    replace_cell [$block findInst $lead] $cell
+    set earliest [tcl::mathfunc::min {*}[lmap pin $register_pins {get_property $pin arrival_min_rise}]]
+    set lead_ps [expr {$earliest - [get_property $bank_pin arrival_min_rise]}]
+    set miss [expr {abs($lead_ps - $sram_clock_lead)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $cell $miss $lead_ps]
+    }
+  }
+  replace_cell [$block findInst $lead] [lindex $best 0]
+  puts [format "clock tree: %s leads by %.1f ps behind %s" [$inst getName] [lindex $best 2] [lindex $best 0]]
+}
 
 # Drive the leaves that carry a bank clock pin, which loads 25 fF, with the strongest tree buffer
 dict for {name net} $bank_leaves {
