@@ -2,6 +2,7 @@
 
 LAYOUT_DIR := $(BUILD)/layout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+# KLayout's Python module draws the pictures and streams the GDS
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -32,14 +33,15 @@ CTS_INPUTS := $(LAYOUT_DIR)/2_place.def $(LAYOUT_COMMON) flow/3_cts.tcl flow/set
 ROUTE_INPUTS := $(LAYOUT_DIR)/3_cts.def $(LAYOUT_COMMON) flow/4_route.tcl flow/settings/route.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/4_route.def $(LAYOUT_COMMON) flow/5_final.tcl flow/settings/route.tcl
 
-.PHONY: layout floorplan place cts route final layout-picture check-floorplan-case
+.PHONY: layout floorplan place cts route final gds layout-picture check-floorplan-case
 
-layout: final
+layout: final gds
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
 place: $(LAYOUT_DIR)/2_place.def
 cts: $(LAYOUT_DIR)/3_cts.def
 route: $(LAYOUT_DIR)/4_route.def
 final: $(LAYOUT_DIR)/5_final.def
+gds: $(LAYOUT_DIR)/$(TOP).gds
 
 # Floorplan: outline and banks from the netlist's area, pins, scan flops, taps and grid
 $(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
@@ -80,6 +82,12 @@ $(LAYOUT_DIR)/5_final.sha256: $(LAYOUT_DIR)/4_route.def FORCE
 $(LAYOUT_DIR)/5_final.def: $(LAYOUT_DIR)/5_final.sha256
 	$(call run_stage,5_final)
 
+# GDS from the final DEF and the kit's cell layouts; the banks have none and stay empty cells
+$(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/5_final.def flow/gds.py
+	$(PICTURE_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/5_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(LAYOUT_LEFS) --cell-gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--black-box fakeram_256x64 --gds $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+
 # Pictures of the floorplan and of the latest placement
 layout-picture: $(LAYOUT_DIR)/1_floorplan.def
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(LAYOUT_DIR)/1_floorplan.def --lef $(LAYOUT_LEFS) \
@@ -96,4 +104,4 @@ check-floorplan-case:
 # Hand-over to the top Makefile
 FLOW_CI_TARGETS := $(LAYOUT_DIR)/4_route.def
 FLOW_PLACED_DEF := $(LAYOUT_DIR)/2_place.def
-FLOW_SIGNOFF_TARGETS := $(LAYOUT_DIR)/5_final.def
+FLOW_SIGNOFF_TARGETS := $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/$(TOP).gds
