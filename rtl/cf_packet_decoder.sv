@@ -1,0 +1,349 @@
+// Build packet decoder
+
+module cf_packet_decoder
+  import cf_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     rst_n,
+
+  // Build port
+  input  logic                     build_valid,
+  input  logic [BUILD_W-1:0]       build_data,
+  input  logic [1:0]               build_kind,
+  input  logic [3:0]               build_keep,
+  output logic                     build_ready,
+
+  // Stream arbiter
+  input  logic                     build_open,
+  input  logic                     build_mode,
+  output logic                     build_offered,
+  output logic                     build_held,
+  output logic                     build_idle,
+
+  // Insert engine
+  output logic                     item_valid,
+  output logic                     item_is_pair,
+  output logic [KEY_W-1:0]         item_key,
+  output logic [IDX_W-1:0]         item_index,
+  output logic [FP_W-1:0]          item_fp,
+  input  logic                     item_ready,
+  input  logic                     engine_idle,
+  input  logic                     overflow,
+  input  logic [STASH_ENTRIES-1:0] stash_valid,
+  input  logic [1:0]               stored_count,
+  output logic                     clear,
+
+  // Clear sweep
+  output logic                     sweep_active,
+  output logic [ROW_W-1:0]         sweep_row,
+
+  // Shared status and configuration bus
+  output logic                     configured,
+  output logic                     pass_all,
+  output logic [KICK_W-1:0]        kick_limit,
+  output logic                     cfg_valid,
+  output logic [CFG_ADDR_W-1:0]    cfg_addr,
+  output logic [WORD_W-1:0]        cfg_data,
+
+  // Status packets to the packer
+  output logic                     status_valid,
+  output logic [WORD_W-1:0]        status_data,
+  output logic [TAG_W-1:0]         status_tag,
+  input  logic                     status_ready
+);
+
+  // Port register
+  logic               port_valid;
+  logic [BUILD_W-1:0] port_data;
+  logic [1:0]         port_kind;
+  logic [3:0]         port_keep;
+  logic               port_accept;
+  logic               port_next_valid;
+  logic               offered;
+
+  // Work register
+  logic               work_valid;
+  logic [BUILD_W-1:0] work_data;
+  logic [1:0]         work_kind;
+  logic [3:0]         work_mask;
+  logic               work_go;
+  logic               work_done;
+  logic               work_free;
+  logic               move;
+
+  // Item selection
+  logic [3:0]         pick;
+  logic [3:0]         mask_left;
+  logic               is_pair;
+  logic [KEY_W-1:0]   pick_key;
+  logic [PAIR_W-1:0]  pick_pair;
+  logic               pick_drop;
+  logic               item_free;
+  logic               item_step;
+  logic               item_sent;
+
+  // Command fields
+  logic [7:0]         opcode;
+  logic [7:0]         argument;
+  logic [TAG_W-1:0]   command_tag;
+  logic [WORD_W-1:0]  value;
+  logic               drained;
+  logic               command_go;
+  logic               known_opcode;
+  logic               argument_ok;
+  logic               start_sweep;
+  logic               error_step;
+
+  // Mode and counters
+  logic                     forced;
+  logic [ERROR_COUNT_W-1:0] error_count;
+  logic [ITEM_COUNT_W-1:0]  item_count;
+  logic [ITEM_COUNT_W:0]    item_sum;
+  logic [ITEM_COUNT_W-1:0]  item_count_next;
+  logic [3:0]               stash_used;
+
+  // Port transfer
+  assign port_accept = build_valid & build_ready;
+  assign port_next_valid = (port_accept & rst_n) | (port_valid & ~move);
+
+  // Keep the ready register low while the port register stays full, so a
+  // beat accepted at the next edge always has a place
+  always_ff @(posedge clk) begin
+    build_ready <= rst_n & build_open & ~port_next_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      offered <= 1'b0;
+    end else begin
+      port_valid <= port_next_valid;
+      offered <= build_valid & ~build_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_accept) begin
+      port_data <= build_data;
+      port_kind <= build_kind;
+      port_keep <= build_keep;
+    end
+  end
+
+  // Move the held beat into the work register
+  assign work_free = ~work_valid | work_done;
+  assign move = port_valid & work_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      work_valid <= 1'b0;
+    end else if (work_free) begin
+      work_valid <= port_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      work_data <= port_data;
+      work_kind <= port_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      work_mask <= (port_kind == KIND_KEYS) ? {2'b00, port_keep[1:0]} : port_keep;
+    end else if (item_step) begin
+      work_mask <= mask_left;
+    end
+  end
+
+  // Work only while the build side owns the filter and no sweep runs
+  assign work_go = work_valid & build_mode & ~sweep_active;
+
+  // Pick the lowest present key or pair
+  assign pick = work_mask & (~work_mask + 4'd1);
+  assign mask_left = work_mask & ~pick;
+  assign is_pair = (work_kind == KIND_PAIRS);
+
+  always_comb begin
+    pick_key = '0;
+    pick_pair = '0;
+    for (int j = 0; j < BUILD_KEYS; j++) begin
+      pick_key = pick_key | (work_data[KEY_W*j +: KEY_W] & {KEY_W{pick[j]}});
+    end
+    for (int j = 0; j < BUILD_PAIRS; j++) begin
+      pick_pair = pick_pair | (work_data[PAIR_W*j +: PAIR_W] & {PAIR_W{pick[j]}});
+    end
+  end
+
+  // Drop entries while unconfigured, and pairs with a zero fingerprint
+  assign pick_drop = ~configured | (is_pair & (pick_pair[IDX_W +: FP_W] == '0));
+
+  assign item_free = ~item_valid | item_ready;
+  assign item_step = work_go & ~work_kind[1] & (|work_mask) & (pick_drop | item_free);
+
+  // Item register to the insert engine
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      item_valid <= 1'b0;
+      item_sent <= 1'b0;
+    end else begin
+      item_valid <= (item_step & ~pick_drop) | (item_valid & ~item_ready);
+      item_sent <= item_valid & item_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_step & ~pick_drop) begin
+      item_is_pair <= is_pair;
+      item_key <= pick_key;
+      item_index <= pick_pair[IDX_W-1:0];
+      item_fp <= pick_pair[IDX_W +: FP_W];
+    end
+  end
+
+  // Command fields
+  assign opcode = work_data[7:0];
+  assign argument = work_data[15:8];
+  assign command_tag = work_data[23:16];
+  assign value = work_data[BUILD_W-1:WORD_W];
+
+  // Wait for every earlier entry, evictions included, before a command.
+  // item_sent covers an engine whose idle flag lags its item port by a cycle.
+  assign drained = ~item_valid & ~item_sent & engine_idle & ~status_valid;
+  assign command_go = work_go & (work_kind == KIND_COMMAND) & drained;
+
+  always_comb begin
+    known_opcode = 1'b1;
+    argument_ok = 1'b1;
+    case (opcode)
+      OP_WRITE_KEY_ROW: argument_ok = (argument < 8'(KEY_ROWS));
+      OP_WRITE_ALT_ROW: argument_ok = (argument < 8'(ALT_ROWS));
+      OP_COMMIT, OP_CLEAR, OP_KICK_LIMIT, OP_MODE, OP_SYNC: argument_ok = 1'b1;
+      default: known_opcode = 1'b0;
+    endcase
+  end
+
+  // Finish the work register
+  always_comb begin
+    case (work_kind)
+      KIND_KEYS, KIND_PAIRS: work_done = work_valid & ((work_mask == '0) | (item_step & (mask_left == '0)));
+      KIND_COMMAND: work_done = command_go;
+      default: work_done = work_go;
+    endcase
+  end
+
+  assign start_sweep = command_go & ((opcode == OP_COMMIT) | (opcode == OP_CLEAR));
+  assign error_step = (item_step & pick_drop) | (work_go & (work_kind == KIND_RESERVED)) | (command_go & ~(known_opcode & argument_ok));
+
+  // Configuration bus
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_valid <= 1'b0;
+    end else begin
+      cfg_valid <= command_go & argument_ok & ((opcode == OP_WRITE_KEY_ROW) | (opcode == OP_WRITE_ALT_ROW));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_go & (opcode == OP_WRITE_KEY_ROW)) begin
+      cfg_addr <= argument[CFG_ADDR_W-1:0];
+      cfg_data <= value;
+    end else if (command_go & (opcode == OP_WRITE_ALT_ROW)) begin
+      cfg_addr <= CFG_ALT_BASE + argument[CFG_ADDR_W-1:0];
+      cfg_data <= value;
+    end
+  end
+
+  // Configuration state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      configured <= 1'b0;
+      kick_limit <= KICK_W'(MAX_KICKS);
+      forced <= 1'b0;
+      pass_all <= 1'b0;
+    end else begin
+      if (command_go & argument_ok & ((opcode == OP_WRITE_KEY_ROW) | (opcode == OP_WRITE_ALT_ROW))) begin
+        configured <= 1'b0;
+      end else if (command_go & (opcode == OP_COMMIT)) begin
+        configured <= 1'b1;
+      end
+      if (command_go & (opcode == OP_KICK_LIMIT)) begin
+        kick_limit <= (value[KICK_W-1:0] > KICK_W'(MAX_KICKS)) ? KICK_W'(MAX_KICKS) : value[KICK_W-1:0];
+      end
+      if (command_go & (opcode == OP_MODE)) begin
+        forced <= value[0];
+      end
+      pass_all <= forced | overflow;
+    end
+  end
+
+  // Clear sweep over every row, started by reset, commit and clear
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_active <= 1'b1;
+      sweep_row <= '0;
+      clear <= 1'b1;
+    end else begin
+      if (start_sweep) begin
+        sweep_active <= 1'b1;
+      end else if (sweep_row == ROW_W'(ROWS - 1)) begin
+        sweep_active <= 1'b0;
+      end
+      if (sweep_active) begin
+        sweep_row <= sweep_row + 1'b1;
+      end
+      clear <= start_sweep;
+    end
+  end
+
+  // Counters
+  assign item_sum = {1'b0, item_count} + (ITEM_COUNT_W + 1)'(stored_count);
+  assign item_count_next = item_sum[ITEM_COUNT_W] ? '1 : item_sum[ITEM_COUNT_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_count <= '0;
+      item_count <= '0;
+    end else begin
+      if (error_step & ~(&error_count)) begin
+        error_count <= error_count + 1'b1;
+      end
+      item_count <= start_sweep ? '0 : item_count_next;
+    end
+  end
+
+  // Status packet
+  always_comb begin
+    stash_used = '0;
+    for (int s = 0; s < STASH_ENTRIES; s++) begin
+      stash_used = stash_used + 4'(stash_valid[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_valid <= 1'b0;
+    end else if (command_go & (opcode == OP_SYNC)) begin
+      status_valid <= 1'b1;
+    end else if (status_ready) begin
+      status_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_go & (opcode == OP_SYNC)) begin
+      status_tag <= command_tag;
+      status_data <= {4'd0, 4'(LANES), item_count_next, error_count, kick_limit, stash_used, 1'b0, forced, overflow, configured};
+    end
+  end
+
+  // Arbiter view
+  assign build_offered = offered;
+  assign build_held = (port_valid | work_valid) & ~build_mode;
+  assign build_idle = ~port_valid & ~work_valid & drained & ~sweep_active;
+
+endmodule
