@@ -65,6 +65,8 @@ For a fingerprint ``fp`` and the alternate matrix ``A`` (12 rows ``A[0]`` to ``A
 * ``alt[r] = parity(fp & A[r])`` for r = 0 to 11, and ``alt[12] = 1``,
 * the alternate bucket index is ``i2 = i1 ^ alt``.
 
+``alt`` is computed from the fingerprint after a zero has been replaced by one.
+
 Because ``alt[12]`` is always one, ``i1`` and ``i2`` differ in bit 12, and the two buckets of a key always lie in different arms and therefore in different banks.
 Since ``alt`` depends only on ``fp``, ``i1 = i2 ^ alt`` as well, so either bucket of an item gives the other.
 
@@ -125,8 +127,8 @@ Code    Command             Effect
 0x02    Write alternate     ``A[argument] = value[15:0]`` for argument 0 to 11; marks the filter unconfigured
 0x03    Commit              Starts the clear sweep and marks the filter configured
 0x04    Clear               Starts the clear sweep; the configured state is unchanged
-0x05    Set kick limit      Kick limit = ``value[7:0]``, where values above 128 give 128
-0x06    Set mode            Forced pass-all = ``value[0]``
+0x05    Set kick limit      Kick limit = ``value[7:0]``, where values above 128 give 128 and 0 sends a displaced item straight to the stash
+0x06    Set mode            Forced pass-all = ``value[0]``; the other bits are ignored
 0x07    Sync                Queues a status packet with the command's tag
 ======  ==================  =======================================================================================
 
@@ -142,13 +144,13 @@ Configuration state
 =====================  ===========  ============================================================================
 State                  After reset  Meaning
 =====================  ===========  ============================================================================
-Key matrix ``K``       unknown      29 rows of 64 bits
-Alternate ``A``        unknown      12 rows of 16 bits
+Key matrix ``K``       zero         29 rows of 64 bits
+Alternate ``A``        zero         12 rows of 16 bits
 Configured             0            Set by commit; cleared by any coefficient write
 Kick limit             128          Kicks an eviction walk may make before its item goes to the stash
 Forced pass-all        0            Every probe returns one while set
 Overflow               0            Set when an item finds the stash full; cleared by the clear sweep
-Stash                  empty        Eight entries of (fingerprint, bucket index); emptied by the clear sweep
+Stash                  empty        Eight entries of (fingerprint, bucket index); an entry stays until the clear sweep empties the stash
 Item count             0            Items stored since the last clear sweep (24 bits, saturating)
 Error count            0            Dropped entries and unknown commands since reset (16 bits, saturating)
 =====================  ===========  ============================================================================
@@ -195,6 +197,8 @@ An item that finds the stash full sets the overflow flag and is lost, and from t
 Which slot each item ends in, and which item is lost at overflow, depend on the eviction order and are not part of this interface.
 Until overflow every inserted item is stored, so every probe result is predictable.
 After it, every probe returns one.
+Once an eviction walk has run, whether overflow has happened can only be learnt from a status packet, so a checker reads the overflow flag from a sync's status packet before it predicts probe results.
+The stash count never falls between clears, and overflow is set only with all eight stash entries in use.
 The item count after overflow is implementation dependent.
 
 Probe stream
@@ -212,6 +216,7 @@ Each probe batch yields one or more bitmap words, in batch order, each with the 
 Bit j of a word, for j below ``bitmap_count``, is the result of the next key of the batch in order, and the bits above ``bitmap_count`` are zero.
 The last word of a batch has ``bitmap_last`` set.
 An empty batch yields exactly one word with ``bitmap_count`` = 0 and ``bitmap_last`` set.
+A batch whose bits have all left in earlier words when its last beat arrives also ends with such a word.
 A word never holds bits of two batches.
 
 Where a batch's bits are split into words is not part of this interface.
@@ -225,6 +230,7 @@ Ordering and conflicts
 
 The build and probe streams never use the filter at the same time.
 The stream arbiter gives the filter to one side for a whole batch, drains it, and switches only at a batch boundary.
+The probe side is drained when every accepted key's result has reached the bitmap packer, and the build side when the insert engine holds no item and has no bank access queued or in flight.
 When both sides wait, it alternates between them batch by batch, and when only one waits, that side keeps the filter.
 The order between the two streams is therefore free, and a join engine that needs a build to finish before probing must wait for the status packet of a sync command at the end of the build.
 
@@ -275,3 +281,4 @@ Insert rate, empty filter to 90% load              at least one key per two cycl
 =================================================  ==========================================================
 
 The latency bound holds for every key, including the first key of a word, and when the probe input pauses in mid-word.
+With fewer than four lanes it holds only while the source offers at most ``LANES`` keys a cycle on average, since faster input waits in the ingress.
