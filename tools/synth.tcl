@@ -20,6 +20,14 @@ foreach vt {RVT LVT SLVT} {
 lappend libs $lib_dir/fakeram_256x64.lib
 read_liberty $libs
 
+# Read the layers and cell outlines for the wire estimate
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef_dir/fakeram_256x64.lef
+
 # Bar the platform's weak cells, scan flops and spare clock gates
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
