@@ -43,3 +43,12 @@ detailed_route -output_drc $results/reports/4_route_drc.rpt -droute_end_iter $ro
 
 write_db $results/4_route.odb
 write_def $results/4_route.def
+
+# Time the routed wires and record what the gate holds against the pending list
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/4_route.spef
+read_spef $results/4_route.spef
+report_worst_slack -max
+report_worst_slack -min
+source $::env(LAYOUT_FLOW)/stage_summary.tcl
+write_stage_summary $results/reports/4_route_summary.txt $results/reports/4_route_drc.rpt

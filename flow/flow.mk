@@ -30,10 +30,12 @@ PLACE_INPUTS := $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_COMMON) flow/2_place.tcl 
 	flow/settings/place.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/2_place.def $(LAYOUT_COMMON) flow/3_cts.tcl flow/settings/place.tcl \
 	flow/settings/cts.tcl
-ROUTE_INPUTS := $(LAYOUT_DIR)/3_cts.def $(LAYOUT_COMMON) flow/4_route.tcl flow/settings/route.tcl
-FINAL_INPUTS := $(LAYOUT_DIR)/4_route.def $(LAYOUT_COMMON) flow/5_final.tcl flow/settings/route.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/3_cts.def $(LAYOUT_COMMON) flow/4_route.tcl flow/settings/route.tcl \
+	flow/stage_summary.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/4_route.def $(LAYOUT_COMMON) flow/5_final.tcl flow/settings/route.tcl \
+	flow/stage_summary.tcl
 
-.PHONY: layout floorplan place cts route final gds layout-picture check-floorplan-case
+.PHONY: layout floorplan place cts route final gds route-gate final-gate layout-picture check-floorplan-case
 
 layout: final gds
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
@@ -75,12 +77,19 @@ $(LAYOUT_DIR)/4_route.sha256: $(LAYOUT_DIR)/3_cts.def FORCE
 $(LAYOUT_DIR)/4_route.def: $(LAYOUT_DIR)/4_route.sha256
 	$(call run_stage,4_route)
 
+# Hold the routed design's slack and router violations against the pending list
+route-gate: $(LAYOUT_DIR)/4_route.def
+	python3 flow/stage_gate.py $(LAYOUT_DIR)/reports/4_route_summary.txt
+
 # Fill, extraction, reports and views
 $(LAYOUT_DIR)/5_final.sha256: $(LAYOUT_DIR)/4_route.def FORCE
 	$(call digest,$(FINAL_INPUTS))
 
 $(LAYOUT_DIR)/5_final.def: $(LAYOUT_DIR)/5_final.sha256
 	$(call run_stage,5_final)
+
+final-gate: $(LAYOUT_DIR)/5_final.def
+	python3 flow/stage_gate.py $(LAYOUT_DIR)/reports/5_final_summary.txt
 
 # GDS from the final DEF and the kit's cell layouts; the banks have none and stay empty cells
 $(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/5_final.def flow/gds.py
@@ -102,6 +111,6 @@ check-floorplan-case:
 	@grep "FAILED  every bank's pin edge faces" $(LAYOUT_DIR)/check_floorplan_case.log
 
 # Hand-over to the top Makefile
-FLOW_CI_TARGETS := $(LAYOUT_DIR)/4_route.def
+FLOW_CI_TARGETS := route-gate
 FLOW_PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 FLOW_SIGNOFF_TARGETS := $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/$(TOP).gds
