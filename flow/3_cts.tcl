@@ -175,6 +175,8 @@ report_tns -min
 report_clock_skew
 report_clock_latency
 source $::env(LAYOUT_FLOW)/bank_clock_report.tcl
+source $::env(LAYOUT_FLOW)/clock_report.tcl
+clock_report $results/reports/3_cts_clock_arrivals.txt
 report_checks -path_delay max -group_path_count 20 -format end > $results/reports/3_cts_setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $results/reports/3_cts_hold_ends.rpt
 report_design_area

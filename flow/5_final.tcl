@@ -27,6 +27,8 @@ report_clock_latency
 report_checks -path_delay max -group_path_count 50 -format end > $results/reports/5_final_setup_ends.rpt
 report_checks -path_delay min -group_path_count 50 -format end > $results/reports/5_final_hold_ends.rpt
 report_design_area
+source $::env(LAYOUT_FLOW)/clock_report.tcl
+clock_report $results/reports/5_final_clock_arrivals.txt
 source $::env(LAYOUT_FLOW)/stage_summary.tcl
 write_stage_summary $results/reports/5_final_summary.txt ""
 

@@ -27,13 +27,13 @@ LAYOUT_COMMON := flow/flow.mk flow/load.tcl flow/parasitics.tcl flow/settings/fl
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/1_floorplan.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl flow/settings/pdn.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_COMMON) flow/2_place.tcl flow/scan_stitch.tcl \
-	flow/settings/place.tcl
+	flow/settings/place.tcl flow/flow_constraints.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/2_place.def $(LAYOUT_COMMON) flow/3_cts.tcl flow/settings/place.tcl \
-	flow/settings/cts.tcl
+	flow/settings/cts.tcl flow/bank_clock_report.tcl flow/clock_report.tcl flow/flow_constraints.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/3_cts.def $(LAYOUT_COMMON) flow/4_route.tcl flow/settings/route.tcl \
 	flow/stage_summary.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/4_route.def $(LAYOUT_COMMON) flow/5_final.tcl flow/settings/route.tcl \
-	flow/stage_summary.tcl
+	flow/stage_summary.tcl flow/clock_report.tcl
 
 .PHONY: layout floorplan place cts route final gds route-gate final-gate layout-picture check-floorplan-case
 
