@@ -1,0 +1,341 @@
+# Clock arrival report
+
+# Fails on a missed skew or insertion target (exit 1) and on anything it cannot read or time (exit 2).
+# Seen failing on tests/cases/clock_skewed.def (make check-clock-case): 370.9 ps of skew against 60.
+proc fail {message} {
+  puts "clock_report: ERROR: $message"
+  exit 2
+}
+
+proc need_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "environment variable $name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    fail "missing file $path"
+  }
+  return $path
+}
+
+# Turn any error of the run into a failure of its own
+try {
+
+  # Take the inputs from the environment
+  set platform [need_env PLATFORM_DIR]
+  set def_file [need_file [need_env CLOCK_DEF]]
+  set sdc_file [need_file [need_env CLOCK_SDC]]
+  set corner [need_env CLOCK_CORNER]
+  set report_file [need_env CLOCK_REPORT]
+  set spef_file ""
+  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    set spef_file [need_file $::env(CLOCK_SPEF)]
+  }
+  if {$corner ni {SS FF}} {
+    fail "CLOCK_CORNER is $corner, not SS or FF"
+  }
+  set sram_master fakeram_256x64
+  if {[info exists ::env(LAYOUT_THREADS)]} {
+    set_thread_count $::env(LAYOUT_THREADS)
+  }
+
+  # Targets from the specification's budgets, in ps
+  set skew_target 60.0
+  set insertion_target 380.0
+  set port_window 30.0
+
+  # Read the technology, the cells and the bank macro
+  suppress_message STA 1212
+  read_lef [need_file $platform/lef/asap7_tech_1x_201209.lef]
+  foreach vt {R L SL} {
+    read_lef [need_file $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  read_lef [need_file $platform/lef/${sram_master}.lef]
+
+  # Read the one corner's cell views; the bank has a typical view only
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122 SEQ 220123} {
+      set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]
+      if {[llength $found] != 1} {
+        fail "expected one Liberty file for $group $vt $corner, found [llength $found]"
+      }
+      read_liberty [lindex $found 0]
+    }
+  }
+  read_liberty [need_file $platform/lib/NLDM/${sram_master}.lib]
+  read_def $def_file
+
+  # Time the built tree with the functional constraints
+  set ::clock_tree_built 1
+  source $sdc_file
+  set_propagated_clock [all_clocks]
+  if {$spef_file ne ""} {
+    read_spef $spef_file
+    set parasitics "SPEF [file tail $spef_file]"
+  } else {
+    source [need_file $platform/setRC.tcl]
+    # Estimate clock wires on M5, as the layout flow does
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
+
+  # Check that the time unit is the ps that the targets use
+  with_output_to_variable units {report_units}
+  if {![regexp {time\s+1ps} $units]} {
+    fail "time unit is not 1ps: $units"
+  }
+
+  # Read an arrival, refusing anything that is not a finite number
+  proc arrival {pin property} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e5} {
+      fail "no $property at [get_full_name $pin] (read '$value')"
+    }
+    return $value
+  }
+
+  # Parse the timer's report of the rising clock edge's early and late arrival at a pin or port
+  proc reported_arrival {object} {
+    with_output_to_variable text [list report_arrival -digits 3 $object]
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      fail "report_arrival of [get_full_name $object] not parsed: $text"
+    }
+    list $early $late
+  }
+
+  # Check an arrival against the timer's own report
+  proc cross_check {pin early late} {
+    lassign [reported_arrival $pin] reported_early reported_late
+    if {abs($reported_early - $early) > 0.01 || abs($reported_late - $late) > 0.01} {
+      fail "report_arrival of [get_full_name $pin] gives $reported_early:$reported_late, the pin property $early:$late"
+    }
+  }
+
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set die [$block getDieArea]
+  set half_width [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+  set half_height [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+
+  # Place a pin in the L by its instance's centre
+  proc group_of {pin} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} {
+      fail "no placed instance for [get_full_name $pin]"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    if {$y >= $::half_height} {
+      if {$x >= $::half_width} {
+        return notch
+      }
+      return north
+    }
+    if {$x >= $::half_width} {
+      return east
+    }
+    return corner
+  }
+
+  # Sort the register clock pins into SRAMs and flops; clock gates drive a clock and are no sinks
+  set clock_port [get_ports clk]
+  lassign [reported_arrival $clock_port] port_early port_late
+  set sram_pins [list]
+  set flop_pins [list]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell ref_name] eq $sram_master} {
+      continue
+    }
+    set drives_clock 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set drives_clock 1
+      }
+    }
+    if {!$drives_clock} {
+      lappend flop_pins $pin
+    }
+  }
+  foreach cell [get_cells -filter "ref_name == $sram_master"] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == clk"]
+    if {[llength $pin] != 1} {
+      fail "no clk pin on [get_full_name $cell]"
+    }
+    lappend sram_pins $pin
+  }
+  if {[llength $flop_pins] == 0} {
+    fail "no flop clock pins found"
+  }
+  if {[llength $sram_pins] == 0} {
+    fail "no $sram_master clock pins found"
+  }
+
+  # Read both arrivals at every sink, counted from the clock port
+  set rows [list]
+  foreach {kind pins} [list sram $sram_pins flop $flop_pins] {
+    foreach pin $pins {
+      set early [arrival $pin arrival_min_rise]
+      set late [arrival $pin arrival_max_rise]
+      lappend rows [list $kind [group_of $pin] [get_full_name $pin] \
+        [expr {$early - $port_early}] [expr {$late - $port_late}]]
+    }
+  }
+
+  # Compare the earliest and latest sinks with the timer's report
+  set by_late [lsort -real -index 4 $rows]
+  foreach row [list [lindex $by_late 0] [lindex $by_late end]] {
+    set pin [get_pins [lindex $row 2]]
+    cross_check $pin [arrival $pin arrival_min_rise] [arrival $pin arrival_max_rise]
+  }
+
+  proc stats {values} {
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
+  }
+
+  set out [open $report_file w]
+  proc say {line} {
+    puts $line
+    puts $::out $line
+  }
+
+  say "clock report of [file tail $def_file] at $corner, parasitics $parasitics"
+  say "arrivals in ps from the clk port, late unless named; SRAM internal clock latency taken as 0 ps (none in its view)"
+  say ""
+
+  # List every SRAM clock pin
+  say [format "%-44s %-7s %9s %9s" "SRAM clock pin" group early late]
+  foreach row [lsort -index 2 -dictionary $rows] {
+    lassign $row kind group name early late
+    if {$kind eq "sram"} {
+      say [format "%-44s %-7s %9.1f %9.1f" $name $group $early $late]
+    }
+  }
+  say ""
+
+  # Summarise the flops by group
+  say [format "%-16s %6s %9s %9s %9s" group sinks min mean max]
+  set lates [dict create]
+  foreach row $rows {
+    lassign $row kind group name early late
+    dict lappend lates "$kind $group" $late
+  }
+  foreach key [lsort [dict keys $lates]] {
+    set values [dict get $lates $key]
+    lassign [stats $values] low mean high
+    say [format "%-16s %6d %9.1f %9.1f %9.1f" $key [llength $values] $low $mean $high]
+  }
+  if {[dict exists $lates "flop notch"]} {
+    say "note: [llength [dict get $lates {flop notch}]] flops lie in the notch quadrant"
+  }
+  say ""
+
+  # Judge skew over every sink and the insertion delay
+  set all_late [lmap row $rows {lindex $row 4}]
+  lassign [stats $all_late] low mean high
+  set skew [expr {$high - $low}]
+  set earliest [lindex $by_late 0 2]
+  set latest [lindex $by_late end 2]
+  set failed 0
+  set verdict [expr {$skew <= $skew_target ? "met" : "MISSED"}]
+  if {$verdict ne "met"} {
+    set failed 1
+  }
+  say [format "skew (estimate)   %7.1f ps  target %5.1f  %s  (earliest %s, latest %s)" \
+    $skew $skew_target $verdict $earliest $latest]
+  set verdict [expr {$high <= $insertion_target ? "met" : "MISSED"}]
+  if {$verdict ne "met"} {
+    set failed 1
+  }
+  say [format "insertion delay   %7.1f ps  target %5.1f  %s" $high $insertion_target $verdict]
+  say ""
+
+  # Compare the port registers with the mean arrival of the flops, midway between early and late as the port
+  # budgets count it
+  set middle [dict create]
+  foreach row $rows {
+    lassign $row kind group name early late
+    if {$kind eq "flop"} {
+      dict set middle $name [expr {($early + $late) / 2.0}]
+    }
+  }
+  lassign [stats [dict values $middle]] low flop_mean high
+  set scan_ports [get_ports -quiet {clk scan_en scan_in* scan_out*}]
+  set inputs [list]
+  foreach port [all_inputs] {
+    if {[lsearch -exact [lmap p $scan_ports {get_full_name $p}] [get_full_name $port]] < 0} {
+      lappend inputs $port
+    }
+  }
+  set outputs [list]
+  foreach port [all_outputs] {
+    if {[lsearch -exact [lmap p $scan_ports {get_full_name $p}] [get_full_name $port]] < 0} {
+      lappend outputs $port
+    }
+  }
+  set port_registers [dict create]
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+    dict set port_registers [get_full_name $cell] input
+  }
+  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
+    dict set port_registers [get_full_name $cell] output
+  }
+  if {[dict size $port_registers] == 0} {
+    fail "no port registers found"
+  }
+  set offsets [list]
+  dict for {name side} $port_registers {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin] != 1 || ![dict exists $middle [get_full_name $pin]]} {
+      fail "port register $name has no flop clock pin among the sinks"
+    }
+    lappend offsets [list $name $side [expr {[dict get $middle [get_full_name $pin]] - $flop_mean}]]
+  }
+  set outside 0
+  foreach entry $offsets {
+    if {abs([lindex $entry 2]) > $port_window} {
+      incr outside
+    }
+  }
+  set ranked [lsort -real -decreasing -index 0 [lmap entry $offsets {list [expr {abs([lindex $entry 2])}] {*}$entry}]]
+  say [format "port registers    %d, mean flop arrival %.1f ps, %d beyond %.0f ps of it (not judged here)" \
+    [dict size $port_registers] $flop_mean $outside $port_window]
+  say [format "%-44s %-7s %9s" "furthest port registers" side offset]
+  foreach entry [lrange $ranked 0 9] {
+    lassign $entry magnitude name side offset
+    say [format "%-44s %-7s %+9.1f" $name $side $offset]
+  }
+  puts $out ""
+  puts $out "every port register"
+  foreach entry [lsort -index 1 -dictionary $ranked] {
+    lassign $entry magnitude name side offset
+    puts $out [format "%-44s %-7s %+9.1f" $name $side $offset]
+  }
+
+  # Write every sink to the report file only
+  puts $out ""
+  puts $out "every sink"
+  foreach row [lsort -index 2 -dictionary $rows] {
+    puts $out [format "%-5s %-7s %-44s %9.1f %9.1f" {*}$row]
+  }
+  close $out
+
+} on error {message} {
+  fail $message
+}
+
+if {$failed} {
+  puts "clock_report: FAIL: target missed, see $report_file"
+  exit 1
+}
+puts "clock_report: PASS"
+exit 0
