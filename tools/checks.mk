@@ -1,0 +1,134 @@
+# Own checks: reset from unknown state, scan shift and clock report, each with the bad input that it must fail
+
+CHECKS_DIR := $(BUILD)/checks
+LAYOUT_DIR ?= $(BUILD)/layout
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_TIMEOUT ?= 900
+
+# Cell models: the kit's RVT files, and run-time copies renamed for the LVT and SLVT cells, which have none
+KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+VT_CELL_MODELS := $(foreach vt,LVT SLVT,$(foreach file,$(notdir $(KIT_CELL_MODELS)),\
+	$(CHECKS_DIR)/cells/$(subst RVT,$(vt),$(file))))
+CHECK_CELL_LIBRARIES := $(foreach file,$(KIT_CELL_MODELS) $(VT_CELL_MODELS),-v $(file))
+CHECK_SIM := $(SIM) sim --seed 1 -nospecify --timescale 1ns/1ps
+
+$(VT_CELL_MODELS): $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@for file in $(KIT_CELL_MODELS); do \
+		for vt in L SL; do \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(CHECKS_DIR)/cells/$$(basename $$file | sed "s/RVT/$${vt}VT/"); \
+		done; \
+	done
+
+.PHONY: checks check-cases check-reset check-reset-rtl check-reset-netlist check-reset-case \
+	check-scan check-scan-case check-clock check-clock-case
+
+checks: check-reset check-scan check-clock
+check-cases: check-reset-case check-scan-case check-clock-case
+
+# Reset from unknown state: $(1) run name, $(2) design files, $(3) plusargs
+RESET_DIR := $(CHECKS_DIR)/reset
+define reset_run
+	@mkdir -p $(RESET_DIR)
+	@echo "reset check $(1)"
+	@if timeout $(CHECK_TIMEOUT) $(CHECK_SIM) --top reset_x_tb $(CHECK_CELL_LIBRARIES) $(2) tests/reset_x_tb.sv $(3) \
+		> $(RESET_DIR)/$(1).log 2>&1 && [ "$$(tail -n 1 $(RESET_DIR)/$(1).log)" = "RESET X PASS" ]; then \
+		grep "rose" $(RESET_DIR)/$(1).log; echo "  passed"; \
+	else \
+		grep -m 20 "ERROR\|FAIL\|error" $(RESET_DIR)/$(1).log; echo "  FAILED, see $(RESET_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl: $(VT_CELL_MODELS)
+	$(call reset_run,rtl,$(RTL_FILES) $(MACRO_MODELS),)
+	$(call reset_run,rtl_x_data,$(RTL_FILES) $(MACRO_MODELS),+x_data)
+
+check-reset-netlist: $(RESET_NETLIST) $(VT_CELL_MODELS)
+	$(call reset_run,netlist,$(RESET_NETLIST) $(MACRO_MODELS),)
+	$(call reset_run,netlist_x_data,$(RESET_NETLIST) $(MACRO_MODELS),+x_data)
+
+# Show that the reset check fails on RTL whose probe_ready register has lost its reset
+RESET_CASE_DIR := $(CHECKS_DIR)/reset_case
+check-reset-case: $(VT_CELL_MODELS)
+	@rm -rf $(RESET_CASE_DIR) && mkdir -p $(RESET_CASE_DIR)
+	@cp --parents $(RTL_FILES) $(RESET_CASE_DIR)
+	patch -d $(RESET_CASE_DIR) -p1 --no-backup-if-mismatch < tests/cases/reset_x_ready_without_reset.patch
+	@echo "reset check on $(RESET_CASE_DIR), which must fail"
+	@if timeout $(CHECK_TIMEOUT) $(CHECK_SIM) --top reset_x_tb $(CHECK_CELL_LIBRARIES) \
+		$(addprefix $(RESET_CASE_DIR)/,$(RTL_FILES)) $(MACRO_MODELS) tests/reset_x_tb.sv > $(RESET_CASE_DIR)/run.log 2>&1; then \
+		echo "the reset check passed RTL without the ready reset"; exit 1; fi
+	@grep -m 3 "unknown control output\|not both low" $(RESET_CASE_DIR)/run.log
+	@tail -n 1 $(RESET_CASE_DIR)/run.log | grep "RESET X FAIL"
+
+# Scan shift on a layout netlist, by default the placed one, with the stitch's own listing of the chains
+SCAN_DEF ?= $(LAYOUT_DIR)/2_place.def
+SCAN_LISTING ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_DIR := $(CHECKS_DIR)/scan/$(basename $(notdir $(SCAN_DEF)))
+SCAN_SIM = $(CHECK_SIM) --top scan_shift_tb $(CHECK_CELL_LIBRARIES) -v tb/fakeram_256x64.v +incdir+$(SCAN_DIR)
+
+$(SCAN_DIR)/netlist.v: $(SCAN_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$@ NETLIST_PLACES=$(SCAN_DIR)/places.txt \
+		$(PNR) -exit scripts/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 \
+		|| { tail -n 20 $(SCAN_DIR)/write_netlist.log; rm -f $@; exit 1; }
+
+$(SCAN_DIR)/scan_chains.svh: $(SCAN_DIR)/netlist.v $(SCAN_LISTING) scripts/scan_shift_sim.py
+	python3 scripts/scan_shift_sim.py prepare --netlist $< --places $(SCAN_DIR)/places.txt \
+		--listing $(SCAN_LISTING) --table $(SCAN_DIR)/chains.txt --header $@
+
+check-scan: $(SCAN_DIR)/scan_chains.svh $(VT_CELL_MODELS)
+	@echo "scan shift on $(SCAN_DIR)/netlist.v"
+	@timeout $(CHECK_TIMEOUT) $(SCAN_SIM) $(SCAN_DIR)/netlist.v tests/scan_shift_tb.sv > $(SCAN_DIR)/shift.log 2>&1; \
+		status=$$?; python3 scripts/scan_shift_sim.py judge --table $(SCAN_DIR)/chains.txt --log $(SCAN_DIR)/shift.log \
+		&& [ $$status = 0 ]
+
+# Show that the scan check fails on the same netlist with one flop's scan input re-tied past its neighbour
+check-scan-case: $(SCAN_DIR)/scan_chains.svh $(VT_CELL_MODELS)
+	python3 tests/cases/break_scan_chain.py --netlist $(SCAN_DIR)/netlist.v --chain 5 --out $(SCAN_DIR)/broken.v
+	@echo "scan shift on $(SCAN_DIR)/broken.v, which must fail"
+	@if timeout $(CHECK_TIMEOUT) $(SCAN_SIM) $(SCAN_DIR)/broken.v tests/scan_shift_tb.sv > $(SCAN_DIR)/broken.log 2>&1; then \
+		echo "the simulator passed the broken chain"; exit 1; fi
+	@if python3 scripts/scan_shift_sim.py judge --table $(SCAN_DIR)/chains.txt --log $(SCAN_DIR)/broken.log; then \
+		echo "the judge passed the broken chain"; exit 1; fi
+	@if python3 scripts/scan_shift_sim.py prepare --netlist $(SCAN_DIR)/broken.v --places $(SCAN_DIR)/places.txt \
+		--listing $(SCAN_LISTING) --table $(SCAN_DIR)/broken_chains.txt --header $(SCAN_DIR)/broken.svh; then \
+		echo "the trace passed the broken chain"; exit 1; fi
+
+# Clock report after the tree (placement estimate) and after routing (extracted), at the slow and fast corners
+CLOCK_DIR := $(CHECKS_DIR)/clock
+CLOCK_LAYOUT_DIR ?= $(LAYOUT_DIR)
+CLOCK_RUNS := 3_cts:SS 3_cts:FF 5_final:SS 5_final:FF
+
+# Report one stage at one corner: $(1) DEF, $(2) SPEF or nothing, $(3) corner, $(4) SDC, $(5) report name
+define clock_run
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(TOOL_THREADS) CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$(3) \
+		CLOCK_SDC=$(4) CLOCK_REPORT=$(CLOCK_DIR)/$(5).rpt \
+		timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$(5).log 2>&1
+endef
+
+check-clock: $(CLOCK_LAYOUT_DIR)/3_cts.def $(CLOCK_LAYOUT_DIR)/5_final.def
+	@mkdir -p $(CLOCK_DIR)
+	@failed=0; \
+	for run in $(CLOCK_RUNS); do \
+		stage=$${run%%:*}; corner=$${run##*:}; spef=""; \
+		if [ $$stage = 5_final ]; then spef=$(CLOCK_LAYOUT_DIR)/5_final.spef; fi; \
+		echo "clock report of $$stage at $$corner"; \
+		if $(call clock_run,$(CLOCK_LAYOUT_DIR)/$$stage.def,$$spef,$$corner,$(FUNC_SDC),$${stage}_$$corner); then :; \
+		else failed=1; fi; \
+		grep "^skew\|^insertion\|^port registers\|^clock_report" $(CLOCK_DIR)/$${stage}_$$corner.log \
+			|| tail -n 5 $(CLOCK_DIR)/$${stage}_$$corner.log; \
+	done; \
+	[ $$failed = 0 ]
+
+# Show that the clock report fails on a small design with one flop behind twelve buffers
+check-clock-case:
+	@mkdir -p $(CLOCK_DIR)
+	@echo "clock report of tests/cases/clock_skewed.def, which must fail"
+	@if $(call clock_run,tests/cases/clock_skewed.def,,SS,tests/cases/clock_skewed.sdc,case); then \
+		echo "the clock report passed the skewed case"; exit 1; fi
+	@grep "^skew.*MISSED" $(CLOCK_DIR)/case.log
