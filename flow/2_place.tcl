@@ -44,6 +44,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format end \
   > $results/reports/2_place_setup_ends.rpt
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 \
   > $results/reports/2_place_setup_worst.rpt
+report_checks -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -format json \
+  > $results/reports/2_place_paths.json
 report_design_area
 
 write_db $results/2_place.odb

@@ -27,7 +27,7 @@ LAYOUT_COMMON := flow/flow.mk flow/load.tcl flow/parasitics.tcl flow/settings/fl
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/1_floorplan.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl flow/settings/pdn.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_COMMON) flow/2_place.tcl flow/scan_stitch.tcl \
-	flow/settings/place.tcl flow/flow_constraints.tcl
+	flow/settings/place.tcl flow/flow_constraints.tcl flow/paths_by_unit.py
 CTS_INPUTS := $(LAYOUT_DIR)/2_place.def $(LAYOUT_COMMON) flow/3_cts.tcl flow/settings/place.tcl \
 	flow/settings/cts.tcl flow/bank_clock_report.tcl flow/clock_report.tcl flow/flow_constraints.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/3_cts.def $(LAYOUT_COMMON) flow/4_route.tcl flow/settings/route.tcl \
@@ -62,6 +62,7 @@ $(LAYOUT_DIR)/2_place.sha256: $(LAYOUT_DIR)/1_floorplan.def FORCE
 
 $(LAYOUT_DIR)/2_place.def: $(LAYOUT_DIR)/2_place.sha256
 	$(call run_stage,2_place)
+	python3 flow/paths_by_unit.py $(LAYOUT_DIR)/reports/2_place_paths.json > $(LAYOUT_DIR)/reports/2_place_paths_by_unit.txt
 
 # Clock tree, with the bank clock pins hung on the register tree, and repair
 $(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_place.def FORCE
