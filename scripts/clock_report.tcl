@@ -178,6 +178,7 @@ try {
 
   # Read both arrivals at every sink, counted from the clock port
   set rows [list]
+  set sampled 0
   foreach {kind pins} [list sram $sram_pins flop $flop_pins] {
     foreach pin $pins {
       set early [arrival $pin arrival_min_rise]
@@ -187,9 +188,15 @@ try {
     }
   }
 
-  # Compare the earliest and latest sinks with the timer's report
+  # Compare the earliest and latest sinks, every SRAM and every 50th flop with the timer's report
   set by_late [lsort -real -index 4 $rows]
-  foreach row [list [lindex $by_late 0] [lindex $by_late end]] {
+  set checked [list [lindex $by_late 0] [lindex $by_late end]]
+  foreach row $rows {
+    if {[lindex $row 0] eq "sram" || [incr sampled] % 50 == 0} {
+      lappend checked $row
+    }
+  }
+  foreach row $checked {
     set pin [get_pins [lindex $row 2]]
     cross_check $pin [arrival $pin arrival_min_rise] [arrival $pin arrival_max_rise]
   }
