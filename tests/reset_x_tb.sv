@@ -143,11 +143,11 @@ module reset_x_tb;
     apply_reset(1);
     wait_ready();
 
-    // Reset again in the middle of the clear sweep
+    // Reset once more, and again 100 edges into the clear sweep that follows
     repeat (20) @(negedge clk);
+    $display("single-edge reset, and another 100 edges into its clear sweep");
     apply_reset(1);
     repeat (100) @(negedge clk);
-    $display("single-edge reset during the clear sweep");
     apply_reset(1);
     wait_ready();
     repeat (50) @(negedge clk);
