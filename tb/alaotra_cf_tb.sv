@@ -1,0 +1,1942 @@
+// Alaotra-CF top-level testbench
+
+`timescale 1ns/1ps
+
+module alaotra_cf_tb;
+  import cf_tb_pkg::*;
+
+  localparam int LATENCY_BOUND = 13;
+  localparam int READY_RISE_BOUND = 300;
+  localparam int SWEEP_EDGES = 250;
+  localparam int POWER_UP_GRACE = 2;
+  localparam int MAX_FAILURES = 5;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         probe_valid;
+  wire          probe_ready;
+  logic [255:0] probe_data;
+  logic [3:0]   probe_keep;
+  logic         probe_last;
+  logic [7:0]   probe_tag;
+  logic         build_valid;
+  wire          build_ready;
+  logic [127:0] build_data;
+  logic [1:0]   build_kind;
+  logic [3:0]   build_keep;
+  logic         build_last;
+  wire          bitmap_valid;
+  logic         bitmap_ready;
+  wire [63:0]   bitmap_data;
+  wire          bitmap_status;
+  wire          bitmap_last;
+  wire [7:0]    bitmap_tag;
+  wire [6:0]    bitmap_count;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  wire [15:0]   scan_out;
+
+  alaotra_cf dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .probe_valid  (probe_valid),
+    .probe_ready  (probe_ready),
+    .probe_data   (probe_data),
+    .probe_keep   (probe_keep),
+    .probe_last   (probe_last),
+    .probe_tag    (probe_tag),
+    .build_valid  (build_valid),
+    .build_ready  (build_ready),
+    .build_data   (build_data),
+    .build_kind   (build_kind),
+    .build_keep   (build_keep),
+    .build_last   (build_last),
+    .bitmap_valid (bitmap_valid),
+    .bitmap_ready (bitmap_ready),
+    .bitmap_data  (bitmap_data),
+    .bitmap_status(bitmap_status),
+    .bitmap_last  (bitmap_last),
+    .bitmap_tag   (bitmap_tag),
+    .bitmap_count (bitmap_count),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Run settings
+  real       period_ns;
+  string     test_name;
+  int        seed;
+  cf_random  rng;
+  cf_random  noise;
+  cf_model   model;
+  cf_source  source;
+  longint    edge_count;
+  longint    watchdog_edges;
+  int        failures;
+  string     first_failure;
+
+  // Reset tracking
+  bit        reset_seen;
+  bit        in_reset;
+  bit        awaiting_rise;
+  longint    reset_edge;
+  longint    release_edge;
+  longint    rise_edge;
+  int        reset_grace;
+  int        reset_hold;
+  int        resets_done;
+
+  // Batches in the order their first beats were accepted
+  stream_unit units[$];
+  int         model_index;
+  stream_unit open_probe;
+  stream_unit open_build;
+  stream_unit last_build_unit;
+  bit         tie_neutral;
+  int         ties;
+
+  // Probe source
+  probe_beat_t probe_current;
+  bit          probe_offering;
+  bit          probe_offer_first;
+  bit          probe_mid_batch;
+  bit          probe_wait_set;
+  int          probe_wait;
+  int          probe_idle_percent;
+  longint      probe_pending_since;
+
+  // Build source
+  build_beat_t build_current;
+  bit          build_offering;
+  bit          build_offer_first;
+  bit          build_mid_batch;
+  bit          build_wait_set;
+  int          build_wait;
+  int          build_idle_percent;
+  longint      build_pending_since;
+
+  // Bitmap sink
+  int          ready_mode;
+  int          ready_percent;
+  int          ready_low_left;
+
+  // Port rules in force
+  bit          probe_blocked;
+  bit          build_blocked;
+  bit          sweep_watch;
+  stream_unit  sweep_unit;
+  int          sweep_syncs;
+  int          sweep_run;
+  int          sweep_best;
+  longint      sweep_edge;
+  bit          bitmap_stalled;
+  bit [63:0]   held_data;
+  bit [7:0]    held_tag;
+  bit [6:0]    held_count;
+  bit          held_status;
+  bit          held_last;
+
+  // Results and measurements
+  bit [63:0]   status_data[$];
+  bit [7:0]    status_tag[$];
+  longint      status_edge[$];
+  longint      checked_bits;
+  string       deferred_bits[$];
+  int          deferred_epoch[$];
+  longint      unchecked_bits;
+  longint      words_seen;
+  longint      max_latency;
+  bit          latency_enforced;
+  longint      probe_keys_accepted;
+  longint      first_probe_edge;
+  longint      last_probe_edge;
+  longint      window_keys;
+  int          window_delay;
+  int          window_length;
+  bit          build_offer_armed;
+  longint      last_probe_start;
+  longint      last_build_start;
+  longint      build_first_offer_edge;
+
+  // Clock from +period_ns
+  initial begin
+    clk = 1'b0;
+    period_ns = 0.714;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  // ------------------------------------------------------------------
+  // Failure reporting
+  // ------------------------------------------------------------------
+
+  function automatic void fail(string why);
+    failures++;
+    if (failures == 1)
+      first_failure = why;
+    $display("ERROR at edge %0d: %s", edge_count + 1, why);
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL %s", first_failure);
+      $finish;
+    end
+  endfunction
+
+  function automatic void stop(string why);
+    fail(why);
+    $display("BENCH FAIL %s", first_failure);
+    $finish;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // One clock cycle: look at the outputs, drive the inputs, account
+  // for the transfers at the coming edge
+  // ------------------------------------------------------------------
+
+  event cycle_done;
+
+  always @(negedge clk) begin
+    observe();
+    drive();
+    account();
+    if (edge_count >= watchdog_edges)
+      stop($sformatf("watchdog: run longer than %0d edges", watchdog_edges));
+    if (model.problem != "")
+      stop({"bench: ", model.problem});
+    ->cycle_done;
+  end
+
+  // Tests advance one cycle at a time, after the cycle's checks
+  task automatic step();
+    @(cycle_done);
+  endtask
+
+  task automatic run_cycles(int count);
+    repeat (count)
+      step();
+  endtask
+
+  function automatic bit judging();
+    return reset_seen && (edge_count >= reset_edge + reset_grace);
+  endfunction
+
+  // Check what the DUT shows after the last edge
+  function automatic void observe();
+    if (!judging()) begin
+      bitmap_stalled = 0;
+      return;
+    end
+
+    // Control outputs are never unknown once reset has acted
+    if ($isunknown({probe_ready, build_ready, bitmap_valid}))
+      fail("unknown value on probe_ready, build_ready or bitmap_valid");
+    if (bitmap_valid === 1'b1 &&
+        $isunknown({bitmap_data, bitmap_status, bitmap_last, bitmap_tag, bitmap_count}))
+      fail("unknown value on the bitmap stream while bitmap_valid is high");
+
+    // Reset: readies and bitmap_valid low from edge R until the readies rise
+    if (in_reset || awaiting_rise) begin
+      if (bitmap_valid !== 1'b0)
+        fail("bitmap_valid high during reset or the sweep after it");
+      if (in_reset) begin
+        if (probe_ready !== 1'b0 || build_ready !== 1'b0)
+          fail($sformatf("ready high %0d edges after reset edge R", edge_count - reset_edge));
+      end else if (probe_ready === 1'b1 || build_ready === 1'b1) begin
+        if (probe_ready !== build_ready)
+          fail("probe_ready and build_ready did not rise together after reset");
+        if (edge_count - release_edge > READY_RISE_BOUND)
+          fail($sformatf("readies rose %0d edges after reset release", edge_count - release_edge));
+        if (edge_count - release_edge < SWEEP_EDGES)
+          fail($sformatf("readies rose %0d edges after reset release, before a full sweep",
+                         edge_count - release_edge));
+        awaiting_rise = 0;
+        rise_edge = edge_count;
+        $display("[%0d] readies rose %0d edges after reset release", edge_count,
+                 edge_count - release_edge);
+      end else if (edge_count - release_edge > READY_RISE_BOUND) begin
+        stop($sformatf("readies still low %0d edges after reset release", READY_RISE_BOUND));
+      end
+    end
+
+    // A stalled word stays as it is
+    if (bitmap_stalled) begin
+      if (bitmap_valid !== 1'b1 || bitmap_data !== held_data || bitmap_tag !== held_tag ||
+          bitmap_count !== held_count || bitmap_status !== held_status || bitmap_last !== held_last)
+        fail("bitmap word changed or withdrawn while bitmap_ready was low");
+    end
+
+    // The active side stops at its last beat while the other side waits
+    if (probe_blocked && probe_ready !== 1'b0)
+      fail("probe_ready high after a probe batch ended while a build batch was waiting");
+    if (build_blocked && build_ready !== 1'b0)
+      fail("build_ready high after a build batch ended while a probe batch was waiting");
+
+    // The clear sweep keeps both readies low
+    if (sweep_watch) begin
+      if (probe_ready === 1'b0 && build_ready === 1'b0)
+        sweep_run++;
+      else
+        sweep_run = 0;
+      if (sweep_run > sweep_best)
+        sweep_best = sweep_run;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Sources and sink
+  // ------------------------------------------------------------------
+
+  function automatic void drive();
+    bit probe_now_ready;
+    bit build_now_ready;
+
+    probe_now_ready = (probe_ready === 1'b1);
+    build_now_ready = (build_ready === 1'b1);
+
+    if (reset_hold > 0) begin
+      rst_n = 1'b0;
+      reset_hold--;
+    end else begin
+      rst_n = 1'b1;
+    end
+
+    // Bitmap sink
+    if (ready_low_left > 0) begin
+      bitmap_ready = 1'b0;
+      ready_low_left--;
+    end else begin
+      case (ready_mode)
+        READY_RANDOM:
+          bitmap_ready = noise.chance(ready_percent);
+        READY_BURSTS: begin
+          bitmap_ready = 1'b1;
+          if (noise.chance(1)) begin
+            ready_low_left = 50 + noise.below(750);
+            bitmap_ready = 1'b0;
+          end
+        end
+        default:
+          bitmap_ready = 1'b1;
+      endcase
+    end
+
+    // Build source first, so that the probe source sees its choice
+    if (!build_offering && source.build_queue.size() > 0) begin
+      if (!build_wait_set) begin
+        build_wait = source.build_queue[0].gap;
+        if (build_idle_percent > 0 && noise.chance(build_idle_percent))
+          build_wait += 1 + noise.below(4);
+        build_wait_set = 1;
+      end
+      if (build_wait > 0) begin
+        build_wait--;
+      end else if (!(!build_mid_batch && probe_offering && probe_offer_first && probe_now_ready &&
+                     build_now_ready)) begin
+        build_offering = 1;
+        build_current = source.build_queue[0];
+        build_offer_first = !build_mid_batch;
+        build_pending_since = edge_count + 1;
+        if (build_offer_armed && build_current.kind == KIND_KEYS) begin
+          build_offer_armed = 0;
+          build_first_offer_edge = edge_count + 1;
+        end
+      end
+    end
+    build_valid = build_offering;
+    if (build_offering) begin
+      build_data = build_current.data;
+      build_kind = build_current.kind;
+      build_keep = build_current.keep;
+      build_last = build_current.last;
+    end else begin
+      build_data = {noise.next64(), noise.next64()};
+      build_kind = 2'(noise.below(4));
+      build_keep = 4'(noise.below(16));
+      build_last = noise.chance(50);
+    end
+
+    // Probe source
+    if (!probe_offering && source.probe_queue.size() > 0) begin
+      if (!probe_wait_set) begin
+        probe_wait = source.probe_queue[0].gap;
+        if (probe_idle_percent > 0 && noise.chance(probe_idle_percent))
+          probe_wait += 1 + noise.below(4);
+        probe_wait_set = 1;
+      end
+      if (probe_wait > 0) begin
+        probe_wait--;
+      end else if (!(!probe_mid_batch && build_offering && build_offer_first && build_now_ready &&
+                     probe_now_ready)) begin
+        probe_offering = 1;
+        probe_current = source.probe_queue[0];
+        probe_offer_first = !probe_mid_batch;
+        probe_pending_since = edge_count + 1;
+      end
+    end
+    probe_valid = probe_offering;
+    if (probe_offering) begin
+      probe_data = probe_current.data;
+      probe_keep = probe_current.keep;
+      probe_last = probe_current.last;
+      probe_tag = probe_current.tag;
+    end else begin
+      probe_data = {noise.next64(), noise.next64(), noise.next64(), noise.next64()};
+      probe_keep = 4'(noise.below(16));
+      probe_last = noise.chance(50);
+      probe_tag = 8'(noise.below(256));
+    end
+
+    scan_en = 1'b0;
+    scan_in = '0;
+  endfunction
+
+  function automatic void flush_sources();
+    source.probe_queue.delete();
+    source.build_queue.delete();
+    probe_offering = 0;
+    build_offering = 0;
+    probe_wait_set = 0;
+    build_wait_set = 0;
+    probe_mid_batch = 0;
+    build_mid_batch = 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Transfers at the coming edge
+  // ------------------------------------------------------------------
+
+  function automatic void account();
+    longint t;
+    bit     probe_fire;
+    bit     build_fire;
+    bit     bitmap_fire;
+    bit     probe_new;
+    bit     build_new;
+
+    t = edge_count + 1;
+    probe_fire = probe_valid && (probe_ready === 1'b1);
+    build_fire = build_valid && (build_ready === 1'b1);
+    bitmap_fire = (bitmap_valid === 1'b1) && bitmap_ready;
+
+    // A word transferred at edge R is a normal transfer
+    if (judging() && bitmap_fire)
+      check_bitmap(t);
+    bitmap_stalled = (bitmap_valid === 1'b1) && !bitmap_ready && rst_n;
+    held_data = bitmap_data;
+    held_tag = bitmap_tag;
+    held_count = bitmap_count;
+    held_status = bitmap_status;
+    held_last = bitmap_last;
+
+    // Reset: beats at edge R are discarded, and so is all in flight
+    if (!rst_n) begin
+      if (!in_reset) begin
+        reset_edge = t;
+        reset_seen = 1;
+        resets_done++;
+        discard_all();
+        flush_sources();
+        $display("[%0d] reset edge R", t);
+      end
+      in_reset = 1;
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 0;
+      awaiting_rise = 1;
+      release_edge = t;
+    end
+
+    // Port rules for the stream arbiter
+    if (probe_fire && probe_current.last && build_offering && !build_fire && build_offer_first &&
+        build_pending_since <= t - 1)
+      probe_blocked = 1;
+    if (build_fire && build_current.last && probe_offering && !probe_fire && probe_offer_first &&
+        probe_pending_since <= t - 1)
+      build_blocked = 1;
+    if (build_fire)
+      probe_blocked = 0;
+    if (probe_fire)
+      build_blocked = 0;
+
+    // Probe beat
+    probe_new = 0;
+    if (probe_fire) begin
+      probe_new = (open_probe == null);
+      accept_probe(probe_current, t);
+      probe_offering = 0;
+      probe_wait_set = 0;
+      probe_mid_batch = !probe_current.last;
+      void'(source.probe_queue.pop_front());
+    end
+
+    // Build beat
+    build_new = 0;
+    if (build_fire) begin
+      build_new = (open_build == null);
+      accept_build(build_current, t);
+      if (!sweep_watch && build_current.kind == KIND_COMMAND &&
+          (build_current.data[7:0] == OP_COMMIT || build_current.data[7:0] == OP_CLEAR)) begin
+        sweep_watch = 1;
+        sweep_run = 0;
+        sweep_best = 0;
+        sweep_edge = t;
+        sweep_unit = last_build_unit;
+        sweep_syncs = 0;
+        foreach (sweep_unit.beats[i])
+          if (sweep_unit.beats[i].kind == KIND_COMMAND && sweep_unit.beats[i].data[7:0] == OP_SYNC)
+            sweep_syncs++;
+      end
+      build_offering = 0;
+      build_wait_set = 0;
+      build_mid_batch = !build_current.last;
+      void'(source.build_queue.pop_front());
+    end
+
+    // Two batches started at one edge: order free
+    if (probe_new && build_new) begin
+      stream_unit p;
+      p = units[units.size() - 2];
+      if (!p.is_probe)
+        stop("bench: tie bookkeeping");
+      p.tied = 1;
+      p.tie_neutral = tie_neutral;
+      ties++;
+    end
+
+    advance_model();
+  endfunction
+
+  function automatic void discard_all();
+    units.delete();
+    model_index = 0;
+    open_probe = null;
+    open_build = null;
+    model.reset_state();
+    probe_blocked = 0;
+    build_blocked = 0;
+    sweep_watch = 0;
+    bitmap_stalled = 0;
+    deferred_bits.delete();
+    deferred_epoch.delete();
+  endfunction
+
+  function automatic void accept_probe(probe_beat_t beat, longint t);
+    if (open_probe == null) begin
+      open_probe = new(1, t, beat.tag);
+      units.push_back(open_probe);
+      last_probe_start = t;
+    end
+    for (int k = 0; k < 4; k++)
+      if (beat.keep[k]) begin
+        open_probe.keys.push_back(beat.data[64*k +: 64]);
+        open_probe.key_edge.push_back(t);
+        probe_keys_accepted++;
+        if (first_probe_edge < 0)
+          first_probe_edge = t;
+        last_probe_edge = t;
+        if (t >= first_probe_edge + window_delay && t < first_probe_edge + window_delay + window_length)
+          window_keys++;
+      end
+    if (beat.last) begin
+      open_probe.closed = 1;
+      open_probe = null;
+    end
+  endfunction
+
+  function automatic void accept_build(build_beat_t beat, longint t);
+    if (open_build == null) begin
+      last_build_unit = new(0, t, 8'd0);
+      open_build = last_build_unit;
+      units.push_back(open_build);
+      last_build_start = t;
+    end
+    open_build.beats.push_back(beat);
+    if (beat.last) begin
+      open_build.closed = 1;
+      open_build = null;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reference model, applied in batch order
+  // ------------------------------------------------------------------
+
+  function automatic void apply_unit(stream_unit u);
+    while (u.applied < u.beats.size()) begin
+      model.apply_beat(u.beats[u.applied], u.statuses);
+      u.applied++;
+      if (model.problem != "")
+        stop({"bench: ", model.problem});
+    end
+  endfunction
+
+  function automatic void advance_model();
+    while (model_index < units.size()) begin
+      stream_unit u;
+      u = units[model_index];
+      if (u.is_probe) begin
+        while (u.evaluated < u.keys.size()) begin
+          int p;
+          p = model.predict(u.keys[u.evaluated]);
+          if (u.tied && !u.tie_neutral)
+            p = PRED_ANY;
+          u.prediction.push_back(p);
+          u.key_epoch.push_back(model.epoch);
+          u.evaluated++;
+        end
+        if (u.tied && model_index + 1 < units.size())
+          apply_unit(units[model_index + 1]);
+        if (!u.closed)
+          break;
+      end else begin
+        apply_unit(u);
+        if (!u.closed)
+          break;
+      end
+      model_index++;
+    end
+    while (units.size() > 0 && model_index > 0 && units[0].output_done()) begin
+      void'(units.pop_front());
+      model_index--;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Bitmap stream
+  // ------------------------------------------------------------------
+
+  // A sweep must have run before any output that follows its command in stream order
+  function automatic void sweep_check(stream_unit u, int status_index);
+    bit after;
+    if (!sweep_watch)
+      return;
+    if (u == sweep_unit)
+      after = !u.is_probe && status_index >= sweep_syncs;
+    else
+      after = u.start_edge > sweep_unit.start_edge;
+    if (after) begin
+      if (sweep_best < SWEEP_EDGES)
+        fail($sformatf("both readies low for only %0d edges in a row after the commit or clear at edge %0d",
+                       sweep_best, sweep_edge));
+      sweep_watch = 0;
+    end
+  endfunction
+
+  function automatic void check_bitmap(longint t);
+    int         head;
+    stream_unit u;
+    int         count;
+
+    words_seen++;
+    head = -1;
+    for (int i = 0; i < units.size() && head < 0; i++)
+      if (!units[i].output_done())
+        head = i;
+    if (head < 0) begin
+      fail($sformatf("bitmap transfer (status %0d, tag %0d, count %0d) with nothing outstanding",
+                     bitmap_status, bitmap_tag, bitmap_count));
+      return;
+    end
+    u = units[head];
+
+    // Status packet
+    if (bitmap_status) begin
+      stream_unit b;
+      status_expect_t wanted;
+      string why;
+      b = null;
+      if (!u.is_probe)
+        b = u;
+      else if (u.tied && head + 1 < units.size() && !units[head + 1].is_probe)
+        b = units[head + 1];
+      if (b == null) begin
+        fail($sformatf("status packet ahead of the words of probe batch tag %0d", u.tag));
+        return;
+      end
+      if (b.statuses_sent >= b.statuses.size()) begin
+        fail($sformatf("status packet tag %0d with no sync outstanding", bitmap_tag));
+        return;
+      end
+      wanted = b.statuses[b.statuses_sent];
+      sweep_check(b, b.statuses_sent);
+      b.statuses_sent++;
+      if (bitmap_last !== 1'b1 || bitmap_count !== 7'd0)
+        fail("status packet without bitmap_last or with a nonzero bitmap_count");
+      if (bitmap_tag !== wanted.tag)
+        fail($sformatf("status packet tag %0d, expected %0d", bitmap_tag, wanted.tag));
+      why = model.check_status(wanted, bitmap_data);
+      if (why != "")
+        fail($sformatf("status packet tag %0d (%h): %s", bitmap_tag, bitmap_data, why));
+
+      // Bits that only an overflow could have set are settled by this packet
+      if (bitmap_data[1]) begin
+        unchecked_bits += deferred_bits.size();
+        deferred_bits.delete();
+        deferred_epoch.delete();
+      end else begin
+        while (deferred_bits.size() > 0) begin
+          if (deferred_epoch[0] == wanted.epoch)
+            fail({deferred_bits[0], ", and no overflow by the next status packet"});
+          else
+            unchecked_bits++;
+          void'(deferred_bits.pop_front());
+          void'(deferred_epoch.pop_front());
+        end
+      end
+      status_data.push_back(bitmap_data);
+      status_tag.push_back(bitmap_tag);
+      status_edge.push_back(t);
+      return;
+    end
+
+    // Result word
+    if (!u.is_probe) begin
+      fail($sformatf("probe word tag %0d ahead of an earlier build batch or its status packet",
+                     bitmap_tag));
+      return;
+    end
+    sweep_check(u, 0);
+    count = int'(bitmap_count);
+    if (bitmap_tag !== u.tag)
+      fail($sformatf("word tag %0d, expected %0d", bitmap_tag, u.tag));
+    if (count > 64) begin
+      fail($sformatf("bitmap_count %0d", count));
+      return;
+    end
+    if (count < 64 && (bitmap_data >> count) != 0)
+      fail($sformatf("bits above bitmap_count %0d are set: %h", count, bitmap_data));
+    if (u.delivered + count > u.keys.size()) begin
+      fail($sformatf("word of %0d bits for batch tag %0d, which has only %0d keys left",
+                     count, u.tag, u.keys.size() - u.delivered));
+      return;
+    end
+    if (u.delivered + count > u.evaluated)
+      stop("bench: result word for keys the model has not reached");
+    for (int j = 0; j < count; j++) begin
+      int     index;
+      int     p;
+      longint latency;
+      index = u.delivered + j;
+      p = u.prediction[index];
+      latency = t - u.key_edge[index];
+      if (latency > max_latency)
+        max_latency = latency;
+      if (latency_enforced && latency > LATENCY_BOUND)
+        fail($sformatf("key %0d of batch tag %0d accepted at edge %0d left at edge %0d (%0d edges)",
+                       index, u.tag, u.key_edge[index], t, latency));
+      if (p == PRED_ANY) begin
+        unchecked_bits++;
+      end else if (p == PRED_ZERO_UNLESS_OVERFLOW) begin
+        checked_bits++;
+        if (bitmap_data[j]) begin
+          deferred_bits.push_back($sformatf("batch tag %0d key %0d (%h, accepted at edge %0d): bit 1",
+                                            u.tag, index, u.keys[index], u.key_edge[index]));
+          deferred_epoch.push_back(u.key_epoch[index]);
+        end
+      end else begin
+        checked_bits++;
+        if (int'(bitmap_data[j]) != p)
+          fail($sformatf("batch tag %0d key %0d (%h, accepted at edge %0d): bit %0d, expected %0d",
+                         u.tag, index, u.keys[index], u.key_edge[index], bitmap_data[j], p));
+      end
+    end
+    u.delivered += count;
+    if (bitmap_last) begin
+      if (!u.closed || u.delivered != u.keys.size())
+        fail($sformatf("bitmap_last on batch tag %0d after %0d of %0d keys%s", u.tag, u.delivered,
+                       u.keys.size(), u.closed ? "" : " (batch still open)"));
+      u.finished = 1;
+    end else if (count == 0) begin
+      fail($sformatf("word with no bits that is not the last of batch tag %0d", u.tag));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Stimulus helpers
+  // ------------------------------------------------------------------
+
+  function automatic bit quiet();
+    return source.probe_queue.size() == 0 && source.build_queue.size() == 0 && !probe_offering &&
+           !build_offering && units.size() == 0 && open_probe == null && open_build == null;
+  endfunction
+
+  task automatic wait_quiet(int limit = 400000);
+    longint deadline;
+    deadline = edge_count + limit;
+    while (!quiet()) begin
+      step();
+      if (edge_count > deadline)
+        stop($sformatf("traffic not finished after %0d edges (%0d batches outstanding)", limit,
+                       units.size()));
+    end
+  endtask
+
+  // Send a sync on its own and wait for its packet
+  task automatic sync_wait(output bit [63:0] data, input int limit = 400000);
+    build_beat_t batch[$];
+    bit [7:0]    tag;
+    int          seen;
+    longint      deadline;
+    bit          found;
+
+    tag = source.next_sync_tag;
+    source.next_sync_tag++;
+    seen = status_data.size();
+    batch.push_back(source.command_beat(OP_SYNC, 8'd0, rng.next64(), tag));
+    source.push_build_batch(batch);
+    deadline = edge_count + limit;
+    found = 0;
+    while (!found) begin
+      step();
+      for (int i = seen; i < status_data.size(); i++)
+        if (status_tag[i] == tag) begin
+          found = 1;
+          data = status_data[i];
+        end
+      if (!found && edge_count > deadline)
+        stop($sformatf("no status packet for sync tag %0d after %0d edges", tag, limit));
+    end
+  endtask
+
+  // Wait for the packet of a sync that is already queued
+  task automatic wait_status(input bit [7:0] tag, input int seen, output bit [63:0] data,
+                             output longint at_edge, input int limit = 400000);
+    longint deadline;
+    bit     found;
+    deadline = edge_count + limit;
+    found = 0;
+    while (!found) begin
+      step();
+      for (int i = seen; i < status_data.size(); i++)
+        if (status_tag[i] == tag && !found) begin
+          found = 1;
+          data = status_data[i];
+          at_edge = status_edge[i];
+        end
+      if (!found && edge_count > deadline)
+        stop($sformatf("no status packet for sync tag %0d after %0d edges", tag, limit));
+    end
+  endtask
+
+  function automatic void show_status(string label, bit [63:0] d);
+    $display("[%0d] %s: configured %0d overflow %0d forced %0d stash %0d kick %0d errors %0d items %0d lanes %0d",
+             edge_count, label, d[0], d[1], d[2], d[7:4], d[15:8], d[31:16], d[55:32], d[59:56]);
+  endfunction
+
+  function automatic void expect_field(string what, int seen, int expected);
+    if (seen != expected)
+      fail($sformatf("%s %0d, expected %0d", what, seen, expected));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Reset and configuration
+  // ------------------------------------------------------------------
+
+  // Hold rst_n low for a number of edges and return once edge R is past
+  task automatic assert_reset(int edges);
+    int resets_before;
+    resets_before = resets_done;
+    reset_hold = edges;
+    while (resets_done == resets_before)
+      step();
+  endtask
+
+  task automatic wait_ready_rise();
+    longint deadline;
+    deadline = edge_count + 2000;
+    while (in_reset || awaiting_rise) begin
+      step();
+      if (edge_count > deadline)
+        stop("readies never rose after reset");
+    end
+  endtask
+
+  task automatic power_up();
+    reset_grace = POWER_UP_GRACE;
+    assert_reset(16);
+    reset_grace = 0;
+    wait_ready_rise();
+  endtask
+
+  task automatic configure(bit alt_zero = 0);
+    build_beat_t beats[$];
+    bit [63:0]   d;
+    source.coefficient_beats(beats, alt_zero);
+    beats.push_back(source.command_beat(OP_COMMIT, 8'd0, rng.next64(), 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    show_status("configured", d);
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------
+
+  // Sustained random probes on a loaded filter
+  task automatic test_workload();
+    bit [63:0] members[$];
+    bit [63:0] probes[$];
+    bit [63:0] d;
+    real       rate;
+
+    power_up();
+    configure();
+    source.fresh_keys(4096, members);
+    source.push_keys(members, 128);
+    sync_wait(d);
+    show_status("loaded", d);
+
+    $display("[%0d] sustained probes", edge_count);
+    for (int b = 0; b < 80; b++) begin
+      probes.delete();
+      for (int i = 0; i < 256; i++)
+        probes.push_back(rng.chance(50) ? members[rng.below(members.size())] : source.fresh_key());
+      source.push_probe_batch(probes, 0);
+    end
+    first_probe_edge = -1;
+    probe_keys_accepted = 0;
+    window_keys = 0;
+    window_delay = 200;
+    window_length = 4000;
+    wait_quiet();
+    if (last_probe_edge < first_probe_edge + window_delay + window_length)
+      fail("probe traffic ended before the end of the measuring window");
+    rate = 100.0 * real'(window_keys) / (real'(window_length) * real'(model.lanes));
+    $display("[%0d] %0d keys accepted in %0d edges at %0d lanes", edge_count, window_keys,
+             window_length, model.lanes);
+    $display("FIGURE probe_rate_pct %0.1f", rate);
+    if (rate < 80.0)
+      fail($sformatf("sustained probe rate %0.1f%% of peak, below 80%%", rate));
+  endtask
+
+  // Empty filter to 90% load
+  task automatic test_fill();
+    bit [63:0] keys[$];
+    bit [63:0] probes[$];
+    bit [63:0] d;
+    bit [7:0]  tag;
+    int        seen;
+    longint    status_at;
+    real       rate;
+    int        count;
+
+    power_up();
+    configure();
+    count = (SLOTS * 9 + 9) / 10;
+    source.fresh_keys(count, keys);
+    tag = source.next_sync_tag;
+    source.next_sync_tag++;
+    seen = status_data.size();
+    build_offer_armed = 1;
+    source.push_keys(keys, 256, 1, tag);
+    $display("[%0d] filling with %0d keys", edge_count, count);
+    wait_status(tag, seen, d, status_at);
+    show_status("filled", d);
+    rate = 100.0 * real'(count) / real'(status_at - build_first_offer_edge);
+    $display("[%0d] %0d keys from edge %0d to the status packet at edge %0d", edge_count, count,
+             build_first_offer_edge, status_at);
+    $display("FIGURE insert_rate_pct %0.1f", rate);
+    if (rate < 50.0)
+      fail($sformatf("insert rate %0.1f keys per 100 cycles, below 50", rate));
+
+    $display("[%0d] probing inserted and fresh keys", edge_count);
+    for (int i = 0; i < 2048; i++) begin
+      probes.push_back(keys[rng.below(keys.size())]);
+      probes.push_back(source.fresh_key());
+    end
+    source.push_probes(probes, 128, 0);
+    wait_quiet();
+  endtask
+
+  task automatic test_latency();
+    bit [63:0] members[$];
+    bit [63:0] keys[$];
+    int        recent[$];
+    bit [63:0] d;
+
+    power_up();
+    configure();
+    source.fresh_keys(1024, members);
+    source.push_keys(members, 64);
+    sync_wait(d);
+
+    latency_enforced = 1;
+    max_latency = 0;
+
+    $display("[%0d] full rate, conflict-free", edge_count);
+    source.conflict_free_keys(4096, keys, recent);
+    source.push_probes(keys, 256, 0);
+    wait_quiet();
+    $display("[%0d] largest latency so far %0d", edge_count, max_latency);
+
+    $display("[%0d] paused in mid-word", edge_count);
+    for (int b = 0; b < 60; b++) begin
+      keys.delete();
+      source.conflict_free_keys(1 + rng.below(150), keys, recent);
+      source.push_probe_batch(keys, 1, 40, 30);
+    end
+    wait_quiet();
+
+    $display("[%0d] single keys with long pauses", edge_count);
+    for (int b = 0; b < 20; b++) begin
+      keys.delete();
+      source.conflict_free_keys(1 + rng.below(8), keys, recent);
+      source.push_probe_batch(keys, 1, 90, 25);
+    end
+    wait_quiet();
+
+    $display("FIGURE conflict_free_latency_cycles %0d", max_latency);
+    latency_enforced = 0;
+  endtask
+
+  task automatic probe_and_wait(bit [63:0] keys[$], int extra_fresh);
+    bit [63:0] all[$];
+    all = keys;
+    repeat (extra_fresh)
+      all.push_back(source.fresh_key());
+    source.push_probes(all, 96, 1);
+    wait_quiet();
+  endtask
+
+  // Coefficient reload, commit, merge, clear, mode and kick limit
+  task automatic test_reconfig();
+    bit [63:0]   first_keys[$];
+    bit [63:0]   second_keys[$];
+    bit [63:0]   merged[$];
+    bit [63:0]   keys[$];
+    bit [63:0]   d;
+    build_beat_t beats[$];
+    int          limits[6];
+    int          expected_limits[6];
+
+    power_up();
+    configure();
+
+    $display("[%0d] build under the first coefficients", edge_count);
+    source.fresh_keys(300, first_keys);
+    source.push_keys(first_keys, 16);
+    sync_wait(d);
+    probe_and_wait(first_keys, 300);
+
+    $display("[%0d] partial coefficient load", edge_count);
+    beats.delete();
+    source.coefficient_beats(beats, 0, 0, 9);
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("configured during a partial load", int'(d[0]), 0);
+    probe_and_wait(first_keys, 300);
+    source.fresh_keys(5, keys);
+    source.push_keys(keys, 8);
+    source.push_merge(keys, 1);
+    sync_wait(d);
+    show_status("keys and pairs dropped while unconfigured", d);
+    probe_and_wait(keys, 50);
+
+    $display("[%0d] finish the load and commit", edge_count);
+    beats.delete();
+    source.coefficient_beats(beats, 0, 10, 40);
+    beats.push_back(source.command_beat(OP_COMMIT, 8'd0, rng.next64(), 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    show_status("committed", d);
+    probe_and_wait(first_keys, 300);
+    source.fresh_keys(300, second_keys);
+    source.push_keys(second_keys, 32);
+    sync_wait(d);
+    keys = first_keys;
+    foreach (second_keys[i])
+      keys.push_back(second_keys[i]);
+    probe_and_wait(keys, 300);
+
+    $display("[%0d] merge pairs", edge_count);
+    source.fresh_keys(200, merged);
+    source.push_merge(merged, 3);
+    sync_wait(d);
+    show_status("merged", d);
+    probe_and_wait(merged, 200);
+
+    $display("[%0d] clear keeps the configuration", edge_count);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_CLEAR, 8'd0, rng.next64(), 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("configured after clear", int'(d[0]), 1);
+    probe_and_wait(keys, 100);
+    probe_and_wait(merged, 0);
+
+    $display("[%0d] kick limit values", edge_count);
+    limits = '{200, 255, 129, 7, 0, 128};
+    expected_limits = '{128, 128, 128, 7, 0, 128};
+    foreach (limits[i]) begin
+      beats.delete();
+      beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'(rng.below(256)),
+                                   (rng.next64() & ~64'hFF) | 64'(limits[i]), 8'd0));
+      source.push_build_batch(beats);
+      sync_wait(d);
+      expect_field("kick limit", int'(d[15:8]), expected_limits[i]);
+    end
+
+    $display("[%0d] forced pass-all, merge from a filter that overflowed", edge_count);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_MODE, 8'd0, (rng.next64() & ~64'd1) | 64'd1, 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("forced pass-all", int'(d[2]), 1);
+    probe_and_wait(keys, 200);
+    source.fresh_keys(150, merged);
+    source.push_merge(merged, 0);
+    sync_wait(d);
+    probe_and_wait(merged, 200);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_MODE, 8'd0, rng.next64() & ~64'd1, 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("forced pass-all", int'(d[2]), 0);
+    probe_and_wait(merged, 300);
+
+    $display("[%0d] clear and commit while unconfigured", edge_count);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_WRITE_ALT, 8'd3, rng.next64(), 8'd0));
+    beats.push_back(source.command_beat(OP_CLEAR, 8'd0, rng.next64(), 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("configured after clear while unconfigured", int'(d[0]), 0);
+    probe_and_wait(merged, 50);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_COMMIT, 8'd0, rng.next64(), 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("configured after commit", int'(d[0]), 1);
+    source.push_keys(merged, 16);
+    sync_wait(d);
+    probe_and_wait(merged, 200);
+  endtask
+
+  // Traffic for a reset scenario, chosen by number
+  task automatic reset_traffic(int scenario);
+    bit [63:0]   keys[$];
+    bit [63:0]   pair[$];
+    build_beat_t beats[$];
+    case (scenario)
+      0: begin
+        // Probes with the bitmap stalled now and then, a build waiting
+        ready_mode = READY_RANDOM;
+        ready_percent = 40;
+        source.fresh_keys(2000, keys);
+        source.push_probes(keys, 200, 1, 10, 6);
+        source.fresh_keys(60, keys);
+        source.push_keys(keys, 30);
+        run_cycles(150 + rng.below(200));
+      end
+      1: begin
+        // Eviction walks running, probes waiting, a status packet stalled
+        for (int p = 0; p < 6; p++)
+          source.pair_keys(13'(rng.below(4096)), 12, pair);
+        source.push_keys(pair, 4);
+        beats.push_back(source.command_beat(OP_SYNC, 8'd0, rng.next64(), source.next_sync_tag));
+        source.next_sync_tag++;
+        source.push_build_batch(beats);
+        source.fresh_keys(400, keys);
+        source.push_probes(keys, 100, 0);
+        ready_mode = READY_RANDOM;
+        ready_percent = 5;
+        run_cycles(60 + rng.below(150));
+      end
+      2: begin
+        // The clear sweep after a commit
+        beats.push_back(source.command_beat(OP_CLEAR, 8'd0, rng.next64(), 8'd0));
+        source.push_build_batch(beats);
+        source.fresh_keys(200, keys);
+        source.push_probes(keys, 50, 0);
+        run_cycles(40 + rng.below(200));
+      end
+      default: begin
+        // Full-rate probes and bitmap words on every edge
+        ready_mode = READY_ALWAYS;
+        source.fresh_keys(3000, keys);
+        source.push_probes(keys, 128, 0);
+        source.fresh_keys(100, keys);
+        source.push_keys(keys, 50);
+        run_cycles(100 + rng.below(300));
+      end
+    endcase
+  endtask
+
+  task automatic test_reset();
+    bit [63:0]   keys[$];
+    bit [63:0]   first[$];
+    bit [63:0]   d;
+    build_beat_t beats[$];
+    bit [63:0]   row_value;
+
+    power_up();
+    configure(1);
+    source.fresh_keys(1000, keys);
+    source.push_keys(keys, 64);
+    sync_wait(d);
+
+    for (int scenario = 0; scenario < 8; scenario++) begin
+      int length;
+      bit key_first;
+      length = (scenario == 3) ? 1 : 1 + rng.below(6);
+      key_first = scenario[0];
+      $display("[%0d] reset scenario %0d, %0d edges low", edge_count, scenario % 4, length);
+      reset_traffic(scenario % 4);
+      assert_reset(length);
+      ready_mode = READY_ALWAYS;
+      ready_low_left = 0;
+
+      // Offer on both streams from the release on, so both are taken at the first edge
+      tie_neutral = 1;
+      source.fresh_keys(6, first);
+      source.push_probe_batch(first, 0);
+      beats.delete();
+      row_value = rng.next64();
+      if (key_first)
+        beats.push_back(source.key_beat(rng.next64(), rng.next64(), 2'b11));
+      else
+        beats.push_back(source.command_beat(OP_WRITE_KEY, 8'd0, row_value, 8'd0));
+      source.push_build_batch(beats);
+      wait_ready_rise();
+      if (last_probe_start != rise_edge + 1 || last_build_start != rise_edge + 1)
+        fail($sformatf("first beats after reset taken at edges %0d and %0d, readies high from edge %0d",
+                       last_probe_start, last_build_start, rise_edge));
+      tie_neutral = 0;
+      wait_quiet();
+      sync_wait(d);
+      show_status("after reset", d);
+      expect_field("configured after reset", int'(d[0]), 0);
+      expect_field("kick limit after reset", int'(d[15:8]), 128);
+      expect_field("error count after reset", int'(d[31:16]), key_first ? 2 : 0);
+
+      // Reload (keeping the row written first), commit and use the filter
+      beats.delete();
+      source.coefficient_beats(beats, (scenario + 1) % 4 == 1, key_first ? 0 : 1, 40);
+      beats.push_back(source.command_beat(OP_COMMIT, 8'd0, rng.next64(), 8'd0));
+      source.push_build_batch(beats);
+      sync_wait(d);
+      source.fresh_keys(400, keys);
+      source.push_keys(keys, 32);
+      sync_wait(d);
+      probe_and_wait(keys, 400);
+    end
+  endtask
+
+  // Stash use, overflow and pass-all, and a fill past 95% with a low kick limit
+  task automatic test_stash();
+    bit [63:0]   pair[$];
+    bit [63:0]   more[$];
+    bit [63:0]   keys[$];
+    bit [63:0]   part[$];
+    bit [63:0]   probes[$];
+    bit [63:0]   d;
+    build_beat_t beats[$];
+    bit [12:0]   bucket;
+    int          total;
+
+    power_up();
+    configure(1);
+
+    $display("[%0d] one bucket pair: eight slots, then the stash, then overflow", edge_count);
+    beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'd0, 64'd5, 8'd0));
+    source.push_build_batch(beats);
+    bucket = 13'(rng.below(4096));
+    source.pair_keys(bucket, 17, pair);
+    for (int n = 0; n < 16; n++) begin
+      part.delete();
+      part.push_back(pair[n]);
+      source.push_keys(part, 1);
+      sync_wait(d);
+      expect_field("items", int'(d[55:32]), n + 1);
+      expect_field("stash entries", int'(d[7:4]), (n + 1 > 8) ? n + 1 - 8 : 0);
+      expect_field("overflow", int'(d[1]), 0);
+      if (n % 4 == 3) begin
+        probes.delete();
+        for (int i = 0; i <= n; i++)
+          probes.push_back(pair[i]);
+        // Same fingerprints in other buckets, which the stash must not match
+        for (int i = 0; i <= n; i++) begin
+          bit [15:0] fp;
+          bit [12:0] i1;
+          bit [12:0] i2;
+          model.hash.key_item(pair[i], fp, i1, i2);
+          probes.push_back(source.key_for(fp, i1 ^ 13'(1 + rng.below(4095))));
+        end
+        probe_and_wait(probes, 100);
+      end
+    end
+
+    $display("[%0d] duplicates of stored and stashed items", edge_count);
+    part.delete();
+    for (int i = 0; i < 16; i++)
+      part.push_back(pair[15 - i]);
+    source.push_keys(part, 3);
+    sync_wait(d);
+    expect_field("items after duplicates", int'(d[55:32]), 16);
+    expect_field("stash entries after duplicates", int'(d[7:4]), 8);
+
+    part.delete();
+    part.push_back(pair[16]);
+    source.push_keys(part, 1);
+    sync_wait(d);
+    show_status("seventeenth item", d);
+    expect_field("overflow", int'(d[1]), 1);
+    expect_field("stash entries", int'(d[7:4]), 8);
+    probe_and_wait(pair, 300);
+
+    $display("[%0d] clear ends pass-all", edge_count);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_CLEAR, 8'd0, 64'd0, 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("overflow after clear", int'(d[1]), 0);
+    expect_field("stash after clear", int'(d[7:4]), 0);
+    expect_field("kick limit after clear", int'(d[15:8]), 5);
+    probe_and_wait(pair, 300);
+
+    $display("[%0d] walks in every context with keys waiting behind them", edge_count);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'd0, 64'd128, 8'd0));
+    source.push_build_batch(beats);
+    keys.delete();
+    for (int p = 0; p < 4; p++) begin
+      more.delete();
+      source.pair_keys(13'(rng.below(4096)), 10, more);
+      foreach (more[i])
+        keys.insert(rng.below(keys.size() + 1), more[i]);
+    end
+    more = keys;
+    foreach (more[i])
+      if (rng.chance(30))
+        keys.insert(rng.below(keys.size() + 1), more[i]);
+    source.push_keys(keys, 40);
+    sync_wait(d, 200000);
+    show_status("four full pairs", d);
+    expect_field("stash entries", int'(d[7:4]), 8);
+    expect_field("overflow", int'(d[1]), 0);
+    probe_and_wait(keys, 200);
+    more.delete();
+    source.pair_keys(13'(rng.below(4096)), 9, more);
+    source.push_keys(more, 9);
+    sync_wait(d, 200000);
+    expect_field("overflow with a ninth stash item", int'(d[1]), 1);
+    probe_and_wait(more, 200);
+
+    $display("[%0d] fill past 95%% with kick limit 16", edge_count);
+    configure(0);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'd0, 64'd16, 8'd0));
+    source.push_build_batch(beats);
+    total = 0;
+    keys.delete();
+    while (total < (SLOTS * 96) / 100) begin
+      source.fresh_keys(4096, part);
+      foreach (part[i])
+        keys.push_back(part[i]);
+      total += part.size();
+      source.push_keys(part, 256);
+      sync_wait(d);
+      show_status($sformatf("%0d keys", total), d);
+      probes.delete();
+      for (int i = 0; i < 128; i++)
+        probes.push_back(keys[rng.below(keys.size())]);
+      probe_and_wait(probes, 128);
+    end
+  endtask
+
+  // Empty batches, keep patterns, mid-word pauses, odd key and pair counts
+  task automatic test_edges();
+    bit [63:0]   keys[$];
+    bit [63:0]   none[$];
+    bit [63:0]   members[$];
+    bit [63:0]   d;
+    build_beat_t beats[$];
+    probe_beat_t b;
+    bit [31:0]   slots[4];
+    int          items;
+
+    power_up();
+
+    $display("[%0d] probes and an empty batch while unconfigured", edge_count);
+    source.push_probe_batch(none, 0);
+    source.fresh_keys(9, keys);
+    source.push_probe_batch(keys, 1);
+    wait_quiet();
+
+    configure();
+
+    $display("[%0d] three keys in two beats", edge_count);
+    source.fresh_keys(3, members);
+    source.push_keys(members, 4);
+    sync_wait(d);
+    expect_field("items after a three-key build", int'(d[55:32]), 3);
+
+    $display("[%0d] key keep patterns", edge_count);
+    beats.delete();
+    for (int i = 0; i < 12; i++) begin
+      bit [63:0] k0;
+      bit [63:0] k1;
+      bit [1:0]  keep;
+      k0 = source.fresh_key();
+      k1 = source.fresh_key();
+      keep = 2'(i % 4);
+      beats.push_back(source.key_beat(k0, k1, keep));
+      if (keep[0])
+        members.push_back(k0);
+      if (keep[1])
+        members.push_back(k1);
+    end
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("items after keep patterns", int'(d[55:32]), 3 + 12);
+
+    $display("[%0d] merge pair keep patterns", edge_count);
+    items = int'(d[55:32]);
+    for (int pattern = 0; pattern < 16; pattern++) begin
+      beats.delete();
+      for (int j = 0; j < 4; j++) begin
+        bit [63:0] key;
+        bit [15:0] fp;
+        bit [12:0] i1;
+        bit [12:0] i2;
+        key = source.fresh_key();
+        model.hash.key_item(key, fp, i1, i2);
+        slots[j] = {3'(rng.below(8)), fp, i2};
+        if (pattern[j]) begin
+          members.push_back(key);
+          items++;
+        end
+      end
+      beats.push_back(source.merge_beat(slots, 4'(pattern)));
+      source.push_build_batch(beats);
+    end
+    sync_wait(d);
+    expect_field("items after merge patterns", int'(d[55:32]), items);
+
+    $display("[%0d] a build batch of empty beats and commands with random keep", edge_count);
+    beats.delete();
+    beats.push_back(source.key_beat(source.fresh_key(), source.fresh_key(), 2'b00));
+    beats.push_back(source.command_beat(OP_SYNC, 8'h5A, 64'd0, 8'hA5));
+    beats.push_back(source.key_beat(source.fresh_key(), source.fresh_key(), 2'b00));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("items", int'(d[55:32]), items);
+
+    $display("[%0d] empty probe batches", edge_count);
+    source.push_probe_batch(none, 0);
+    source.push_probe_batch(none, 0);
+    source.push_probe_batch(members, 0);
+    source.push_probe_batch(none, 0);
+    for (int i = 0; i < 4; i++) begin
+      b.data = {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
+      b.keep = 0;
+      b.tag = source.next_batch_tag;
+      b.last = (i == 3);
+      b.gap = rng.below(5);
+      source.probe_queue.push_back(b);
+    end
+    source.next_batch_tag++;
+    wait_quiet();
+
+    $display("[%0d] batch lengths around one word", edge_count);
+    foreach (members[i])
+      keys.push_back(members[i]);
+    for (int length = 60; length <= 68; length++) begin
+      bit [63:0] part[$];
+      for (int i = 0; i < length; i++)
+        part.push_back(rng.chance(50) ? members[rng.below(members.size())] : source.fresh_key());
+      source.push_probe_batch(part, length % 2);
+    end
+    wait_quiet();
+
+    $display("[%0d] keep patterns and pauses in mid-word", edge_count);
+    for (int n = 0; n < 40; n++) begin
+      bit [63:0] part[$];
+      int        length;
+      length = rng.below(200);
+      for (int i = 0; i < length; i++)
+        part.push_back(rng.chance(50) ? members[rng.below(members.size())] : source.fresh_key());
+      source.push_probe_batch(part, 1, 25, 40);
+    end
+    wait_quiet();
+
+    $display("[%0d] the same under bitmap backpressure", edge_count);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    for (int n = 0; n < 30; n++) begin
+      bit [63:0] part[$];
+      int        length;
+      length = rng.below(130);
+      for (int i = 0; i < length; i++)
+        part.push_back(rng.chance(50) ? members[rng.below(members.size())] : source.fresh_key());
+      source.push_probe_batch(part, 1, 15, 20);
+    end
+    wait_quiet();
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Backpressure and switching between the streams
+  task automatic test_ordering();
+    bit [63:0]   members[$];
+    bit [63:0]   keys[$];
+    bit [63:0]   later[$];
+    bit [63:0]   d;
+    build_beat_t beats[$];
+
+    power_up();
+    configure();
+    source.fresh_keys(600, members);
+    source.push_keys(members, 50);
+    sync_wait(d);
+
+    $display("[%0d] bitmap_ready low for 3000 edges", edge_count);
+    ready_low_left = 3000;
+    for (int b = 0; b < 40; b++) begin
+      keys.delete();
+      for (int i = 0; i < 64; i++)
+        keys.push_back(rng.chance(50) ? members[rng.below(members.size())] : source.fresh_key());
+      source.push_probe_batch(keys, b % 2);
+    end
+    wait_quiet();
+
+    $display("[%0d] long stalls and random bitmap_ready", edge_count);
+    ready_mode = READY_BURSTS;
+    for (int b = 0; b < 40; b++) begin
+      keys.delete();
+      for (int i = 0; i < 100; i++)
+        keys.push_back(rng.chance(50) ? members[rng.below(members.size())] : source.fresh_key());
+      source.push_probe_batch(keys, 1, 5, 10);
+    end
+    wait_quiet();
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+
+    $display("[%0d] probe batches back to back while a build batch waits", edge_count);
+    for (int round = 0; round < 6; round++) begin
+      keys.delete();
+      for (int i = 0; i < 400; i++)
+        keys.push_back(members[rng.below(members.size())]);
+      source.push_probe_batch(keys, 0);
+      while (open_probe == null)
+        step();
+      source.fresh_keys(40, later);
+      source.push_keys(later, 20, 1, source.next_sync_tag);
+      source.next_sync_tag++;
+      for (int b = 0; b < 4; b++)
+        source.push_probe_batch(later, b % 2);
+      wait_quiet();
+      foreach (later[i])
+        members.push_back(later[i]);
+    end
+
+    $display("[%0d] build batches back to back while a probe batch waits", edge_count);
+    for (int round = 0; round < 6; round++) begin
+      bit [63:0] first[$];
+      source.fresh_keys(300, first);
+      source.fresh_keys(60, later);
+      source.push_keys(first, 150);
+      while (open_build == null)
+        step();
+      keys = first;
+      foreach (later[i])
+        keys.push_back(later[i]);
+      source.push_probe_batch(keys, 1);
+      source.push_keys(later, 30);
+      wait_quiet();
+      foreach (first[i])
+        members.push_back(first[i]);
+      foreach (later[i])
+        members.push_back(later[i]);
+    end
+
+    $display("[%0d] both streams at random", edge_count);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    probe_idle_percent = 20;
+    build_idle_percent = 20;
+    for (int b = 0; b < 60; b++) begin
+      if (rng.chance(50)) begin
+        int length;
+        length = 1 + rng.below(120);
+        keys.delete();
+        for (int i = 0; i < length; i++)
+          keys.push_back(rng.chance(60) ? members[rng.below(members.size())] : source.fresh_key());
+        source.push_probe_batch(keys, rng.below(2), 10, 8);
+      end else begin
+        source.fresh_keys(1 + rng.below(40), later);
+        source.push_keys(later, 1 + rng.below(16), rng.chance(50), source.next_sync_tag);
+        source.next_sync_tag++;
+        foreach (later[i])
+          members.push_back(later[i]);
+      end
+      if (rng.chance(15)) begin
+        beats.delete();
+        beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'(rng.below(2)), 8'd0));
+        source.push_build_batch(beats);
+      end
+      run_cycles(rng.below(40));
+    end
+    wait_quiet();
+    beats.delete();
+    beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'd0, 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    show_status("after mixed traffic", d);
+    probe_idle_percent = 0;
+    build_idle_percent = 0;
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Bank conflicts, duplicates and error counting
+  task automatic test_conflicts();
+    bit [63:0]   members[$];
+    bit [63:0]   keys[$];
+    bit [63:0]   part[$];
+    bit [63:0]   d;
+    build_beat_t beats[$];
+    int          items;
+    int          errors;
+
+    power_up();
+
+    $display("[%0d] errors while unconfigured", edge_count);
+    source.fresh_keys(3, keys);
+    source.push_keys(keys, 2);
+    beats.delete();
+    beats.push_back(source.key_beat(source.fresh_key(), source.fresh_key(), 2'b10));
+    source.push_build_batch(beats);
+    source.push_merge(keys, 1);
+    sync_wait(d);
+    expect_field("errors for keys and pairs while unconfigured", int'(d[31:16]), 3 + 1 + 3 + 1);
+    errors = int'(d[31:16]);
+
+    configure();
+    source.fresh_keys(800, members);
+    source.push_keys(members, 64);
+    sync_wait(d);
+    items = int'(d[55:32]);
+
+    $display("[%0d] reserved kind, unknown opcodes and rows out of range", edge_count);
+    beats.delete();
+    for (int keep = 0; keep < 4; keep++) begin
+      build_beat_t r;
+      r = source.key_beat(source.fresh_key(), source.fresh_key(), 2'(keep));
+      r.kind = KIND_RESERVED;
+      beats.push_back(r);
+    end
+    beats.push_back(source.command_beat(8'h00, 8'd0, rng.next64(), 8'd0));
+    beats.push_back(source.command_beat(8'h08, 8'd0, rng.next64(), 8'd0));
+    beats.push_back(source.command_beat(8'h81, 8'd0, rng.next64(), 8'd0));
+    beats.push_back(source.command_beat(8'hFF, 8'd0, rng.next64(), 8'd0));
+    beats.push_back(source.command_beat(OP_WRITE_KEY, 8'd29, rng.next64(), 8'd0));
+    beats.push_back(source.command_beat(OP_WRITE_KEY, 8'd255, rng.next64(), 8'd0));
+    beats.push_back(source.command_beat(OP_WRITE_ALT, 8'd12, rng.next64(), 8'd0));
+    beats.push_back(source.command_beat(OP_WRITE_ALT, 8'd200, rng.next64(), 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("errors", int'(d[31:16]), errors + 12);
+    expect_field("configured after writes out of range", int'(d[0]), 1);
+    probe_and_wait(members, 200);
+
+    $display("[%0d] merge pairs with a zero fingerprint", edge_count);
+    source.fresh_keys(20, keys);
+    source.push_merge(keys, 4);
+    sync_wait(d);
+    expect_field("errors", int'(d[31:16]), errors + 16);
+    foreach (keys[i])
+      members.push_back(keys[i]);
+
+    $display("[%0d] duplicates in one beat, in flight, and by item", edge_count);
+    items = int'(d[55:32]);
+    beats.delete();
+    for (int i = 0; i < 8; i++) begin
+      bit [63:0] k;
+      k = source.fresh_key();
+      beats.push_back(source.key_beat(k, k, 2'b11));
+      beats.push_back(source.key_beat(k, source.fresh_key(), 2'b01));
+      members.push_back(k);
+    end
+    for (int i = 0; i < 8; i++) begin
+      bit [63:0] k;
+      bit [63:0] same;
+      bit [63:0] swapped;
+      bit [28:0] h;
+      bit [15:0] fp;
+      bit [12:0] i1;
+      bit [12:0] i2;
+      k = source.fresh_key();
+      h = model.hash.raw(k);
+      model.hash.key_item(k, fp, i1, i2);
+      same = source.key_with_hash(h);
+      swapped = source.key_for(h[28:13], i2);
+      beats.push_back(source.key_beat(k, same, 2'b11));
+      beats.push_back(source.key_beat(swapped, k, 2'b11));
+      members.push_back(same);
+      members.push_back(swapped);
+    end
+    for (int i = 0; i < 4; i++) begin
+      bit [63:0] zero_fp;
+      bit [63:0] one_fp;
+      bit [12:0] index;
+      index = 13'(rng.below(8192));
+      zero_fp = source.key_for(16'd0, index);
+      one_fp = source.key_for(16'd1, index);
+      beats.push_back(source.key_beat(zero_fp, one_fp, 2'b11));
+      members.push_back(zero_fp);
+    end
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("items after duplicates", int'(d[55:32]), items + 8 + 8 + 4);
+    expect_field("errors after duplicates", int'(d[31:16]), errors + 16);
+    probe_and_wait(members, 100);
+
+    $display("[%0d] probe keys of one beat on one bank", edge_count);
+    keys.delete();
+    for (int b = 0; b < 200; b++) begin
+      bit [4:0] bank;
+      bank = 5'(rng.below(32));
+      for (int k = 0; k < 4; k++) begin
+        if (rng.chance(30)) begin
+          keys.push_back(members[rng.below(members.size())]);
+        end else begin
+          bit [28:0] h;
+          h = 29'(rng.next64());
+          if (k < 2 || rng.chance(50))
+            h[12:8] = bank;
+          keys.push_back(source.key_with_hash(h));
+        end
+      end
+      if (rng.chance(20))
+        keys[keys.size() - 1] = keys[keys.size() - 2];
+    end
+    source.push_probes(keys, 64, 0);
+    wait_quiet();
+
+    $display("[%0d] inserts on one bucket back to back", edge_count);
+    keys.delete();
+    for (int b = 0; b < 30; b++) begin
+      bit [12:0] index;
+      index = 13'(rng.below(8192));
+      for (int i = 0; i < 3; i++)
+        keys.push_back(source.key_for(16'(rng.next64()), index));
+    end
+    source.push_keys(keys, 8);
+    sync_wait(d);
+    foreach (keys[i])
+      members.push_back(keys[i]);
+    probe_and_wait(members, 200);
+  endtask
+
+  // Everything legal at random
+  task automatic test_random();
+    bit [63:0]   members[$];
+    bit [63:0]   keys[$];
+    bit [63:0]   d;
+    build_beat_t beats[$];
+
+    power_up();
+    configure();
+    source.fresh_keys(500, members);
+    source.push_keys(members, 40);
+    sync_wait(d);
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 60 + rng.below(40);
+    probe_idle_percent = rng.below(30);
+    build_idle_percent = rng.below(30);
+    for (int step_number = 0; step_number < 150; step_number++) begin
+      int choice;
+      choice = rng.below(100);
+      if (choice < 45) begin
+        int length;
+        length = rng.below(160);
+        keys.delete();
+        for (int i = 0; i < length; i++)
+          keys.push_back(rng.chance(50) ? members[rng.below(members.size())] : source.fresh_key());
+        source.push_probe_batch(keys, rng.below(2), 10, 20);
+      end else if (choice < 75) begin
+        source.fresh_keys(rng.below(60), keys);
+        source.push_keys(keys, 1 + rng.below(20), rng.chance(40), source.next_sync_tag);
+        source.next_sync_tag++;
+        foreach (keys[i])
+          members.push_back(keys[i]);
+      end else if (choice < 82) begin
+        source.fresh_keys(rng.below(30), keys);
+        if (keys.size() > 0)
+          source.push_merge(keys, rng.below(2));
+        foreach (keys[i])
+          members.push_back(keys[i]);
+      end else if (choice < 90) begin
+        beats.delete();
+        case (rng.below(5))
+          0: beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'd0, 64'(rng.below(256)), 8'd0));
+          1: beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'(rng.below(2)), 8'd0));
+          2: beats.push_back(source.command_beat(OP_CLEAR, 8'd0, 64'd0, 8'd0));
+          3: beats.push_back(source.command_beat(8'(8 + rng.below(248)), 8'd0, 64'd0, 8'd0));
+          default: begin
+            beats.push_back(source.command_beat(OP_SYNC, 8'd0, 64'd0, source.next_sync_tag));
+            source.next_sync_tag++;
+          end
+        endcase
+        source.push_build_batch(beats);
+      end else if (choice < 93) begin
+        beats.delete();
+        source.coefficient_beats(beats, 0);
+        beats.push_back(source.command_beat(OP_COMMIT, 8'd0, 64'd0, 8'd0));
+        source.push_build_batch(beats);
+      end else if (choice < 95) begin
+        wait_quiet();
+        assert_reset(1 + rng.below(4));
+        wait_ready_rise();
+        configure();
+      end else begin
+        ready_mode = rng.below(3);
+        ready_percent = 20 + rng.below(80);
+      end
+      run_cycles(rng.below(60));
+    end
+    wait_quiet();
+    ready_mode = READY_ALWAYS;
+    beats.delete();
+    beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'd0, 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    show_status("end of random traffic", d);
+    while (members.size() > 2000)
+      void'(members.pop_front());
+    probe_and_wait(members, 500);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  initial begin
+    // Start every variable from a known value, whatever the simulator fills in
+    rst_n = 1'b0;
+    probe_valid = 1'b0;
+    probe_data = '0;
+    probe_keep = '0;
+    probe_last = 1'b0;
+    probe_tag = '0;
+    build_valid = 1'b0;
+    build_data = '0;
+    build_kind = '0;
+    build_keep = '0;
+    build_last = 1'b0;
+    bitmap_ready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    edge_count = 0;
+    failures = 0;
+    first_failure = "";
+    reset_seen = 0;
+    in_reset = 0;
+    awaiting_rise = 0;
+    reset_edge = 0;
+    release_edge = 0;
+    rise_edge = 0;
+    reset_grace = 0;
+    reset_hold = 0;
+    resets_done = 0;
+    model_index = 0;
+    open_probe = null;
+    open_build = null;
+    last_build_unit = null;
+    sweep_unit = null;
+    sweep_syncs = 0;
+    tie_neutral = 0;
+    ties = 0;
+    probe_offering = 0;
+    probe_offer_first = 0;
+    probe_mid_batch = 0;
+    probe_wait_set = 0;
+    probe_wait = 0;
+    probe_idle_percent = 0;
+    probe_pending_since = 0;
+    build_offering = 0;
+    build_offer_first = 0;
+    build_mid_batch = 0;
+    build_wait_set = 0;
+    build_wait = 0;
+    build_idle_percent = 0;
+    build_pending_since = 0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    ready_low_left = 0;
+    probe_blocked = 0;
+    build_blocked = 0;
+    sweep_watch = 0;
+    sweep_run = 0;
+    sweep_best = 0;
+    sweep_edge = 0;
+    bitmap_stalled = 0;
+    checked_bits = 0;
+    unchecked_bits = 0;
+    words_seen = 0;
+    max_latency = 0;
+    latency_enforced = 0;
+    probe_keys_accepted = 0;
+    first_probe_edge = -1;
+    last_probe_edge = 0;
+    window_keys = 0;
+    window_delay = 0;
+    window_length = 0;
+    build_offer_armed = 0;
+    build_first_offer_edge = 0;
+    last_probe_start = 0;
+    last_build_start = 0;
+
+    test_name = "random";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(64'(seed));
+    noise = new(64'(seed) ^ 64'h5EED_0F_B17_5EED);
+    model = new();
+    source = new(rng, model);
+    watchdog_edges = 300000;
+    if (test_name == "fill" || test_name == "stash")
+      watchdog_edges = 600000;
+    $display("[0] test %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload":  test_workload();
+      "fill":      test_fill();
+      "latency":   test_latency();
+      "reconfig":  test_reconfig();
+      "reset":     test_reset();
+      "stash":     test_stash();
+      "edges":     test_edges();
+      "ordering":  test_ordering();
+      "conflicts": test_conflicts();
+      "random":    test_random();
+      default:     stop({"unknown test ", test_name});
+    endcase
+
+    // Nothing may be left over
+    wait_quiet();
+    run_cycles(50);
+    if (bitmap_valid !== 1'b0)
+      fail("bitmap_valid high with nothing outstanding");
+    unchecked_bits += deferred_bits.size();
+    $display("[%0d] %0d words, %0d bits checked, %0d bits open to either value, %0d resets, %0d ties",
+             edge_count, words_seen, checked_bits, unchecked_bits, resets_done, ties);
+    if (failures > 0)
+      $display("BENCH FAIL %s", first_failure);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
