@@ -125,6 +125,19 @@ Taps
 Taps (``TAPCELL_ASAP7_75t_R``) are placed every 50 um in each row, offset by 25 um between neighbouring rows, and at both ends of every row piece.
 Because a cell shares each of its wells with a neighbouring row, no cell is more than 25 um from a tap along either well, inside the kit's 30 um.
 
+Clock tree
+----------
+
+``clk`` enters at the concave corner, where the tree's root buffer sits, so the far ends of both arms and the west edge of the corner quadrant are at similar distances from the root.
+The tree is built over every flop and clock gate with the banks' clock pins taken off the clock net first, because the tree builder would otherwise give the banks a tree of their own.
+Its wires are estimated on M5, where the tree is routed, rather than with the platform's average resistance.
+
+After the tree is built, each bank's clock pin is hung on the leaf net of its own command registers that ends nearest to it.
+All 74 command registers of the bank (``ce``, ``we``, address and write data) are then moved behind one buffer on that leaf, so the bank is clocked ahead of the registers that drive its inputs.
+The buffer is sized from a short list for a lead of 20 ps in the fast corner, which is where the bank's 50 ps hold requirement binds.
+``build/layout/reports/bank_clock_lead.txt`` gives each bank's lead, and ``*_clock_arrivals.txt`` the arrivals by region and role, the insertion delay, the skew over all flops and bank clock pins, and how far the port registers lie from the mean arrival.
+The bank's view gives no internal clock latency, so a bank counts from its clock pin and these figures are estimates.
+
 Scan chains
 -----------
 

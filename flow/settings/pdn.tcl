@@ -22,6 +22,8 @@ set m9_width 1.6
 set m9_pitch 21.6
 set m9_offset 4.0
 
-# Via cut pitch between stacked straps
+# Via cut pitch between stacked straps, and at most eight rows of cuts from M5 to M8, so that the M6
+# landing of a stack stays under M6's largest width of 0.64 um
 set cut_pitch_m5_m8 {0.078 0.078}
+set cut_rows_m5_m8 8
 set cut_pitch_m8_m9 {0.114 0.114}
