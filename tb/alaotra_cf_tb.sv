@@ -16,7 +16,7 @@ module alaotra_cf_tb;
   localparam int READY_BURSTS = 2;
 
   // Ports
-  logic         clk;
+  logic         clk = 1'b0;
   logic         rst_n;
   logic         probe_valid;
   wire          probe_ready;
@@ -166,7 +166,6 @@ module alaotra_cf_tb;
 
   // Clock from +period_ns
   initial begin
-    clk = 1'b0;
     period_ns = 0.714;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
@@ -203,16 +202,19 @@ module alaotra_cf_tb;
 
   event cycle_done;
 
-  always @(negedge clk) begin
-    observe();
-    drive();
-    account();
-    if (edge_count >= watchdog_edges)
-      stop($sformatf("watchdog: run longer than %0d edges", watchdog_edges));
-    if (model.problem != "")
-      stop({"bench: ", model.problem});
-    ->cycle_done;
-  end
+  bit started = 1'b0;
+
+  always @(negedge clk)
+    if (started) begin
+      observe();
+      drive();
+      account();
+      if (edge_count >= watchdog_edges)
+        stop($sformatf("watchdog: run longer than %0d edges", watchdog_edges));
+      if (model.problem != "")
+        stop({"bench: ", model.problem});
+      ->cycle_done;
+    end
 
   // Tests advance one cycle at a time, after the cycle's checks
   task automatic step();
@@ -1233,7 +1235,7 @@ module alaotra_cf_tb;
   endtask
 
   // Stash use, overflow and pass-all, and a fill past 95% with a low kick limit
-  task automatic test_stash();
+  task automatic test_overflow();
     bit [63:0]   pair[$];
     bit [63:0]   more[$];
     bit [63:0]   keys[$];
@@ -1486,7 +1488,7 @@ module alaotra_cf_tb;
   endtask
 
   // Backpressure and switching between the streams
-  task automatic test_ordering();
+  task automatic test_switch();
     bit [63:0]   members[$];
     bit [63:0]   keys[$];
     bit [63:0]   later[$];
@@ -1905,8 +1907,9 @@ module alaotra_cf_tb;
     noise = new(64'(seed) ^ 64'h5EED_0F_B17_5EED);
     model = new();
     source = new(rng, model);
+    started = 1'b1;
     watchdog_edges = 300000;
-    if (test_name == "fill" || test_name == "stash")
+    if (test_name == "fill" || test_name == "overflow")
       watchdog_edges = 600000;
     $display("[0] test %s, seed %0d", test_name, seed);
 
@@ -1916,9 +1919,9 @@ module alaotra_cf_tb;
       "latency":   test_latency();
       "reconfig":  test_reconfig();
       "reset":     test_reset();
-      "stash":     test_stash();
+      "overflow":  test_overflow();
       "edges":     test_edges();
-      "ordering":  test_ordering();
+      "switch":    test_switch();
       "conflicts": test_conflicts();
       "random":    test_random();
       default:     stop({"unknown test ", test_name});

@@ -1,0 +1,105 @@
+Verification
+============
+
+Top-level testbench
+-------------------
+
+The testbench ``alaotra_cf_tb`` (``tb/alaotra_cf_tb.sv``, with its reference model in ``tb/cf_tb_pkg.sv``) checks ``alaotra_cf`` at its ports against ``doc/interface.rst``.
+It was written from that page alone, without reading the RTL, and instantiates the top once as ``dut`` with its default parameters.
+It uses no DPI, writes no files and never looks inside the design.
+
+Each run drives the clock at ``+period_ns``, holds ``rst_n`` low for 16 edges at power-up, and then feeds the probe and build streams from queues of batches that the run builds.
+The inputs change at the falling edge, so a transfer is known before the rising edge that makes it.
+Every output is judged at every edge once the first reset has acted (two edges after it is first sampled low).
+The last line of a run is ``BENCH PASS`` only if every check passed; otherwise the first failure is printed as ``BENCH FAIL`` with the edge and the transfer concerned.
+A watchdog ends a run that goes past 300,000 edges (600,000 for ``fill`` and ``overflow``), and every wait inside a run has its own limit.
+
+Stimulus comes from a generator of its own, seeded by ``+seed``, so the keys do not depend on the simulator or on the design's timing.
+Idle cycles drive random data on both streams, which the design must ignore.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model holds the coefficients that the run loaded, the set of stored items, and the configuration state of ``doc/interface.rst``.
+It computes the H3 hashes, turns every key and merge pair into its item, drops duplicates, and counts items and errors exactly.
+A probe bit depends only on the set of items and on pass-all, so the model predicts every bit exactly until the filter can overflow.
+
+The model applies the batches of both streams in the order their first beats were accepted, which is the order of the stream arbiter.
+Each probe bit is compared in order within its batch, wherever the design splits the batch into words.
+
+Where the interface leaves a choice to the design, the model keeps a range instead of a value:
+
+* The stash count lies between a lower and an upper bound, since eviction order decides it.
+  Each new item can add at most one entry, so the model knows that overflow is impossible until its upper bound reaches eight.
+* Once overflow is possible, a probe of a key that is not stored may return one.
+  Such a bit is held back and must be explained by an overflow flag in the next status packet; if that packet shows no overflow, the bit fails.
+* A status packet settles the bounds: its overflow flag, stash count and item count become the model's state.
+* A probe batch and a build batch whose first beats are accepted at the same edge may be served in either order.
+  The bits of that probe batch are then left unchecked, unless the run made both orders give the same result (the access right after reset).
+
+Checks at the ports
+~~~~~~~~~~~~~~~~~~~
+
+=========================.. list-table::
+   :header-rows: 1
+   :widths: 22 63 15
+
+   * - Plusargs
+     - What the run shows
+     - Findings
+   * - ``+test=workload +seed=1``
+     - 4,096 random keys are built, then 20,480 probes (half of them inserted keys) run in 256-key batches with ``bitmap_ready`` high.
+       The run prints ``FIGURE probe_rate_pct``, the keys accepted per edge over a 4,000-edge window that starts 200 edges after the first probe, divided by the ``LANES`` of the status packet, and fails under 80.
+       Its activity is the power workload.
+     - M7
+   * - ``+test=fill +seed=2``
+     - 29,492 random keys (90% of 32,768 slots) go into an empty filter in 512-key batches that end with a sync.
+       The run prints ``FIGURE insert_rate_pct``, the keys per 100 edges from the first key offered to the status packet, and fails under 50.
+       Then 2,048 inserted keys (all ones) and 2,048 fresh keys are probed.
+     - R3
+   * - ``+test=latency +seed=3``
+     - Conflict-free probes (no bank used twice within eleven keys, chosen with the model's hash) run at full rate, then in batches of 1 to 150 keys with pauses of up to 30 edges in mid-word, then as single keys with long pauses.
+       Any key over 13 edges fails, and the largest is printed as ``FIGURE conflict_free_latency_cycles``.
+     - R4, M8
+   * - ``+test=reconfig +seed=4``
+     - A build under one coefficient set, a partial load (probes all ones, keys and pairs dropped as errors), the rest of the load and a commit (earlier keys absent), a second build, merge pairs that name either bucket or a zero fingerprint, a clear, kick limits of 200, 255, 129, 7, 0 and 128, forced pass-all with a merge from a filter that overflowed, and a clear and a commit while unconfigured.
+     - R1, M6
+   * - ``+test=reset +seed=5``
+     - Eight resets of 1 to 6 edges (one of exactly one edge) in mid-traffic: probes under backpressure with a build waiting, eviction walks with probes waiting and a status packet stalled, the clear sweep, and full-rate probes with a word at edge R.
+       After each, a probe batch and a build beat are offered from the release on and must be taken at the first edge with ready high.
+       The build beat is either two keys (two errors) or a key-row write that the next load keeps, so that a lost beat shows in later probes.
+       The reset state is then read, and the filter is loaded and used.
+     - R2, M2
+   * - ``+test=overflow +seed=6``
+     - With a zero alternate matrix, 17 items of one bucket pair go in one at a time: eight fill the slots, each further one adds exactly one stash entry, and the seventeenth sets overflow.
+       Probes of the same fingerprints in other buckets must return zero.
+       Then duplicates of stored and stashed items, a clear, four pairs of ten items with kick limit 128 in one batch (eight walks for four contexts, with keys waiting behind them), a ninth stash item, and a fill past 96% with kick limit 16 in 4,096-key steps.
+     - M4, R5, S1
+   * - ``+test=edges +seed=7``
+     - Empty batches alone, back to back and of several empty beats, batches of 60 to 68 keys, every probe keep pattern, pauses in mid-word with and without backpressure, a three-key build, every ``build_keep`` pattern of keys and merge pairs, and commands with any ``build_keep``.
+     - R4, M5, S4
+   * - ``+test=switch +seed=8``
+     - ``bitmap_ready`` low for 3,000 edges, long random stalls, probe batches back to back while a build batch waits (the later batches probe the build's keys), build batches back to back while a probe batch waits (which must not see the second build), and both streams at random with mode changes.
+     - S3
+   * - ``+test=conflicts +seed=9``
+     - Keys and pairs while unconfigured, the reserved kind, unknown opcodes, rows out of range (configuration kept), zero-fingerprint pairs, duplicates in one beat and in flight, keys that give the same item (same hash, swapped buckets, raw fingerprints zero and one), two to four probe keys of one beat on one bank, and three inserts on one bucket back to back.
+     - R1
+   * - ``+test=random +seed=10`` and ``+test=random +seed=11``
+     - Everything legal at random: both streams, merges, commands, reloads, resets and bitmap backpressure.
+     -
+
+To run the bench outside signoff, build it with Verilator from the project's root and run each entry:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module alaotra_cf_tb -Mdir build/tb/obj \
+       $(RTL files of design.json) tb/fakeram_256x64.v tb/cf_tb_pkg.sv tb/alaotra_cf_tb.sv
+   build/tb/obj/Valaotra_cf_tb +test=reset +seed=5 +period_ns=0.714
+
+What the bench does not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``LANES`` other than the default, since the bench may not override parameters.
+* Saturation of the error count at 65,535 and of the item count, which no run reaches in its time.
+* Which slot an item takes, which item is lost at overflow, and the item count after overflow, none of which the interface defines.
+* The scan ports, which the scan shift simulation covers.
