@@ -1,0 +1,1040 @@
+// Insert engine
+
+module cf_insert_engine
+  import cf_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                                    clk,
+  input  logic                                    rst,
+  input  logic                                    scan_en,
+  input  logic                                    clear,
+  input  logic                                    cfg_valid,
+  input  logic [CFG_ADDR_W-1:0]                   cfg_addr,
+  input  logic [WORD_W-1:0]                       cfg_data,
+  input  logic [KICK_W-1:0]                       kick_limit,
+  input  logic                                    build_mode,
+
+  // Items from the decoder
+  input  logic                                    item_valid,
+  input  logic                                    item_is_pair,
+  input  logic [KEY_W-1:0]                        item_key,
+  input  logic [IDX_W-1:0]                        item_index,
+  input  logic [FP_W-1:0]                         item_fp,
+  output logic                                    item_ready,
+  output logic                                    idle,
+
+  // Own requester of each arm, the only one that writes
+  output logic [ARMS-1:0]                         req_valid,
+  output logic [ARMS-1:0][LBANK_W-1:0]            req_bank,
+  output logic [ARMS-1:0][ROW_W-1:0]              req_row,
+  output logic [ARMS-1:0]                         write_valid,
+  output logic [ARMS-1:0][WORD_W-1:0]             write_data,
+  input  logic [ARMS-1:0]                         grant,
+  input  logic [ARMS-1:0]                         rd_valid,
+  input  logic [ARMS-1:0][WORD_W-1:0]             rd_data,
+
+  // Lane requesters, reads only, while build_mode is high
+  output logic [ARMS-1:0][LANES-1:0]              extra_req_valid,
+  output logic [ARMS-1:0][LANES-1:0][LBANK_W-1:0] extra_req_bank,
+  output logic [ARMS-1:0][LANES-1:0][ROW_W-1:0]   extra_req_row,
+  input  logic [ARMS-1:0][LANES-1:0]              extra_grant,
+  input  logic [ARMS-1:0][LANES-1:0]              extra_rd_valid,
+  input  logic [ARMS-1:0][LANES-1:0][WORD_W-1:0]  extra_rd_data,
+
+  // Stash, overflow and item count
+  output logic [STASH_ENTRIES-1:0]                stash_valid,
+  output logic [STASH_ENTRIES-1:0][FP_W-1:0]      stash_fp,
+  output logic [STASH_ENTRIES-1:0][IDX_W-1:0]     stash_index,
+  output logic                                    overflow,
+  output logic [1:0]                              stored_count
+);
+
+  localparam int ENTRIES = 6;
+  localparam int ENTRY_W = 3;
+  localparam int CONTEXTS = 4;
+  localparam int READERS = ENTRIES + CONTEXTS;
+  localparam int READER_W = 4;
+  localparam int INTAKE_DEPTH = 4;
+  localparam int INTAKE_W = 2;
+  localparam int READ_EDGES = 4;
+  localparam int LOC_W = IDX_W - 1;
+  localparam int SLOT_W = 2;
+  localparam logic [15:0] LFSR_SEED = 16'hACE1;
+
+  // Entry states
+  localparam logic [2:0] ENTRY_FREE = 3'd0;
+  localparam logic [2:0] ENTRY_QUEUED = 3'd1;
+  localparam logic [2:0] ENTRY_READ = 3'd2;
+  localparam logic [2:0] ENTRY_DECIDE = 3'd3;
+  localparam logic [2:0] ENTRY_WRITE = 3'd4;
+  localparam logic [2:0] ENTRY_PARKED = 3'd5;
+
+  // Eviction context states
+  localparam logic [2:0] CONTEXT_IDLE = 3'd0;
+  localparam logic [2:0] CONTEXT_LOCK = 3'd1;
+  localparam logic [2:0] CONTEXT_READ = 3'd2;
+  localparam logic [2:0] CONTEXT_DECIDE = 3'd3;
+  localparam logic [2:0] CONTEXT_WRITE = 3'd4;
+
+  // A bucket is kept as its arm and its 12-bit location in the arm (bank in arm, row)
+  typedef logic [LOC_W-1:0] loc_t;
+
+  function automatic logic [SLOTS-1:0] empty_slots(input logic [WORD_W-1:0] word);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      empty_slots[slot] = (word[slot*FP_W +: FP_W] == '0);
+    end
+  endfunction
+
+  function automatic logic [SLOTS-1:0] first_of(input logic [SLOTS-1:0] slots);
+    first_of = slots & ~(slots - SLOTS'(1));
+  endfunction
+
+  function automatic logic [WORD_W-1:0] put_fp(input logic [WORD_W-1:0] word, input logic [SLOTS-1:0] slot_hot,
+                                              input logic [FP_W-1:0] fp);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      put_fp[slot*FP_W +: FP_W] = slot_hot[slot] ? fp : word[slot*FP_W +: FP_W];
+    end
+  endfunction
+
+  logic engine_clk;
+  logic engine_enable;
+  logic busy;
+  logic stored;
+
+  // Intake
+  logic                         accept;
+  logic [1:0]                   intake_valid;
+  logic [1:0]                   intake_pair;
+  logic [1:0][IDX_W-1:0]        pair_index;
+  logic [1:0][FP_W-1:0]         pair_fp;
+  // The hash's own valid is not needed: intake_valid follows the two stages
+  // verilator lint_off UNUSEDSIGNAL
+  logic                         hash_valid;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [IDX_W-1:0]             hash_index;
+  logic [FP_W-1:0]              hash_fp;
+  logic [FP_W-1:0]              join_fp;
+  logic [IDX_W-1:0]             join_first;
+  logic [IDX_W-1:0]             join_alt;
+  logic [IDX_W-1:0]             join_second;
+  logic [INTAKE_W:0]            intake_total;
+  logic [INTAKE_W:0]            intake_total_next;
+  logic [INTAKE_DEPTH-1:0][FP_W-1:0]           fifo_fp;
+  logic [INTAKE_DEPTH-1:0][ARMS-1:0][LOC_W-1:0] fifo_loc;
+  logic [INTAKE_DEPTH-1:0]                     fifo_first;
+  logic [INTAKE_W-1:0]          fifo_write_ptr;
+  logic [INTAKE_W-1:0]          fifo_read_ptr;
+  logic [INTAKE_W:0]            fifo_count;
+  logic                         admit;
+  logic [ENTRY_W-1:0]           admit_entry;
+  logic                         entry_free_found;
+
+  // Retry entries
+  logic [ENTRIES-1:0][2:0]                  entry_state;
+  logic [ENTRIES-1:0][FP_W-1:0]             entry_fp;
+  logic [ENTRIES-1:0][ARMS-1:0][LOC_W-1:0]  entry_loc;
+  logic [ENTRIES-1:0]                       entry_first;
+  logic [ENTRIES-1:0][ARMS-1:0]             entry_lock;
+  logic [ENTRIES-1:0][ARMS-1:0]             entry_read_pending;
+  logic [ENTRIES-1:0][ARMS-1:0]             entry_read_done;
+  logic [ENTRIES-1:0][ARMS-1:0][WORD_W-1:0] entry_data;
+  logic [ENTRIES-1:0]                       entry_write_arm;
+  logic [ENTRIES-1:0]                       entry_write_pending;
+
+  // Admission queue, head first
+  logic [ENTRIES-1:0][FP_W-1:0]             queue_fp;
+  logic [ENTRIES-1:0][ARMS-1:0][LOC_W-1:0]  queue_loc;
+  logic [ENTRIES-1:0]                       queue_first;
+  logic [ENTRIES-1:0][ENTRY_W-1:0]          queue_entry;
+  logic [ENTRY_W:0]                         queue_length;
+
+  // Parked entries, oldest first
+  logic [ENTRIES-1:0][ENTRY_W-1:0]          parked_entry;
+  logic [ENTRY_W:0]                         parked_length;
+  logic                                     reenter;
+
+  // Eviction contexts
+  logic [CONTEXTS-1:0][2:0]                 context_state;
+  logic [CONTEXTS-1:0][FP_W-1:0]            context_fp;
+  logic [CONTEXTS-1:0]                      context_arm;
+  logic [CONTEXTS-1:0][LOC_W-1:0]           context_loc;
+  logic [CONTEXTS-1:0][KICK_W-1:0]          context_kicks;
+  logic [CONTEXTS-1:0]                      context_read_pending;
+  logic [CONTEXTS-1:0]                      context_write_pending;
+  logic [CONTEXTS-1:0]                      context_last;
+  logic [CONTEXTS-1:0][WORD_W-1:0]          context_data;
+  logic [CONTEXTS-1:0][FP_W-1:0]            context_victim;
+  logic [CONTEXTS-1:0][IDX_W-1:0]           victim_alt;
+  logic [CONTEXTS-1:0]                      context_busy;
+  logic [CONTEXTS-1:0]                      context_holds;
+  logic                                     context_idle_any;
+
+  // Lock table decisions
+  logic [CONTEXTS-1:0]                      context_lock_grant;
+  logic                                     head_valid;
+  logic                                     head_blocked;
+  logic                                     head_grant;
+
+  // Ports
+  logic [ARMS-1:0]                          own_valid;
+  logic [ARMS-1:0]                          own_write;
+  logic [ARMS-1:0][LOC_W-1:0]               own_loc;
+  logic [ARMS-1:0][READERS-1:0]             own_source;
+  logic [ARMS-1:0][WORD_W-1:0]              own_data;
+  logic [ARMS-1:0]                          own_load;
+  logic [ARMS-1:0]                          own_pick_found;
+  logic [ARMS-1:0]                          own_pick_write;
+  logic [ARMS-1:0][READERS-1:0]             own_pick;
+  logic [ARMS-1:0][LOC_W-1:0]               own_pick_loc;
+  logic [ARMS-1:0][WORD_W-1:0]              own_pick_data;
+  logic [ARMS-1:0]                          own_read_granted;
+  logic [ARMS-1:0]                          own_write_granted;
+  logic [ARMS-1:0][READ_EDGES-1:0]          own_line_valid;
+  logic [ARMS-1:0][READ_EDGES-1:0][READER_W-1:0] own_line;
+
+  logic [ARMS-1:0][LANES-1:0]               extra_valid;
+  logic [ARMS-1:0][LANES-1:0][LOC_W-1:0]    extra_loc;
+  logic [ARMS-1:0][LANES-1:0][READER_W-1:0] extra_source;
+  logic [ARMS-1:0][LANES-1:0]               extra_granted;
+  logic [ARMS-1:0][LANES-1:0]               extra_load;
+  logic [ARMS-1:0][LANES-1:0]               extra_pick_found;
+  logic [ARMS-1:0][LANES-1:0][READER_W-1:0] extra_pick;
+  logic [ARMS-1:0][LANES-1:0][LOC_W-1:0]    extra_pick_loc;
+  logic [ARMS-1:0][LANES-1:0][READ_EDGES-1:0] extra_line_valid;
+  logic [ARMS-1:0][LANES-1:0][READ_EDGES-1:0][READER_W-1:0] extra_line;
+
+  // Per reader events
+  logic [READERS-1:0][ARMS-1:0]             read_taken;
+  logic [READERS-1:0]                       write_taken;
+  logic [READERS-1:0]                       write_done;
+  logic [READERS-1:0][ARMS-1:0]             read_return;
+  logic [READERS-1:0][ARMS-1:0][WORD_W-1:0] return_data;
+
+  // Decision stage
+  logic                                     pick_valid;
+  logic [ENTRY_W-1:0]                       pick_entry;
+  logic                                     decide_valid;
+  logic [ENTRY_W-1:0]                       decide_entry;
+  logic [FP_W-1:0]                          decide_fp;
+  logic [ARMS-1:0][LOC_W-1:0]               decide_loc;
+  logic                                     decide_first;
+  logic [WORD_W-1:0]                        decide_primary;
+  logic [WORD_W-1:0]                        decide_secondary;
+  logic                                     duplicate;
+  logic [SLOTS-1:0]                         primary_empty;
+  logic [SLOTS-1:0]                         secondary_empty;
+  logic [WORD_W-1:0]                        primary_word;
+  logic [WORD_W-1:0]                        secondary_word;
+  logic                                     outcome_drop;
+  logic                                     outcome_primary;
+  logic                                     outcome_secondary;
+  logic                                     outcome_hand;
+  logic                                     outcome_park;
+  logic [CONTEXTS-1:0]                      hand_context;
+
+  // Context decisions and the stash
+  logic [KICK_W-1:0]                        kick_bound;
+  logic [15:0]                              lfsr;
+  logic [CONTEXTS-1:0]                      context_end;
+  logic [CONTEXTS-1:0]                      context_kick;
+  logic [CONTEXTS-1:0]                      context_stash;
+  logic [CONTEXTS-1:0][WORD_W-1:0]          context_word;
+  logic [CONTEXTS-1:0][FP_W-1:0]            context_victim_next;
+  logic [CONTEXTS-1:0]                      stash_grant;
+  logic                                     stash_write;
+  logic [FP_W-1:0]                          stash_write_fp;
+  logic [IDX_W-1:0]                         stash_write_index;
+
+  // Clock gate: open on reset, clear, an offered item and while anything is in flight
+  assign engine_enable = rst | clear | item_valid | busy | ~idle | stored;
+
+  cf_clock_gate u_gate (
+    .clk(clk),
+    .enable(engine_enable),
+    .test_enable(scan_en),
+    .gated_clk(engine_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Intake: key hash or pair delay, alternate bucket, intake FIFO
+
+  assign accept = item_valid & item_ready;
+
+  cf_key_hash u_key_hash (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .cfg_valid(cfg_valid),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .in_valid(accept & ~item_is_pair),
+    .in_key(item_key),
+    .out_valid(hash_valid),
+    .out_index(hash_index),
+    .out_fp(hash_fp)
+  );
+
+  // Delay pairs to match the two hash stages, so items keep their order
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      intake_valid <= '0;
+    end else begin
+      intake_valid <= {intake_valid[0], accept};
+    end
+    intake_pair <= {intake_pair[0], item_is_pair};
+    pair_index <= {pair_index[0], item_index};
+    pair_fp <= {pair_fp[0], item_fp};
+  end
+
+  assign join_fp = intake_pair[1] ? pair_fp[1] : hash_fp;
+  assign join_first = intake_pair[1] ? pair_index[1] : hash_index;
+
+  cf_alt_hash u_item_alt (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .cfg_valid(cfg_valid),
+    .cfg_addr(cfg_addr),
+    .cfg_data(cfg_data),
+    .fp(join_fp),
+    .alt(join_alt)
+  );
+
+  assign join_second = join_first ^ join_alt;
+
+  // Admit the oldest intake item into the lowest free retry entry
+  always_comb begin
+    admit_entry = '0;
+    entry_free_found = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!entry_free_found && entry_state[entry] == ENTRY_FREE) begin
+        admit_entry = ENTRY_W'(entry);
+        entry_free_found = 1'b1;
+      end
+    end
+  end
+
+  assign admit = (fifo_count != '0) & entry_free_found;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      fifo_write_ptr <= '0;
+      fifo_read_ptr <= '0;
+      fifo_count <= '0;
+    end else begin
+      fifo_write_ptr <= fifo_write_ptr + INTAKE_W'(intake_valid[1]);
+      fifo_read_ptr <= fifo_read_ptr + INTAKE_W'(admit);
+      fifo_count <= fifo_count + (INTAKE_W + 1)'(intake_valid[1]) - (INTAKE_W + 1)'(admit);
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (intake_valid[1]) begin
+      fifo_fp[fifo_write_ptr] <= join_fp;
+      fifo_first[fifo_write_ptr] <= join_first[IDX_W-1];
+      for (int arm = 0; arm < ARMS; arm++) begin
+        fifo_loc[fifo_write_ptr][arm] <= (join_second[IDX_W-1] == 1'(arm)) ? join_second[LOC_W-1:0] : join_first[LOC_W-1:0];
+      end
+    end
+  end
+
+  // Ready only while every item in the hash stages and the FIFO has room
+  assign intake_total_next = intake_total + (INTAKE_W + 1)'(accept) - (INTAKE_W + 1)'(admit);
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      intake_total <= '0;
+      item_ready <= 1'b0;
+    end else begin
+      intake_total <= intake_total_next;
+      item_ready <= intake_total_next < (INTAKE_W + 1)'(INTAKE_DEPTH);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lock table: the locks held by entries and contexts, as registered
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_busy[c] = context_state[c] != CONTEXT_IDLE;
+      context_holds[c] = (context_state[c] == CONTEXT_READ) | (context_state[c] == CONTEXT_DECIDE)
+                             | (context_state[c] == CONTEXT_WRITE);
+    end
+    context_idle_any = ~(&context_busy);
+  end
+
+  // Grant waiting contexts first; a context blocks an equal bucket of any later one
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_lock[entry][context_arm[c]] && entry_loc[entry][context_arm[c]] == context_loc[c]) begin
+          blocked = 1'b1;
+        end
+      end
+      for (int other = 0; other < CONTEXTS; other++) begin
+        if (other != c && context_arm[other] == context_arm[c] && context_loc[other] == context_loc[c]) begin
+          if (context_holds[other] || (other < c && context_state[other] == CONTEXT_LOCK)) begin
+            blocked = 1'b1;
+          end
+        end
+      end
+      context_lock_grant[c] = (context_state[c] == CONTEXT_LOCK) & ~blocked;
+    end
+  end
+
+  // The admission head takes both locks in one cycle, or none, and yields to
+  // every context that holds or waits for one of its buckets
+  assign head_valid = queue_length != '0;
+
+  always_comb begin
+    head_blocked = 1'b0;
+    for (int arm = 0; arm < ARMS; arm++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_lock[entry][arm] && entry_loc[entry][arm] == queue_loc[0][arm]) begin
+          head_blocked = 1'b1;
+        end
+      end
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (context_busy[c] && context_loc[c] == queue_loc[0][context_arm[c]]) begin
+        head_blocked = 1'b1;
+      end
+    end
+  end
+
+  assign head_grant = head_valid & ~head_blocked;
+
+  // ---------------------------------------------------------------------------
+  // Ports: registered requests, a granted or empty port loads the next one
+
+  always_comb begin
+    for (int arm = 0; arm < ARMS; arm++) begin
+      own_read_granted[arm] = grant[arm] & own_valid[arm] & ~own_write[arm];
+      own_write_granted[arm] = grant[arm] & own_valid[arm] & own_write[arm];
+      own_load[arm] = ~own_valid[arm] | grant[arm];
+      for (int port = 0; port < LANES; port++) begin
+        extra_granted[arm][port] = extra_grant[arm][port] & extra_valid[arm][port] & build_mode;
+        extra_load[arm][port] = ~extra_valid[arm][port] | extra_granted[arm][port];
+      end
+    end
+  end
+
+  // Pick for the own port: writes first, reads only while the lanes' ports are not ours
+  always_comb begin
+    for (int arm = 0; arm < ARMS; arm++) begin
+      own_pick_found[arm] = 1'b0;
+      own_pick_write[arm] = 1'b0;
+      own_pick[arm] = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (!own_pick_found[arm] && context_write_pending[c] && context_arm[c] == 1'(arm)) begin
+          own_pick_found[arm] = 1'b1;
+          own_pick_write[arm] = 1'b1;
+          own_pick[arm][ENTRIES + c] = 1'b1;
+        end
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (!own_pick_found[arm] && entry_write_pending[entry] && entry_write_arm[entry] == 1'(arm)) begin
+          own_pick_found[arm] = 1'b1;
+          own_pick_write[arm] = 1'b1;
+          own_pick[arm][entry] = 1'b1;
+        end
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (!own_pick_found[arm] && !build_mode && context_read_pending[c] && context_arm[c] == 1'(arm)) begin
+          own_pick_found[arm] = 1'b1;
+          own_pick[arm][ENTRIES + c] = 1'b1;
+        end
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (!own_pick_found[arm] && !build_mode && entry_read_pending[entry][arm]) begin
+          own_pick_found[arm] = 1'b1;
+          own_pick[arm][entry] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int arm = 0; arm < ARMS; arm++) begin
+      own_pick_loc[arm] = '0;
+      own_pick_data[arm] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        own_pick_loc[arm] = own_pick_loc[arm] | (entry_loc[entry][arm] & {LOC_W{own_pick[arm][entry]}});
+        own_pick_data[arm] = own_pick_data[arm] | (entry_data[entry][arm] & {WORD_W{own_pick[arm][entry]}});
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        own_pick_loc[arm] = own_pick_loc[arm] | (context_loc[c] & {LOC_W{own_pick[arm][ENTRIES + c]}});
+        own_pick_data[arm] = own_pick_data[arm] | (context_data[c] & {WORD_W{own_pick[arm][ENTRIES + c]}});
+      end
+    end
+  end
+
+  // Pick for each lane port: entry e and context c read through port e and c modulo LANES
+  always_comb begin
+    for (int arm = 0; arm < ARMS; arm++) begin
+      for (int port = 0; port < LANES; port++) begin
+        extra_pick_found[arm][port] = 1'b0;
+        extra_pick[arm][port] = '0;
+        extra_pick_loc[arm][port] = '0;
+        for (int c = 0; c < CONTEXTS; c++) begin
+          if (c % LANES == port && !extra_pick_found[arm][port] && build_mode
+              && context_read_pending[c] && context_arm[c] == 1'(arm)) begin
+            extra_pick_found[arm][port] = 1'b1;
+            extra_pick[arm][port] = READER_W'(ENTRIES + c);
+            extra_pick_loc[arm][port] = context_loc[c];
+          end
+        end
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          if (entry % LANES == port && !extra_pick_found[arm][port] && build_mode && entry_read_pending[entry][arm]) begin
+            extra_pick_found[arm][port] = 1'b1;
+            extra_pick[arm][port] = READER_W'(entry);
+            extra_pick_loc[arm][port] = entry_loc[entry][arm];
+          end
+        end
+      end
+    end
+  end
+
+  // Which readers and writers leave their pending state at this edge
+  always_comb begin
+    read_taken = '0;
+    write_taken = '0;
+    for (int arm = 0; arm < ARMS; arm++) begin
+      for (int reader = 0; reader < READERS; reader++) begin
+        if (own_load[arm] && own_pick_found[arm] && own_pick[arm][reader]) begin
+          if (own_pick_write[arm]) begin
+            write_taken[reader] = 1'b1;
+          end else begin
+            read_taken[reader][arm] = 1'b1;
+          end
+        end
+      end
+      for (int port = 0; port < LANES; port++) begin
+        if (extra_load[arm][port] && extra_pick_found[arm][port]) begin
+          read_taken[extra_pick[arm][port]][arm] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Port registers
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      own_valid <= '0;
+      extra_valid <= '0;
+    end else begin
+      for (int arm = 0; arm < ARMS; arm++) begin
+        if (own_load[arm]) begin
+          own_valid[arm] <= own_pick_found[arm];
+        end
+        for (int port = 0; port < LANES; port++) begin
+          if (extra_load[arm][port]) begin
+            extra_valid[arm][port] <= extra_pick_found[arm][port];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    for (int arm = 0; arm < ARMS; arm++) begin
+      if (own_load[arm]) begin
+        own_write[arm] <= own_pick_write[arm];
+        own_source[arm] <= own_pick[arm];
+        own_loc[arm] <= own_pick_loc[arm];
+        own_data[arm] <= own_pick_data[arm];
+      end
+      for (int port = 0; port < LANES; port++) begin
+        if (extra_load[arm][port]) begin
+          extra_source[arm][port] <= extra_pick[arm][port];
+          extra_loc[arm][port] <= extra_pick_loc[arm][port];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int arm = 0; arm < ARMS; arm++) begin
+      req_valid[arm] = own_valid[arm];
+      req_bank[arm] = own_loc[arm][LOC_W-1:ROW_W];
+      req_row[arm] = own_loc[arm][ROW_W-1:0];
+      write_valid[arm] = own_valid[arm] & own_write[arm];
+      write_data[arm] = own_data[arm];
+      for (int port = 0; port < LANES; port++) begin
+        extra_req_valid[arm][port] = extra_valid[arm][port] & build_mode;
+        extra_req_bank[arm][port] = extra_loc[arm][port][LOC_W-1:ROW_W];
+        extra_req_row[arm][port] = extra_loc[arm][port][ROW_W-1:0];
+      end
+    end
+  end
+
+  // Read delay lines: the reader of each granted read, four edges deep
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      own_line_valid <= '0;
+      extra_line_valid <= '0;
+    end else begin
+      for (int arm = 0; arm < ARMS; arm++) begin
+        own_line_valid[arm] <= {own_line_valid[arm][READ_EDGES-2:0], own_read_granted[arm]};
+        for (int port = 0; port < LANES; port++) begin
+          extra_line_valid[arm][port] <= {extra_line_valid[arm][port][READ_EDGES-2:0], extra_granted[arm][port]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    for (int arm = 0; arm < ARMS; arm++) begin
+      own_line[arm][0] <= '0;
+      for (int reader = 0; reader < READERS; reader++) begin
+        if (own_source[arm][reader]) begin
+          own_line[arm][0] <= READER_W'(reader);
+        end
+      end
+      for (int stage = 1; stage < READ_EDGES; stage++) begin
+        own_line[arm][stage] <= own_line[arm][stage-1];
+      end
+      for (int port = 0; port < LANES; port++) begin
+        extra_line[arm][port][0] <= extra_source[arm][port];
+        for (int stage = 1; stage < READ_EDGES; stage++) begin
+          extra_line[arm][port][stage] <= extra_line[arm][port][stage-1];
+        end
+      end
+    end
+  end
+
+  // Returned words and finished writes, by reader
+  always_comb begin
+    read_return = '0;
+    return_data = '0;
+    write_done = '0;
+    for (int arm = 0; arm < ARMS; arm++) begin
+      for (int reader = 0; reader < READERS; reader++) begin
+        if (own_write_granted[arm] && own_source[arm][reader]) begin
+          write_done[reader] = 1'b1;
+        end
+      end
+      if (own_line_valid[arm][READ_EDGES-1] && rd_valid[arm]) begin
+        read_return[own_line[arm][READ_EDGES-1]][arm] = 1'b1;
+        return_data[own_line[arm][READ_EDGES-1]][arm] = rd_data[arm];
+      end
+      for (int port = 0; port < LANES; port++) begin
+        if (extra_line_valid[arm][port][READ_EDGES-1] && extra_rd_valid[arm][port]) begin
+          read_return[extra_line[arm][port][READ_EDGES-1]][arm] = 1'b1;
+          return_data[extra_line[arm][port][READ_EDGES-1]][arm] = extra_rd_data[arm][port];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision stage: one entry a cycle, from the entries whose two reads are back
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_entry = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!pick_valid && entry_state[entry] == ENTRY_READ && (&entry_read_done[entry])) begin
+        pick_valid = 1'b1;
+        pick_entry = ENTRY_W'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      decide_valid <= 1'b0;
+    end else begin
+      decide_valid <= pick_valid;
+    end
+    decide_entry <= pick_entry;
+    decide_fp <= entry_fp[pick_entry];
+    decide_loc <= entry_loc[pick_entry];
+    decide_first <= entry_first[pick_entry];
+    decide_primary <= entry_data[pick_entry][entry_first[pick_entry]];
+    decide_secondary <= entry_data[pick_entry][~entry_first[pick_entry]];
+  end
+
+  // Search both buckets, the stash, every busy context and every parked entry
+  // as they stand at the start of this cycle
+  always_comb begin
+    duplicate = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (decide_primary[slot*FP_W +: FP_W] == decide_fp || decide_secondary[slot*FP_W +: FP_W] == decide_fp) begin
+        duplicate = 1'b1;
+      end
+    end
+    for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+      if (stash_valid[entry] && stash_fp[entry] == decide_fp
+          && stash_index[entry][LOC_W-1:0] == decide_loc[stash_index[entry][IDX_W-1]]) begin
+        duplicate = 1'b1;
+      end
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (context_busy[c] && context_fp[c] == decide_fp && context_loc[c] == decide_loc[context_arm[c]]) begin
+        duplicate = 1'b1;
+      end
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_state[entry] == ENTRY_PARKED && entry_fp[entry] == decide_fp && entry_loc[entry][0] == decide_loc[0]) begin
+        duplicate = 1'b1;
+      end
+    end
+  end
+
+  // First empty slot, bucket i1 first
+  assign primary_empty = first_of(empty_slots(decide_primary));
+  assign secondary_empty = first_of(empty_slots(decide_secondary));
+  assign primary_word = put_fp(decide_primary, primary_empty, decide_fp);
+  assign secondary_word = put_fp(decide_secondary, secondary_empty, decide_fp);
+
+  // Both full: the lowest context idle at the start of the cycle, else park
+  always_comb begin
+    hand_context = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (!context_busy[c]) begin
+        hand_context = '0;
+        hand_context[c] = 1'b1;
+      end
+    end
+  end
+
+  assign outcome_drop = decide_valid & duplicate;
+  assign outcome_primary = decide_valid & ~duplicate & (|primary_empty);
+  assign outcome_secondary = decide_valid & ~duplicate & ~(|primary_empty) & (|secondary_empty);
+  assign outcome_hand = decide_valid & ~duplicate & ~(|primary_empty) & ~(|secondary_empty) & context_idle_any;
+  assign outcome_park = decide_valid & ~duplicate & ~(|primary_empty) & ~(|secondary_empty) & ~context_idle_any;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      stored <= 1'b0;
+    end else begin
+      stored <= outcome_primary | outcome_secondary | outcome_hand;
+    end
+  end
+
+  assign stored_count = {1'b0, stored};
+
+  // ---------------------------------------------------------------------------
+  // Retry entries
+
+  assign reenter = (parked_length != '0) & context_idle_any;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      entry_state <= '0;
+      entry_lock <= '0;
+      entry_read_pending <= '0;
+      entry_read_done <= '0;
+      entry_write_pending <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        case (entry_state[entry])
+          ENTRY_FREE: begin
+            if (admit && admit_entry == ENTRY_W'(entry)) begin
+              entry_state[entry] <= ENTRY_QUEUED;
+            end
+          end
+          ENTRY_QUEUED: begin
+            if (head_grant && queue_entry[0] == ENTRY_W'(entry)) begin
+              entry_state[entry] <= ENTRY_READ;
+              entry_lock[entry] <= '1;
+              entry_read_pending[entry] <= '1;
+              entry_read_done[entry] <= '0;
+            end
+          end
+          ENTRY_READ: begin
+            entry_read_pending[entry] <= entry_read_pending[entry] & ~read_taken[entry];
+            entry_read_done[entry] <= entry_read_done[entry] | read_return[entry];
+            if (pick_valid && pick_entry == ENTRY_W'(entry)) begin
+              entry_state[entry] <= ENTRY_DECIDE;
+            end
+          end
+          ENTRY_DECIDE: begin
+            if (outcome_drop || outcome_hand) begin
+              entry_state[entry] <= ENTRY_FREE;
+              entry_lock[entry] <= '0;
+            end else if (outcome_park) begin
+              entry_state[entry] <= ENTRY_PARKED;
+              entry_lock[entry] <= '0;
+            end else if (outcome_primary) begin
+              entry_state[entry] <= ENTRY_WRITE;
+              entry_write_pending[entry] <= 1'b1;
+              entry_lock[entry][~decide_first] <= 1'b0;
+            end else if (outcome_secondary) begin
+              entry_state[entry] <= ENTRY_WRITE;
+              entry_write_pending[entry] <= 1'b1;
+              entry_lock[entry][decide_first] <= 1'b0;
+            end
+          end
+          ENTRY_WRITE: begin
+            if (write_taken[entry]) begin
+              entry_write_pending[entry] <= 1'b0;
+            end
+            if (write_done[entry]) begin
+              entry_state[entry] <= ENTRY_FREE;
+              entry_lock[entry] <= '0;
+            end
+          end
+          ENTRY_PARKED: begin
+            if (reenter && parked_entry[0] == ENTRY_W'(entry)) begin
+              entry_state[entry] <= ENTRY_QUEUED;
+            end
+          end
+          default: begin
+            entry_state[entry] <= ENTRY_FREE;
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_state[entry] == ENTRY_FREE && admit && admit_entry == ENTRY_W'(entry)) begin
+        entry_fp[entry] <= fifo_fp[fifo_read_ptr];
+        entry_loc[entry] <= fifo_loc[fifo_read_ptr];
+        entry_first[entry] <= fifo_first[fifo_read_ptr];
+      end
+      for (int arm = 0; arm < ARMS; arm++) begin
+        if (read_return[entry][arm]) begin
+          entry_data[entry][arm] <= return_data[entry][arm];
+        end
+      end
+      if (entry_state[entry] == ENTRY_DECIDE) begin
+        entry_data[entry][decide_first] <= primary_word;
+        entry_data[entry][~decide_first] <= secondary_word;
+        entry_write_arm[entry] <= (|primary_empty) ? decide_first : ~decide_first;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Admission queue: a returning parked entry, then a new item, at the tail
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      queue_length <= '0;
+    end else begin
+      queue_length <= queue_length - (ENTRY_W + 1)'(head_grant) + (ENTRY_W + 1)'(reenter) + (ENTRY_W + 1)'(admit);
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    logic [ENTRY_W:0] tail;
+    tail = queue_length - (ENTRY_W + 1)'(head_grant);
+    for (int position = 0; position < ENTRIES; position++) begin
+      if (head_grant && position < ENTRIES - 1) begin
+        queue_fp[position] <= queue_fp[position + 1];
+        queue_loc[position] <= queue_loc[position + 1];
+        queue_first[position] <= queue_first[position + 1];
+        queue_entry[position] <= queue_entry[position + 1];
+      end
+      if (reenter && tail == (ENTRY_W + 1)'(position)) begin
+        queue_fp[position] <= entry_fp[parked_entry[0]];
+        queue_loc[position] <= entry_loc[parked_entry[0]];
+        queue_first[position] <= entry_first[parked_entry[0]];
+        queue_entry[position] <= parked_entry[0];
+      end
+      if (admit && tail + (ENTRY_W + 1)'(reenter) == (ENTRY_W + 1)'(position)) begin
+        queue_fp[position] <= fifo_fp[fifo_read_ptr];
+        queue_loc[position] <= fifo_loc[fifo_read_ptr];
+        queue_first[position] <= fifo_first[fifo_read_ptr];
+        queue_entry[position] <= admit_entry;
+      end
+    end
+  end
+
+  // Parked list: re-enter one a cycle while a context is idle, oldest first
+  always_ff @(posedge engine_clk) begin
+    logic [ENTRY_W:0] tail;
+    if (rst) begin
+      parked_length <= '0;
+    end else begin
+      parked_length <= parked_length - (ENTRY_W + 1)'(reenter) + (ENTRY_W + 1)'(outcome_park);
+    end
+    tail = parked_length - (ENTRY_W + 1)'(reenter);
+    for (int position = 0; position < ENTRIES; position++) begin
+      if (reenter && position < ENTRIES - 1) begin
+        parked_entry[position] <= parked_entry[position + 1];
+      end
+      if (outcome_park && tail == (ENTRY_W + 1)'(position)) begin
+        parked_entry[position] <= decide_entry;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Eviction contexts
+
+  assign kick_bound = (kick_limit > KICK_W'(MAX_KICKS)) ? KICK_W'(MAX_KICKS) : kick_limit;
+
+  always_ff @(posedge engine_clk) begin
+    if (rst | clear) begin
+      lfsr <= LFSR_SEED;
+    end else begin
+      lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+    end
+  end
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    cf_alt_hash u_victim_alt (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .cfg_valid(cfg_valid),
+      .cfg_addr(cfg_addr),
+      .cfg_data(cfg_data),
+      .fp(context_victim[c]),
+      .alt(victim_alt[c])
+    );
+  end
+
+  // Empty slot first; a full bucket is kicked below the limit and stashed at it
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic [SLOTS-1:0] empty;
+      logic [SLOTS-1:0] victim_hot;
+      logic [SLOT_W-1:0] victim_slot;
+      empty = first_of(empty_slots(context_data[c]));
+      victim_slot = lfsr[c*SLOT_W +: SLOT_W];
+      victim_hot = SLOTS'(1) << victim_slot;
+      context_end[c] = (context_state[c] == CONTEXT_DECIDE) & (|empty);
+      context_kick[c] = (context_state[c] == CONTEXT_DECIDE) & ~(|empty) & (context_kicks[c] < kick_bound);
+      context_stash[c] = (context_state[c] == CONTEXT_DECIDE) & ~(|empty) & ~(context_kicks[c] < kick_bound);
+      context_word[c] = put_fp(context_data[c], (|empty) ? empty : victim_hot, context_fp[c]);
+      context_victim_next[c] = context_data[c][victim_slot*FP_W +: FP_W];
+    end
+  end
+
+  // One context a cycle moves its item into the stash
+  always_comb begin
+    stash_grant = '0;
+    stash_write = 1'b0;
+    stash_write_fp = '0;
+    stash_write_index = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!stash_write && context_stash[c]) begin
+        stash_grant[c] = 1'b1;
+        stash_write = 1'b1;
+        stash_write_fp = context_fp[c];
+        stash_write_index = {context_arm[c], context_loc[c]};
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      context_state <= '0;
+      context_read_pending <= '0;
+      context_write_pending <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        case (context_state[c])
+          CONTEXT_IDLE: begin
+            if (outcome_hand && hand_context[c]) begin
+              context_state[c] <= CONTEXT_LOCK;
+            end
+          end
+          CONTEXT_LOCK: begin
+            if (context_lock_grant[c]) begin
+              context_state[c] <= CONTEXT_READ;
+              context_read_pending[c] <= 1'b1;
+            end
+          end
+          CONTEXT_READ: begin
+            if (read_taken[ENTRIES + c][context_arm[c]]) begin
+              context_read_pending[c] <= 1'b0;
+            end
+            if (read_return[ENTRIES + c][context_arm[c]]) begin
+              context_state[c] <= CONTEXT_DECIDE;
+            end
+          end
+          CONTEXT_DECIDE: begin
+            if (context_end[c] || context_kick[c]) begin
+              context_state[c] <= CONTEXT_WRITE;
+              context_write_pending[c] <= 1'b1;
+            end else if (stash_grant[c]) begin
+              context_state[c] <= CONTEXT_IDLE;
+            end
+          end
+          CONTEXT_WRITE: begin
+            if (write_taken[ENTRIES + c]) begin
+              context_write_pending[c] <= 1'b0;
+            end
+            if (write_done[ENTRIES + c]) begin
+              context_state[c] <= context_last[c] ? CONTEXT_IDLE : CONTEXT_LOCK;
+            end
+          end
+          default: begin
+            context_state[c] <= CONTEXT_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // The carried item becomes the victim when the kick's write is granted
+  always_ff @(posedge engine_clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (context_state[c] == CONTEXT_IDLE && outcome_hand && hand_context[c]) begin
+        context_fp[c] <= decide_fp;
+        context_arm[c] <= decide_first;
+        context_loc[c] <= decide_loc[decide_first];
+        context_kicks[c] <= '0;
+      end
+      if (read_return[ENTRIES + c][context_arm[c]]) begin
+        context_data[c] <= return_data[ENTRIES + c][context_arm[c]];
+      end
+      if (context_state[c] == CONTEXT_DECIDE && (context_end[c] || context_kick[c])) begin
+        context_data[c] <= context_word[c];
+        context_last[c] <= context_end[c];
+        context_victim[c] <= context_victim_next[c];
+        if (context_kick[c]) begin
+          context_kicks[c] <= context_kicks[c] + KICK_W'(1);
+        end
+      end
+      if (context_state[c] == CONTEXT_WRITE && write_done[ENTRIES + c] && !context_last[c]) begin
+        context_fp[c] <= context_victim[c];
+        context_arm[c] <= ~context_arm[c];
+        context_loc[c] <= context_loc[c] ^ victim_alt[c][LOC_W-1:0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stash, idle and the gate's activity term
+
+  cf_stash u_stash (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .clear(clear),
+    .write_valid(stash_write),
+    .write_fp(stash_write_fp),
+    .write_index(stash_write_index),
+    .stash_valid(stash_valid),
+    .stash_fp(stash_fp),
+    .stash_index(stash_index),
+    .overflow(overflow)
+  );
+
+  always_comb begin
+    busy = (|intake_valid) | (fifo_count != '0) | (|context_busy) | (|own_valid) | (|extra_valid) | decide_valid;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      busy = busy | (entry_state[entry] != ENTRY_FREE);
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= ~busy & ~accept;
+    end
+  end
+
+endmodule
