@@ -422,77 +422,157 @@ module cf_insert_engine
     end
   end
 
-  // Pick for the own port: writes first, reads only while the lanes' ports are not ours
+  // Port candidates, in priority order: waiting writes, writes decided in this
+  // cycle, then waiting reads and reads whose locks are granted in this cycle.
+  // A request decided in this cycle goes straight into a free port register.
+  localparam int CANDIDATES = 2 * (2 * CONTEXTS + ENTRIES + 1);
+
+  logic [ARMS-1:0][CANDIDATES-1:0]               own_candidate;
+  logic [ARMS-1:0][CANDIDATES-1:0]               own_candidate_write;
+  logic [ARMS-1:0][CANDIDATES-1:0][READER_W-1:0] own_candidate_source;
+  logic [ARMS-1:0][CANDIDATES-1:0][LOC_W-1:0]    own_candidate_loc;
+  logic [ARMS-1:0][CANDIDATES-1:0][WORD_W-1:0]   own_candidate_data;
+  logic [ARMS-1:0][CANDIDATES-1:0]               own_select;
+  logic                                          fresh_entry_write;
+  logic                                          fresh_entry_arm;
+  logic [WORD_W-1:0]                             fresh_entry_word;
+
+  assign fresh_entry_write = outcome_primary | outcome_secondary;
+  assign fresh_entry_arm = outcome_primary ? decide_first : ~decide_first;
+  assign fresh_entry_word = outcome_primary ? primary_word : secondary_word;
+
   always_comb begin
     for (int arm = 0; arm < ARMS; arm++) begin
-      own_pick_found[arm] = 1'b0;
-      own_pick_write[arm] = 1'b0;
-      own_pick[arm] = '0;
+      int n;
+      n = 0;
+      own_candidate[arm] = '0;
+      own_candidate_write[arm] = '0;
+      own_candidate_source[arm] = '0;
+      own_candidate_loc[arm] = '0;
+      own_candidate_data[arm] = '0;
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (!own_pick_found[arm] && context_write_pending[c] && context_arm[c] == 1'(arm)) begin
-          own_pick_found[arm] = 1'b1;
-          own_pick_write[arm] = 1'b1;
-          own_pick[arm][ENTRIES + c] = 1'b1;
-        end
+        own_candidate[arm][n] = context_write_pending[c] & (context_arm[c] == 1'(arm));
+        own_candidate_write[arm][n] = 1'b1;
+        own_candidate_source[arm][n] = READER_W'(ENTRIES + c);
+        own_candidate_loc[arm][n] = context_loc[c];
+        own_candidate_data[arm][n] = context_data[c];
+        n++;
       end
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (!own_pick_found[arm] && entry_write_pending[entry] && entry_write_arm[entry] == 1'(arm)) begin
-          own_pick_found[arm] = 1'b1;
-          own_pick_write[arm] = 1'b1;
-          own_pick[arm][entry] = 1'b1;
-        end
+        own_candidate[arm][n] = entry_write_pending[entry] & (entry_write_arm[entry] == 1'(arm));
+        own_candidate_write[arm][n] = 1'b1;
+        own_candidate_source[arm][n] = READER_W'(entry);
+        own_candidate_loc[arm][n] = entry_loc[entry][arm];
+        own_candidate_data[arm][n] = entry_data[entry][arm];
+        n++;
       end
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (!own_pick_found[arm] && !build_mode && context_read_pending[c] && context_arm[c] == 1'(arm)) begin
-          own_pick_found[arm] = 1'b1;
-          own_pick[arm][ENTRIES + c] = 1'b1;
-        end
+        own_candidate[arm][n] = (context_end[c] | context_kick[c]) & (context_arm[c] == 1'(arm));
+        own_candidate_write[arm][n] = 1'b1;
+        own_candidate_source[arm][n] = READER_W'(ENTRIES + c);
+        own_candidate_loc[arm][n] = context_loc[c];
+        own_candidate_data[arm][n] = context_word[c];
+        n++;
+      end
+      own_candidate[arm][n] = fresh_entry_write & (fresh_entry_arm == 1'(arm));
+      own_candidate_write[arm][n] = 1'b1;
+      own_candidate_source[arm][n] = READER_W'(decide_entry);
+      own_candidate_loc[arm][n] = decide_loc[arm];
+      own_candidate_data[arm][n] = fresh_entry_word;
+      n++;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        own_candidate[arm][n] = ~build_mode & context_read_pending[c] & (context_arm[c] == 1'(arm));
+        own_candidate_source[arm][n] = READER_W'(ENTRIES + c);
+        own_candidate_loc[arm][n] = context_loc[c];
+        n++;
       end
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (!own_pick_found[arm] && !build_mode && entry_read_pending[entry][arm]) begin
-          own_pick_found[arm] = 1'b1;
-          own_pick[arm][entry] = 1'b1;
-        end
+        own_candidate[arm][n] = ~build_mode & entry_read_pending[entry][arm];
+        own_candidate_source[arm][n] = READER_W'(entry);
+        own_candidate_loc[arm][n] = entry_loc[entry][arm];
+        n++;
       end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        own_candidate[arm][n] = ~build_mode & context_lock_grant[c] & (context_arm[c] == 1'(arm));
+        own_candidate_source[arm][n] = READER_W'(ENTRIES + c);
+        own_candidate_loc[arm][n] = context_loc[c];
+        n++;
+      end
+      own_candidate[arm][n] = ~build_mode & head_grant;
+      own_candidate_source[arm][n] = READER_W'(queue_entry[0]);
+      own_candidate_loc[arm][n] = queue_loc[0][arm];
     end
   end
 
   always_comb begin
     for (int arm = 0; arm < ARMS; arm++) begin
+      own_select[arm] = own_candidate[arm] & ~(own_candidate[arm] - CANDIDATES'(1));
+      own_pick_found[arm] = |own_candidate[arm];
+      own_pick_write[arm] = |(own_select[arm] & own_candidate_write[arm]);
+      own_pick[arm] = '0;
       own_pick_loc[arm] = '0;
       own_pick_data[arm] = '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        own_pick_loc[arm] = own_pick_loc[arm] | (entry_loc[entry][arm] & {LOC_W{own_pick[arm][entry]}});
-        own_pick_data[arm] = own_pick_data[arm] | (entry_data[entry][arm] & {WORD_W{own_pick[arm][entry]}});
-      end
-      for (int c = 0; c < CONTEXTS; c++) begin
-        own_pick_loc[arm] = own_pick_loc[arm] | (context_loc[c] & {LOC_W{own_pick[arm][ENTRIES + c]}});
-        own_pick_data[arm] = own_pick_data[arm] | (context_data[c] & {WORD_W{own_pick[arm][ENTRIES + c]}});
+      for (int n = 0; n < CANDIDATES; n++) begin
+        if (own_select[arm][n]) begin
+          own_pick[arm][own_candidate_source[arm][n]] = 1'b1;
+        end
+        own_pick_loc[arm] = own_pick_loc[arm] | (own_candidate_loc[arm][n] & {LOC_W{own_select[arm][n]}});
+        own_pick_data[arm] = own_pick_data[arm] | (own_candidate_data[arm][n] & {WORD_W{own_select[arm][n]}});
       end
     end
   end
 
-  // Pick for each lane port: entry e and context c read through port e and c modulo LANES
+  // Lane port p reads for entries and contexts whose number is p modulo LANES
+  localparam int EXTRA_CANDIDATES = 2 * CONTEXTS + ENTRIES + 1;
+
+  logic [ARMS-1:0][LANES-1:0][EXTRA_CANDIDATES-1:0]               extra_candidate;
+  logic [ARMS-1:0][LANES-1:0][EXTRA_CANDIDATES-1:0][READER_W-1:0] extra_candidate_source;
+  logic [ARMS-1:0][LANES-1:0][EXTRA_CANDIDATES-1:0][LOC_W-1:0]    extra_candidate_loc;
+  logic [ARMS-1:0][LANES-1:0][EXTRA_CANDIDATES-1:0]               extra_select;
+
   always_comb begin
     for (int arm = 0; arm < ARMS; arm++) begin
       for (int port = 0; port < LANES; port++) begin
-        extra_pick_found[arm][port] = 1'b0;
-        extra_pick[arm][port] = '0;
-        extra_pick_loc[arm][port] = '0;
+        int n;
+        n = 0;
+        extra_candidate[arm][port] = '0;
+        extra_candidate_source[arm][port] = '0;
+        extra_candidate_loc[arm][port] = '0;
         for (int c = 0; c < CONTEXTS; c++) begin
-          if (c % LANES == port && !extra_pick_found[arm][port] && build_mode
-              && context_read_pending[c] && context_arm[c] == 1'(arm)) begin
-            extra_pick_found[arm][port] = 1'b1;
-            extra_pick[arm][port] = READER_W'(ENTRIES + c);
-            extra_pick_loc[arm][port] = context_loc[c];
-          end
+          extra_candidate[arm][port][n] = build_mode & (c % LANES == port) & context_read_pending[c] & (context_arm[c] == 1'(arm));
+          extra_candidate_source[arm][port][n] = READER_W'(ENTRIES + c);
+          extra_candidate_loc[arm][port][n] = context_loc[c];
+          n++;
         end
         for (int entry = 0; entry < ENTRIES; entry++) begin
-          if (entry % LANES == port && !extra_pick_found[arm][port] && build_mode && entry_read_pending[entry][arm]) begin
-            extra_pick_found[arm][port] = 1'b1;
-            extra_pick[arm][port] = READER_W'(entry);
-            extra_pick_loc[arm][port] = entry_loc[entry][arm];
-          end
+          extra_candidate[arm][port][n] = build_mode & (entry % LANES == port) & entry_read_pending[entry][arm];
+          extra_candidate_source[arm][port][n] = READER_W'(entry);
+          extra_candidate_loc[arm][port][n] = entry_loc[entry][arm];
+          n++;
+        end
+        for (int c = 0; c < CONTEXTS; c++) begin
+          extra_candidate[arm][port][n] = build_mode & (c % LANES == port) & context_lock_grant[c] & (context_arm[c] == 1'(arm));
+          extra_candidate_source[arm][port][n] = READER_W'(ENTRIES + c);
+          extra_candidate_loc[arm][port][n] = context_loc[c];
+          n++;
+        end
+        extra_candidate[arm][port][n] = build_mode & head_grant & (32'(queue_entry[0]) % LANES == port);
+        extra_candidate_source[arm][port][n] = READER_W'(queue_entry[0]);
+        extra_candidate_loc[arm][port][n] = queue_loc[0][arm];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int arm = 0; arm < ARMS; arm++) begin
+      for (int port = 0; port < LANES; port++) begin
+        extra_select[arm][port] = extra_candidate[arm][port] & ~(extra_candidate[arm][port] - EXTRA_CANDIDATES'(1));
+        extra_pick_found[arm][port] = |extra_candidate[arm][port];
+        extra_pick[arm][port] = '0;
+        extra_pick_loc[arm][port] = '0;
+        for (int n = 0; n < EXTRA_CANDIDATES; n++) begin
+          extra_pick[arm][port] = extra_pick[arm][port] | (extra_candidate_source[arm][port][n] & {READER_W{extra_select[arm][port][n]}});
+          extra_pick_loc[arm][port] = extra_pick_loc[arm][port] | (extra_candidate_loc[arm][port][n] & {LOC_W{extra_select[arm][port][n]}});
         end
       end
     end
@@ -631,16 +711,24 @@ module cf_insert_engine
   end
 
   // ---------------------------------------------------------------------------
-  // Decision stage: one entry a cycle, from the entries whose two reads are back
+  // Decision stage: one entry a cycle, taken as its last read returns or later
+  logic [ENTRIES-1:0]                       entry_complete;
+  logic [ARMS-1:0][WORD_W-1:0]              pick_data;
 
   always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_complete[entry] = (entry_state[entry] == ENTRY_READ) & (&(entry_read_done[entry] | read_return[entry]));
+    end
     pick_valid = 1'b0;
     pick_entry = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (!pick_valid && entry_state[entry] == ENTRY_READ && (&entry_read_done[entry])) begin
+      if (!pick_valid && entry_complete[entry]) begin
         pick_valid = 1'b1;
         pick_entry = ENTRY_W'(entry);
       end
+    end
+    for (int arm = 0; arm < ARMS; arm++) begin
+      pick_data[arm] = read_return[pick_entry][arm] ? return_data[pick_entry][arm] : entry_data[pick_entry][arm];
     end
   end
 
@@ -654,8 +742,8 @@ module cf_insert_engine
     decide_fp <= entry_fp[pick_entry];
     decide_loc <= entry_loc[pick_entry];
     decide_first <= entry_first[pick_entry];
-    decide_primary <= entry_data[pick_entry][entry_first[pick_entry]];
-    decide_secondary <= entry_data[pick_entry][~entry_first[pick_entry]];
+    decide_primary <= pick_data[entry_first[pick_entry]];
+    decide_secondary <= pick_data[~entry_first[pick_entry]];
   end
 
   // Search both buckets, the stash, every busy context and every parked entry
@@ -742,7 +830,7 @@ module cf_insert_engine
             if (head_grant && queue_entry[0] == ENTRY_W'(entry)) begin
               entry_state[entry] <= ENTRY_READ;
               entry_lock[entry] <= '1;
-              entry_read_pending[entry] <= '1;
+              entry_read_pending[entry] <= ~read_taken[entry];
               entry_read_done[entry] <= '0;
             end
           end
@@ -762,11 +850,11 @@ module cf_insert_engine
               entry_lock[entry] <= '0;
             end else if (outcome_primary) begin
               entry_state[entry] <= ENTRY_WRITE;
-              entry_write_pending[entry] <= 1'b1;
+              entry_write_pending[entry] <= ~write_taken[entry];
               entry_lock[entry][~decide_first] <= 1'b0;
             end else if (outcome_secondary) begin
               entry_state[entry] <= ENTRY_WRITE;
-              entry_write_pending[entry] <= 1'b1;
+              entry_write_pending[entry] <= ~write_taken[entry];
               entry_lock[entry][decide_first] <= 1'b0;
             end
           end
@@ -942,7 +1030,7 @@ module cf_insert_engine
           CONTEXT_LOCK: begin
             if (context_lock_grant[c]) begin
               context_state[c] <= CONTEXT_READ;
-              context_read_pending[c] <= 1'b1;
+              context_read_pending[c] <= ~read_taken[ENTRIES + c][context_arm[c]];
             end
           end
           CONTEXT_READ: begin
@@ -956,7 +1044,7 @@ module cf_insert_engine
           CONTEXT_DECIDE: begin
             if (context_end[c] || context_kick[c]) begin
               context_state[c] <= CONTEXT_WRITE;
-              context_write_pending[c] <= 1'b1;
+              context_write_pending[c] <= ~write_taken[ENTRIES + c];
             end else if (stash_grant[c]) begin
               context_state[c] <= CONTEXT_IDLE;
             end
