@@ -184,7 +184,7 @@ try {
       set early [arrival $pin arrival_min_rise]
       set late [arrival $pin arrival_max_rise]
       lappend rows [list $kind [group_of $pin] [get_full_name $pin] \
-        [expr {$early - $port_early}] [expr {$late - $port_late}]]
+        [expr {$early - $port_early}] [expr {$late - $port_late}] $pin [get_full_name [$pin instance]]]
     }
   }
 
@@ -197,7 +197,7 @@ try {
     }
   }
   foreach row $checked {
-    set pin [get_pins [lindex $row 2]]
+    set pin [lindex $row 5]
     cross_check $pin [arrival $pin arrival_min_rise] [arrival $pin arrival_max_rise]
   }
 
@@ -270,9 +270,9 @@ try {
   # budgets count it
   set middle [dict create]
   foreach row $rows {
-    lassign $row kind group name early late
+    lassign $row kind group name early late pin cell
     if {$kind eq "flop"} {
-      dict set middle $name [expr {($early + $late) / 2.0}]
+      dict set middle $cell [expr {($early + $late) / 2.0}]
     }
   }
   lassign [stats [dict values $middle]] low flop_mean high
@@ -301,11 +301,10 @@ try {
   }
   set offsets [list]
   dict for {name side} $port_registers {
-    set pin [get_pins -quiet $name/CLK]
-    if {[llength $pin] != 1 || ![dict exists $middle [get_full_name $pin]]} {
+    if {![dict exists $middle $name]} {
       fail "port register $name has no flop clock pin among the sinks"
     }
-    lappend offsets [list $name $side [expr {[dict get $middle [get_full_name $pin]] - $flop_mean}]]
+    lappend offsets [list $name $side [expr {[dict get $middle $name] - $flop_mean}]]
   }
   set outside 0
   foreach entry $offsets {
@@ -332,7 +331,7 @@ try {
   puts $out ""
   puts $out "every sink"
   foreach row [lsort -index 2 -dictionary $rows] {
-    puts $out [format "%-5s %-7s %-44s %9.1f %9.1f" {*}$row]
+    puts $out [format "%-5s %-7s %-44s %9.1f %9.1f" {*}[lrange $row 0 4]]
   }
   close $out
 
