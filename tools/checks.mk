@@ -99,10 +99,10 @@ check-scan-case: $(SCAN_DIR)/scan_chains.svh $(VT_CELL_MODELS)
 		--listing $(SCAN_LISTING) --table $(SCAN_DIR)/broken_chains.txt --header $(SCAN_DIR)/broken.svh; then \
 		echo "the trace passed the broken chain"; exit 1; fi
 
-# Clock report after the tree (placement estimate) and after routing (extracted), at the slow and fast corners
+# Clock report after the tree and after routing, at the slow and fast corners, with a stage's SPEF where it wrote one
 CLOCK_DIR := $(CHECKS_DIR)/clock
 CLOCK_LAYOUT_DIR ?= $(LAYOUT_DIR)
-CLOCK_RUNS := 3_cts:SS 3_cts:FF 5_final:SS 5_final:FF
+CLOCK_RUNS ?= 3_cts:SS 3_cts:FF 4_route:SS 4_route:FF
 
 # Report one stage at one corner: $(1) DEF, $(2) SPEF or nothing, $(3) corner, $(4) SDC, $(5) report name
 define clock_run
@@ -111,12 +111,12 @@ define clock_run
 		timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$(5).log 2>&1
 endef
 
-check-clock: $(CLOCK_LAYOUT_DIR)/3_cts.def $(CLOCK_LAYOUT_DIR)/5_final.def
+check-clock: $(foreach run,$(CLOCK_RUNS),$(CLOCK_LAYOUT_DIR)/$(firstword $(subst :, ,$(run))).def)
 	@mkdir -p $(CLOCK_DIR)
 	@failed=0; \
 	for run in $(CLOCK_RUNS); do \
 		stage=$${run%%:*}; corner=$${run##*:}; spef=""; \
-		if [ $$stage = 5_final ]; then spef=$(CLOCK_LAYOUT_DIR)/5_final.spef; fi; \
+		if [ -f $(CLOCK_LAYOUT_DIR)/$$stage.spef ]; then spef=$(CLOCK_LAYOUT_DIR)/$$stage.spef; fi; \
 		echo "clock report of $$stage at $$corner"; \
 		if $(call clock_run,$(CLOCK_LAYOUT_DIR)/$$stage.def,$$spef,$$corner,$(FUNC_SDC),$${stage}_$$corner); then :; \
 		else failed=1; fi; \
