@@ -25,7 +25,6 @@ module cf_crossbar
   localparam int READ_LATENCY = 4;
 
   // Per-bank arbitration
-  logic [BANKS-1:0][REQS-1:0] bank_request;
   logic [BANKS-1:0][REQS-1:0] bank_grant;
   logic [BANKS-1:0]           bank_won;
   logic [BANKS-1:0]           bank_write;
@@ -45,35 +44,24 @@ module cf_crossbar
   logic [BANKS-1:0][WORD_W-1:0]              bank_data;
   logic [BANKS-1:0][REQS-1:0]                bank_select;
 
-  // Decode each queue head onto its bank; nothing is granted during the sweep
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int r = 0; r < REQS; r++) begin
-        bank_request[b][r] = req_valid[b/ARM_BANKS][r] & (req_bank[b/ARM_BANKS][r] == LBANK_W'(b % ARM_BANKS)) & ~sweep_active;
-      end
-    end
-  end
-
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_arbiter
-    cf_bank_arbiter #(
+  // Round robin per bank, one arbiter an arm
+  for (genvar arm = 0; arm < ARMS; arm++) begin : g_arbiter
+    cf_arm_arbiter #(
       .REQS(REQS)
     ) u_arbiter (
       .clk(clk),
       .rst(rst),
-      .request(bank_request[bank]),
-      .grant(bank_grant[bank])
+      .req_valid(req_valid[arm]),
+      .req_bank(req_bank[arm]),
+      .grant(req_grant[arm]),
+      .bank_grant(bank_grant[arm*ARM_BANKS +: ARM_BANKS])
     );
   end
 
-  // Return each grant to its requester
-  always_comb begin
-    for (int a = 0; a < ARMS; a++) begin
-      for (int r = 0; r < REQS; r++) begin
-        req_grant[a][r] = 1'b0;
-        for (int k = 0; k < ARM_BANKS; k++) begin
-          req_grant[a][r] = req_grant[a][r] | bank_grant[a*ARM_BANKS+k][r];
-        end
-      end
+  // Requesters are drained before a sweep starts and stay idle until it ends
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(sweep_active && (|req_valid))) else $error("bank request during the clear sweep");
     end
   end
 
