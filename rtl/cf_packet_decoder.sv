@@ -69,6 +69,7 @@ module cf_packet_decoder
   logic [BUILD_W-1:0] work_data;
   logic [1:0]         work_kind;
   logic [3:0]         work_mask;
+  logic [3:0]         work_zero_fp;
   logic               work_go;
   logic               work_done;
   logic               work_free;
@@ -96,13 +97,15 @@ module cf_packet_decoder
   logic               argument_ok;
   logic               start_sweep;
   logic               error_step;
+  logic               error_pending;
 
   // Mode and counters
   logic                     forced;
   logic [ERROR_COUNT_W-1:0] error_count;
   logic [ITEM_COUNT_W-1:0]  item_count;
-  logic [ITEM_COUNT_W:0]    item_sum;
-  logic [ITEM_COUNT_W-1:0]  item_count_next;
+  logic [1:0]               stored_recent;
+  logic                     error_carrying;
+  logic                     item_carrying;
   logic [3:0]               stash_used;
 
   // Port transfer
@@ -125,8 +128,10 @@ module cf_packet_decoder
     end
   end
 
+  // Load the data registers whenever ready is high, so that no pin drives
+  // their enable; an empty port register may take a beat that is not valid
   always_ff @(posedge clk) begin
-    if (port_accept) begin
+    if (build_ready) begin
       port_data <= build_data;
       port_kind <= build_kind;
       port_keep <= build_keep;
@@ -145,15 +150,19 @@ module cf_packet_decoder
     end
   end
 
+  // Mark merge pairs with a zero fingerprint as the beat moves in
   always_ff @(posedge clk) begin
-    if (move) begin
+    if (work_free) begin
       work_data <= port_data;
       work_kind <= port_kind;
+      for (int j = 0; j < BUILD_PAIRS; j++) begin
+        work_zero_fp[j] <= (port_data[PAIR_W*j+IDX_W +: FP_W] == '0);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (move) begin
+    if (work_free) begin
       work_mask <= (port_kind == KIND_KEYS) ? {2'b00, port_keep[1:0]} : port_keep;
     end else if (item_step) begin
       work_mask <= mask_left;
@@ -180,7 +189,7 @@ module cf_packet_decoder
   end
 
   // Drop entries while unconfigured, and pairs with a zero fingerprint
-  assign pick_drop = ~configured | (is_pair & (pick_pair[IDX_W +: FP_W] == '0));
+  assign pick_drop = ~configured | (is_pair & (|(pick & work_zero_fp)));
 
   assign item_free = ~item_valid | item_ready;
   assign item_step = work_go & ~work_kind[1] & (|work_mask) & (pick_drop | item_free);
@@ -212,8 +221,10 @@ module cf_packet_decoder
   assign value = work_data[BUILD_W-1:WORD_W];
 
   // Wait for every earlier entry, evictions included, before a command.
-  // item_sent covers an engine whose idle flag lags its item port by a cycle.
-  assign drained = ~item_valid & ~item_sent & engine_idle & ~status_valid;
+  // item_sent covers an engine whose idle flag lags its item port by a cycle,
+  // and the stored counts and errors must have reached their counters.
+  assign drained = ~item_valid & ~item_sent & engine_idle & ~status_valid & ~(|stored_count) & ~(|stored_recent)
+                   & ~error_pending & ~error_carrying & ~item_carrying;
   assign command_go = work_go & (work_kind == KIND_COMMAND) & drained;
 
   always_comb begin
@@ -300,21 +311,40 @@ module cf_packet_decoder
     end
   end
 
-  // Counters
-  assign item_sum = {1'b0, item_count} + (ITEM_COUNT_W + 1)'(stored_count);
-  assign item_count_next = item_sum[ITEM_COUNT_W] ? '1 : item_sum[ITEM_COUNT_W-1:0];
-
+  // Register the error step and the engine's stored count ahead of the counters
   always_ff @(posedge clk) begin
     if (rst) begin
-      error_count <= '0;
-      item_count <= '0;
+      stored_recent <= '0;
+      error_pending <= 1'b0;
     end else begin
-      if (error_step & ~(&error_count)) begin
-        error_count <= error_count + 1'b1;
-      end
-      item_count <= start_sweep ? '0 : item_count_next;
+      stored_recent <= stored_count;
+      error_pending <= error_step;
     end
   end
+
+  cf_sat_counter #(
+    .WIDTH(ERROR_COUNT_W),
+    .STEP_W(1)
+  ) u_error_count (
+    .clk(clk),
+    .rst(rst),
+    .clear(1'b0),
+    .step(error_pending),
+    .count(error_count),
+    .carrying(error_carrying)
+  );
+
+  cf_sat_counter #(
+    .WIDTH(ITEM_COUNT_W),
+    .STEP_W(2)
+  ) u_item_count (
+    .clk(clk),
+    .rst(rst),
+    .clear(start_sweep),
+    .step(stored_recent),
+    .count(item_count),
+    .carrying(item_carrying)
+  );
 
   // Status packet
   always_comb begin
@@ -337,7 +367,7 @@ module cf_packet_decoder
   always_ff @(posedge clk) begin
     if (command_go & (opcode == OP_SYNC)) begin
       status_tag <= command_tag;
-      status_data <= {4'd0, 4'(LANES), item_count_next, error_count, kick_limit, stash_used, 1'b0, forced, overflow, configured};
+      status_data <= {4'd0, 4'(LANES), item_count, error_count, kick_limit, stash_used, 1'b0, forced, overflow, configured};
     end
   end
 
