@@ -355,6 +355,7 @@ module alaotra_cf
   ) u_xbar (
     .clk(clk),
     .rst(rst_xbar),
+    .scan_en(scan_en),
     .sweep_active(sweep_active),
     .sweep_row(sweep_row),
     .req_valid(xbar_req_valid),

@@ -8,6 +8,7 @@ module cf_bank_slice
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               cmd_valid,
   input  logic               cmd_write,
   input  logic [ROW_W-1:0]   cmd_row,
@@ -22,6 +23,7 @@ module cf_bank_slice
   logic [ROW_W-1:0]  address;
   logic [WORD_W-1:0] data_in;
   logic [REQ_W-1:0]  requester;
+  logic              command_clk;
 
   // Register the bank command beside the macro pins
   always_ff @(posedge clk) begin
@@ -32,7 +34,16 @@ module cf_bank_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the command fields only for an access, so that an idle bank keeps
+  // its pins still and each bank keeps its own write data register
+  cf_clock_gate u_gate (
+    .clk(clk),
+    .enable(cmd_valid | rst),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     write_enable <= cmd_write;
     address <= cmd_row;
     data_in <= write_data;

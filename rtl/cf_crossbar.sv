@@ -7,6 +7,7 @@ module cf_crossbar
 ) (
   input  logic                                      clk,
   input  logic                                      rst,
+  input  logic                                      scan_en,
   input  logic                                      sweep_active,
   input  logic [ROW_W-1:0]                          sweep_row,
   input  logic [ARMS-1:0][LANES:0]                  req_valid,
@@ -115,6 +116,7 @@ module cf_crossbar
     ) u_slice (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .cmd_valid(corner_valid[bank]),
       .cmd_write(corner_write[bank]),
       .cmd_row(corner_row[bank]),
