@@ -2,6 +2,8 @@
 
 `timescale 1ns/1ps
 
+// Seen failing on tests/cases/reset_x_ready_without_reset.patch (make check-reset-case): build_ready is unknown
+// after the first low sample of rst_n and high at the edge of a single-edge reset.
 module reset_x_tb;
 
   localparam int READY_BOUND = 300;
