@@ -129,6 +129,10 @@ module alaotra_cf_tb;
   // Port rules in force
   bit          probe_blocked;
   bit          build_blocked;
+  longint      blocked_last_edge;
+  longint      blocked_wait_edge;
+  longint      trace_from;
+  longint      trace_to;
   bit          sweep_watch;
   stream_unit  sweep_unit;
   int          sweep_syncs;
@@ -276,10 +280,16 @@ module alaotra_cf_tb;
     end
 
     // The active side stops at its last beat while the other side waits
-    if (probe_blocked && probe_ready !== 1'b0)
-      fail("probe_ready high after a probe batch ended while a build batch was waiting");
-    if (build_blocked && build_ready !== 1'b0)
-      fail("build_ready high after a build batch ended while a probe batch was waiting");
+    if (probe_blocked && probe_ready !== 1'b0) begin
+      fail($sformatf("probe_ready high after edge %0d, after the probe batch that ended at edge %0d while a build beat waited from edge %0d",
+                     edge_count, blocked_last_edge, blocked_wait_edge));
+      probe_blocked = 0;
+    end
+    if (build_blocked && build_ready !== 1'b0) begin
+      fail($sformatf("build_ready high after edge %0d, after the build batch that ended at edge %0d while a probe beat waited from edge %0d",
+                     edge_count, blocked_last_edge, blocked_wait_edge));
+      build_blocked = 0;
+    end
 
     // The clear sweep keeps both readies low
     if (sweep_watch) begin
@@ -459,11 +469,24 @@ module alaotra_cf_tb;
 
     // Port rules for the stream arbiter
     if (probe_fire && probe_current.last && build_offering && !build_fire && build_offer_first &&
-        build_pending_since <= t - 1)
+        build_pending_since <= t - 1) begin
       probe_blocked = 1;
+      blocked_last_edge = t;
+      blocked_wait_edge = build_pending_since;
+    end
     if (build_fire && build_current.last && probe_offering && !probe_fire && probe_offer_first &&
-        probe_pending_since <= t - 1)
+        probe_pending_since <= t - 1) begin
       build_blocked = 1;
+      blocked_last_edge = t;
+      blocked_wait_edge = probe_pending_since;
+    end
+
+    // Port activity in the traced window
+    if (t >= trace_from && t <= trace_to)
+      $display("edge %0d: rst_n %0d probe v%0d r%0d keep %h last %0d tag %0d | build v%0d r%0d kind %0d keep %h last %0d op %h | bitmap v%0d r%0d status %0d last %0d tag %0d count %0d data %h",
+               t, rst_n, probe_valid, probe_ready, probe_keep, probe_last, probe_tag, build_valid,
+               build_ready, build_kind, build_keep, build_last, build_data[7:0], bitmap_valid,
+               bitmap_ready, bitmap_status, bitmap_last, bitmap_tag, bitmap_count, bitmap_data);
     if (build_fire)
       probe_blocked = 0;
     if (probe_fire)
@@ -1541,6 +1564,49 @@ module alaotra_cf_tb;
         members.push_back(later[i]);
     end
 
+    $display("[%0d] one-beat batches while the other side waits", edge_count);
+    for (int round = 0; round < 4; round++) begin
+      bit [63:0] one[$];
+      bit [63:0] first[$];
+      bit [63:0] second[$];
+
+      // A build batch runs while a one-beat probe batch waits, with more of each behind
+      source.fresh_keys(200, first);
+      source.push_keys(first, 100);
+      while (open_build == null)
+        step();
+      source.fresh_keys(1 + rng.below(4), one);
+      source.push_probe_batch(one, 0);
+      source.fresh_keys(10, second);
+      source.push_keys(second, 10);
+      keys = second;
+      foreach (first[i])
+        keys.push_back(first[i]);
+      source.push_probe_batch(keys, 0);
+      wait_quiet();
+
+      // A probe batch runs while a one-beat sync batch waits, with more of each behind
+      keys.delete();
+      for (int i = 0; i < 200; i++)
+        keys.push_back(members[rng.below(members.size())]);
+      source.push_probe_batch(keys, 0);
+      while (open_probe == null)
+        step();
+      beats.delete();
+      beats.push_back(source.command_beat(OP_SYNC, 8'd0, 64'd0, source.take_sync_tag()));
+      source.push_build_batch(beats);
+      source.push_probe_batch(second, 0);
+      source.fresh_keys(10, later);
+      source.push_keys(later, 10);
+      wait_quiet();
+      foreach (first[i])
+        members.push_back(first[i]);
+      foreach (second[i])
+        members.push_back(second[i]);
+      foreach (later[i])
+        members.push_back(later[i]);
+    end
+
     $display("[%0d] build batches back to back while a probe batch waits", edge_count);
     for (int round = 0; round < 6; round++) begin
       bit [63:0] first[$];
@@ -1878,6 +1944,8 @@ module alaotra_cf_tb;
     ready_low_left = 0;
     probe_blocked = 0;
     build_blocked = 0;
+    blocked_last_edge = 0;
+    blocked_wait_edge = 0;
     sweep_watch = 0;
     sweep_run = 0;
     sweep_best = 0;
@@ -1903,6 +1971,10 @@ module alaotra_cf_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace_from = 0;
+    trace_to = -1;
+    if ($value$plusargs("trace=%d", trace_from))
+      void'($value$plusargs("trace_to=%d", trace_to));
     rng = new(64'(seed));
     noise = new(64'(seed) ^ 64'h5EED_0F_B17_5EED);
     model = new();
