@@ -77,10 +77,10 @@ module cf_insert_engine_tb;
 
   always_ff @(posedge clk) cycle <= cycle + 1;
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     $display("cf_insert_engine_tb: FAIL at cycle %0d: %s", cycle, message);
     errors++;
-  endtask
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Crossbar and bank model: per-bank round robin over the requesters of an
