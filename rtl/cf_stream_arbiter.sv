@@ -61,8 +61,8 @@ module cf_stream_arbiter (
   // Give up the filter at a batch boundary when the other side waits. A side
   // that has just been handed the filter first takes the beat it offered.
   assign build_waiting = build_offered | build_held;
-  assign probe_yield = build_waiting & probe_boundary & ~probe_fresh;
-  assign build_yield = probe_waiting & build_boundary & ~build_fresh;
+  assign probe_yield = build_waiting & probe_boundary & (~probe_fresh | probe_accept);
+  assign build_yield = probe_waiting & build_boundary & (~build_fresh | build_accept);
 
   // Nothing accepted lately and nothing in flight
   assign probe_drained = probe_idle & ~probe_accept & ~(|probe_recent);
