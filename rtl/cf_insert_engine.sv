@@ -364,11 +364,36 @@ module cf_insert_engine
     context_idle_any = ~(&context_busy);
   end
 
-  // Grant waiting contexts first; a context blocks an equal bucket of any later one
+  // The admission head takes both locks in one cycle, or none, and goes ahead
+  // of every waiting context. A context also yields to an equal bucket of a
+  // lower context waiting in the same cycle.
+  logic [CONTEXTS-1:0] head_match;
+
+  assign head_valid = queue_length != '0;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      head_match[c] = context_loc[c] == queue_loc[0][context_arm[c]];
+    end
+    head_blocked = 1'b0;
+    for (int arm = 0; arm < ARMS; arm++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (entry_lock[entry][arm] && entry_loc[entry][arm] == queue_loc[0][arm]) begin
+          head_blocked = 1'b1;
+        end
+      end
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (context_holds[c] && head_match[c]) begin
+        head_blocked = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       logic blocked;
-      blocked = 1'b0;
+      blocked = head_valid & head_match[c];
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (entry_lock[entry][context_arm[c]] && entry_loc[entry][context_arm[c]] == context_loc[c]) begin
           blocked = 1'b1;
@@ -382,26 +407,6 @@ module cf_insert_engine
         end
       end
       context_lock_grant[c] = (context_state[c] == CONTEXT_LOCK) & ~blocked;
-    end
-  end
-
-  // The admission head takes both locks in one cycle, or none, and yields to
-  // every context that holds or waits for one of its buckets
-  assign head_valid = queue_length != '0;
-
-  always_comb begin
-    head_blocked = 1'b0;
-    for (int arm = 0; arm < ARMS; arm++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (entry_lock[entry][arm] && entry_loc[entry][arm] == queue_loc[0][arm]) begin
-          head_blocked = 1'b1;
-        end
-      end
-    end
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (context_busy[c] && context_loc[c] == queue_loc[0][context_arm[c]]) begin
-        head_blocked = 1'b1;
-      end
     end
   end
 

@@ -257,6 +257,38 @@ module cf_insert_engine_tb;
     end
   end
 
+  // Count every copy of the items of the tracked pair in each cycle, as the
+  // model does: bank slots, stash entries, carried items, parked entries and
+  // decided writes not yet granted
+  bit track_pair;
+  int pair_items;
+
+  always @(negedge clk) begin
+    if (track_pair && !rst) begin
+      for (int n = 0; n < pair_items; n++) begin
+        int copies;
+        bit [FP_W-1:0] fp;
+        fp = pair_fps[n];
+        copies = 0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (bank_word[pair_a[12:8]][pair_a[7:0]][slot*FP_W +: FP_W] == fp) copies++;
+          if (bank_word[pair_b[12:8]][pair_b[7:0]][slot*FP_W +: FP_W] == fp) copies++;
+        end
+        for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+          if (stash_valid[entry] && stash_fp[entry] == fp && (stash_index[entry] == pair_a || stash_index[entry] == pair_b)) copies++;
+        end
+        for (int c = 0; c < 4; c++) begin
+          if (u_dut.context_state[c] != 0 && u_dut.context_fp[c] == fp) copies++;
+        end
+        for (int entry = 0; entry < 6; entry++) begin
+          if ((u_dut.entry_state[entry] == 3'd4 || u_dut.entry_state[entry] == 3'd5) && u_dut.entry_fp[entry] == fp
+              && u_dut.entry_loc[entry][0] == pair_a[11:0]) copies++;
+        end
+        if (copies > 1) fail($sformatf("item with fp %h held %0d times", fp, copies));
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Stimulus
 
@@ -438,6 +470,7 @@ module cf_insert_engine_tb;
   // Full pair with every context busy, as in the model's deadlock traces
   task automatic run_full_pair(input int extra, input int gap, input bit all_at_a);
     choose_pair();
+    pair_items = 8 + extra;
     kick_limit = 8'd128;
     for (int n = 0; n < 8; n++) items.push_back(make_key(pair_key(n, all_at_a ? 1'b0 : 1'(n % 2)), 0));
     for (int n = 8; n < 8 + extra; n++) items.push_back(make_key(pair_key(n, 1'(n % 2) & ~all_at_a), gap));
@@ -484,6 +517,7 @@ module cf_insert_engine_tb;
     if (!$value$plusargs("test=%s", test)) test = "random";
     if (!$value$plusargs("count=%d", count)) count = 3000;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+    track_pair = test == "full_pair" || test == "two_full" || test == "dup_moving";
     rst = 1'b1;
     clear = 1'b0;
     cfg_valid = 1'b0;
@@ -581,12 +615,14 @@ module cf_insert_engine_tb;
         if (!found_i2) fail("no stash entry at the key's i2");
       end
       "dup_moving": begin
-        // Send the pair of an item that a context carries, with its other index, during the walk
+        // Repeat keys of a full pair while walks carry them and entries park,
+        // given with either index, then repeat them again once they have settled
         for (int trial = 0; trial < 7; trial++) begin
           bit sent;
           choose_pair();
+          pair_items = 14;
           kick_limit = 8'd128;
-          for (int n = 0; n < 13; n++) items.push_back(make_key(pair_key(n, 1'(n % 2)), 0));
+          for (int n = 0; n < 14; n++) items.push_back(make_key(pair_key(n, 1'(n % 2)), 0));
           sent = 1'b0;
           for (int waited = 0; waited < 2000 && !sent; waited++) begin
             @(negedge clk);
@@ -600,8 +636,18 @@ module cf_insert_engine_tb;
             end
           end
           if (!sent) fail("no context carried an item");
+          for (int n = 0; n < 60; n++) begin
+            int pick;
+            pick = $urandom % 14;
+            items.push_back(make_pair(($urandom % 2) ? pair_b : pair_a, pair_fps[pick], $urandom % 4));
+          end
           wait_drain(200000);
-          check_contents($sformatf("duplicate of a carried item, trial %0d", trial), 5);
+          for (int n = 0; n < 14; n++) begin
+            items.push_back(make_pair(pair_a, pair_fps[n], 0));
+            items.push_back(make_key(pair_key(n, 1'b1), 0));
+          end
+          wait_drain(200000);
+          check_contents($sformatf("repeats of carried, parked and stashed items, trial %0d", trial), 6);
           clear_filter();
         end
       end
