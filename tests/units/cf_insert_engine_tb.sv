@@ -248,6 +248,12 @@ module cf_insert_engine_tb;
     if (!rst && idle && idle_before && ((|req_valid) || (|extra_req_valid))) fail("request while idle");
   end
 
+  // Cover the parking of an item that finds a full pair with every context busy
+  longint parked_events;
+  always @(posedge clk) begin
+    if (!rst && u_dut.outcome_park) parked_events++;
+  end
+
   // Progress watchdog
   always @(posedge clk) begin
     if (!rst && !idle && cycle - last_progress > 3000) begin
@@ -599,6 +605,7 @@ module cf_insert_engine_tb;
           run_full_pair(test == "full_pair" ? 5 : 6, gap, 1'b0);
           clear_filter();
         end
+        if (parked_events == 0) fail("no item parked with every context busy");
       end
       "stash_i2": begin
         // Every key at a, kick limit 1: the first walk ends in the stash at the victim's i2
@@ -654,8 +661,8 @@ module cf_insert_engine_tb;
       default: fail({"unknown test ", test});
     endcase
 
-    $display("cf_insert_engine_tb: %0d items accepted, %0d writes, %0d kicks, %0d requests denied",
-             accepted_items, write_grants, kicks, denied);
+    $display("cf_insert_engine_tb: %0d items accepted, %0d writes, %0d kicks, %0d requests denied, %0d items parked",
+             accepted_items, write_grants, kicks, denied, parked_events);
     if (errors == 0) $display("cf_insert_engine_tb: PASS");
     else $display("cf_insert_engine_tb: FAIL, %0d errors", errors);
     $finish;
