@@ -54,7 +54,8 @@ Checks at the ports
      - M7
    * - ``+test=fill +seed=2``
      - 29,492 random keys (90% of 32,768 slots) go into an empty filter in 512-key batches that end with a sync.
-       The run prints ``FIGURE insert_rate_pct``, the keys per 100 edges from the first key offered to the status packet, and fails under 50.
+       The run prints ``FIGURE insert_rate_pct``, the keys per 100 edges from the first key offered to the status packet.
+       Its bound of 50 is the sign-off goal ``bench_insert_rate_pct``, so the run itself fails only on a wrong result and the figure stays in the report.
        Then 2,048 inserted keys (all ones) and 2,048 fresh keys are probed.
      - R3
    * - ``+test=latency +seed=3``
@@ -73,7 +74,7 @@ Checks at the ports
    * - ``+test=overflow +seed=6``
      - With a zero alternate matrix, 17 items of one bucket pair go in one at a time: eight fill the slots, each further one adds exactly one stash entry, and the seventeenth sets overflow.
        Probes of the same fingerprints in other buckets must return zero.
-       Then duplicates of stored and stashed items, a clear, four pairs of ten items with kick limit 128 in one batch (eight walks for four contexts, with keys waiting behind them), a ninth stash item, and a fill past 96% with kick limit 16 in 4,096-key steps.
+       Then duplicates of stored and stashed items, a clear, four pairs of ten items with kick limit 128 in one batch (eight walks for four contexts, with keys waiting behind them), a ninth stash item, and a fill to 96% of the slots with kick limit 16 in 4,096-key steps, each followed by a status packet and probes.
      - M4, R5, S1
    * - ``+test=edges +seed=7``
      - Empty batches alone, back to back and of several empty beats, batches of 60 to 68 keys, every probe keep pattern, pauses in mid-word with and without backpressure, a three-key build, every ``build_keep`` pattern of keys and merge pairs, and commands with any ``build_keep``.

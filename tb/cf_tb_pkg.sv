@@ -227,6 +227,7 @@ package cf_tb_pkg;
       hash = new();
       lanes = -1;
       problem = "";
+      epoch = 0;
       reset_state();
     endfunction
 
