@@ -427,10 +427,11 @@ module cf_insert_engine
     end
   end
 
-  // Port candidates, in priority order: waiting writes, writes decided in this
-  // cycle, then waiting reads and reads whose locks are granted in this cycle.
-  // A request decided in this cycle goes straight into a free port register.
-  localparam int CANDIDATES = 2 * (2 * CONTEXTS + ENTRIES + 1);
+  // Own port candidates, in priority order: waiting writes, writes decided in
+  // this cycle, then waiting reads. A write decided in this cycle goes straight
+  // into a free port register. Reads take the own port only outside build mode,
+  // and then a cycle after their locks, to keep the lock grant off this path.
+  localparam int CANDIDATES = 2 * CONTEXTS + ENTRIES + 1 + CONTEXTS + ENTRIES;
 
   logic [ARMS-1:0][CANDIDATES-1:0]               own_candidate;
   logic [ARMS-1:0][CANDIDATES-1:0]               own_candidate_write;
@@ -497,15 +498,6 @@ module cf_insert_engine
         own_candidate_loc[arm][n] = entry_loc[entry][arm];
         n++;
       end
-      for (int c = 0; c < CONTEXTS; c++) begin
-        own_candidate[arm][n] = ~build_mode & context_lock_grant[c] & (context_arm[c] == 1'(arm));
-        own_candidate_source[arm][n] = READER_W'(ENTRIES + c);
-        own_candidate_loc[arm][n] = context_loc[c];
-        n++;
-      end
-      own_candidate[arm][n] = ~build_mode & head_grant;
-      own_candidate_source[arm][n] = READER_W'(queue_entry[0]);
-      own_candidate_loc[arm][n] = queue_loc[0][arm];
     end
   end
 
@@ -691,25 +683,23 @@ module cf_insert_engine
     end
   end
 
-  // Returned words and finished writes, by reader
+  // Returned words and finished writes, by reader. A reader's word comes from
+  // the own port or from its one lane port, so each reader selects from two.
   always_comb begin
-    read_return = '0;
-    return_data = '0;
     write_done = '0;
     for (int arm = 0; arm < ARMS; arm++) begin
       for (int reader = 0; reader < READERS; reader++) begin
+        int port;
+        logic own_hit;
+        logic extra_hit;
+        port = (reader < ENTRIES) ? reader % LANES : (reader - ENTRIES) % LANES;
+        own_hit = own_line_valid[arm][READ_EDGES-1] & rd_valid[arm] & (own_line[arm][READ_EDGES-1] == READER_W'(reader));
+        extra_hit = extra_line_valid[arm][port][READ_EDGES-1] & extra_rd_valid[arm][port]
+                  & (extra_line[arm][port][READ_EDGES-1] == READER_W'(reader));
+        read_return[reader][arm] = own_hit | extra_hit;
+        return_data[reader][arm] = own_hit ? rd_data[arm] : extra_rd_data[arm][port];
         if (own_write_granted[arm] && own_source[arm][reader]) begin
           write_done[reader] = 1'b1;
-        end
-      end
-      if (own_line_valid[arm][READ_EDGES-1] && rd_valid[arm]) begin
-        read_return[own_line[arm][READ_EDGES-1]][arm] = 1'b1;
-        return_data[own_line[arm][READ_EDGES-1]][arm] = rd_data[arm];
-      end
-      for (int port = 0; port < LANES; port++) begin
-        if (extra_line_valid[arm][port][READ_EDGES-1] && extra_rd_valid[arm][port]) begin
-          read_return[extra_line[arm][port][READ_EDGES-1]][arm] = 1'b1;
-          return_data[extra_line[arm][port][READ_EDGES-1]][arm] = extra_rd_data[arm][port];
         end
       end
     end
