@@ -98,6 +98,9 @@ module cf_packet_decoder
   logic               start_sweep;
   logic               error_step;
   logic               error_pending;
+  logic               write_pending;
+  logic [CFG_ADDR_W-1:0] write_addr;
+  logic [WORD_W-1:0]  write_value;
 
   // Mode and counters
   logic                     forced;
@@ -224,7 +227,7 @@ module cf_packet_decoder
   // item_sent covers an engine whose idle flag lags its item port by a cycle,
   // and the stored counts and errors must have reached their counters.
   assign drained = ~item_valid & ~item_sent & engine_idle & ~status_valid & ~(|stored_count) & ~(|stored_recent)
-                   & ~error_pending & ~error_carrying & ~item_carrying;
+                   & ~error_pending & ~error_carrying & ~item_carrying & ~write_pending & ~cfg_valid;
   assign command_go = work_go & (work_kind == KIND_COMMAND) & drained;
 
   always_comb begin
@@ -250,23 +253,32 @@ module cf_packet_decoder
   assign start_sweep = command_go & ((opcode == OP_COMMIT) | (opcode == OP_CLEAR));
   assign error_step = (item_step & pick_drop) | (work_go & (work_kind == KIND_RESERVED)) | (command_go & ~(known_opcode & argument_ok));
 
-  // Configuration bus
+  // Configuration bus. The write is staged in a register of its own, so
+  // that the bus registers, which drive every coefficient copy, need no
+  // hold path through their own heavy nets.
   always_ff @(posedge clk) begin
     if (rst) begin
+      write_pending <= 1'b0;
       cfg_valid <= 1'b0;
     end else begin
-      cfg_valid <= command_go & argument_ok & ((opcode == OP_WRITE_KEY_ROW) | (opcode == OP_WRITE_ALT_ROW));
+      write_pending <= command_go & argument_ok & ((opcode == OP_WRITE_KEY_ROW) | (opcode == OP_WRITE_ALT_ROW));
+      cfg_valid <= write_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     if (command_go & (opcode == OP_WRITE_KEY_ROW)) begin
-      cfg_addr <= argument[CFG_ADDR_W-1:0];
-      cfg_data <= value;
+      write_addr <= argument[CFG_ADDR_W-1:0];
+      write_value <= value;
     end else if (command_go & (opcode == OP_WRITE_ALT_ROW)) begin
-      cfg_addr <= CFG_ALT_BASE + argument[CFG_ADDR_W-1:0];
-      cfg_data <= value;
+      write_addr <= CFG_ALT_BASE + argument[CFG_ADDR_W-1:0];
+      write_value <= value;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_addr <= write_addr;
+    cfg_data <= write_value;
   end
 
   // Configuration state
