@@ -41,11 +41,15 @@ dup_skips_parked.expect = invariant "item stored at most once" failed
 
 RESULTS = $(foreach run,$(RUNS),$(BUILD)/$(run).result)
 
+# add the crossbar model's runs
+.DEFAULT_GOAL := all
+include crossbar.mk
+
 .PHONY: all clean
 .NOTPARALLEL:
 .SECONDARY:
 
-all: $(RESULTS)
+all: $(RESULTS) $(MODEL_TARGETS)
 	@echo "model summary"
 	@cat $(RESULTS)
 
