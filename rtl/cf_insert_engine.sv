@@ -464,20 +464,20 @@ module cf_insert_engine
         own_candidate_data[arm][n] = context_data[c];
         n++;
       end
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        own_candidate[arm][n] = entry_write_pending[entry] & (entry_write_arm[entry] == 1'(arm));
-        own_candidate_write[arm][n] = 1'b1;
-        own_candidate_source[arm][n] = READER_W'(entry);
-        own_candidate_loc[arm][n] = entry_loc[entry][arm];
-        own_candidate_data[arm][n] = entry_data[entry][arm];
-        n++;
-      end
       for (int c = 0; c < CONTEXTS; c++) begin
         own_candidate[arm][n] = (context_end[c] | context_kick[c]) & (context_arm[c] == 1'(arm));
         own_candidate_write[arm][n] = 1'b1;
         own_candidate_source[arm][n] = READER_W'(ENTRIES + c);
         own_candidate_loc[arm][n] = context_loc[c];
         own_candidate_data[arm][n] = context_word[c];
+        n++;
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        own_candidate[arm][n] = entry_write_pending[entry] & (entry_write_arm[entry] == 1'(arm));
+        own_candidate_write[arm][n] = 1'b1;
+        own_candidate_source[arm][n] = READER_W'(entry);
+        own_candidate_loc[arm][n] = entry_loc[entry][arm];
+        own_candidate_data[arm][n] = entry_data[entry][arm];
         n++;
       end
       own_candidate[arm][n] = fresh_entry_write & (fresh_entry_arm == 1'(arm));
@@ -541,16 +541,16 @@ module cf_insert_engine
           extra_candidate_loc[arm][port][n] = context_loc[c];
           n++;
         end
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          extra_candidate[arm][port][n] = build_mode & (entry % LANES == port) & entry_read_pending[entry][arm];
-          extra_candidate_source[arm][port][n] = READER_W'(entry);
-          extra_candidate_loc[arm][port][n] = entry_loc[entry][arm];
-          n++;
-        end
         for (int c = 0; c < CONTEXTS; c++) begin
           extra_candidate[arm][port][n] = build_mode & (c % LANES == port) & context_lock_grant[c] & (context_arm[c] == 1'(arm));
           extra_candidate_source[arm][port][n] = READER_W'(ENTRIES + c);
           extra_candidate_loc[arm][port][n] = context_loc[c];
+          n++;
+        end
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          extra_candidate[arm][port][n] = build_mode & (entry % LANES == port) & entry_read_pending[entry][arm];
+          extra_candidate_source[arm][port][n] = READER_W'(entry);
+          extra_candidate_loc[arm][port][n] = entry_loc[entry][arm];
           n++;
         end
         extra_candidate[arm][port][n] = build_mode & head_grant & (32'(queue_entry[0]) % LANES == port);
