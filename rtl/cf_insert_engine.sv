@@ -77,9 +77,6 @@ module cf_insert_engine
   localparam logic [2:0] CONTEXT_DECIDE = 3'd3;
   localparam logic [2:0] CONTEXT_WRITE = 3'd4;
 
-  // A bucket is kept as its arm and its 12-bit location in the arm (bank in arm, row)
-  typedef logic [LOC_W-1:0] loc_t;
-
   function automatic logic [SLOTS-1:0] empty_slots(input logic [WORD_W-1:0] word);
     for (int slot = 0; slot < SLOTS; slot++) begin
       empty_slots[slot] = (word[slot*FP_W +: FP_W] == '0);
@@ -427,10 +424,11 @@ module cf_insert_engine
     end
   end
 
-  // Own port candidates, in priority order: waiting writes, writes decided in
-  // this cycle, then waiting reads. A write decided in this cycle goes straight
-  // into a free port register. Reads take the own port only outside build mode,
-  // and then a cycle after their locks, to keep the lock grant off this path.
+  // Own port candidates, in priority order: context writes waiting or decided
+  // in this cycle, entry writes waiting or decided in this cycle, then waiting
+  // reads. A write decided in this cycle goes straight into a free port
+  // register. Reads take the own port only outside build mode, and then a cycle
+  // after their locks, to keep the lock grant off this path.
   localparam int CANDIDATES = 2 * CONTEXTS + ENTRIES + 1 + CONTEXTS + ENTRIES;
 
   logic [ARMS-1:0][CANDIDATES-1:0]               own_candidate;
@@ -519,7 +517,8 @@ module cf_insert_engine
     end
   end
 
-  // Lane port p reads for entries and contexts whose number is p modulo LANES
+  // Lane port p reads for entries and contexts whose number is p modulo LANES,
+  // contexts first, and takes a read in the cycle its locks are granted
   localparam int EXTRA_CANDIDATES = 2 * CONTEXTS + ENTRIES + 1;
 
   logic [ARMS-1:0][LANES-1:0][EXTRA_CANDIDATES-1:0]               extra_candidate;
@@ -906,9 +905,13 @@ module cf_insert_engine
     end
   end
 
+  logic [ENTRY_W:0] queue_tail;
+  logic [ENTRY_W:0] parked_tail;
+
+  assign queue_tail = queue_length - (ENTRY_W + 1)'(head_grant);
+  assign parked_tail = parked_length - (ENTRY_W + 1)'(reenter);
+
   always_ff @(posedge engine_clk) begin
-    logic [ENTRY_W:0] tail;
-    tail = queue_length - (ENTRY_W + 1)'(head_grant);
     for (int position = 0; position < ENTRIES; position++) begin
       if (head_grant && position < ENTRIES - 1) begin
         queue_fp[position] <= queue_fp[position + 1];
@@ -916,13 +919,13 @@ module cf_insert_engine
         queue_first[position] <= queue_first[position + 1];
         queue_entry[position] <= queue_entry[position + 1];
       end
-      if (reenter && tail == (ENTRY_W + 1)'(position)) begin
+      if (reenter && queue_tail == (ENTRY_W + 1)'(position)) begin
         queue_fp[position] <= entry_fp[parked_entry[0]];
         queue_loc[position] <= entry_loc[parked_entry[0]];
         queue_first[position] <= entry_first[parked_entry[0]];
         queue_entry[position] <= parked_entry[0];
       end
-      if (admit && tail + (ENTRY_W + 1)'(reenter) == (ENTRY_W + 1)'(position)) begin
+      if (admit && queue_tail + (ENTRY_W + 1)'(reenter) == (ENTRY_W + 1)'(position)) begin
         queue_fp[position] <= fifo_fp[fifo_read_ptr];
         queue_loc[position] <= fifo_loc[fifo_read_ptr];
         queue_first[position] <= fifo_first[fifo_read_ptr];
@@ -933,18 +936,19 @@ module cf_insert_engine
 
   // Parked list: re-enter one a cycle while a context is idle, oldest first
   always_ff @(posedge engine_clk) begin
-    logic [ENTRY_W:0] tail;
     if (rst) begin
       parked_length <= '0;
     end else begin
       parked_length <= parked_length - (ENTRY_W + 1)'(reenter) + (ENTRY_W + 1)'(outcome_park);
     end
-    tail = parked_length - (ENTRY_W + 1)'(reenter);
+  end
+
+  always_ff @(posedge engine_clk) begin
     for (int position = 0; position < ENTRIES; position++) begin
       if (reenter && position < ENTRIES - 1) begin
         parked_entry[position] <= parked_entry[position + 1];
       end
-      if (outcome_park && tail == (ENTRY_W + 1)'(position)) begin
+      if (outcome_park && parked_tail == (ENTRY_W + 1)'(position)) begin
         parked_entry[position] <= decide_entry;
       end
     end
