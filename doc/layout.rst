@@ -1,0 +1,49 @@
+Layout flow
+===========
+
+The layout is built by five stages, each a Tcl script in ``flow/`` that the router runs with OpenROAD's commands.
+Each stage starts from the database that the stage before it saved, and writes its own database and DEF to ``build/layout/``.
+``flow/flow.mk`` holds the make rules, and a stage is run again only when the content of one of its inputs changes: its script, its settings, the shared scripts, the constraints or the stage before it.
+
+=============== ======================= ===================================================================
+Stage           Target                  Work
+=============== ======================= ===================================================================
+1_floorplan     ``make floorplan``      outline, banks, notch blockages, scan flop swap, taps, power grid, pins
+2_place         ``make place``          global placement, port buffers, repair, scan stitching by location
+3_cts           ``make cts``            clock tree, bank clocks on the register tree, setup and hold repair
+4_route         ``make route``          global routing, repair on global routes, detailed routing, extraction
+5_final         ``make final``          fill, extraction, reports
+=============== ======================= ===================================================================
+
+``make gds`` streams the final DEF to ``build/layout/alaotra_cf.gds``, and ``make layout-picture`` draws the floorplan picture.
+The settings are kept by stage in ``flow/settings/``: ``floorplan.tcl``, ``pdn.tcl``, ``place.tcl``, ``cts.tcl`` and ``route.tcl``.
+The floorplan's sizes are derived in ``floorplan.rst``.
+
+Constraints
+-----------
+
+Every stage reads ``constraints/func.sdc`` with ``SCAN_EN_FREE=1``, so that the scan shift paths get hold repair.
+``scan_en`` is held constant in both sign-off modes, so ``flow/flow_constraints.tcl`` excludes the paths from it from repair.
+From the clock tree stage on, ``::clock_tree_built`` is set and the constraints are read again, so that port budgets count from the mean clock arrival of the built tree.
+
+Repair keeps the logic as synthesis wrote it: setup repair swaps no pins and rebuilds no cones, so only sizes, buffers and inverter pairs change.
+The flow adds no SLVT cell, so the SLVT share stays that of the synthesized netlist.
+Hold repair may use the HB delay cells, which every other step leaves alone.
+
+Reports and gates
+-----------------
+
+=================================================  ===========================================================
+Report in ``build/layout/reports/``                Content
+=================================================  ===========================================================
+``2_place_paths_by_unit.txt``                      placed late paths grouped by the units they run between
+``bank_clock_lead.txt``                            each bank's clock arrival against its command registers
+``3_cts_clock_arrivals.txt``                       arrivals by region and role, insertion, skew, port offset
+``5_final_clock_arrivals.txt``                     the same on extracted wires
+``4_route_summary.txt``, ``5_final_summary.txt``   worst and total slack, and the router's violation count
+``4_route_congestion.rpt``                         global routing overflow, if any
+=================================================  ===========================================================
+
+Global routing stops the route stage on any overflow, so detailed routing never starts on a congested placement.
+``make route-gate`` and ``make final-gate`` fail on negative setup or hold slack, unless ``signoff/pending`` has a row whose key starts with ``alaotra_cf:slack``, and on any router violation, unless it has one starting with ``alaotra_cf:routing``.
+``make ci-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF, and ``make check-floorplan-case`` shows that the check fails on a bank turned away from its channel (``tests/cases/floorplan_turned_bank.def``, written by ``tests/cases/make_floorplan_case.py``).
