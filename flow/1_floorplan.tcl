@@ -22,7 +22,7 @@ if {[llength $banks] != $sram_count} {
 }
 foreach inst $banks {
   set name [$inst getName]
-  if {![regexp {u_bank_slice\\?\[(\d+)\\?\]} $name -> bank] || ![dict exists $bank_places $bank]} {
+  if {![regexp $bank_name_pattern $name -> bank] || ![dict exists $bank_places $bank]} {
     error "cannot read a bank number from $name"
   }
   lassign [dict get $bank_places $bank] x y orient

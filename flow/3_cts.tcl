@@ -48,12 +48,11 @@ proc driving_register {net} {
   return ""
 }
 
-# Hang each bank clock pin on its command registers' leaf net nearest to it, and move all of the bank's
-# command registers behind one buffer on that leaf, so that the bank is clocked ahead of the registers
-# that drive its inputs. This buys hold time at the bank's inputs in the fast corner, where its view
-# asks for 50 ps.
+# Hang each bank clock pin on the net that feeds the clock gate of its command registers, through a
+# buffer of its own beside the pin. The bank is then clocked ahead of the registers that drive its inputs
+# by the gate's delay and the gated tree less the buffer's delay, which buys hold time at the bank's
+# inputs in the fast corner, where its view asks for 50 ps.
 set dbu [$block getDefUnits]
-set bank_leaves [dict create]
 set bank_leads [list]
 foreach entry $banks {
   lassign $entry inst original
@@ -68,62 +67,58 @@ foreach entry $banks {
     }
   }
 
-  # Take the leaf whose buffer is nearest the bank's clock pin
-  set pin_box [[$inst findITerm clk] getBBox]
-  set leaf ""
-  set best 0
+  # Walk up each register's clock through the tree's buffers to a clock gate
+  set gates [dict create]
   dict for {name register} $registers {
     set net [[$register findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
-        if {$leaf eq "" || $distance < $best} {
-          set leaf $net
-          set best $distance
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
         }
       }
+      if {$driver eq ""} {
+        break
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        dict set gates [$driver getName] $driver
+        break
+      }
+      set net [[$driver findITerm A] getNet]
     }
   }
-  [$inst findITerm clk] connect $leaf
-  dict set bank_leaves [$leaf getName] $leaf
+  if {[dict size $gates] != 1} {
+    error "[$inst getName]: its command registers sit behind [dict size $gates] clock gates, not one"
+  }
+  set gate [lindex [dict values $gates] 0]
+  set tap [[$gate findITerm CLK] getNet]
 
-  # Put the lead buffer at the registers' centre, driving those on the leaf, then move the rest onto it
-  set on_leaf [list]
-  set x 0.0
-  set y 0.0
-  dict for {name register} $registers {
-    if {[[$register findITerm CLK] getNet] eq $leaf} {
-      lappend on_leaf [get_pins "$name/CLK"]
-    }
-    set box [$register getBBox]
-    set x [expr {$x + [$box xMin] / double($dbu)}]
-    set y [expr {$y + [$box yMin] / double($dbu)}]
-  }
-  set count [dict size $registers]
-  set lead [insert_buffer -buffer_cell $sram_lead_buffer -load_pins $on_leaf \
-    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-    -buffer_name clkbuf_bank_lead -net_name clknet_bank_lead]
-  set lead_net [[[$block findInst [get_full_name $lead]] findITerm Y] getNet]
-  dict for {name register} $registers {
-    [$register findITerm CLK] connect $lead_net
-  }
-  lappend bank_leads [list $inst [get_full_name $lead] [dict keys $registers]]
-  puts "clock tree: [$inst getName] on [$leaf getName], its $count command registers behind [get_full_name $lead]"
+  # Put the bank's own clock buffer beside its clock pin, on the gate's clock net
+  [$inst findITerm clk] connect $tap
+  set pin_box [[$inst findITerm clk] getBBox]
+  set side [expr {[[$inst getOrient] in {MY R180}] ? 1.0 : -1.0}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu + $side * 1.0}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers end] \
+    -load_pins [get_pins "[$inst getName]/clk"] -location [list $x $y] \
+    -buffer_name clkbuf_bank -net_name clknet_bank]
+  lappend bank_leads [list $inst [get_full_name $buffer] [dict keys $registers]]
+  puts "clock tree: [$inst getName] on [$tap getName], ahead of gate [$gate getName]"
 }
 
-# Size each lead buffer for the lead that is aimed at in the fast corner
+# Size each bank's clock buffer for the lead that is aimed at in the fast corner
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach entry $bank_leads {
-  lassign $entry inst lead names
+  lassign $entry inst buffer names
   set bank_pin [get_pins "[$inst getName]/clk"]
   set register_pins [get_pins [lmap name $names {string cat $name /CLK}]]
   set best ""
-  foreach cell $sram_lead_buffers {
-    replace_cell [$block findInst $lead] $cell
+  foreach cell $sram_clock_buffers {
+    replace_cell [$block findInst $buffer] $cell
     set earliest [tcl::mathfunc::min {*}[lmap pin $register_pins {get_property $pin arrival_min_rise}]]
     set lead_ps [expr {$earliest - [get_property $bank_pin arrival_min_rise]}]
     set miss [expr {abs($lead_ps - $sram_clock_lead)}]
@@ -131,17 +126,8 @@ foreach entry $bank_leads {
       set best [list $cell $miss $lead_ps]
     }
   }
-  replace_cell [$block findInst $lead] [lindex $best 0]
+  replace_cell [$block findInst $buffer] [lindex $best 0]
   puts [format "clock tree: %s leads by %.1f ps behind %s" [$inst getName] [lindex $best 2] [lindex $best 0]]
-}
-
-# Drive the leaves that carry a bank clock pin, which loads 25 fF, with the strongest tree buffer
-dict for {name net} $bank_leaves {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      replace_cell [$iterm getInst] $cts_bank_leaf_buffer
-    }
-  }
 }
 detailed_placement
 

@@ -4,7 +4,7 @@
 set lead_file [open $results/reports/bank_clock_lead.txt w]
 puts $lead_file "bank arrival bank_clock_ps registers_min_ps registers_max_ps lead_ps"
 foreach bank_inst [get_cells -hierarchical -filter "ref_name == $sram_master"] {
-  regexp {u_bank_slice\\?\[(\d+)\\?\]} [get_full_name $bank_inst] -> bank
+  regexp $bank_name_pattern [get_full_name $bank_inst] -> bank
   set register_pins [list]
   foreach pin [get_pins -of_objects $bank_inst -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] eq "clk"} {

@@ -26,6 +26,17 @@ proc clock_report {path} {
       dict set port_pins [get_full_name $clock] 1
     }
   }
+  set command_pins [dict create]
+  foreach inst [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        continue
+      }
+      foreach start [get_fanin -to $pin -startpoints_only -only_cells] {
+        dict set command_pins "[get_full_name $start]/CLK" 1
+      }
+    }
+  }
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -39,7 +50,7 @@ proc clock_report {path} {
         set region $candidate
       }
     }
-    if {[string match *clknet_bank_lead* [get_full_name [get_nets -of_objects $pin]]]} {
+    if {[dict exists $command_pins $name]} {
       dict lappend groups "$region bank command registers" $pin
     } elseif {[dict exists $port_pins $name]} {
       dict lappend groups "port registers" $pin

@@ -67,22 +67,45 @@ proc scan_port_net {block name} {
   return $net
 }
 
-# Take a scan output off its tie cell
+# Take a scan output off the constant that holds it low, through any buffer, and remove what then drives
+# nothing
 proc free_scan_output {block name} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-      error "$name is driven by [$inst getName], not by a tie cell"
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
     }
-    odb::dbInst_destroy $inst
+    if {$loads > 0 || [llength [$net getBTerms]] > ($net eq [$bterm getNet] ? 1 : 0)} {
+      break
+    }
+    if {$net eq [$bterm getNet]} {
+      $bterm disconnect
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      break
+    }
+    if {![string match BUF* $master]} {
+      error "$name is driven by [$driver getName] ($master), not by a held constant"
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
   }
-  $bterm disconnect
-  odb::dbNet_destroy $net
 }
 
 # Cut each region into vertical strips of equal flop count and run each chain up its strip

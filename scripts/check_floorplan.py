@@ -208,7 +208,7 @@ def main():
     unnumbered = []
     for name, component in design.components.items():
         if component["master"] == master:
-            match = re.search(r"u_bank_slice\[(\d+)\]", name)
+            match = re.search(settings["bank_name_pattern"].replace("\\\\?", ""), name)
             if match:
                 banks[int(match.group(1))] = dict(component, name=name)
             else:

@@ -6,13 +6,11 @@ set cts_cluster_size 24
 set cts_cluster_diameter 40
 set cts_buffer_distance 80
 
-# Bank clock pins lead their command registers by the delay of a buffer, sized for this lead in the
+# Each bank's clock buffer is sized from this list for its lead over the command registers in the
 # fast corner
 set sram_clock_lead 20
-set sram_lead_buffer BUFx4_ASAP7_75t_R
-set sram_lead_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-  BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_bank_leaf_buffer BUFx16f_ASAP7_75t_R
+set sram_clock_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R}
 
 # Repair behind the tree
 set setup_margin_cts 5

@@ -9,6 +9,8 @@ set die_margin 1.08
 # Bank arrays
 set sram_master fakeram_256x64
 set sram_count 32
+# The bank number is the index of the bank's generate block in its instance name (u_xbar.g_bank[N].u_slice...)
+set bank_name_pattern {g_bank\\?\[(\d+)\\?\]}
 set banks_per_arm 16
 set bank_columns 4
 set min_channel_width 14.0

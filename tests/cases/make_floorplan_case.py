@@ -36,7 +36,7 @@ def main():
         orient = place["orient"]
         if int(bank) == TURNED_BANK:
             orient = {"MY": "R0", "R0": "MY", "MX": "R180", "R180": "MX"}[orient]
-        lines.append(f"    - u_xbar/u_bank_slice\\[{bank}\\]/u_sram/u_ram fakeram_256x64 + FIXED "
+        lines.append(f"    - u_xbar.g_bank\\[{bank}\\].u_slice.u_sram.u_ram fakeram_256x64 + FIXED "
                      f"( {dbu(place['x'])} {dbu(place['y'])} ) {DEF_ORIENT[orient]} ;")
     lines.append("END COMPONENTS")
 
