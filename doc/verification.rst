@@ -66,7 +66,8 @@ Checks at the ports
      - A build under one coefficient set, a partial load (probes all ones, keys and pairs dropped as errors), the rest of the load and a commit (earlier keys absent), a second build, merge pairs that name either bucket or a zero fingerprint, a clear, kick limits of 200, 255, 129, 7, 0 and 128, forced pass-all with a merge from a filter that overflowed, and a clear and a commit while unconfigured.
      - R1, M6
    * - ``+test=reset +seed=5``
-     - Eight resets of 1 to 6 edges (one of exactly one edge) in mid-traffic: probes under backpressure with a build waiting, eviction walks with probes waiting and a status packet stalled, the clear sweep, and full-rate probes with a word at edge R.
+     - Ten resets of 1 to 6 edges (two of exactly one edge) in mid-traffic: probes under backpressure with a build waiting, eviction walks with probes waiting and a status packet stalled, the clear sweep, full-rate probes, and full-rate builds with probes waiting.
+       Three of them are timed so that edge R carries a bitmap word, a probe beat and a build beat, and the run fails unless it met all three.
        After each, a probe batch and a build beat are offered from the release on and must be taken at the first edge with ready high.
        The build beat is either two keys (two errors) or a key-row write that the next load keeps, so that a lost beat shows in later probes.
        The reset state is then read, and the filter is loaded and used.

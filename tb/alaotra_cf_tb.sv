@@ -90,7 +90,12 @@ module alaotra_cf_tb;
   longint    rise_edge;
   int        reset_grace;
   int        reset_hold;
+  int        reset_on;
+  int        reset_on_length;
   int        resets_done;
+  int        probe_beats_at_r;
+  int        build_beats_at_r;
+  int        words_at_r;
 
   // Batches in the order their first beats were accepted
   stream_unit units[$];
@@ -313,13 +318,6 @@ module alaotra_cf_tb;
     probe_now_ready = (probe_ready === 1'b1);
     build_now_ready = (build_ready === 1'b1);
 
-    if (reset_hold > 0) begin
-      rst_n = 1'b0;
-      reset_hold--;
-    end else begin
-      rst_n = 1'b1;
-    end
-
     // Bitmap sink
     if (ready_low_left > 0) begin
       bitmap_ready = 1'b0;
@@ -406,6 +404,20 @@ module alaotra_cf_tb;
       probe_tag = 8'(noise.below(256));
     end
 
+    // Reset line, possibly timed to a transfer on a chosen stream
+    if ((reset_on == 1 && build_valid && build_now_ready) ||
+        (reset_on == 2 && probe_valid && probe_now_ready) ||
+        (reset_on == 3 && bitmap_valid === 1'b1 && bitmap_ready)) begin
+      reset_hold = reset_on_length;
+      reset_on = 0;
+    end
+    if (reset_hold > 0) begin
+      rst_n = 1'b0;
+      reset_hold--;
+    end else begin
+      rst_n = 1'b1;
+    end
+
     scan_en = 1'b0;
     scan_in = '0;
   endfunction
@@ -451,6 +463,9 @@ module alaotra_cf_tb;
     // Reset: beats at edge R are discarded, and so is all in flight
     if (!rst_n) begin
       if (!in_reset) begin
+        probe_beats_at_r += probe_fire;
+        build_beats_at_r += build_fire;
+        words_at_r += judging() && bitmap_fire;
         reset_edge = t;
         reset_seen = 1;
         resets_done++;
@@ -875,6 +890,21 @@ module alaotra_cf_tb;
       step();
   endtask
 
+  // Hold rst_n low from the next edge with a transfer on a stream (1 build, 2 probe, 3 bitmap)
+  task automatic assert_reset_on(int stream, int edges);
+    int     resets_before;
+    longint deadline;
+    resets_before = resets_done;
+    reset_on = stream;
+    reset_on_length = edges;
+    deadline = edge_count + 20000;
+    while (resets_done == resets_before) begin
+      step();
+      if (edge_count > deadline)
+        stop("no transfer to time a reset to");
+    end
+  endtask
+
   task automatic wait_ready_rise();
     longint deadline;
     deadline = edge_count + 2000;
@@ -1187,7 +1217,7 @@ module alaotra_cf_tb;
         source.push_probes(keys, 50, 0);
         run_cycles(40 + rng.below(200));
       end
-      default: begin
+      3: begin
         // Full-rate probes and bitmap words on every edge
         ready_mode = READY_ALWAYS;
         source.fresh_keys(3000, keys);
@@ -1195,6 +1225,18 @@ module alaotra_cf_tb;
         source.fresh_keys(100, keys);
         source.push_keys(keys, 50);
         run_cycles(100 + rng.below(300));
+      end
+      default: begin
+        // Build beats on every edge that takes them, probes waiting
+        source.fresh_keys(3000, keys);
+        source.push_keys(keys, 500);
+        source.fresh_keys(200, keys);
+        source.push_probes(keys, 100, 0);
+        while (open_build == null)
+          step();
+        run_cycles(20 + rng.below(200));
+
+
       end
     endcase
   endtask
@@ -1212,14 +1254,19 @@ module alaotra_cf_tb;
     source.push_keys(keys, 64);
     sync_wait(d);
 
-    for (int scenario = 0; scenario < 8; scenario++) begin
+    for (int scenario = 0; scenario < 10; scenario++) begin
       int length;
       bit key_first;
-      length = (scenario == 3) ? 1 : 1 + rng.below(6);
+      length = (scenario == 3 || scenario == 9) ? 1 : 1 + rng.below(6);
       key_first = scenario[0];
-      $display("[%0d] reset scenario %0d, %0d edges low", edge_count, scenario % 4, length);
-      reset_traffic(scenario % 4);
-      assert_reset(length);
+      $display("[%0d] reset scenario %0d, %0d edges low", edge_count, scenario % 5, length);
+      reset_traffic(scenario % 5);
+      case (scenario % 5)
+        0: assert_reset_on(3, length);
+        3: assert_reset_on(2, length);
+        4: assert_reset_on(1, length);
+        default: assert_reset(length);
+      endcase
       ready_mode = READY_ALWAYS;
       ready_low_left = 0;
 
@@ -1248,7 +1295,7 @@ module alaotra_cf_tb;
 
       // Reload (keeping the row written first), commit and use the filter
       beats.delete();
-      source.coefficient_beats(beats, (scenario + 1) % 4 == 1, key_first ? 0 : 1, 40);
+      source.coefficient_beats(beats, (scenario + 1) % 5 == 1, key_first ? 0 : 1, 40);
       beats.push_back(source.command_beat(OP_COMMIT, 8'd0, rng.next64(), 8'd0));
       source.push_build_batch(beats);
       sync_wait(d);
@@ -1257,6 +1304,12 @@ module alaotra_cf_tb;
       sync_wait(d);
       probe_and_wait(keys, 400);
     end
+
+    // The run must have met each kind of transfer at edge R
+    $display("[%0d] at edge R: %0d probe beats, %0d build beats, %0d bitmap words", edge_count,
+             probe_beats_at_r, build_beats_at_r, words_at_r);
+    if (probe_beats_at_r == 0 || build_beats_at_r == 0 || words_at_r == 0)
+      fail("the reset run met no transfer at edge R on some stream");
   endtask
 
   // Stash use, overflow and pass-all, and a fill past 95% with a low kick limit
@@ -1918,7 +1971,12 @@ module alaotra_cf_tb;
     rise_edge = 0;
     reset_grace = 0;
     reset_hold = 0;
+    reset_on = 0;
+    reset_on_length = 0;
     resets_done = 0;
+    probe_beats_at_r = 0;
+    build_beats_at_r = 0;
+    words_at_r = 0;
     model_index = 0;
     open_probe = null;
     open_build = null;
