@@ -157,11 +157,17 @@ def derive(settings, cell_area, macro_size):
            (quadrant_width + 2 * margin, quadrant_height + 2 * margin),
            (quadrant_width + 2 * margin, height + 2 * margin), (0, height + 2 * margin)]
     die = [(round(x, 4), round(y, 4)) for x, y in die]
+    # Put the M8 straps midway between the edges next to the notch, so that the straps and their
+    # stacked vias keep clear of the pins there
+    strap_step = float(settings["m8_pitch"]) / 2
+    m8_offset = round((quadrant_height - strap_step / 2) % strap_step, 4)
+
     l_area = 0.75 * width * height
     return {
         "core_width": round(width, 4), "core_height": round(height, 4),
         "quadrant_width": round(quadrant_width, 4), "quadrant_height": round(quadrant_height, 4),
         "die_margin": margin, "pair_pitch": round(pitch, 4),
+        "m8_offset": m8_offset, "m8_strap_step": strap_step,
         "channel_width": round(channel, 4), "spine_height": round(spine, 4),
         "width_from_area": round(width_from_area, 3),
         "cell_area": round(cell_area, 2), "macro_area": round(macro_area, 2),
@@ -193,6 +199,7 @@ def write_tcl(geometry, path):
     lines.append("set core_polygon " + tcl_list([c for point in geometry["core"] for c in point]))
     lines.append("set notch_box " + tcl_list(geometry["notch"]))
     lines.append("set concave_corner " + tcl_list(geometry["concave_corner"]))
+    lines.append(f"set m8_offset {geometry['m8_offset']}")
     for name, box in geometry["regions"].items():
         lines.append(f"set region_box({name}) " + tcl_list(box))
     lines.append("set channel_boxes " + tcl_list(tcl_list(box) for box in geometry["channels"]))
@@ -209,6 +216,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pdn-settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--cell-area", type=float, help="use this standard-cell area in um2")
     parser.add_argument("--json", required=True)
@@ -216,6 +224,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    settings.update(read_settings(args.pdn_settings))
     lefs = [name for pattern in args.lef for name in sorted(glob.glob(pattern))]
     sizes = lef_sizes(lefs)
     counts = netlist_masters(args.netlist)

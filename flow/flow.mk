@@ -51,6 +51,7 @@ $(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
 
 $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.sha256
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --settings flow/settings/floorplan.tcl \
+		--pdn-settings flow/settings/pdn.tcl \
 		--lef $(LAYOUT_LEFS) --json $(LAYOUT_DIR)/floorplan.json --tcl $(LAYOUT_DIR)/floorplan_geometry.tcl
 	python3 flow/pins.py --netlist $(SYNTH_NETLIST) --settings flow/settings/floorplan.tcl \
 		--floorplan $(LAYOUT_DIR)/floorplan.json --tcl $(LAYOUT_DIR)/pins.tcl --order $(LAYOUT_DIR)/pin_order.tsv

@@ -12,10 +12,9 @@ set bank_m5_width 0.12
 set bank_m5_pitch 2.7
 set bank_m5_offset 0.3
 
-# M8 straps
+# M8 straps; flow/floorplan.py sets their offset
 set m8_width 1.0
 set m8_pitch 10.8
-set m8_offset 2.0
 
 # M9 straps, the block's supply pins
 set m9_width 1.6

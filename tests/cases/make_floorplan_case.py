@@ -20,6 +20,7 @@ CELL_AREA = 14000.0
 
 def main():
     settings = read_settings(os.path.join(ROOT, "flow/settings/floorplan.tcl"))
+    settings.update(read_settings(os.path.join(ROOT, "flow/settings/pdn.tcl")))
     geometry = derive(settings, CELL_AREA, (16.72, 42.0))
 
     def dbu(value):
