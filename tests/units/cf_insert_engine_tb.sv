@@ -1,10 +1,11 @@
 // Insert engine unit testbench
 //
-// Run with the simulator from the repository top, for example:
-//   poppy sim --top cf_insert_engine_tb --seed 1 rtl/cf_pkg.sv rtl/cf_clock_gate.sv rtl/cf_key_hash.sv \
-//     rtl/cf_alt_hash.sv rtl/cf_stash.sv rtl/cf_insert_engine.sv <clock gate cell model> \
-//     tests/units/cf_insert_engine_tb.sv +test=fill
-// Tests: fill, random, dups, own_port, overflow, full_pair, two_full, stash_i2, dup_moving.
+// Simulate from the repository top with cf_pkg, cf_clock_gate, cf_key_hash,
+// cf_alt_hash, cf_stash, cf_insert_engine, the platform's model of the clock
+// gate cell and this file, top cf_insert_engine_tb. Plusargs: +test=NAME with
+// NAME one of fill, random, dups, own_port, overflow, full_pair, two_full,
+// stash_i2 and dup_moving, +count=N keys a round for the random tests, and
+// +stall=P for the percentage of cycles in which a bank grants nothing.
 
 `timescale 1ns/1ps
 
