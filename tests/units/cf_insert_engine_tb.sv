@@ -242,6 +242,13 @@ module cf_insert_engine_tb;
     end
   end
 
+  // No control output is unknown once the reset has been applied
+  always @(negedge clk) begin
+    if (!rst && $isunknown({idle, item_ready, req_valid, write_valid, extra_req_valid, stash_valid, overflow, stored_count})) begin
+      fail("control output unknown after reset");
+    end
+  end
+
   // Idle means quiet: no request on any port for two cycles of idle
   logic idle_before;
   always @(posedge clk) begin
