@@ -70,15 +70,15 @@ Checks at the ports
        Three of them are timed so that edge R carries a bitmap word, a probe beat and a build beat, and the run fails unless it met all three.
        After each, a probe batch and a build beat are offered from the release on and must be taken at the first edge with ready high.
        The build beat is either two keys (two errors) or a key-row write that the next load keeps, so that a lost beat shows in later probes.
-       The reset state is then read, and the filter is loaded and used.
+       Before each reset the kick limit and forced pass-all are changed, and the reset state is then read back before the filter is loaded and used.
      - R2, M2
    * - ``+test=overflow +seed=6``
      - With a zero alternate matrix, 17 items of one bucket pair go in one at a time: eight fill the slots, each further one adds exactly one stash entry, and the seventeenth sets overflow.
        Probes of the same fingerprints in other buckets must return zero.
-       Then duplicates of stored and stashed items, a clear, four pairs of ten items with kick limit 128 in one batch (eight walks for four contexts, with keys waiting behind them), a ninth stash item, and a fill to 96% of the slots with kick limit 16 in 4,096-key steps, each followed by a status packet and probes.
+       Then duplicates of stored and stashed items, a clear, twelve items of one pair with kick limit 0 (four stash entries), four pairs of ten items with kick limit 128 in one batch (eight walks for four contexts, with keys waiting behind them), a ninth stash item, and a fill to 96% of the slots with kick limit 16 in 4,096-key steps, each followed by a status packet and probes.
      - M4, R5, S1
    * - ``+test=edges +seed=7``
-     - Empty batches alone, back to back and of several empty beats, batches of 60 to 68 keys, every probe keep pattern, pauses in mid-word with and without backpressure, a three-key build, every ``build_keep`` pattern of keys and merge pairs, and commands with any ``build_keep``.
+     - Empty batches alone, back to back and of several empty beats, batches of 60 to 68 keys, batches whose later beats carry other tags (the first beat's tag must be used), every probe keep pattern, pauses in mid-word with and without backpressure, a three-key build, every ``build_keep`` pattern of keys and merge pairs, and commands with any ``build_keep``.
      - R4, M5, S4
    * - ``+test=switch +seed=8``
      - ``bitmap_ready`` low for 3,000 edges, long random stalls, probe batches back to back while a build batch waits (the later batches probe the build's keys), build batches back to back while a probe batch waits (which must not see the second build), and both streams at random with mode changes.
@@ -102,6 +102,6 @@ What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``LANES`` other than the default, since the bench may not override parameters.
-* Saturation of the error count at 65,535 and of the item count, which no run reaches in its time.
+* Saturation of the error count at 65,535, which takes about 131,000 edges of reserved beats, and of the item count, which no run can reach.
 * Which slot an item takes, which item is lost at overflow, and the item count after overflow, none of which the interface defines.
 * The scan ports, which the scan shift simulation covers.

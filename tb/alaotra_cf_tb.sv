@@ -1184,6 +1184,12 @@ module alaotra_cf_tb;
     bit [63:0]   keys[$];
     bit [63:0]   pair[$];
     build_beat_t beats[$];
+
+    // Leave state that the reset must restore
+    beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'd0, 64'(rng.below(128)), 8'd0));
+    beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'(scenario % 2), 8'd0));
+    source.push_build_batch(beats);
+    beats.delete();
     case (scenario)
       0: begin
         // Probes with the bitmap stalled now and then, a build waiting
@@ -1384,6 +1390,23 @@ module alaotra_cf_tb;
     expect_field("kick limit after clear", int'(d[15:8]), 5);
     probe_and_wait(pair, 300);
 
+    $display("[%0d] kick limit 0", edge_count);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'd0, 64'd0, 8'd0));
+    beats.push_back(source.command_beat(OP_SYNC, 8'd0, 64'd0, source.take_sync_tag()));
+    source.push_build_batch(beats);
+    more.delete();
+    source.pair_keys(13'(rng.below(4096)), 12, more);
+    source.push_keys(more, 3);
+    sync_wait(d);
+    expect_field("kick limit", int'(d[15:8]), 0);
+    expect_field("stash entries with kick limit 0", int'(d[7:4]), 4);
+    expect_field("items with kick limit 0", int'(d[55:32]), 12);
+    probe_and_wait(more, 100);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_CLEAR, 8'd0, 64'd0, 8'd0));
+    source.push_build_batch(beats);
+
     $display("[%0d] walks in every context with keys waiting behind them", edge_count);
     beats.delete();
     beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'd0, 64'd128, 8'd0));
@@ -1536,6 +1559,21 @@ module alaotra_cf_tb;
       for (int i = 0; i < length; i++)
         part.push_back(rng.chance(50) ? members[rng.below(members.size())] : source.fresh_key());
       source.push_probe_batch(part, length % 2);
+    end
+    wait_quiet();
+
+    $display("[%0d] later beats with other tags", edge_count);
+    for (int n = 0; n < 6; n++) begin
+      bit [63:0] part[$];
+      int        first_index;
+      int        length;
+      length = 20 + rng.below(60);
+      for (int i = 0; i < length; i++)
+        part.push_back(rng.chance(50) ? members[rng.below(members.size())] : source.fresh_key());
+      first_index = source.probe_queue.size();
+      source.push_probe_batch(part, 1);
+      for (int i = first_index + 1; i < source.probe_queue.size(); i++)
+        source.probe_queue[i].tag = 8'(rng.below(256));
     end
     wait_quiet();
 
