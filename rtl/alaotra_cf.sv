@@ -330,23 +330,38 @@ module alaotra_cf
     .stored_count(stored_count)
   );
 
-  // Give each lane's requester port to the insert engine while the build side owns the filter
+  // Share each lane's requester port with the insert engine. The lanes are
+  // idle whenever build_mode is high and the engine uses these ports only
+  // then, so the two sides are merged by their own valid bits and build_mode
+  // stays out of the grant path.
   always_comb begin
     for (int a = 0; a < ARMS; a++) begin
       for (int l = 0; l < LANES; l++) begin
-        xbar_req_valid[a][l] = build_mode ? extra_req_valid[a][l] : lane_req_valid[l][a];
-        xbar_req_bank[a][l] = build_mode ? extra_req_bank[a][l] : lane_req_bank[l][a];
-        xbar_req_row[a][l] = build_mode ? extra_req_row[a][l] : lane_req_row[l][a];
-        lane_grant[l][a] = xbar_grant[a][l] & ~build_mode;
+        xbar_req_valid[a][l] = lane_req_valid[l][a] | extra_req_valid[a][l];
+        xbar_req_bank[a][l] = (lane_req_bank[l][a] & {LBANK_W{lane_req_valid[l][a]}}) | (extra_req_bank[a][l] & {LBANK_W{extra_req_valid[a][l]}});
+        xbar_req_row[a][l] = (lane_req_row[l][a] & {ROW_W{lane_req_valid[l][a]}}) | (extra_req_row[a][l] & {ROW_W{extra_req_valid[a][l]}});
+        lane_grant[l][a] = xbar_grant[a][l] & lane_req_valid[l][a];
         lane_rd_valid[l][a] = xbar_rd_valid[a][l] & ~build_mode;
         lane_rd_data[l][a] = xbar_rd_data[a][l];
-        extra_grant[a][l] = xbar_grant[a][l] & build_mode;
+        extra_grant[a][l] = xbar_grant[a][l] & extra_req_valid[a][l];
         extra_rd_valid[a][l] = xbar_rd_valid[a][l] & build_mode;
         extra_rd_data[a][l] = xbar_rd_data[a][l];
       end
       xbar_req_valid[a][LANES] = engine_req_valid[a];
       xbar_req_bank[a][LANES] = engine_req_bank[a];
       xbar_req_row[a][LANES] = engine_req_row[a];
+    end
+  end
+
+  // A lane and the insert engine never request through one port together
+  always_ff @(posedge clk) begin
+    if (!rst_xbar) begin
+      for (int a = 0; a < ARMS; a++) begin
+        for (int l = 0; l < LANES; l++) begin
+          assert (!(lane_req_valid[l][a] && (extra_req_valid[a][l] || build_mode))) else $error("lane %0d requests arm %0d in build mode", l, a);
+          assert (!(extra_req_valid[a][l] && !build_mode)) else $error("insert engine requests lane port %0d of arm %0d outside build mode", l, a);
+        end
+      end
     end
   end
 
