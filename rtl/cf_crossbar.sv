@@ -21,29 +21,25 @@ module cf_crossbar
 );
 
   localparam int REQS = LANES + 1;
-  localparam int REQ_W = $clog2(REQS);
   localparam int WRITER = LANES;
   localparam int READ_LATENCY = 4;
 
   // Per-bank arbitration
   logic [BANKS-1:0][REQS-1:0] bank_grant;
-  logic [BANKS-1:0]           bank_won;
-  logic [BANKS-1:0]           bank_write;
-  logic [BANKS-1:0][ROW_W-1:0] bank_row;
-  logic [BANKS-1:0][REQ_W-1:0] bank_requester;
 
   // Corner command registers
-  logic [BANKS-1:0]             corner_valid;
-  logic [BANKS-1:0]             corner_write;
-  logic [BANKS-1:0][ROW_W-1:0]  corner_row;
-  logic [BANKS-1:0][REQ_W-1:0]  corner_requester;
-  logic [ARMS-1:0][WORD_W-1:0]  corner_data;
+  logic [BANKS-1:0][REQS-1:0]            corner_grant;
+  logic [ARMS-1:0][REQS-1:0][ROW_W-1:0]  corner_rows;
+  logic [ARMS-1:0]                       corner_write;
+  logic [ARMS-1:0][WORD_W-1:0]           corner_data;
+  logic                                  corner_sweep;
+  logic [ROW_W-1:0]                      corner_sweep_row;
 
   // Read return
-  logic [ARMS-1:0][REQS-1:0]                 read_granted;
+  logic [ARMS-1:0][REQS-1:0]                   read_granted;
   logic [READ_LATENCY-1:0][ARMS-1:0][REQS-1:0] read_pipe;
-  logic [BANKS-1:0][WORD_W-1:0]              bank_data;
-  logic [BANKS-1:0][REQS-1:0]                bank_select;
+  logic [BANKS-1:0][WORD_W-1:0]                bank_data;
+  logic [BANKS-1:0][REQS-1:0]                  bank_select;
 
   // Round robin per bank, one arbiter an arm
   for (genvar arm = 0; arm < ARMS; arm++) begin : g_arbiter
@@ -66,35 +62,23 @@ module cf_crossbar
     end
   end
 
-  // Select the winner's command for each bank
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_won[b] = |bank_grant[b];
-      bank_write[b] = bank_grant[b][WRITER] & write_valid[b/ARM_BANKS];
-      bank_row[b] = '0;
-      bank_requester[b] = '0;
-      for (int r = 0; r < REQS; r++) begin
-        bank_row[b] = bank_row[b] | (req_row[b/ARM_BANKS][r] & {ROW_W{bank_grant[b][r]}});
-        bank_requester[b] = bank_requester[b] | (REQ_W'(r) & {REQ_W{bank_grant[b][r]}});
-      end
-    end
-  end
-
-  // Register the commands at the corner; the sweep writes zero to one row of every bank
+  // Register the grants at the corner with every requester's row. Each bank
+  // picks its row behind the spine, in the bank command stage, so the hub
+  // stage ends at the grant.
   always_ff @(posedge clk) begin
     if (rst) begin
-      corner_valid <= '0;
+      corner_grant <= '0;
+      corner_sweep <= 1'b0;
     end else begin
-      corner_valid <= bank_won | {BANKS{sweep_active}};
+      corner_grant <= bank_grant;
+      corner_sweep <= sweep_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      corner_write[b] <= bank_write[b] | sweep_active;
-      corner_row[b] <= sweep_active ? sweep_row : bank_row[b];
-      corner_requester[b] <= bank_requester[b];
-    end
+    corner_rows <= req_row;
+    corner_write <= write_valid;
+    corner_sweep_row <= sweep_row;
   end
 
   // Register the write data of each arm for broadcast along its spine
@@ -111,16 +95,16 @@ module cf_crossbar
   // Bank slices
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     cf_bank_slice #(
-      .REQS(REQS),
-      .REQ_W(REQ_W)
+      .REQS(REQS)
     ) u_slice (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
-      .cmd_valid(corner_valid[bank]),
-      .cmd_write(corner_write[bank]),
-      .cmd_row(corner_row[bank]),
-      .cmd_requester(corner_requester[bank]),
+      .cmd_grant(corner_grant[bank]),
+      .cmd_rows(corner_rows[bank/ARM_BANKS]),
+      .cmd_write(corner_write[bank/ARM_BANKS]),
+      .cmd_sweep(corner_sweep),
+      .cmd_sweep_row(corner_sweep_row),
       .write_data(corner_data[bank/ARM_BANKS]),
       .read_data(bank_data[bank]),
       .read_select(bank_select[bank])
