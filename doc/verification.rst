@@ -98,6 +98,8 @@ To run the bench outside signoff, build it with Verilator from the project's roo
        $(RTL files of design.json) tb/fakeram_256x64.v tb/cf_tb_pkg.sv tb/alaotra_cf_tb.sv
    build/tb/obj/Valaotra_cf_tb +test=reset +seed=5 +period_ns=0.714
 
+To reduce a failure to its transfers, add ``+trace=FROM +trace_to=TO``: the run then prints the ports at every edge in that range.
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

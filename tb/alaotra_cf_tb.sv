@@ -1052,6 +1052,16 @@ module alaotra_cf_tb;
     end
     wait_quiet();
 
+    $display("[%0d] every beat flushed by its deadline", edge_count);
+    for (int b = 0; b < 8; b++) begin
+      keys.delete();
+      source.conflict_free_keys(60 + rng.below(40), keys, recent);
+      source.push_probe_batch(keys, 1, 100, 1);
+      for (int i = source.probe_queue.size() - 1; i >= 0 && source.probe_queue[i].tag == source.probe_queue[source.probe_queue.size() - 1].tag; i--)
+        source.probe_queue[i].gap = 14 + rng.below(8);
+    end
+    wait_quiet();
+
     $display("FIGURE conflict_free_latency_cycles %0d", max_latency);
     latency_enforced = 0;
   endtask
@@ -1435,6 +1445,27 @@ module alaotra_cf_tb;
     expect_field("overflow with a ninth stash item", int'(d[1]), 1);
     probe_and_wait(more, 200);
 
+    $display("[%0d] sixteen pairs of twelve items in one batch", edge_count);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_CLEAR, 8'd0, 64'd0, 8'd0));
+    source.push_build_batch(beats);
+    keys.delete();
+    for (int p = 0; p < 16; p++) begin
+      more.delete();
+      source.pair_keys(13'(p * 256 + rng.below(256)), 12, more);
+      foreach (more[i])
+        keys.insert(rng.below(keys.size() + 1), more[i]);
+    end
+    more = keys;
+    foreach (more[i])
+      if (rng.chance(20))
+        keys.insert(rng.below(keys.size() + 1), more[i]);
+    source.push_keys(keys, 400);
+    sync_wait(d, 200000);
+    show_status("sixteen full pairs", d);
+    expect_field("overflow", int'(d[1]), 1);
+    probe_and_wait(keys, 200);
+
     $display("[%0d] fill past 95%% with kick limit 16", edge_count);
     configure(0);
     beats.delete();
@@ -1808,6 +1839,22 @@ module alaotra_cf_tb;
     expect_field("errors", int'(d[31:16]), errors + 12);
     expect_field("configured after writes out of range", int'(d[0]), 1);
     probe_and_wait(members, 200);
+
+    $display("[%0d] every unknown opcode and every argument out of range", edge_count);
+    beats.delete();
+    for (int opcode = 0; opcode < 256; opcode++)
+      if (opcode == 0 || opcode > 7)
+        beats.push_back(source.command_beat(8'(opcode), 8'(rng.below(KEY_ROWS)), rng.next64(), 8'd0));
+    for (int argument = KEY_ROWS; argument < 256; argument++)
+      beats.push_back(source.command_beat(OP_WRITE_KEY, 8'(argument), rng.next64(), 8'd0));
+    for (int argument = ALT_ROWS; argument < 256; argument++)
+      beats.push_back(source.command_beat(OP_WRITE_ALT, 8'(argument), rng.next64(), 8'd0));
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("errors", int'(d[31:16]), errors + 12 + 249 + 227 + 244);
+    expect_field("configured after writes out of range", int'(d[0]), 1);
+    errors = int'(d[31:16]) - 12;
+    probe_and_wait(members, 400);
 
     $display("[%0d] merge pairs with a zero fingerprint", edge_count);
     source.fresh_keys(20, keys);

@@ -537,6 +537,10 @@ package cf_tb_pkg;
       build_beat_t b;
       bit [63:0]   filler;
       filler = rng.next64();
+
+      // Give commands that take no argument a random one, which must be ignored
+      if (opcode != OP_WRITE_KEY && opcode != OP_WRITE_ALT)
+        argument = 8'(rng.below(256));
       b.data = {value, filler[39:0], tag, argument, opcode};
       b.kind = KIND_COMMAND;
       b.keep = 4'(rng.below(16));
