@@ -265,6 +265,10 @@ def prepare(args):
         rows.append((chain, len(flops), inverts, home, len(flops) - regions[home]))
         print(f"chain {chain:2d}: {len(flops):5d} flops, {'inverts' if inverts else 'keeps polarity'}, "
               f"{home}" + (f", {len(flops) - regions[home]} flops outside it" if len(regions) > 1 else ""))
+        for name in flops:
+            if region_of(die, places[name]) != home:
+                x, y = places[name]
+                print(f"    {name} at ({x:.1f}, {y:.1f}) in the {region_of(die, places[name])} quadrant")
     flops_total = sum(1 for master, _ in netlist.cells.values() if SCAN_FLOP.match(master))
     if len(in_chains) != flops_total:
         fail(f"{flops_total - len(in_chains)} of {flops_total} scan flops are in no chain")
@@ -302,7 +306,7 @@ def judge(args):
 
     # Report every chain from the run
     failed = []
-    print(f"{'chain':>5} {'region':<7} {'flops':>6} {'arrived':>8} {'polarity':<10} result")
+    print(f"{'chain':>5} {'region':<7} {'outside':>7} {'flops':>6} {'arrived':>8} {'polarity':<10} result")
     for chain in range(CHAINS):
         if chain not in rows:
             fail(f"chain {chain} missing from {args.table}")
@@ -314,8 +318,7 @@ def judge(args):
             fail(f"chain {chain}: the run expected {expected} flops, the netlist holds {length}")
         if verdict != "PASS":
             failed.append(chain)
-        where = home + (f" ({outside} outside)" if outside else "")
-        print(f"{chain:5d} {where:<7} {length:6d} {arrived:>8} {polarity:<10} {verdict}")
+        print(f"{chain:5d} {home:<7} {outside:7d} {length:6d} {arrived:>8} {polarity:<10} {verdict}")
     if failed:
         fail(f"{len(failed)} chains did not shift their pattern through: {' '.join(map(str, failed))}")
     print("scan_shift_sim: PASS, every chain shifts its pattern through")
