@@ -259,6 +259,9 @@ try {
   }
   say [format "skew (estimate)   %7.1f ps  target %5.1f  %s  (earliest %s, latest %s)" \
     $skew $skew_target $verdict $earliest $latest]
+  set flop_late [lmap row $rows {expr {[lindex $row 0] eq "flop" ? [lindex $row 4] : [continue]}}]
+  lassign [stats $flop_late] flop_low flop_mean_late flop_high
+  say [format "skew of flops     %7.1f ps  (not judged, SRAM clock pins left out)" [expr {$flop_high - $flop_low}]]
   set verdict [expr {$high <= $insertion_target ? "met" : "MISSED"}]
   if {$verdict ne "met"} {
     set failed 1
