@@ -9,17 +9,19 @@ CHECK_TIMEOUT ?= 900
 KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 VT_CELL_MODELS := $(foreach vt,LVT SLVT,$(foreach file,$(notdir $(KIT_CELL_MODELS)),\
 	$(CHECKS_DIR)/cells/$(subst RVT,$(vt),$(file))))
+CELL_MODELS_MADE := $(CHECKS_DIR)/cells/made
 CHECK_CELL_LIBRARIES := $(foreach file,$(KIT_CELL_MODELS) $(VT_CELL_MODELS),-v $(file))
 CHECK_SIM := $(SIM) sim --seed 1 -nospecify --timescale 1ns/1ps
 
-$(VT_CELL_MODELS): $(KIT_CELL_MODELS)
+$(CELL_MODELS_MADE): $(KIT_CELL_MODELS)
 	@mkdir -p $(@D)
 	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	@for file in $(KIT_CELL_MODELS); do \
 		for vt in L SL; do \
-			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(CHECKS_DIR)/cells/$$(basename $$file | sed "s/RVT/$${vt}VT/"); \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(@D)/$$(basename $$file | sed "s/RVT/$${vt}VT/"); \
 		done; \
 	done
+	@touch $@
 
 .PHONY: checks check-cases check-reset check-reset-rtl check-reset-netlist check-reset-case \
 	check-scan check-scan-case check-clock check-clock-case
@@ -44,17 +46,17 @@ RESET_NETLIST ?= $(SYNTH_NETLIST)
 
 check-reset: check-reset-rtl check-reset-netlist
 
-check-reset-rtl: $(VT_CELL_MODELS)
+check-reset-rtl: $(CELL_MODELS_MADE)
 	$(call reset_run,rtl,$(RTL_FILES) $(MACRO_MODELS),)
 	$(call reset_run,rtl_x_data,$(RTL_FILES) $(MACRO_MODELS),+x_data)
 
-check-reset-netlist: $(RESET_NETLIST) $(VT_CELL_MODELS)
+check-reset-netlist: $(RESET_NETLIST) $(CELL_MODELS_MADE)
 	$(call reset_run,netlist,$(RESET_NETLIST) $(MACRO_MODELS),)
 	$(call reset_run,netlist_x_data,$(RESET_NETLIST) $(MACRO_MODELS),+x_data)
 
-# Show that the reset check fails on RTL whose probe_ready register has lost its reset
+# Show that the reset check fails on RTL whose build_ready register has lost its reset
 RESET_CASE_DIR := $(CHECKS_DIR)/reset_case
-check-reset-case: $(VT_CELL_MODELS)
+check-reset-case: $(CELL_MODELS_MADE)
 	@rm -rf $(RESET_CASE_DIR) && mkdir -p $(RESET_CASE_DIR)
 	@cp --parents $(RTL_FILES) $(RESET_CASE_DIR)
 	patch -d $(RESET_CASE_DIR) -p1 --no-backup-if-mismatch < tests/cases/reset_x_ready_without_reset.patch
@@ -69,7 +71,8 @@ check-reset-case: $(VT_CELL_MODELS)
 SCAN_DEF ?= $(LAYOUT_DIR)/2_place.def
 SCAN_LISTING ?= $(LAYOUT_DIR)/scan_chains.txt
 SCAN_DIR := $(CHECKS_DIR)/scan/$(basename $(notdir $(SCAN_DEF)))
-SCAN_SIM = $(CHECK_SIM) --top scan_shift_tb $(CHECK_CELL_LIBRARIES) -v tb/fakeram_256x64.v +incdir+$(SCAN_DIR)
+SCAN_SIM = $(CHECK_SIM) --top scan_shift_tb $(CHECK_CELL_LIBRARIES) $(foreach file,$(MACRO_MODELS),-v $(file)) \
+	+incdir+$(SCAN_DIR)
 
 $(SCAN_DIR)/netlist.v: $(SCAN_DEF) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -81,14 +84,14 @@ $(SCAN_DIR)/scan_chains.svh: $(SCAN_DIR)/netlist.v $(SCAN_LISTING) scripts/scan_
 	python3 scripts/scan_shift_sim.py prepare --netlist $< --places $(SCAN_DIR)/places.txt \
 		--listing $(SCAN_LISTING) --table $(SCAN_DIR)/chains.txt --header $@
 
-check-scan: $(SCAN_DIR)/scan_chains.svh $(VT_CELL_MODELS)
+check-scan: $(SCAN_DIR)/scan_chains.svh $(CELL_MODELS_MADE)
 	@echo "scan shift on $(SCAN_DIR)/netlist.v"
 	@timeout $(CHECK_TIMEOUT) $(SCAN_SIM) $(SCAN_DIR)/netlist.v tests/scan_shift_tb.sv > $(SCAN_DIR)/shift.log 2>&1; \
 		status=$$?; python3 scripts/scan_shift_sim.py judge --table $(SCAN_DIR)/chains.txt --log $(SCAN_DIR)/shift.log \
 		&& [ $$status = 0 ]
 
 # Show that the scan check fails on the same netlist with one flop's scan input re-tied past its neighbour
-check-scan-case: $(SCAN_DIR)/scan_chains.svh $(VT_CELL_MODELS)
+check-scan-case: $(SCAN_DIR)/scan_chains.svh $(CELL_MODELS_MADE)
 	python3 tests/cases/break_scan_chain.py --netlist $(SCAN_DIR)/netlist.v --chain 5 --out $(SCAN_DIR)/broken.v
 	@echo "scan shift on $(SCAN_DIR)/broken.v, which must fail"
 	@if timeout $(CHECK_TIMEOUT) $(SCAN_SIM) $(SCAN_DIR)/broken.v tests/scan_shift_tb.sv > $(SCAN_DIR)/broken.log 2>&1; then \
