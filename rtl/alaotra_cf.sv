@@ -3,7 +3,7 @@
 module alaotra_cf
   import cf_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
