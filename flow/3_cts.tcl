@@ -21,11 +21,13 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $banks] bank clock pins taken off the clock net"
 
-# Build the tree from the clock pin at the concave corner
+# Build the tree from the clock pin at the concave corner, with the tree's cells freed from the dont-use list
+unset_dont_use [concat $cts_root_buffer $cts_buffers]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -balance_levels
+set_dont_use [concat $cts_root_buffer $cts_buffers]
 stage_hook cts_built
 
 # Find the register that drives a bank input, through any buffers
@@ -97,7 +99,7 @@ foreach entry $banks {
   # Put the bank's own clock buffer beside its clock pin, on the gate's clock net
   [$inst findITerm clk] connect $tap
   set pin_box [[$inst findITerm clk] getBBox]
-  set side [expr {[[$inst getOrient] in {MY R180}] ? 1.0 : -1.0}]
+  set side [expr {[$inst getOrient] in {MY R180} ? 1.0 : -1.0}]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu + $side * 1.0}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers end] \

@@ -17,7 +17,14 @@ proc clock_report {path} {
       dict set port_pins [get_full_name $start] 1
     }
   }
-  foreach endpoint [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  # Take scan_en out, since it reaches every flop and is held constant in every sign-off mode
+  set inputs [list]
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend inputs $port
+    }
+  }
+  foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
     if {[get_property $endpoint is_port]} {
       continue
     }
@@ -40,6 +47,9 @@ proc clock_report {path} {
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      continue
+    }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
