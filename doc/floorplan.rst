@@ -26,15 +26,15 @@ The core is sized so that the standard cells of the synthesized netlist and the 
    0.75\,W H = \frac{A_\mathrm{cells} + 32 \times 702.24\ \mu m^2}{0.63}, \qquad H = W/2
 
 so :math:`W = \sqrt{(A_\mathrm{cells} + 22{,}472) / (0.63 \times 0.375)}`.
-For the plan's estimate of 14,000 um2 of cells this gives W = 392.9 um.
-The quadrant width W/2 is then rounded up to a multiple of 0.216 um, four site widths, so that the four bank pairs of an arm fall on the site grid.
-The quadrant height is rounded to whole rows (0.27 um), and is at least two banks and a spine, 2 x 42 + 14.54 = 98.54 um, so 98.55 um.
-At H = 197.1 um that minimum binds, and the core is 393.12 x 197.1 um with 62.8% utilization for 14,000 um2 of cells
-(``flow/floorplan.py --cell-area 14000``).
+The quadrant width W/2 is then rounded up to a multiple of 0.216 um, four site widths, so that the four bank pairs of an arm fall on the site grid, and the quadrant height H/2 is rounded to whole rows (0.27 um).
+The quadrant height must hold two banks and a spine, 2 x 42 + 14.54 = 98.54 um, and the quadrant width four pairs with channels wide enough for taps (see below), so H is at least 197.1 um and W at least 388.2 um whatever the cell area.
+
+The synthesized netlist has 95,195 cells of 14,942 um2 (LEF sizes, banks excluded), which gives W = 397.95 um.
+``make floorplan`` then makes the core 398.304 x 198.72 um, with 63.0% utilization over the L (``build/layout/floorplan.json``).
 The outline is fixed from the synthesized netlist's own cell area when the RTL is frozen, by setting ``core_width``.
 
 The die is the core grown by 1.08 um (four rows) on every side, notch edges included.
-Pins sit on the die edge and the banks are flush with the core edge.
+Pins sit on the die edge (on the notch edges 0.1 um inside it) and the banks are flush with the core edge.
 
 Banks
 -----
@@ -48,11 +48,11 @@ The backs of neighbouring pairs abut, and the outer pairs are flush with the cor
 The pair pitch is W/8, and the channel is the rest of the pitch after two banks:
 
 =========================  ==========================  ==================================================
-Size                       Value (W = 393.12 um)       Rule
+Size                       Value (W = 398.304 um)      Rule
 =========================  ==========================  ==================================================
-Pair pitch                 49.14 um                    W/8
-Channel                    15.70 um                    W/8 - 2 x 16.72 um, at least 14 um of rows plus the halos
-Spine                      14.55 um                    H/2 - 2 x 42 um
+Pair pitch                 49.788 um                   W/8
+Channel                    16.348 um                   W/8 - 2 x 16.72 um, at least 14 um of rows plus the halos
+Spine                      15.36 um                    H/2 - 2 x 42 um
 Row halo at a bank         0.54 um (x), 0.27 um (y)    two sites and one row, to keep pin access clear
 =========================  ==========================  ==================================================
 
@@ -60,7 +60,7 @@ Rows shorter than 14 um beside a bank would get no tap, so the channel must keep
 Each bank's pins must lie on M4 tracks (0.048 um pitch from 0.012 um), so each row is moved up (lower rows) or down (upper rows) by less than one track to the nearest place where they do.
 The east arm's upper row is kept one further track below the north arm's lower row, because their corners meet at the concave corner and M4 needs 0.048 um between them.
 
-A bank's number is read from its instance name (``u_bank_slice[N]``).
+A bank's number is read from its instance name (``u_xbar.g_bank[N].u_slice.u_sram.u_ram``).
 Within an arm, the slot is 4 x column + 2 x row + side, where column 0 is the pair nearest the concave corner, row 0 is the lower row and side 0 the west bank of the pair.
 A channel column therefore holds four consecutive banks, which is the group that the arm's AND-OR read chain selects from at that column.
 
@@ -92,8 +92,8 @@ Pins                                 Edge                                  Layer
 ``probe_*``, ``rst_n``, ``build_*``  west edge of the corner quadrant      M4       south to north
 ``bitmap_*``                         north-facing edge below the notch,    M5       west to east
                                      from 2.16 um east of the corner
-``clk``                              east-facing notch edge, 2.16 um       M6
-                                     above the concave corner
+``clk``                              east-facing notch edge, one M8        M6
+                                     strap pitch above the concave corner
 ``scan_*``                           south edge of the corner quadrant     M5       west to east
 ===================================  ====================================  =======  ======================
 
@@ -111,12 +111,14 @@ Layer  Direction    Width, pitch         Role
 =====  ===========  ===================  ==================================================
 M1/M2  horizontal   0.018 um, each row   rails along the cell rows
 M5     vertical     0.12 um, 5.4 um      straps over the rows and over every bank
-M8     horizontal   1.0 um, 10.8 um      straps
+M8     horizontal   1.0 um, 10.8 um      straps, placed midway between the notch's edges
 M9     vertical     1.6 um, 21.6 um      straps, and the block's supply pins
 =====  ===========  ===================  ==================================================
 
-Each bank's M4 supply stripes reach the M5 straps run over it by M4-M5 vias.
-The M5 straps reach M8 through stacked vias, whose cuts are set 0.078 um apart so that V6 keeps its spacing, and M8 reaches M9 with cuts 0.114 um apart.
+Each bank's M4 supply stripes reach the M5 straps run over it, at 2.7 um, by M4-M5 vias.
+The M8 straps are offset so that the east arm's top edge lies midway between two of them, because a strap there would bring M5 stubs and stacked vias under the bitmap pins; ``flow/floorplan.py`` works the offset out, and the clock pin sits midway between the next two straps up.
+The M5 straps reach M8 through stacked vias, whose cuts are set 0.078 um apart so that V6 keeps its spacing, in at most eight rows so that the M6 landing stays under M6's largest width of 0.64 um.
+M8 reaches M9 with cuts 0.114 um apart.
 Signals route on M2 to M7, so M8 and M9 carry the grid alone.
 
 Taps
