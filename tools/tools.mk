@@ -39,7 +39,7 @@ $(BUILD)/bench/passed: $(BUILD)/bench/inputs.sha256
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 EQUIV_LIBS += $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-EQUIV_WALL_S ?= 1800
+EQUIV_WALL_S ?= 900
 
 $(SYNTH_DIR)/equiv.pass: $(SYNTH_NETLIST)
 	@rm -f $@
@@ -57,6 +57,7 @@ $(SYNTH_DIR)/equiv.pass: $(SYNTH_NETLIST)
 	   echo "hints: ['synth/stages']"; \
 	   echo "report_json: 'synth/equiv/report.json'"; \
 	   echo "log_file: 'synth/equiv/log.txt'"; \
+	   echo "threads: $(TOOL_THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(SYNTH_DIR)/equiv/job.yaml
 	@echo "equivalence of $(SYNTH_NETLIST) with the RTL"
 	cd $(realpath $(BUILD)) && $(EQCHECK) --config synth/equiv/job.yaml > synth/equiv/run.txt 2>&1 \
