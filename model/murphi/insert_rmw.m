@@ -590,20 +590,22 @@ begin
           n.entry[i].rd[arm_of(target)].state := R_DONE;
         else
           -- both buckets full
+          -- The context inherits the lock and the read word of i1, so it decides its first kick next cycle.
           handed := false;
           for k : ctx_t do
             if !handed & ctx_free[k] then
               ctx_free[k] := false;
               undefine n.ctx[k];
-              n.ctx[k].state := C_LOCK;
+              n.ctx[k].state := C_READ;
               n.ctx[k].fp := s.entry[i].fp;
               n.ctx[k].bucket := s.entry[i].i1;
               n.ctx[k].kicks := 0;
+              n.ctx[k].rd.state := R_DONE;
+              n.ctx[k].rd.data := s.entry[i].rd[arm_of(s.entry[i].i1)].data;
               handed := true;
             endif;
           endfor;
           if handed then
-            n.lock[s.entry[i].i1] := false;
             n.lock[other] := false;
             undefine n.entry[i];
             n.entry[i].state := E_FREE;
