@@ -6,7 +6,7 @@ design = "design.json"
 [files]
 synth = "build/synth/alaotra_cf.v"
 def = "build/layout/5_final.def"
-gds = "build/layout/5_final.gds"
+gds = "build/layout/alaotra_cf.gds"
 
 # Modes
 [[mode]]
