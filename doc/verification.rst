@@ -59,7 +59,7 @@ Checks at the ports
        Then 2,048 inserted keys (all ones) and 2,048 fresh keys are probed.
      - R3
    * - ``+test=latency +seed=3``
-     - Conflict-free probes (no bank used twice within eleven keys, chosen with the model's hash) run at full rate, then in batches of 1 to 150 keys with pauses of up to 30 edges in mid-word, then as single keys with long pauses.
+     - Conflict-free probes (no bank used twice within eleven keys, chosen with the model's hash) run at full rate, then in batches of 1 to 150 keys with pauses of up to 30 edges in mid-word, then with a pause past the deadline after every beat, and last as 520 single keys, each alone in its word, so that every reorder entry is the oldest bit of a word several times.
        Any key over 13 edges fails, and the largest is printed as ``FIGURE conflict_free_latency_cycles``.
      - R4, M8
    * - ``+test=reconfig +seed=4``

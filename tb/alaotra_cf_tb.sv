@@ -161,7 +161,10 @@ module alaotra_cf_tb;
   longint      unchecked_bits;
   longint      words_seen;
   longint      max_latency;
+  longint      phase_latency;
   bit          latency_enforced;
+  int          latency_misses;
+  string       first_latency_miss;
   longint      probe_keys_accepted;
   longint      first_probe_edge;
   longint      last_probe_edge;
@@ -770,9 +773,14 @@ module alaotra_cf_tb;
       latency = t - u.key_edge[index];
       if (latency > max_latency)
         max_latency = latency;
-      if (latency_enforced && latency > LATENCY_BOUND)
-        fail($sformatf("key %0d of batch tag %0d accepted at edge %0d left at edge %0d (%0d edges)",
-                       index, u.tag, u.key_edge[index], t, latency));
+      if (latency > phase_latency)
+        phase_latency = latency;
+      if (latency_enforced && latency > LATENCY_BOUND) begin
+        if (latency_misses == 0)
+          first_latency_miss = $sformatf("key %0d of batch tag %0d accepted at edge %0d left at edge %0d (%0d edges)",
+                                         index, u.tag, u.key_edge[index], t, latency);
+        latency_misses++;
+      end
       if (p == PRED_ANY) begin
         unchecked_bits++;
       end else if (p == PRED_ZERO_UNLESS_OVERFLOW) begin
@@ -1034,7 +1042,8 @@ module alaotra_cf_tb;
     source.conflict_free_keys(4096, keys, recent);
     source.push_probes(keys, 256, 0);
     wait_quiet();
-    $display("[%0d] largest latency so far %0d", edge_count, max_latency);
+    $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
+    phase_latency = 0;
 
     $display("[%0d] paused in mid-word", edge_count);
     for (int b = 0; b < 60; b++) begin
@@ -1043,6 +1052,8 @@ module alaotra_cf_tb;
       source.push_probe_batch(keys, 1, 40, 30);
     end
     wait_quiet();
+    $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
+    phase_latency = 0;
 
     $display("[%0d] single keys with long pauses", edge_count);
     for (int b = 0; b < 20; b++) begin
@@ -1051,6 +1062,8 @@ module alaotra_cf_tb;
       source.push_probe_batch(keys, 1, 90, 25);
     end
     wait_quiet();
+    $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
+    phase_latency = 0;
 
     $display("[%0d] every beat flushed by its deadline", edge_count);
     for (int b = 0; b < 8; b++) begin
@@ -1061,9 +1074,35 @@ module alaotra_cf_tb;
         source.probe_queue[i].gap = 14 + rng.below(8);
     end
     wait_quiet();
+    $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
+    phase_latency = 0;
+
+    $display("[%0d] single keys, each alone in its word", edge_count);
+    keys.delete();
+    source.conflict_free_keys(520, keys, recent);
+    foreach (keys[i]) begin
+      probe_beat_t beat;
+      int          position;
+      position = rng.below(4);
+      beat.data = {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
+      beat.data[64*position +: 64] = keys[i];
+      beat.keep = 4'b0001 << position;
+      beat.tag = source.next_batch_tag;
+      beat.last = (i % 65 == 64) || (i == keys.size() - 1);
+      beat.gap = 14 + rng.below(4);
+      source.probe_queue.push_back(beat);
+      if (beat.last)
+        source.next_batch_tag++;
+    end
+    wait_quiet();
+    $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
+    phase_latency = 0;
 
     $display("FIGURE conflict_free_latency_cycles %0d", max_latency);
     latency_enforced = 0;
+    if (latency_misses > 0)
+      fail($sformatf("%0d keys over %0d edges, the first: %s", latency_misses, LATENCY_BOUND,
+                     first_latency_miss));
   endtask
 
   task automatic probe_and_wait(bit [63:0] keys[$], int extra_fresh);
@@ -2100,7 +2139,10 @@ module alaotra_cf_tb;
     unchecked_bits = 0;
     words_seen = 0;
     max_latency = 0;
+    phase_latency = 0;
     latency_enforced = 0;
+    latency_misses = 0;
+    first_latency_miss = "";
     probe_keys_accepted = 0;
     first_probe_edge = -1;
     last_probe_edge = 0;
