@@ -8,6 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 TOP := alaotra_cf
 BUILD := build
 CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 4
 
 # Read the sources from the design description
 design_list = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
@@ -57,13 +58,13 @@ $(BUILD)/bench/inputs.sha256: FORCE
 
 # Whole sign-off, after every stage is rebuilt
 signoff: synth $(FLOW_SIGNOFF_TARGETS)
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 # Continuous integration steps, each run by .ci/run
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/ci/function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/function
 
 ci-flow: synth
 	@test -n "$(strip $(FLOW_CI_TARGETS))" || { echo "flow/flow.mk names no FLOW_CI_TARGETS"; exit 1; }
@@ -73,7 +74,7 @@ ci-flow: synth
 EARLY_INPUT := $(or $(strip $(FLOW_PLACED_DEF)),$(SYNTH_NETLIST))
 
 ci-early: $(EARLY_INPUT)
-	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/ci/early
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT) --out $(BUILD)/ci/early
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py
