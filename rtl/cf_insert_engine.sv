@@ -50,11 +50,11 @@ module cf_insert_engine
   output logic [1:0]                              stored_count
 );
 
-  localparam int ENTRIES = 6;
-  localparam int ENTRY_W = 3;
+  localparam int IN_FLIGHT = 8;
+  localparam int ENTRY_W = $clog2(IN_FLIGHT);
   localparam int CONTEXTS = 4;
-  localparam int READERS = ENTRIES + CONTEXTS;
-  localparam int READER_W = 4;
+  localparam int READERS = IN_FLIGHT + CONTEXTS;
+  localparam int READER_W = $clog2(READERS);
   localparam int INTAKE_DEPTH = 4;
   localparam int INTAKE_W = 2;
   localparam int READ_EDGES = 4;
@@ -128,26 +128,26 @@ module cf_insert_engine
   logic                         entry_free_found;
 
   // Retry entries
-  logic [ENTRIES-1:0][2:0]                  entry_state;
-  logic [ENTRIES-1:0][FP_W-1:0]             entry_fp;
-  logic [ENTRIES-1:0][ARMS-1:0][LOC_W-1:0]  entry_loc;
-  logic [ENTRIES-1:0]                       entry_first;
-  logic [ENTRIES-1:0][ARMS-1:0]             entry_lock;
-  logic [ENTRIES-1:0][ARMS-1:0]             entry_read_pending;
-  logic [ENTRIES-1:0][ARMS-1:0]             entry_read_done;
-  logic [ENTRIES-1:0][ARMS-1:0][WORD_W-1:0] entry_data;
-  logic [ENTRIES-1:0]                       entry_write_arm;
-  logic [ENTRIES-1:0]                       entry_write_pending;
+  logic [IN_FLIGHT-1:0][2:0]                  entry_state;
+  logic [IN_FLIGHT-1:0][FP_W-1:0]             entry_fp;
+  logic [IN_FLIGHT-1:0][ARMS-1:0][LOC_W-1:0]  entry_loc;
+  logic [IN_FLIGHT-1:0]                       entry_first;
+  logic [IN_FLIGHT-1:0][ARMS-1:0]             entry_lock;
+  logic [IN_FLIGHT-1:0][ARMS-1:0]             entry_read_pending;
+  logic [IN_FLIGHT-1:0][ARMS-1:0]             entry_read_done;
+  logic [IN_FLIGHT-1:0][ARMS-1:0][WORD_W-1:0] entry_data;
+  logic [IN_FLIGHT-1:0]                       entry_write_arm;
+  logic [IN_FLIGHT-1:0]                       entry_write_pending;
 
   // Admission queue, head first
-  logic [ENTRIES-1:0][FP_W-1:0]             queue_fp;
-  logic [ENTRIES-1:0][ARMS-1:0][LOC_W-1:0]  queue_loc;
-  logic [ENTRIES-1:0]                       queue_first;
-  logic [ENTRIES-1:0][ENTRY_W-1:0]          queue_entry;
+  logic [IN_FLIGHT-1:0][FP_W-1:0]             queue_fp;
+  logic [IN_FLIGHT-1:0][ARMS-1:0][LOC_W-1:0]  queue_loc;
+  logic [IN_FLIGHT-1:0]                       queue_first;
+  logic [IN_FLIGHT-1:0][ENTRY_W-1:0]          queue_entry;
   logic [ENTRY_W:0]                         queue_length;
 
   // Parked entries, oldest first
-  logic [ENTRIES-1:0][ENTRY_W-1:0]          parked_entry;
+  logic [IN_FLIGHT-1:0][ENTRY_W-1:0]          parked_entry;
   logic [ENTRY_W:0]                         parked_length;
   logic                                     reenter;
 
@@ -304,7 +304,7 @@ module cf_insert_engine
   always_comb begin
     admit_entry = '0;
     entry_free_found = 1'b0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < IN_FLIGHT; entry++) begin
       if (!entry_free_found && entry_state[entry] == ENTRY_FREE) begin
         admit_entry = ENTRY_W'(entry);
         entry_free_found = 1'b1;
@@ -374,7 +374,7 @@ module cf_insert_engine
     end
     head_blocked = 1'b0;
     for (int arm = 0; arm < ARMS; arm++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int entry = 0; entry < IN_FLIGHT; entry++) begin
         if (entry_lock[entry][arm] && entry_loc[entry][arm] == queue_loc[0][arm]) begin
           head_blocked = 1'b1;
         end
@@ -391,7 +391,7 @@ module cf_insert_engine
     for (int c = 0; c < CONTEXTS; c++) begin
       logic blocked;
       blocked = head_valid & head_match[c];
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int entry = 0; entry < IN_FLIGHT; entry++) begin
         if (entry_lock[entry][context_arm[c]] && entry_loc[entry][context_arm[c]] == context_loc[c]) begin
           blocked = 1'b1;
         end
@@ -429,7 +429,7 @@ module cf_insert_engine
   // reads. A write decided in this cycle goes straight into a free port
   // register. Reads take the own port only outside build mode, and then a cycle
   // after their locks, to keep the lock grant off this path.
-  localparam int CANDIDATES = 2 * CONTEXTS + ENTRIES + 1 + CONTEXTS + ENTRIES;
+  localparam int CANDIDATES = 2 * CONTEXTS + IN_FLIGHT + 1 + CONTEXTS + IN_FLIGHT;
 
   logic [ARMS-1:0][CANDIDATES-1:0]               own_candidate;
   logic [ARMS-1:0][CANDIDATES-1:0]               own_candidate_write;
@@ -457,7 +457,7 @@ module cf_insert_engine
       for (int c = 0; c < CONTEXTS; c++) begin
         own_candidate[arm][n] = context_write_pending[c] & (context_arm[c] == 1'(arm));
         own_candidate_write[arm][n] = 1'b1;
-        own_candidate_source[arm][n] = READER_W'(ENTRIES + c);
+        own_candidate_source[arm][n] = READER_W'(IN_FLIGHT + c);
         own_candidate_loc[arm][n] = context_loc[c];
         own_candidate_data[arm][n] = context_data[c];
         n++;
@@ -465,12 +465,12 @@ module cf_insert_engine
       for (int c = 0; c < CONTEXTS; c++) begin
         own_candidate[arm][n] = (context_end[c] | context_kick[c]) & (context_arm[c] == 1'(arm));
         own_candidate_write[arm][n] = 1'b1;
-        own_candidate_source[arm][n] = READER_W'(ENTRIES + c);
+        own_candidate_source[arm][n] = READER_W'(IN_FLIGHT + c);
         own_candidate_loc[arm][n] = context_loc[c];
         own_candidate_data[arm][n] = context_word[c];
         n++;
       end
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int entry = 0; entry < IN_FLIGHT; entry++) begin
         own_candidate[arm][n] = entry_write_pending[entry] & (entry_write_arm[entry] == 1'(arm));
         own_candidate_write[arm][n] = 1'b1;
         own_candidate_source[arm][n] = READER_W'(entry);
@@ -486,11 +486,11 @@ module cf_insert_engine
       n++;
       for (int c = 0; c < CONTEXTS; c++) begin
         own_candidate[arm][n] = ~build_mode & context_read_pending[c] & (context_arm[c] == 1'(arm));
-        own_candidate_source[arm][n] = READER_W'(ENTRIES + c);
+        own_candidate_source[arm][n] = READER_W'(IN_FLIGHT + c);
         own_candidate_loc[arm][n] = context_loc[c];
         n++;
       end
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int entry = 0; entry < IN_FLIGHT; entry++) begin
         own_candidate[arm][n] = ~build_mode & entry_read_pending[entry][arm];
         own_candidate_source[arm][n] = READER_W'(entry);
         own_candidate_loc[arm][n] = entry_loc[entry][arm];
@@ -519,7 +519,7 @@ module cf_insert_engine
 
   // Lane port p reads for entries and contexts whose number is p modulo LANES,
   // contexts first, and takes a read in the cycle its locks are granted
-  localparam int EXTRA_CANDIDATES = 2 * CONTEXTS + ENTRIES + 1;
+  localparam int EXTRA_CANDIDATES = 2 * CONTEXTS + IN_FLIGHT + 1;
 
   logic [ARMS-1:0][LANES-1:0][EXTRA_CANDIDATES-1:0]               extra_candidate;
   logic [ARMS-1:0][LANES-1:0][EXTRA_CANDIDATES-1:0][READER_W-1:0] extra_candidate_source;
@@ -536,17 +536,17 @@ module cf_insert_engine
         extra_candidate_loc[arm][port] = '0;
         for (int c = 0; c < CONTEXTS; c++) begin
           extra_candidate[arm][port][n] = build_mode & (c % LANES == port) & context_read_pending[c] & (context_arm[c] == 1'(arm));
-          extra_candidate_source[arm][port][n] = READER_W'(ENTRIES + c);
+          extra_candidate_source[arm][port][n] = READER_W'(IN_FLIGHT + c);
           extra_candidate_loc[arm][port][n] = context_loc[c];
           n++;
         end
         for (int c = 0; c < CONTEXTS; c++) begin
           extra_candidate[arm][port][n] = build_mode & (c % LANES == port) & context_lock_grant[c] & (context_arm[c] == 1'(arm));
-          extra_candidate_source[arm][port][n] = READER_W'(ENTRIES + c);
+          extra_candidate_source[arm][port][n] = READER_W'(IN_FLIGHT + c);
           extra_candidate_loc[arm][port][n] = context_loc[c];
           n++;
         end
-        for (int entry = 0; entry < ENTRIES; entry++) begin
+        for (int entry = 0; entry < IN_FLIGHT; entry++) begin
           extra_candidate[arm][port][n] = build_mode & (entry % LANES == port) & entry_read_pending[entry][arm];
           extra_candidate_source[arm][port][n] = READER_W'(entry);
           extra_candidate_loc[arm][port][n] = entry_loc[entry][arm];
@@ -691,7 +691,7 @@ module cf_insert_engine
         int port;
         logic own_hit;
         logic extra_hit;
-        port = (reader < ENTRIES) ? reader % LANES : (reader - ENTRIES) % LANES;
+        port = (reader < IN_FLIGHT) ? reader % LANES : (reader - IN_FLIGHT) % LANES;
         own_hit = own_line_valid[arm][READ_EDGES-1] & rd_valid[arm] & (own_line[arm][READ_EDGES-1] == READER_W'(reader));
         extra_hit = extra_line_valid[arm][port][READ_EDGES-1] & extra_rd_valid[arm][port]
                   & (extra_line[arm][port][READ_EDGES-1] == READER_W'(reader));
@@ -706,16 +706,16 @@ module cf_insert_engine
 
   // ---------------------------------------------------------------------------
   // Decision stage: one entry a cycle, taken as its last read returns or later
-  logic [ENTRIES-1:0]                       entry_complete;
+  logic [IN_FLIGHT-1:0]                       entry_complete;
   logic [ARMS-1:0][WORD_W-1:0]              pick_data;
 
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < IN_FLIGHT; entry++) begin
       entry_complete[entry] = (entry_state[entry] == ENTRY_READ) & (&(entry_read_done[entry] | read_return[entry]));
     end
     pick_valid = 1'b0;
     pick_entry = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < IN_FLIGHT; entry++) begin
       if (!pick_valid && entry_complete[entry]) begin
         pick_valid = 1'b1;
         pick_entry = ENTRY_W'(entry);
@@ -760,7 +760,7 @@ module cf_insert_engine
         duplicate = 1'b1;
       end
     end
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < IN_FLIGHT; entry++) begin
       if (entry_state[entry] == ENTRY_PARKED && entry_fp[entry] == decide_fp && entry_loc[entry][0] == decide_loc[0]) begin
         duplicate = 1'b1;
       end
@@ -813,7 +813,7 @@ module cf_insert_engine
       entry_read_done <= '0;
       entry_write_pending <= '0;
     end else begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int entry = 0; entry < IN_FLIGHT; entry++) begin
         case (entry_state[entry])
           ENTRY_FREE: begin
             if (admit && admit_entry == ENTRY_W'(entry)) begin
@@ -875,7 +875,7 @@ module cf_insert_engine
   end
 
   always_ff @(posedge engine_clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < IN_FLIGHT; entry++) begin
       if (entry_state[entry] == ENTRY_FREE && admit && admit_entry == ENTRY_W'(entry)) begin
         entry_fp[entry] <= fifo_fp[fifo_read_ptr];
         entry_loc[entry] <= fifo_loc[fifo_read_ptr];
@@ -912,8 +912,8 @@ module cf_insert_engine
   assign parked_tail = parked_length - (ENTRY_W + 1)'(reenter);
 
   always_ff @(posedge engine_clk) begin
-    for (int position = 0; position < ENTRIES; position++) begin
-      if (head_grant && position < ENTRIES - 1) begin
+    for (int position = 0; position < IN_FLIGHT; position++) begin
+      if (head_grant && position < IN_FLIGHT - 1) begin
         queue_fp[position] <= queue_fp[position + 1];
         queue_loc[position] <= queue_loc[position + 1];
         queue_first[position] <= queue_first[position + 1];
@@ -944,8 +944,8 @@ module cf_insert_engine
   end
 
   always_ff @(posedge engine_clk) begin
-    for (int position = 0; position < ENTRIES; position++) begin
-      if (reenter && position < ENTRIES - 1) begin
+    for (int position = 0; position < IN_FLIGHT; position++) begin
+      if (reenter && position < IN_FLIGHT - 1) begin
         parked_entry[position] <= parked_entry[position + 1];
       end
       if (outcome_park && parked_tail == (ENTRY_W + 1)'(position)) begin
@@ -1029,30 +1029,30 @@ module cf_insert_engine
           CONTEXT_LOCK: begin
             if (context_lock_grant[c]) begin
               context_state[c] <= CONTEXT_READ;
-              context_read_pending[c] <= ~read_taken[ENTRIES + c][context_arm[c]];
+              context_read_pending[c] <= ~read_taken[IN_FLIGHT + c][context_arm[c]];
             end
           end
           CONTEXT_READ: begin
-            if (read_taken[ENTRIES + c][context_arm[c]]) begin
+            if (read_taken[IN_FLIGHT + c][context_arm[c]]) begin
               context_read_pending[c] <= 1'b0;
             end
-            if (read_return[ENTRIES + c][context_arm[c]]) begin
+            if (read_return[IN_FLIGHT + c][context_arm[c]]) begin
               context_state[c] <= CONTEXT_DECIDE;
             end
           end
           CONTEXT_DECIDE: begin
             if (context_end[c] || context_kick[c]) begin
               context_state[c] <= CONTEXT_WRITE;
-              context_write_pending[c] <= ~write_taken[ENTRIES + c];
+              context_write_pending[c] <= ~write_taken[IN_FLIGHT + c];
             end else if (stash_grant[c]) begin
               context_state[c] <= CONTEXT_IDLE;
             end
           end
           CONTEXT_WRITE: begin
-            if (write_taken[ENTRIES + c]) begin
+            if (write_taken[IN_FLIGHT + c]) begin
               context_write_pending[c] <= 1'b0;
             end
-            if (write_done[ENTRIES + c]) begin
+            if (write_done[IN_FLIGHT + c]) begin
               context_state[c] <= context_last[c] ? CONTEXT_IDLE : CONTEXT_LOCK;
             end
           end
@@ -1073,8 +1073,8 @@ module cf_insert_engine
         context_loc[c] <= decide_loc[decide_first];
         context_kicks[c] <= '0;
       end
-      if (read_return[ENTRIES + c][context_arm[c]]) begin
-        context_data[c] <= return_data[ENTRIES + c][context_arm[c]];
+      if (read_return[IN_FLIGHT + c][context_arm[c]]) begin
+        context_data[c] <= return_data[IN_FLIGHT + c][context_arm[c]];
       end
       if (context_state[c] == CONTEXT_DECIDE && (context_end[c] || context_kick[c])) begin
         context_data[c] <= context_word[c];
@@ -1084,7 +1084,7 @@ module cf_insert_engine
           context_kicks[c] <= context_kicks[c] + KICK_W'(1);
         end
       end
-      if (context_state[c] == CONTEXT_WRITE && write_done[ENTRIES + c] && !context_last[c]) begin
+      if (context_state[c] == CONTEXT_WRITE && write_done[IN_FLIGHT + c] && !context_last[c]) begin
         context_fp[c] <= context_victim[c];
         context_arm[c] <= ~context_arm[c];
         context_loc[c] <= context_loc[c] ^ victim_alt[c][LOC_W-1:0];
@@ -1111,7 +1111,7 @@ module cf_insert_engine
 
   always_comb begin
     busy = (|intake_valid) | (fifo_count != '0) | (|context_busy) | (|own_valid) | (|extra_valid) | decide_valid;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+    for (int entry = 0; entry < IN_FLIGHT; entry++) begin
       busy = busy | (entry_state[entry] != ENTRY_FREE);
     end
   end

@@ -18,6 +18,8 @@ module cf_insert_engine_tb;
   localparam int ARM_BANKS_TB = BANKS / ARMS;
   localparam int READ_EDGES = 4;
   localparam int CAPACITY = BANKS * 256 * SLOTS;
+  localparam int IN_FLIGHT = 8;
+  localparam int CONTEXTS = 4;
 
   logic clk = 1'b0;
   always #0.357 clk = ~clk;
@@ -291,10 +293,10 @@ module cf_insert_engine_tb;
         for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
           if (stash_valid[entry] && stash_fp[entry] == fp && (stash_index[entry] == pair_a || stash_index[entry] == pair_b)) copies++;
         end
-        for (int c = 0; c < 4; c++) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
           if (u_dut.context_state[c] != 0 && u_dut.context_fp[c] == fp) copies++;
         end
-        for (int entry = 0; entry < 6; entry++) begin
+        for (int entry = 0; entry < IN_FLIGHT; entry++) begin
           if ((u_dut.entry_state[entry] == 3'd4 || u_dut.entry_state[entry] == 3'd5) && u_dut.entry_fp[entry] == fp
               && u_dut.entry_loc[entry][0] == pair_a[11:0]) copies++;
         end
@@ -553,6 +555,12 @@ module cf_insert_engine_tb;
     repeat (2) @(negedge clk);
     $display("cf_insert_engine_tb: test %s, LANES %0d, stall %0d%%", test, LANES, stall_percent);
 
+    // Check that the white-box counts above match the engine
+    if ($bits(u_dut.entry_state) != IN_FLIGHT * 3 || $bits(u_dut.context_state) != CONTEXTS * 3) begin
+      fail($sformatf("engine has %0d retry entries and %0d contexts, bench expects %0d and %0d",
+                     $bits(u_dut.entry_state) / 3, $bits(u_dut.context_state) / 3, IN_FLIGHT, CONTEXTS));
+    end
+
     load_coefficients(test != "fill" && test != "random" && test != "own_port" && test != "dups");
     clear_filter();
 
@@ -641,7 +649,7 @@ module cf_insert_engine_tb;
           sent = 1'b0;
           for (int waited = 0; waited < 2000 && !sent; waited++) begin
             @(negedge clk);
-            for (int c = 0; c < 4 && !sent; c++) begin
+            for (int c = 0; c < CONTEXTS && !sent; c++) begin
               if (u_dut.context_state[c] != 0 && waited > 20 + trial * 7) begin
                 bit [IDX_W-1:0] index;
                 index = {u_dut.context_arm[c], u_dut.context_loc[c]};
