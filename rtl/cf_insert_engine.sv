@@ -773,7 +773,10 @@ module cf_insert_engine
   assign primary_word = put_fp(decide_primary, primary_empty, decide_fp);
   assign secondary_word = put_fp(decide_secondary, secondary_empty, decide_fp);
 
-  // Both full: the lowest context idle at the start of the cycle, else park
+  // Both full: the lowest context idle at the start of the cycle, else park.
+  // The context inherits the lock and the read word of i1 at the hand-off and
+  // decides its first kick in the next cycle, so i1 is never read twice. Only
+  // the lock of i2 is released.
   always_comb begin
     hand_context = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
@@ -1023,7 +1026,7 @@ module cf_insert_engine
         case (context_state[c])
           CONTEXT_IDLE: begin
             if (outcome_hand && hand_context[c]) begin
-              context_state[c] <= CONTEXT_LOCK;
+              context_state[c] <= CONTEXT_DECIDE;
             end
           end
           CONTEXT_LOCK: begin
@@ -1072,6 +1075,7 @@ module cf_insert_engine
         context_arm[c] <= decide_first;
         context_loc[c] <= decide_loc[decide_first];
         context_kicks[c] <= '0;
+        context_data[c] <= decide_primary;
       end
       if (read_return[IN_FLIGHT + c][context_arm[c]]) begin
         context_data[c] <= return_data[IN_FLIGHT + c][context_arm[c]];
