@@ -50,8 +50,26 @@ Stream arbiter    ``cf_stream_arbiter``      Batch-granular round robin between 
 Reset             ``cf_reset_ctrl``          Two port registers on ``rst_n`` and a pipelined, replicated reset tree
 ================  =========================  =========================================================================
 
-The sizing parameter is ``LANES``, the number of probe lanes.
-It is 4, and 2 to 4 are accepted.
+The sizing parameter is ``LANES``, the number of probe lanes, and 2 to 4 are accepted.
+It is set from the cell count of the first synthesis, to come nearest the planned 85,000 cells.
+The first synthesis at four lanes gave 95,227 cells, of which each lane took about 9,000 and the insert engine 28,700.
+At three lanes, with the insert engine's eight retry entries, synthesis gives 84,166 cells, so ``LANES`` is 3.
+Peak probe rate is then three keys a cycle.
+
+=============  ======  ======================================================
+Unit           Cells   Note
+=============  ======  ======================================================
+Probe lanes    26,820  three lanes, each with its own 29 x 64 coefficient copy
+Insert engine  30,007  own hash unit, eight retry entries, four contexts, stash
+Crossbar       12,584  32 bank slices included
+Packer         7,500
+Ingress        3,173
+Decoder        1,991
+Other          2,091   top-level buffers, arbiter, reset
+Total          84,166
+=============  ======  ======================================================
+
+These counts come from the synthesis step of the flow (``make synth``) at the commit that set ``LANES`` to 3, with the insert engine's eight retry entries.
 
 Probe path
 ~~~~~~~~~~
@@ -61,7 +79,10 @@ With fewer than four lanes it carries up to three keys into the next cycle, so t
 Each key gets a 7-bit sequence number in batch order, and the ingress stalls when the 128-entry reorder buffer has no free entry.
 
 A lane hashes its key in two stages, computes the alternate bucket in a third, and writes one request into each of its two arm queues.
-Each queue is four deep, and a request can pass straight through an empty queue in the cycle it is written.
+Each queue is six deep, and a request can pass straight through an empty queue in the cycle it is written.
+A queue's credit returns five cycles after its entry leaves, so four entries cannot sustain a key a cycle, and the probe-path unit testbench measured 64% of peak at depth 4, 82% at 5 and 88% at 6.
+Pass-all and the configured state are sampled per key when its requests are written, and such a key passes the queues without a bank request and returns one with the same latency.
+The stash must not change while a probe batch is in flight, which the stream arbiter guarantees.
 The lane keeps the fingerprint and sequence number of each request in a delay line matched to the fixed read latency.
 When a bucket returns, the lane compares its four slots with the fingerprint and sends one hit bit for that arm, with the sequence number, to the reorder buffer.
 The stash hit is computed at hash time and travels with the east-arm result.
@@ -98,20 +119,25 @@ Each arm has ``LANES + 1`` requesters: one queue of each lane, and the insert en
 Every cycle the head of each queue is presented to the round-robin arbiter of its bank.
 The grant returns to the queue in the same cycle, so a granted head leaves at the next edge.
 A losing head stays at the head and is presented again in the next cycle, which forms the crossbar's replay queue.
+Each bank's round-robin pointer moves to the requester after the winner, and only on a grant, so a head is granted within ``LANES + 1`` cycles of its first presentation.
+A lane's requester input is shared with one of the insert engine's read ports, and the two never request in the same cycle: the lanes request only while the probe side owns the filter, and the engine's extra ports only while the build side does.
 
 A read granted in cycle t passes the corner command register at edge t+1 and the bank command register at edge t+2, the SRAM samples it at edge t+3, and the arm read register captures the data at edge t+4.
 The latency is fixed, so the returning data needs no tag, and each requester drives its own read select from the bank number it asked for.
 Accesses to one bank are served in grant order, so a read granted after a write to the same bank returns the written word.
 
 The arm read data would not fit the spine as raw SRAM outputs (1,024 bits an arm).
-The read select is therefore an AND-OR chain: at each channel of four banks, every requester selects among that channel's banks and ORs the result into its own 64-bit chain, 320 bits in all at four lanes.
+The read select is therefore an AND-OR chain: at each channel of four banks, every requester selects among that channel's banks and ORs the result into its own 64-bit chain, 256 bits in all at three lanes.
+The arm read register captures a bank's output at the edge at which the SRAM samples that bank's next command, so no register may stand between the SRAM and the arm read register.
 
 Insert engine
 ~~~~~~~~~~~~~
 
 The engine takes one build key a cycle, hashing it with its own hash units, or one merge pair, which already holds its bucket index and fingerprint.
-Up to six items can be in flight between admission and their decision.
-Each admitted item first reserves one of six retry entries, then locks both of its buckets, and a later item that needs a locked bucket waits at admission.
+Up to eight items can be in flight between admission and their decision.
+Each admitted item first reserves one of eight retry entries, then locks both of its buckets, and a later item that needs a locked bucket waits at admission.
+Only the head of the admission queue asks for locks, and it takes both in the same cycle or neither.
+The lock table is registered, so a lock released in cycle t can be granted from cycle t+1, and the head is granted ahead of a waiting eviction context.
 Reserving a retry entry for every item in flight is what keeps the engine free of deadlock (see ``design_review.rst``, R5 and the second review's case 1).
 
 With both locks held, the item reads both buckets, one in each arm.
@@ -119,16 +145,35 @@ When the data returns it is checked, together with the stash, the items carried 
 A duplicate is dropped.
 Otherwise the item is written into the first empty slot of ``i1``, or else of ``i2``, by writing the whole bucket back, and the lock is released when that write is granted.
 
+The duplicate check uses the read data, the stash, the carried items and the parked items as they stood at the start of the decision cycle, and an item moves from a context into a bucket or the stash at one edge, so it is visible in exactly one place.
+
 When both buckets are full, the item is handed to a free eviction context.
+The context keeps the lock and the word of ``i1`` that the item read, and only ``i2`` is released, so the first kick is decided in the next cycle without reading ``i1`` again.
 If no context is free, the item releases its locks and parks in its retry entry until a context frees up.
 A context carries one item and a bucket.
 For each kick it locks the bucket, reads it, writes the carried fingerprint into a slot chosen by an LFSR, releases the lock, and carries the displaced item on to that item's other bucket.
 It never holds more than one lock, and never waits for a lock while holding one.
-A walk that finds an empty slot ends with a write, and one that reaches the kick limit puts its item into the stash.
+Every bucket that a walk reads is searched for an empty slot first, and only a full bucket is kicked.
+The displaced item becomes the carried one at the grant of the context's write, so until then it stays in the locked bucket.
+A walk that finds an empty slot ends with a write, and a full bucket read after ``kick_limit`` kicks sends the carried item to the stash.
+A stash entry holds the bucket that the walk last read, which may be either of the item's buckets, so probes and the duplicate check compare it with both.
+The victim slot comes from a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seed 0xACE1), reseeded by reset and by the clear, and context c uses bits [2c+1:2c].
 
 A key costs two reads and a write, and each kick a read and a write.
 During a build, the engine also issues reads through the idle lanes' requester inputs, so its reads are not limited to one a cycle per arm.
-A model of filling to 90% load gave 0.33 kicks per key on average, and with four contexts beside the main pipeline the estimate is 1.25 cycles per key against the requirement of 2.
+A retry entry lives at least nine cycles (admission, lock, read, four cycles of read latency, decision, write), and a kick takes at least eight.
+With six entries the engine filled an empty filter to 90% load at 47 to 49% keys a cycle in its unit testbench, short of the requirement of 50.
+Eight entries and the inherited first word raised that to 58 to 61% at three lanes, over five seeds, with 0.33 to 0.36 kicks per key.
+
+Stream arbiter
+~~~~~~~~~~~~~~
+
+The arbiter has five states: free, probe, probe draining, build and build draining.
+When the owner is drained, between batches, and the other side does not wait, the arbiter is free and both ready outputs are high.
+If both sides' first beats are taken at the same edge, the probe side goes first and the decoder holds the build beat.
+The owner gives up at a batch boundary when the other side waits, so its ready output falls at the edge that accepts its last beat.
+The probe side is drained when every accepted key's reorder entry has been written by both arms, and the build side when the insert engine is idle with no request queued or read in flight.
+These two rules come from the crossbar model, in which a weaker rule for either side let a probe read a bank that an insert was writing.
 
 Packet decoder
 ~~~~~~~~~~~~~~
@@ -137,6 +182,10 @@ The decoder registers the build port, splits each beat into items, and passes th
 Before a command takes effect it waits until the engine is idle.
 Coefficient writes go out on a registered configuration bus to every coefficient copy, so no coefficient net leaves its unit.
 The decoder also runs the clear sweep, keeps the counters and forms status packets, which the packer sends between batches.
+The build port takes at most one beat every two cycles, which carries two keys, against the engine's sustained rate of about 0.6 keys a cycle.
+
+A command executed at edge c takes effect as follows: ``configured`` and the kick limit change at edge c, a coefficient write reaches the coefficient copies over the registered bus from edge c+1, and a commit or clear starts the sweep after edge c, which runs 256 cycles with ``build_ready`` low until after edge c+257.
+Reset sets every coefficient row to zero, so a commit without a load gives a defined, if useless, filter.
 
 Memories, clocks, reset and test
 --------------------------------
@@ -158,7 +207,8 @@ Mode       Period      Conditions
 
 Clock gates stand behind the wrapper ``cf_clock_gate``, with the test enable tied to ``scan_en``.
 They cover the coefficient copies, the stash, each lane and the insert engine.
-Every gate's enable includes the unit's reset and the clear, so that a synchronous reset reaches the registers behind it.
+Every gate's enable includes the unit's reset and, where registers behind it are cleared by the clear sweep, the clear, so that a synchronous reset reaches the registers behind it.
+The lanes hold nothing that the clear resets, so their gates take the reset alone.
 
 ``rst_n`` is registered twice at the port and fanned out through a pipelined, replicated reset tree.
 The ready output registers also take ``rst_n`` from the pin, so the ports stop accepting at the first edge at which it is sampled low.
@@ -176,8 +226,8 @@ Item                      Derivation
 Stage time                714 ps less 20 ps setup uncertainty and the 5% late derate leaves about 660 ps for clock-to-output, logic, wire and setup
 SRAM read stage           218 ps clock to output, 240 ps with the 10% derate, leaves about 400 ps for the AND-OR chain and the spine to the arm read register
 Probe latency             11 edges to the bitmap output register, transfer at edge 12, bound 13
-Probe rate                A queueing model of the crossbar gave 0.90 keys per lane per cycle at four lanes and 0.96 at two, against 0.8
-Insert rate               1.25 cycles per key estimated, against 2
+Probe rate                The probe-path unit testbench gave 87% of peak at four lanes and 91% at three on random keys, against 80%
+Insert rate               58 to 61% keys a cycle in the insert engine's unit testbench (1.65 to 1.72 cycles per key), against 2 cycles
 Macro area                32 x 702.2 = 22,470 um2
 Outline                   0.75 W H = (cell area + 22,470 um2) / 0.63 with H = W / 2; with 14,000 um2 of cells, W = 393 um, so W is at least 394 um
 Clock                     Skew at most 60 ps over every flop and SRAM clock pin, counting each SRAM's internal latency; insertion delay at most 380 ps
