@@ -100,10 +100,31 @@ To run the bench outside signoff, build it with Verilator from the project's roo
 
 To reduce a failure to its transfers, add ``+trace=FROM +trace_to=TO``: the run then prints the ports at every edge in that range.
 
+Results
+~~~~~~~
+
+Against the RTL at commit ``0e922b3`` (``LANES`` = 3), built with Verilator 5.046, ten of the eleven runs pass, and all eleven give the same result in the four-state simulator.
+The eleven runs took 11 seconds one after another.
+
+=======================================  ==================  =========================================================
+Figure                                   Value               Run
+=======================================  ==================  =========================================================
+``probe_rate_pct``                       91.3 (goal 80)      ``+test=workload +seed=1``
+``insert_rate_pct``                      47.0 (goal 50)      ``+test=fill +seed=2``
+``conflict_free_latency_cycles``         25 (goal 13)        ``+test=latency +seed=3``
+=======================================  ==================  =========================================================
+
+The latency run fails in its full-rate phase only.
+At three lanes a beat of four keys leaves one key in the ingress carry, ``probe_ready`` falls one edge in four, and the carried keys wait a cycle more each time, so the backlog grows to 25 edges.
+The first key over the bound is key 15 of batch tag 121, whose beat was accepted at edge 2237 and whose word left at edge 2251.
+Every phase with pauses stays at 13.
+The insert rate is below its goal in the fill run, which otherwise passes.
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``LANES`` other than the default, since the bench may not override parameters.
 * Saturation of the error count at 65,535, which takes about 131,000 edges of reserved beats, and of the item count, which no run can reach.
 * Which slot an item takes, which item is lost at overflow, and the item count after overflow, none of which the interface defines.
+* The bitmap stream while ``bitmap_valid`` is low, and ``scan_out`` in functional mode, which the interface leaves undefined.
 * The scan ports, which the scan shift simulation covers.
