@@ -144,8 +144,8 @@ Configuration state
 =====================  ===========  ============================================================================
 State                  After reset  Meaning
 =====================  ===========  ============================================================================
-Key matrix ``K``       zero         29 rows of 64 bits
-Alternate ``A``        zero         12 rows of 16 bits
+Key matrix ``K``       unknown      29 rows of 64 bits
+Alternate ``A``        unknown      12 rows of 16 bits
 Configured             0            Set by commit; cleared by any coefficient write
 Kick limit             128          Kicks an eviction walk may make before its item goes to the stash
 Forced pass-all        0            Every probe returns one while set
@@ -157,6 +157,7 @@ Error count            0            Dropped entries and unknown commands since r
 
 Pass-all is in force while forced pass-all or overflow is set.
 While the filter is unconfigured, every probe returns one without a bank access, and every key and merge pair is dropped and counted as an error.
+The join engine must write every row of both matrices between a reset and the first commit, because a row that is not written keeps an unknown value.
 
 The clear sweep writes zero to every row of every bank, 256 cycles with all 32 banks in parallel.
 It also empties the stash and clears the overflow flag and the item count.

@@ -185,7 +185,7 @@ The decoder also runs the clear sweep, keeps the counters and forms status packe
 The build port takes at most one beat every two cycles, which carries two keys, against the engine's sustained rate of about 0.6 keys a cycle.
 
 A command executed at edge c takes effect as follows: ``configured`` and the kick limit change at edge c, a coefficient write reaches the coefficient copies over the registered bus from edge c+1, and a commit or clear starts the sweep after edge c, which runs 256 cycles with ``build_ready`` low until after edge c+257.
-Reset sets every coefficient row to zero, so a commit without a load gives a defined, if useless, filter.
+The coefficient rows are not reset, and a commit does not check that every row has been written since reset.
 
 Memories, clocks, reset and test
 --------------------------------
