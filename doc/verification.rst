@@ -81,7 +81,7 @@ Checks at the ports
      - Empty batches alone, back to back and of several empty beats, batches of 60 to 68 keys, batches whose later beats carry other tags (the first beat's tag must be used), every probe keep pattern, pauses in mid-word with and without backpressure, a three-key build, every ``build_keep`` pattern of keys and merge pairs, and commands with any ``build_keep``.
      - R4, M5, S4
    * - ``+test=switch +seed=8``
-     - ``bitmap_ready`` low for 3,000 edges, long random stalls, probe batches back to back while a build batch waits (the later batches probe the build's keys), build batches back to back while a probe batch waits (which must not see the second build), and both streams at random with mode changes.
+     - ``bitmap_ready`` low for 3,000 edges, long random stalls, probe batches back to back while a build batch waits (the later batches probe the build's keys), build batches back to back while a probe batch waits (which must not see the second build), one stream alone in one batch and in one-beat batches (which must be taken at the same pace, within 25%, since that side keeps the filter), and both streams at random with mode changes.
      - S3
    * - ``+test=conflicts +seed=9``
      - Keys and pairs while unconfigured, the reserved kind, unknown opcodes, rows out of range (configuration kept), zero-fingerprint pairs, duplicates in one beat and in flight, keys that give the same item (same hash, swapped buckets, raw fingerprints zero and one), two to four probe keys of one beat on one bank, and three inserts on one bucket back to back.

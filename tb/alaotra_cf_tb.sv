@@ -174,6 +174,8 @@ module alaotra_cf_tb;
   bit          build_offer_armed;
   longint      last_probe_start;
   longint      last_build_start;
+  longint      first_beat_edge[2];
+  longint      last_beat_edge[2];
   longint      build_first_offer_edge;
 
   // Clock from +period_ns
@@ -513,6 +515,9 @@ module alaotra_cf_tb;
     // Probe beat
     probe_new = 0;
     if (probe_fire) begin
+      if (first_beat_edge[0] < 0)
+        first_beat_edge[0] = t;
+      last_beat_edge[0] = t;
       probe_new = (open_probe == null);
       accept_probe(probe_current, t);
       probe_offering = 0;
@@ -524,6 +529,9 @@ module alaotra_cf_tb;
     // Build beat
     build_new = 0;
     if (build_fire) begin
+      if (first_beat_edge[1] < 0)
+        first_beat_edge[1] = t;
+      last_beat_edge[1] = t;
       build_new = (open_build == null);
       accept_build(build_current, t);
       if (!sweep_watch && build_current.kind == KIND_COMMAND &&
@@ -1790,6 +1798,45 @@ module alaotra_cf_tb;
         members.push_back(later[i]);
     end
 
+    $display("[%0d] one stream alone keeps the filter between batches", edge_count);
+    ready_mode = READY_ALWAYS;
+    for (int stream = 0; stream < 2; stream++) begin
+      longint span[2];
+      for (int shape = 0; shape < 2; shape++) begin
+        source.fresh_keys(stream == 0 ? 800 : 400, keys);
+        first_beat_edge[stream] = -1;
+        // Probe beats carry LANES keys, so that no beat needs more than one lane cycle
+        if (stream == 0) begin
+          for (int i = 0; i < keys.size(); i += model.lanes) begin
+            probe_beat_t beat;
+            beat.data = {rng.next64(), rng.next64(), rng.next64(), rng.next64()};
+            beat.keep = 0;
+            for (int k = 0; k < model.lanes && i + k < keys.size(); k++) begin
+              beat.data[64*k +: 64] = keys[i + k];
+              beat.keep[k] = 1'b1;
+            end
+            beat.tag = source.next_batch_tag;
+            beat.last = (shape == 1) || (i + model.lanes >= keys.size());
+            beat.gap = 0;
+            source.probe_queue.push_back(beat);
+            if (beat.last)
+              source.next_batch_tag++;
+          end
+        end else
+          source.push_keys(keys, shape == 0 ? 200 : 1);
+        wait_quiet();
+        span[shape] = last_beat_edge[stream] - first_beat_edge[stream] + 1;
+        if (stream == 1)
+          foreach (keys[i])
+            members.push_back(keys[i]);
+      end
+      $display("[%0d] %s beats: %0d edges as one batch, %0d edges as one-beat batches", edge_count,
+               stream == 0 ? "probe" : "build", span[0], span[1]);
+      if (span[1] * 4 > span[0] * 5)
+        fail($sformatf("%s beats took %0d edges as one-beat batches against %0d as one batch, with the other stream idle",
+                       stream == 0 ? "probe" : "build", span[1], span[0]));
+    end
+
     $display("[%0d] both streams at random", edge_count);
     ready_mode = READY_RANDOM;
     ready_percent = 70;
@@ -2153,6 +2200,8 @@ module alaotra_cf_tb;
     build_first_offer_edge = 0;
     last_probe_start = 0;
     last_build_start = 0;
+    first_beat_edge = '{-1, -1};
+    last_beat_edge = '{0, 0};
 
     test_name = "random";
     seed = 1;
