@@ -64,7 +64,7 @@ signoff: synth $(FLOW_SIGNOFF_TARGETS)
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/ci/function
 
 ci-flow: synth
 	@test -n "$(strip $(FLOW_CI_TARGETS))" || { echo "flow/flow.mk names no FLOW_CI_TARGETS"; exit 1; }
