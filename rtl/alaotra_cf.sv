@@ -117,6 +117,7 @@ module alaotra_cf
   logic [STASH_ENTRIES-1:0]            stash_valid;
   logic [STASH_ENTRIES-1:0][FP_W-1:0]  stash_fp;
   logic [STASH_ENTRIES-1:0][IDX_W-1:0] stash_index;
+  logic [STASH_ENTRIES-1:0][IDX_W-1:0] stash_other;
 
   // Lane requester ports
   logic [LANES-1:0][ARMS-1:0]               lane_req_valid;
@@ -278,6 +279,7 @@ module alaotra_cf
       .stash_valid(stash_valid),
       .stash_fp(stash_fp),
       .stash_index(stash_index),
+      .stash_other(stash_other),
       .req_valid(lane_req_valid[lane]),
       .req_bank(lane_req_bank[lane]),
       .req_row(lane_req_row[lane]),
@@ -326,6 +328,7 @@ module alaotra_cf
     .stash_valid(stash_valid),
     .stash_fp(stash_fp),
     .stash_index(stash_index),
+    .stash_other(stash_other),
     .overflow(overflow),
     .stored_count(stored_count)
   );

@@ -46,6 +46,7 @@ module cf_insert_engine
   output logic [STASH_ENTRIES-1:0]                stash_valid,
   output logic [STASH_ENTRIES-1:0][FP_W-1:0]      stash_fp,
   output logic [STASH_ENTRIES-1:0][IDX_W-1:0]     stash_index,
+  output logic [STASH_ENTRIES-1:0][IDX_W-1:0]     stash_other,
   output logic                                    overflow,
   output logic [1:0]                              stored_count
 );
@@ -156,6 +157,7 @@ module cf_insert_engine
   logic [CONTEXTS-1:0][FP_W-1:0]            context_fp;
   logic [CONTEXTS-1:0]                      context_arm;
   logic [CONTEXTS-1:0][LOC_W-1:0]           context_loc;
+  logic [CONTEXTS-1:0][IDX_W-1:0]           context_other;
   logic [CONTEXTS-1:0][KICK_W-1:0]          context_kicks;
   logic [CONTEXTS-1:0]                      context_read_pending;
   logic [CONTEXTS-1:0]                      context_write_pending;
@@ -242,6 +244,7 @@ module cf_insert_engine
   logic                                     stash_write;
   logic [FP_W-1:0]                          stash_write_fp;
   logic [IDX_W-1:0]                         stash_write_index;
+  logic [IDX_W-1:0]                         stash_write_other;
 
   // Clock gate: open on reset, clear, an offered item and while anything is in flight
   assign engine_enable = rst | clear | item_valid | busy | ~idle | stored;
@@ -1006,12 +1009,14 @@ module cf_insert_engine
     stash_write = 1'b0;
     stash_write_fp = '0;
     stash_write_index = '0;
+    stash_write_other = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!stash_write && context_stash[c]) begin
         stash_grant[c] = 1'b1;
         stash_write = 1'b1;
         stash_write_fp = context_fp[c];
         stash_write_index = {context_arm[c], context_loc[c]};
+        stash_write_other = context_other[c];
       end
     end
   end
@@ -1067,13 +1072,16 @@ module cf_insert_engine
     end
   end
 
-  // The carried item becomes the victim when the kick's write is granted
+  // The carried item becomes the victim when the kick's write is granted.
+  // The carried item's other bucket is kept beside it for the stash: i2 at
+  // the hand-off, and after a kick the bucket that the victim leaves.
   always_ff @(posedge engine_clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       if (context_state[c] == CONTEXT_IDLE && outcome_hand && hand_context[c]) begin
         context_fp[c] <= decide_fp;
         context_arm[c] <= decide_first;
         context_loc[c] <= decide_loc[decide_first];
+        context_other[c] <= {~decide_first, decide_loc[~decide_first]};
         context_kicks[c] <= '0;
         context_data[c] <= decide_primary;
       end
@@ -1092,6 +1100,7 @@ module cf_insert_engine
         context_fp[c] <= context_victim[c];
         context_arm[c] <= ~context_arm[c];
         context_loc[c] <= context_loc[c] ^ victim_alt[c][LOC_W-1:0];
+        context_other[c] <= {context_arm[c], context_loc[c]};
       end
     end
   end
@@ -1107,9 +1116,11 @@ module cf_insert_engine
     .write_valid(stash_write),
     .write_fp(stash_write_fp),
     .write_index(stash_write_index),
+    .write_other(stash_write_other),
     .stash_valid(stash_valid),
     .stash_fp(stash_fp),
     .stash_index(stash_index),
+    .stash_other(stash_other),
     .overflow(overflow)
   );
 

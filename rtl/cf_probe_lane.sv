@@ -23,6 +23,7 @@ module cf_probe_lane
   input  logic [STASH_ENTRIES-1:0]                 stash_valid,
   input  logic [STASH_ENTRIES-1:0][FP_W-1:0]       stash_fp,
   input  logic [STASH_ENTRIES-1:0][IDX_W-1:0]      stash_index,
+  input  logic [STASH_ENTRIES-1:0][IDX_W-1:0]      stash_other,
   output logic [ARMS-1:0]                          req_valid,
   output logic [ARMS-1:0][LBANK_W-1:0]             req_bank,
   output logic [ARMS-1:0][ROW_W-1:0]               req_row,
@@ -39,7 +40,6 @@ module cf_probe_lane
 
   typedef struct packed {
     logic                pass;
-    logic                stash;
     logic [SEQ_W-1:0]    seq;
     logic [FP_W-1:0]     fp;
     logic [LBANK_W-1:0]  bank;
@@ -63,14 +63,15 @@ module cf_probe_lane
   logic                    hashed_valid;
   logic [IDX_W-1:0]        index_1;
   logic [FP_W-1:0]         fp;
+  // Bit 12 of alt is always one, and the arm of i2 follows from i1
+  // verilator lint_off UNUSEDSIGNAL
   logic [IDX_W-1:0]        alt;
+  // verilator lint_on UNUSEDSIGNAL
   logic [IDX_W-2:0]        index_2;
   logic [IDX_W-2:0]        east_index;
   logic [IDX_W-2:0]        north_index;
   logic                    pass;
-  logic [STASH_ENTRIES-1:0] stash_fp_match;
-  logic [STASH_ENTRIES-1:0] stash_first_match;
-  logic [STASH_ENTRIES-1:0] stash_second_match;
+  logic [STASH_ENTRIES-1:0][IDX_W-2:0] stash_east;
   logic                    stash_hit;
 
   request_t [ARMS-1:0]     push_data;
@@ -141,36 +142,35 @@ module cf_probe_lane
   assign east_index = index_1[IDX_W-1] ? index_2 : index_1[IDX_W-2:0];
   assign north_index = index_1[IDX_W-1] ? index_1[IDX_W-2:0] : index_2;
 
-  // Compare the stash. The second bucket is matched as (stash index ^ i1) == alt
-  // so that the compare does not wait for the sum i1 ^ alt.
-  always_comb begin
-    for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
-      stash_fp_match[entry] = stash_fp[entry] == fp;
-      stash_first_match[entry] = stash_index[entry] == index_1;
-      stash_second_match[entry] = ((stash_index[entry][IDX_W-2:0] ^ index_1[IDX_W-2:0]) == alt[IDX_W-2:0])
-                                  & (stash_index[entry][IDX_W-1] == (index_1[IDX_W-1] ^ alt[IDX_W-1]));
-    end
-  end
-
-  assign stash_hit = |(stash_valid & stash_fp_match & (stash_first_match | stash_second_match));
-
   // Unconfigured or pass-all keys skip the banks
   assign pass = ~configured | pass_all;
 
   // Requests of both arms
   always_comb begin
     push_data[0].pass = pass;
-    push_data[0].stash = stash_hit;
     push_data[0].seq = seq_2;
     push_data[0].fp = fp;
     push_data[0].bank = east_index[ROW_W +: LBANK_W];
     push_data[0].row = east_index[ROW_W-1:0];
     push_data[1].pass = pass;
-    push_data[1].stash = 1'b0;
     push_data[1].seq = seq_2;
     push_data[1].fp = fp;
     push_data[1].bank = north_index[ROW_W +: LBANK_W];
     push_data[1].row = north_index[ROW_W-1:0];
+  end
+
+  // Compare the stash with the east request as it leaves its queue. An entry
+  // holds both buckets of its item, one in each arm, so a key with an equal
+  // fingerprint matches it exactly when their east buckets are equal. The
+  // stash does not change while a probe batch is in flight.
+  always_comb begin
+    stash_hit = 1'b0;
+    for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+      stash_east[entry] = stash_index[entry][IDX_W-1] ? stash_other[entry][IDX_W-2:0] : stash_index[entry][IDX_W-2:0];
+      if (stash_valid[entry] && stash_fp[entry] == head[0].fp && stash_east[entry] == {head[0].bank, head[0].row}) begin
+        stash_hit = 1'b1;
+      end
+    end
   end
 
   for (genvar arm = 0; arm < ARMS; arm++) begin : g_arm
@@ -205,7 +205,7 @@ module cf_probe_lane
         pending_valid[arm] <= {pending_valid[arm][READ_DELAY-2:0], pop[arm]};
       end
       pending[arm][0].pass <= head[arm].pass;
-      pending[arm][0].stash <= head[arm].stash;
+      pending[arm][0].stash <= (arm == 0) & stash_hit;
       pending[arm][0].seq <= head[arm].seq;
       pending[arm][0].fp <= head[arm].fp;
       for (int stage = 1; stage < READ_DELAY; stage++) begin

@@ -10,9 +10,11 @@ module cf_stash
   input  logic                                write_valid,
   input  logic [FP_W-1:0]                     write_fp,
   input  logic [IDX_W-1:0]                    write_index,
+  input  logic [IDX_W-1:0]                    write_other,
   output logic [STASH_ENTRIES-1:0]            stash_valid,
   output logic [STASH_ENTRIES-1:0][FP_W-1:0]  stash_fp,
   output logic [STASH_ENTRIES-1:0][IDX_W-1:0] stash_index,
+  output logic [STASH_ENTRIES-1:0][IDX_W-1:0] stash_other,
   output logic                                overflow
 );
 
@@ -60,6 +62,7 @@ module cf_stash
       if (write_valid & free_pick[entry]) begin
         stash_fp[entry] <= write_fp;
         stash_index[entry] <= write_index;
+        stash_other[entry] <= write_other;
       end
     end
   end

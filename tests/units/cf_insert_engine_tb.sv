@@ -55,6 +55,7 @@ module cf_insert_engine_tb;
   logic [STASH_ENTRIES-1:0] stash_valid;
   logic [STASH_ENTRIES-1:0][FP_W-1:0] stash_fp;
   logic [STASH_ENTRIES-1:0][IDX_W-1:0] stash_index;
+  logic [STASH_ENTRIES-1:0][IDX_W-1:0] stash_other;
   logic overflow;
   logic [1:0] stored_count;
 
@@ -63,7 +64,7 @@ module cf_insert_engine_tb;
     .item_valid, .item_is_pair, .item_key, .item_index, .item_fp, .item_ready, .idle,
     .req_valid, .req_bank, .req_row, .write_valid, .write_data, .grant, .rd_valid, .rd_data,
     .extra_req_valid, .extra_req_bank, .extra_req_row, .extra_grant, .extra_rd_valid, .extra_rd_data,
-    .stash_valid, .stash_fp, .stash_index, .overflow, .stored_count
+    .stash_valid, .stash_fp, .stash_index, .stash_other, .overflow, .stored_count
   );
 
   // Progress and error counters
@@ -241,6 +242,17 @@ module cf_insert_engine_tb;
         hash_key(item_key, first, fp);
       end
       inserted[item_name(fp, first)] = 1;
+    end
+  end
+
+  // Every stash entry holds the other bucket of its item
+  always @(negedge clk) begin
+    if (!rst) begin
+      for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+        if (stash_valid[entry] && stash_other[entry] != (stash_index[entry] ^ alt_of(stash_fp[entry]))) begin
+          fail($sformatf("stash entry %0d holds %h as the other bucket of %h", entry, stash_other[entry], stash_index[entry]));
+        end
+      end
     end
   end
 

@@ -36,6 +36,7 @@ module cf_probe_path_tb;
   logic [STASH_ENTRIES-1:0]               stash_valid;
   logic [STASH_ENTRIES-1:0][FP_W-1:0]     stash_fp;
   logic [STASH_ENTRIES-1:0][IDX_W-1:0]    stash_index;
+  logic [STASH_ENTRIES-1:0][IDX_W-1:0]    stash_other;
 
   // Probe port and arbiter side
   logic                                   probe_valid;
@@ -105,7 +106,7 @@ module cf_probe_path_tb;
       .cfg_valid, .cfg_addr, .cfg_data, .configured, .pass_all,
       .key_wake(key_wake[lane]), .key_valid(key_valid[lane]), .key(key[lane]), .key_seq(key_seq[lane]),
       .key_credit(key_credit[lane]), .idle(lane_idle[lane]),
-      .stash_valid, .stash_fp, .stash_index,
+      .stash_valid, .stash_fp, .stash_index, .stash_other,
       .req_valid(req_valid[lane]), .req_bank(req_bank[lane]), .req_row(req_row[lane]),
       .req_grant(req_grant[lane]), .rd_valid(rd_valid[lane]), .rd_data(rd_data[lane]),
       .result_valid(result_valid[lane]), .result_seq(result_seq[lane]), .result_hit(result_hit[lane])
@@ -445,6 +446,7 @@ module cf_probe_path_tb;
     stash_valid = '0;
     stash_fp = '0;
     stash_index = '0;
+    stash_other = '0;
     for (int arm = 0; arm < ARMS; arm++) begin
       for (int bank = 0; bank < ARM_BANKS_TB; bank++) bank_turn[arm][bank] = 0;
     end
@@ -468,6 +470,7 @@ module cf_probe_path_tb;
       stash_valid[entry] = (entry % 3) != 2;
       stash_fp[entry] = fp;
       stash_index[entry] = (entry % 2) ? first : second;
+      stash_other[entry] = (entry % 2) ? second : first;
     end
     configured = test != "pass_all";
     probe_open = 1'b1;
