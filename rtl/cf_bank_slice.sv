@@ -65,10 +65,9 @@ module cf_bank_slice
     requester <= cmd_grant;
   end
 
-  // Mark the requester whose read data leaves the macro next cycle
-  always_ff @(posedge clk) begin
-    read_select <= requester & {REQS{chip_enable & ~write_enable}};
-  end
+  // Mark the requester whose read data leaves the macro after the next edge.
+  // The read chain registers it beside its own gates.
+  assign read_select = requester & {REQS{chip_enable & ~write_enable}};
 
   cf_sram_bank u_sram (
     .clk(clk),
