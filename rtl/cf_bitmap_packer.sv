@@ -102,7 +102,16 @@ module cf_bitmap_packer
   logic                                        end_here;
   logic                                        limit_valid;
   logic [COLUMNS-1:0][SEQ_W:0]                 column_seq;
+  logic [COLUMNS-1:0][SEQ_W:0]                 column_seq_step;
+  logic [COLUMNS-1:0]                          column_end_first;
+  logic [COLUMNS-1:0]                          column_end_second;
   logic [COLUMNS-1:0]                          column_at_end;
+  logic [COLUMNS-1:0]                          column_ok;
+  logic                                        write_first;
+  logic                                        write_second;
+  logic [LANES-1:0]                            reach;
+  logic [LANES:0]                              retire_is;
+  logic [LANES-1:0]                            hit_at;
   logic                                        batch_done;
 
   logic [WORD_W-1:0]                           word_data;
@@ -239,17 +248,37 @@ module cf_bitmap_packer
 
   assign head_age = now - head_stamp;
 
-  // Batch ends: the head record ends here, the next one limits this cycle's retire
-  assign end_here = (end_count != '0) & (end_fifo[0] == head_pos);
+  // Batch ends: the head record ends here, the next one limits this cycle's
+  // retire. The head entry is the next entry of the head column.
+  assign end_here = (end_count != '0) & column_end_first[head_column];
   assign limit_valid = end_here ? (end_count > RECORD_COUNT_W'(1)) : (end_count != '0);
 
-  // A column whose entry is the limiting batch end stops the retire there.
-  // Each column keeps the full sequence number of its next entry, so this is
-  // an equality test on registers.
+  // A column whose entry is the limiting batch end stops the retire there
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      column_at_end[column] = limit_valid & (end_here ? (column_seq[column] == end_fifo[1])
-                                                      : (column_seq[column] == end_fifo[0]));
+      column_at_end[column] = limit_valid & (end_here ? column_end_second[column] : column_end_first[column]);
+    end
+  end
+
+  // Compare each column's next entry with the first two batch ends a cycle
+  // ahead. Every outcome of this cycle's retire and record update is compared
+  // from registers, and the late retire and record signals only pick one, so
+  // no comparator stands in the retire path.
+  assign write_first = batch_end_valid & (end_slot == RECORD_COUNT_W'(0));
+  assign write_second = batch_end_valid & (end_slot == RECORD_COUNT_W'(1));
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_end_first[column] <= column_retire[column]
+        ? (write_first ? (column_seq_step[column] == batch_end_pos)
+                       : (batch_done ? (column_seq_step[column] == end_fifo[1]) : (column_seq_step[column] == end_fifo[0])))
+        : (write_first ? (column_seq[column] == batch_end_pos)
+                       : (batch_done ? (column_seq[column] == end_fifo[1]) : (column_seq[column] == end_fifo[0])));
+      column_end_second[column] <= column_retire[column]
+        ? (write_second ? (column_seq_step[column] == batch_end_pos)
+                        : (batch_done ? (column_seq_step[column] == end_fifo[2]) : (column_seq_step[column] == end_fifo[1])))
+        : (write_second ? (column_seq[column] == batch_end_pos)
+                        : (batch_done ? (column_seq[column] == end_fifo[2]) : (column_seq[column] == end_fifo[1])));
     end
   end
 
@@ -267,20 +296,46 @@ module cf_bitmap_packer
   // window stands in the path.
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
-      column_retire[column] = ~word_stall & (3'(column_offset[column]) < 3'(LANES))
-                              & column_done[column] & ~column_at_end[column];
+      column_ok[column] = column_done[column] & ~column_at_end[column];
+    end
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_retire[column] = ~word_stall & (3'(column_offset[column]) < 3'(LANES)) & column_ok[column];
       for (int ahead = 0; ahead < COLUMNS; ahead++) begin
         if (column_offset[ahead] < column_offset[column]) begin
-          column_retire[column] = column_retire[column] & column_done[ahead] & ~column_at_end[ahead];
+          column_retire[column] = column_retire[column] & column_ok[ahead];
         end
       end
     end
   end
 
+  // Mark how far the retire reaches into the window, and the hit bit at
+  // each window place
   always_comb begin
+    for (int place = 0; place < LANES; place++) begin
+      reach[place] = ~word_stall;
+      hit_at[place] = 1'b0;
+      for (int column = 0; column < COLUMNS; column++) begin
+        if (3'(column_offset[column]) <= 3'(place)) begin
+          reach[place] = reach[place] & column_ok[column];
+        end
+        if (3'(column_offset[column]) == 3'(place)) begin
+          hit_at[place] = column_hit[column];
+        end
+      end
+    end
+  end
+
+  // Decode the retire count one-hot, so that the sums after it are picked
+  // from sums formed ahead
+  always_comb begin
+    retire_is[0] = ~reach[0];
+    for (int count = 1; count < LANES; count++) begin
+      retire_is[count] = reach[count-1] & ~reach[count];
+    end
+    retire_is[LANES] = reach[LANES-1];
     retire = '0;
-    for (int column = 0; column < COLUMNS; column++) begin
-      retire = retire + 3'(column_retire[column]);
+    for (int count = 1; count <= LANES; count++) begin
+      retire = retire | ({3{retire_is[count]}} & 3'(count));
     end
   end
 
@@ -288,9 +343,9 @@ module cf_bitmap_packer
   always_comb begin
     for (int position = 0; position < WORD_W; position++) begin
       word_add[position] = 1'b0;
-      for (int column = 0; column < COLUMNS; column++) begin
-        if (column_retire[column] & (word_base + COUNT_W'(column_offset[column]) == COUNT_W'(position))) begin
-          word_add[position] = column_hit[column];
+      for (int place = 0; place < LANES; place++) begin
+        if (word_flush ? (position == place) : (word_count + COUNT_W'(place) == COUNT_W'(position))) begin
+          word_add[position] = word_add[position] | (reach[place] & hit_at[place]);
         end
       end
     end
@@ -301,10 +356,21 @@ module cf_bitmap_packer
       word_count <= '0;
       word_hold <= 1'b0;
     end else begin
-      word_count <= word_base + COUNT_W'(retire);
-      word_hold <= (word_base == '0) & (retire != '0) & (head_age == FIRST_RETIRE_AGE);
+      word_count <= '0;
+      for (int count = 0; count <= LANES; count++) begin
+        if (retire_is[count]) begin
+          word_count <= word_flush ? COUNT_W'(count) : word_count + COUNT_W'(count);
+        end
+      end
+      word_hold <= (word_base == '0) & reach[0] & (head_age == FIRST_RETIRE_AGE);
     end
     word_data <= ((word_base == '0) ? '0 : word_data) | word_add;
+  end
+
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_seq_step[column] = column_seq[column] + (SEQ_W + 1)'(COLUMNS);
+    end
   end
 
   // Retire pointer. Each column keeps a one-hot copy of the row of its next
@@ -318,11 +384,15 @@ module cf_bitmap_packer
       end
       retire_count <= '0;
     end else begin
-      head_pos <= head_pos + (SEQ_W + 1)'(retire);
+      for (int count = 0; count <= LANES; count++) begin
+        if (retire_is[count]) begin
+          head_pos <= head_pos + (SEQ_W + 1)'(count);
+        end
+      end
       for (int column = 0; column < COLUMNS; column++) begin
         if (column_retire[column]) begin
           column_row[column] <= {column_row[column][ROB_ROWS-2:0], column_row[column][ROB_ROWS-1]};
-          column_seq[column] <= column_seq[column] + (SEQ_W + 1)'(COLUMNS);
+          column_seq[column] <= column_seq_step[column];
         end
       end
       retire_count <= retire;
