@@ -42,7 +42,8 @@ Banks
 Each arm holds 16 banks in two rows of eight, one row along each of its long edges.
 The banks of a row form four mirrored pairs, and the two banks of a pair face each other across a vertical channel.
 All bank pins lie on the west edge of the macro, so the west bank of a pair is mirrored (MY) and the east bank is not (R0).
-The upper row is also flipped in y (R180 and MX), so that the clock, address and control pins of both rows sit next to the spine between them.
+The lower row is also flipped in y (R180 and MX), so that the read data pins of both rows face the spine, where the read chain runs, and the eleven clock, address and control pins face the arm's outer edges.
+With the read data pins at the outer edges, the channels' corners at the notch edge overflowed in global routing, where the die margin leaves few tracks.
 The backs of neighbouring pairs abut, and the outer pairs are flush with the core edge, so no row stands beside a bank in a gap too narrow for a tap.
 
 The pair pitch is W/8, and the channel is the rest of the pitch after two banks:
@@ -67,8 +68,8 @@ A channel column therefore holds four consecutive banks, which is the group that
 =======  ===============  ===================  ==============================
 Banks    Arm              Column 0 at          Orientation (lower, upper row)
 =======  ===============  ===================  ==============================
-0-15     east (SE)        x = W/2, going east   MY and R0, R180 and MX
-16-31    north (NW)       x = W/2, going west   MY and R0, R180 and MX
+0-15     east (SE)        x = W/2, going east   R180 and MX, MY and R0
+16-31    north (NW)       x = W/2, going west   R180 and MX, MY and R0
 =======  ===============  ===================  ==============================
 
 The bank command registers sit in the channels, next to the pins they drive.
@@ -92,8 +93,8 @@ Pins                                 Edge                                  Layer
 ``probe_*``, ``rst_n``, ``build_*``  west edge of the corner quadrant      M4       south to north
 ``bitmap_*``                         north-facing edge below the notch,    M5       west to east
                                      from 2.16 um east of the corner
-``clk``                              east-facing notch edge, one M8        M6
-                                     strap pitch above the concave corner
+``clk``                              east-facing notch edge, halfway       M6
+                                     up to the first M8 strap
 ``scan_*``                           south edge of the corner quadrant     M5       west to east
 ===================================  ====================================  =======  ======================
 
@@ -111,13 +112,14 @@ Layer  Direction    Width, pitch         Role
 =====  ===========  ===================  ==================================================
 M1/M2  horizontal   0.018 um, each row   rails along the cell rows
 M5     vertical     0.12 um, 5.4 um      straps over the rows and over every bank
-M8     horizontal   1.0 um, 10.8 um      straps, placed midway between the notch's edges
+M8     horizontal   0.5 um, 21.6 um      straps, placed midway between the notch's edges
 M9     vertical     1.6 um, 21.6 um      straps, and the block's supply pins
 =====  ===========  ===================  ==================================================
 
 Each bank's M4 supply stripes reach the M5 straps run over it, at 2.7 um, by M4-M5 vias.
-The M8 straps are offset so that the east arm's top edge lies midway between two of them, because a strap there would bring M5 stubs and stacked vias under the bitmap pins; ``flow/floorplan.py`` works the offset out, and the clock pin sits midway between the next two straps up.
-The M5 straps reach M8 through stacked vias, whose cuts are set 0.078 um apart so that V6 keeps its spacing, in at most eight rows so that the M6 landing stays under M6's largest width of 0.64 um.
+The M8 straps are offset so that the east arm's top edge lies midway between two of them, because a strap there would bring M5 stubs and stacked vias under the bitmap pins; ``flow/floorplan.py`` works the offset out, and the clock pin sits midway between the corner and the first strap above it.
+The M5 straps reach M8 through stacked vias, whose cuts are set 0.078 um apart so that V6 keeps its spacing, in at most four rows.
+Each stack cuts the M6 tracks under its strap, and M6 is the only layer that runs east and west over the banks, so the M8 straps are narrow and sparse.
 M8 reaches M9 with cuts 0.114 um apart.
 Signals route on M2 to M7, so M8 and M9 carry the grid alone.
 

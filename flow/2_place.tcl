@@ -8,6 +8,18 @@ source $::env(LAYOUT_FLOW)/flow_constraints.tcl
 source $::env(LAYOUT_FLOW)/parasitics.tcl
 set_dont_use $dont_use
 
+# Cap the density of the east arm's channels and spine for global placement. Over its banks only M6 runs
+# east and west, so logic that spills there from the corner quadrant overflows the arm's inner end.
+source $results/floorplan_geometry.tcl
+lassign $region_box(east) east_x1 east_y1 east_x2 east_y2
+set east_caps [list]
+foreach box [concat $channel_boxes $spine_boxes] {
+  lassign $box x1 y1 x2 y2
+  if {$x1 >= $east_x1 - 0.01} {
+    lappend east_caps [create_blockage -region $box -max_density $east_arm_density]
+  }
+}
+
 # Spread the cells by wire length alone
 global_placement -skip_io -density $place_density \
   -pad_left $cell_pad_sites -pad_right $cell_pad_sites
@@ -19,6 +31,10 @@ buffer_ports -buffer_cell $port_buffer
 global_placement -timing_driven -routability_driven -skip_initial_place \
   -density $place_density -pad_left $cell_pad_sites -pad_right $cell_pad_sites
 
+# Lift the caps, which cover taps that the legalizer would count against them
+foreach cap $east_caps {
+  odb::dbBlockage_destroy $cap
+}
 estimate_parasitics -placement
 
 # Repair slew, load and long wires, then setup

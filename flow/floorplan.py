@@ -85,8 +85,8 @@ def derive(settings, cell_area, macro_size):
     else:
         width_from_area = math.sqrt((cell_area + macro_area) / utilization / 0.375)
 
-    # Keep channel rows and spine rows wide enough to get taps
-    min_channel = float(settings["min_channel_width"]) + 2 * halo_x
+    # Keep channel rows wide enough to get taps once the halos are cut and the rows keep to whole sites
+    min_channel = float(settings["min_channel_width"]) + 2 * halo_x + 2 * SITE_WIDTH
     min_spine = float(settings["min_spine_height"]) + 2 * halo_y
     pair_step = columns * SITE_WIDTH
     quadrant_width = snap_up(width_from_area / 2, pair_step)
@@ -108,7 +108,7 @@ def derive(settings, cell_area, macro_size):
     channels = []
     spines = []
     # Keep the east arm's upper row a corner spacing below the north arm's lower row at the concave corner
-    north_lower = pin_track_y(quadrant_height + margin, "R0", macro_height, True)
+    north_lower = pin_track_y(quadrant_height + margin, "MX", macro_height, True)
     clearance = float(settings["macro_corner_clearance"])
     east_upper_limit = north_lower - clearance - macro_height
 
@@ -131,10 +131,12 @@ def derive(settings, cell_area, macro_size):
                     slot = 4 * column + 2 * row + side
                     bank = arm * int(settings["banks_per_arm"]) + slot
                     x = left if side == 0 else left + macro_width + channel
+                    # Turn the lower row over, so that both rows' read data pins face the spine and their
+                    # few control pins the arm's outer edges
                     if row == 0:
-                        orient = "MY" if side == 0 else "R0"
-                    else:
                         orient = "R180" if side == 0 else "MX"
+                    else:
+                        orient = "MY" if side == 0 else "R0"
                     y = row_y + margin
                     if arm == 0 and row == 1:
                         y = min(y, east_upper_limit)

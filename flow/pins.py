@@ -107,9 +107,10 @@ def main():
     north = [(pin, on_track(north_start + index * north_pitch, north_layer))
              for index, pin in enumerate(bitmap)]
 
-    # Clock on the east-facing notch edge just above the concave corner, midway between M8 straps
+    # Clock on the east-facing notch edge just above the concave corner, midway between the corner and the
+    # first M8 strap above it
     clock_layer = settings["pin_layer_clock"]
-    clock = [("clk", on_track(corner_y - margin + geometry["m8_strap_step"], clock_layer))]
+    clock = [("clk", on_track(corner_y - margin + geometry["m8_strap_step"] / 4, clock_layer))]
 
     # Scan pins along the south edge of the corner quadrant, chain by chain
     scan = bit_order(ports, ["scan_en"])

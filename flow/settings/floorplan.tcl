@@ -14,7 +14,7 @@ set bank_name_pattern {g_bank\\?\[(\d+)\\?\]}
 set banks_per_arm 16
 set bank_columns 4
 set min_channel_width 14.0
-set min_spine_height 14.0
+set min_spine_height 13.0
 
 # Rows and taps
 set site asap7sc7p5t

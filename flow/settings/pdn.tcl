@@ -15,7 +15,7 @@ set bank_m5_offset 0.3
 # M8 straps; flow/floorplan.py sets their offset. Every M8 strap's via stacks cut the M6 tracks under it,
 # and M6 is the only horizontal layer over the banks, so the straps are kept narrow.
 set m8_width 0.5
-set m8_pitch 10.8
+set m8_pitch 21.6
 
 # M9 straps, the block's supply pins
 set m9_width 1.6

@@ -4,6 +4,7 @@
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.72
+set east_arm_density 35
 set cell_pad_sites 1
 
 # Placed timing

@@ -1,7 +1,7 @@
 # Routing settings
 
 # Global routing capacity kept back by layer, for the detailed router's vias and pin access
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
 set congestion_iterations 100
 
 # Repair on global routes
