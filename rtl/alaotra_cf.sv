@@ -336,7 +336,8 @@ module alaotra_cf
   // Share each lane's requester port with the insert engine. The lanes are
   // idle whenever build_mode is high and the engine uses these ports only
   // then, so the two sides are merged by their own valid bits and build_mode
-  // stays out of the grant path.
+  // stays out of the grant path. The engine matches returning words with its
+  // own delay line of lane port grants, so its read valid is not masked.
   always_comb begin
     for (int a = 0; a < ARMS; a++) begin
       for (int l = 0; l < LANES; l++) begin
@@ -347,7 +348,7 @@ module alaotra_cf
         lane_rd_valid[l][a] = xbar_rd_valid[a][l] & ~build_mode;
         lane_rd_data[l][a] = xbar_rd_data[a][l];
         extra_grant[a][l] = xbar_grant[a][l] & extra_req_valid[a][l];
-        extra_rd_valid[a][l] = xbar_rd_valid[a][l] & build_mode;
+        extra_rd_valid[a][l] = xbar_rd_valid[a][l];
         extra_rd_data[a][l] = xbar_rd_data[a][l];
       end
       xbar_req_valid[a][LANES] = engine_req_valid[a];

@@ -97,6 +97,7 @@ module cf_insert_engine
 
   logic engine_clk;
   logic engine_enable;
+  logic engine_build_mode;
   logic busy;
   logic stored;
 
@@ -255,6 +256,19 @@ module cf_insert_engine
     .test_enable(scan_en),
     .gated_clk(engine_clk)
   );
+
+  // Take build_mode a cycle late, from a register of the engine's own, to
+  // keep the arbiter's net off the read return and port paths. The arbiter
+  // changes build_mode only while the engine is idle, so in the cycle of the
+  // lag the engine has no lane port request and no read in flight. The
+  // register runs on the free clock because the gate may be shut then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_build_mode <= 1'b0;
+    end else begin
+      engine_build_mode <= build_mode;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Intake: key hash or pair delay, alternate bucket, intake FIFO
@@ -421,7 +435,7 @@ module cf_insert_engine
       own_write_granted[arm] = grant[arm] & own_valid[arm] & own_write[arm];
       own_load[arm] = ~own_valid[arm] | grant[arm];
       for (int port = 0; port < LANES; port++) begin
-        extra_granted[arm][port] = extra_grant[arm][port] & extra_valid[arm][port] & build_mode;
+        extra_granted[arm][port] = extra_grant[arm][port] & extra_valid[arm][port] & engine_build_mode;
         extra_load[arm][port] = ~extra_valid[arm][port] | extra_granted[arm][port];
       end
     end
@@ -488,13 +502,13 @@ module cf_insert_engine
       own_candidate_data[arm][n] = fresh_entry_word;
       n++;
       for (int c = 0; c < CONTEXTS; c++) begin
-        own_candidate[arm][n] = ~build_mode & context_read_pending[c] & (context_arm[c] == 1'(arm));
+        own_candidate[arm][n] = ~engine_build_mode & context_read_pending[c] & (context_arm[c] == 1'(arm));
         own_candidate_source[arm][n] = READER_W'(IN_FLIGHT + c);
         own_candidate_loc[arm][n] = context_loc[c];
         n++;
       end
       for (int entry = 0; entry < IN_FLIGHT; entry++) begin
-        own_candidate[arm][n] = ~build_mode & entry_read_pending[entry][arm];
+        own_candidate[arm][n] = ~engine_build_mode & entry_read_pending[entry][arm];
         own_candidate_source[arm][n] = READER_W'(entry);
         own_candidate_loc[arm][n] = entry_loc[entry][arm];
         n++;
@@ -538,24 +552,24 @@ module cf_insert_engine
         extra_candidate_source[arm][port] = '0;
         extra_candidate_loc[arm][port] = '0;
         for (int c = 0; c < CONTEXTS; c++) begin
-          extra_candidate[arm][port][n] = build_mode & (c % LANES == port) & context_read_pending[c] & (context_arm[c] == 1'(arm));
+          extra_candidate[arm][port][n] = engine_build_mode & (c % LANES == port) & context_read_pending[c] & (context_arm[c] == 1'(arm));
           extra_candidate_source[arm][port][n] = READER_W'(IN_FLIGHT + c);
           extra_candidate_loc[arm][port][n] = context_loc[c];
           n++;
         end
         for (int c = 0; c < CONTEXTS; c++) begin
-          extra_candidate[arm][port][n] = build_mode & (c % LANES == port) & context_lock_grant[c] & (context_arm[c] == 1'(arm));
+          extra_candidate[arm][port][n] = engine_build_mode & (c % LANES == port) & context_lock_grant[c] & (context_arm[c] == 1'(arm));
           extra_candidate_source[arm][port][n] = READER_W'(IN_FLIGHT + c);
           extra_candidate_loc[arm][port][n] = context_loc[c];
           n++;
         end
         for (int entry = 0; entry < IN_FLIGHT; entry++) begin
-          extra_candidate[arm][port][n] = build_mode & (entry % LANES == port) & entry_read_pending[entry][arm];
+          extra_candidate[arm][port][n] = engine_build_mode & (entry % LANES == port) & entry_read_pending[entry][arm];
           extra_candidate_source[arm][port][n] = READER_W'(entry);
           extra_candidate_loc[arm][port][n] = entry_loc[entry][arm];
           n++;
         end
-        extra_candidate[arm][port][n] = build_mode & head_grant & (32'(queue_entry[0]) % LANES == port);
+        extra_candidate[arm][port][n] = engine_build_mode & head_grant & (32'(queue_entry[0]) % LANES == port);
         extra_candidate_source[arm][port][n] = READER_W'(queue_entry[0]);
         extra_candidate_loc[arm][port][n] = queue_loc[0][arm];
       end
@@ -643,7 +657,7 @@ module cf_insert_engine
       write_valid[arm] = own_valid[arm] & own_write[arm];
       write_data[arm] = own_data[arm];
       for (int port = 0; port < LANES; port++) begin
-        extra_req_valid[arm][port] = extra_valid[arm][port] & build_mode;
+        extra_req_valid[arm][port] = extra_valid[arm][port] & engine_build_mode;
         extra_req_bank[arm][port] = extra_loc[arm][port][LOC_W-1:ROW_W];
         extra_req_row[arm][port] = extra_loc[arm][port][ROW_W-1:0];
       end
@@ -1136,6 +1150,14 @@ module cf_insert_engine
       idle <= 1'b1;
     end else begin
       idle <= ~busy & ~accept;
+    end
+  end
+
+  // The late copy of build_mode differs from it only while the engine is idle
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (engine_build_mode == build_mode || (idle && !item_valid))
+        else $error("build_mode changed while the insert engine was busy");
     end
   end
 

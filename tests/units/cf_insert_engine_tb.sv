@@ -270,6 +270,12 @@ module cf_insert_engine_tb;
     if (!rst && idle && idle_before && ((|req_valid) || (|extra_req_valid))) fail("request while idle");
   end
 
+  // build_mode changes only while the engine is idle, so the engine's copy,
+  // which follows it a cycle late, never differs from it while work is in flight
+  always @(posedge clk) begin
+    if (!rst && build_mode != u_dut.engine_build_mode && !(idle && !item_valid)) fail("build_mode changed while the engine was busy");
+  end
+
   // Cover the parking of an item that finds a full pair with every context busy
   longint parked_events;
   always @(posedge clk) begin
@@ -602,8 +608,14 @@ module cf_insert_engine_tb;
         if (rate < 50.0) fail($sformatf("insert rate %0.1f%% below 50%%", rate));
       end
       "random", "dups", "own_port": begin
-        if (test == "own_port") build_mode = 1'b0;
         for (int round = 0; round < 3; round++) begin
+          // The own port test changes build_mode between rounds, while the
+          // engine is idle, and offers no item in the cycle after, as the
+          // decoder does
+          if (test == "own_port") begin
+            build_mode = (round == 1);
+            repeat (2) @(negedge clk);
+          end
           kick_limit = (round == 0) ? 8'd128 : 8'($urandom % 20);
           run_random(count, (test == "dups") ? 40 : 10, 20);
           wait_drain(200000);
