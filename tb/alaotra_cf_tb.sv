@@ -1492,6 +1492,42 @@ module alaotra_cf_tb;
     expect_field("overflow with a ninth stash item", int'(d[1]), 1);
     probe_and_wait(more, 200);
 
+    $display("[%0d] thirty-two pairs filled exactly in one batch", edge_count);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_CLEAR, 8'd0, 64'd0, 8'd0));
+    beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'd0, 64'd128, 8'd0));
+    source.push_build_batch(beats);
+    keys.delete();
+    part.delete();
+    for (int p = 0; p < 32; p++) begin
+      more.delete();
+      source.pair_keys(13'(p * 128 + rng.below(128)), 9, more);
+      part.push_back(more[8]);
+      for (int i = 0; i < 8; i++)
+        keys.insert(rng.below(keys.size() + 1), more[i]);
+    end
+    more = keys;
+    foreach (more[i])
+      if (rng.chance(25))
+        keys.insert(rng.below(keys.size() + 1), more[i]);
+    source.push_keys(keys, 600);
+    sync_wait(d, 200000);
+    show_status("thirty-two full pairs", d);
+    expect_field("items", int'(d[55:32]), 256);
+    expect_field("stash entries", int'(d[7:4]), 0);
+    expect_field("overflow", int'(d[1]), 0);
+    probe_and_wait(keys, 300);
+    while (part.size() > 8)
+      void'(part.pop_back());
+    source.push_keys(part, 1);
+    sync_wait(d, 200000);
+    expect_field("items", int'(d[55:32]), 264);
+    expect_field("stash entries", int'(d[7:4]), 8);
+    expect_field("overflow", int'(d[1]), 0);
+    foreach (part[i])
+      keys.push_back(part[i]);
+    probe_and_wait(keys, 300);
+
     $display("[%0d] sixteen pairs of twelve items in one batch", edge_count);
     beats.delete();
     beats.push_back(source.command_beat(OP_CLEAR, 8'd0, 64'd0, 8'd0));
