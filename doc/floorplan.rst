@@ -112,14 +112,13 @@ Layer  Direction    Width, pitch         Role
 =====  ===========  ===================  ==================================================
 M1/M2  horizontal   0.018 um, each row   rails along the cell rows
 M5     vertical     0.12 um, 5.4 um      straps over the rows and over every bank
-M8     horizontal   0.5 um, 21.6 um      straps, placed midway between the notch's edges
+M8     horizontal   1.0 um, 10.8 um      straps, placed midway between the notch's edges
 M9     vertical     1.6 um, 21.6 um      straps, and the block's supply pins
 =====  ===========  ===================  ==================================================
 
 Each bank's M4 supply stripes reach the M5 straps run over it, at 2.7 um, by M4-M5 vias.
 The M8 straps are offset so that the east arm's top edge lies midway between two of them, because a strap there would bring M5 stubs and stacked vias under the bitmap pins; ``flow/floorplan.py`` works the offset out, and the clock pin sits midway between the corner and the first strap above it.
-The M5 straps reach M8 through stacked vias, whose cuts are set 0.078 um apart so that V6 keeps its spacing, in at most four rows.
-Each stack cuts the M6 tracks under its strap, and M6 is the only layer that runs east and west over the banks, so the M8 straps are narrow and sparse.
+The M5 straps reach M8 through stacked vias, whose cuts are set 0.078 um apart so that V6 keeps its spacing, in at most eight rows so that the M6 landing stays under M6's largest width of 0.64 um.
 M8 reaches M9 with cuts 0.114 um apart.
 Signals route on M2 to M7, so M8 and M9 carry the grid alone.
 
