@@ -441,96 +441,146 @@ module cf_insert_engine
     end
   end
 
-  // Own port candidates, in priority order: context writes waiting or decided
-  // in this cycle, entry writes waiting or decided in this cycle, then waiting
-  // reads. A write decided in this cycle goes straight into a free port
-  // register. Reads take the own port only outside build mode, and then a cycle
-  // after their locks, to keep the lock grant off this path.
-  localparam int CANDIDATES = 2 * CONTEXTS + IN_FLIGHT + 1 + CONTEXTS + IN_FLIGHT;
+  // Own port, in priority order: context writes waiting, contexts deciding
+  // in this cycle, entry writes waiting, the entry deciding in this cycle,
+  // then reads. A write decided in this cycle goes straight into a free port
+  // register. Reads take the own port only outside build mode, and then a
+  // cycle after their locks, to keep the lock grant off this path.
+  // A deciding context or entry holds its place in the order whether or not
+  // it writes, so the port's address and the reads that leave rest on
+  // registers alone. When the decision is a stash or a duplicate, the port
+  // stays empty for that cycle.
+  logic [ARMS-1:0]                  waiting_context_found;
+  logic [ARMS-1:0][READERS-1:0]     waiting_context_source;
+  logic [ARMS-1:0][LOC_W-1:0]       waiting_context_loc;
+  logic [ARMS-1:0][WORD_W-1:0]      waiting_context_data;
+  logic [ARMS-1:0]                  deciding_context_found;
+  logic [ARMS-1:0]                  deciding_context_writes;
+  logic [ARMS-1:0][READERS-1:0]     deciding_context_source;
+  logic [ARMS-1:0][LOC_W-1:0]       deciding_context_loc;
+  logic [ARMS-1:0][WORD_W-1:0]      deciding_context_data;
+  logic [ARMS-1:0]                  waiting_entry_found;
+  logic [ARMS-1:0][READERS-1:0]     waiting_entry_source;
+  logic [ARMS-1:0][LOC_W-1:0]       waiting_entry_loc;
+  logic [ARMS-1:0][WORD_W-1:0]      waiting_entry_data;
+  logic [ARMS-1:0]                  deciding_entry_found;
+  logic [ARMS-1:0]                  deciding_entry_writes;
+  logic [READERS-1:0]               deciding_entry_source;
+  logic [ARMS-1:0]                  read_waiting;
+  logic [ARMS-1:0]                  read_found;
+  logic [ARMS-1:0][READERS-1:0]     read_source;
+  logic [ARMS-1:0][LOC_W-1:0]       read_loc;
+  logic [ARMS-1:0]                  read_leaves;
+  logic [WORD_W-1:0]                fresh_entry_word;
 
-  logic [ARMS-1:0][CANDIDATES-1:0]               own_candidate;
-  logic [ARMS-1:0][CANDIDATES-1:0]               own_candidate_write;
-  logic [ARMS-1:0][CANDIDATES-1:0][READER_W-1:0] own_candidate_source;
-  logic [ARMS-1:0][CANDIDATES-1:0][LOC_W-1:0]    own_candidate_loc;
-  logic [ARMS-1:0][CANDIDATES-1:0][WORD_W-1:0]   own_candidate_data;
-  logic [ARMS-1:0][CANDIDATES-1:0]               own_select;
-  logic                                          fresh_entry_write;
-  logic                                          fresh_entry_arm;
-  logic [WORD_W-1:0]                             fresh_entry_word;
-
-  assign fresh_entry_write = outcome_primary | outcome_secondary;
-  assign fresh_entry_arm = outcome_primary ? decide_first : ~decide_first;
-  assign fresh_entry_word = outcome_primary ? primary_word : secondary_word;
+  // Entry deciding in this cycle. It holds its place in both arms, and
+  // writes in the arm of its first empty slot.
+  assign fresh_entry_word = (|primary_empty) ? primary_word : secondary_word;
 
   always_comb begin
     for (int arm = 0; arm < ARMS; arm++) begin
-      int n;
-      n = 0;
-      own_candidate[arm] = '0;
-      own_candidate_write[arm] = '0;
-      own_candidate_source[arm] = '0;
-      own_candidate_loc[arm] = '0;
-      own_candidate_data[arm] = '0;
+      deciding_entry_found[arm] = decide_valid;
+      deciding_entry_writes[arm] = ~duplicate & ((|primary_empty) ? (decide_first == 1'(arm))
+                                                                  : ((|secondary_empty) & (decide_first != 1'(arm))));
+    end
+    deciding_entry_source = '0;
+    deciding_entry_source[READER_W'(decide_entry)] = 1'b1;
+  end
+
+  // Pick the lowest candidate of each group
+  always_comb begin
+    for (int arm = 0; arm < ARMS; arm++) begin
+      waiting_context_found[arm] = 1'b0;
+      waiting_context_source[arm] = '0;
+      waiting_context_loc[arm] = '0;
+      waiting_context_data[arm] = '0;
+      deciding_context_found[arm] = 1'b0;
+      deciding_context_writes[arm] = 1'b0;
+      deciding_context_source[arm] = '0;
+      deciding_context_loc[arm] = '0;
+      deciding_context_data[arm] = '0;
       for (int c = 0; c < CONTEXTS; c++) begin
-        own_candidate[arm][n] = context_write_pending[c] & (context_arm[c] == 1'(arm));
-        own_candidate_write[arm][n] = 1'b1;
-        own_candidate_source[arm][n] = READER_W'(IN_FLIGHT + c);
-        own_candidate_loc[arm][n] = context_loc[c];
-        own_candidate_data[arm][n] = context_data[c];
-        n++;
+        if (!waiting_context_found[arm] && context_write_pending[c] && context_arm[c] == 1'(arm)) begin
+          waiting_context_found[arm] = 1'b1;
+          waiting_context_source[arm][IN_FLIGHT + c] = 1'b1;
+          waiting_context_loc[arm] = context_loc[c];
+          waiting_context_data[arm] = context_data[c];
+        end
+        if (!deciding_context_found[arm] && context_state[c] == CONTEXT_DECIDE && context_arm[c] == 1'(arm)) begin
+          deciding_context_found[arm] = 1'b1;
+          deciding_context_writes[arm] = context_end[c] | context_kick[c];
+          deciding_context_source[arm][IN_FLIGHT + c] = 1'b1;
+          deciding_context_loc[arm] = context_loc[c];
+          deciding_context_data[arm] = context_word[c];
+        end
       end
+
+      waiting_entry_found[arm] = 1'b0;
+      waiting_entry_source[arm] = '0;
+      waiting_entry_loc[arm] = '0;
+      waiting_entry_data[arm] = '0;
+      for (int entry = 0; entry < IN_FLIGHT; entry++) begin
+        if (!waiting_entry_found[arm] && entry_write_pending[entry] && entry_write_arm[entry] == 1'(arm)) begin
+          waiting_entry_found[arm] = 1'b1;
+          waiting_entry_source[arm][entry] = 1'b1;
+          waiting_entry_loc[arm] = entry_loc[entry][arm];
+          waiting_entry_data[arm] = entry_data[entry][arm];
+        end
+      end
+
+      read_waiting[arm] = 1'b0;
+      read_source[arm] = '0;
+      read_loc[arm] = '0;
       for (int c = 0; c < CONTEXTS; c++) begin
-        own_candidate[arm][n] = (context_end[c] | context_kick[c]) & (context_arm[c] == 1'(arm));
-        own_candidate_write[arm][n] = 1'b1;
-        own_candidate_source[arm][n] = READER_W'(IN_FLIGHT + c);
-        own_candidate_loc[arm][n] = context_loc[c];
-        own_candidate_data[arm][n] = context_word[c];
-        n++;
+        if (!read_waiting[arm] && context_read_pending[c] && context_arm[c] == 1'(arm)) begin
+          read_waiting[arm] = 1'b1;
+          read_source[arm][IN_FLIGHT + c] = 1'b1;
+          read_loc[arm] = context_loc[c];
+        end
       end
       for (int entry = 0; entry < IN_FLIGHT; entry++) begin
-        own_candidate[arm][n] = entry_write_pending[entry] & (entry_write_arm[entry] == 1'(arm));
-        own_candidate_write[arm][n] = 1'b1;
-        own_candidate_source[arm][n] = READER_W'(entry);
-        own_candidate_loc[arm][n] = entry_loc[entry][arm];
-        own_candidate_data[arm][n] = entry_data[entry][arm];
-        n++;
+        if (!read_waiting[arm] && entry_read_pending[entry][arm]) begin
+          read_waiting[arm] = 1'b1;
+          read_source[arm][entry] = 1'b1;
+          read_loc[arm] = entry_loc[entry][arm];
+        end
       end
-      own_candidate[arm][n] = fresh_entry_write & (fresh_entry_arm == 1'(arm));
-      own_candidate_write[arm][n] = 1'b1;
-      own_candidate_source[arm][n] = READER_W'(decide_entry);
-      own_candidate_loc[arm][n] = decide_loc[arm];
-      own_candidate_data[arm][n] = fresh_entry_word;
-      n++;
-      for (int c = 0; c < CONTEXTS; c++) begin
-        own_candidate[arm][n] = ~engine_build_mode & context_read_pending[c] & (context_arm[c] == 1'(arm));
-        own_candidate_source[arm][n] = READER_W'(IN_FLIGHT + c);
-        own_candidate_loc[arm][n] = context_loc[c];
-        n++;
-      end
-      for (int entry = 0; entry < IN_FLIGHT; entry++) begin
-        own_candidate[arm][n] = ~engine_build_mode & entry_read_pending[entry][arm];
-        own_candidate_source[arm][n] = READER_W'(entry);
-        own_candidate_loc[arm][n] = entry_loc[entry][arm];
-        n++;
-      end
+      read_found[arm] = read_waiting[arm] & ~engine_build_mode;
     end
   end
 
+  // Merge the groups; only the write flags wait for this cycle's decisions
   always_comb begin
     for (int arm = 0; arm < ARMS; arm++) begin
-      own_select[arm] = own_candidate[arm] & ~(own_candidate[arm] - CANDIDATES'(1));
-      own_pick_found[arm] = |own_candidate[arm];
-      own_pick_write[arm] = |(own_select[arm] & own_candidate_write[arm]);
-      own_pick[arm] = '0;
-      own_pick_loc[arm] = '0;
-      own_pick_data[arm] = '0;
-      for (int n = 0; n < CANDIDATES; n++) begin
-        if (own_select[arm][n]) begin
-          own_pick[arm][own_candidate_source[arm][n]] = 1'b1;
-        end
-        own_pick_loc[arm] = own_pick_loc[arm] | (own_candidate_loc[arm][n] & {LOC_W{own_select[arm][n]}});
-        own_pick_data[arm] = own_pick_data[arm] | (own_candidate_data[arm][n] & {WORD_W{own_select[arm][n]}});
+      read_leaves[arm] = 1'b0;
+      if (waiting_context_found[arm]) begin
+        own_pick_write[arm] = 1'b1;
+        own_pick[arm] = waiting_context_source[arm];
+        own_pick_loc[arm] = waiting_context_loc[arm];
+        own_pick_data[arm] = waiting_context_data[arm];
+      end else if (deciding_context_found[arm]) begin
+        own_pick_write[arm] = deciding_context_writes[arm];
+        own_pick[arm] = deciding_context_source[arm];
+        own_pick_loc[arm] = deciding_context_loc[arm];
+        own_pick_data[arm] = deciding_context_data[arm];
+      end else if (waiting_entry_found[arm]) begin
+        own_pick_write[arm] = 1'b1;
+        own_pick[arm] = waiting_entry_source[arm];
+        own_pick_loc[arm] = waiting_entry_loc[arm];
+        own_pick_data[arm] = waiting_entry_data[arm];
+      end else if (deciding_entry_found[arm]) begin
+        own_pick_write[arm] = deciding_entry_writes[arm];
+        own_pick[arm] = deciding_entry_source;
+        own_pick_loc[arm] = decide_loc[arm];
+        own_pick_data[arm] = fresh_entry_word;
+      end else begin
+        own_pick_write[arm] = 1'b0;
+        own_pick[arm] = read_source[arm];
+        own_pick_loc[arm] = read_loc[arm];
+        own_pick_data[arm] = '0;
+        read_leaves[arm] = read_found[arm];
       end
+      own_pick_found[arm] = own_pick_write[arm] | read_leaves[arm];
     end
   end
 
@@ -552,24 +602,24 @@ module cf_insert_engine
         extra_candidate_source[arm][port] = '0;
         extra_candidate_loc[arm][port] = '0;
         for (int c = 0; c < CONTEXTS; c++) begin
-          extra_candidate[arm][port][n] = engine_build_mode & (c % LANES == port) & context_read_pending[c] & (context_arm[c] == 1'(arm));
+          extra_candidate[arm][port][n] = (c % LANES == port) & context_read_pending[c] & (context_arm[c] == 1'(arm));
           extra_candidate_source[arm][port][n] = READER_W'(IN_FLIGHT + c);
           extra_candidate_loc[arm][port][n] = context_loc[c];
           n++;
         end
         for (int c = 0; c < CONTEXTS; c++) begin
-          extra_candidate[arm][port][n] = engine_build_mode & (c % LANES == port) & context_lock_grant[c] & (context_arm[c] == 1'(arm));
+          extra_candidate[arm][port][n] = (c % LANES == port) & context_lock_grant[c] & (context_arm[c] == 1'(arm));
           extra_candidate_source[arm][port][n] = READER_W'(IN_FLIGHT + c);
           extra_candidate_loc[arm][port][n] = context_loc[c];
           n++;
         end
         for (int entry = 0; entry < IN_FLIGHT; entry++) begin
-          extra_candidate[arm][port][n] = engine_build_mode & (entry % LANES == port) & entry_read_pending[entry][arm];
+          extra_candidate[arm][port][n] = (entry % LANES == port) & entry_read_pending[entry][arm];
           extra_candidate_source[arm][port][n] = READER_W'(entry);
           extra_candidate_loc[arm][port][n] = entry_loc[entry][arm];
           n++;
         end
-        extra_candidate[arm][port][n] = engine_build_mode & head_grant & (32'(queue_entry[0]) % LANES == port);
+        extra_candidate[arm][port][n] = head_grant & (32'(queue_entry[0]) % LANES == port);
         extra_candidate_source[arm][port][n] = READER_W'(queue_entry[0]);
         extra_candidate_loc[arm][port][n] = queue_loc[0][arm];
       end
@@ -580,7 +630,7 @@ module cf_insert_engine
     for (int arm = 0; arm < ARMS; arm++) begin
       for (int port = 0; port < LANES; port++) begin
         extra_select[arm][port] = extra_candidate[arm][port] & ~(extra_candidate[arm][port] - EXTRA_CANDIDATES'(1));
-        extra_pick_found[arm][port] = |extra_candidate[arm][port];
+        extra_pick_found[arm][port] = engine_build_mode & (|extra_candidate[arm][port]);
         extra_pick[arm][port] = '0;
         extra_pick_loc[arm][port] = '0;
         for (int n = 0; n < EXTRA_CANDIDATES; n++) begin
@@ -596,18 +646,22 @@ module cf_insert_engine
     read_taken = '0;
     write_taken = '0;
     for (int arm = 0; arm < ARMS; arm++) begin
+      // A read leaves only when no write takes the port
       for (int reader = 0; reader < READERS; reader++) begin
-        if (own_load[arm] && own_pick_found[arm] && own_pick[arm][reader]) begin
-          if (own_pick_write[arm]) begin
-            write_taken[reader] = 1'b1;
-          end else begin
-            read_taken[reader][arm] = 1'b1;
-          end
+        if (own_load[arm] && own_pick_write[arm] && own_pick[arm][reader]) begin
+          write_taken[reader] = 1'b1;
+        end
+        if (own_load[arm] && read_leaves[arm] && read_source[arm][reader]) begin
+          read_taken[reader][arm] = 1'b1;
         end
       end
+      // Decode the lane ports' reads from their one-hot selects, whose
+      // readers are fixed but for the admission head's
       for (int port = 0; port < LANES; port++) begin
-        if (extra_load[arm][port] && extra_pick_found[arm][port]) begin
-          read_taken[extra_pick[arm][port]][arm] = 1'b1;
+        for (int n = 0; n < EXTRA_CANDIDATES; n++) begin
+          if (extra_load[arm][port] && engine_build_mode && extra_select[arm][port][n]) begin
+            read_taken[extra_candidate_source[arm][port][n]][arm] = 1'b1;
+          end
         end
       end
     end
@@ -767,13 +821,17 @@ module cf_insert_engine
       end
     end
     for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+      // Compare with both buckets and let the arm bit pick the match, so
+      // the arm bit does not steer the compare's inputs
       if (stash_valid[entry] && stash_fp[entry] == decide_fp
-          && stash_index[entry][LOC_W-1:0] == decide_loc[stash_index[entry][IDX_W-1]]) begin
+          && (stash_index[entry][IDX_W-1] ? stash_index[entry][LOC_W-1:0] == decide_loc[1]
+                                          : stash_index[entry][LOC_W-1:0] == decide_loc[0])) begin
         duplicate = 1'b1;
       end
     end
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (context_busy[c] && context_fp[c] == decide_fp && context_loc[c] == decide_loc[context_arm[c]]) begin
+      if (context_busy[c] && context_fp[c] == decide_fp
+          && (context_arm[c] ? context_loc[c] == decide_loc[1] : context_loc[c] == decide_loc[0])) begin
         duplicate = 1'b1;
       end
     end
