@@ -26,6 +26,10 @@ Every stage reads ``constraints/func.sdc`` with ``SCAN_EN_FREE=1``, so that the 
 ``scan_en`` is held constant in both sign-off modes, so ``flow/flow_constraints.tcl`` excludes the paths from it from repair.
 From the clock tree stage on, ``::clock_tree_built`` is set and the constraints are read again, so that port budgets count from the mean clock arrival of the built tree.
 
+During global placement the east arm's channels and spine are held to 35% density (``east_arm_density``), because over
+the banks only M6 runs east and west and logic that spills into the arm from the corner quadrant overflows the arm's inner
+end; the cap is lifted before legalization.
+
 Repair keeps the logic as synthesis wrote it: setup repair swaps no pins and rebuilds no cones, so only sizes, buffers and inverter pairs change.
 The flow adds no SLVT cell, so the SLVT share stays that of the synthesized netlist.
 Hold repair may use the HB delay cells, which every other step leaves alone.

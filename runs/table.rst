@@ -1,0 +1,20 @@
+Runs
+====
+
+Layout runs at full size, newest last.
+Slack is at the slow corner for setup and the fast corner for hold, on placement wires for the placement and clock tree
+stages and on global routes for the overflow column.
+Cell area is the design area that the stage reports, less the 22,472 um2 of the banks.
+
+=====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
+Run                                    Stage         WNS (ps)    TNS (ns)    Hold (ps)   Overflow    DRC        Cell area     Record
+=====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
+four lanes, density 0.62               placement     -173.8      -63.7       --          --          --         18,232 um2    ``layout_first_placement.rst``
+four lanes, density 0.72               placement     -152.3      -112.7      --          --          --         18,007 um2    ``layout_first_placement.rst``
+four lanes, SLVT tree                  clock tree    -140.6      -128.5      6.6         10,721      --         --            ``layout_clock_tree.rst``
+three lanes, east arm capped           clock tree    -49.2       -9.5        5.6         82          --         --            ``layout_east_arm_congestion.rst``
+three lanes, lower rows turned over    clock tree    -65.5       -30.1       6.4         6           --         16,355 um2    ``layout_power_grid.rst``
+=====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
+
+The last row's six overflowing edges exceed the capacity that global routing keeps back for detailed routing, and all of
+them have free tracks.
