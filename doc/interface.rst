@@ -150,7 +150,7 @@ Configured             0            Set by commit; cleared by any coefficient wr
 Kick limit             128          Kicks an eviction walk may make before its item goes to the stash
 Forced pass-all        0            Every probe returns one while set
 Overflow               0            Set when an item finds the stash full; cleared by the clear sweep
-Stash                  empty        Eight entries of (fingerprint, bucket index); an entry stays until the clear sweep empties the stash
+Stash                  empty        Eight entries of (fingerprint, bucket index, other bucket); an entry stays until the clear sweep empties the stash
 Item count             0            Items stored since the last clear sweep (24 bits, saturating)
 Error count            0            Dropped entries and unknown commands since reset (16 bits, saturating)
 =====================  ===========  ============================================================================

@@ -85,7 +85,7 @@ Pass-all and the configured state are sampled per key when its requests are writ
 The stash must not change while a probe batch is in flight, which the stream arbiter guarantees.
 The lane keeps the fingerprint and sequence number of each request in a delay line matched to the fixed read latency.
 When a bucket returns, the lane compares its four slots with the fingerprint and sends one hit bit for that arm, with the sequence number, to the reorder buffer.
-The stash hit is computed at hash time and travels with the east-arm result.
+The stash hit is computed when the east request leaves its queue, from the fingerprint and the east bucket against each stash entry's bucket and other bucket, and travels with the east-arm result.
 
 The reorder buffer holds, for each sequence number, whether each arm has reported and whether either hit.
 Complete entries retire in order into the word register, four a cycle.
@@ -156,11 +156,14 @@ It never holds more than one lock, and never waits for a lock while holding one.
 Every bucket that a walk reads is searched for an empty slot first, and only a full bucket is kicked.
 The displaced item becomes the carried one at the grant of the context's write, so until then it stays in the locked bucket.
 A walk that finds an empty slot ends with a write, and a full bucket read after ``kick_limit`` kicks sends the carried item to the stash.
-A stash entry holds the bucket that the walk last read, which may be either of the item's buckets, so probes and the duplicate check compare it with both.
+A stash entry holds the bucket that the walk last read, which may be either of the item's buckets, and the item's other bucket, which the walk already knows as its next bucket.
+Probes and the duplicate check therefore compare a key's bucket in one arm with both, and need no alternate hash of their own.
 The victim slot comes from a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seed 0xACE1), reseeded by reset and by the clear, and context c uses bits [2c+1:2c].
 
 A key costs two reads and a write, and each kick a read and a write.
 During a build, the engine also issues reads through the idle lanes' requester inputs, so its reads are not limited to one a cycle per arm.
+The own port is given to contexts before entries, and an item that is deciding keeps its place in that order whether or not it writes, so the port's address does not wait for the duplicate check; after a decision that stores to the stash or drops a duplicate, the port stays empty for a cycle.
+The engine takes ``build_mode`` through a register of its own, which can lag the arbiter's by a cycle only while the engine is idle and no item is offered; an assertion checks this.
 A retry entry lives at least nine cycles (admission, lock, read, four cycles of read latency, decision, write), and a kick takes at least eight.
 With six entries the engine filled an empty filter to 90% load at 47 to 49% keys a cycle in its unit testbench, short of the requirement of 50.
 Eight entries and the inherited first word raised that to 58 to 61% at three lanes, over five seeds, with 0.33 to 0.36 kicks per key.
