@@ -88,7 +88,8 @@ When a bucket returns, the lane compares its four slots with the fingerprint and
 The stash hit is computed when the east request leaves its queue, from the fingerprint and the east bucket against each stash entry's bucket and other bucket, and travels with the east-arm result.
 
 The reorder buffer holds, for each sequence number, whether each arm has reported and whether either hit.
-Complete entries retire in order into the word register, four a cycle.
+Complete entries retire in order into the word register, up to four a cycle.
+The packer compares each column's next entry with the first two batch ends a cycle ahead.
 A word is sent when it holds 64 bits, when its batch ends, and when its oldest bit reaches its deadline.
 
 Probe pipeline, counted in clock edges from the edge that accepts the beat:
@@ -129,6 +130,7 @@ Accesses to one bank are served in grant order, so a read granted after a write 
 The arm read data would not fit the spine as raw SRAM outputs (1,024 bits an arm).
 The read select is therefore an AND-OR chain: at each channel of four banks, every requester selects among that channel's banks and ORs the result into its own 64-bit chain, 256 bits in all at three lanes.
 The arm read register captures a bank's output at the edge at which the SRAM samples that bank's next command, so no register may stand between the SRAM and the arm read register.
+The chain registers each requester's select once for every 16 data bits, beside its gates, so that only the chain itself travels along the spine.
 
 Insert engine
 ~~~~~~~~~~~~~
@@ -177,6 +179,8 @@ If both sides' first beats are taken at the same edge, the probe side goes first
 The owner gives up at a batch boundary when the other side waits, so its ready output falls at the edge that accepts its last beat.
 The probe side is drained when every accepted key's reorder entry has been written by both arms, and the build side when the insert engine is idle with no request queued or read in flight.
 These two rules come from the crossbar model, in which a weaker rule for either side let a probe read a bank that an insert was writing.
+``build_mode`` follows the owner one edge later, so that no stream pin reaches its register.
+Both sides are drained when the owner changes, so the delay only postpones the first build item after a switch.
 
 Packet decoder
 ~~~~~~~~~~~~~~
