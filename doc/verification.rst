@@ -75,7 +75,11 @@ Checks at the ports
    * - ``+test=overflow +seed=6``
      - With a zero alternate matrix, 17 items of one bucket pair go in one at a time: eight fill the slots, each further one adds exactly one stash entry, and the seventeenth sets overflow.
        Probes of the same fingerprints in other buckets must return zero.
-       Then duplicates of stored and stashed items, a clear, twelve items of one pair with kick limit 0 (four stash entries), 32 pairs filled to exactly eight items each in one batch with duplicates (no stash), then one more item for eight of them (a full stash without overflow), four pairs of ten items with kick limit 128 in one batch (eight walks for four contexts, with keys waiting behind them), a ninth stash item, and a fill to 96% of the slots with kick limit 16 in 4,096-key steps, each followed by a status packet and probes.
+       Then duplicates of stored and stashed items, a clear, and twelve items of one pair with kick limit 0 (four stash entries).
+       Four pairs of ten items go in one batch with kick limit 128 (eight walks for four contexts, with keys waiting behind them, and exactly eight stash entries), followed by a ninth stash item that sets overflow.
+       After a clear, 32 pairs are filled to exactly eight items each in one batch (no stash entry), and one more item for eight of them fills the stash without overflow.
+       Both of these contended batches also hold keys with the same raw fingerprints in bucket pairs of their own, which must not be taken for duplicates, and duplicates a few beats behind their originals.
+       Sixteen pairs of twelve items in one batch then overflow, and last the filter is filled to 96% of the slots with kick limit 16 in 4,096-key steps, each followed by a status packet and probes.
      - M4, R5, S1
    * - ``+test=edges +seed=7``
      - Empty batches alone, back to back and of several empty beats, batches of 60 to 68 keys, batches whose later beats carry other tags (the first beat's tag must be used), every probe keep pattern, pauses in mid-word with and without backpressure, a three-key build, every ``build_keep`` pattern of keys and merge pairs, and commands with any ``build_keep``.

@@ -1376,6 +1376,37 @@ module alaotra_cf_tb;
   endtask
 
   // Stash use, overflow and pass-all, and a fill past 95% with a low kick limit
+  // Mix in keys of the same raw fingerprints in free bucket pairs, and duplicates a few beats behind
+  function automatic void add_shadows_and_duplicates(ref bit [63:0] keys[$], ref bit [63:0] shadows[$]);
+    bit        used[int];
+    bit [63:0] original[$];
+    foreach (keys[i]) begin
+      bit [15:0] fp;
+      bit [12:0] i1;
+      bit [12:0] i2;
+      model.hash.key_item(keys[i], fp, i1, i2);
+      used[int'(i1[11:0])] = 1;
+    end
+    original = keys;
+    foreach (original[i])
+      if (rng.chance(50)) begin
+        bit [28:0] h;
+        int        other;
+        h = model.hash.raw(original[i]);
+        do
+          other = rng.below(4096);
+        while (used.exists(other));
+        used[other] = 1;
+        shadows.push_back(source.key_for(h[28:13], 13'(other)));
+      end
+    foreach (shadows[i])
+      keys.insert(rng.below(keys.size() + 1), shadows[i]);
+    original = keys;
+    for (int i = original.size() - 1; i >= 0; i--)
+      if (rng.chance(25))
+        keys.insert(i + 1 + rng.below(original.size() - i < 8 ? original.size() - i : 8), original[i]);
+  endfunction
+
   task automatic test_overflow();
     bit [63:0]   pair[$];
     bit [63:0]   more[$];
@@ -1475,13 +1506,12 @@ module alaotra_cf_tb;
       foreach (more[i])
         keys.insert(rng.below(keys.size() + 1), more[i]);
     end
-    more = keys;
-    foreach (more[i])
-      if (rng.chance(30))
-        keys.insert(rng.below(keys.size() + 1), more[i]);
-    source.push_keys(keys, 40);
+    part.delete();
+    add_shadows_and_duplicates(keys, part);
+    source.push_keys(keys, 80);
     sync_wait(d, 200000);
     show_status("four full pairs", d);
+    expect_field("items", int'(d[55:32]), 40 + part.size());
     expect_field("stash entries", int'(d[7:4]), 8);
     expect_field("overflow", int'(d[1]), 0);
     probe_and_wait(keys, 200);
@@ -1506,14 +1536,12 @@ module alaotra_cf_tb;
       for (int i = 0; i < 8; i++)
         keys.insert(rng.below(keys.size() + 1), more[i]);
     end
-    more = keys;
-    foreach (more[i])
-      if (rng.chance(25))
-        keys.insert(rng.below(keys.size() + 1), more[i]);
+    more.delete();
+    add_shadows_and_duplicates(keys, more);
     source.push_keys(keys, 600);
     sync_wait(d, 200000);
     show_status("thirty-two full pairs", d);
-    expect_field("items", int'(d[55:32]), 256);
+    expect_field("items", int'(d[55:32]), 256 + more.size());
     expect_field("stash entries", int'(d[7:4]), 0);
     expect_field("overflow", int'(d[1]), 0);
     probe_and_wait(keys, 300);
@@ -1521,7 +1549,7 @@ module alaotra_cf_tb;
       void'(part.pop_back());
     source.push_keys(part, 1);
     sync_wait(d, 200000);
-    expect_field("items", int'(d[55:32]), 264);
+    expect_field("items", int'(d[55:32]), 264 + more.size());
     expect_field("stash entries", int'(d[7:4]), 8);
     expect_field("overflow", int'(d[1]), 0);
     foreach (part[i])
