@@ -9,7 +9,7 @@ import sys
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDFH(x\d+)_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\d+f?|HB\d+xp67)_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INVx\d+_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INVx\d+|INVxp\d+|CKINVDCx\d+(p\d+)?)_ASAP7_75t_(R|L|SL)$")
 PATTERN_MARGIN = 256
 
 # Seen failing on a netlist with one flop's scan input re-tied past its neighbour (tests/cases/break_scan_chain.py,
@@ -148,6 +148,7 @@ class Netlist:
         """The scan inputs and scan output ports that a net reaches through buffers and inverters, with the
         number of inverters passed."""
         stops = []
+        others = set()
         seen = set()
         frontier = [(net, 0)]
         while frontier:
@@ -167,7 +168,9 @@ class Netlist:
                     frontier.extend((out, inversions) for out in pins.get("Y", []))
                 elif INVERTER.match(master) and pin == "A":
                     frontier.extend((out, inversions + 1) for out in pins.get("Y", []))
-        return stops
+                elif pin != "SI":
+                    others.add(master)
+        return stops, others
 
 
 def trace(netlist, chain):
@@ -179,11 +182,12 @@ def trace(netlist, chain):
     inversions = 0
     net = start
     while True:
-        stops = netlist.next_stop(net)
+        stops, others = netlist.next_stop(net)
         if len(stops) != 1:
             found = ", ".join(f"{kind} {name}" for kind, name, _ in stops) or "nothing"
             where = flops[-1] if flops else start
-            fail(f"chain {chain}: after {where} the scan path reaches {found}, not one scan input")
+            fail(f"chain {chain}: after {where} the scan path reaches {found}, not one scan input "
+                 f"(other loads on its buffers: {' '.join(sorted(others)[:6]) or 'none'})")
         kind, name, passed = stops[0]
         inversions += passed
         if kind == "port":
