@@ -17,7 +17,10 @@ check_placement -verbose
 # Extract and time both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_final.spef
-read_spef $results/5_final.spef
+# Annotate each corner, since a single read leaves the fast corner without wires
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_final.spef
+}
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
