@@ -168,7 +168,7 @@ class Netlist:
                     frontier.extend((out, inversions) for out in pins.get("Y", []))
                 elif INVERTER.match(master) and pin == "A":
                     frontier.extend((out, inversions + 1) for out in pins.get("Y", []))
-                elif pin != "SI":
+                elif pin not in ("SI", "Y", "QN"):
                     others.add(master)
         return stops, others
 
