@@ -107,22 +107,21 @@ To reduce a failure to its transfers, add ``+trace=FROM +trace_to=TO``: the run 
 Results
 ~~~~~~~
 
-Against the RTL at commit ``0e922b3`` (``LANES`` = 3), built with Verilator 5.046, ten of the eleven runs pass, and all eleven give the same result in the four-state simulator.
-The eleven runs took 11 seconds one after another.
+Against the RTL at commit ``626ed68`` (``LANES`` = 3), built with Verilator 5.046, ten of the eleven runs pass, and all eleven give the same result in the four-state simulator.
+The eleven runs took 8 seconds one after another, over 323,000 edges in all.
 
 =======================================  ==================  =========================================================
 Figure                                   Value               Run
 =======================================  ==================  =========================================================
 ``probe_rate_pct``                       91.3 (goal 80)      ``+test=workload +seed=1``
-``insert_rate_pct``                      47.0 (goal 50)      ``+test=fill +seed=2``
+``insert_rate_pct``                      57.9 (goal 50)      ``+test=fill +seed=2``
 ``conflict_free_latency_cycles``         25 (goal 13)        ``+test=latency +seed=3``
 =======================================  ==================  =========================================================
 
 The latency run fails in its full-rate phase only.
 At three lanes a beat of four keys leaves one key in the ingress carry, ``probe_ready`` falls one edge in four, and the carried keys wait a cycle more each time, so the backlog grows to 25 edges.
-The first key over the bound is key 15 of batch tag 121, whose beat was accepted at edge 2237 and whose word left at edge 2251.
+The first key over the bound is key 15 of batch tag 121, whose beat was accepted at edge 1868 and whose word left at edge 1882.
 Every phase with pauses stays at 13.
-The insert rate is below its goal in the fill run, which otherwise passes.
 
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
