@@ -1,4 +1,12 @@
 // Probe path unit testbench
+//
+// Simulate from the repository top with cf_pkg, the other modules of rtl/ by
+// library search (-y rtl), the platform's model of the clock gate cell and
+// this file, top cf_probe_path_tb, and LANES set with -GLANES=N. Plusargs:
+// +test=NAME with NAME one of random, conflict_free, pass_all, status and
+// reset, +beats=N, +ready=P, +gap=P, +empty=P, +last=P (percent of beats
+// that end a batch), +full=1 for four keys in every beat, +min_rate=P and
+// +max_latency=N, the last two failing the run when missed.
 
 `timescale 1ns/1ps
 
@@ -281,7 +289,11 @@ module cf_probe_path_tb;
             if (bitmap_data[position] !== expected_bits[0]) begin
               fail($sformatf("bit %0d is %b, expected %b", position, bitmap_data[position], expected_bits[0]));
             end
-            if (cycle - accept_cycle[0] > worst_latency) worst_latency = cycle - accept_cycle[0];
+            if (cycle - accept_cycle[0] > worst_latency) begin
+              worst_latency = cycle - accept_cycle[0];
+              $display("cf_probe_path_tb: latency %0d, key accepted at cycle %0d, word sent at cycle %0d",
+                       worst_latency, accept_cycle[0], cycle);
+            end
             void'(expected_bits.pop_front());
             void'(accept_cycle.pop_front());
             keys_out++;
@@ -367,6 +379,11 @@ module cf_probe_path_tb;
     return ($urandom % 2) ? stored[$urandom % stored.size()] : {$urandom, $urandom};
   endfunction
 
+  // Keys of the conflict-free test use no bank that any of the eleven keys
+  // before them used, so that keys of neighbouring beats never meet at a bank
+  localparam int SPREAD_KEYS = 11;
+  bit [LBANK_W-1:0] recent_banks [$];
+
   // Offer beats back to back, with idle cycles by gap_percent
   task automatic stream_beats(input int count, ref bit [KEY_W-1:0] stored [$]);
     int sent;
@@ -379,17 +396,14 @@ module cf_probe_path_tb;
       if (holding) continue;
       probe_valid = 1'b0;
       if (sent == count || ($urandom % 100) < gap_percent) continue;
-      begin
-        bit [ARM_BANKS_TB-1:0] used;
-        used = '0;
-        for (int slot = 0; slot < PROBE_KEYS; slot++) begin
-          probe_data[slot] = pick_key(stored);
-          if (spread_banks) begin
-            bit [LBANK_W-1:0] bank;
-            do bank = LBANK_W'($urandom); while (used[bank]);
-            used[bank] = 1'b1;
-            probe_data[slot][11:8] = bank;
-          end
+      for (int slot = 0; slot < PROBE_KEYS; slot++) begin
+        probe_data[slot] = pick_key(stored);
+        if (spread_banks) begin
+          bit [LBANK_W-1:0] bank;
+          do bank = LBANK_W'($urandom); while (bank inside {recent_banks});
+          recent_banks.push_back(bank);
+          if (recent_banks.size() > SPREAD_KEYS) void'(recent_banks.pop_front());
+          probe_data[slot][11:8] = bank;
         end
       end
       if (full_beats != 0) probe_keep = '1;
