@@ -40,6 +40,8 @@ module cf_probe_ingress
   localparam int SOURCES = CARRY + PROBE_KEYS;
   localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int ROB_COUNT_W = $clog2(ROB_ENTRIES + 1);
+  localparam int KEYS_HELD_MAX = 3 * LANES - PROBE_KEYS;
+  localparam int HELD_W = 5;
 
   typedef struct packed {
     logic [PROBE_KEYS-1:0][KEY_W-1:0] data;
@@ -58,7 +60,10 @@ module cf_probe_ingress
   logic [1:0]                     second_wait;
   logic                           arrive;
   logic                           head_free;
-  logic [1:0]                     held_next;
+  logic [1:0]                     held_stay;
+  logic [HELD_W-1:0]              keys_stay;
+  logic                           ready_stay;
+  logic                           ready_arrive;
 
   logic [CARRY-1:0][KEY_W-1:0]    carry;
   logic [1:0]                     carry_count;
@@ -309,12 +314,22 @@ module cf_probe_ingress
     end
   end
 
-  // Ready falls at the edge that samples rst_n low, and stays low while
-  // a beat arriving now could leave no room for another
-  assign held_next = 2'(head_valid) + 2'(second_valid) - 2'(take) + 2'(arrive);
+  // Ready falls at the edge that samples rst_n low. It also stays low while
+  // the keys held here could keep the four keys of the next beat from
+  // reaching the lanes within one cycle after their own, so that a faster
+  // source waits at the pins rather than in the carry. A beat that arrives
+  // is counted as four keys, and both outcomes are formed from registers so
+  // that only the handshake passes the last gate.
+  assign held_stay = 2'(head_valid) + 2'(second_valid) - 2'(take);
+  assign keys_stay = HELD_W'(carry_left)
+                     + ((head_valid & ~take) ? HELD_W'(head_keys) : HELD_W'(0))
+                     + (second_valid ? HELD_W'(second.keys) : HELD_W'(0));
+  assign ready_stay = (held_stay <= 2'd1) & (keys_stay <= HELD_W'(KEYS_HELD_MAX));
+  assign ready_arrive = (held_stay == 2'd0) & (KEYS_HELD_MAX >= PROBE_KEYS)
+                        & (keys_stay <= HELD_W'(KEYS_HELD_MAX - PROBE_KEYS));
 
   always_ff @(posedge clk) begin
-    probe_ready <= rst_n & port_allow & ~rst & probe_open & (held_next <= 2'd1);
+    probe_ready <= rst_n & port_allow & ~rst & probe_open & (arrive ? ready_arrive : ready_stay);
   end
 
   // Sequence numbers and batch records. The pointer register holds the
