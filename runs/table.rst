@@ -3,7 +3,7 @@ Runs
 
 Layout runs at full size, newest last.
 Slack is at the slow corner for setup and the fast corner for hold, on placement wires for the placement and clock tree
-stages and on global routes for the overflow column.
+stages and on the flow's own extraction for the route stage; the overflow column is from global routing.
 Cell area is the design area that the stage reports, less the 22,472 um2 of the banks.
 
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
@@ -14,6 +14,7 @@ four lanes, density 0.72               placement     -152.3      -112.7      -- 
 four lanes, SLVT tree                  clock tree    -140.6      -128.5      6.6         10,721      --         --            ``layout_clock_tree.rst``
 three lanes, east arm capped           clock tree    -49.2       -9.5        5.6         82          --         --            ``layout_east_arm_congestion.rst``
 three lanes, lower rows turned over    clock tree    -65.5       -30.1       6.4         6           --         16,355 um2    ``layout_power_grid.rst``
+three lanes, lower rows turned over    route         -34.2       -1.0        5.5         6           0          16,746 um2    ``layout_first_route.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The last row's six overflowing edges exceed the capacity that global routing keeps back for detailed routing, and all of
