@@ -283,4 +283,4 @@ Insert rate, empty filter to 90% load              at least one key per two cycl
 =================================================  ==========================================================
 
 The latency bound holds for every key, including the first key of a word, and when the probe input pauses in mid-word.
-With fewer than four lanes it holds only while the source offers at most ``LANES`` keys a cycle on average, since faster input waits in the ingress.
+With fewer than four lanes, a source that offers more than ``LANES`` keys a cycle is held back at the port by ``probe_ready``, and the bound still holds for every key that is accepted.

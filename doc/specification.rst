@@ -77,6 +77,8 @@ Probe path
 The ingress registers each probe beat at the west edge and hands one key a cycle to each lane.
 With fewer than four lanes it carries up to three keys into the next cycle, so that a beat of four keys does not take two cycles on three lanes.
 Each key gets a 7-bit sequence number in batch order, and the ingress stalls when the 128-entry reorder buffer has no free entry.
+``probe_ready`` is high in a cycle only if the keys held in the ingress after the previous edge (the carry and every beat not yet handed to the lanes, with a beat accepted at that edge counted as four keys) number at most 3 x ``LANES`` - 4.
+The last key of an accepted beat then reaches a lane at most one cycle after the first, and a source faster than ``LANES`` keys a cycle waits at the port: at three lanes the ingress takes three beats of four keys in four cycles.
 
 A lane hashes its key in two stages, computes the alternate bucket in a third, and writes one request into each of its two arm queues.
 Each queue is six deep, and a request can pass straight through an empty queue in the cycle it is written.
