@@ -27,10 +27,11 @@ The core is sized so that the standard cells of the synthesized netlist and the 
 
 so :math:`W = \sqrt{(A_\mathrm{cells} + 22{,}472) / (0.63 \times 0.375)}`.
 The quadrant width W/2 is then rounded up to a multiple of 0.216 um, four site widths, so that the four bank pairs of an arm fall on the site grid, and the quadrant height H/2 is rounded to whole rows (0.27 um).
-The quadrant height must hold two banks and a spine, 2 x 42 + 14.54 = 98.54 um, and the quadrant width four pairs with channels wide enough for taps (see below), so H is at least 197.1 um and W at least 388.2 um whatever the cell area.
+The quadrant width must hold four pairs with channels wide enough for taps (see below), so W is at least 389.232 um, and the quadrant height two banks and a spine of at least 13 um with its row halos, so H is at least 195.48 um, whatever the cell area.
 
-The synthesized netlist has 95,195 cells of 14,942 um2 (LEF sizes, banks excluded), which gives W = 397.95 um.
-``make floorplan`` then makes the core 398.304 x 198.72 um, with 63.0% utilization over the L (``build/layout/floorplan.json``).
+The synthesized netlist of three lanes has 84,134 cells of 13,080 um2 (LEF sizes, banks excluded), which gives W = 387.92 um, just under the channels' minimum.
+``make floorplan`` therefore makes the core 389.232 x 195.48 um (die 391.392 x 197.64 um), with 62.3% utilization over the L (``build/layout/floorplan.json``).
+The spine of 13.74 um is what keeps the outline at 2:1 there; a 14.5 um spine would have made the core 197.1 um tall and the utilization 61.9%.
 The outline is fixed from the synthesized netlist's own cell area when the RTL is frozen, by setting ``core_width``.
 
 The die is the core grown by 1.08 um (four rows) on every side, notch edges included.
@@ -49,15 +50,15 @@ The backs of neighbouring pairs abut, and the outer pairs are flush with the cor
 The pair pitch is W/8, and the channel is the rest of the pitch after two banks:
 
 =========================  ==========================  ==================================================
-Size                       Value (W = 398.304 um)      Rule
+Size                       Value (W = 389.232 um)      Rule
 =========================  ==========================  ==================================================
-Pair pitch                 49.788 um                   W/8
-Channel                    16.348 um                   W/8 - 2 x 16.72 um, at least 14 um of rows plus the halos
-Spine                      15.36 um                    H/2 - 2 x 42 um
+Pair pitch                 48.654 um                   W/8
+Channel                    15.214 um                   W/8 - 2 x 16.72 um, at least 14 um of rows plus halos and two sites
+Spine                      13.74 um                    H/2 - 2 x 42 um, at least 13 um plus the halos
 Row halo at a bank         0.54 um (x), 0.27 um (y)    two sites and one row, to keep pin access clear
 =========================  ==========================  ==================================================
 
-Rows shorter than 14 um beside a bank would get no tap, so the channel must keep 14 um of rows after the halos, which needs W of at least 388.2 um.
+Rows shorter than 14 um beside a bank would get no tap, so the channel must keep 14 um of rows after the halos and after the rows are cut to whole sites.
 Each bank's pins must lie on M4 tracks (0.048 um pitch from 0.012 um), so each row is moved up (lower rows) or down (upper rows) by less than one track to the nearest place where they do.
 The east arm's upper row is kept one further track below the north arm's lower row, because their corners meet at the concave corner and M4 needs 0.048 um between them.
 
