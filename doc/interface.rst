@@ -114,6 +114,7 @@ Merge pairs (``build_kind`` = 1)
 Command (``build_kind`` = 2)
    One command a beat, whatever ``build_keep`` holds.
    The opcode is ``build_data[7:0]``, the argument ``build_data[15:8]``, the tag ``build_data[23:16]`` and the value ``build_data[127:64]``.
+   ``build_data[63:24]`` is ignored, and so is the argument of every command but the two writes.
 
 Reserved (``build_kind`` = 3)
    The beat is dropped and counted as an error.
@@ -133,10 +134,12 @@ Code    Command             Effect
 ======  ==================  =======================================================================================
 
 A write with an argument out of range, and any other opcode, does nothing but count an error.
+Every dropped key, dropped merge pair, reserved beat and rejected command counts one error.
 
 Every command takes effect after every earlier build entry has completed, evictions included, and before any later one starts.
 A command is accepted like any other beat, so the join engine never waits for it at the port.
 While the filter drains for a command, ``build_ready`` is low.
+From the edge that executes a commit or clear until its sweep ends, ``build_ready`` is low as well, and beats accepted before that edge wait inside the block and are handled after the sweep.
 
 Configuration state
 -------------------
@@ -217,6 +220,7 @@ Each probe batch yields one or more bitmap words, in batch order, each with the 
 Bit j of a word, for j below ``bitmap_count``, is the result of the next key of the batch in order, and the bits above ``bitmap_count`` are zero.
 The last word of a batch has ``bitmap_last`` set.
 An empty batch yields exactly one word with ``bitmap_count`` = 0 and ``bitmap_last`` set.
+A word with ``bitmap_count`` = 0 is always the last word of its batch.
 A batch whose bits have all left in earlier words when its last beat arrives also ends with such a word.
 A word never holds bits of two batches.
 
@@ -232,7 +236,8 @@ Ordering and conflicts
 The build and probe streams never use the filter at the same time.
 The stream arbiter gives the filter to one side for a whole batch, drains it, and switches only at a batch boundary.
 The probe side is drained when every accepted key's result has reached the bitmap packer, and the build side when the insert engine holds no item and has no bank access queued or in flight.
-When both sides wait, it alternates between them batch by batch, and when only one waits, that side keeps the filter.
+When both sides wait, it alternates between them batch by batch, and when only one waits, that side keeps the filter without a drain between its batches.
+If the first beats of both streams are accepted at the same edge, the probe batch goes first.
 The order between the two streams is therefore free, and a join engine that needs a build to finish before probing must wait for the status packet of a sync command at the end of the build.
 
 When the other side is waiting, the ready output of the active side falls at the edge that accepts its last beat, so a batch that follows directly is not started before the switch.
