@@ -401,7 +401,7 @@ def check_scan(design, settings, regions, sizes, report):
                 elif pin == "SI":
                     reached.append(inst)
                 elif pin == "A" and depth < 16 and \
-                        design.components.get(inst, {}).get("master", "").startswith(("BUF", "HB", "INV")):
+                        design.components.get(inst, {}).get("master", "").startswith(("BUF", "HB", "INV", "CKINV")):
                     pending.append((pin_net.get((inst, "Y")), depth + 1))
         return reached[0] if len(reached) == 1 else None
 
