@@ -217,10 +217,13 @@ module cf_probe_path_tb;
     bit                is_status;
     bit [TAG_W-1:0]    tag;
     bit [WORD_W-1:0]   status;
+    int                batch;
   } expected_t;
 
   expected_t   expected_items [$];
   bit          expected_bits [$];
+  int          expected_batch [$];
+  int          batches_in;
   longint      accept_cycle [$];
   longint      cycle;
   longint      errors;
@@ -251,12 +254,15 @@ module cf_probe_path_tb;
         item.is_status = 1'b0;
         item.tag = probe_tag;
         item.status = '0;
+        item.batch = batches_in;
         expected_items.push_back(item);
         in_batch = 1'b1;
+        batches_in++;
       end
       for (int slot = 0; slot < PROBE_KEYS; slot++) begin
         if (probe_keep[slot]) begin
           expected_bits.push_back(expected_bit(probe_data[slot]));
+          expected_batch.push_back(expected_items[$].batch);
           accept_cycle.push_back(cycle);
           keys_in++;
         end
@@ -279,6 +285,7 @@ module cf_probe_path_tb;
       end else begin
         if (expected_items[0].is_status) fail("word where a status packet was due");
         if (bitmap_tag != expected_items[0].tag) fail($sformatf("tag %0h, expected %0h", bitmap_tag, expected_items[0].tag));
+        if (bitmap_count == 0 && !bitmap_last) fail("word without bits that does not end its batch");
         out_in_batch = 1'b1;
         for (int position = 0; position < WORD_W; position++) begin
           if (position >= bitmap_count) begin
@@ -289,12 +296,16 @@ module cf_probe_path_tb;
             if (bitmap_data[position] !== expected_bits[0]) begin
               fail($sformatf("bit %0d is %b, expected %b", position, bitmap_data[position], expected_bits[0]));
             end
+            if (expected_batch[0] != expected_items[0].batch) begin
+              fail($sformatf("bit %0d belongs to batch %0d, word to batch %0d", position, expected_batch[0], expected_items[0].batch));
+            end
             if (cycle - accept_cycle[0] > worst_latency) begin
               worst_latency = cycle - accept_cycle[0];
               $display("cf_probe_path_tb: latency %0d, key accepted at cycle %0d, word sent at cycle %0d",
                        worst_latency, accept_cycle[0], cycle);
             end
             void'(expected_bits.pop_front());
+            void'(expected_batch.pop_front());
             void'(accept_cycle.pop_front());
             keys_out++;
           end
@@ -502,6 +513,7 @@ module cf_probe_path_tb;
         item.is_status = 1'b1;
         item.tag = 8'hA0 + TAG_W'(round);
         item.status = {$urandom, $urandom};
+        item.batch = -1;
         expected_items.push_back(item);
         status_valid = 1'b1;
         status_data = item.status;
@@ -519,6 +531,7 @@ module cf_probe_path_tb;
       @(negedge clk);
       rst_n = 1'b1;
       expected_bits.delete();
+      expected_batch.delete();
       accept_cycle.delete();
       expected_items.delete();
       in_batch = 1'b0;
