@@ -44,12 +44,15 @@ module cf_bitmap_packer
   localparam int RECORD_W = $clog2(RECORDS);
   localparam int RECORD_COUNT_W = $clog2(RECORDS + 1);
   localparam int RECORD_MARGIN = 4;
+  localparam int FIRST_RETIRE = 8;
+  localparam int LATE_DELAY = FIRST_RETIRE;
 
   // Age of a key, counted from the cycle that its allocation reaches this
   // unit, at which its bit can first retire when no bank conflict delays it.
-  // Stamps keep the age modulo four, which tells the first two retire cycles
-  // apart; a key that is later than that has missed the bound already.
-  localparam logic [STAMP_W-1:0] FIRST_RETIRE_AGE = STAMP_W'(8 % (1 << STAMP_W));
+  // Stamps keep the age modulo four. Keys allocated nine or more cycles ago
+  // are marked late by the allocation pointer of that time, so a stamp that
+  // has wrapped never passes for a fresh one.
+  localparam logic [STAMP_W-1:0] FIRST_RETIRE_AGE = STAMP_W'(FIRST_RETIRE % (1 << STAMP_W));
 
   typedef struct packed {
     logic [WORD_W-1:0]  data;
@@ -88,6 +91,11 @@ module cf_bitmap_packer
   logic [COLUMNS-1:0]                          column_retire;
   logic [STAMP_W-1:0]                          head_stamp;
   logic [STAMP_W-1:0]                          head_age;
+  logic [SEQ_W:0]                              alloc_total;
+  logic [LATE_DELAY-1:0][SEQ_W:0]              alloc_past;
+  logic [SEQ_W:0]                              late_distance;
+  logic                                        head_late;
+  logic                                        head_fresh;
   logic [2:0]                                  retire;
 
   logic [RECORDS-1:0][TAG_W-1:0]               tag_fifo;
@@ -100,15 +108,20 @@ module cf_bitmap_packer
   logic [RECORD_COUNT_W-1:0]                   end_count_next;
   logic [RECORD_COUNT_W-1:0]                   end_slot;
   logic                                        end_here;
-  logic                                        limit_valid;
   logic [COLUMNS-1:0][SEQ_W:0]                 column_seq;
   logic [COLUMNS-1:0][SEQ_W:0]                 column_seq_step;
   logic [COLUMNS-1:0]                          column_end_first;
   logic [COLUMNS-1:0]                          column_end_second;
+  logic [COLUMNS-1:0]                          column_end_third;
+  logic [COLUMNS-1:0]                          column_cross;
   logic [COLUMNS-1:0]                          column_at_end;
   logic [COLUMNS-1:0]                          column_ok;
   logic                                        write_first;
   logic                                        write_second;
+  logic                                        write_third;
+  logic [LANES:0]                              cross_at;
+  logic [LANES:0]                              cross_upto;
+  logic [LANES-1:0][2:0]                       next_place;
   logic [LANES-1:0]                            reach;
   logic [LANES:0]                              retire_is;
   logic [LANES-1:0]                            hit_at;
@@ -117,11 +130,22 @@ module cf_bitmap_packer
   logic [WORD_W-1:0]                           word_data;
   logic [COUNT_W-1:0]                          word_count;
   logic                                        word_hold;
+  logic                                        word_last;
+  logic                                        word_ends;
+  logic                                        word_full;
   logic                                        word_due;
   logic                                        word_flush;
   logic                                        word_stall;
   logic [COUNT_W-1:0]                          word_base;
+  logic [WORD_W-1:0]                           word_base_data;
   logic [WORD_W-1:0]                           word_add;
+  logic [LANES:0][COUNT_W-1:0]                 word_sum;
+  logic                                        word_close;
+
+  logic [LANES-1:0]                            next_data;
+  logic [2:0]                                  next_count;
+  logic [LANES-1:0]                            next_add;
+  logic [LANES:0][2:0]                         next_sum;
 
   logic                                        pending_valid;
   logic [WORD_W-1:0]                           pending_data;
@@ -248,24 +272,70 @@ module cf_bitmap_packer
 
   assign head_age = now - head_stamp;
 
-  // Batch ends: the head record ends here, the next one limits this cycle's
-  // retire. The head entry is the next entry of the head column.
-  assign end_here = (end_count != '0) & column_end_first[head_column];
-  assign limit_valid = end_here ? (end_count > RECORD_COUNT_W'(1)) : (end_count != '0);
-
-  // A column whose entry is the limiting batch end stops the retire there
-  always_comb begin
-    for (int column = 0; column < COLUMNS; column++) begin
-      column_at_end[column] = limit_valid & (end_here ? column_end_second[column] : column_end_first[column]);
+  // Keep the allocation pointer of eight cycles back
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_total <= '0;
+      alloc_past <= '0;
+    end else begin
+      alloc_total <= alloc_total + (SEQ_W + 1)'(alloc_valid ? alloc_count : 3'd0);
+      alloc_past <= {alloc_past[LATE_DELAY-2:0], alloc_total};
     end
   end
 
-  // Compare each column's next entry with the first two batch ends a cycle
+  // Check whether the head key is fresh
+  assign late_distance = alloc_past[LATE_DELAY-1] - head_pos;
+  assign head_late = (late_distance != '0) & (late_distance <= (SEQ_W + 1)'(ROB_ENTRIES));
+  assign head_fresh = (head_age == FIRST_RETIRE_AGE) & ~head_late;
+
+  // Batch ends. The word register ends its batch when it already holds the
+  // batch's last bits, or when the head entry is the batch end. The next
+  // recorded end then closes the word that follows inside the retire window,
+  // and the end after that stops the retire.
+  assign end_here = (end_count != '0) & column_end_first[head_column];
+  assign word_ends = word_last | end_here;
+
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      column_cross[column] = word_ends ? (end_count > RECORD_COUNT_W'(1)) & column_end_second[column]
+                                       : (end_count != '0) & column_end_first[column];
+      column_at_end[column] = word_ends ? (end_count > RECORD_COUNT_W'(2)) & column_end_third[column]
+                                        : (end_count > RECORD_COUNT_W'(1)) & column_end_second[column];
+    end
+  end
+
+  // Find the window place of the closing batch end. Bits from there on go
+  // to the next word register.
+  always_comb begin
+    for (int place = 0; place <= LANES; place++) begin
+      cross_at[place] = 1'b0;
+      for (int column = 0; column < COLUMNS; column++) begin
+        if ((place < COLUMNS) && (3'(column_offset[column]) == 3'(place))) begin
+          cross_at[place] = cross_at[place] | column_cross[column];
+        end
+      end
+    end
+    for (int place = 0; place <= LANES; place++) begin
+      cross_upto[place] = 1'b0;
+      for (int earlier = 0; earlier <= place; earlier++) begin
+        cross_upto[place] = cross_upto[place] | cross_at[earlier];
+      end
+    end
+    for (int place = 0; place < LANES; place++) begin
+      next_place[place] = '0;
+      for (int earlier = 0; earlier < place; earlier++) begin
+        next_place[place] = next_place[place] + 3'(cross_upto[earlier]);
+      end
+    end
+  end
+
+  // Compare each column's next entry with the first three batch ends a cycle
   // ahead. Every outcome of this cycle's retire and record update is compared
   // from registers, and the late retire and record signals only pick one, so
   // no comparator stands in the retire path.
   assign write_first = batch_end_valid & (end_slot == RECORD_COUNT_W'(0));
   assign write_second = batch_end_valid & (end_slot == RECORD_COUNT_W'(1));
+  assign write_third = batch_end_valid & (end_slot == RECORD_COUNT_W'(2));
 
   always_ff @(posedge clk) begin
     for (int column = 0; column < COLUMNS; column++) begin
@@ -279,16 +349,26 @@ module cf_bitmap_packer
                         : (batch_done ? (column_seq_step[column] == end_fifo[2]) : (column_seq_step[column] == end_fifo[1])))
         : (write_second ? (column_seq[column] == batch_end_pos)
                         : (batch_done ? (column_seq[column] == end_fifo[2]) : (column_seq[column] == end_fifo[1])));
+      column_end_third[column] <= column_retire[column]
+        ? (write_third ? (column_seq_step[column] == batch_end_pos)
+                       : (batch_done ? (column_seq_step[column] == end_fifo[3]) : (column_seq_step[column] == end_fifo[2])))
+        : (write_third ? (column_seq[column] == batch_end_pos)
+                       : (batch_done ? (column_seq[column] == end_fifo[3]) : (column_seq[column] == end_fifo[2])));
     end
   end
 
   // Word register: send when full, at the end of its batch, or when its
-  // oldest bit would miss the latency bound by waiting longer
-  assign word_due = end_here | (word_count > COUNT_W'(WORD_W - LANES)) | ((word_count != '0) & ~word_hold);
+  // oldest bit would miss the latency bound by waiting longer. A word sent
+  // at its batch end hands over to the next word register. A word that is
+  // due but held up by the output keeps collecting bits until it is full or
+  // ends its batch, so that backpressure does not also shorten the words.
+  assign word_full = word_count > COUNT_W'(WORD_W - LANES);
+  assign word_due = word_ends | word_full | ((word_count != '0) & ~word_hold);
   assign status_go = pending_valid & (pending_ahead == '0) & ~skid_valid;
   assign word_flush = word_due & ~skid_valid & ~status_go;
-  assign word_stall = word_due & ~word_flush;
-  assign word_base = word_flush ? '0 : word_count;
+  assign word_stall = (word_ends | word_full) & ~word_flush;
+  assign word_base = word_flush ? (word_ends ? COUNT_W'(next_count) : '0) : word_count;
+  assign word_base_data = (word_flush & word_ends) ? WORD_W'(next_data) : ((word_base == '0) ? '0 : word_data);
 
   // A column retires when it and every column ahead of it in the window are
   // complete, and its entry lies before the limiting batch end. The order of
@@ -339,32 +419,60 @@ module cf_bitmap_packer
     end
   end
 
-  // Place the retiring bits behind the bits already in the word
+  // Place the retiring bits behind the bits already in the word, and the
+  // bits past a closing batch end into the next word
   always_comb begin
     for (int position = 0; position < WORD_W; position++) begin
       word_add[position] = 1'b0;
       for (int place = 0; place < LANES; place++) begin
-        if (word_flush ? (position == place) : (word_count + COUNT_W'(place) == COUNT_W'(position))) begin
-          word_add[position] = word_add[position] | (reach[place] & hit_at[place]);
+        if (word_base + COUNT_W'(place) == COUNT_W'(position)) begin
+          word_add[position] = word_add[position] | (reach[place] & hit_at[place] & ~cross_upto[place]);
+        end
+      end
+    end
+    for (int position = 0; position < LANES; position++) begin
+      next_add[position] = 1'b0;
+      for (int place = 0; place < LANES; place++) begin
+        if (next_place[place] == 3'(position)) begin
+          next_add[position] = next_add[position] | (reach[place] & hit_at[place] & cross_upto[place]);
         end
       end
     end
   end
 
+  // Form the counts of both words for each retire count
+  always_comb begin
+    for (int count = 0; count <= LANES; count++) begin
+      word_sum[count] = word_base;
+      next_sum[count] = '0;
+      for (int place = 0; place < count; place++) begin
+        word_sum[count] = word_sum[count] + (cross_upto[place] ? COUNT_W'(0) : COUNT_W'(1));
+        next_sum[count] = next_sum[count] + 3'(cross_upto[place]);
+      end
+    end
+  end
+
+  assign word_close = |(retire_is & cross_upto);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       word_count <= '0;
       word_hold <= 1'b0;
-    end else begin
-      word_count <= '0;
+      word_last <= 1'b0;
+      next_count <= '0;
+      next_data <= '0;
+    end else if (~word_stall) begin
       for (int count = 0; count <= LANES; count++) begin
         if (retire_is[count]) begin
-          word_count <= word_flush ? COUNT_W'(count) : word_count + COUNT_W'(count);
+          word_count <= word_sum[count];
+          next_count <= next_sum[count];
         end
       end
-      word_hold <= (word_base == '0) & reach[0] & (head_age == FIRST_RETIRE_AGE);
+      word_hold <= (word_base == '0) & reach[0] & head_fresh;
+      word_last <= word_close;
+      next_data <= next_add;
     end
-    word_data <= ((word_base == '0) ? '0 : word_data) | word_add;
+    word_data <= word_base_data | word_add;
   end
 
   always_comb begin
@@ -400,8 +508,8 @@ module cf_bitmap_packer
   end
 
   // Batch records: tags in a ring, batch ends in a shift register whose
-  // first two entries are read without a mux
-  assign batch_done = word_flush & end_here;
+  // first entries are read without a mux
+  assign batch_done = word_flush & word_ends;
   assign tag_count_next = tag_count + RECORD_COUNT_W'(batch_start_valid) - RECORD_COUNT_W'(batch_done);
   assign end_count_next = end_count + RECORD_COUNT_W'(batch_end_valid) - RECORD_COUNT_W'(batch_done);
   assign end_slot = batch_done ? end_count - RECORD_COUNT_W'(1) : end_count;
@@ -480,7 +588,7 @@ module cf_bitmap_packer
     end else begin
       push_word.data = word_data;
       push_word.status = 1'b0;
-      push_word.last = end_here;
+      push_word.last = word_ends;
       push_word.tag = tag_fifo[tag_read];
       push_word.count = word_count;
     end
