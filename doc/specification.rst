@@ -90,8 +90,10 @@ When a bucket returns, the lane compares its four slots with the fingerprint and
 The stash hit is computed when the east request leaves its queue, from the fingerprint and the east bucket against each stash entry's bucket and other bucket, and travels with the east-arm result.
 
 The reorder buffer holds, for each sequence number, whether each arm has reported and whether either hit.
-Complete entries retire in order into the word register, up to four a cycle.
-The packer compares each column's next entry with the first two batch ends a cycle ahead.
+Complete entries retire in order into the word register, up to ``LANES`` a cycle, also across one batch end.
+The entries before the end complete the word, which is sent in the next cycle with ``bitmap_last`` set, and the entries after it start the next batch's word in a second word register of ``LANES`` bits.
+The packer compares each column's next entry with the first three batch ends a cycle ahead.
+A key allocated nine or more cycles before it retires never gets the deadline hold, and a word held up by ``bitmap_ready`` keeps collecting bits until it holds 64 or its batch ends.
 A word is sent when it holds 64 bits, when its batch ends, and when its oldest bit reaches its deadline.
 
 Probe pipeline, counted in clock edges from the edge that accepts the beat:
