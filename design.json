@@ -45,7 +45,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=fill +seed=2",
+      "+test=latency +seed=3",
+      "+test=reconfig +seed=4",
+      "+test=reset +seed=5",
+      "+test=overflow +seed=6",
+      "+test=edges +seed=7",
+      "+test=switch +seed=8",
+      "+test=conflicts +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
