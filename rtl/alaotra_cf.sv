@@ -58,6 +58,8 @@ module alaotra_cf
   // Stream arbiter
   logic probe_open;
   logic build_open;
+  logic probe_ready_local;
+  logic build_ready_local;
   logic build_mode;
   logic probe_idle;
   logic build_offered;
@@ -170,11 +172,11 @@ module alaotra_cf
     .west_allow(west_allow),
     .sweep_active(sweep_active),
     .probe_valid(probe_valid),
-    .probe_ready(probe_ready),
+    .probe_ready(probe_ready_local),
     .probe_last(probe_last),
     .probe_idle(probe_idle),
     .build_valid(build_valid),
-    .build_ready(build_ready),
+    .build_ready(build_ready_local),
     .build_last(build_last),
     .build_offered(build_offered),
     .build_held(build_held),
@@ -195,6 +197,7 @@ module alaotra_cf
     .build_kind(build_kind),
     .build_keep(build_keep),
     .build_ready(build_ready),
+    .build_ready_local(build_ready_local),
     .build_open(build_open),
     .build_mode(build_mode),
     .build_offered(build_offered),
@@ -238,6 +241,7 @@ module alaotra_cf
     .probe_last(probe_last),
     .probe_tag(probe_tag),
     .probe_ready(probe_ready),
+    .probe_ready_local(probe_ready_local),
     .probe_open(probe_open),
     .probe_idle(probe_idle),
     .key_wake(key_wake),

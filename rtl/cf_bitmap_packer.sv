@@ -159,6 +159,8 @@ module cf_bitmap_packer
   word_t                                       skid_word;
   logic                                        skid_valid;
   logic                                        out_free;
+  logic                                        bitmap_valid_local;
+  logic                                        valid_next;
 
   // Free-running time stamp counter
   always_ff @(posedge clk) begin
@@ -596,7 +598,7 @@ module cf_bitmap_packer
 
   // Output register and its skid register. bitmap_ready goes straight to the
   // output register's load, so a word can leave every cycle.
-  assign out_free = ~bitmap_valid | bitmap_ready;
+  assign out_free = ~bitmap_valid_local | bitmap_ready;
 
   always_ff @(posedge clk) begin
     if (out_free) begin
@@ -615,7 +617,14 @@ module cf_bitmap_packer
     end else begin
       skid_valid <= skid_valid | push;
     end
-    bitmap_valid <= rst_n & port_allow & ~rst & (out_free ? (skid_valid | push) : 1'b1);
+  end
+
+  // Give the pin a register of its own; the twin drives the loads inside
+  assign valid_next = rst_n & port_allow & ~rst & (out_free ? (skid_valid | push) : 1'b1);
+
+  always_ff @(posedge clk) begin
+    bitmap_valid <= valid_next;
+    bitmap_valid_local <= valid_next;
   end
 
   assign bitmap_data = out_word.data;

@@ -15,6 +15,7 @@ module cf_packet_decoder
   input  logic [1:0]               build_kind,
   input  logic [3:0]               build_keep,
   output logic                     build_ready,
+  output logic                     build_ready_local,
 
   // Stream arbiter
   input  logic                     build_open,
@@ -112,13 +113,16 @@ module cf_packet_decoder
   logic [3:0]               stash_used;
 
   // Port transfer
-  assign port_accept = build_valid & build_ready;
+  assign port_accept = build_valid & build_ready_local;
   assign port_next_valid = (port_accept & rst_n) | (port_valid & ~move);
 
   // Keep the ready register low while the port register stays full, so a
-  // beat accepted at the next edge always has a place
+  // beat accepted at the next edge always has a place. The pin has a
+  // register of its own, and a twin with the same next state drives the
+  // loads inside, so the port sees one load.
   always_ff @(posedge clk) begin
     build_ready <= rst_n & build_open & ~port_next_valid;
+    build_ready_local <= rst_n & build_open & ~port_next_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -127,14 +131,14 @@ module cf_packet_decoder
       offered <= 1'b0;
     end else begin
       port_valid <= port_next_valid;
-      offered <= build_valid & ~build_ready;
+      offered <= build_valid & ~build_ready_local;
     end
   end
 
   // Load the data registers whenever ready is high, so that no pin drives
   // their enable; an empty port register may take a beat that is not valid
   always_ff @(posedge clk) begin
-    if (build_ready) begin
+    if (build_ready_local) begin
       port_data <= build_data;
       port_kind <= build_kind;
       port_keep <= build_keep;

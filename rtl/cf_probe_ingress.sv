@@ -16,6 +16,7 @@ module cf_probe_ingress
   input  logic                               probe_last,
   input  logic [TAG_W-1:0]                   probe_tag,
   output logic                               probe_ready,
+  output logic                               probe_ready_local,
   input  logic                               probe_open,
   output logic                               probe_idle,
   output logic [LANES-1:0]                   key_wake,
@@ -64,6 +65,7 @@ module cf_probe_ingress
   logic [HELD_W-1:0]              keys_stay;
   logic                           ready_stay;
   logic                           ready_arrive;
+  logic                           ready_next;
 
   logic [CARRY-1:0][KEY_W-1:0]    carry;
   logic [1:0]                     carry_count;
@@ -277,7 +279,7 @@ module cf_probe_ingress
   assign pin_beat.keys = pin_rank[PROBE_KEYS-1] + 3'(probe_keep[PROBE_KEYS-1]);
   assign pin_beat.last = probe_last;
   assign pin_beat.tag = probe_tag;
-  assign arrive = probe_valid & probe_ready;
+  assign arrive = probe_valid & probe_ready_local;
   assign head_free = ~head_valid | take;
 
   always_ff @(posedge clk) begin
@@ -328,8 +330,12 @@ module cf_probe_ingress
   assign ready_arrive = (held_stay == 2'd0) & (KEYS_HELD_MAX >= PROBE_KEYS)
                         & (keys_stay <= HELD_W'(KEYS_HELD_MAX - PROBE_KEYS));
 
+  assign ready_next = rst_n & port_allow & ~rst & probe_open & (arrive ? ready_arrive : ready_stay);
+
+  // Give the pin a register of its own; the twin drives the loads inside
   always_ff @(posedge clk) begin
-    probe_ready <= rst_n & port_allow & ~rst & probe_open & (arrive ? ready_arrive : ready_stay);
+    probe_ready <= ready_next;
+    probe_ready_local <= ready_next;
   end
 
   // Sequence numbers and batch records. The pointer register holds the
