@@ -38,9 +38,20 @@ module cf_arm_queue #(
   assign head_data = head;
   assign ring_empty = ring_count == '0;
   assign ring_filled = ~ring_empty;
-  assign ring_head = ring[read_pointer];
   assign read_next = (read_pointer == POINTER_W'(RING - 1)) ? '0 : read_pointer + POINTER_W'(1);
   assign write_next = (write_pointer == POINTER_W'(RING - 1)) ? '0 : write_pointer + POINTER_W'(1);
+
+  // Select the oldest ring entry by compare, not by index. A ring of other
+  // than 2^n entries would otherwise read past its end for the unused
+  // pointer codes, where simulation and the netlist need not agree.
+  always_comb begin
+    ring_head = '0;
+    for (int slot = 0; slot < RING; slot++) begin
+      if (read_pointer == POINTER_W'(slot)) begin
+        ring_head = ring[slot];
+      end
+    end
+  end
 
   // A push goes behind a valid head; it goes to the head itself when the
   // queue is empty, or when the only entry leaves at this edge
@@ -88,6 +99,14 @@ module cf_arm_queue #(
 
   always_ff @(posedge clk) begin
     head <= pop ? pop_head : stay_head;
+  end
+
+  // Keep both pointers inside the ring
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (read_pointer < POINTER_W'(RING) && write_pointer < POINTER_W'(RING))
+        else $error("arm queue: pointer past the ring");
+    end
   end
 
 endmodule
