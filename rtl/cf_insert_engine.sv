@@ -275,6 +275,11 @@ module cf_insert_engine
 
   assign accept = item_valid & item_ready;
 
+  // The engine's hash runs on the free clock and needs no wake for its rows
+  // verilator lint_off UNUSEDSIGNAL
+  logic hash_cfg_pending;
+  // verilator lint_on UNUSEDSIGNAL
+
   cf_key_hash u_key_hash (
     .clk(clk),
     .rst(rst),
@@ -282,6 +287,7 @@ module cf_insert_engine
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
+    .cfg_pending(hash_cfg_pending),
     .in_valid(accept & ~item_is_pair),
     .in_key(item_key),
     .out_valid(hash_valid),

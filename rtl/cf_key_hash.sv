@@ -9,6 +9,7 @@ module cf_key_hash
   input  logic                  cfg_valid,
   input  logic [CFG_ADDR_W-1:0] cfg_addr,
   input  logic [KEY_W-1:0]      cfg_data,
+  output logic                  cfg_pending,
   input  logic                  in_valid,
   input  logic [KEY_W-1:0]      in_key,
   output logic                  out_valid,
@@ -18,6 +19,10 @@ module cf_key_hash
 
   localparam int PARTS = 8;
   localparam int PART_W = KEY_W / PARTS;
+
+  logic                           write_valid;
+  logic [CFG_ADDR_W-1:0]          write_addr;
+  logic [KEY_W-1:0]               write_data;
 
   logic [KEY_ROWS-1:0][KEY_W-1:0] coeff;
   logic [KEY_ROWS-1:0]            row_write;
@@ -29,11 +34,28 @@ module cf_key_hash
   logic [KEY_ROWS-1:0]            hash;
   logic [FP_W-1:0]                fp_raw;
 
+  // Stage the configuration bus locally, so that each bus bit drives one
+  // register per hash unit and the rows load from the copy a cycle later.
+  // A key hashed after a row write and a commit cannot see the old row: the
+  // commit starts the 256-cycle clear sweep, and neither stream takes a
+  // beat before the sweep ends.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= cfg_valid;
+    end
+    write_addr <= cfg_addr;
+    write_data <= cfg_data;
+  end
+
+  assign cfg_pending = write_valid;
+
   // Coefficient rows, one clock gate each
   for (genvar row = 0; row < KEY_ROWS; row++) begin : g_row
     logic [KEY_W-1:0] row_coeff;
 
-    assign row_write[row] = rst | (cfg_valid & (cfg_addr == CFG_ADDR_W'(row)));
+    assign row_write[row] = rst | (write_valid & (write_addr == CFG_ADDR_W'(row)));
 
     cf_clock_gate u_gate (
       .clk(clk),
@@ -43,7 +65,7 @@ module cf_key_hash
     );
 
     always_ff @(posedge row_clk[row]) begin
-      row_coeff <= cfg_data;
+      row_coeff <= write_data;
     end
 
     assign coeff[row] = row_coeff;

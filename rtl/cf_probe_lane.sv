@@ -55,6 +55,7 @@ module cf_probe_lane
 
   logic                    lane_clk;
   logic                    lane_enable;
+  logic                    cfg_pending;
   logic                    busy;
 
   logic                    valid_1;
@@ -86,9 +87,10 @@ module cf_probe_lane
   // Clock gate for the lane and its hash stages. The ingress wakes the lane
   // in every cycle in which it may send a key, from registers alone, because
   // key_valid itself comes too late for the gate. The coefficient rows gate
-  // their own clocks behind this one, so a coefficient write opens it too.
+  // their own clocks behind this one, so a coefficient write opens it too,
+  // also in the next cycle, when the hash's staged copy loads the row.
   assign busy = valid_1 | hashed_valid | (|head_valid) | (|pending_valid) | (|result_valid);
-  assign lane_enable = rst | key_wake | cfg_valid | busy;
+  assign lane_enable = rst | key_wake | cfg_valid | cfg_pending | busy;
   assign idle = ~busy;
 
   cf_clock_gate u_lane_gate (
@@ -106,6 +108,7 @@ module cf_probe_lane
     .cfg_valid(cfg_valid),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
+    .cfg_pending(cfg_pending),
     .in_valid(key_valid),
     .in_key(key),
     .out_valid(hashed_valid),
