@@ -166,6 +166,7 @@ module cf_insert_engine
   logic [CONTEXTS-1:0][WORD_W-1:0]          context_data;
   logic [CONTEXTS-1:0][FP_W-1:0]            context_victim;
   logic [CONTEXTS-1:0][IDX_W-1:0]           victim_alt;
+  logic [CONTEXTS-1:0][LOC_W-1:0]           victim_loc;
   logic [CONTEXTS-1:0]                      context_busy;
   logic [CONTEXTS-1:0]                      context_holds;
   logic                                     context_idle_any;
@@ -1059,7 +1060,7 @@ module cf_insert_engine
       .cfg_valid(cfg_valid),
       .cfg_addr(cfg_addr),
       .cfg_data(cfg_data),
-      .fp(context_victim[c]),
+      .fp(context_victim_next[c]),
       .alt(victim_alt[c])
     );
   end
@@ -1152,7 +1153,9 @@ module cf_insert_engine
 
   // The carried item becomes the victim when the kick's write is granted.
   // The carried item's other bucket is kept beside it for the stash: i2 at
-  // the hand-off, and after a kick the bucket that the victim leaves.
+  // the hand-off, and after a kick the bucket that the victim leaves. The
+  // victim's next bucket is formed at the kick decision, from the slot that
+  // it leaves, so the alternate hash is off the path into context_loc.
   always_ff @(posedge engine_clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       if (context_state[c] == CONTEXT_IDLE && outcome_hand && hand_context[c]) begin
@@ -1170,6 +1173,7 @@ module cf_insert_engine
         context_data[c] <= context_word[c];
         context_last[c] <= context_end[c];
         context_victim[c] <= context_victim_next[c];
+        victim_loc[c] <= context_loc[c] ^ victim_alt[c][LOC_W-1:0];
         if (context_kick[c]) begin
           context_kicks[c] <= context_kicks[c] + KICK_W'(1);
         end
@@ -1177,7 +1181,7 @@ module cf_insert_engine
       if (context_state[c] == CONTEXT_WRITE && write_done[IN_FLIGHT + c] && !context_last[c]) begin
         context_fp[c] <= context_victim[c];
         context_arm[c] <= ~context_arm[c];
-        context_loc[c] <= context_loc[c] ^ victim_alt[c][LOC_W-1:0];
+        context_loc[c] <= victim_loc[c];
         context_other[c] <= {context_arm[c], context_loc[c]};
       end
     end
