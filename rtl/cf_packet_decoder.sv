@@ -100,6 +100,7 @@ module cf_packet_decoder
   logic               error_step;
   logic               error_pending;
   logic               write_pending;
+  logic               row_write;
   logic [CFG_ADDR_W-1:0] write_addr;
   logic [WORD_W-1:0]  write_value;
 
@@ -265,17 +266,16 @@ module cf_packet_decoder
       write_pending <= 1'b0;
       cfg_valid <= 1'b0;
     end else begin
-      write_pending <= command_go & argument_ok & ((opcode == OP_WRITE_KEY_ROW) | (opcode == OP_WRITE_ALT_ROW));
+      write_pending <= command_go & argument_ok & row_write;
       cfg_valid <= write_pending;
     end
   end
 
+  assign row_write = (opcode == OP_WRITE_KEY_ROW) | (opcode == OP_WRITE_ALT_ROW);
+
   always_ff @(posedge clk) begin
-    if (command_go & (opcode == OP_WRITE_KEY_ROW)) begin
-      write_addr <= argument[CFG_ADDR_W-1:0];
-      write_value <= value;
-    end else if (command_go & (opcode == OP_WRITE_ALT_ROW)) begin
-      write_addr <= CFG_ALT_BASE + argument[CFG_ADDR_W-1:0];
+    if (command_go & row_write) begin
+      write_addr <= (opcode == OP_WRITE_ALT_ROW) ? CFG_ALT_BASE + argument[CFG_ADDR_W-1:0] : argument[CFG_ADDR_W-1:0];
       write_value <= value;
     end
   end
@@ -293,11 +293,9 @@ module cf_packet_decoder
       forced <= 1'b0;
       pass_all <= 1'b0;
     end else begin
-      if (command_go & argument_ok & ((opcode == OP_WRITE_KEY_ROW) | (opcode == OP_WRITE_ALT_ROW))) begin
-        configured <= 1'b0;
-      end else if (command_go & (opcode == OP_COMMIT)) begin
-        configured <= 1'b1;
-      end
+      // A row write clears the flag and a commit sets it
+      configured <= (configured | (command_go & (opcode == OP_COMMIT)))
+                    & ~(command_go & argument_ok & row_write);
       if (command_go & (opcode == OP_KICK_LIMIT)) begin
         kick_limit <= (value[KICK_W-1:0] > KICK_W'(MAX_KICKS)) ? KICK_W'(MAX_KICKS) : value[KICK_W-1:0];
       end

@@ -163,6 +163,7 @@ module cf_probe_ingress
     logic [2:0] head_position;
     logic [PROBE_KEYS-1:0] wanted;
     logic [2:0] present_ahead;
+    logic found;
     head_position = position - 3'(count);
     for (int rank = 0; rank < PROBE_KEYS; rank++) begin
       wanted[rank] = (position >= 3'(count)) & (head_position == 3'(rank));
@@ -172,7 +173,11 @@ module cf_probe_ingress
     end
     present_ahead = '0;
     for (int slot = 0; slot < PROBE_KEYS; slot++) begin
-      choice[CARRY + slot] = keep[slot] & wanted[present_ahead[1:0]] & (present_ahead < 3'(PROBE_KEYS));
+      found = 1'b0;
+      for (int rank = 0; rank < PROBE_KEYS; rank++) begin
+        found = found | (wanted[rank] & (present_ahead == 3'(rank)));
+      end
+      choice[CARRY + slot] = keep[slot] & found;
       present_ahead = present_ahead + 3'(keep[slot]);
     end
     return choice;
