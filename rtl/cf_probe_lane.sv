@@ -73,6 +73,9 @@ module cf_probe_lane
   logic [IDX_W-2:0]        north_index;
   logic                    pass;
   logic [STASH_ENTRIES-1:0][IDX_W-2:0] stash_east;
+  logic [STASH_ENTRIES-1:0]            copy_valid;
+  logic [STASH_ENTRIES-1:0][FP_W-1:0]  copy_fp;
+  logic [STASH_ENTRIES-1:0][IDX_W-2:0] copy_east;
   logic                    stash_hit;
 
   request_t [ARMS-1:0]     push_data;
@@ -162,15 +165,34 @@ module cf_probe_lane
     push_data[1].row = north_index[ROW_W-1:0];
   end
 
+  // Keep a copy of the stash in the lane, with each entry's east bucket
+  // chosen ahead, so the compare below starts at the lane's own registers.
+  // The copy trails the engine's stash by one cycle. That is safe because the
+  // stream arbiter drains the builds before it lets probes in, so the stash
+  // does not change while a lane holds a key; the assertion below checks it.
+  always_comb begin
+    for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+      stash_east[entry] = stash_index[entry][IDX_W-1] ? stash_other[entry][IDX_W-2:0] : stash_index[entry][IDX_W-2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_valid <= '0;
+    end else begin
+      copy_valid <= stash_valid;
+    end
+    copy_fp <= stash_fp;
+    copy_east <= stash_east;
+  end
+
   // Compare the stash with the east request as it leaves its queue. An entry
   // holds both buckets of its item, one in each arm, so a key with an equal
-  // fingerprint matches it exactly when their east buckets are equal. The
-  // stash does not change while a probe batch is in flight.
+  // fingerprint matches it exactly when their east buckets are equal.
   always_comb begin
     stash_hit = 1'b0;
     for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
-      stash_east[entry] = stash_index[entry][IDX_W-1] ? stash_other[entry][IDX_W-2:0] : stash_index[entry][IDX_W-2:0];
-      if (stash_valid[entry] && stash_fp[entry] == head[0].fp && stash_east[entry] == {head[0].bank, head[0].row}) begin
+      if (copy_valid[entry] && copy_fp[entry] == head[0].fp && copy_east[entry] == {head[0].bank, head[0].row}) begin
         stash_hit = 1'b1;
       end
     end
@@ -240,10 +262,18 @@ module cf_probe_lane
 
   end
 
-  // Grants answer requests, and read data comes back exactly when the
-  // delay line expects it
+  // Grants answer requests, read data comes back exactly when the delay
+  // line expects it, and the stash copy is current while the lane holds a key
   always_ff @(posedge clk) begin
     if (!rst) begin
+      if (key_valid || busy) begin
+        assert (copy_valid == stash_valid)
+          else $error("lane %0d: stash changed while the lane held a key", LANE);
+        for (int entry = 0; entry < STASH_ENTRIES; entry++) begin
+          assert (!stash_valid[entry] || (copy_fp[entry] == stash_fp[entry] && copy_east[entry] == stash_east[entry]))
+            else $error("lane %0d: stash entry %0d changed while the lane held a key", LANE, entry);
+        end
+      end
       for (int arm = 0; arm < ARMS; arm++) begin
         assert (!req_grant[arm] || req_valid[arm])
           else $error("lane %0d arm %0d: grant without a request", LANE, arm);
