@@ -149,5 +149,7 @@ Every flop is replaced by its scan twin (``SDFHx*``, same size and threshold) af
 After global placement the flops are sorted into the three quadrants by where they lie, and the 16 chains are shared out in proportion to each quadrant's flops, at least one each.
 Each quadrant is cut into vertical strips of equal flop count, one per chain, and each chain runs up the west half of its strip and back down the east half.
 Both ends of every chain are then near the south edge, where its ``scan_in`` and ``scan_out`` pins are, so the scan ports meet their functional budget of 320 ps.
+Every scan flop is then fixed in place (FIRM), because the legalization that follows the clock tree and each repair moved flops up to 16 um, and could push a flop near a quadrant's edge out of its chain's region.
+The scan flop masters are on the repair's don't-use list, so no flop is resized after it is fixed.
 Chains 0 upward take the north arm, then the corner, then the east arm.
 Because the flops keep only QN, each chain inverts between cells.

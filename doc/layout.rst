@@ -3,7 +3,9 @@ Layout flow
 
 The layout is built by five stages, each a Tcl script in ``flow/`` that the router runs with OpenROAD's commands.
 Each stage starts from the database that the stage before it saved, and writes its own database and DEF to ``build/layout/``.
-``flow/flow.mk`` holds the make rules, and a stage is run again only when the content of one of its inputs changes: its script, its settings, the shared scripts, the constraints or the stage before it.
+``flow/flow.mk`` holds the make rules, and a stage is run again only when the content of one of its inputs changes: its script, its settings, the shared scripts, the constraints, the platform's views that it reads, the router's version and thread count, or the stage before it.
+Each stage's digest of these is ``build/layout/N_stage.sha256``, and ``build/layout/environment.txt`` holds the version and thread count.
+The thread count is fixed at four in ``flow/flow.mk``, whatever the environment or the make command line gives, so that CI and a local run use the same count.
 
 =============== ======================= ===================================================================
 Stage           Target                  Work

@@ -9,9 +9,13 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
+# Run every stage on four threads, whatever the environment or make's command line says, so that a run in CI
+# and a local one use the same count
+override LAYOUT_THREADS := 4
+
 # Every stage reads its inputs from the environment
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_FLOW=$(CURDIR)/flow LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
-	LAYOUT_THREADS=$(TOOL_THREADS) LAYOUT_NETLIST=$(abspath $(SYNTH_NETLIST)) LAYOUT_SDC=$(abspath $(FUNC_SDC)) \
+	LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_NETLIST=$(abspath $(SYNTH_NETLIST)) LAYOUT_SDC=$(abspath $(FUNC_SDC)) \
 	SCAN_EN_FREE=1 $(if $(LAYOUT_HOOKS_DIR),LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS_DIR)))
 
 # Run one stage, keeping its log
@@ -22,7 +26,22 @@ define run_stage
 		|| { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 endef
 
-LAYOUT_COMMON := flow/flow.mk flow/load.tcl flow/parasitics.tcl flow/settings/floorplan.tcl $(SDC_FILES)
+# Platform views that the stages read, with the helper that the constraints source
+LAYOUT_LIBS := $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,$(foreach group,AO:211120 OA:211120 SIMPLE:211120 \
+	INVBUF:220122 SEQ:220123,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(firstword $(subst :, ,$(group)))_$(vt)_$(corner)_nldm_$(lastword $(subst :, ,$(group))).lib*)))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+LAYOUT_PLATFORM := $(LAYOUT_LEFS) $(LAYOUT_LIBS) $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl \
+	$(PLATFORM_DIR)/rcx_patterns.rules /opt/signoff/sdc.tcl
+
+# Record the router's version and the thread count, rewritten only when one of them changes
+$(LAYOUT_DIR)/environment.txt: FORCE
+	@mkdir -p $(@D)
+	@{ $(PNR) -version 2>&1 | head -n 1; echo "threads $(LAYOUT_THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout environment changed: $$(tr '\n' ' ' < $@)"; fi
+
+# Every stage follows the content of these, besides its own scripts and the stage before it
+LAYOUT_COMMON := flow/flow.mk flow/load.tcl flow/parasitics.tcl flow/settings/floorplan.tcl $(SDC_FILES) \
+	$(LAYOUT_DIR)/environment.txt $(LAYOUT_PLATFORM)
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/1_floorplan.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl flow/settings/pdn.tcl
@@ -46,7 +65,7 @@ final: $(LAYOUT_DIR)/5_final.def
 gds: $(LAYOUT_DIR)/$(TOP).gds
 
 # Floorplan: outline and banks from the netlist's area, pins, scan flops, taps and grid
-$(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
+$(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) $(LAYOUT_DIR)/environment.txt FORCE
 	$(call digest,$(FLOORPLAN_INPUTS))
 
 $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.sha256
@@ -58,7 +77,7 @@ $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call run_stage,1_floorplan)
 
 # Placement with scan stitching by location
-$(LAYOUT_DIR)/2_place.sha256: $(LAYOUT_DIR)/1_floorplan.def FORCE
+$(LAYOUT_DIR)/2_place.sha256: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/environment.txt FORCE
 	$(call digest,$(PLACE_INPUTS))
 
 $(LAYOUT_DIR)/2_place.def: $(LAYOUT_DIR)/2_place.sha256
@@ -66,14 +85,14 @@ $(LAYOUT_DIR)/2_place.def: $(LAYOUT_DIR)/2_place.sha256
 	python3 flow/paths_by_unit.py $(LAYOUT_DIR)/reports/2_place_paths.json > $(LAYOUT_DIR)/reports/2_place_paths_by_unit.txt
 
 # Clock tree, with the bank clock pins hung on the register tree, and repair
-$(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_place.def FORCE
+$(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/environment.txt FORCE
 	$(call digest,$(CTS_INPUTS))
 
 $(LAYOUT_DIR)/3_cts.def: $(LAYOUT_DIR)/3_cts.sha256
 	$(call run_stage,3_cts)
 
 # Global and detailed routing
-$(LAYOUT_DIR)/4_route.sha256: $(LAYOUT_DIR)/3_cts.def FORCE
+$(LAYOUT_DIR)/4_route.sha256: $(LAYOUT_DIR)/3_cts.def $(LAYOUT_DIR)/environment.txt FORCE
 	$(call digest,$(ROUTE_INPUTS))
 
 $(LAYOUT_DIR)/4_route.def: $(LAYOUT_DIR)/4_route.sha256
@@ -84,7 +103,7 @@ route-gate: $(LAYOUT_DIR)/4_route.def
 	python3 flow/stage_gate.py $(LAYOUT_DIR)/reports/4_route_summary.txt
 
 # Fill, extraction, reports and views
-$(LAYOUT_DIR)/5_final.sha256: $(LAYOUT_DIR)/4_route.def FORCE
+$(LAYOUT_DIR)/5_final.sha256: $(LAYOUT_DIR)/4_route.def $(LAYOUT_DIR)/environment.txt FORCE
 	$(call digest,$(FINAL_INPUTS))
 
 $(LAYOUT_DIR)/5_final.def: $(LAYOUT_DIR)/5_final.sha256
