@@ -78,6 +78,14 @@ The spine carries the commands along the arm and the read chain back to its inne
 The east spine opens straight into the corner quadrant, 42 um below the concave corner.
 The north spine reaches it through the innermost channel of its lower row, which opens into the corner quadrant 16 to 32 um west of the concave corner.
 
+Arm read registers
+------------------
+
+Each arm's read register (``u_xbar.g_arm[N].u_chain.rd_data``, 256 flops) is fixed at the inner end of its spine before global placement, because the register feeds the lanes' compare and the insert engine's decision in the corner quadrant.
+The east arm's register takes the first 16 um of its spine from the corner quadrant's edge, and the north arm's a 16 um stretch of its spine centred over the innermost channel of its lower row, where the spine turns down to the corner.
+``flow/read_registers.tcl`` puts the bits in bit order into free slots of the spine's rows, 10 sites apart, so that the chain's last gates and the buffers toward the corner can sit between them.
+Left to itself, timing-driven placement spread the east arm's register over the arm (x = 190 to 370 um), and the paths from it to the insert engine missed by up to 153 ps at placement.
+
 Notch
 -----
 

@@ -11,7 +11,7 @@ The thread count is fixed at four in ``flow/flow.mk``, whatever the environment 
 Stage           Target                  Work
 =============== ======================= ===================================================================
 1_floorplan     ``make floorplan``      outline, banks, notch blockages, scan flop swap, taps, power grid, pins
-2_place         ``make place``          global placement, port buffers, repair, scan stitching by location
+2_place         ``make place``          arm read registers, global placement, port buffers, repair, scan stitching
 3_cts           ``make cts``            clock tree, bank clocks on the register tree, setup and hold repair
 4_route         ``make route``          global routing, repair on global routes, detailed routing, extraction
 5_final         ``make final``          fill, extraction, reports

@@ -20,6 +20,9 @@ foreach box [concat $channel_boxes $spine_boxes] {
   }
 }
 
+# Fix the arm read registers at the inner end of each spine
+source $::env(LAYOUT_FLOW)/read_registers.tcl
+
 # Spread the cells by wire length alone
 global_placement -skip_io -density $place_density \
   -pad_left $cell_pad_sites -pad_right $cell_pad_sites
