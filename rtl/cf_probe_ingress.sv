@@ -43,6 +43,8 @@ module cf_probe_ingress
   localparam int ROB_COUNT_W = $clog2(ROB_ENTRIES + 1);
   localparam int KEYS_HELD_MAX = 3 * LANES - PROBE_KEYS;
   localparam int HELD_W = 5;
+  localparam int PICK_COPIES = 4;
+  localparam int COPY_W = KEY_W / PICK_COPIES;
 
   typedef struct packed {
     logic [PROBE_KEYS-1:0][KEY_W-1:0] data;
@@ -94,7 +96,7 @@ module cf_probe_ingress
   logic [2:0]                     issued;
   logic [2:0]                     issued_take;
   logic [2:0]                     issued_hold;
-  logic [LANES-1:0][SOURCES-1:0]  lane_pick;
+  logic [LANES-1:0][PICK_COPIES-1:0][SOURCES-1:0] lane_pick;
   logic [PROBE_KEYS-1:0][2:0]     pin_rank;
   // verilator lint_off UNUSEDSIGNAL
   logic [2:0]                     carry_left_take;
@@ -204,9 +206,13 @@ module cf_probe_ingress
     end
   end
 
+  // Keep the select in several equal registers, each steering a quarter of
+  // the key, so that no select bit drives all 64 bits of a lane's key
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_pick[lane] <= take ? take_pick[lane] : hold_pick[lane];
+      for (int copy = 0; copy < PICK_COPIES; copy++) begin
+        lane_pick[lane][copy] <= take ? take_pick[lane] : hold_pick[lane];
+      end
     end
   end
 
@@ -216,8 +222,11 @@ module cf_probe_ingress
       key_valid[lane] = lane_open[lane] & (lane_rank[lane] < issued);
       key_seq[lane] = alloc_ptr[SEQ_W-1:0] + SEQ_W'(lane_rank[lane]);
       key[lane] = '0;
-      for (int slot = 0; slot < SOURCES; slot++) begin
-        key[lane] = key[lane] | ({KEY_W{lane_pick[lane][slot]}} & source[slot]);
+      for (int copy = 0; copy < PICK_COPIES; copy++) begin
+        for (int slot = 0; slot < SOURCES; slot++) begin
+          key[lane][copy*COPY_W +: COPY_W] = key[lane][copy*COPY_W +: COPY_W]
+                                             | ({COPY_W{lane_pick[lane][copy][slot]}} & source[slot][copy*COPY_W +: COPY_W]);
+        end
       end
     end
     for (int slot = 0; slot < CARRY; slot++) begin
@@ -236,8 +245,10 @@ module cf_probe_ingress
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        assert (!key_valid[lane] || lane_pick[lane] == pick(lane_rank[lane], carry_count, head.keep))
-          else $error("ingress: lane %0d key select out of step", lane);
+        for (int copy = 0; copy < PICK_COPIES; copy++) begin
+          assert (!key_valid[lane] || lane_pick[lane][copy] == pick(lane_rank[lane], carry_count, head.keep))
+            else $error("ingress: lane %0d key select out of step", lane);
+        end
       end
     end
   end
