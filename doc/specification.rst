@@ -87,6 +87,7 @@ Pass-all and the configured state are sampled per key when its requests are writ
 The stash must not change while a probe batch is in flight, which the stream arbiter guarantees.
 The lane keeps the fingerprint and sequence number of each request in a delay line matched to the fixed read latency.
 When a bucket returns, the lane compares its four slots with the fingerprint and sends one hit bit for that arm, with the sequence number, to the reorder buffer.
+Each lane keeps its own registered copy of the stash, which is stable while the lane holds a key because the arbiter drains the build side before probes start; an assertion checks this.
 The stash hit is computed when the east request leaves its queue, from the fingerprint and the east bucket against each stash entry's bucket and other bucket, and travels with the east-arm result.
 
 The reorder buffer holds, for each sequence number, whether each arm has reported and whether either hit.
@@ -195,7 +196,7 @@ Coefficient writes go out on a registered configuration bus to every coefficient
 The decoder also runs the clear sweep, keeps the counters and forms status packets, which the packer sends between batches.
 The build port takes at most one beat every two cycles, which carries two keys, against the engine's sustained rate of about 0.6 keys a cycle.
 
-A command executed at edge c takes effect as follows: ``configured`` and the kick limit change at edge c, a coefficient write reaches the coefficient copies over the registered bus from edge c+1, and a commit or clear starts the sweep after edge c, which runs 256 cycles with ``build_ready`` low until after edge c+257.
+A command executed at edge c takes effect as follows: ``configured`` and the kick limit change at edge c, a coefficient write leaves the decoder on the registered bus at edge c+2 and is registered again at each hash unit's input, so the row loads at edge c+3, and a commit or clear starts the sweep after edge c, which runs 256 cycles with ``build_ready`` low until after edge c+257.
 The coefficient rows are not reset, and a commit does not check that every row has been written since reset.
 
 Memories, clocks, reset and test
@@ -223,6 +224,7 @@ The lanes hold nothing that the clear resets, so their gates take the reset alon
 
 ``rst_n`` is registered twice at the port and fanned out through a pipelined, replicated reset tree.
 The ready output registers also take ``rst_n`` from the pin, so the ports stop accepting at the first edge at which it is sampled low.
+Each ready output and ``bitmap_valid`` has a twin register with the same next state, so that the register at the pin drives only the pin and the twin drives the logic inside.
 No port accepts a transfer until the reset and the clear sweep are over.
 
 Full scan uses 16 chains, each confined to one region (east arm, north arm or corner) and stitched by location after global placement.
