@@ -15,7 +15,10 @@ four lanes, SLVT tree                  clock tree    -140.6      -128.5      6.6
 three lanes, east arm capped           clock tree    -49.2       -9.5        5.6         82          --         --            ``layout_east_arm_congestion.rst``
 three lanes, lower rows turned over    clock tree    -65.5       -30.1       6.4         6           --         16,355 um2    ``layout_power_grid.rst``
 three lanes, lower rows turned over    route         -34.2       -1.0        5.5         6           0          16,746 um2    ``layout_first_route.rst``
+17dc2c4, scan flops fixed, clean       route         +16.5       0           7.3         13          0          16,948 um2    ``layout_repeatability.rst``
+17dc2c4, read registers fixed          placement     +1.5        0           --          --          --         15,783 um2    ``layout_read_registers.rst``
+17dc2c4, read registers fixed          route         +13.6       0           5.8         75          0          16,849 um2    ``layout_read_registers.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
-The last row's six overflowing edges exceed the capacity that global routing keeps back for detailed routing, and all of
-them have free tracks.
+The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
+all of them had free tracks.
