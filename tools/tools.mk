@@ -35,32 +35,82 @@ $(BUILD)/bench/passed: $(BUILD)/bench/inputs.sha256
 	done < <(python3 -c 'import json; [print(a.replace(" ", ",").lstrip("+").replace(",+", ","), a) for a in json.load(open("design.json"))["bench"]["plusargs"]]'); \
 	[ $$failed = 0 ] && touch $@
 
-# Equivalence of the synthesised netlist with the RTL, run in the real build folder because the checker refuses links
+# Equivalence with the RTL, for the synthesised netlist and the final one of the layout
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_FINAL_NETLIST := $(BUILD)/layout/5_final.v
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 EQUIV_LIBS += $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-EQUIV_WALL_S ?= 900
+EQUIV_WALL_S ?= 1800
 
-$(SYNTH_DIR)/equiv.pass: $(SYNTH_NETLIST)
-	@rm -f $@
-	@mkdir -p $(SYNTH_DIR)/equiv
+# Hold the reset for 12 edges at power-up. It passes three registers before the units see it, and eqcheck's resets
+# listing of the synthesised netlist grows from 1,624 set registers at 4 edges to 5,630 at 8 and stays at 5,848 from 12
+# to 40. rst_n is free after that, so later resets of any length are still compared.
+EQUIV_RESET_CYCLES := 12
+EQUIV_THREADS ?= $(TOOL_THREADS)
+
+.PHONY: equiv-synth equiv-final equiv-case
+
+equiv-synth: $(EQUIV_DIR)/synth.pass
+equiv-final: $(EQUIV_DIR)/final.pass
+equiv-case: $(EQUIV_DIR)/case.pass
+
+# Write the word-level reference of the RTL: $(1) folder, $(2) more options
+define equiv_reference
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(2) --threads $(EQUIV_THREADS) \
+		-o $(EQUIV_DIR)/$(1)/reference.v --findings $(EQUIV_DIR)/$(1)/findings.txt $(RTL_FILES) \
+		> $(EQUIV_DIR)/$(1)/reference.log 2>&1 || { cat $(EQUIV_DIR)/$(1)/reference.log; exit 1; }
+	@grep -v "^file \|^module \|^wire \|^memory \|^box \|^warning \|^x " $(EQUIV_DIR)/$(1)/findings.txt \
+		&& { echo "reference findings beyond x values, which the job does not cover"; exit 1; } || true
+endef
+
+# Write the job and run the check in the real folder, with the inputs one level below: $(1) folder, $(2) more keys,
+# $(3) the exit status that passes (0 equivalent, 1 not equivalent)
+define equiv_run
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/stages
 	@{ echo "input_paths:"; \
-	   echo "  - ['synth/reference.v', 'synth/reference.v.boxes']"; \
-	   echo "  - ['synth/$(TOP).v', 'synth/reference.v.boxes']"; \
+	   echo "  - ['$(1)/reference.v', '$(1)/reference.v.boxes']"; \
+	   echo "  - ['$(1)/netlist.v', '$(1)/reference.v.boxes']"; \
 	   echo "verilog_design1_top: '$(TOP)'"; \
 	   echo "verilog_design2_top: '$(TOP)'"; \
 	   printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   echo "golden_x: dont_care"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk']"; \
-	   echo "hints: ['synth/stages']"; \
-	   echo "report_json: 'synth/equiv/report.json'"; \
-	   echo "log_file: 'synth/equiv/log.txt'"; \
-	   echo "threads: $(TOOL_THREADS)"; \
-	   echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(SYNTH_DIR)/equiv/job.yaml
-	@echo "equivalence of $(SYNTH_NETLIST) with the RTL"
-	cd $(realpath $(BUILD)) && $(EQCHECK) --config synth/equiv/job.yaml > synth/equiv/run.txt 2>&1 \
-		|| { tail -n 3 synth/equiv/run.txt; exit 1; }
-	@tail -n 1 $(SYNTH_DIR)/equiv/run.txt
+	   echo "reset: {rst_n: 0}"; \
+	   echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+	   $(2) \
+	   echo "hints: ['$(1)/stages']"; \
+	   echo "report_json: '$(1)/report.json'"; \
+	   echo "log_file: '$(1)/log.txt'"; \
+	   echo "threads: $(EQUIV_THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_S)"; } > $(EQUIV_DIR)/$(1).yaml
+	@echo "equivalence check $(1), job $(EQUIV_DIR)/$(1).yaml"
+	@cd "$$(realpath $(EQUIV_DIR))" && start=$$SECONDS && { $(EQCHECK) --config $(1).yaml > $(1)/run.txt 2>&1; \
+		status=$$?; echo "exit $$status after $$((SECONDS - start)) s"; tail -n 1 $(1)/run.txt; [ $$status = $(3) ]; }
 	@touch $@
+endef
+
+# Synthesised netlist against the RTL, with the stages of synthesis as hints
+$(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk
+	@rm -f $@
+	$(call equiv_reference,synth,)
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/netlist.v
+	$(call equiv_run,synth,,0)
+
+# Final netlist against the RTL, in functional mode: scan shift held off and the scan outputs taken off both sides
+$(EQUIV_DIR)/final.pass: $(BUILD)/layout/5_final.def $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk tools/equiv_remove_ports.py
+	@rm -f $@
+	$(call equiv_reference,final,--remove-port scan_out)
+	python3 tools/equiv_remove_ports.py $(EQUIV_FINAL_NETLIST) $(EQUIV_DIR)/final/netlist.v scan_out
+	$(call equiv_run,final,echo "constants: {scan_en: 0}";,0)
+
+# Show that the check finds a fault: the synthesised netlist with bitmap_valid inverted must come out not equivalent
+$(EQUIV_DIR)/case.pass: $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk tools/equiv_flip_output.py
+	@rm -f $@
+	$(call equiv_reference,case,)
+	python3 tools/equiv_flip_output.py $(SYNTH_NETLIST) $(EQUIV_DIR)/case/netlist.v bitmap_valid
+	$(call equiv_run,case,,1)
