@@ -43,8 +43,8 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call digest,design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk)
 
-# Equivalence of the synthesised netlist with the RTL
-equiv: $(SYNTH_DIR)/equiv.pass
+# Equivalence of the synthesised and the final netlist with the RTL
+equiv: equiv-synth equiv-final
 
 # Protocol models, outside CI
 model:
