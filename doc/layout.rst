@@ -17,9 +17,33 @@ Stage           Target                  Work
 5_final         ``make final``          fill, extraction, reports
 =============== ======================= ===================================================================
 
-``make gds`` streams the final DEF to ``build/layout/alaotra_cf.gds``, and ``make layout-picture`` draws the floorplan picture.
+``make gds`` streams the final DEF to ``build/layout/alaotra_cf.gds``, ``make layout-picture`` draws the floorplan picture and ``make routed-picture`` the routed one (``doc/images/alaotra_cf.png``).
 The settings are kept by stage in ``flow/settings/``: ``floorplan.tcl``, ``pdn.tcl``, ``place.tcl``, ``cts.tcl`` and ``route.tcl``.
 The floorplan's sizes are derived in ``floorplan.rst``.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration takes into ``build/layout/views/``:
+
+=============================  ===============================================================================
+File                           Content
+=============================  ===============================================================================
+``alaotra_cf.gds``             the routed block, with the kit's cell layouts and the banks as empty cells
+``alaotra_cf.lef``             abstract of the L: pins, and obstructions on every layer over the L alone
+``alaotra_cf_SS.lib``          timing model at SS, and likewise ``_TT.lib`` and ``_FF.lib``
+``alaotra_cf.v``               final netlist, without taps, fillers and decaps
+``alaotra_cf.spef``            parasitics of the final stage's extraction
+``alaotra_cf.sdc``             the functional constraints as the router reads them, written out flat
+=============================  ===============================================================================
+
+``flow/views.tcl`` writes each timing model in a session of its own, with only that corner's Liberty read, because
+with several corners loaded a fast model takes the slow clock-to-output.
+The models are timed from a copy of the constraints without ``set_driving_cell``, because a model otherwise counts the
+driving cell of the clock port into every arc; the written SDC has the drivers back.
+The abstract's bounding box is the die's, so its obstructions are cut back to the L, leaving the notch free for the
+join engine.
+The bank's own view is typical only, so every figure of the models that passes through a bank is an estimate.
 
 Constraints
 -----------

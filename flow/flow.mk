@@ -54,7 +54,7 @@ ROUTE_INPUTS := $(LAYOUT_DIR)/3_cts.def $(LAYOUT_COMMON) flow/4_route.tcl flow/s
 FINAL_INPUTS := $(LAYOUT_DIR)/4_route.def $(LAYOUT_COMMON) flow/5_final.tcl flow/settings/route.tcl \
 	flow/stage_summary.tcl flow/clock_report.tcl
 
-.PHONY: layout floorplan place cts route final gds route-gate final-gate layout-picture check-floorplan-case
+.PHONY: layout floorplan place cts route final gds route-gate final-gate layout-picture routed-picture check-floorplan-case
 
 layout: final gds
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
@@ -118,10 +118,59 @@ $(LAYOUT_DIR)/$(TOP).gds: $(LAYOUT_DIR)/5_final.def flow/gds.py
 		--lef $(LAYOUT_LEFS) --cell-gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 		--black-box fakeram_256x64 --gds $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 
+# Hand-off views: GDS, abstract, a timing model at each corner, netlist, parasitics and constraints. Each
+# corner's model is written in a session of its own, from constraints without the inputs' driving cell, which
+# would otherwise be counted into every arc.
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_FLOW=$(CURDIR)/flow LAYOUT_RESULTS=$(abspath $(LAYOUT_DIR)) \
+	LAYOUT_THREADS=$(LAYOUT_THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_TOP=$(TOP) VIEW_SDC=$(abspath $(FUNC_SDC))
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/sdc/func.sdc: $(FUNC_SDC) constraints/common.sdc
+	@mkdir -p $(@D)
+	grep -v "set_driving_cell" constraints/common.sdc > $(@D)/common.sdc
+	cp $(FUNC_SDC) $@
+
+# Run the view script at one corner: $(1) corner
+define view_run
+	@echo "views at $(1)"
+	$(VIEW_ENV) VIEW_CORNER=$(1) $(PNR) -exit flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 \
+		|| { tail -n 30 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+endef
+
+VIEW_INPUTS := $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/sdc/func.sdc flow/views.tcl flow/settings/floorplan.tcl
+
+$(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc &: $(VIEW_INPUTS)
+	$(call view_run,SS)
+
+$(VIEWS_DIR)/$(TOP)_TT.lib: $(VIEW_INPUTS)
+	$(call view_run,TT)
+
+$(VIEWS_DIR)/$(TOP)_FF.lib: $(VIEW_INPUTS)
+	$(call view_run,FF)
+
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).spef: $(LAYOUT_DIR)/5_final.def
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/5_final.spef $@
+
 # Pictures of the floorplan and of the latest placement
 layout-picture: $(LAYOUT_DIR)/1_floorplan.def
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(LAYOUT_DIR)/1_floorplan.def --lef $(LAYOUT_LEFS) \
 		--style floorplan --width 900 --png doc/images/floorplan.png
+
+# Picture of the routed block for the README, kept under 300 kB
+routed-picture: $(LAYOUT_DIR)/5_final.def
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(LAYOUT_DIR)/5_final.def --lef $(LAYOUT_LEFS) \
+		--style routed --width 900 --oversampling 3 --png doc/images/$(TOP).png
+	@size=$$(stat -c %s doc/images/$(TOP).png); echo "doc/images/$(TOP).png: $$size bytes"; [ $$size -lt 300000 ]
 
 # Show that the floorplan check fails on a bank turned away from its channel
 check-floorplan-case:

@@ -32,14 +32,13 @@ STYLES = {
         ("M6.PIN", 0x40ffff, 0x40ffff, 0),
     ],
     "routed": [
-        ("OUTLINE", 0x000000, 0xffffff, 1),
-        ("M2", 0x3050a0, 0x3050a0, 0),
-        ("M3", 0x30a050, 0x30a050, 0),
-        ("M4", 0xa0a030, 0xa0a030, 0),
-        ("M5", 0xa05030, 0xa05030, 0),
-        ("M6", 0xa030a0, 0xa030a0, 0),
-        ("M7", 0x30a0a0, 0x30a0a0, 0),
-        ("M4.OBS", 0x4a6f8a, 0x9fd3ff, 5),
+        ("M4.OBS", 0xd8dde8, 0x556688, 0),
+        ("M2", 0x4060c0, 0x4060c0, 0),
+        ("M3", 0x40a060, 0x40a060, 0),
+        ("M4", 0xc0a020, 0xc0a020, 0),
+        ("M5", 0xc06030, 0xc06030, 0),
+        ("M6", 0xa040a0, 0xa040a0, 0),
+        ("M7", 0x30a0b0, 0x30a0b0, 0),
     ],
 }
 
@@ -51,6 +50,8 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--style", choices=sorted(STYLES), default="floorplan")
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--oversampling", type=int, default=1,
+                        help="render this many pixels a side for each pixel, so that dense wiring shades instead of filling")
     args = parser.parse_args()
 
     # Load the DEF with the technology, cell and bank LEFs
@@ -106,9 +107,10 @@ def main():
     # Keep the picture's shape to the die's
     box = view.active_cellview().layout().top_cell().dbbox()
     height = max(1, int(args.width * box.height() / box.width()))
-    view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
+    frame = box.enlarged(box.width() * 0.01, box.height() * 0.01)
+    view.zoom_box(frame)
     os.makedirs(os.path.dirname(os.path.abspath(args.png)), exist_ok=True)
-    view.save_image(args.png, args.width, height)
+    view.save_image_with_options(args.png, args.width, height, 0, args.oversampling, 0, frame, False)
     print(f"layout_picture: {args.png} ({args.width} x {height}, {shown} layers, {marked} pins marked)")
 
 
