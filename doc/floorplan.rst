@@ -159,5 +159,6 @@ Each quadrant is cut into vertical strips of equal flop count, one per chain, an
 Both ends of every chain are then near the south edge, where its ``scan_in`` and ``scan_out`` pins are, so the scan ports meet their functional budget of 320 ps.
 Every scan flop is then fixed in place (FIRM), because the legalization that follows the clock tree and each repair moved flops up to 16 um, and could push a flop near a quadrant's edge out of its chain's region.
 The scan flop masters are on the repair's don't-use list, so no flop is resized after it is fixed.
+Each ``scan_out`` pin is driven by a buffer of its own (``scan_out_buffer_N``) placed at the pin, because the port buffers are placed before the chains exist and sign-off wants a buffer at every port.
 Chains 0 upward take the north arm, then the corner, then the east arm.
 Because the flops keep only QN, each chain inverts between cells.

@@ -136,7 +136,19 @@ foreach region $scan_regions {
       puts $listing "$chain $region [$inst getName]"
     }
     free_scan_output $block "scan_out\[$chain\]"
-    [$block findBTerm "scan_out\[$chain\]"] connect $previous
+
+    # Drive the scan output through a buffer of its own at the pin, as every other port is driven, since the
+    # port buffers were placed before the chains existed
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    set pin_box [$port getBBox]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+      [expr {max([$pin_box yMin], round(([lindex $region_box(corner) 1]) * $dbu))}]
+    $buffer setPlacementStatus PLACED
     puts "scan stitch: chain $chain in $region, [llength $strip] flops"
     incr chain
   }
