@@ -4,8 +4,9 @@
 set layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
 set congestion_iterations 100
 
-# Repair on global routes
-set setup_margin_route 0
+# Repair on global routes, aiming 10 ps above zero, because sign-off's extraction read the port paths of a
+# routed run about 3 ps worse than the flow's own
+set setup_margin_route 10
 set hold_margin_route 3
 
 # Detailed routing
