@@ -29,9 +29,9 @@ so :math:`W = \sqrt{(A_\mathrm{cells} + 22{,}472) / (0.63 \times 0.375)}`.
 The quadrant width W/2 is then rounded up to a multiple of 0.216 um, four site widths, so that the four bank pairs of an arm fall on the site grid, and the quadrant height H/2 is rounded to whole rows (0.27 um).
 The quadrant width must hold four pairs with channels wide enough for taps (see below), so W is at least 389.232 um, and the quadrant height two banks and a spine of at least 13 um with its row halos, so H is at least 195.48 um, whatever the cell area.
 
-The synthesized netlist of three lanes has 84,134 cells of 13,080 um2 (LEF sizes, banks excluded), which gives W = 387.92 um, just under the channels' minimum.
-``make floorplan`` therefore makes the core 389.232 x 195.48 um (die 391.392 x 197.64 um), with 62.3% utilization over the L (``build/layout/floorplan.json``).
-The spine of 13.74 um is what keeps the outline at 2:1 there; a 14.5 um spine would have made the core 197.1 um tall and the utilization 61.9%.
+The synthesized netlist of commit 0f4c4a4 (three lanes) has 87,375 cells of 13,690 um2 (LEF sizes, banks excluded), which gives W = 391.235 um.
+``make floorplan`` rounds that up to a core of 391.392 x 195.48 um (die 393.552 x 197.64 um), with 63.0% utilization over the L (``build/layout/floorplan.json``).
+The height is the rows' minimum, and the spine of 13.74 um keeps the outline at 2:1; a 14.5 um spine would have made the core 197.1 um tall.
 The outline is fixed from the synthesized netlist's own cell area when the RTL is frozen, by setting ``core_width``.
 
 The die is the core grown by 1.08 um (four rows) on every side, notch edges included.
@@ -50,10 +50,10 @@ The backs of neighbouring pairs abut, and the outer pairs are flush with the cor
 The pair pitch is W/8, and the channel is the rest of the pitch after two banks:
 
 =========================  ==========================  ==================================================
-Size                       Value (W = 389.232 um)      Rule
+Size                       Value (W = 391.392 um)      Rule
 =========================  ==========================  ==================================================
-Pair pitch                 48.654 um                   W/8
-Channel                    15.214 um                   W/8 - 2 x 16.72 um, at least 14 um of rows plus halos and two sites
+Pair pitch                 48.924 um                   W/8
+Channel                    15.484 um                   W/8 - 2 x 16.72 um, at least 14 um of rows plus halos and two sites
 Spine                      13.74 um                    H/2 - 2 x 42 um, at least 13 um plus the halos
 Row halo at a bank         0.54 um (x), 0.27 um (y)    two sites and one row, to keep pin access clear
 =========================  ==========================  ==================================================
@@ -144,9 +144,9 @@ Clock tree
 The tree is built over every flop and clock gate with the banks' clock pins taken off the clock net first, because the tree builder would otherwise give the banks a tree of their own.
 Its wires are estimated on M5, where the tree is routed, rather than with the platform's average resistance.
 
-After the tree is built, each bank's clock pin is hung on the leaf net of its own command registers that ends nearest to it.
-All 74 command registers of the bank (``ce``, ``we``, address and write data) are then moved behind one buffer on that leaf, so the bank is clocked ahead of the registers that drive its inputs.
-The buffer is sized from a short list for a lead of 20 ps in the fast corner, which is where the bank's 50 ps hold requirement binds.
+After the tree is built, each bank's clock pin is hung, through a buffer of its own beside the pin, on the net that feeds the clock gate of its command registers (``ce``, ``we``, address and write data).
+The bank is then clocked ahead of the registers that drive its inputs by the gate's delay and the gated tree, less its own buffer.
+The buffer is sized from a short list (BUFx2 to BUFx8) for a lead of 14 ps in the fast corner, which is where the bank's 50 ps hold requirement binds.
 ``build/layout/reports/bank_clock_lead.txt`` gives each bank's lead, and ``*_clock_arrivals.txt`` the arrivals by region and role, the insertion delay, the skew over all flops and bank clock pins, and how far the port registers lie from the mean arrival.
 The bank's view gives no internal clock latency, so a bank counts from its clock pin and these figures are estimates.
 
