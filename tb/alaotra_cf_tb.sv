@@ -1029,6 +1029,47 @@ module alaotra_cf_tb;
     end
     source.push_probes(probes, 128, 0);
     wait_quiet();
+
+    // Single keys into the loaded filter, each with the ports idle, then every key that
+    // shares a bucket with one of them
+    $display("[%0d] single keys into the loaded filter", edge_count);
+    begin
+      bit [63:0] by_bucket[int][$];
+      bit [63:0] single[$];
+      bit [63:0] one[$];
+      foreach (keys[i]) begin
+        bit [15:0] fp;
+        bit [12:0] i1;
+        bit [12:0] i2;
+        model.hash.key_item(keys[i], fp, i1, i2);
+        by_bucket[int'(i1)].push_back(keys[i]);
+        by_bucket[int'(i2)].push_back(keys[i]);
+      end
+      source.fresh_keys(150, single);
+      foreach (single[i]) begin
+        one.delete();
+        one.push_back(single[i]);
+        source.push_keys(one, 1);
+        source.build_queue[source.build_queue.size() - 1].gap = 12;
+      end
+      sync_wait(d);
+      show_status("after single keys", d);
+      probes = single;
+      foreach (single[i]) begin
+        bit [15:0] fp;
+        bit [12:0] i1;
+        bit [12:0] i2;
+        model.hash.key_item(single[i], fp, i1, i2);
+        if (by_bucket.exists(int'(i1)))
+          foreach (by_bucket[int'(i1)][j])
+            probes.push_back(by_bucket[int'(i1)][j]);
+        if (by_bucket.exists(int'(i2)))
+          foreach (by_bucket[int'(i2)][j])
+            probes.push_back(by_bucket[int'(i2)][j]);
+      end
+      source.push_probes(probes, 128, 0);
+      wait_quiet();
+    end
   endtask
 
   task automatic test_latency();
@@ -1101,6 +1142,51 @@ module alaotra_cf_tb;
       source.probe_queue.push_back(beat);
       if (beat.last)
         source.next_batch_tag++;
+    end
+    wait_quiet();
+    $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
+    phase_latency = 0;
+
+    // Many batch ends in flight at once, so that every recorded end is compared
+    $display("[%0d] tiny batches back to back", edge_count);
+    for (int b = 0; b < 700; b++) begin
+      keys.delete();
+      source.conflict_free_keys(rng.below(7), keys, recent);
+      source.push_probe_batch(keys, 1);
+    end
+    wait_quiet();
+    $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
+    phase_latency = 0;
+
+    // Bursts of short batches, then a batch that sweeps the whole reorder buffer
+    $display("[%0d] short bursts before long batches", edge_count);
+    for (int round = 0; round < 12; round++) begin
+      repeat (3 + rng.below(8)) begin
+        keys.delete();
+        source.conflict_free_keys(rng.below(4), keys, recent);
+        source.push_probe_batch(keys, 1);
+      end
+      keys.delete();
+      source.conflict_free_keys(130 + rng.below(200), keys, recent);
+      source.push_probe_batch(keys, rng.below(2), 3, 1 + rng.below(20));
+    end
+    wait_quiet();
+    $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
+    phase_latency = 0;
+
+    // A long batch that starts where a short one ended, one full lap of the sequence
+    // numbers before its own tail, and a pause after it
+    $display("[%0d] batch ends a lap apart", edge_count);
+    for (int round = 0; round < 24; round++) begin
+      repeat (3) begin
+        keys.delete();
+        source.conflict_free_keys(1, keys, recent);
+        source.push_probe_batch(keys, 0);
+      end
+      source.probe_queue[source.probe_queue.size() - 3].gap = 30;
+      keys.delete();
+      source.conflict_free_keys(250 + rng.below(40), keys, recent);
+      source.push_probe_batch(keys, rng.below(2));
     end
     wait_quiet();
     $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
@@ -1421,7 +1507,15 @@ module alaotra_cf_tb;
     power_up();
     configure(1);
 
+    // Walks must still use the loaded alternate matrix after writes out of range
+    $display("[%0d] row writes out of range", edge_count);
+    source.stray_row_beats(beats);
+    source.push_build_batch(beats);
+    sync_wait(d);
+    expect_field("configured after writes out of range", int'(d[0]), 1);
+
     $display("[%0d] one bucket pair: eight slots, then the stash, then overflow", edge_count);
+    beats.delete();
     beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'd0, 64'd5, 8'd0));
     source.push_build_batch(beats);
     bucket = 13'(rng.below(4096));
@@ -1580,6 +1674,7 @@ module alaotra_cf_tb;
     $display("[%0d] fill past 95%% with kick limit 16", edge_count);
     configure(0);
     beats.delete();
+    source.stray_row_beats(beats);
     beats.push_back(source.command_beat(OP_KICK_LIMIT, 8'd0, 64'd16, 8'd0));
     source.push_build_batch(beats);
     total = 0;
@@ -1939,6 +2034,17 @@ module alaotra_cf_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // A key whose first bucket is in a given bank and whose alternate bank differs from it by
+  // a given step, so that both of its requests go to two fixed banks
+  function automatic bit [63:0] hot_key(bit [4:0] bank, bit [3:0] step);
+    bit [28:0] h;
+    do begin
+      h = 29'(rng.next64());
+      h[12:8] = bank;
+    end while (h[28:13] == 0 || model.hash.alt(h[28:13]) [11:8] != step);
+    return source.key_with_hash(h);
+  endfunction
+
   // Bank conflicts, duplicates and error counting
   task automatic test_conflicts();
     bit [63:0]   members[$];
@@ -2079,6 +2185,33 @@ module alaotra_cf_tb;
     end
     source.push_probes(keys, 64, 0);
     wait_quiet();
+
+    // Lanes close while their queues to two banks are full, so keys wait in the ingress carry
+    $display("[%0d] every probe key on the same two banks for many beats", edge_count);
+    for (int round = 0; round < 4; round++) begin
+      bit [63:0] crowd[$];
+      bit [4:0]  bank;
+      bit [3:0]  step;
+      bank = 5'(rng.below(32));
+      step = 4'(rng.below(16));
+      crowd.delete();
+      for (int i = 0; i < 120; i++)
+        crowd.push_back(hot_key(bank, step));
+      source.push_keys(crowd, 30);
+      sync_wait(d);
+      foreach (crowd[i])
+        members.push_back(crowd[i]);
+      keys.delete();
+      for (int i = 0; i < 400; i++) begin
+        if (rng.chance(50)) begin
+          keys.push_back(crowd[rng.below(crowd.size())]);
+        end else begin
+          keys.push_back(hot_key(bank, step));
+        end
+      end
+      source.push_probes(keys, 200, round % 2);
+      wait_quiet();
+    end
 
     $display("[%0d] inserts on one bucket back to back", edge_count);
     keys.delete();

@@ -654,6 +654,23 @@ package cf_tb_pkg;
         push_probe_batch(part, style, gap_percent, gap_max);
     endfunction
 
+    // Row writes out of range, whose low argument bits together name every row of both
+    // matrices; each must change nothing but the error count
+    function void stray_row_beats(ref build_beat_t beats[$]);
+      build_beat_t all[$];
+      for (int argument = KEY_ROWS; argument < 64; argument++)
+        all.push_back(command_beat(OP_WRITE_KEY, 8'(argument), rng.next64(), 8'd0));
+      for (int low = 0; low < 64; low++)
+        all.push_back(command_beat(OP_WRITE_ALT, 8'(64 * (1 + rng.below(3)) + low), rng.next64(),
+                                   8'd0));
+      while (all.size() > 0) begin
+        int pick;
+        pick = rng.below(all.size());
+        beats.push_back(all[pick]);
+        all.delete(pick);
+      end
+    endfunction
+
     // Coefficient writes of a random (or given) set, optionally stopping part way
     function void coefficient_beats(ref build_beat_t beats[$], input bit alt_zero,
                                               input int first_row = 0, input int last_row = 40);
