@@ -26,6 +26,13 @@ def main():
         body, declared = re.subn(r"^\s*(output|wire)\s+(\[[^\]]*\]\s*)?%s\s*;\n" % name, "", body, flags=re.M)
         body, assigned = re.subn(r"^\s*assign\s+%s(\s*\[[^\]]*\])?\s*=[^;]*;\n" % name, "", body, flags=re.M)
 
+        # Drop the buffers and inverters whose output drives the port alone
+        pin_y = r"\.Y\(\s*%s(\s*\[\d+\])?\s*\)" % name
+        pin_a = r"\.A\([^()]*\)"
+        body, buffered = re.subn(r"^\s*(BUF|INV|HB)\w*\s+\S+\s*\(\s*(%s\s*,\s*%s|%s\s*,\s*%s)\s*\)\s*;\n"
+                                 % (pin_a, pin_y, pin_y, pin_a), "", body, flags=re.M)
+        assigned += buffered
+
         # Refuse a port that a cell still drives or reads
         left = len(re.findall(r"\b%s\b" % name, body))
         print(f"port {port}: {declared} declarations and {assigned} assigns removed, {left} uses left")
