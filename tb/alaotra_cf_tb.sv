@@ -1650,6 +1650,48 @@ module alaotra_cf_tb;
       keys.push_back(part[i]);
     probe_and_wait(keys, 300);
 
+    // Two walks hold one bucket pair while fresh keys queue behind a duplicate of its items
+    $display("[%0d] fresh keys queued behind walks in a loaded filter", edge_count);
+    beats.delete();
+    beats.push_back(source.command_beat(OP_CLEAR, 8'd0, 64'd0, 8'd0));
+    source.push_build_batch(beats);
+    source.fresh_keys(7000, probes);
+    source.push_keys(probes, 500);
+    more.delete();
+    source.pair_keys(13'(rng.below(4096)), 10, more);
+    keys.delete();
+    for (int i = 0; i < 8; i++)
+      keys.push_back(more[i]);
+    source.push_keys(keys, 8);
+    keys.delete();
+    keys.push_back(more[8]);
+    keys.push_back(more[9]);
+    for (int round = 0; round < 150; round++) begin
+      keys.push_back(more[rng.below(8)]);
+      repeat (7)
+        keys.push_back(source.fresh_key());
+    end
+    source.push_keys(keys, 200);
+    sync_wait(d, 200000);
+    show_status("queued behind walks", d);
+
+    // With a zero alternate matrix each pair is closed, so its items past eight are stashed
+    begin
+      int per_pair[int];
+      int extra;
+      extra = 0;
+      foreach (model.items[id])
+        per_pair[id & 32'hFFF]++;
+      foreach (per_pair[pair_id])
+        if (per_pair[pair_id] > 8)
+          extra += per_pair[pair_id] - 8;
+      expect_field("stash entries", int'(d[7:4]), extra > 8 ? 8 : extra);
+      expect_field("overflow", int'(d[1]), extra > 8);
+    end
+    foreach (keys[i])
+      probes.push_back(keys[i]);
+    probe_and_wait(probes, 200);
+
     $display("[%0d] sixteen pairs of twelve items in one batch", edge_count);
     beats.delete();
     beats.push_back(source.command_beat(OP_CLEAR, 8'd0, 64'd0, 8'd0));
