@@ -24,7 +24,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth equiv model bench signoff ci ci-function ci-flow ci-early ci-floorplan FORCE
+.PHONY: all synth equiv model bench signoff targets ci ci-function ci-flow ci-early ci-floorplan FORCE
 all: synth
 
 # Rewrite a stage's input digest only when an input's content changes, so that stages follow content and not dates
@@ -36,6 +36,7 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -56,15 +57,20 @@ bench: $(BUILD)/bench/passed
 $(BUILD)/bench/inputs.sha256: FORCE
 	$(call digest,design.json $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tools/tools.mk)
 
-# Whole sign-off, after every stage is rebuilt
+# Whole sign-off, after every stage is rebuilt, and the project's own checks
 signoff: synth $(FLOW_SIGNOFF_TARGETS)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) equiv checks check-cases targets
+
+# Hold-buffer and SLVT shares of the final layout
+targets: $(LAYOUT_DIR)/5_final.def
+	python3 scripts/report_targets.py $(LAYOUT_DIR)/5_final.def --json $(LAYOUT_DIR)/reports/targets.json
 
 # Continuous integration steps, each run by .ci/run
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow equiv ci-early ci-floorplan checks check-cases
 
 ci-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 ci-flow: synth
 	@test -n "$(strip $(FLOW_CI_TARGETS))" || { echo "flow/flow.mk names no FLOW_CI_TARGETS"; exit 1; }
