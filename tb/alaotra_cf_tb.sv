@@ -1174,6 +1174,17 @@ module alaotra_cf_tb;
     $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
     phase_latency = 0;
 
+    // One batch a beat at full rate, so that the batch records run short
+    $display("[%0d] one-beat batches at full rate", edge_count);
+    for (int b = 0; b < 600; b++) begin
+      keys.delete();
+      source.conflict_free_keys(rng.below(5), keys, recent);
+      source.push_probe_batch(keys, 0);
+    end
+    wait_quiet();
+    $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
+    phase_latency = 0;
+
     // A long batch that starts where a short one ended, one full lap of the sequence
     // numbers before its own tail, and a pause after it
     $display("[%0d] batch ends a lap apart", edge_count);
