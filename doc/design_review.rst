@@ -113,9 +113,9 @@ Second reading
      - Outcome
      - Covered by
    * - S1
-     - One retry register cannot take several keys in flight that all find both buckets full while   F every context is busy; the key that keeps its locks blocks the walks, and the build hangs.
-     - ixed: one retry entry for every item that can be in flight, reserved before the item       M takes its locks; all entries are searched for duplicates.
-     - urphi model ``insert_rmw`` (with and without the fix); bench ``+test=overflow``
+     - One retry register cannot take several keys in flight that all find both buckets full while every context is busy; the key that keeps its locks blocks the walks, and the build hangs.
+     - Fixed: one retry entry for every item that can be in flight, reserved before the item takes its locks; all entries are searched for duplicates.
+     - Murphi model ``insert_rmw`` (with and without the fix); bench ``+test=overflow``
    * - S2
      - With 380 ps of insertion delay, the ready outputs' 320 ps budget leaves no time, and the 404 inputs with zero minimum delay need hold delay near the insertion delay.
      - Wrong as stated: port budgets count from the mean clock arrival at the registers, so the insertion delay is not charged to them. Partly right for hold: an input register up to 30 ps late on the mean needs that much delay, which is added to the hold-buffer budget.
