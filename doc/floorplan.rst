@@ -143,10 +143,18 @@ Clock tree
 ``clk`` enters at the concave corner, where the tree's root buffer sits, so the far ends of both arms and the west edge of the corner quadrant are at similar distances from the root.
 The tree is built over every flop and clock gate with the banks' clock pins taken off the clock net first, because the tree builder would otherwise give the banks a tree of their own.
 Its wires are estimated on M5, where the tree is routed, rather than with the platform's average resistance.
+Its buffers are SLVT BUFx12 and BUFx16f under a BUFx24 root, and its skew is bounded at 30 ps (``-max_skew``), so that the tree builder does not trade skew for slack and the banks' lead fits within the 60 ps budget.
+
+The RTL instantiates every clock gate as ICGx1, and the tree builder sizes each one (RVT or LVT ICG cells) for the branch that it drives.
+An ICGx1 takes 40 to 50 ps at the slow corner to drive the buffer at the root of its gated branch, which is more than the tree builder allows for.
+Left at that size, the gated branches, above all those of the bank command registers, arrived up to 25 ps after the rest of the tree, and the other branches were padded to meet them.
+The sizes change no function, and the final netlist is proved equal to the RTL with them.
 
 After the tree is built, each bank's clock pin is hung, through a buffer of its own beside the pin, on the net that feeds the clock gate of its command registers (``ce``, ``we``, address and write data).
 The bank is then clocked ahead of the registers that drive its inputs by the gate's delay and the gated tree, less its own buffer.
-The buffer is sized from a short list (BUFx2 to BUFx8) for a lead of 14 ps in the fast corner, which is where the bank's 50 ps hold requirement binds.
+The buffer is sized from a short list (BUFx2 to BUFx8 in RVT, BUFx6f to BUFx16f in LVT) for a lead of 14 ps in the fast corner, which is where the bank's 50 ps hold requirement binds.
+Behind a sized gate the gated branch is short, so where the gate sits among its registers even the fastest buffer leads by less than 14 ps, and hold repair pads those inputs instead.
+At the slow corner the lead is larger, because the bank's buffer slows more than the SLVT tree, and it adds to the skew.
 ``build/layout/reports/bank_clock_lead.txt`` gives each bank's lead, and ``*_clock_arrivals.txt`` the arrivals by region and role, the insertion delay, the skew over all flops and bank clock pins, and how far the port registers lie from the mean arrival.
 The bank's view gives no internal clock latency, so a bank counts from its clock pin and these figures are estimates.
 

@@ -21,13 +21,14 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $banks] bank clock pins taken off the clock net"
 
-# Build the tree from the clock pin at the concave corner, with the tree's cells freed from the dont-use list
-unset_dont_use [concat $cts_root_buffer $cts_buffers]
+# Build the tree from the clock pin at the concave corner, with the tree's cells and the clock gates' sizes
+# freed from the dont-use list
+unset_dont_use [concat $cts_root_buffer $cts_buffers $cts_gate_cells]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -balance_levels
-set_dont_use [concat $cts_root_buffer $cts_buffers]
+  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -balance_levels
+set_dont_use [concat $cts_root_buffer $cts_buffers $cts_gate_cells]
 stage_hook cts_built
 
 # Find the register that drives a bank input, through any buffers
