@@ -53,23 +53,24 @@ Reset             ``cf_reset_ctrl``          Two port registers on ``rst_n`` and
 The sizing parameter is ``LANES``, the number of probe lanes, and 2 to 4 are accepted.
 It is set from the cell count of the first synthesis, to come nearest the planned 85,000 cells.
 The first synthesis at four lanes gave 95,227 cells, of which each lane took about 9,000 and the insert engine 28,700.
-At three lanes, with the insert engine's eight retry entries, synthesis gives 84,166 cells, so ``LANES`` is 3.
+At three lanes, with the insert engine's eight retry entries, synthesis gave 84,166 cells, so ``LANES`` is 3.
 Peak probe rate is then three keys a cycle.
+The RTL as frozen (commit 9b1b8bd) gives 87,375 cells, with the later fixes of the ingress carry, the ready twin registers and the staged configuration bus.
 
 =============  ======  ======================================================
 Unit           Cells   Note
 =============  ======  ======================================================
-Probe lanes    26,820  three lanes, each with its own 29 x 64 coefficient copy
-Insert engine  30,007  own hash unit, eight retry entries, four contexts, stash
-Crossbar       12,584  32 bank slices included
-Packer         7,500
-Ingress        3,173
-Decoder        1,991
-Other          2,091   top-level buffers, arbiter, reset
-Total          84,166
+Probe lanes    27,369  three lanes, each with its own 29 x 64 coefficient copy
+Insert engine  30,970  own hash unit, eight retry entries, four contexts, stash
+Crossbar       13,259  32 bank slices included
+Packer         7,925
+Ingress        3,542
+Decoder        1,992
+Other          2,318   top-level buffers, arbiter, reset
+Total          87,375
 =============  ======  ======================================================
 
-These counts come from the synthesis step of the flow (``make synth``) at the commit that set ``LANES`` to 3, with the insert engine's eight retry entries.
+These counts come from the synthesis step of the flow (``make synth``, ``build/synth/cells_by_unit.txt``) at commit 9b1b8bd.
 
 Probe path
 ~~~~~~~~~~
