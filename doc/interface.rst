@@ -226,6 +226,7 @@ A word never holds bits of two batches.
 
 Where a batch's bits are split into words is not part of this interface.
 A word is sent as soon as it holds 64 bits, when its batch ends, and when its oldest bit would otherwise miss the latency bound, so words shorter than 64 bits are normal.
+A word shorter than 64 bits that does not end its batch leaves at the last edge that keeps its oldest bit within the bound, and not earlier, unless it has no room for another ``LANES`` bits.
 
 Status packets and bitmap words leave in stream order.
 A status packet follows every word of every probe batch accepted before the build batch that holds its sync command, and precedes every word of later probe batches.

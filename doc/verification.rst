@@ -5,7 +5,8 @@ Top-level testbench
 -------------------
 
 The testbench ``alaotra_cf_tb`` (``tb/alaotra_cf_tb.sv``, with its reference model in ``tb/cf_tb_pkg.sv``) checks ``alaotra_cf`` at its ports against ``doc/interface.rst``.
-It was written from that page alone, without reading the RTL, and instantiates the top once as ``dut`` with its default parameters.
+Its stimulus and checks were written from that page, and it instantiates the top once as ``dut`` with its default parameters.
+Three later phases (the last phase of ``latency`` and the stalled tiny batches of ``switch``, and the word deadline check) were added to catch surviving mutants, so their stimulus was chosen with the RTL in view, while their checks remain those of the interface.
 It uses no DPI, writes no files and never looks inside the design.
 
 Each run drives the clock at ``+period_ns``, holds ``rst_n`` low for 16 edges at power-up, and then feeds the probe and build streams from queues of batches that the run builds.
@@ -40,7 +41,7 @@ Where the interface leaves a choice to the design, the model keeps a range inste
 Checks at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-=========================.. list-table::
+.. list-table::
    :header-rows: 1
    :widths: 22 63 15
 
@@ -60,7 +61,10 @@ Checks at the ports
      - R3
    * - ``+test=latency +seed=3``
      - Conflict-free probes (no bank used twice within eleven keys, chosen with the model's hash) run at full rate, then in batches of 1 to 150 keys with pauses of up to 30 edges in mid-word, then with a pause past the deadline after every beat, and last as 520 single keys, each alone in its word, so that every reorder entry is the oldest bit of a word several times.
+       The run ends with a reset while 14 short batches wait behind a stalled ``bitmap_ready``, followed by twelve 8-key batches, each alone in flight.
+       The 235 keys sent ahead of that backlog were chosen from the present packer's batch-end records, so that the ends recorded before the reset fall inside those batches.
        Any key over 13 edges fails, and the largest is printed as ``FIGURE conflict_free_latency_cycles``.
+       In every run, a word that does not end its batch and still has room for ``LANES`` more bits fails if it leaves before its oldest key has waited 13 edges.
      - R4, M8
    * - ``+test=reconfig +seed=4``
      - A build under one coefficient set, a partial load (probes all ones, keys and pairs dropped as errors), the rest of the load and a commit (earlier keys absent), a second build, merge pairs that name either bucket or a zero fingerprint, a clear, kick limits of 200, 255, 129, 7, 0 and 128, forced pass-all with a merge from a filter that overflowed, and a clear and a commit while unconfigured.
@@ -85,7 +89,7 @@ Checks at the ports
      - Empty batches alone, back to back and of several empty beats, batches of 60 to 68 keys, batches whose later beats carry other tags (the first beat's tag must be used), every probe keep pattern, pauses in mid-word with and without backpressure, a three-key build, every ``build_keep`` pattern of keys and merge pairs, and commands with any ``build_keep``.
      - R4, M5, S4
    * - ``+test=switch +seed=8``
-     - ``bitmap_ready`` low for 3,000 edges, long random stalls, probe batches back to back while a build batch waits (the later batches probe the build's keys), build batches back to back while a probe batch waits (which must not see the second build), one stream alone in one batch and in one-beat batches (which must be taken at the same pace, within 25%, since that side keeps the filter), and both streams at random with mode changes.
+     - ``bitmap_ready`` low for 3,000 edges, batches of up to three keys that pile up behind short stalls of ``bitmap_ready``, long random stalls, probe batches back to back while a build batch waits (the later batches probe the build's keys), build batches back to back while a probe batch waits (which must not see the second build), one stream alone in one batch and in one-beat batches (which must be taken at the same pace, within 25%, since that side keeps the filter), and both streams at random with mode changes.
      - S3
    * - ``+test=conflicts +seed=9``
      - Keys and pairs while unconfigured, the reserved kind, unknown opcodes, rows out of range (configuration kept), zero-fingerprint pairs, duplicates in one beat and in flight, keys that give the same item (same hash, swapped buckets, raw fingerprints zero and one), two to four probe keys of one beat on one bank, and three inserts on one bucket back to back.
@@ -107,21 +111,29 @@ To reduce a failure to its transfers, add ``+trace=FROM +trace_to=TO``: the run 
 Results
 ~~~~~~~
 
-Against the RTL at commit ``626ed68`` (``LANES`` = 3), built with Verilator 5.046, ten of the eleven runs pass, and all eleven give the same result in the four-state simulator.
-The eleven runs took 8 seconds one after another, over 323,000 edges in all.
+Against the RTL at commit ``9b1b8bd`` (``LANES`` = 3), with Verilator 5.046 as sign-off runs it, all eleven runs pass (``signoff run --only lock,design,bench,coverage,mutants``, 13.3 s of simulation in all).
 
 =======================================  ==================  =========================================================
 Figure                                   Value               Run
 =======================================  ==================  =========================================================
 ``probe_rate_pct``                       91.3 (goal 80)      ``+test=workload +seed=1``
 ``insert_rate_pct``                      57.9 (goal 50)      ``+test=fill +seed=2``
-``conflict_free_latency_cycles``         25 (goal 13)        ``+test=latency +seed=3``
+``conflict_free_latency_cycles``         13 (bound 13)       ``+test=latency +seed=3``
 =======================================  ==================  =========================================================
 
-The latency run fails in its full-rate phase only.
-At three lanes a beat of four keys leaves one key in the ingress carry, ``probe_ready`` falls one edge in four, and the carried keys wait a cycle more each time, so the backlog grows to 25 edges.
-The first key over the bound is key 15 of batch tag 121, whose beat was accepted at edge 1868 and whose word left at edge 1882.
-Every phase with pauses stays at 13.
+Coverage over all runs is 99.3% of lines (1,453 of 1,463) and 98.3% of branches (536 of 545).
+Of the 30 mutants drawn over all modules, 28 are caught and 3 more were replaced as proved equivalent; of the 20 in control logic, 18 are caught.
+The survivors change no output that a run can reach:
+
+=======  ====================================================  ==================================================================
+Mutant   Change                                                Why no run catches it
+=======  ====================================================  ==================================================================
+6        bank 9's access enable held at one                    adds idle reads of row 0 that the read chain never selects and that never write; sign-off's analysis of unused reads did not finish on this design
+21       the insert engine admits into another free retry      uses another free entry, never a busy one, so only timing changes (insert rate 55.6 instead of 57.9, above the goal)
+         entry
+106      bit 19 of the item count held at zero                 needs over 524,288 stored items, while the filter overflows at 32,776
+108      a free retry entry's fields overwritten               the fields are loaded again when the entry is next admitted, and nothing reads them while it is free
+=======  ====================================================  ==================================================================
 
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

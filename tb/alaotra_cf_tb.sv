@@ -772,6 +772,14 @@ module alaotra_cf_tb;
     end
     if (u.delivered + count > u.evaluated)
       stop("bench: result word for keys the model has not reached");
+
+    // Hold a short word that does not end its batch to its oldest bit's deadline. A word
+    // without room for another LANES bits counts as full.
+    if (!bitmap_last && count > 0 && count + (model.lanes > 0 ? model.lanes : 4) <= 64 &&
+        t - u.key_edge[u.delivered] < LATENCY_BOUND)
+      fail($sformatf("word of %0d bits for batch tag %0d left %0d edges after its oldest key (key %0d, accepted at edge %0d), before its deadline of %0d",
+                     count, u.tag, t - u.key_edge[u.delivered], u.delivered,
+                     u.key_edge[u.delivered], LATENCY_BOUND));
     for (int j = 0; j < count; j++) begin
       int     index;
       int     p;
@@ -1077,6 +1085,7 @@ module alaotra_cf_tb;
     bit [63:0] keys[$];
     int        recent[$];
     bit [63:0] d;
+    longint    deadline;
 
     power_up();
     configure();
@@ -1198,6 +1207,48 @@ module alaotra_cf_tb;
       keys.delete();
       source.conflict_free_keys(250 + rng.below(40), keys, recent);
       source.push_probe_batch(keys, rng.below(2));
+    end
+    wait_quiet();
+    $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
+    phase_latency = 0;
+
+    // Reset while batch ends wait behind a stalled bitmap stream, then send batches alone.
+    // The ends that the packer recorded before the reset stay in its registers, and the
+    // 235 keys ahead of the backlog set the sequence numbers so that those old ends fall
+    // inside the lone batches, on every column. This placement rests on the present packer,
+    // in which two batches of the backlog leave into the port registers before it stalls.
+    $display("[%0d] lone batches after a reset behind recorded batch ends", edge_count);
+    assert_reset(1 + rng.below(3));
+    wait_ready_rise();
+    configure();
+    keys.delete();
+    source.conflict_free_keys(235, keys, recent);
+    source.push_probe_batch(keys, 0);
+    wait_quiet();
+    ready_low_left = 100000;
+    for (int b = 0; b < 14; b++) begin
+      keys.delete();
+      source.conflict_free_keys(7, keys, recent);
+      source.push_probe_batch(keys, 0);
+    end
+    deadline = edge_count + 2000;
+    while (source.probe_queue.size() > 0 || probe_offering) begin
+      step();
+      if (edge_count > deadline)
+        stop("backlog of short batches not accepted behind the stalled bitmap stream");
+    end
+    run_cycles(40);
+    assert_reset(1 + rng.below(3));
+    ready_low_left = 0;
+    wait_ready_rise();
+    configure();
+    for (int b = 0; b < 12; b++) begin
+      int first_beat;
+      keys.delete();
+      source.conflict_free_keys(8, keys, recent);
+      first_beat = source.probe_queue.size();
+      source.push_probe_batch(keys, 0);
+      source.probe_queue[first_beat].gap = 20;
     end
     wait_quiet();
     $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
@@ -1916,6 +1967,20 @@ module alaotra_cf_tb;
       source.push_probe_batch(keys, b % 2);
     end
     wait_quiet();
+
+    // Let tiny batches pile up behind a stalled bitmap stream, so that the drain meets
+    // several batch ends in every retire window
+    $display("[%0d] tiny batches behind bitmap stalls", edge_count);
+    for (int round = 0; round < 16; round++) begin
+      for (int b = 0; b < 14; b++) begin
+        keys.delete();
+        repeat (rng.below(4))
+          keys.push_back(rng.chance(50) ? members[rng.below(members.size())] : source.fresh_key());
+        source.push_probe_batch(keys, b % 2);
+      end
+      ready_low_left = 20 + rng.below(40);
+      wait_quiet();
+    end
 
     $display("[%0d] long stalls and random bitmap_ready", edge_count);
     ready_mode = READY_BURSTS;
