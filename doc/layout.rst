@@ -65,17 +65,63 @@ Hold repair may use the HB delay cells, which every other step leaves alone.
 Reports and gates
 -----------------
 
-=================================================  ===========================================================
-Report in ``build/layout/reports/``                Content
-=================================================  ===========================================================
-``2_place_paths_by_unit.txt``                      placed late paths grouped by the units they run between
-``bank_clock_lead.txt``                            each bank's clock arrival against its command registers
-``3_cts_clock_arrivals.txt``                       arrivals by region and role, insertion, skew, port offset
-``5_final_clock_arrivals.txt``                     the same on extracted wires
-``4_route_summary.txt``, ``5_final_summary.txt``   worst and total slack, and the router's violation count
-``4_route_congestion.rpt``                         global routing overflow, if any
-=================================================  ===========================================================
+================================================  =========================================================
+Report in ``build/layout/reports/``               Content
+================================================  =========================================================
+``2_place_paths_by_unit.txt``                     placed late paths grouped by the units they run between
+``bank_clock_lead.txt``                           each bank's clock arrival against its command registers
+``3_cts_clock_arrivals.txt``                      arrivals by region and role, insertion, skew, port offset
+``5_final_clock_arrivals.txt``                    the same on extracted wires
+``4_route_summary.txt``, ``5_final_summary.txt``  the figures that the gate reads, one a line
+``4_route_drc.rpt``, ``5_final_drc.rpt``          the router's violations, empty when there are none
+``*_placement.json``                              placement faults, written only when there are some
+``*_constraints.log``                             the timer's warnings on reading the constraints again
+``*_unconstrained.rpt``                           the endpoints that no timing check reaches
+``4_route_congestion.rpt``                        global routing overflow, if any
+================================================  =========================================================
 
 Global routing stops the route stage on any overflow, so detailed routing never starts on a congested placement.
-``make route-gate`` and ``make final-gate`` fail on negative setup or hold slack, unless ``signoff/pending`` has a row whose key starts with ``alaotra_cf:slack``, and on any router violation, unless it has one starting with ``alaotra_cf:routing``.
+
+The route and final stages end by writing their summaries, after the database, the DEF and the netlist are written,
+so the checks behind a summary cannot change the layout.
+The final stage counts the router's violations on the filled layout with a check-only pass of the detailed router.
+``make route-gate`` and ``make final-gate`` run ``flow/stage_gate.py`` on the summary.
+The gate fails on every figure below that shows a fault, unless ``signoff/pending`` has a row whose key is
+``alaotra_cf:`` followed by the sign-off check that covers the figure, alone or with an item (``alaotra_cf:grid`` or
+``alaotra_cf:grid:buffers``).
+
+==================================  ============================================================================  ===============
+Figure                              Source, and what counts as a fault                                            Check
+==================================  ============================================================================  ===============
+``setup_wns_ps``, ``setup_tns_ps``  the timer's worst and total setup slack, below zero                           ``slack``
+``hold_wns_ps``, ``hold_tns_ps``    the timer's worst and total hold slack, below zero                            ``slack``
+``router_violations``               entries of the router's violation report, any                                 ``routing``
+``wiring_faults``                   opens, unrouted nets, dead ends, rings and joints in the wiring, any          ``routing``
+``macro_placement_faults``          placement faults that involve a bank, any                                     ``macros``
+``cell_placement_faults``           placement faults of standard cells alone, any                                 ``placement``
+``unconnected_supply_pins``         cell and bank supply pins off VDD (power) or VSS (ground), any                ``grid``
+``unmatched_constraint_warnings``   warnings that an object was not found or that a constraint does nothing, any  ``sdc``
+``unconstrained_endpoints``         endpoints that no timing check reaches, any                                   ``constrained``
+==================================  ============================================================================  ===============
+
+The constraints are read again for the last two figures as sign-off's functional mode has them, with ``scan_en``
+held low.
+The flow itself leaves ``scan_en`` free and cuts its paths (``flow/flow_constraints.tcl``), which would otherwise
+leave the scan enable pin of every flop without a check.
+
+The gate also fails when the summary is missing or cannot be read, when a line is not a figure, and when a figure is
+missing or unknown.
+A stage whose check cannot run, such as a placement check that fails without its report, stops with an error and
+writes no summary.
+
+``make check-gate-case`` shows the gate failing.
+It loads the routed database, reads ``tests/cases/gate_constraints.sdc`` (a clock without port budgets, and a budget
+on a port that the block does not have) and plants the other faults in memory with ``tests/cases/gate_faults.tcl``:
+the first bank is moved onto another, one net loses its wires and one flop loses its ground pin.
+Every supply pin is joined to its rail before the faults are planted, so the supply figure must be exactly the one
+planted pin.
+The gate must fail on each of the six fault figures, fail on the summary with one figure taken out, and pass the same
+faults when each check has a pending row.
+The case writes into ``build/checks/gate_case/`` and never into the layout directory.
+
 ``make ci-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF, and ``make check-floorplan-case`` shows that the check fails on a bank turned away from its channel (``tests/cases/floorplan_turned_bank.def``, written by ``tests/cases/make_floorplan_case.py``).

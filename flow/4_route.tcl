@@ -30,6 +30,9 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_route
 set_dont_use $hold_cells
 detailed_placement
+
+# Join the buffers that repair added to the grid
+global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max

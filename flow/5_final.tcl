@@ -32,9 +32,13 @@ report_checks -path_delay min -group_path_count 50 -format end > $results/report
 report_design_area
 source $::env(LAYOUT_FLOW)/clock_report.tcl
 clock_report $results/reports/5_final_clock_arrivals.txt
-source $::env(LAYOUT_FLOW)/stage_summary.tcl
-write_stage_summary $results/reports/5_final_summary.txt ""
 
 write_db $results/5_final.odb
 write_def $results/5_final.def
 write_verilog $results/5_final.v
+
+# Count the router's violations on the filled layout without routing, then record what the gate holds
+file delete $results/reports/5_final_drc.rpt
+detailed_route -check_only -output_drc $results/reports/5_final_drc.rpt
+source $::env(LAYOUT_FLOW)/stage_summary.tcl
+write_stage_summary $results/reports/5_final_summary.txt $results/reports/5_final_drc.rpt

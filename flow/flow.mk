@@ -54,7 +54,8 @@ ROUTE_INPUTS := $(LAYOUT_DIR)/3_cts.def $(LAYOUT_COMMON) flow/4_route.tcl flow/s
 FINAL_INPUTS := $(LAYOUT_DIR)/4_route.def $(LAYOUT_COMMON) flow/5_final.tcl flow/settings/route.tcl \
 	flow/stage_summary.tcl flow/clock_report.tcl
 
-.PHONY: layout floorplan place cts route final gds route-gate final-gate layout-picture routed-picture check-floorplan-case
+.PHONY: layout floorplan place cts route final gds route-gate final-gate layout-picture routed-picture check-floorplan-case \
+	check-gate-case
 
 layout: final gds
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
@@ -98,7 +99,7 @@ $(LAYOUT_DIR)/4_route.sha256: $(LAYOUT_DIR)/3_cts.def $(LAYOUT_DIR)/environment.
 $(LAYOUT_DIR)/4_route.def: $(LAYOUT_DIR)/4_route.sha256
 	$(call run_stage,4_route)
 
-# Hold the routed design's slack and router violations against the pending list
+# Hold the routed design's figures against the pending list
 route-gate: $(LAYOUT_DIR)/4_route.def
 	python3 flow/stage_gate.py $(LAYOUT_DIR)/reports/4_route_summary.txt
 
@@ -179,6 +180,42 @@ check-floorplan-case:
 		> $(LAYOUT_DIR)/check_floorplan_case.log; then \
 		echo "check_floorplan passed a turned bank"; exit 1; fi
 	@grep "FAILED  every bank's pin edge faces" $(LAYOUT_DIR)/check_floorplan_case.log
+
+# Show that the stage gate fails on faults planted in the routed design and on a summary without a figure, and
+# that each fault passes under its own pending row
+GATE_CASE_DIR := $(BUILD)/checks/gate_case
+GATE_CASE_FIGURES := router_violations wiring_faults macro_placement_faults unconnected_supply_pins \
+	unmatched_constraint_warnings unconstrained_endpoints
+
+check-gate-case: $(LAYOUT_DIR)/4_route.def
+	@rm -rf $(GATE_CASE_DIR) && mkdir -p $(GATE_CASE_DIR)
+	@echo "gate case: faults planted in $(LAYOUT_DIR)/4_route.odb"
+	@$(LAYOUT_ENV) LAYOUT_SDC=$(abspath tests/cases/gate_constraints.sdc) GATE_CASE_DIR=$(abspath $(GATE_CASE_DIR)) \
+		$(PNR) -exit tests/cases/gate_faults.tcl > $(GATE_CASE_DIR)/gate_faults.log 2>&1 \
+		|| { tail -n 30 $(GATE_CASE_DIR)/gate_faults.log; exit 1; }
+	@grep "^planted" $(GATE_CASE_DIR)/gate_faults.log
+	@touch $(GATE_CASE_DIR)/no_pending
+	@if python3 flow/stage_gate.py $(GATE_CASE_DIR)/gate_case_summary.txt --pending $(GATE_CASE_DIR)/no_pending \
+		> $(GATE_CASE_DIR)/gate.log; then cat $(GATE_CASE_DIR)/gate.log; echo "the gate passed the planted faults"; exit 1; fi
+	@cat $(GATE_CASE_DIR)/gate.log
+	@for figure in $(GATE_CASE_FIGURES); do \
+		grep -q "^FAILED  $$figure [1-9]" $(GATE_CASE_DIR)/gate.log || { echo "the gate did not fail on $$figure"; exit 1; }; \
+	done
+	@grep -q "^FAILED  unconnected_supply_pins 1 " $(GATE_CASE_DIR)/gate.log \
+		|| { echo "the supply figure is not the one planted pin"; exit 1; }
+	@echo "gate case: a summary without unconstrained_endpoints"
+	@grep -v "^unconstrained_endpoints " $(GATE_CASE_DIR)/gate_case_summary.txt > $(GATE_CASE_DIR)/missing_summary.txt
+	@if python3 flow/stage_gate.py $(GATE_CASE_DIR)/missing_summary.txt --pending $(GATE_CASE_DIR)/no_pending \
+		> $(GATE_CASE_DIR)/missing.log; then echo "the gate passed a summary without a figure"; exit 1; fi
+	@grep "FAILED  unconstrained_endpoints is missing" $(GATE_CASE_DIR)/missing.log
+	@echo "gate case: the same faults, each under its pending row"
+	@printf '$(TOP):%s the case\n' slack routing macros grid sdc constrained > $(GATE_CASE_DIR)/case_pending
+	@python3 flow/stage_gate.py $(GATE_CASE_DIR)/gate_case_summary.txt --pending $(GATE_CASE_DIR)/case_pending \
+		> $(GATE_CASE_DIR)/pending.log || { cat $(GATE_CASE_DIR)/pending.log; echo "the gate failed on listed faults"; exit 1; }
+	@for figure in $(GATE_CASE_FIGURES); do \
+		grep -q "^pending $$figure " $(GATE_CASE_DIR)/pending.log || { echo "$$figure was not taken as listed"; exit 1; }; \
+	done
+	@echo "gate case passed: the gate fails on every planted fault"
 
 # Hand-over to the top Makefile
 FLOW_CI_TARGETS := route-gate
