@@ -3,7 +3,7 @@ Runs
 
 Layout runs at full size, newest last.
 Slack is at the slow corner for setup and the fast corner for hold, on placement wires for the placement and clock tree
-stages and on the flow's own extraction for the route stage; the overflow column is from global routing.
+stages, on the flow's own extraction for the route stage and on sign-off's for the sign-off rows; the overflow column is from global routing.
 Cell area is the design area that the stage reports, less the 22,472 um2 of the banks.
 
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
@@ -18,6 +18,10 @@ three lanes, lower rows turned over    route         -34.2       -1.0        5.5
 17dc2c4, scan flops fixed, clean       route         +16.5       0           7.3         13          0          16,948 um2    ``layout_repeatability.rst``
 17dc2c4, read registers fixed          placement     +1.5        0           --          --          --         15,783 um2    ``layout_read_registers.rst``
 17dc2c4, read registers fixed          route         +13.6       0           5.8         75          0          16,849 um2    ``layout_read_registers.rst``
+49025b5, committed flow                route         +10.8       0           6.7         50          0          17,604 um2    ``layout_clock_skew.rst``
+49025b5, skew bounded at 30 ps         route         -1.1        -0.001      2.5         68          0          17,587 um2    ``layout_clock_skew.rst``
+49025b5, whole sign-off                sign-off      +8.5        0           6.1         --          0          17,386 um2    ``signoff_first_pass.rst``
+9a31a38, clock gates sized             route         +6.0        0           7.0         45          0          17,375 um2    ``layout_clock_skew.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
