@@ -21,6 +21,7 @@ three lanes, lower rows turned over    route         -34.2       -1.0        5.5
 49025b5, committed flow                route         +10.8       0           6.7         50          0          17,604 um2    ``layout_clock_skew.rst``
 49025b5, skew bounded at 30 ps         route         -1.1        -0.001      2.5         68          0          17,587 um2    ``layout_clock_skew.rst``
 49025b5, whole sign-off                sign-off      +8.5        0           6.1         --          0          17,386 um2    ``signoff_first_pass.rst``
+9a31a38, clock gates sized             placement     -26.8       -0.114      --          --          --         16,280 um2    ``layout_clock_skew.rst``
 9a31a38, clock gates sized             route         +6.0        0           7.0         45          0          17,375 um2    ``layout_clock_skew.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
