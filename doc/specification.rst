@@ -243,13 +243,13 @@ Probe latency             11 edges to the bitmap output register, transfer at ed
 Probe rate                The probe-path unit testbench gave 87% of peak at four lanes and 91% at three on random keys, against 80%
 Insert rate               58 to 61% keys a cycle in the insert engine's unit testbench (1.65 to 1.72 cycles per key), against 2 cycles
 Macro area                32 x 702.2 = 22,470 um2
-Outline                   0.75 W H = (cell area + 22,470 um2) / 0.63 with H = W / 2; with 14,000 um2 of cells, W = 393 um, so W is at least 394 um
+Outline                   0.75 W H = (cell area + 22,470 um2) / 0.63 with H = W / 2; the frozen RTL's 13,690 um2 of cells give W = 391.2 um, rounded up to 391.392 um
 Clock                     Skew at most 60 ps over every flop and SRAM clock pin, counting each SRAM's internal latency; insertion delay at most 380 ps
-SRAM hold                 55 ps of derated hold plus 8 ps uncertainty against about 32 ps from a command register in the same channel; the SRAM clock pins sit about 25 ps ahead of their command registers, and HB delay cells repair the rest
+SRAM hold                 55 ps of derated hold plus 8 ps uncertainty against about 32 ps from a command register in the same channel; the SRAM clock pins lead their command registers by 6 to 17 ps at FF (11 to 29 ps at SS), and HB delay cells repair the rest
 Hold buffers              Under 7% of cell area
 Threshold voltage         SLVT at most 28% of cells; LVT unrestricted
 Static IR drop            At most 3% per rail at the workload's power, each SRAM counted at 3.5 mW
-Utilization               63% at the start; the outline is fixed at RTL freeze
+Utilization               63% at the start (63.0% with the frozen RTL), fixed with the outline at RTL freeze
 ========================  ====================================================================================
 
 Port budgets count from the mean clock arrival at the registers, as the sign-off timing does.
