@@ -32,7 +32,7 @@ The quadrant width must hold four pairs with channels wide enough for taps (see 
 The synthesized netlist of commit 0f4c4a4 (three lanes) has 87,375 cells of 13,690 um2 (LEF sizes, banks excluded), which gives W = 391.235 um.
 ``make floorplan`` rounds that up to a core of 391.392 x 195.48 um (die 393.552 x 197.64 um), with 63.0% utilization over the L (``build/layout/floorplan.json``).
 The height is the rows' minimum, and the spine of 13.74 um keeps the outline at 2:1; a 14.5 um spine would have made the core 197.1 um tall.
-The outline is fixed from the synthesized netlist's own cell area when the RTL is frozen, by setting ``core_width``.
+The outline was fixed at RTL freeze (RTL of commit 9b1b8bd) by setting ``core_width`` to 391.392 um in ``flow/settings/floorplan.tcl``, so that later netlists keep it.
 
 The die is the core grown by 1.08 um (four rows) on every side, notch edges included.
 Pins sit on the die edge (on the notch edges 0.1 um inside it) and the banks are flush with the core edge.

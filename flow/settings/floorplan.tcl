@@ -1,8 +1,9 @@
 # Floorplan settings
 
 # Outline
-# Core width W in um; empty derives it from the netlist's cell area and start_utilization.
-set core_width ""
+# Core width W in um, fixed at RTL freeze from the frozen netlist (13,690 um2 of cells at 63% over the L gave
+# 391.235 um, rounded up to the site grid). Empty derives it from the netlist's cell area and start_utilization.
+set core_width 391.392
 set start_utilization 0.63
 set die_margin 1.08
 
