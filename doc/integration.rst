@@ -112,4 +112,4 @@ Power
 The block has one supply, ``VDD`` at 0.7 V nominal, with ``VSS``.
 The static IR-drop limit of 3% per rail covers the block alone, with each bank counted at 3.5 mW.
 A drop in the top-level grid comes on top of the block's, so the top must leave the block its share.
-At the workload, sign-off gives 281.3 mW and 1.72% of static drop on each rail, fed over the M9 pins (``runs/signoff_full.rst``); both are estimates, since the banks are abstract.
+At the workload, sign-off gives 281.3 mW and a worst static drop of 1.72% over both rails, fed over the M9 pins (``runs/signoff_full.rst``); both are estimates, since the banks are abstract.
