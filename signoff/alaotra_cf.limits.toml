@@ -73,3 +73,9 @@ min = 50
 [[goal]]
 figure = "bench_max_conflict_free_latency_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: die 393.552 x 197.64 um from 63% starting utilization over the L
+[[goal]]
+figure = "die_area_um2"
+min = 77700
+max = 77800
