@@ -43,6 +43,7 @@ define reset_run
 endef
 
 RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESET_RUN ?= netlist
 
 check-reset: check-reset-rtl check-reset-netlist
 
@@ -51,8 +52,8 @@ check-reset-rtl: $(CELL_MODELS_MADE)
 	$(call reset_run,rtl_x_data,$(RTL_FILES) $(MACRO_MODELS),+x_data)
 
 check-reset-netlist: $(RESET_NETLIST) $(CELL_MODELS_MADE)
-	$(call reset_run,netlist,$(RESET_NETLIST) $(MACRO_MODELS),)
-	$(call reset_run,netlist_x_data,$(RESET_NETLIST) $(MACRO_MODELS),+x_data)
+	$(call reset_run,$(RESET_RUN),$(RESET_NETLIST) $(MACRO_MODELS),)
+	$(call reset_run,$(RESET_RUN)_x_data,$(RESET_NETLIST) $(MACRO_MODELS),+x_data)
 
 # Show that the reset check fails on RTL whose build_ready register has lost its reset
 RESET_CASE_DIR := $(CHECKS_DIR)/reset_case
@@ -105,7 +106,7 @@ check-scan-case: $(SCAN_DIR)/scan_chains.svh $(CELL_MODELS_MADE)
 # Clock report after the tree and after routing, at the slow and fast corners, with a stage's SPEF where it wrote one
 CLOCK_DIR := $(CHECKS_DIR)/clock
 CLOCK_LAYOUT_DIR ?= $(LAYOUT_DIR)
-CLOCK_RUNS ?= 3_cts:SS 3_cts:FF 4_route:SS 4_route:FF
+CLOCK_RUNS ?= 3_cts:SS 3_cts:FF 4_route:SS 4_route:FF 5_final:SS 5_final:FF
 
 # Report one stage at one corner: $(1) DEF, $(2) SPEF or nothing, $(3) corner, $(4) SDC, $(5) report name
 define clock_run
