@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Hold-buffer and threshold-voltage shares of a placed or routed DEF."""
+"""Hold-buffer and threshold-voltage shares of a placed or routed DEF.
+
+The hold cells' area is also split by where each chain of hold cells sits: ahead of a bank input pin, behind an
+input port, ahead of a scan flop's scan input, ahead of an output port, or elsewhere (register to register)."""
 
 import argparse
 import glob
@@ -52,6 +55,85 @@ def read_components(def_path):
     return components
 
 
+def read_connections(def_path):
+    """Each net's connections, as (instance, pin) pairs, with PIN for a top-level port; routing is skipped."""
+    text = read_text(def_path)
+    section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        fail(f"no NETS section in {def_path}")
+    expected = int(section.group(1))
+    nets = []
+    for block in re.split(r"\n\s*-\s+", "\n" + section.group(2))[1:]:
+        head = block.split(" + ", 1)[0].split("\n+", 1)[0]
+        nets.append(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+    if len(nets) != expected:
+        fail(f"{def_path} declares {expected} nets but {len(nets)} were parsed")
+    return nets
+
+
+def split_hold_cells(nets, hold_names, masters):
+    """Place each hold cell by the chain of hold cells that it belongs to: bank input, scan input, input port, output
+    port or
+    other, in that order. A chain runs from the net that drives its first cell (pin A) to the nets that its cells drive (pin Y)."""
+    input_net = {}
+    output_net = {}
+    for index, connections in enumerate(nets):
+        for instance, pin in connections:
+            if instance in hold_names:
+                if pin == "A":
+                    input_net[instance] = index
+                elif pin == "Y":
+                    output_net[instance] = index
+                else:
+                    fail(f"hold cell {instance} has an unexpected pin {pin}")
+    missing = [name for name in hold_names if name not in input_net or name not in output_net]
+    if missing:
+        fail(f"hold cells without both an input and an output net: {', '.join(sorted(missing)[:5])}")
+
+    def downstream(start):
+        """Sinks reached from a hold cell through further hold cells."""
+        seen = set()
+        stack = [start]
+        sinks = []
+        while stack:
+            name = stack.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            for instance, pin in nets[output_net[name]]:
+                if instance in hold_names and pin == "A":
+                    stack.append(instance)
+                elif instance != name:
+                    sinks.append((instance, pin))
+        return sinks
+
+    def source(start):
+        """The connection that drives the first cell of the chain."""
+        name = start
+        for _ in range(len(hold_names) + 1):
+            drivers = [(instance, pin) for instance, pin in nets[input_net[name]]
+                       if instance in hold_names and pin == "Y"]
+            if not drivers:
+                return nets[input_net[name]]
+            name = drivers[0][0]
+        fail(f"hold cells in a loop at {start}")
+
+    split = {"bank_inputs": [], "scan_inputs": [], "input_ports": [], "output_ports": [], "other": []}
+    for name in hold_names:
+        sinks = downstream(name)
+        if any(masters.get(instance, "").startswith("fakeram") for instance, _ in sinks):
+            split["bank_inputs"].append(name)
+        elif any(pin == "SI" for _, pin in sinks):
+            split["scan_inputs"].append(name)
+        elif any(instance == "PIN" for instance, _ in source(name)):
+            split["input_ports"].append(name)
+        elif any(instance == "PIN" for instance, _ in sinks):
+            split["output_ports"].append(name)
+        else:
+            split["other"].append(name)
+    return split
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -77,6 +159,7 @@ def main():
     hold_area = 0.0
     vt_counts = {}
     unknown = set()
+    hold_names = set()
     for name, master in components:
         if master.startswith("fakeram") or PHYSICAL_ONLY.match(master):
             continue
@@ -93,6 +176,7 @@ def main():
         if name.startswith(options.hold_prefix) or HOLD_DELAY_CELL.match(master):
             hold_cells += 1
             hold_area += sizes[master]
+            hold_names.add(name)
     if unknown:
         fail(f"cells with no LEF size or threshold flavour: {', '.join(sorted(unknown)[:10])}")
     if cells == 0:
@@ -109,6 +193,15 @@ def main():
         "lvt_share_pct": round(100.0 * vt_counts.get("L", 0) / cells, 3),
         "rvt_share_pct": round(100.0 * vt_counts.get("R", 0) / cells, 3),
     }
+    masters = dict(components)
+    split = split_hold_cells(read_connections(options.def_file), hold_names, masters)
+    for place, names in split.items():
+        area = sum(sizes[masters[name]] for name in names)
+        figures[f"hold_cells_{place}"] = len(names)
+        figures[f"hold_area_{place}_um2"] = round(area, 2)
+        figures[f"hold_share_{place}_pct"] = round(100.0 * area / cell_area, 3)
+    if sum(len(names) for names in split.values()) != hold_cells:
+        fail("the split of the hold cells does not add up to their count")
     for key, value in figures.items():
         print(f"report_targets: {key} = {value}")
     if options.json:
