@@ -209,24 +209,159 @@ try {
     list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
   }
 
+  # Find the registers at the functional ports
+  set scan_ports [get_ports -quiet {clk scan_en scan_in* scan_out*}]
+  set inputs [list]
+  foreach port [all_inputs] {
+    if {[lsearch -exact [lmap p $scan_ports {get_full_name $p}] [get_full_name $port]] < 0} {
+      lappend inputs $port
+    }
+  }
+  set outputs [list]
+  foreach port [all_outputs] {
+    if {[lsearch -exact [lmap p $scan_ports {get_full_name $p}] [get_full_name $port]] < 0} {
+      lappend outputs $port
+    }
+  }
+  set port_registers [dict create]
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+    dict set port_registers [get_full_name $cell] input
+  }
+  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
+    dict set port_registers [get_full_name $cell] output
+  }
+  if {[dict size $port_registers] == 0} {
+    fail "no port registers found"
+  }
+
+  # Sort the flops by role: registers that drive a bank's inputs, registers that a bank's outputs reach, and
+  # registers at the ports
+  set bank_command [dict create]
+  set bank_registers [dict create]
+  set arm_read [dict create]
+  foreach pin $sram_pins {
+    set bank_cell [$pin instance]
+    set bank_name [get_full_name $bank_cell]
+    set inputs [get_pins -of_objects $bank_cell -filter "direction == input && lib_pin_name != clk"]
+    set outputs [get_pins -of_objects $bank_cell -filter "direction == output"]
+    if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+      fail "no data pins on $bank_name"
+    }
+    set own [list]
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+      if {[get_property $cell ref_name] ne $sram_master} {
+        dict set bank_command [get_full_name $cell] 1
+        lappend own [get_full_name $cell]
+      }
+    }
+    if {[llength $own] == 0} {
+      fail "no command registers found for $bank_name"
+    }
+    dict set bank_registers $bank_name $own
+    foreach cell [get_fanout -from $outputs -endpoints_only -only_cells -flat] {
+      if {[get_property $cell ref_name] ne $sram_master} {
+        dict set arm_read [get_full_name $cell] 1
+      }
+    }
+  }
+
+  # Role of each flop, ports first, then bank command and arm read registers
+  proc role_of {cell} {
+    if {[dict exists $::port_registers $cell]} {
+      return port
+    }
+    if {[dict exists $::bank_command $cell]} {
+      return command
+    }
+    if {[dict exists $::arm_read $cell]} {
+      return read
+    }
+    return other
+  }
+
+  # Arrival that a corner is judged by: late at the slow corner, early at the fast one
+  set judged_index [expr {$corner eq "SS" ? 4 : 3}]
+  set judged_name [expr {$corner eq "SS" ? "late" : "early"}]
+  set flop_arrival [dict create]
+  foreach row $rows {
+    lassign $row kind group name early late pin cell
+    if {$kind eq "flop"} {
+      dict set flop_arrival $cell [list $early $late $group]
+    }
+  }
+
   set out [open $report_file w]
+  set summary ""
+  if {[info exists ::env(CLOCK_SUMMARY)] && $::env(CLOCK_SUMMARY) ne ""} {
+    set summary [open $::env(CLOCK_SUMMARY) w]
+  }
   proc say {line} {
     puts $line
     puts $::out $line
+    if {$::summary ne ""} {
+      puts $::summary $line
+    }
   }
 
   say "clock report of [file tail $def_file] at $corner, parasitics $parasitics"
   say "arrivals in ps from the clk port, late unless named; SRAM internal clock latency taken as 0 ps (none in its view)"
   say ""
 
-  # List every SRAM clock pin
-  say [format "%-44s %-7s %9s %9s" "SRAM clock pin" group early late]
+  # List every SRAM clock pin with its lead over the earliest of its own command registers
+  say "SRAM clock pins, with the earliest arrival at the bank's own command registers and the bank's lead over it"
+  say [format "%-44s %-7s %9s %9s %9s %9s %9s %9s" "SRAM clock pin" group early late \
+    "cmd early" "lead" "cmd late" "lead"]
+  set leads [dict create early {} late {}]
   foreach row [lsort -index 2 -dictionary $rows] {
-    lassign $row kind group name early late
+    lassign $row kind group name early late pin cell
     if {$kind eq "sram"} {
-      say [format "%-44s %-7s %9.1f %9.1f" $name $group $early $late]
+      set command_early [list]
+      set command_late [list]
+      foreach register [dict get $bank_registers $cell] {
+        if {![dict exists $flop_arrival $register]} {
+          fail "command register $register of $cell is not among the flop sinks"
+        }
+        lassign [dict get $flop_arrival $register] register_early register_late
+        lappend command_early $register_early
+        lappend command_late $register_late
+      }
+      set first_early [tcl::mathfunc::min {*}$command_early]
+      set first_late [tcl::mathfunc::min {*}$command_late]
+      dict lappend leads early [expr {$first_early - $early}]
+      dict lappend leads late [expr {$first_late - $late}]
+      say [format "%-44s %-7s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $name $group $early $late \
+        $first_early [expr {$first_early - $early}] $first_late [expr {$first_late - $late}]]
     }
   }
+  foreach kind {early late} {
+    set values [dict get $leads $kind]
+    set under [llength [lmap value $values {expr {$value < 14.0 ? 1 : [continue]}}]]
+    say [format "bank lead, %-5s  min %6.1f  max %6.1f ps, %d of %d banks under 14 ps" $kind \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $under [llength $values]]
+  }
+  say "note: every bank figure rests on the bank's typical-only view, and no SRAM internal clock latency is counted"
+  say ""
+
+  # Summarise the flops by region and role at the arrival that this corner is judged by
+  say "flops by region and role, $judged_name arrival at $corner (command: drive a bank's inputs; read: reached from\
+ a bank's outputs; port: at a functional port)"
+  say [format "%-8s %-8s %6s %9s %9s %9s" region role sinks min mean max]
+  set by_role [dict create]
+  dict for {cell entry} $flop_arrival {
+    lassign $entry early late group
+    dict lappend by_role "$group [role_of $cell]" [lindex [list $early $late] [expr {$judged_index - 3}]]
+  }
+  foreach key [lsort [dict keys $by_role]] {
+    lassign [stats [dict get $by_role $key]] low mean high
+    say [format "%-8s %-8s %6d %9.1f %9.1f %9.1f" {*}$key [llength [dict get $by_role $key]] $low $mean $high]
+  }
+  set overlap 0
+  dict for {cell value} $bank_command {
+    if {[dict exists $arm_read $cell] || [dict exists $port_registers $cell]} {
+      incr overlap
+    }
+  }
+  say "note: $overlap bank command registers also hold another role and are counted once, ports first"
   say ""
 
   # Summarise the flops by group
@@ -279,29 +414,6 @@ try {
     }
   }
   lassign [stats [dict values $middle]] low flop_mean high
-  set scan_ports [get_ports -quiet {clk scan_en scan_in* scan_out*}]
-  set inputs [list]
-  foreach port [all_inputs] {
-    if {[lsearch -exact [lmap p $scan_ports {get_full_name $p}] [get_full_name $port]] < 0} {
-      lappend inputs $port
-    }
-  }
-  set outputs [list]
-  foreach port [all_outputs] {
-    if {[lsearch -exact [lmap p $scan_ports {get_full_name $p}] [get_full_name $port]] < 0} {
-      lappend outputs $port
-    }
-  }
-  set port_registers [dict create]
-  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
-    dict set port_registers [get_full_name $cell] input
-  }
-  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
-    dict set port_registers [get_full_name $cell] output
-  }
-  if {[dict size $port_registers] == 0} {
-    fail "no port registers found"
-  }
   set offsets [list]
   dict for {name side} $port_registers {
     if {![dict exists $middle $name]} {
@@ -337,6 +449,9 @@ try {
     puts $out [format "%-5s %-7s %-44s %9.1f %9.1f" {*}[lrange $row 0 4]]
   }
   close $out
+  if {$summary ne ""} {
+    close $summary
+  }
 
 } on error {message} {
   fail $message

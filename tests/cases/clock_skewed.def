@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN clock_skewed ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 60000 ) ;
-COMPONENTS 18 ;
+COMPONENTS 19 ;
     - u_bank fakeram_256x64 + PLACED ( 60000 5000 ) N ;
     - u_delay_0 BUFx2_ASAP7_75t_R + PLACED ( 5000 40000 ) N ;
     - u_delay_1 BUFx2_ASAP7_75t_R + PLACED ( 8000 40000 ) N ;
@@ -23,6 +23,7 @@ COMPONENTS 18 ;
     - u_late DFFHQNx1_ASAP7_75t_R + PLACED ( 21000 10000 ) N ;
     - u_pre DFFHQNx1_ASAP7_75t_R + PLACED ( 29000 10000 ) N ;
     - u_out DFFHQNx1_ASAP7_75t_R + PLACED ( 37000 10000 ) N ;
+    - u_read DFFHQNx1_ASAP7_75t_R + PLACED ( 45000 10000 ) N ;
 END COMPONENTS
 PINS 3 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK
@@ -32,8 +33,8 @@ PINS 3 ;
     - dout + NET dout + DIRECTION OUTPUT + USE SIGNAL
       + LAYER M4 ( -12 0 ) ( 12 84 ) + PLACED ( 98000 0 ) N ;
 END PINS
-NETS 19 ;
-    - clk ( PIN clk ) ( u_delay_0 A ) ( u_in CLK ) ( u_mid CLK ) ( u_pre CLK ) ( u_out CLK ) ( u_bank clk ) ;
+NETS 21 ;
+    - clk ( PIN clk ) ( u_delay_0 A ) ( u_in CLK ) ( u_mid CLK ) ( u_pre CLK ) ( u_out CLK ) ( u_bank clk ) ( u_read CLK ) ;
     - din ( PIN din ) ( u_in D ) ;
     - dout ( PIN dout ) ( u_out QN ) ;
     - clk_delay_0 ( u_delay_0 Y ) ( u_delay_1 A ) ;
@@ -48,9 +49,11 @@ NETS 19 ;
     - clk_delay_9 ( u_delay_9 Y ) ( u_delay_10 A ) ;
     - clk_delay_10 ( u_delay_10 Y ) ( u_delay_11 A ) ;
     - clk_delay_11 ( u_delay_11 Y ) ( u_late CLK ) ;
-    - q_u_in ( u_in QN ) ( u_mid D ) ;
+    - q_u_in ( u_in QN ) ( u_mid D ) ( u_bank ce_in ) ;
     - q_u_mid ( u_mid QN ) ( u_late D ) ;
     - q_u_late ( u_late QN ) ( u_pre D ) ;
     - q_u_pre ( u_pre QN ) ( u_out D ) ;
+    - bank_read ( u_bank rd_out[0] ) ( u_read D ) ;
+    - q_u_read ( u_read QN ) ;
 END NETS
 END DESIGN

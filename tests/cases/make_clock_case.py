@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes clock_skewed.def, a bad input for scripts/clock_report.tcl.
 
-A small placed design with one bank, four flops on the clock port and a fifth behind a string of twelve
+A small placed design with one bank, its command and read registers, four flops on the clock port and a fifth behind a string of twelve
 buffers, so that the skew is far beyond its target. The report must fail on it.
 """
 
@@ -39,6 +39,13 @@ def main():
         data = "dout" if index == len(flops) - 1 else f"q_{name}"
         nets.setdefault(data, []).append((name, "QN"))
     nets["clk"].append(("u_bank", "clk"))
+
+    # Give the bank a command register and a read register
+    nets["q_u_in"].append(("u_bank", "ce_in"))
+    components.append(("u_read", "DFFHQNx1" + CELL, 45.0, 10.0))
+    nets["clk"].append(("u_read", "CLK"))
+    nets["bank_read"] = [("u_bank", "rd_out[0]"), ("u_read", "D")]
+    nets["q_u_read"] = [("u_read", "QN")]
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN clock_skewed ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {um(100)} {um(60)} ) ;",
