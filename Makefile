@@ -57,10 +57,44 @@ bench: $(BUILD)/bench/passed
 $(BUILD)/bench/inputs.sha256: FORCE
 	$(call digest,design.json $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tools/tools.mk)
 
-# Whole sign-off, after every stage is rebuilt, and the project's own checks
-signoff: synth $(FLOW_SIGNOFF_TARGETS)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) equiv checks check-cases targets
+# Whole sign-off: rebuild every stage, run the sign-off command with --record, then every own check on the
+# final layout. Every part runs even after another has failed, and the run fails if any part fails or the
+# verdict is not SIGNOFF PASS.
+PARTS_DIR := $(BUILD)/signoff_parts
+FINAL_DEF := $(BUILD)/layout/5_final.def
+
+# The scan check writes the final netlist without physical cells, which the reset check then simulates
+SCAN_NETLIST := $(BUILD)/checks/scan/5_final/netlist.v
+
+# Run one part, keeping its log and wall time: $(1) name, $(2) command
+define signoff_part
+	@echo "part $(1): $(2)"
+	@start=$$(date +%s); \
+	if $(2) > $(PARTS_DIR)/$(1).log 2>&1; then status=passed; else status=FAILED; fi; \
+	printf '%s\t%s\t%s\t%s\n' "$(1)" "$$status" "$$(( $$(date +%s) - start ))" "$(2)" >> $(PARTS_DIR)/parts.tsv; \
+	tail -n 2 $(PARTS_DIR)/$(1).log | sed 's/^/  /'; echo "  $$status"
+endef
+
+signoff:
+	@rm -rf $(PARTS_DIR) && mkdir -p $(PARTS_DIR)
+	@printf 'part\tstatus\tseconds\tcommand\n' > $(PARTS_DIR)/parts.tsv
+	@git rev-parse HEAD > $(PARTS_DIR)/commit.txt
+	@git status --porcelain >> $(PARTS_DIR)/commit.txt
+	$(call signoff_part,layout,$(MAKE) synth final-gate gds)
+	$(call signoff_part,signoff,signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record)
+	$(call signoff_part,equivalence,$(MAKE) equiv)
+	$(call signoff_part,reset,$(MAKE) check-reset)
+	$(call signoff_part,scan_shift,$(MAKE) check-scan SCAN_DEF=$(FINAL_DEF))
+	$(call signoff_part,reset_final,$(MAKE) check-reset-netlist RESET_NETLIST=$(SCAN_NETLIST) RESET_RUN=final)
+	$(call signoff_part,clock,$(MAKE) check-clock)
+	$(call signoff_part,targets,$(MAKE) targets)
+	$(call signoff_part,floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF))
+	$(call signoff_part,failing_cases,$(MAKE) check-cases equiv-case)
+	@echo "verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
+	@column -t -s "$$(printf '\t')" $(PARTS_DIR)/parts.tsv | cut -c 1-100
+	@if grep -q "FAILED" $(PARTS_DIR)/parts.tsv; then echo "make signoff: FAILED"; exit 1; fi
+	@tail -n 1 $(PARTS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || { echo "make signoff: FAILED, not SIGNOFF PASS"; exit 1; }
+	@echo "make signoff: every part passed"
 
 # Hold-buffer and SLVT shares of the final layout
 targets: $(LAYOUT_DIR)/5_final.def
@@ -86,3 +120,4 @@ ci-floorplan:
 	python3 scripts/check_floorplan.py
 
 FORCE:
+
