@@ -28,6 +28,9 @@ def main():
     config.macro_resolution_mode = 2
     config.produce_obstructions = False
 
+    # Leave out the notch's placement blockage, which the technology would stream as a box on a layer of its own
+    config.produce_placement_blockages = False
+
     # Read the DEF; each cell comes from the kit's GDS
     layout = db.Layout()
     layout.dbu = technology.dbu
