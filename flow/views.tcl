@@ -59,6 +59,54 @@ if {$corner eq "SS"} {
   if {$cuts == 0} {
     error "views: no obstruction over the whole bounding box ($full_box) in the abstract"
   }
+  # Open a slot in the pin layer's obstruction from each notch pin out to the notch edge, as wide as the pin and
+  # a wide shape's spacing either side, since the router takes the obstruction for wide metal. The notch pins
+  # stand back 0.1 um from the edge, and the top's router must reach them across that strip, which holds no metal.
+  set slots [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set spacing [expr {[$layer getSpacing [expr {10 * $dbu}] 0] / double($dbu)}]
+        set xl [expr {[$box xMin] / double($dbu)}]
+        set yl [expr {[$box yMin] / double($dbu)}]
+        set xh [expr {[$box xMax] / double($dbu)}]
+        set yh [expr {[$box yMax] / double($dbu)}]
+        if {$xl >= $notch_x && $yh < $notch_y && $notch_y - $yh <= 0.2} {
+          dict lappend slots [$layer getName] \
+            [list north [expr {$xl - $spacing}] [expr {$xh + $spacing}] $yh]
+        } elseif {$yl >= $notch_y && $xh < $notch_x && $notch_x - $xh <= 0.2} {
+          dict lappend slots [$layer getName] \
+            [list east [expr {$yl - $spacing}] [expr {$yh + $spacing}] $xh]
+        }
+      }
+    }
+  }
+  if {[dict size $slots] == 0} {
+    error "views: no pin found standing back from a notch edge"
+  }
+  set slot_count 0
+  dict for {layer_name layer_slots} $slots {
+    set points [list 0 0 $width 0 $width $notch_y]
+    foreach slot [lsort -real -decreasing -index 1 [lsearch -all -inline -index 0 $layer_slots north]] {
+      lassign $slot side low high inner
+      lappend points $high $notch_y $high $inner $low $inner $low $notch_y
+    }
+    lappend points $notch_x $notch_y
+    foreach slot [lsort -real -increasing -index 1 [lsearch -all -inline -index 0 $layer_slots east]] {
+      lassign $slot side low high inner
+      lappend points $notch_x $low $inner $low $inner $high $notch_x $high
+    }
+    lappend points $notch_x $height 0 $height
+    set slotted "POLYGON  [join [lmap point $points {format %g $point}]] ;"
+    set pattern "(LAYER $layer_name ;\\s*)[string map {. \\.} $outline]"
+    if {[regsub -- $pattern $abstract "\\1$slotted" abstract] != 1} {
+      error "views: no single obstruction of the L on $layer_name to open slots in"
+    }
+    incr slot_count [llength $layer_slots]
+  }
+  puts "views: opened $slot_count slots to notch pins on [join [dict keys $slots] {, }]"
+
   set handle [open $views/$::env(VIEW_TOP).lef w]
   puts -nonewline $handle $abstract
   close $handle
