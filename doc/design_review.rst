@@ -128,3 +128,19 @@ Second reading
      - A build beat has room for two keys but no way to say how many it holds, so odd builds insert a phantom key or lose one.
      - Fixed: the port ``build_keep`` and the positions of keys and merge pairs in a beat are specified in ``interface.rst``.
      - bench ``+test=edges``
+
+Departures from the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Plan
+     - As built, and why
+     - Shown by
+   * - D1
+     - The clock tree has three balanced branches from the concave corner, one for each region (M9).
+     - The tree builder's own topology is kept: one root at the concave corner and two branches, a west one that serves the corner quadrant and the north arm, and an east one that serves the east arm and the corner quadrant's east end. It meets the skew and insertion targets with margin (43.2 ps of 60, 317.2 ps of 380), so the three-branch tree was not built.
+     - ``handoff/clock_tree.txt``, ``handoff/clock_SS.txt`` (``make handoff``); ``floorplan.rst``, section Tree as built

@@ -153,10 +153,60 @@ The sizes change no function, and the final netlist is proved equal to the RTL w
 After the tree is built, each bank's clock pin is hung, through a buffer of its own beside the pin, on the net that feeds the clock gate of its command registers (``ce``, ``we``, address and write data).
 The bank is then clocked ahead of the registers that drive its inputs by the gate's delay and the gated tree, less its own buffer.
 The buffer is sized from a short list (BUFx2 to BUFx8 in RVT, BUFx6f to BUFx16f in LVT) for a lead of 14 ps in the fast corner, which is where the bank's 50 ps hold requirement binds.
-Behind a sized gate the gated branch is short, so where the gate sits among its registers even the fastest buffer leads by less than 14 ps, and hold repair pads those inputs instead.
-At the slow corner the lead is larger, because the bank's buffer slows more than the SLVT tree, and it adds to the skew.
-``build/layout/reports/bank_clock_lead.txt`` gives each bank's lead, and ``*_clock_arrivals.txt`` the arrivals by region and role, the insertion delay, the skew over all flops and bank clock pins, and how far the port registers lie from the mean arrival.
-The bank's view gives no internal clock latency, so a bank counts from its clock pin and these figures are estimates.
+
+Tree as built
+~~~~~~~~~~~~~
+
+``make handoff`` traces the tree from ``clk`` through the final DEF with ``scripts/clock_tree_report.py`` and writes ``handoff/clock_tree.txt``.
+The figures here come from that report on the layout of commit 70db28f.
+The ``clk`` pin lies 0.4 um from the concave corner, and the root buffer (BUFx24) is placed beside it at (194.5, 98.4) um, in the corner quadrant.
+The root drives one BUFx16f at (172.2, 84.6) um, and the tree splits into two branches one level below that:
+
+- The west branch starts at (104.8, 85.2) um and serves the corner quadrant's 14,601 western flops and the north arm (6,110 flops and 15 banks), through 1,227 buffers and 232 clock gates.
+- The east branch starts at (225.9, 60.9) um and serves the east arm (1,966 flops and 16 banks), the corner quadrant's eastern 1,059 flops and the east end of the north arm (77 flops and bank 17), through 178 buffers and 17 clock gates.
+
+Cells and sinks are counted in the region that holds their centre:
+
+================  ========  ============  ===========  ======  =====  ===========
+Region            Buffers   Bank buffers  Clock gates  Flops   Banks  Sink levels
+================  ========  ============  ===========  ======  =====  ===========
+North arm         466       15            73           6,187   16     8 to 11
+East arm          130       16            16           1,984   16     8 to 10
+Corner quadrant   811       1             160          15,660  none   9 to 10
+================  ========  ============  ===========  ======  =====  ===========
+
+A level counts the buffers and clock gates from ``clk`` to a sink, so a bank counts its own buffer.
+The tree has 1,407 buffers (the tree builder's 1,375 and the 32 bank buffers), no inverters and 249 clock gates, and no clock cell lies in the notch quadrant.
+The plan called for three balanced branches from the concave corner, one for each region (``design_review.rst``, finding M9).
+The tree builder kept its own topology instead, so the north arm has no branch of its own and is reached through the corner quadrant, and both branches share the corner quadrant.
+The targets are met with this tree (``handoff/clock_SS.txt``: 317.2 ps of insertion delay and 43.2 ps of skew at SS), so it was not rebuilt, and ``design_review.rst`` lists the departure (D1).
+
+Bank clock lead and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``handoff/clock_SS.txt`` and ``handoff/clock_FF.txt`` give each bank's lead over the earliest of its own command registers.
+In the fast corner, where the bank's hold requirement binds, the early lead is 3.8 to 17.8 ps, and 25 of the 32 banks lead by less than 14 ps.
+The lead is the delay of the command registers' clock gate and of the gated branch below it, less the bank's own buffer.
+The tree builder sizes each gate for its branch, so behind a strong gate the gated branch is short, and where the gate sits among its registers even the fastest bank buffer leads by less than 14 ps.
+Hold repair pads the inputs of those banks instead.
+At the slow corner the lead is larger (11.2 to 28.5 ps late), because the bank's buffer slows more than the SLVT tree, and it adds to the skew.
+
+``handoff/hold_buffers.txt`` places every chain of hold cells by where it ends or starts, on the same layout:
+
+==========================================  =====  ==========  ====================
+Place                                       Cells  Area, um2   Share of cell area
+==========================================  =====  ==========  ====================
+Bank inputs                                 1,068  62.8        0.37%
+Scan inputs of scan flops                   6,434  377.9       2.20%
+Behind input ports                          362    25.1        0.15%
+Ahead of output ports                       0      0           0%
+Elsewhere (register to register)            991    66.0        0.38%
+All                                         8,855  531.8       3.10%
+==========================================  =====  ==========  ====================
+
+Most of the hold cells sit on the scan paths, because the flow leaves ``scan_en`` free so that shift paths get hold repair, and a scan flop's ``SI`` is driven straight from its neighbour's output.
+The bank inputs take about an eighth of the hold cells' area.
+The bank's view gives no internal clock latency, so a bank counts from its clock pin, and every lead, skew and arrival at a bank is an estimate that rests on the bank's typical-only view.
 
 Scan chains
 -----------

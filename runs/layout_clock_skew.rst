@@ -91,7 +91,7 @@ gates sized, LVT bank buffers  ``build/cts-work-2``  317.2      43.2       29.2 
 
 Clock figures and slack are the final stage's, on the flow's extraction (``5_final_clock_arrivals.txt`` and
 ``5_final_summary.txt``).
-The bank clock pins count without the banks' internal latency, so the skew is an estimate.
+The skew target counts each SRAM's internal clock latency, which the bank's view does not give, so every skew in this record counts each bank from its clock pin and is an estimate.
 The hold-buffer share is that of ``scripts/report_targets.py`` on the final DEF, and the overflow counts the edges
 over the adjusted capacity after the first global route and after repair on the global routes.
 The committed flow's figures are from ``build/layout`` before it was rebuilt with the ``-max_skew`` change, so its
