@@ -43,6 +43,12 @@ The models are timed from a copy of the constraints without ``set_driving_cell``
 driving cell of the clock port into every arc; the written SDC has the drivers back.
 The abstract's bounding box is the die's, so its obstructions are cut back to the L, leaving the notch free for the
 join engine.
+The notch pins stand 0.1 um back from the notch edges, so the obstruction of each one's layer gets a slot from the pin
+to the edge, 0.072 um wider than the pin on either side, which is the spacing that the technology asks next to a wide
+shape.
+``flow/gds.py`` streams the GDS without the notch's placement blockage, which would otherwise come out as a box over
+the notch.
+``make handoff`` writes the views and the integrator's reports in ``handoff/`` (``integration.rst``, section Reports).
 The bank's own view is typical only, so every figure of the models that passes through a bank is an estimate.
 
 Constraints
