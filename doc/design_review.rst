@@ -38,10 +38,10 @@ Serious findings
      - Murphi model ``insert_rmw``; bench ``+test=overflow``
    * - R6
      - 1,248 wires would cross the arm spine's inner end against about 820 tracks.
-     - An AND-OR read chain of 64 bits per requester along each spine.                            g
-     - lobal route without overflow
+     - An AND-OR read chain of 64 bits per requester along each spine.
+     - global route without overflow
    * - R7
-     - Hold into the SRAM inputs at FF needs about 30 ps on each of 2,368 pins, which alone nears the 7% hold-buffer budget.
+     - Hold into the SRAM inputs at FF needs about 30 ps on each of 2,368 pins, which alone nears the 7% hold-buffer budget (an estimate from the SRAM's typical-only view).
      - The SRAM clock pins sit about 25 ps ahead of their command registers, and HB delay cells are allowed for hold repair.
      - hold-buffer share script; clock report
 
@@ -142,5 +142,5 @@ Departures from the plan
      - Shown by
    * - D1
      - The clock tree has three balanced branches from the concave corner, one for each region (M9).
-     - The tree builder's own topology is kept: one root at the concave corner and two branches, a west one that serves the corner quadrant and the north arm, and an east one that serves the east arm and the corner quadrant's east end. It meets the skew and insertion targets with margin (43.2 ps of 60, 317.2 ps of 380), so the three-branch tree was not built.
+     - The tree builder's own topology is kept: one root at the concave corner and two branches, a west one that serves the corner quadrant and the north arm, and an east one that serves the east arm and the corner quadrant's east end. It meets the skew and insertion targets with margin (43.2 ps of 60, an estimate that counts each bank from its clock pin, and 317.2 ps of 380, ``handoff/clock_SS.txt``), so the three-branch tree was not built.
      - ``handoff/clock_tree.txt``, ``handoff/clock_SS.txt`` (``make handoff``); ``floorplan.rst``, section Tree as built

@@ -29,7 +29,7 @@ so :math:`W = \sqrt{(A_\mathrm{cells} + 22{,}472) / (0.63 \times 0.375)}`.
 The quadrant width W/2 is then rounded up to a multiple of 0.216 um, four site widths, so that the four bank pairs of an arm fall on the site grid, and the quadrant height H/2 is rounded to whole rows (0.27 um).
 The quadrant width must hold four pairs with channels wide enough for taps (see below), so W is at least 389.232 um, and the quadrant height two banks and a spine of at least 13 um with its row halos, so H is at least 195.48 um, whatever the cell area.
 
-The synthesized netlist of commit 0f4c4a4 (three lanes) has 87,375 cells of 13,690 um2 (LEF sizes, banks excluded), which gives W = 391.235 um.
+The synthesized netlist of the frozen RTL (commit 9b1b8bd, three lanes) has 87,375 cells of 13,690 um2 (LEF sizes, banks excluded, ``runs/signoff_full.rst``, section RTL freeze), which gives W = 391.235 um.
 ``make floorplan`` rounds that up to a core of 391.392 x 195.48 um (die 393.552 x 197.64 um), with 63.0% utilization over the L (``build/layout/floorplan.json``).
 The height is the rows' minimum, and the spine of 13.74 um keeps the outline at 2:1; a 14.5 um spine would have made the core 197.1 um tall.
 The outline was fixed at RTL freeze (RTL of commit 9b1b8bd) by setting ``core_width`` to 391.392 um in ``flow/settings/floorplan.tcl``, so that later netlists keep it.
@@ -84,7 +84,7 @@ Arm read registers
 Each arm's read register (``u_xbar.g_arm[N].u_chain.rd_data``, 256 flops) is fixed at the inner end of its spine before global placement, because the register feeds the lanes' compare and the insert engine's decision in the corner quadrant.
 The east arm's register takes the first 16 um of its spine from the corner quadrant's edge, and the north arm's a 16 um stretch of its spine centred over the innermost channel of its lower row, where the spine turns down to the corner.
 ``flow/read_registers.tcl`` puts the bits in bit order into free slots of the spine's rows, 10 sites apart, so that the chain's last gates and the buffers toward the corner can sit between them.
-Left to itself, timing-driven placement spread the east arm's register over the arm (x = 190 to 370 um), and the paths from it to the insert engine missed by up to 153 ps at placement.
+Left to itself, timing-driven placement spread the east arm's register over the arm (x = 190 to 370 um), and the paths from it to the insert engine missed by up to 152.5 ps at placement (``runs/layout_read_registers.rst``, commit 17dc2c4).
 
 Notch
 -----
@@ -146,13 +146,13 @@ Its wires are estimated on M5, where the tree is routed, rather than with the pl
 Its buffers are SLVT BUFx12 and BUFx16f under a BUFx24 root, and its skew is bounded at 30 ps (``-max_skew``), so that the tree builder does not trade skew for slack and the banks' lead fits within the 60 ps budget.
 
 The RTL instantiates every clock gate as ICGx1, and the tree builder sizes each one (RVT or LVT ICG cells) for the branch that it drives.
-An ICGx1 takes 40 to 50 ps at the slow corner to drive the buffer at the root of its gated branch, which is more than the tree builder allows for.
+An ICGx1 took 38 to 51 ps at the slow corner to drive the buffer at the root of its gated branch, which is more than the tree builder allows for (``runs/layout_clock_skew.rst``, layout of commit 49025b5).
 Left at that size, the gated branches, above all those of the bank command registers, arrived up to 25 ps after the rest of the tree, and the other branches were padded to meet them.
 The sizes change no function, and the final netlist is proved equal to the RTL with them.
 
 After the tree is built, each bank's clock pin is hung, through a buffer of its own beside the pin, on the net that feeds the clock gate of its command registers (``ce``, ``we``, address and write data).
 The bank is then clocked ahead of the registers that drive its inputs by the gate's delay and the gated tree, less its own buffer.
-The buffer is sized from a short list (BUFx2 to BUFx8 in RVT, BUFx6f to BUFx16f in LVT) for a lead of 14 ps in the fast corner, which is where the bank's 50 ps hold requirement binds.
+The buffer is sized from a short list (BUFx2 to BUFx8 in RVT, BUFx6f to BUFx16f in LVT) for a lead of 14 ps in the fast corner, which is where the bank's 50 ps hold requirement binds (an estimate from the bank's typical-only view).
 
 Tree as built
 ~~~~~~~~~~~~~
@@ -179,7 +179,7 @@ A level counts the buffers and clock gates from ``clk`` to a sink, so a bank cou
 The tree has 1,407 buffers (the tree builder's 1,375 and the 32 bank buffers), no inverters and 249 clock gates, and no clock cell lies in the notch quadrant.
 The plan called for three balanced branches from the concave corner, one for each region (``design_review.rst``, finding M9).
 The tree builder kept its own topology instead, so the north arm has no branch of its own and is reached through the corner quadrant, and both branches share the corner quadrant.
-The targets are met with this tree (``handoff/clock_SS.txt``: 317.2 ps of insertion delay and 43.2 ps of skew at SS), so it was not rebuilt, and ``design_review.rst`` lists the departure (D1).
+The targets are met with this tree (``handoff/clock_SS.txt``: 317.2 ps of insertion delay, and 43.2 ps of skew at SS, an estimate that counts each bank from its clock pin), so it was not rebuilt, and ``design_review.rst`` lists the departure (D1).
 
 Bank clock lead and hold cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,7 +215,7 @@ Every flop is replaced by its scan twin (``SDFHx*``, same size and threshold) af
 After global placement the flops are sorted into the three quadrants by where they lie, and the 16 chains are shared out in proportion to each quadrant's flops, at least one each.
 Each quadrant is cut into vertical strips of equal flop count, one per chain, and each chain runs up the west half of its strip and back down the east half.
 Both ends of every chain are then near the south edge, where its ``scan_in`` and ``scan_out`` pins are, so the scan ports meet their functional budget of 320 ps.
-Every scan flop is then fixed in place (FIRM), because the legalization that follows the clock tree and each repair moved flops up to 16 um, and could push a flop near a quadrant's edge out of its chain's region.
+Every scan flop is then fixed in place (FIRM), because the legalization that follows the clock tree and each repair moved flops up to 16 um in the layouts before commit 639f7ad, and could push a flop near a quadrant's edge out of its chain's region.
 The scan flop masters are on the repair's don't-use list, so no flop is resized after it is fixed.
 Each ``scan_out`` pin is driven by a buffer of its own (``scan_out_buffer_N``) placed at the pin, because the port buffers are placed before the chains exist and sign-off wants a buffer at every port.
 Chains 0 upward take the north arm, then the corner, then the east arm.

@@ -272,7 +272,7 @@ Let edge R be the first edge at which ``rst_n`` is sampled low.
 
 Let edge E be the first edge at which ``rst_n`` is sampled high again.
 The clear sweep then runs, and ``probe_ready`` and ``build_ready`` rise together at most 300 edges after E.
-The present design raises them at edge E + 259, so the first transfer can happen at edge E + 260.
+The present design raises them at edge E + 259 (``make check-reset`` reports it on the RTL and both netlists), so the first transfer can happen at edge E + 260.
 The first beat offered at that point is accepted and handled normally.
 After a reset the filter is unconfigured, so probes return ones and keys are dropped until a commit.
 

@@ -57,7 +57,7 @@ Constraints
 Every stage reads ``constraints/func.sdc`` with ``SCAN_EN_FREE=1``, so that the scan shift paths get hold repair.
 ``scan_en`` is held constant in both sign-off modes, so ``flow/flow_constraints.tcl`` excludes the paths from it from repair.
 It also leaves out setup into the scan flops' ``SI`` pins at the functional period, because the functional mode selects no scan path and the shift mode times them at 5 ns; hold into ``SI`` is still repaired.
-Without it, hold buffers on a scan path read as a setup miss of 8.4 ps at 714 ps in the flow's own reports.
+Without it, hold buffers on a scan path read as a setup miss of 8.4 ps at 714 ps in the flow's own reports (route stage before commit 437776a).
 From the clock tree stage on, ``::clock_tree_built`` is set and the constraints are read again, so that port budgets count from the mean clock arrival of the built tree.
 
 During global placement the east arm's channels and spine are held to 35% density (``east_arm_density``), because over

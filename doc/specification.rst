@@ -20,7 +20,7 @@ Function
 Each 64-bit key is hashed by a programmable AND-XOR matrix into a 13-bit bucket index ``i1`` and a 16-bit fingerprint, and the alternate bucket is ``i2 = i1 ^ alt(fp)``.
 The exact definitions are in ``interface.rst``.
 Bit 12 of ``alt`` is always one, and bit 12 of an index selects the arm, so a key's two buckets always lie in different arms.
-A simple model of filling to overflow showed no loss of load factor from this restriction (stash overflow at 95.6% load with and without it).
+A simple model of filling to overflow, which is not kept in the repository, showed no loss of load factor from this restriction.
 
 Inserting and probing never overlap.
 A stream arbiter hands the filter to the build side or the probe side for whole batches and drains the active side before it switches.
@@ -52,8 +52,8 @@ Reset             ``cf_reset_ctrl``          Two port registers on ``rst_n`` and
 
 The sizing parameter is ``LANES``, the number of probe lanes, and 2 to 4 are accepted.
 It is set from the cell count of the first synthesis, to come nearest the planned 85,000 cells.
-The first synthesis at four lanes gave 95,227 cells, of which each lane took about 9,000 and the insert engine 28,700.
-At three lanes, with the insert engine's eight retry entries, synthesis gave 84,166 cells, so ``LANES`` is 3.
+The first synthesis at four lanes gave 95,227 cells, of which each lane took about 9,000 and the insert engine 28,700 (``make synth``, recorded at commit 0e922b3).
+At three lanes, with the insert engine's eight retry entries, synthesis gave 84,166 cells (commit 1fa9108), so ``LANES`` is 3.
 Peak probe rate is then three keys a cycle.
 The RTL as frozen (commit 9b1b8bd) gives 87,375 cells, with the later fixes of the ingress carry, the ready twin registers and the staged configuration bus.
 
@@ -83,7 +83,7 @@ The last key of an accepted beat then reaches a lane at most one cycle after the
 
 A lane hashes its key in two stages, computes the alternate bucket in a third, and writes one request into each of its two arm queues.
 Each queue is six deep, and a request can pass straight through an empty queue in the cycle it is written.
-A queue's credit returns five cycles after its entry leaves, so four entries cannot sustain a key a cycle, and the probe-path unit testbench measured 64% of peak at depth 4, 82% at 5 and 88% at 6.
+A queue's credit returns five cycles after its entry leaves, so four entries cannot sustain a key a cycle, and the probe-path unit testbench (``tests/units/cf_probe_path_tb.sv``) measured 64% of peak at depth 4, 82% at 5 and 88% at 6 (runs written up at commit e97dad4).
 Pass-all and the configured state are sampled per key when its requests are written, and such a key passes the queues without a bank request and returns one with the same latency.
 The stash must not change while a probe batch is in flight, which the stream arbiter guarantees.
 The lane keeps the fingerprint and sequence number of each request in a delay line matched to the fixed read latency.
@@ -173,8 +173,8 @@ During a build, the engine also issues reads through the idle lanes' requester i
 The own port is given to contexts before entries, and an item that is deciding keeps its place in that order whether or not it writes, so the port's address does not wait for the duplicate check; after a decision that stores to the stash or drops a duplicate, the port stays empty for a cycle.
 The engine takes ``build_mode`` through a register of its own, which can lag the arbiter's by a cycle only while the engine is idle and no item is offered; an assertion checks this.
 A retry entry lives at least nine cycles (admission, lock, read, four cycles of read latency, decision, write), and a kick takes at least eight.
-With six entries the engine filled an empty filter to 90% load at 47 to 49% keys a cycle in its unit testbench, short of the requirement of 50.
-Eight entries and the inherited first word raised that to 58 to 61% at three lanes, over five seeds, with 0.33 to 0.36 kicks per key.
+With six entries the engine filled an empty filter to 90% load at 47 to 49% keys a cycle in its unit testbench (``tests/units/cf_insert_engine_tb.sv``), short of the requirement of 50.
+Eight entries and the inherited first word raised that to 58 to 61% at three lanes, over five seeds, with 0.33 to 0.36 kicks per key (both runs written up at commit e97dad4).
 
 Stream arbiter
 ~~~~~~~~~~~~~~
@@ -238,14 +238,14 @@ Budgets
 Item                      Derivation
 ========================  ====================================================================================
 Stage time                714 ps less 20 ps setup uncertainty and the 5% late derate leaves about 660 ps for clock-to-output, logic, wire and setup
-SRAM read stage           218 ps clock to output, 240 ps with the 10% derate, leaves about 400 ps for the AND-OR chain and the spine to the arm read register
+SRAM read stage           218 ps clock to output, 240 ps with the 10% derate, leaves about 400 ps for the AND-OR chain and the spine to the arm read register (estimate: the SRAM's view is typical only)
 Probe latency             11 edges to the bitmap output register, transfer at edge 12, bound 13
-Probe rate                The probe-path unit testbench gave 87% of peak at four lanes and 91% at three on random keys, against 80%
-Insert rate               58 to 61% keys a cycle in the insert engine's unit testbench (1.65 to 1.72 cycles per key), against 2 cycles
-Macro area                32 x 702.2 = 22,470 um2
-Outline                   0.75 W H = (cell area + 22,470 um2) / 0.63 with H = W / 2; the frozen RTL's 13,690 um2 of cells give W = 391.2 um, rounded up to 391.392 um
+Probe rate                The probe-path unit testbench gave 87% of peak at four lanes and 91% at three on random keys (commit e97dad4), against 80%
+Insert rate               58 to 61% keys a cycle in the insert engine's unit testbench (1.65 to 1.72 cycles per key, commit e97dad4), against 2 cycles
+Macro area                32 x 702.24 = 22,472 um2 (16.72 x 42 um each)
+Outline                   0.75 W H = (cell area + 22,472 um2) / 0.63 with H = W / 2; the frozen RTL's 13,690 um2 of cells give W = 391.2 um, rounded up to 391.392 um
 Clock                     Skew at most 60 ps over every flop and SRAM clock pin, counting each SRAM's internal latency; insertion delay at most 380 ps
-SRAM hold                 55 ps of derated hold plus 8 ps uncertainty against about 32 ps from a command register in the same channel; the SRAM clock pins lead their command registers by 6 to 17 ps at FF (11 to 29 ps at SS), and HB delay cells repair the rest
+SRAM hold                 55 ps of derated hold plus 8 ps uncertainty against about 32 ps from a command register in the same channel; the SRAM clock pins lead their command registers by 3.8 to 17.8 ps at FF (11.2 to 28.5 ps at SS, ``handoff/clock_FF.txt`` and ``clock_SS.txt``), and HB delay cells repair the rest; every figure here is an estimate on the SRAM's typical-only view
 Hold buffers              Under 7% of cell area
 Threshold voltage         SLVT at most 28% of cells; LVT unrestricted
 Static IR drop            At most 3% per rail at the workload's power, each SRAM counted at 3.5 mW
