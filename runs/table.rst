@@ -24,6 +24,8 @@ three lanes, lower rows turned over    route         -34.2       -1.0        5.5
 9a31a38, clock gates sized             placement     -26.8       -0.114      --          --          --         16,280 um2    ``layout_clock_skew.rst``
 9a31a38, clock gates sized             route         +6.0        0           7.0         45          0          17,375 um2    ``layout_clock_skew.rst``
 4d1f027, whole sign-off, PASS          sign-off      +10.3       0           6.6         --          0          17,157 um2    ``signoff_full.rst``
+6053403, clean make signoff, PASS      sign-off      +10.3       0           6.6         --          0          17,157 um2    ``signoff_closure.rst``
+6053403, release bars, PASS            sign-off      +10.3       0           6.6         --          0          17,157 um2    ``release_1.0.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
