@@ -2,19 +2,52 @@ Integration
 ===========
 
 Alaotra-CF is delivered as one hardened, flat block in ASAP7 for a 1.4 GHz clock.
-This page gives what you need to place it in the accelerator: its views, its outline and pins, and the clock, reset,
-timing, scan and power requirements at its boundary.
+This page gives what you need to place it in the accelerator without reading its sources: its views, its outline and
+pins, and the clock, timing, reset, scan and power requirements at its boundary.
 The ports and their protocols are in ``interface.rst``.
+Figures on this page come from the layout that ``make signoff`` built and signed off from a clean checkout of commit
+6053403, the release 1.0 commit (``runs/signoff_closure.rst``), whose final DEF is the same as that of every layout
+since commit 9a31a38; each names the run or report that gave it.
 
 Views
 -----
 
-``make views`` writes every view into ``build/layout/views/`` from the final layout (``layout.rst`` lists them).
-The timing models are written one corner a session (SS, TT and FF), and from constraints without the inputs' driving
-cell, so a model's arcs start at its pins.
-Every arc that passes through a bank rests on the bank's typical-only view and is an estimate.
-The banks are ``fakeram_256x64`` abstracts, so the GDS holds them as empty cells of that name, and you must merge their
-layout with the block's.
+``make views`` writes every view into ``build/layout/views/`` from the final layout:
+
+========================  ============================================================================================
+File                      Content
+========================  ============================================================================================
+``alaotra_cf.gds``        layout, with the kit's cells; the banks are empty cells named ``fakeram_256x64``
+``alaotra_cf.lef``        abstract of the L, with obstructions over the L alone and slots to the notch pins
+``alaotra_cf_SS.lib``     timing model at SS, and likewise ``_TT.lib`` and ``_FF.lib``
+``alaotra_cf.v``          netlist without physical cells
+``alaotra_cf.spef``       parasitics of the final layout
+``alaotra_cf.sdc``        flat constraints of ``func`` mode, with the inputs' driving cell
+========================  ============================================================================================
+
+The GDS, netlist and SPEF are built, never committed.
+``runs/views_usage.rst`` records the views read as a top reads them: the abstract routed to from a small top, the GDS's
+cells and outline, and each timing model timed against the netlist with its SPEF.
+Use the views with these points in mind:
+
+- The kit has no layout of the banks, so they stay empty cells of their abstract's size, and you must merge their
+  layout with the block's. The GDS holds the L outline on layer 235/0 and no shape outside it.
+- The pins on the notch edges stand 0.1 um back from the outline. The abstract opens a slot in the pin layer's
+  obstruction from each of them to the notch edge, 0.072 um wider than the pin on either side, and a small top routed
+  all 84 of them clean.
+- Each timing model is written in a session of its own, from constraints without the inputs' driving cell, so its
+  arcs start at its pins. Its setup and hold arcs include the block's 5% derate, but its clock-to-output arcs do not.
+  Derate the model's delay arcs at the top as the block's constraints do (``set_timing_derate -cell_delay`` 0.95 and
+  1.05, which a global derate applies to the block's cell too), and leave its check arcs alone. Derated so, every port
+  figure of the model lies within 0.6 ps of the netlist's at SS and FF; underated, the outputs are up to 26.6 ps
+  optimistic at SS.
+- The models are written in ``func`` mode with ``scan_en`` held low, so ``scan_en`` has no arc and scan shift has no
+  model. Time shift on the netlist.
+- The flow extracts once, so the SS, TT and FF models and the SPEF rest on the same RC.
+- The flat constraints take each port delay from the clock arrival at one of the block's registers, as
+  ``at_mean_arrival`` sets it, so they serve the netlist and not the model.
+- Every arc that passes through a bank rests on the bank's typical-only view and is an estimate. No port path starts
+  or ends at a bank.
 
 Outline and pins
 ----------------
@@ -22,39 +55,59 @@ Outline and pins
 =======================  ==================================================================================
 Item                     Value
 =======================  ==================================================================================
-Die (bounding box)       393.552 x 197.64 um, the abstract's ``SIZE``
+Die (bounding box)       393.552 x 197.64 um (77,782 um2), the abstract's ``SIZE``
 Core (bounding box)      391.392 x 195.48 um, 1.08 um inside the die on every side
 Core area of the L       57,382 um2
-Notch                    the northeast quarter, free of cells, pins and metal on every layer
-Signal layers            M1 to M7, pins on M4 (west), M5 (north-facing and south) and M6 (``clk``)
-Supply pins              ``VDD`` and ``VSS`` as the M9 straps, 1.6 um wide at a 21.6 um pitch
+Notch                    the northeast quarter, from (197.856, 99.9) to (393.552, 197.64) um, free of cells,
+                         pins and metal on every layer
+Signal layers            M1 to M7
+Supply pins              ``VDD`` and ``VSS`` as 18 M9 straps each, 1.6 um wide at a 21.6 um pitch
 =======================  ==================================================================================
 
-The abstract's obstructions cover the L alone, so the join engine can sit in the notch and route over it on any layer.
-The probe, reset and build pins are on the west edge of the corner quadrant, the bitmap pins on the north-facing edge
-below the notch, ``clk`` on the notch's east-facing edge near the concave corner, and the scan pins on the south edge
-(``floorplan.rst``, section Pins).
-``make floorplan`` writes every pin with its edge, layer and position to ``build/layout/pin_order.tsv``.
+``make handoff`` writes every signal pin with its direction, edge, layer, position, inset and order along its edge
+to ``handoff/pin_order.tsv``.
+Pins are counted west to east along horizontal edges and south to north along vertical ones:
+
+=================================  ====  =====  ============================  ===========================================
+Edge                               Pins  Layer  Span (um)                     Order
+=================================  ====  =====  ============================  ===========================================
+West (x = 0)                       409   M4     y 2.160 to 96.648             ``probe_*`` from the south, ``rst_n``, then
+                                                                              ``build_*``
+North-facing notch edge (y = 99.9) 83    M5     x 200.016 to 215.784          ``bitmap_*``, west to east
+East-facing notch edge             1     M6     y 100.160 to 100.192          ``clk``
+(x = 197.856)
+South (y = 0)                      33    M5     x 5.040 to 190.632            ``scan_in``, ``scan_out`` and ``scan_en``
+=================================  ====  =====  ============================  ===========================================
+
+The join engine in the notch meets the ``bitmap_*`` pins at the west end of the edge below it, and the streamer
+groups on the west edge.
+The abstract's obstructions cover the L alone, so the join engine can be placed in the notch and route over it on any
+layer.
 
 Clock
 -----
 
-``clk`` drives a single tree whose root buffer sits at the concave corner.
-The final layout (commit 9a31a38, ``build/layout/reports/5_final_clock_arrivals.txt``) gives these arrivals from the
-``clk`` pin, with the 5% derates, counting each bank from its clock pin:
+``clk`` enters on the notch's east-facing edge, 0.4 um from the concave corner, and drives one tree whose root
+buffer sits beside it (``floorplan.rst``, section Tree as built).
+``make handoff`` writes the clock report at SS with late arrivals and at FF with early ones (``handoff/clock_SS.txt``,
+``handoff/clock_FF.txt``), counted from the ``clk`` pin with the 5% derates and the final SPEF:
 
-==============================  ==============  ==============
-Figure                          SS (late)       FF (early)
-==============================  ==============  ==============
-Insertion delay, largest        317.2 ps        --
-Skew over flops and banks       43.2 ps         29.2 ps
-Port registers from the mean    10.7 ps         6.8 ps
-==============================  ==============  ==============
+=========================================================  ==============  ==============
+Figure                                                     SS              FF
+=========================================================  ==============  ==============
+Mean arrival at the flops (midway between early and late)  279.1 ps        183.3 ps
+Insertion delay, latest sink (late)                        317.2 ps        208.8 ps
+Skew over every flop and bank clock pin (late)             43.2 ps         33.7 ps
+Port registers, furthest from the mean arrival             9.2 ps          4.7 ps
+Bank lead over its own command registers                   11.2 to 28.5    3.8 to 17.8
+                                                           ps (late)       ps (early)
+=========================================================  ==============  ==============
 
-The port budgets count from the mean clock arrival at the block's registers, as the constraints set them
-(``at_mean_arrival``), so the top must deliver ``clk`` to the pin that much ahead of its own registers' mean arrival,
-or give the block's budgets the difference.
-The timing models carry the insertion delay in their arcs.
+The skew and every bank figure count each bank from its clock pin, since the bank's view has no internal clock
+latency, so they are estimates.
+The timing models carry the clock latency in their arcs.
+To balance the block at the top, treat its registers as clocked at the mean arrival above after the edge at the
+``clk`` pin, since the port budgets count from there.
 
 Timing at the ports
 -------------------
@@ -73,43 +126,103 @@ Ports                                      Input delay (min, max)  Output delay 
 Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs with 5 fF of load.
 Every input and output is registered at the pin, and the ready outputs and ``bitmap_valid`` come from registers that
 drive only the pin.
-Hold at the inputs is met at the block's pins with a minimum input delay of zero, so the top needs no delay of its own
-there.
+The budgets are met with the hold slack and setup slack of the whole sign-off (``runs/signoff_closure.rst``).
 
-Reset
------
+Measured on the netlist with its SPEF (``runs/views_usage.rst``), each port group needs the following, counted from
+the clock edge at the ``clk`` pin without the clock uncertainty; the worst port of the group is given:
+
+=========  ============================  ==============  ==============
+Group      Figure                        SS              FF
+=========  ============================  ==============  ==============
+``probe``  input setup, hold             61.3, 183.4 ps  -1.2, 147.6 ps
+``probe``  clock to output, max and min  469.3, 406.2    283.4, 247.2
+``build``  input setup, hold             31.8, 183.8     -22.5, 146.9
+``build``  clock to output, max and min  469.3, 396.5    275.6, 240.5
+``rst_n``  input setup, hold             -6.7, 192.5     -34.4, 138.7
+``bitmap`` input setup, hold             35.8, 197.3     -12.8, 141.6
+``bitmap`` clock to output, max and min  561.6, 379.3    317.1, 229.8
+``scan``   input setup, hold             -27.1, 223.5    -60.4, 153.8
+``scan``   clock to output, max and min  528.6, 375.7    311.6, 226.8
+=========  ============================  ==============  ==============
+
+The hold requirements are large because they hold the block's own clock latency.
+An input driven from a register of the top that is clocked at the block's mean arrival meets them with its budget's
+minimum delay of zero, so the top needs no hold delay of its own there.
+
+Reset and configuration
+-----------------------
 
 ``rst_n`` is synchronous and active low, and is registered twice at the pin.
 It may be asserted for a single edge.
 From the first edge at which it is sampled low, ``probe_ready``, ``build_ready`` and ``bitmap_valid`` are low.
 After release the clear sweep runs, and the ready outputs rise 259 edges after the first edge at which ``rst_n`` is
 sampled high (at most 300 by the interface).
-The block must be configured and committed again after every reset (``interface.rst``, section Reset).
+A reset leaves the filter unconfigured, so probes return ones and build keys are dropped.
+Before the first commit after every reset, the join engine must write every row of both coefficient matrices and then
+commit, because a row that is not written keeps an unknown value (``interface.rst``, sections Configuration state and
+Reset).
 
 Scan
 ----
 
-``scan_en`` high selects shift, which is timed at 200 MHz (``shift`` mode, ``constraints/shift.sdc``).
+``scan_en`` high selects shift, which is timed on ``clk`` at 200 MHz (``shift`` mode, ``constraints/shift.sdc``).
 It must be held low in functional operation.
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and invert between cells, since the scan flops have only an
-inverting output:
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, all on the south edge, and invert between cells, since the
+scan flops have only an inverting output:
 
-==========  ===========  ==========
+==========  ===========  ==============
 Chains      Region       Flops each
-==========  ===========  ==========
+==========  ===========  ==============
 0 to 3      north arm    1,546 to 1,547
 4 to 14     corner       1,423 to 1,424
 15          east arm     1,984
-==========  ===========  ==========
+==========  ===========  ==============
 
 The chains are stitched by location, so their order changes with every layout.
-``build/layout/scan_chains.txt`` lists each chain's flops in shift order for pattern generation.
+``build/layout/scan_chains.txt`` lists each chain's flops in shift order for pattern generation, and the scan shift
+simulation of ``make signoff`` shifts a pattern through all 16 chains of the final netlist.
 No pattern set or fault coverage is delivered with the block.
 
 Power
 -----
 
 The block has one supply, ``VDD`` at 0.7 V nominal, with ``VSS``.
-The static IR-drop limit of 3% per rail covers the block alone, with each bank counted at 3.5 mW.
-A drop in the top-level grid comes on top of the block's, so the top must leave the block its share.
-At the workload, sign-off gives 281.3 mW and a worst static drop of 1.72% over both rails, fed over the M9 pins (``runs/signoff_full.rst``); both are estimates, since the banks are abstract.
+At the workload, the clean ``make signoff`` of commit 6053403 gives 281.3 mW at TT, of which 237.0 mW (7.4 mW a
+bank) is in the 32 banks and 44.3 mW in the standard cells, and a worst static drop of 1.72% (12.1 mV) over both
+rails, with the block fed at its M9 pins from ideal supplies (``runs/signoff_closure.rst``).
+Both are estimates, since the banks' power comes from their abstract view, with no layout behind it.
+
+The specification allows 3% of static drop per rail, and in a hierarchy the drops of every level add up.
+This block takes 1.72% of it on its worse rail, which leaves 1.28% (9.0 mV) for the top's grid and bumps up to the
+block's M9 pins.
+
+Reports
+-------
+
+``make handoff`` writes the views and four reports from the final layout into ``handoff/``, each headed by the rule and
+commit that wrote it:
+
+===========================  ====================================================================================
+Report                       Main figures (layout of commit 6053403)
+===========================  ====================================================================================
+``pin_order.tsv``            526 signal pins: 409 west, 83 and 1 on the notch edges, 33 south
+``clock_SS.txt``,            each bank's arrival and lead, flops by region and role, 317.2 ps insertion delay and
+``clock_FF.txt``             43.2 ps skew at SS, port registers within 9.2 ps of the mean arrival
+``clock_tree.txt``           root at the concave corner, two branches, 1,407 buffers, 249 clock gates, 11 levels
+``hold_buffers.txt``         3.10% of cell area in 8,855 hold cells: 0.37% at bank inputs, 2.20% at scan inputs,
+                             0.15% behind input ports, 0.38% elsewhere
+===========================  ====================================================================================
+
+What the top owes the block
+---------------------------
+
+- ``clk`` at 1.4 GHz on its M6 pin, with the top's registers balanced to the block's mean arrival (279.1 ps at SS,
+  183.3 ps at FF), or the difference taken from the port budgets.
+- Every input within its budget from the mean arrival, and every output's load path within its budget.
+- A 5% cell-delay derate on the timing model's delay arcs.
+- Hold margin of its own: the block has +6.6 ps of hold slack at FF, and a block timed flat inside a top can read
+  hold a few ps worse than alone.
+- ``rst_n`` synchronous to ``clk``, and a full configuration and commit after every reset.
+- ``scan_en`` held low in functional operation.
+- ``VDD`` and ``VSS`` on every M9 strap, with at most 1.28% of static drop from the bumps to the straps.
+- The banks' layout in the merged GDS.
