@@ -33,6 +33,7 @@ The synthesized netlist of the frozen RTL (commit 9b1b8bd, three lanes) has 87,3
 ``make floorplan`` rounds that up to a core of 391.392 x 195.48 um (die 393.552 x 197.64 um), with 63.0% utilization over the L (``build/layout/floorplan.json``).
 The height is the rows' minimum, and the spine of 13.74 um keeps the outline at 2:1; a 14.5 um spine would have made the core 197.1 um tall.
 The outline was fixed at RTL freeze (RTL of commit 9b1b8bd) by setting ``core_width`` to 391.392 um in ``flow/settings/floorplan.tcl``, so that later netlists keep it.
+The locked limits fix the same die with a goal on its area between 77,700 and 77,800 um2, which sign-off measured at 77,782 um2 in the clean ``make signoff`` of commit 6053403 (``runs/signoff_closure.rst``).
 
 The die is the core grown by 1.08 um (four rows) on every side, notch edges included.
 Pins sit on the die edge (on the notch edges 0.1 um inside it) and the banks are flush with the core edge.

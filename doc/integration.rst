@@ -191,6 +191,7 @@ At the workload, the clean ``make signoff`` of commit 6053403 gives 281.3 mW at 
 bank) is in the 32 banks and 44.3 mW in the standard cells, and a worst static drop of 1.72% (12.1 mV) over both
 rails, with the block fed at its M9 pins from ideal supplies (``runs/signoff_closure.rst``).
 Both are estimates, since the banks' power comes from their abstract view, with no layout behind it.
+Sign-off's drop analysis counts each bank at that 7.4 mW, more than the specification's 3.5 mW a bank.
 
 The specification allows 3% of static drop per rail, and in a hierarchy the drops of every level add up.
 This block takes 1.72% of it on its worse rail, which leaves 1.28% (9.0 mV) for the top's grid and bumps up to the
