@@ -73,7 +73,8 @@ Edge                               Pins  Layer  Span (um)                     Or
 =================================  ====  =====  ============================  ===========================================
 West (x = 0)                       409   M4     y 2.160 to 96.648             ``probe_*`` from the south, ``rst_n``, then
                                                                               ``build_*``
-North-facing notch edge (y = 99.9) 83    M5     x 200.016 to 215.784          ``bitmap_*``, west to east
+North-facing notch edge            83    M5     x 200.016 to 215.784          ``bitmap_*``, west to east
+(y = 99.9)
 East-facing notch edge             1     M6     y 100.160 to 100.192          ``clk``
 (x = 197.856)
 South (y = 0)                      33    M5     x 5.040 to 190.632            ``scan_in``, ``scan_out`` and ``scan_en``
@@ -131,19 +132,19 @@ The budgets are met with the hold slack and setup slack of the whole sign-off (`
 Measured on the netlist with its SPEF (``runs/views_usage.rst``), each port group needs the following, counted from
 the clock edge at the ``clk`` pin without the clock uncertainty; the worst port of the group is given:
 
-=========  ============================  ==============  ==============
-Group      Figure                        SS              FF
-=========  ============================  ==============  ==============
-``probe``  input setup, hold             61.3, 183.4 ps  -1.2, 147.6 ps
-``probe``  clock to output, max and min  469.3, 406.2    283.4, 247.2
-``build``  input setup, hold             31.8, 183.8     -22.5, 146.9
-``build``  clock to output, max and min  469.3, 396.5    275.6, 240.5
-``rst_n``  input setup, hold             -6.7, 192.5     -34.4, 138.7
-``bitmap`` input setup, hold             35.8, 197.3     -12.8, 141.6
-``bitmap`` clock to output, max and min  561.6, 379.3    317.1, 229.8
-``scan``   input setup, hold             -27.1, 223.5    -60.4, 153.8
-``scan``   clock to output, max and min  528.6, 375.7    311.6, 226.8
-=========  ============================  ==============  ==============
+==========  ============================  ==============  ==============
+Group       Figure                        SS              FF
+==========  ============================  ==============  ==============
+``probe``   input setup, hold             61.3, 183.4 ps  -1.2, 147.6 ps
+``probe``   clock to output, max and min  469.3, 406.2    283.4, 247.2
+``build``   input setup, hold             31.8, 183.8     -22.5, 146.9
+``build``   clock to output, max and min  469.3, 396.5    275.6, 240.5
+``rst_n``   input setup, hold             -6.7, 192.5     -34.4, 138.7
+``bitmap``  input setup, hold             35.8, 197.3     -12.8, 141.6
+``bitmap``  clock to output, max and min  561.6, 379.3    317.1, 229.8
+``scan``    input setup, hold             -27.1, 223.5    -60.4, 153.8
+``scan``    clock to output, max and min  528.6, 375.7    311.6, 226.8
+==========  ============================  ==============  ==============
 
 The hold requirements are large because they hold the block's own clock latency.
 An input driven from a register of the top that is clocked at the block's mean arrival meets them with its budget's

@@ -10,15 +10,15 @@ BUFx12 and BUFx16f in SLVT, with clusters of 32 sinks within 50 um, gave 334.1 t
 placement; these are now the settings.
 The SLVT buffers are about 2% of the cells.
 
-======================================  =============  ==========  ====================================
-Buffers                                  Latency (ps)   Skew (ps)   Run
-======================================  =============  ==========  ====================================
+========================================  =============  ==========  ====================================
+Buffers                                   Latency (ps)   Skew (ps)   Run
+========================================  =============  ==========  ====================================
 RVT BUFx4 to BUFx16f, clusters of 24      475.6-504.1    28.5        four lanes
 LVT BUFx12, clusters of 24                403.6-433.9    30.3        four lanes
 SLVT BUFx12, clusters of 24               338.2-375.4    37.1        four lanes
 SLVT BUFx12 and BUFx16f, clusters of 32   334.1-356.6    22.5        four lanes, tree alone
 SLVT BUFx12 and BUFx16f, clusters of 32   321.1-337.7    16.6        three lanes
-======================================  =============  ==========  ====================================
+========================================  =============  ==========  ====================================
 
 The latencies are the tree builder's own figures on placement wires at the slow corner.
 
