@@ -24,7 +24,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth equiv model bench signoff targets ci ci-function ci-flow ci-early ci-floorplan FORCE
+.PHONY: all synth equiv model bench signoff targets ci ci-function ci-flow ci-early ci-floorplan ci-eco-function FORCE
 all: synth
 
 # Rewrite a stage's input digest only when an input's content changes, so that stages follow content and not dates
@@ -37,6 +37,28 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+
+# ECO on the release's routed database: the patched copy of the sources, its synthesis and equivalence, and the
+# layout stage
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_DIR)/source.sha256: FORCE
+	$(call digest,$(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(call design_list,[d["model"]]) \
+		scripts/eco_source.py)
+
+$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha256
+	python3 scripts/eco_source.py --patch $(ECO_PATCHES) --out $(ECO_SOURCE)
+
+include tools/eco.mk
+include flow/eco.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -57,14 +79,17 @@ bench: $(BUILD)/bench/passed
 $(BUILD)/bench/inputs.sha256: FORCE
 	$(call digest,design.json $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tools/tools.mk)
 
-# Whole sign-off: rebuild every stage, run the sign-off command with --record, then every own check on the
-# final layout. Every part runs even after another has failed, and the run fails if any part fails or the
-# verdict is not SIGNOFF PASS.
+# Whole sign-off of release 1.0 and of the ECO on it (release 1.1): rebuild every stage, run the sign-off command
+# with --record on each configuration, then every own check on both final layouts. Every part runs even after
+# another has failed, and the run fails if any part fails or either verdict is not SIGNOFF PASS.
 PARTS_DIR := $(BUILD)/signoff_parts
 FINAL_DEF := $(BUILD)/layout/5_final.def
+ECO_FINAL_DEF := $(ECO_LAYOUT_DIR)/5_final.def
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
 
 # The scan check writes the final netlist without physical cells, which the reset check then simulates
 SCAN_NETLIST := $(BUILD)/checks/scan/5_final/netlist.v
+ECO_SCAN_NETLIST := $(ECO_CHECKS_DIR)/scan/5_final/netlist.v
 
 # Run one part, keeping its log and wall time: $(1) name, $(2) command
 define signoff_part
@@ -90,21 +115,42 @@ signoff:
 	$(call signoff_part,targets,$(MAKE) targets)
 	$(call signoff_part,floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF))
 	$(call signoff_part,failing_cases,$(MAKE) check-cases equiv-case)
-	@echo "verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
+	$(call signoff_part,eco_layout,$(MAKE) eco)
+	$(call signoff_part,eco_signoff,signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record)
+	$(call signoff_part,eco_equivalence,$(MAKE) eco-equiv eco-equiv-case)
+	$(call signoff_part,eco_reset,$(MAKE) check-reset-rtl CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES="$(ECO_RTL_FILES)")
+	$(call signoff_part,eco_scan_shift,$(MAKE) check-scan SCAN_DEF=$(ECO_FINAL_DEF) CHECKS_DIR=$(ECO_CHECKS_DIR))
+	$(call signoff_part,eco_reset_final,$(MAKE) check-reset-netlist RESET_NETLIST=$(ECO_SCAN_NETLIST) RESET_RUN=final \
+		CHECKS_DIR=$(ECO_CHECKS_DIR))
+	$(call signoff_part,eco_clock,$(MAKE) check-clock CLOCK_LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+		CLOCK_RUNS="4_route:SS 4_route:FF 5_final:SS 5_final:FF")
+	$(call signoff_part,eco_targets,$(MAKE) eco-targets)
+	$(call signoff_part,eco_floorplan,python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF))
+	@echo "release 1.0 verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
+	@echo "release 1.1 verdict: $$(tail -n 1 $(PARTS_DIR)/eco_signoff.log)"
 	@column -t -s "$$(printf '\t')" $(PARTS_DIR)/parts.tsv | cut -c 1-100
 	@if grep -q "FAILED" $(PARTS_DIR)/parts.tsv; then echo "make signoff: FAILED"; exit 1; fi
-	@tail -n 1 $(PARTS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || { echo "make signoff: FAILED, not SIGNOFF PASS"; exit 1; }
+	@for log in signoff eco_signoff; do \
+		tail -n 1 $(PARTS_DIR)/$$log.log | grep -q "^SIGNOFF PASS" || { echo "make signoff: FAILED, $$log not SIGNOFF PASS"; exit 1; }; \
+	done
 	@echo "make signoff: every part passed"
 
 # Hold-buffer and SLVT shares of the final layout
 targets: $(LAYOUT_DIR)/5_final.def
 	python3 scripts/report_targets.py $(LAYOUT_DIR)/5_final.def --json $(LAYOUT_DIR)/reports/targets.json
 
+.PHONY: eco-targets
+eco-targets: $(ECO_FINAL_DEF)
+	python3 scripts/report_targets.py $(ECO_FINAL_DEF) --json $(ECO_LAYOUT_DIR)/reports/targets.json
+
 # Continuous integration steps, each run by .ci/run
 ci: ci-function ci-flow equiv ci-early ci-floorplan checks check-cases
 
 ci-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+
+ci-eco-function: $(ECO_SOURCE)/design.json
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco_function
 
 ci-flow: synth
 	@test -n "$(strip $(FLOW_CI_TARGETS))" || { echo "flow/flow.mk names no FLOW_CI_TARGETS"; exit 1; }
