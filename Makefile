@@ -167,32 +167,35 @@ ci-floorplan:
 
 FORCE:
 
-# Reports for the integrator, written into handoff/ from the final layout and committed
+# Reports for the integrator, written into handoff/ from the final layout of the latest release (the ECO's) and
+# committed
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git status --porcelain -- design.json Makefile rtl constraints \
-	flow scripts tools signoff | grep -q . && echo ' with uncommitted changes')
-handoff_header = \# written by make handoff ($(1)) from $(FINAL_DEF) of commit $(HANDOFF_COMMIT)
+	flow scripts tools signoff eco | grep -q . && echo ' with uncommitted changes')
+HANDOFF_DEF := $(ECO_FINAL_DEF)
+HANDOFF_SPEF := $(ECO_LAYOUT_DIR)/5_final.spef
+handoff_header = \# written by make handoff ($(1)) from $(HANDOFF_DEF) of commit $(HANDOFF_COMMIT)
 
 .PHONY: handoff handoff-reports
-handoff: views handoff-reports
+handoff: eco-views handoff-reports
 
-handoff-reports: $(FINAL_DEF)
+handoff-reports: $(HANDOFF_DEF)
 	@mkdir -p handoff $(BUILD)/handoff
-	python3 scripts/pin_report.py $(FINAL_DEF) --out handoff/pin_order.tsv \
+	python3 scripts/pin_report.py $(HANDOFF_DEF) --out handoff/pin_order.tsv \
 		--header "$(call handoff_header,scripts/pin_report.py)"
 	@for corner in SS FF; do \
 		echo "clock report at $$corner"; \
-		PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) CLOCK_DEF=$(FINAL_DEF) \
-			CLOCK_SPEF=$(BUILD)/layout/5_final.spef CLOCK_CORNER=$$corner CLOCK_SDC=$(FUNC_SDC) \
+		PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) CLOCK_DEF=$(HANDOFF_DEF) \
+			CLOCK_SPEF=$(HANDOFF_SPEF) CLOCK_CORNER=$$corner CLOCK_SDC=$(FUNC_SDC) \
 			CLOCK_REPORT=$(BUILD)/handoff/clock_$$corner.rpt CLOCK_SUMMARY=$(BUILD)/handoff/clock_$$corner.txt \
 			timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/clock_report.tcl > $(BUILD)/handoff/clock_$$corner.log 2>&1 \
 			|| { tail -n 5 $(BUILD)/handoff/clock_$$corner.log; exit 1; }; \
 		{ echo "$(call handoff_header,scripts/clock_report.tcl)"; cat $(BUILD)/handoff/clock_$$corner.txt; } \
 			> handoff/clock_$$corner.txt; \
 	done
-	python3 scripts/clock_tree_report.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --out handoff/clock_tree.txt \
+	python3 scripts/clock_tree_report.py --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --out handoff/clock_tree.txt \
 		--header "$(call handoff_header,scripts/clock_tree_report.py)"
 	@echo "hold-buffer share"
-	@python3 scripts/report_targets.py $(FINAL_DEF) > $(BUILD)/handoff/hold_buffers.log \
+	@python3 scripts/report_targets.py $(HANDOFF_DEF) > $(BUILD)/handoff/hold_buffers.log \
 		|| { cat $(BUILD)/handoff/hold_buffers.log; exit 1; }
 	@{ echo "$(call handoff_header,scripts/report_targets.py)"; \
 		echo "# share of standard-cell area; a chain of hold cells is placed by where it ends or starts"; \

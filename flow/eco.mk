@@ -49,3 +49,44 @@ $(ECO_LAYOUT_DIR)/$(TOP).gds: $(ECO_LAYOUT_DIR)/5_final.def flow/gds.py
 		--lef $(LAYOUT_LEFS) --cell-gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 		--black-box fakeram_256x64 --gds $@ > $(ECO_LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| { tail -n 20 $(ECO_LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+# Hand-off views of the ECO's final layout, written as for the release, each corner's model in a session of its own
+ECO_VIEWS_DIR := $(ECO_LAYOUT_DIR)/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS_DIR)/$(TOP),.gds .lef .v .spef .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+ECO_VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_FLOW=$(CURDIR)/flow LAYOUT_RESULTS=$(abspath $(ECO_LAYOUT_DIR)) \
+	LAYOUT_THREADS=$(LAYOUT_THREADS) VIEWS_DIR=$(abspath $(ECO_VIEWS_DIR)) VIEW_TOP=$(TOP) VIEW_SDC=$(abspath $(FUNC_SDC))
+
+# Run the view script at one corner: $(1) corner
+define eco_view_run
+	@echo "ECO views at $(1)"
+	$(ECO_VIEW_ENV) VIEW_CORNER=$(1) $(PNR) -exit flow/views.tcl > $(ECO_VIEWS_DIR)/views_$(1).log 2>&1 \
+		|| { tail -n 30 $(ECO_VIEWS_DIR)/views_$(1).log; exit 1; }
+endef
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS_DIR)/sdc/func.sdc: $(FUNC_SDC) constraints/common.sdc
+	@mkdir -p $(@D)
+	grep -v "set_driving_cell" constraints/common.sdc > $(@D)/common.sdc
+	cp $(FUNC_SDC) $@
+
+ECO_VIEW_INPUTS := $(ECO_LAYOUT_DIR)/5_final.def $(ECO_VIEWS_DIR)/sdc/func.sdc flow/views.tcl flow/settings/floorplan.tcl
+
+$(ECO_VIEWS_DIR)/$(TOP)_SS.lib $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).v $(ECO_VIEWS_DIR)/$(TOP).sdc &: \
+		$(ECO_VIEW_INPUTS)
+	$(call eco_view_run,SS)
+
+$(ECO_VIEWS_DIR)/$(TOP)_TT.lib: $(ECO_VIEW_INPUTS)
+	$(call eco_view_run,TT)
+
+$(ECO_VIEWS_DIR)/$(TOP)_FF.lib: $(ECO_VIEW_INPUTS)
+	$(call eco_view_run,FF)
+
+$(ECO_VIEWS_DIR)/$(TOP).gds: $(ECO_LAYOUT_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS_DIR)/$(TOP).spef: $(ECO_LAYOUT_DIR)/5_final.def
+	@mkdir -p $(@D)
+	cp $(ECO_LAYOUT_DIR)/5_final.spef $@

@@ -404,6 +404,59 @@ try {
   say [format "insertion delay   %7.1f ps  target %5.1f  %s" $high $insertion_target $verdict]
   say ""
 
+  # Find the SRAM internal clock latencies, added to every bank's clock pin, that keep the skew within its target.
+  # The skew is convex in the latency, so the latencies that meet it form one range, searched in 0.1 ps steps.
+  set sram_late [lmap row $rows {expr {[lindex $row 0] eq "sram" ? [lindex $row 4] : [continue]}}]
+  lassign [stats $sram_late] sram_low - sram_high
+  set allowed [list]
+  for {set step -2000} {$step <= 4000} {incr step} {
+    set latency [expr {$step / 10.0}]
+    set spread [expr {max($flop_high, $sram_high + $latency) - min($flop_low, $sram_low + $latency)}]
+    if {$spread <= $skew_target + 1e-9} {
+      lappend allowed $latency
+    }
+  }
+  if {[llength $allowed] == 0} {
+    fail "no SRAM internal latency keeps the skew within $skew_target ps"
+  }
+  say [format "SRAM internal clock latency that keeps the skew within %.0f ps: %.1f to %.1f ps (estimate)" \
+    $skew_target [lindex $allowed 0] [lindex $allowed end]]
+  say [format "  from bank clock pins at %.1f to %.1f ps and flops at %.1f to %.1f ps, late arrivals" \
+    $sram_low $sram_high $flop_low $flop_high]
+
+  # Read the worst hold slack into the banks' inputs and the worst setup slack from their outputs at this corner.
+  # An internal latency moves the bank's own clock later, so it takes as much from that hold slack and from that
+  # setup slack, and gives as much to the setup slack into the inputs.
+  set hold_worst ""
+  set hold_pin ""
+  set read_worst ""
+  foreach pin $sram_pins {
+    set bank_cell [$pin instance]
+    foreach input [get_pins -of_objects $bank_cell -filter "direction == input && lib_pin_name != clk"] {
+      set slack [get_property $input slack_min]
+      if {![string is double -strict $slack] || abs($slack) > 1e5} {
+        continue
+      }
+      if {$hold_worst eq "" || $slack < $hold_worst} {
+        set hold_worst $slack
+        set hold_pin [get_full_name $input]
+      }
+    }
+  }
+  if {$hold_worst eq ""} {
+    fail "no hold slack read at any bank input"
+  }
+  with_output_to_variable read_paths {report_checks -path_delay max -from $sram_pins -format end -group_path_count 1}
+  if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $read_paths -> read_worst]} {
+    fail "setup slack from the bank outputs not parsed: $read_paths"
+  }
+  say [format "  hold slack into the bank inputs at %s: worst %.1f ps (%s), so an internal latency above %.1f ps\
+ needs hold cells there" $corner $hold_worst $hold_pin [expr {max($hold_worst, 0.0)}]]
+  say [format "  setup slack from the bank outputs at %s: worst %.1f ps, which the same latency takes away" \
+    $corner $read_worst]
+  say "  note: the timer's figures here have no set_clock_latency on the bank, and the bank's view is typical only"
+  say ""
+
   # Compare the port registers with the mean arrival of the flops, midway between early and late as the port
   # budgets count it
   set middle [dict create]
