@@ -118,12 +118,10 @@ signoff:
 	$(call signoff_part,eco_layout,$(MAKE) eco)
 	$(call signoff_part,eco_signoff,signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record)
 	$(call signoff_part,eco_equivalence,$(MAKE) eco-equiv eco-equiv-case)
-	$(call signoff_part,eco_reset,$(MAKE) check-reset-rtl CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES="$(ECO_RTL_FILES)")
-	$(call signoff_part,eco_scan_shift,$(MAKE) check-scan SCAN_DEF=$(ECO_FINAL_DEF) CHECKS_DIR=$(ECO_CHECKS_DIR))
-	$(call signoff_part,eco_reset_final,$(MAKE) check-reset-netlist RESET_NETLIST=$(ECO_SCAN_NETLIST) RESET_RUN=final \
-		CHECKS_DIR=$(ECO_CHECKS_DIR))
-	$(call signoff_part,eco_clock,$(MAKE) check-clock CLOCK_LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-		CLOCK_RUNS="4_route:SS 4_route:FF 5_final:SS 5_final:FF")
+	$(call signoff_part,eco_reset,$(MAKE) eco-reset)
+	$(call signoff_part,eco_scan_shift,$(MAKE) eco-scan)
+	$(call signoff_part,eco_reset_final,$(MAKE) eco-reset-final)
+	$(call signoff_part,eco_clock,$(MAKE) eco-clock)
 	$(call signoff_part,eco_targets,$(MAKE) eco-targets)
 	$(call signoff_part,eco_floorplan,python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF))
 	@echo "release 1.0 verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
@@ -139,7 +137,24 @@ signoff:
 targets: $(LAYOUT_DIR)/5_final.def
 	python3 scripts/report_targets.py $(LAYOUT_DIR)/5_final.def --json $(LAYOUT_DIR)/reports/targets.json
 
-.PHONY: eco-targets
+# Own checks on the ECO: reset on the patched RTL, and scan shift, reset, clock and targets on its final layout,
+# each writing into build/eco/checks/
+.PHONY: eco-checks eco-reset eco-scan eco-reset-final eco-clock eco-targets
+eco-checks: eco-reset eco-scan eco-reset-final eco-clock eco-targets
+
+eco-reset: $(ECO_SOURCE)/design.json
+	$(MAKE) check-reset-rtl CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES='$(ECO_RTL_FILES)'
+
+eco-scan: $(ECO_FINAL_DEF)
+	$(MAKE) check-scan SCAN_DEF=$(ECO_FINAL_DEF) CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+eco-reset-final: eco-scan
+	$(MAKE) check-reset-netlist RESET_NETLIST=$(ECO_SCAN_NETLIST) RESET_RUN=final CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+eco-clock: $(ECO_FINAL_DEF)
+	$(MAKE) check-clock CLOCK_LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+		CLOCK_RUNS='4_route:SS 4_route:FF 5_final:SS 5_final:FF'
+
 eco-targets: $(ECO_FINAL_DEF)
 	python3 scripts/report_targets.py $(ECO_FINAL_DEF) --json $(ECO_LAYOUT_DIR)/reports/targets.json
 
