@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -52,6 +53,7 @@ def main():
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--oversampling", type=int, default=1,
                         help="render this many pixels a side for each pixel, so that dense wiring shades instead of filling")
+    parser.add_argument("--mark-prefix", help="mark every placed instance whose name starts with this")
     args = parser.parse_args()
 
     # Load the DEF with the technology, cell and bank LEFs
@@ -103,6 +105,23 @@ def main():
             marker.dither_pattern = 0
             markers.append(marker)
             marked += 1
+
+    # Mark the named instances, such as an ECO's, by their placed origin
+    if args.mark_prefix:
+        text = open(args.def_file).read()
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        places = re.findall(r"^\s*- (%s\S*) \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)" % re.escape(args.mark_prefix),
+                            text, re.M)
+        if not places:
+            sys.exit(f"layout_picture: no placed instance starts with {args.mark_prefix}")
+        for name, x, y in places:
+            marker = lay.Marker(view)
+            marker.set(db.DBox(int(x) / units, int(y) / units, int(x) / units, int(y) / units).enlarged(1.5, 1.5))
+            marker.color = 0xff3030
+            marker.frame_color = 0xff3030
+            marker.dither_pattern = 0
+            markers.append(marker)
+        print(f"layout_picture: {len(places)} instances marked")
 
     # Keep the picture's shape to the die's
     box = view.active_cellview().layout().top_cell().dbbox()
