@@ -26,6 +26,10 @@ three lanes, lower rows turned over    route         -34.2       -1.0        5.5
 4d1f027, whole sign-off, PASS          sign-off      +10.3       0           6.6         --          0          17,157 um2    ``signoff_full.rst``
 6053403, clean make signoff, PASS      sign-off      +10.3       0           6.6         --          0          17,157 um2    ``signoff_closure.rst``
 6053403, release bars, PASS            sign-off      +10.3       0           6.6         --          0          17,157 um2    ``release_1.0.rst``
+ECO 1, cones on register outputs       ECO final     -264.6      --          7.3         --          0          --            ``eco_error_count.rst``
+ECO 2, release cells held              ECO final     -33.9       --          7.0         --          --         --            ``eco_error_count.rst``
+ECO 3, tap buffers, c72b7a1            ECO final     +6.0        0           7.0         --          0          --            ``eco_error_count.rst``
+ECO 3, c72b7a1, ECO configuration      sign-off      +9.7        0           7.2         --          0          17,162 um2    ``eco_error_count.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
