@@ -107,6 +107,32 @@ Bank lead over its own command registers                   11.2 to 28.5    3.8 t
 The skew and every bank figure count each bank from its clock pin, since the bank's view has no internal clock
 latency, so they are estimates.
 The timing models carry the clock latency in their arcs.
+
+The memory that replaces the bank's view will have some internal clock latency, which adds to every bank's arrival.
+``make handoff`` computes from the arrivals above the range of that latency for which the skew over every flop and
+bank clock pin stays within the 60 ps target, and the hold and setup slack that the latency moves
+(``scripts/clock_report.tcl``; all of it is an estimate):
+
+=========================================================  ==============  ==============
+Figure                                                     SS              FF
+=========================================================  ==============  ==============
+Bank clock pins, late arrival                              274.0 to        175.1 to
+                                                           297.5 ps        192.7 ps
+Flop clock pins, late arrival                              290.1 to        187.8 to
+                                                           317.2 ps        208.8 ps
+Internal latency that keeps the skew within 60 ps          up to 52.6 ps   up to 55.1 ps
+Worst hold slack into a bank's inputs                      57.2 ps         10.2 ps
+Worst setup slack from a bank's outputs                    72.5 ps         197.4 ps
+=========================================================  ==============  ==============
+
+An internal latency of up to 52.6 ps therefore keeps the skew target at both corners.
+It delays the bank's own clock, so it takes as much from the hold slack into the bank's inputs and from the setup slack
+of the read paths, and gives as much to the setup slack into the inputs.
+Hold binds first: at FF the worst bank input (``u_xbar.g_bank[30]``, ``wd_in[4]``) has 10.2 ps, so a memory with more
+than about 10 ps of internal latency needs hold cells on the bank inputs, or a tree that clocks the banks earlier by the
+difference.
+These slacks are the clock report's own, with the 5% derates and the final SPEF, and they count the bank's 50 ps hold
+time from its view.
 To balance the block at the top, treat its registers as clocked at the mean arrival above after the edge at the
 ``clk`` pin, since the port budgets count from there.
 

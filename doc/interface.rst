@@ -155,7 +155,7 @@ Forced pass-all        0            Every probe returns one while set
 Overflow               0            Set when an item finds the stash full; cleared by the clear sweep
 Stash                  empty        Eight entries of (fingerprint, bucket index, other bucket); an entry stays until the clear sweep empties the stash
 Item count             0            Items stored since the last clear sweep (24 bits, saturating)
-Error count            0            Dropped entries and unknown commands since reset (16 bits, saturating)
+Error count            0            Dropped entries and rejected commands since the last sync executed, or since reset (16 bits, saturating)
 =====================  ===========  ============================================================================
 
 Pass-all is in force while forced pass-all or overflow is set.
@@ -187,6 +187,20 @@ Bits        Field
 [59:56]     Number of probe lanes (``LANES``)
 [63:60]     Zero
 ==========  ==============================================================
+
+The error count (bits [31:16]) gives the errors counted since the previous sync executed, or since reset if no sync has executed since then.
+The count restarts at zero at the edge that executes the sync, which is also the edge at which the packet takes its fields.
+Because a sync, like every command, executes only after every earlier build entry has been handled, an error belongs to the packet of the first sync that follows its beat on the build stream:
+
+* An error caused by a beat ahead of the sync is counted in that sync's packet, even when the beat arrives in the cycle just before the sync.
+* An error caused by a beat behind the sync is counted in the next sync's packet, even when the beat follows the sync in the next cycle.
+* Of two syncs back to back, the second reports only the errors of the beats between them, which is zero when there are none.
+* The count saturates at 65,535 within one interval. The next sync reports 65,535 and restarts the count at zero.
+* A reset sets the count to zero and discards the errors counted before it, so the first packet after a reset counts from the reset.
+
+Apart from the errors past saturation and those that a reset discards, no error is lost or counted in two packets.
+This rule holds from release 1.1.
+Release 1.0 (commit 6053403) never restarts the count: each of its packets gives the errors counted since reset, saturating at 65,535.
 
 Inserting
 ---------

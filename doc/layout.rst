@@ -131,3 +131,51 @@ faults when each check has a pending row.
 The case writes into ``build/checks/gate_case/`` and never into the layout directory.
 
 ``make ci-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF, and ``make check-floorplan-case`` shows that the check fails on a bank turned away from its channel (``tests/cases/floorplan_turned_bank.def``, written by ``tests/cases/make_floorplan_case.py``).
+
+Functional ECO
+--------------
+
+Release 1.1 restarts the error count at each sync (``interface.rst``, section Status packets).
+It is built as a functional ECO on the routed database of release 1.0 (commit 6053403), whose RTL, testbench and scripts stay as they were, so that ``make`` still rebuilds that database and ``make signoff`` still signs it off.
+The change itself lives in ``eco/``:
+
+=================================== ===========================================================================
+File                                Content
+=================================== ===========================================================================
+``error_count_since_sync.patch``    the change to the RTL, the testbench, its list of runs and the reference model
+``changed_registers.txt``           the registers whose next state the patch changes
+=================================== ===========================================================================
+
+The base has no spare cells, so this is an all-layer ECO: the new gates take free sites in the rows, and the touched nets are routed again on every routing layer.
+``make eco`` runs these steps, each again only when the content of its inputs changes:
+
+=============================== =============================== =====================================================
+Step                            Output in ``build/eco/``        Work
+=============================== =============================== =====================================================
+``make eco-source``             ``source/design.json``          copy of the sources with the patch applied, which must apply exactly (``scripts/eco_source.py``)
+synthesis                       ``synth/alaotra_cf.v``          the patched RTL with the release's script and constraints
+cones                           ``layout/cone.tcl``             fan-in cones of the changed registers in that netlist, back to registers, banks and ports (``flow/eco_cone.py``)
+``make eco-layout``             ``layout/4_route.odb``          the ECO stage, ``flow/eco.tcl``, on ``build/layout/4_route.odb``
+\                               ``layout/5_final.def``          fill, extraction and reports with the release's ``flow/5_final.tcl``
+``make eco-gds``                ``layout/alaotra_cf.gds``       the GDS, as for the release
+=============================== =============================== =====================================================
+
+The ECO stage works as follows:
+
+#. Each register or port that feeds a new cone gets a tap buffer (``BUFx2``) of its own at the driver, and the cone reads the tap.
+   The release's net thus gains one short load.
+#. The cones' gates and nets are created as synthesis wrote them, with the prefix ``eco_``.
+   Register names are the same in both netlists, and gate and net names are not used to match anything.
+#. The data pin of each changed register moves to its new cone, and the gates that then drive nothing are swept back through the old cone.
+   Registers, clock cells, taps and fill are never swept.
+#. Each new gate is placed at the centre of what it connects to, and legalised while every other cell is locked.
+#. With every other cell and net marked ``dont_touch``, the new gates are sized and buffered on placement estimates, and hold is repaired on their paths.
+#. The placement status of every other cell is restored, the wires of every net whose pins changed are removed, and global and detailed routing run incrementally.
+
+``build/eco/layout/reports/eco_changes.txt`` lists every cell added and removed and every net routed again.
+Sign-off's configuration ``signoff/alaotra_cf_eco.toml`` holds the ECO against the release's routed DEF in its ``[frozen]`` table, lists the removed cells, and bounds the changes with goals that were derived from the cones' sizes.
+
+Two things in the stage are there because a first attempt failed.
+Connecting the cones straight to the release's register outputs loaded the decoder's nets (``work_valid``, ``status_valid`` and others) with longer wires, and the flow's own final timing read ``u_decoder.work_mask[2]`` at -33.9 ps, where the release has +6.0 ps at the same corner.
+With the taps, the worst path is the release's own again (``u_ingress.probe_ready_local``, +6.0 ps in the flow).
+Hold repair without the ``dont_touch`` marks padded near-zero endpoints all over the block and added 1,121 delay cells, so the stage holds every release cell and net out of repair.

@@ -200,6 +200,12 @@ The build port takes at most one beat every two cycles, which carries two keys, 
 A command executed at edge c takes effect as follows: ``configured`` and the kick limit change at edge c, a coefficient write leaves the decoder on the registered bus at edge c+2 and is registered again at each hash unit's input, so the row loads at edge c+3, and a commit or clear starts the sweep after edge c, which runs 256 cycles with ``build_ready`` low until after edge c+257.
 The coefficient rows are not reset, and a commit does not check that every row has been written since reset.
 
+The error counter counts every dropped entry and rejected command through a registered error step, and carries from its low byte into its high byte one cycle later.
+In release 1.1 it restarts at zero at the edge that executes a sync, the same edge at which the status packet takes the count.
+The drain that every command waits for includes the error step register and the counter's carry, so at that edge no error is on its way to the counter, and none is lost or counted in two packets.
+Release 1.0 (commit 6053403) never restarts the counter, and each of its packets gives the errors since reset.
+The change was made as an ECO on the routed database of release 1.0, as described in ``layout.rst``.
+
 Memories, clocks, reset and test
 --------------------------------
 

@@ -135,11 +135,51 @@ Mutant   Change                                                Why no run catche
 108      a free retry entry's fields overwritten               the fields are loaded again when the entry is next admitted, and nothing reads them while it is free
 =======  ====================================================  ==================================================================
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 restarts the error count at each sync (``interface.rst``, section Status packets).
+Its testbench is this one with the patch ``eco/error_count_since_sync.patch`` applied, which ``make eco-source`` does in a copy under ``build/eco/source/``.
+The patch changes the reference model so that a sync takes the count into its packet and then sets it to zero, and the checks of ``+test=conflicts`` now expect the count of each interval (8, 12, 720, 4 and 0) instead of a running total.
+It also adds a twelfth run, ``+test=errors +seed=12``, written from the interface page.
+Every packet of that run is compared with the reference model and with a count that the test works out from its own stimulus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What the run does
+   * - Errors before and after a sync
+     - Dropped keys and pairs, reserved beats, a bad opcode and a bad row while unconfigured, with the error of a batch without a sync carried past a probe batch to the next sync (7, 3 and 2 errors)
+   * - An error next to the sync
+     - 25 triples of an error beat, a sync and an error beat, over every pair of the four one-error kinds and the four-pair beat, each beat accepted at the first edge at which ``build_ready`` is high (2 to 4 edges apart); and intervals of 255, 256, 257, 511, 512, 513, 1,023 and 1,024 errors whose last error comes just before the sync, across the carry between the counter's halves
+   * - Syncs back to back
+     - Syncs within one batch and as one-beat batches (3, 0, 0, 1, 0, 0, 0, 5, 0), then six syncs behind a ``bitmap_ready`` stall of 300 edges
+   * - Saturation, then a sync
+     - 65,540 errors report 65,535, the next interval reports 2, and an immediate sync then reports 0
+   * - Reset in mid-traffic
+     - A reset of 1 to 4 edges at a build transfer, after 20 errors were reported and about 125 more counted, and a single-edge reset during probe traffic about 610 errors into an interval; after each, a probe beat and a four-error build beat with a sync are offered from the release on, both are accepted at the first edge with ready high, and the packet reports 4
+
+The same run fails on the release 1.0 RTL, as it must: its first packet after a sync reports 10 errors where the interface gives 3.
+
+The patch also brings the Python model (``model/cf_model.py``) and its case file ``tests/cases/model_identity.json`` to the new rule, and its self-test gains a section on the count per interval (``python3 model/cf_model.py --self-test`` in ``build/eco/source``, 7,277 checks, 0 failures).
+
+On the patched sources, with the ECO's sign-off configuration (``signoff run signoff/alaotra_cf_eco.toml --only lock,design,bench,gatesim,coverage,mutants``, at commit ``c72b7a1``), all twelve runs pass in 7.4 s of simulation, and so do the gate-level runs on the patched synthesis and on the ECO's final netlist.
+Coverage is 99.5% of lines (1,455 of 1,463) and 98.5% of branches (537 of 545), with nothing uncovered in the decoder or the counters.
+Mutants are caught as in release 1.0 (28 of 30 over all modules, 18 of 20 in control logic), and the survivors are the same four, 6, 21, 106 and 108.
+No mutant of that draw falls on the new clear of the error count.
+
+A bench built from RTL variants in a scratch folder, not kept in the repository, showed what the new run catches: the clear two edges late, a drain that does not wait for a pending error or for the counter's carry, no saturation, a counter without reset, and a sync that does not wait for the previous packet.
+It does not catch the clear one edge late, which no sequence at the ports can show, because no error can reach the counter at that edge.
+The run checks saturation at 65,540 errors, not at exactly 65,535, and neither of its resets falls on the edge of a status packet.
+Some older tests still make several random draws in one argument list (such as two ``fresh_key`` calls for one beat), so which key goes into which slot may differ between simulators, although the number of draws does not.
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``LANES`` other than the default, since the bench may not override parameters.
-* Saturation of the error count at 65,535, which takes about 131,000 edges of reserved beats, and of the item count, which no run can reach.
+* In release 1.0, saturation of the error count at 65,535, which takes about 131,000 edges of reserved beats (release 1.1's ``+test=errors`` reaches it in about 65,500 edges with beats of four dropped pairs), and of the item count, which no run can reach.
 * Which slot an item takes, which item is lost at overflow, and the item count after overflow, none of which the interface defines.
 * The bitmap stream while ``bitmap_valid`` is low, and ``scan_out`` in functional mode, which the interface leaves undefined.
 * The scan ports, which the scan shift simulation covers.
