@@ -5,14 +5,18 @@ Alaotra-CF is delivered as one hardened, flat block in ASAP7 for a 1.4 GHz clock
 This page gives what you need to place it in the accelerator without reading its sources: its views, its outline and
 pins, and the clock, timing, reset, scan and power requirements at its boundary.
 The ports and their protocols are in ``interface.rst``.
-Figures on this page come from the layout that ``make signoff`` built and signed off from a clean checkout of commit
-6053403, the release 1.0 commit (``runs/signoff_closure.rst``), whose final DEF is the same as that of every layout
-since commit 9a31a38; each names the run or report that gave it.
+The block delivered is release 1.1, the ECO of release 1.0 that restarts the error count at each sync; its views
+and reports are written from the ECO's final layout (``build/eco/layout/``).
+Figures on this page come from the layouts that ``make signoff`` built and signed off from a clean checkout of commit
+9365c9b, the release 1.1 commit (``runs/release_1.1.rst``); each names the run or report that gave it.
+The ECO changed no pin, outline, clock cell or placed cell of release 1.0, so the outline, pins and clock figures are
+those of release 1.0 as well, to within 0.1 ps.
 
 Views
 -----
 
-``make views`` writes every view into ``build/layout/views/`` from the final layout:
+``make handoff`` writes every view into ``build/eco/layout/views/`` from the ECO's final layout (``make eco-views``
+alone; ``make views`` writes release 1.0's into ``build/layout/views/``):
 
 ========================  ============================================================================================
 File                      Content
@@ -214,9 +218,10 @@ Power
 -----
 
 The block has one supply, ``VDD`` at 0.7 V nominal, with ``VSS``.
-At the workload, the clean ``make signoff`` of commit 6053403 gives 281.3 mW at TT, of which 237.0 mW (7.4 mW a
-bank) is in the 32 banks and 44.3 mW in the standard cells, and a worst static drop of 1.72% (12.1 mV) over both
-rails, with the block fed at its M9 pins from ideal supplies (``runs/signoff_closure.rst``).
+At the workload, the clean ``make signoff`` of commit 9365c9b gives 281.3 mW at TT for release 1.1, of which 237.0 mW
+(7.4 mW a bank) is in the 32 banks and 44.3 mW in the standard cells, and a worst static drop of 1.72% (12.1 mV) over
+both rails, with the block fed at its M9 pins from ideal supplies (``runs/release_1.1.rst``); release 1.0 gave the
+same to 0.01 mW.
 Both are estimates, since the banks' power comes from their abstract view, with no layout behind it.
 Sign-off's drop analysis counts each bank at that 7.4 mW, more than the specification's 3.5 mW a bank.
 
@@ -227,18 +232,18 @@ block's M9 pins.
 Reports
 -------
 
-``make handoff`` writes the views and four reports from the final layout into ``handoff/``, each headed by the rule and
-commit that wrote it:
+``make handoff`` writes the views and four reports from the ECO's final layout into ``handoff/``, each headed by the rule,
+the DEF and the commit that wrote it:
 
 ===========================  ====================================================================================
-Report                       Main figures (layout of commit 6053403)
+Report                       Main figures (ECO layout of commit 9365c9b)
 ===========================  ====================================================================================
 ``pin_order.tsv``            526 signal pins: 409 west, 83 and 1 on the notch edges, 33 south
 ``clock_SS.txt``,            each bank's arrival and lead, flops by region and role, 317.2 ps insertion delay and
 ``clock_FF.txt``             43.2 ps skew at SS, port registers within 9.2 ps of the mean arrival
 ``clock_tree.txt``           root at the concave corner, two branches, 1,407 buffers, 249 clock gates, 11 levels
 ``hold_buffers.txt``         3.10% of cell area in 8,855 hold cells: 0.37% at bank inputs, 2.20% at scan inputs,
-                             0.15% behind input ports, 0.38% elsewhere
+                             0.15% behind input ports, 0.39% elsewhere
 ===========================  ====================================================================================
 
 What the top owes the block
