@@ -60,7 +60,7 @@ It holds one row of the project's own, ``lock_cells``, which is no sign-off key:
 cells is twice the specification's 85,000, and the size check is held to the lock as it stands (87,019 cells, buffers
 and ties aside).
 
-Neither clone has ``../shared/lock`` beside it, so both runs gave ``lock`` N/A.
+Neither clone had the locked limits beside it, so both runs gave ``lock`` N/A.
 The working checkout of the same commit, which has the lock beside it, compared it:
 
 ::

@@ -80,12 +80,12 @@ drc, mutants, goals                                              PASS at 3770, 3
 lock, frozen, antenna, rebuilt, levels, faults, record           N/A
 ==============================================================  ==========================================================
 
-Sign-off gave these reasons for N/A: no ``../shared/lock`` beside the checkout (lock), the configuration freezes
+Sign-off gave these reasons for N/A: no locked limits beside the checkout (lock), the configuration freezes
 nothing (frozen), the kit has no antenna rules (antenna), no committed view is listed (rebuilt), no macro is a
 hardened block (levels), no fault of the project's own is listed (faults), and the figures were written, not compared
 (record).
 
-The clean clone has no ``../shared/lock`` beside it, so sign-off's ``lock`` check had nothing to compare there (N/A).
+The clean clone has no locked limits beside it, so sign-off's ``lock`` check had nothing to compare there (N/A).
 The same commit's working checkout, which has the lock beside it, passed it:
 ``signoff run signoff/alaotra_cf.toml --only lock --out build/signoff-lock`` gave ``PASS  lock  2 of 2 items passed``
 and ``signoff lock`` gave ``LOCK PASS`` (0 of 1 locked files missing or changed).
