@@ -55,7 +55,8 @@
       "+test=switch +seed=8",
       "+test=conflicts +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=errors +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

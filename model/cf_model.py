@@ -200,7 +200,9 @@ class CuckooFilterModel:
         elif opcode == OP_MODE:
             self.forced_pass_all = bool(value & 1)
         elif opcode == OP_SYNC:
+            # The packet takes the errors since the previous sync, and the count restarts
             self.status_queue.append(self.status(tag))
+            self.error_count = 0
         else:
             self.count_error()
 
@@ -688,6 +690,33 @@ def self_test():
     status = model.status(0x21)
     expected = 1 | 1 << 2 | 77 << 8 | 1 << 16 | 10 << 32 | 3 << 56
     test.check(status.value == expected and status.mask == MASK64, f"status {status.value:#x}")
+
+    # Each packet counts the errors since the previous sync, or since reset
+    test.section("error count per sync interval")
+    model = CuckooFilterModel()
+
+    def packet_errors():
+        return [decode_status(packet.value)["error_count"] for packet in model.take_status()]
+
+    model.insert_key(0x55)
+    model.build_beat(KIND_RESERVED, 0)
+    model.command(OP_SYNC, tag=1)
+    model.command(0xEE)
+    model.command(OP_SYNC, tag=2)
+    model.command(OP_SYNC, tag=3)
+    test.check(packet_errors() == [2, 1, 0], "errors before, between and after syncs")
+    for _ in range(16385):
+        model.build_beat(KIND_PAIRS, rng.getrandbits(128), keep=0xF)
+    model.command(OP_SYNC)
+    model.command(OP_WRITE_KEY_ROW, 29)
+    model.command(OP_SYNC)
+    test.check(packet_errors() == [ERROR_COUNT_MAX, 1],
+               "65,540 errors report 65,535, and the next interval starts at zero")
+    model.build_beat(KIND_RESERVED, 0)
+    model.reset()
+    model.insert_pair(0x10, 0)
+    model.command(OP_SYNC)
+    test.check(packet_errors() == [1], "a reset discards the errors counted before it")
 
     # Overflow with a kick limit of zero: 32 items share one bucket pair
     test.section("overflow with a kick limit of zero")

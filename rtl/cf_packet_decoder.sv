@@ -97,6 +97,7 @@ module cf_packet_decoder
   logic               known_opcode;
   logic               argument_ok;
   logic               start_sweep;
+  logic               sync_go;
   logic               error_step;
   logic               error_pending;
   logic               write_pending;
@@ -256,6 +257,7 @@ module cf_packet_decoder
   end
 
   assign start_sweep = command_go & ((opcode == OP_COMMIT) | (opcode == OP_CLEAR));
+  assign sync_go = command_go & (opcode == OP_SYNC);
   assign error_step = (item_step & pick_drop) | (work_go & (work_kind == KIND_RESERVED)) | (command_go & ~(known_opcode & argument_ok));
 
   // Configuration bus. The write is staged in a register of its own, so
@@ -336,13 +338,16 @@ module cf_packet_decoder
     end
   end
 
+  // Restart the error count at the edge that executes a sync, as its packet
+  // takes the count. A command waits for the drain, so no error is on its
+  // way to the counter at that edge and none is lost or counted twice.
   cf_sat_counter #(
     .WIDTH(ERROR_COUNT_W),
     .STEP_W(1)
   ) u_error_count (
     .clk(clk),
     .rst(rst),
-    .clear(1'b0),
+    .clear(sync_go),
     .step(error_pending),
     .count(error_count),
     .carrying(error_carrying)
@@ -371,7 +376,7 @@ module cf_packet_decoder
   always_ff @(posedge clk) begin
     if (rst) begin
       status_valid <= 1'b0;
-    end else if (command_go & (opcode == OP_SYNC)) begin
+    end else if (sync_go) begin
       status_valid <= 1'b1;
     end else if (status_ready) begin
       status_valid <= 1'b0;
@@ -379,7 +384,7 @@ module cf_packet_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (command_go & (opcode == OP_SYNC)) begin
+    if (sync_go) begin
       status_tag <= command_tag;
       status_data <= {4'd0, 4'(LANES), item_count, error_count, kick_limit, stash_used, 1'b0, forced, overflow, configured};
     end

@@ -177,6 +177,9 @@ module alaotra_cf_tb;
   longint      first_beat_edge[2];
   longint      last_beat_edge[2];
   longint      build_first_offer_edge;
+  bit          keep_build_edges;
+  longint      build_edges[$];
+  int          build_idle_ready;
 
   // Clock from +period_ns
   initial begin
@@ -487,6 +490,10 @@ module alaotra_cf_tb;
       release_edge = t;
     end
 
+    // Edges at which the build port was ready for a queued beat that was not offered
+    if (keep_build_edges && build_ready === 1'b1 && !build_valid && source.build_queue.size() > 0)
+      build_idle_ready++;
+
     // Port rules for the stream arbiter
     if (probe_fire && probe_current.last && build_offering && !build_fire && build_offer_first &&
         build_pending_since <= t - 1) begin
@@ -534,6 +541,8 @@ module alaotra_cf_tb;
       last_beat_edge[1] = t;
       build_new = (open_build == null);
       accept_build(build_current, t);
+      if (keep_build_edges)
+        build_edges.push_back(t);
       if (!sweep_watch && build_current.kind == KIND_COMMAND &&
           (build_current.data[7:0] == OP_COMMIT || build_current.data[7:0] == OP_CLEAR)) begin
         sweep_watch = 1;
@@ -2171,10 +2180,10 @@ module alaotra_cf_tb;
     bit [63:0]   d;
     build_beat_t beats[$];
     int          items;
-    int          errors;
 
     power_up();
 
+    // Each packet counts the errors since the previous sync, or since reset
     $display("[%0d] errors while unconfigured", edge_count);
     source.fresh_keys(3, keys);
     source.push_keys(keys, 2);
@@ -2184,7 +2193,6 @@ module alaotra_cf_tb;
     source.push_merge(keys, 1);
     sync_wait(d);
     expect_field("errors for keys and pairs while unconfigured", int'(d[31:16]), 3 + 1 + 3 + 1);
-    errors = int'(d[31:16]);
 
     configure();
     source.fresh_keys(800, members);
@@ -2210,7 +2218,7 @@ module alaotra_cf_tb;
     beats.push_back(source.command_beat(OP_WRITE_ALT, 8'd200, rng.next64(), 8'd0));
     source.push_build_batch(beats);
     sync_wait(d);
-    expect_field("errors", int'(d[31:16]), errors + 12);
+    expect_field("errors", int'(d[31:16]), 12);
     expect_field("configured after writes out of range", int'(d[0]), 1);
     probe_and_wait(members, 200);
 
@@ -2225,16 +2233,15 @@ module alaotra_cf_tb;
       beats.push_back(source.command_beat(OP_WRITE_ALT, 8'(argument), rng.next64(), 8'd0));
     source.push_build_batch(beats);
     sync_wait(d);
-    expect_field("errors", int'(d[31:16]), errors + 12 + 249 + 227 + 244);
+    expect_field("errors", int'(d[31:16]), 249 + 227 + 244);
     expect_field("configured after writes out of range", int'(d[0]), 1);
-    errors = int'(d[31:16]) - 12;
     probe_and_wait(members, 400);
 
     $display("[%0d] merge pairs with a zero fingerprint", edge_count);
     source.fresh_keys(20, keys);
     source.push_merge(keys, 4);
     sync_wait(d);
-    expect_field("errors", int'(d[31:16]), errors + 16);
+    expect_field("errors", int'(d[31:16]), 4);
     foreach (keys[i])
       members.push_back(keys[i]);
 
@@ -2279,7 +2286,7 @@ module alaotra_cf_tb;
     source.push_build_batch(beats);
     sync_wait(d);
     expect_field("items after duplicates", int'(d[55:32]), items + 8 + 8 + 4);
-    expect_field("errors after duplicates", int'(d[31:16]), errors + 16);
+    expect_field("errors after duplicates", int'(d[31:16]), 0);
     probe_and_wait(members, 100);
 
     $display("[%0d] probe keys of one beat on one bank", edge_count);
@@ -2427,6 +2434,262 @@ module alaotra_cf_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Error count per sync interval
+  // ------------------------------------------------------------------
+
+  function automatic build_beat_t sync_beat();
+    return source.command_beat(OP_SYNC, 8'd0, rng.next64(), source.take_sync_tag());
+  endfunction
+
+  // Wait for the traffic to finish, then compare the error count of every packet after seen
+  task automatic expect_errors(string label, int seen, int counts[$]);
+    string text;
+    wait_quiet();
+    text = "";
+    for (int i = seen; i < status_data.size(); i++)
+      text = {text, $sformatf(" %0d", status_data[i][31:16])};
+    $display("[%0d] %s: errors%s", edge_count, label, text);
+    if (status_data.size() - seen != counts.size()) begin
+      fail($sformatf("%s: %0d status packets, expected %0d", label, status_data.size() - seen,
+                     counts.size()));
+      return;
+    end
+    foreach (counts[i])
+      expect_field($sformatf("%s, errors in packet %0d", label, i + 1),
+                   int'(status_data[seen + i][31:16]), counts[i]);
+  endtask
+
+  // Count errors after a sync, reset in mid-traffic at a transfer on a stream (1 build,
+  // 2 probe), and offer an error beat and a sync from the release on
+  task automatic reset_with_errors(int stream, int length);
+    build_beat_t beats[$];
+    bit [63:0]   keys[$];
+    bit [63:0]   d;
+    bit [7:0]    tag;
+    longint      at_edge;
+    int          seen;
+    int          counts[$];
+
+    // Errors, a sync, and errors that the reset must discard
+    seen = status_data.size();
+    repeat (20)
+      beats.push_back(source.error_beat(rng.below(4)));
+    tag = source.next_sync_tag;
+    beats.push_back(sync_beat());
+    repeat (300)
+      beats.push_back(rng.chance(30) ? source.zero_pairs_beat() : source.error_beat(rng.below(4)));
+    source.push_build_batch(beats);
+    if (stream == 2) begin
+      source.fresh_keys(3000, keys);
+      source.push_probes(keys, 500, 0);
+    end
+    wait_status(tag, seen, d, at_edge);
+    show_status("packet before the reset", d);
+    expect_field("errors in the packet before the reset", int'(d[31:16]), 20);
+    if (stream == 2) begin
+      while (open_probe == null)
+        step();
+      run_cycles(rng.below(200));
+    end else begin
+      run_cycles(20 + rng.below(200));
+    end
+    if (model.errors == 0)
+      stop("bench: no errors counted ahead of the reset");
+    $display("[%0d] reset at the next %s transfer, %0d errors accepted since the last sync", edge_count,
+             stream == 1 ? "build" : "probe", model.errors);
+    assert_reset_on(stream, length);
+
+    // Both streams offer from the release on, so both are taken at the first edge
+    tie_neutral = 1;
+    seen = status_data.size();
+    source.fresh_keys(5, keys);
+    source.push_probe_batch(keys, 0);
+    beats.delete();
+    beats.push_back(source.zero_pairs_beat());
+    beats.push_back(sync_beat());
+    source.push_build_batch(beats);
+    wait_ready_rise();
+    if (last_probe_start != rise_edge + 1 || last_build_start != rise_edge + 1)
+      fail($sformatf("first beats after reset taken at edges %0d and %0d, readies high from edge %0d",
+                     last_probe_start, last_build_start, rise_edge));
+    tie_neutral = 0;
+    counts = {4};
+    expect_errors("first packet after the reset", seen, counts);
+  endtask
+
+  task automatic test_errors();
+    build_beat_t beats[$];
+    build_beat_t pairs;
+    bit [31:0]   slots[4];
+    bit [63:0]   keys[$];
+    int          counts[$];
+    int          sizes[$];
+    int          seen;
+    int          pending;
+    longint      gap;
+    longint      narrowest;
+    longint      widest;
+
+    power_up();
+
+    $display("[%0d] errors before and after a sync, unconfigured", edge_count);
+    seen = status_data.size();
+    source.fresh_keys(6, keys);
+    beats.push_back(source.zero_pairs_beat());
+    beats.push_back(source.error_beat(0));
+    beats.push_back(source.key_beat(keys[0], keys[1], 2'b11));
+    beats.push_back(sync_beat());
+    beats.push_back(source.key_beat(keys[2], keys[3], 2'b10));
+    beats.push_back(source.error_beat(1));
+    beats.push_back(source.error_beat(2));
+    beats.push_back(sync_beat());
+    beats.push_back(source.key_beat(keys[4], keys[5], 2'b01));
+    source.push_build_batch(beats);
+
+    // The error of a batch without a sync goes to the next sync, past a probe batch
+    source.fresh_keys(10, keys);
+    source.push_probe_batch(keys, 1);
+    beats.delete();
+    beats.push_back(source.error_beat(3));
+    source.push_build_batch(beats);
+    beats.delete();
+    beats.push_back(sync_beat());
+    source.push_build_batch(beats);
+    counts = {7, 3, 2};
+    expect_errors("before and after a sync", seen, counts);
+
+    // Saturate with dropped merge pairs, four errors a beat
+    $display("[%0d] 65,540 errors in one interval", edge_count);
+    seen = status_data.size();
+    for (int j = 0; j < 4; j++)
+      slots[j] = 32'(rng.next64());
+    pairs = source.merge_beat(slots, 4'hF);
+    beats.delete();
+    repeat (16384)
+      beats.push_back(pairs);
+    for (int i = 0; i < 4; i++)
+      beats.push_back(source.error_beat(rng.below(4)));
+    beats.push_back(sync_beat());
+    beats.push_back(source.error_beat(0));
+    beats.push_back(source.error_beat(3));
+    beats.push_back(sync_beat());
+    beats.push_back(sync_beat());
+    source.push_build_batch(beats);
+    counts = {65535, 2, 0};
+    expect_errors("saturation", seen, counts);
+
+    configure();
+
+    // Kind 4 is a beat of four zero-fingerprint pairs
+    $display("[%0d] an error in the beat before each sync and in the beat after it", edge_count);
+    seen = status_data.size();
+    beats.delete();
+    counts.delete();
+    pending = 0;
+    for (int ahead = 0; ahead < 5; ahead++)
+      for (int behind = 0; behind < 5; behind++) begin
+        beats.push_back(ahead == 4 ? source.zero_pairs_beat() : source.error_beat(ahead));
+        pending += (ahead == 4) ? 4 : 1;
+        beats.push_back(sync_beat());
+        counts.push_back(pending);
+        beats.push_back(behind == 4 ? source.zero_pairs_beat() : source.error_beat(behind));
+        pending = (behind == 4) ? 4 : 1;
+      end
+    beats.push_back(sync_beat());
+    counts.push_back(pending);
+    build_edges.delete();
+    build_idle_ready = 0;
+    keep_build_edges = 1;
+    source.push_build_batch(beats);
+    expect_errors("errors next to syncs", seen, counts);
+    keep_build_edges = 0;
+
+    // Report how closely the port took each sync and its two neighbours
+    if (build_edges.size() != beats.size() || build_idle_ready != 0)
+      stop($sformatf("bench: %0d of %0d build beats recorded, port ready and idle at %0d edges",
+                     build_edges.size(), beats.size(), build_idle_ready));
+    narrowest = build_edges[1] - build_edges[0];
+    widest = narrowest;
+    for (int i = 1; i < beats.size() - 1; i += 3)
+      for (int side = 0; side < 2; side++) begin
+        gap = build_edges[i + side] - build_edges[i + side - 1];
+        if (gap < narrowest)
+          narrowest = gap;
+        if (gap > widest)
+          widest = gap;
+      end
+    $display("[%0d] beats next to a sync taken %0d to %0d edges apart, each at the first edge with build_ready high",
+             edge_count, narrowest, widest);
+
+    // Last error just before the sync, at and around the carry between the counter's halves
+    $display("[%0d] intervals of 255 to 1,024 errors", edge_count);
+    seen = status_data.size();
+    beats.delete();
+    sizes = {255, 256, 257, 511, 512, 513, 1023, 1024};
+    foreach (sizes[n]) begin
+      repeat ((sizes[n] - 1) / 4)
+        beats.push_back(source.zero_pairs_beat());
+      repeat ((sizes[n] - 1) % 4 + 1)
+        beats.push_back(source.error_beat(rng.below(4)));
+      beats.push_back(sync_beat());
+    end
+    source.push_build_batch(beats);
+    expect_errors("carry boundaries", seen, sizes);
+
+    $display("[%0d] syncs back to back", edge_count);
+    seen = status_data.size();
+    beats.delete();
+    repeat (3)
+      beats.push_back(source.error_beat(rng.below(4)));
+    repeat (3)
+      beats.push_back(sync_beat());
+    beats.push_back(source.error_beat(rng.below(4)));
+    repeat (2)
+      beats.push_back(sync_beat());
+    source.push_build_batch(beats);
+    for (int i = 0; i < 2; i++) begin
+      beats.delete();
+      beats.push_back(sync_beat());
+      source.push_build_batch(beats);
+    end
+    beats.delete();
+    beats.push_back(source.zero_pairs_beat());
+    beats.push_back(source.error_beat(rng.below(4)));
+    source.push_build_batch(beats);
+    for (int i = 0; i < 2; i++) begin
+      beats.delete();
+      beats.push_back(sync_beat());
+      source.push_build_batch(beats);
+    end
+    counts = {3, 0, 0, 1, 0, 0, 0, 5, 0};
+    expect_errors("back to back", seen, counts);
+
+    $display("[%0d] syncs back to back behind a stalled bitmap stream", edge_count);
+    seen = status_data.size();
+    ready_low_left = 300;
+    beats.delete();
+    beats.push_back(source.error_beat(rng.below(4)));
+    beats.push_back(sync_beat());
+    beats.push_back(sync_beat());
+    beats.push_back(source.zero_pairs_beat());
+    beats.push_back(source.error_beat(rng.below(4)));
+    beats.push_back(sync_beat());
+    beats.push_back(sync_beat());
+    beats.push_back(source.error_beat(rng.below(4)));
+    beats.push_back(sync_beat());
+    beats.push_back(sync_beat());
+    source.push_build_batch(beats);
+    counts = {1, 0, 5, 0, 1, 0};
+    expect_errors("back to back, stalled", seen, counts);
+
+    $display("[%0d] reset in mid-build with errors counted", edge_count);
+    reset_with_errors(1, 1 + rng.below(4));
+    configure();
+    $display("[%0d] single-edge reset in mid-probe with errors counted", edge_count);
+    reset_with_errors(2, 1);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -2513,6 +2776,8 @@ module alaotra_cf_tb;
     window_length = 0;
     build_offer_armed = 0;
     build_first_offer_edge = 0;
+    keep_build_edges = 0;
+    build_idle_ready = 0;
     last_probe_start = 0;
     last_build_start = 0;
     first_beat_edge = '{-1, -1};
@@ -2547,6 +2812,7 @@ module alaotra_cf_tb;
       "switch":    test_switch();
       "conflicts": test_conflicts();
       "random":    test_random();
+      "errors":    test_errors();
       default:     stop({"unknown test ", test_name});
     endcase
 

@@ -349,6 +349,9 @@ package cf_tb_pkg;
           status.serial = serial;
           status.epoch = epoch;
           statuses.push_back(status);
+
+          // Restart the count at the edge that takes the packet's fields
+          errors = 0;
         end
         default:
           count_error();
@@ -558,6 +561,57 @@ package cf_tb_pkg;
       b.last = 0;
       b.gap = 0;
       return b;
+    endfunction
+
+    // One beat that counts exactly one error: kind 0 reserved, 1 unknown opcode, 2 row write
+    // out of range, 3 merge pair with a zero fingerprint. Draw one value a statement, so that
+    // the order of argument evaluation cannot change the stimulus.
+    function build_beat_t error_beat(int kind);
+      build_beat_t b;
+      bit [31:0]   slots[4];
+      int          zero;
+      bit [7:0]    opcode;
+      bit [7:0]    argument;
+      bit [63:0]   data;
+      case (kind)
+        0: begin
+          data = rng.next64();
+          b = key_beat(data, ~data, 2'b11);
+          b.kind = KIND_RESERVED;
+        end
+        1: begin
+          opcode = rng.chance(10) ? 8'h00 : 8'(8 + rng.below(248));
+          b = command_beat(opcode, 8'd0, rng.next64(), 8'd0);
+        end
+        2: begin
+          if (rng.chance(50)) begin
+            opcode = OP_WRITE_KEY;
+            argument = 8'(KEY_ROWS + rng.below(256 - KEY_ROWS));
+          end else begin
+            opcode = OP_WRITE_ALT;
+            argument = 8'(ALT_ROWS + rng.below(256 - ALT_ROWS));
+          end
+          b = command_beat(opcode, argument, rng.next64(), 8'd0);
+        end
+        default: begin
+          for (int j = 0; j < 4; j++)
+            slots[j] = 32'(rng.next64());
+          zero = rng.below(4);
+          slots[zero][28:13] = 16'd0;
+          b = merge_beat(slots, 4'b0001 << zero);
+        end
+      endcase
+      return b;
+    endfunction
+
+    // Four merge pairs with a zero fingerprint, four errors in four cycles
+    function build_beat_t zero_pairs_beat();
+      bit [31:0] slots[4];
+      for (int j = 0; j < 4; j++) begin
+        slots[j] = 32'(rng.next64());
+        slots[j][28:13] = 16'd0;
+      end
+      return merge_beat(slots, 4'hF);
     endfunction
 
     function void push_build_batch(build_beat_t beats[$]);
