@@ -24,7 +24,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth equiv model bench signoff targets ci ci-function ci-flow ci-early ci-floorplan ci-eco-function FORCE
+.PHONY: all synth equiv model bench signoff targets ci ci-function ci-flow ci-early ci-floorplan FORCE
 all: synth
 
 # Rewrite a stage's input digest only when an input's content changes, so that stages follow content and not dates
@@ -37,28 +37,6 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
-
-# ECO on the release's routed database: the patched copy of the sources, its synthesis and equivalence, and the
-# layout stage
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_DIR)/source.sha256: FORCE
-	$(call digest,$(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(call design_list,[d["model"]]) \
-		scripts/eco_source.py)
-
-$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha256
-	python3 scripts/eco_source.py --patch $(ECO_PATCHES) --out $(ECO_SOURCE)
-
-include tools/eco.mk
-include flow/eco.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -79,17 +57,14 @@ bench: $(BUILD)/bench/passed
 $(BUILD)/bench/inputs.sha256: FORCE
 	$(call digest,design.json $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) tools/tools.mk)
 
-# Whole sign-off of release 1.0 and of the ECO on it (release 1.1): rebuild every stage, run the sign-off command
-# with --record on each configuration, then every own check on both final layouts. Every part runs even after
-# another has failed, and the run fails if any part fails or either verdict is not SIGNOFF PASS.
+# Whole sign-off: rebuild every stage, run the sign-off command with --record, then every own check on the final
+# layout. Every part runs even after another has failed, and the run fails if any part fails or the verdict is
+# not SIGNOFF PASS.
 PARTS_DIR := $(BUILD)/signoff_parts
 FINAL_DEF := $(BUILD)/layout/5_final.def
-ECO_FINAL_DEF := $(ECO_LAYOUT_DIR)/5_final.def
-ECO_CHECKS_DIR := $(ECO_DIR)/checks
 
 # The scan check writes the final netlist without physical cells, which the reset check then simulates
 SCAN_NETLIST := $(BUILD)/checks/scan/5_final/netlist.v
-ECO_SCAN_NETLIST := $(ECO_CHECKS_DIR)/scan/5_final/netlist.v
 
 # Run one part, keeping its log and wall time: $(1) name, $(2) command
 define signoff_part
@@ -115,57 +90,21 @@ signoff:
 	$(call signoff_part,targets,$(MAKE) targets)
 	$(call signoff_part,floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF))
 	$(call signoff_part,failing_cases,$(MAKE) check-cases equiv-case)
-	$(call signoff_part,eco_layout,$(MAKE) eco)
-	$(call signoff_part,eco_signoff,signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record)
-	$(call signoff_part,eco_equivalence,$(MAKE) eco-equiv eco-equiv-case)
-	$(call signoff_part,eco_reset,$(MAKE) eco-reset)
-	$(call signoff_part,eco_scan_shift,$(MAKE) eco-scan)
-	$(call signoff_part,eco_reset_final,$(MAKE) eco-reset-final)
-	$(call signoff_part,eco_clock,$(MAKE) eco-clock)
-	$(call signoff_part,eco_targets,$(MAKE) eco-targets)
-	$(call signoff_part,eco_floorplan,python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF))
-	@echo "release 1.0 verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
-	@echo "release 1.1 verdict: $$(tail -n 1 $(PARTS_DIR)/eco_signoff.log)"
+	@echo "verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
 	@column -t -s "$$(printf '\t')" $(PARTS_DIR)/parts.tsv | cut -c 1-100
 	@if grep -q "FAILED" $(PARTS_DIR)/parts.tsv; then echo "make signoff: FAILED"; exit 1; fi
-	@for log in signoff eco_signoff; do \
-		tail -n 1 $(PARTS_DIR)/$$log.log | grep -q "^SIGNOFF PASS" || { echo "make signoff: FAILED, $$log not SIGNOFF PASS"; exit 1; }; \
-	done
+	@tail -n 1 $(PARTS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || { echo "make signoff: FAILED, not SIGNOFF PASS"; exit 1; }
 	@echo "make signoff: every part passed"
 
 # Hold-buffer and SLVT shares of the final layout
 targets: $(LAYOUT_DIR)/5_final.def
 	python3 scripts/report_targets.py $(LAYOUT_DIR)/5_final.def --json $(LAYOUT_DIR)/reports/targets.json
 
-# Own checks on the ECO: reset on the patched RTL, and scan shift, reset, clock and targets on its final layout,
-# each writing into build/eco/checks/
-.PHONY: eco-checks eco-reset eco-scan eco-reset-final eco-clock eco-targets
-eco-checks: eco-reset eco-scan eco-reset-final eco-clock eco-targets
-
-eco-reset: $(ECO_SOURCE)/design.json
-	$(MAKE) check-reset-rtl CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES='$(ECO_RTL_FILES)'
-
-eco-scan: $(ECO_FINAL_DEF)
-	$(MAKE) check-scan SCAN_DEF=$(ECO_FINAL_DEF) CHECKS_DIR=$(ECO_CHECKS_DIR)
-
-eco-reset-final: eco-scan
-	$(MAKE) check-reset-netlist RESET_NETLIST=$(ECO_SCAN_NETLIST) RESET_RUN=final CHECKS_DIR=$(ECO_CHECKS_DIR)
-
-eco-clock: $(ECO_FINAL_DEF)
-	$(MAKE) check-clock CLOCK_LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-		CLOCK_RUNS='4_route:SS 4_route:FF 5_final:SS 5_final:FF'
-
-eco-targets: $(ECO_FINAL_DEF)
-	python3 scripts/report_targets.py $(ECO_FINAL_DEF) --json $(ECO_LAYOUT_DIR)/reports/targets.json
-
 # Continuous integration steps, each run by .ci/run
 ci: ci-function ci-flow equiv ci-early ci-floorplan checks check-cases
 
 ci-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
-
-ci-eco-function: $(ECO_SOURCE)/design.json
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/eco_function
 
 ci-flow: synth
 	@test -n "$(strip $(FLOW_CI_TARGETS))" || { echo "flow/flow.mk names no FLOW_CI_TARGETS"; exit 1; }
@@ -182,16 +121,15 @@ ci-floorplan:
 
 FORCE:
 
-# Reports for the integrator, written into handoff/ from the final layout of the latest release (the ECO's) and
-# committed
+# Reports for the integrator, written into handoff/ from the final layout and committed
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git status --porcelain -- design.json Makefile rtl constraints \
-	flow scripts tools signoff eco | grep -q . && echo ' with uncommitted changes')
-HANDOFF_DEF := $(ECO_FINAL_DEF)
-HANDOFF_SPEF := $(ECO_LAYOUT_DIR)/5_final.spef
+	flow scripts tools signoff | grep -q . && echo ' with uncommitted changes')
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_SPEF := $(LAYOUT_DIR)/5_final.spef
 handoff_header = \# written by make handoff ($(1)) from $(HANDOFF_DEF) of commit $(HANDOFF_COMMIT)
 
 .PHONY: handoff handoff-reports
-handoff: eco-views handoff-reports
+handoff: views handoff-reports
 
 handoff-reports: $(HANDOFF_DEF)
 	@mkdir -p handoff $(BUILD)/handoff
