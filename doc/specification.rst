@@ -256,6 +256,7 @@ Hold buffers              Under 7% of cell area
 Threshold voltage         SLVT at most 28% of cells; LVT unrestricted
 Static IR drop            At most 3% per rail at the workload's power, each SRAM counted at 3.5 mW
 Utilization               63% at the start (63.0% with the frozen RTL), fixed with the outline at RTL freeze
+Cell count ceiling        About 85,000 cells are planned; the size check holds the synthesized netlist to 170,000 at most, twice the plan, because synthesis settings alone move the count by half
 ========================  ====================================================================================
 
 Port budgets count from the mean clock arrival at the registers, as the sign-off timing does.

@@ -90,6 +90,6 @@ Sign-off counts 251 nets rerouted where the stage's own list has 186, since the 
 Not run
 -------
 
-- A proof that the ECO's netlist differs from the release 1.0 RTL: with free registers eqcheck had no answer after 4 minutes and was stopped, and with registers paired by name it ended with exit 2 (``tools/README.rst``, ECO equivalence).
+- A proof that the ECO's netlist differs from the release 1.0 RTL: with free registers the equivalence tool had no answer after 4 minutes and was stopped, and with registers paired by name it ended with exit 2 (``tools/README.rst``, ECO equivalence).
   The testbench's ``+test=errors`` run, which fails on the release 1.0 RTL, shows the difference instead.
 - No spare cells were available, so no metal-only variant of the ECO was tried.
