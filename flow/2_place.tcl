@@ -47,22 +47,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
 
-# Stitch the scan chains by location, once the flops have their places, and buffer the new nets
-source $::env(LAYOUT_FLOW)/scan_stitch.tcl
-
-# Lock the scan flops where the stitch found them. Later legalization would otherwise push flops near a
-# quadrant's edge into the next one, out of their chain's region.
-set locked 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus FIRM
-    incr locked
-  }
-}
-puts "scan stitch: $locked scan flops locked in place"
-estimate_parasitics -placement
-repair_design
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 

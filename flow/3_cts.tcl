@@ -134,6 +134,24 @@ foreach entry $bank_leads {
 }
 detailed_placement
 
+# Stitch the scan chains leaf by leaf on the tree as built, so that a flop's scan input is driven from a flop
+# on the same leaf wherever the chain allows
+source $::env(LAYOUT_FLOW)/scan_stitch.tcl
+
+# Lock the scan flops where the stitch found them. Later legalization would otherwise push flops near a
+# quadrant's edge into the next one, out of their chain's region.
+set locked 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    incr locked
+  }
+}
+puts "scan stitch: $locked scan flops locked in place"
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Time the design with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -146,10 +164,10 @@ source $::env(LAYOUT_FLOW)/bank_clock_report.tcl
 
 # Repair setup, then hold with the delay cells
 repair_timing -setup -setup_margin $setup_margin_cts -skip_pin_swap
-report_checks -path_delay min -group_path_count 100000 -slack_max 0 -format end \
-  > $results/reports/3_cts_hold_before_repair.rpt
+source $::env(LAYOUT_FLOW)/hold_classes.tcl
+hold_classes $results/reports/3_cts_hold_before_repair.tsv 0 $results/reports/3_cts_hold_before_repair.rpt
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring

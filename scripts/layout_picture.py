@@ -44,6 +44,16 @@ STYLES = {
 }
 
 
+def hsv(hue):
+    """A bright colour of the given hue, as 0xRRGGBB."""
+    sector, rest = divmod(hue % 360, 60)
+    rising = int(255 * rest / 60)
+    falling = 255 - rising
+    red, green, blue = [(255, rising, 0), (falling, 255, 0), (0, 255, rising), (0, falling, 255), (rising, 0, 255),
+                        (255, 0, falling)][sector]
+    return (red << 16) | (green << 8) | blue
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -54,6 +64,7 @@ def main():
     parser.add_argument("--oversampling", type=int, default=1,
                         help="render this many pixels a side for each pixel, so that dense wiring shades instead of filling")
     parser.add_argument("--mark-prefix", help="mark every placed instance whose name starts with this")
+    parser.add_argument("--chains", help="scan chain report (scripts/scan_chain_report.py); draw each chain in shift order")
     args = parser.parse_args()
 
     # Load the DEF with the technology, cell and bank LEFs
@@ -122,6 +133,31 @@ def main():
             marker.dither_pattern = 0
             markers.append(marker)
         print(f"layout_picture: {len(places)} instances marked")
+
+    # Draw each scan chain through its flops' placed origins, a colour a chain
+    if args.chains:
+        text = open(args.def_file).read()
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        origins = {name.replace("\\", ""): (int(x) / units, int(y) / units) for name, x, y in
+                   re.findall(r"^\s*- (\S+) SDFH\S+ \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text, re.M)}
+        chains = {}
+        for line in open(args.chains):
+            fields = line.rstrip("\n").split("\t")
+            if line.startswith("#") or fields[0] == "chain":
+                continue
+            chains.setdefault(int(fields[0]), []).append(origins[fields[2]])
+        if not chains:
+            sys.exit(f"layout_picture: no chain in {args.chains}")
+        for chain, points in sorted(chains.items()):
+            hue = chain * 360 // len(chains)
+            marker = lay.Marker(view)
+            marker.set(db.DPath([db.DPoint(x, y) for x, y in points], 0.15))
+            colour = hsv(hue)
+            marker.color = colour
+            marker.frame_color = colour
+            marker.dither_pattern = 0
+            markers.append(marker)
+        print(f"layout_picture: {len(chains)} scan chains drawn")
 
     # Keep the picture's shape to the die's
     box = view.active_cellview().layout().top_cell().dbbox()
