@@ -27,7 +27,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_route -skip_pin_swap
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_route
+repair_timing -hold -hold_margin $hold_margin_route -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 

@@ -2,7 +2,7 @@
 
 source $::env(LAYOUT_FLOW)/load.tcl
 source $::env(LAYOUT_FLOW)/settings/route.tcl
-read_db $results/4_route.odb
+read_db $results/4_recover.odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]

@@ -45,16 +45,19 @@ LAYOUT_COMMON := flow/flow.mk flow/load.tcl flow/parasitics.tcl flow/settings/fl
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/1_floorplan.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl flow/settings/pdn.tcl
-PLACE_INPUTS := $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_COMMON) flow/2_place.tcl flow/read_registers.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS := $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_COMMON) flow/2_place.tcl flow/read_registers.tcl \
 	flow/settings/place.tcl flow/flow_constraints.tcl flow/paths_by_unit.py
 CTS_INPUTS := $(LAYOUT_DIR)/2_place.def $(LAYOUT_COMMON) flow/3_cts.tcl flow/settings/place.tcl \
+	flow/scan_stitch.tcl flow/scan_order.py flow/hold_classes.tcl \
 	flow/settings/cts.tcl flow/bank_clock_report.tcl flow/clock_report.tcl flow/flow_constraints.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/3_cts.def $(LAYOUT_COMMON) flow/4_route.tcl flow/settings/route.tcl \
 	flow/stage_summary.tcl
-FINAL_INPUTS := $(LAYOUT_DIR)/4_route.def $(LAYOUT_COMMON) flow/5_final.tcl flow/settings/route.tcl \
+RECOVER_INPUTS := $(LAYOUT_DIR)/4_route.def $(LAYOUT_COMMON) flow/4_recover.tcl flow/settings/recover.tcl \
+	flow/settings/route.tcl flow/hold_classes.tcl flow/stage_summary.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/4_recover.def $(LAYOUT_COMMON) flow/5_final.tcl flow/settings/route.tcl \
 	flow/stage_summary.tcl flow/clock_report.tcl
 
-.PHONY: layout floorplan place cts route final gds route-gate final-gate layout-picture routed-picture check-floorplan-case \
+.PHONY: layout floorplan place cts route recover final gds route-gate recover-gate final-gate layout-picture routed-picture check-floorplan-case \
 	check-gate-case
 
 layout: final gds
@@ -62,6 +65,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.def
 place: $(LAYOUT_DIR)/2_place.def
 cts: $(LAYOUT_DIR)/3_cts.def
 route: $(LAYOUT_DIR)/4_route.def
+recover: $(LAYOUT_DIR)/4_recover.def
 final: $(LAYOUT_DIR)/5_final.def
 gds: $(LAYOUT_DIR)/$(TOP).gds
 
@@ -77,7 +81,7 @@ $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.sha256
 		--floorplan $(LAYOUT_DIR)/floorplan.json --tcl $(LAYOUT_DIR)/pins.tcl --order $(LAYOUT_DIR)/pin_order.tsv
 	$(call run_stage,1_floorplan)
 
-# Placement with scan stitching by location
+# Placement
 $(LAYOUT_DIR)/2_place.sha256: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/environment.txt FORCE
 	$(call digest,$(PLACE_INPUTS))
 
@@ -85,7 +89,7 @@ $(LAYOUT_DIR)/2_place.def: $(LAYOUT_DIR)/2_place.sha256
 	$(call run_stage,2_place)
 	python3 flow/paths_by_unit.py $(LAYOUT_DIR)/reports/2_place_paths.json > $(LAYOUT_DIR)/reports/2_place_paths_by_unit.txt
 
-# Clock tree, with the bank clock pins hung on the register tree, and repair
+# Clock tree, with the bank clock pins hung on the register tree, scan chains stitched leaf by leaf, and repair
 $(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/environment.txt FORCE
 	$(call digest,$(CTS_INPUTS))
 
@@ -103,8 +107,19 @@ $(LAYOUT_DIR)/4_route.def: $(LAYOUT_DIR)/4_route.sha256
 route-gate: $(LAYOUT_DIR)/4_route.def
 	python3 flow/stage_gate.py $(LAYOUT_DIR)/reports/4_route_summary.txt
 
+# Area and power recovery on the routed database: threshold swaps, smaller sizes and the hold cells that the
+# extracted timing shows are not needed, with the touched nets routed again
+$(LAYOUT_DIR)/4_recover.sha256: $(LAYOUT_DIR)/4_route.def $(LAYOUT_DIR)/environment.txt FORCE
+	$(call digest,$(RECOVER_INPUTS))
+
+$(LAYOUT_DIR)/4_recover.def: $(LAYOUT_DIR)/4_recover.sha256
+	$(call run_stage,4_recover)
+
+recover-gate: $(LAYOUT_DIR)/4_recover.def
+	python3 flow/stage_gate.py $(LAYOUT_DIR)/reports/4_recover_summary.txt
+
 # Fill, extraction, reports and views
-$(LAYOUT_DIR)/5_final.sha256: $(LAYOUT_DIR)/4_route.def $(LAYOUT_DIR)/environment.txt FORCE
+$(LAYOUT_DIR)/5_final.sha256: $(LAYOUT_DIR)/4_recover.def $(LAYOUT_DIR)/environment.txt FORCE
 	$(call digest,$(FINAL_INPUTS))
 
 $(LAYOUT_DIR)/5_final.def: $(LAYOUT_DIR)/5_final.sha256
@@ -218,6 +233,6 @@ check-gate-case: $(LAYOUT_DIR)/4_route.def
 	@echo "gate case passed: the gate fails on every planted fault"
 
 # Hand-over to the top Makefile
-FLOW_CI_TARGETS := route-gate
+FLOW_CI_TARGETS := route-gate recover-gate
 FLOW_PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 FLOW_SIGNOFF_TARGETS := $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/$(TOP).gds

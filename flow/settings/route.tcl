@@ -7,7 +7,7 @@ set congestion_iterations 100
 # Repair on global routes, aiming 10 ps above zero, because sign-off's extraction read the port paths of a
 # routed run about 3 ps worse than the flow's own
 set setup_margin_route 10
-set hold_margin_route 3
+set hold_margin_route 0
 
 # Detailed routing
 set route_end_iterations 64
