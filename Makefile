@@ -88,7 +88,8 @@ signoff:
 	$(call signoff_part,reset_final,$(MAKE) check-reset-netlist RESET_NETLIST=$(SCAN_NETLIST) RESET_RUN=final)
 	$(call signoff_part,clock,$(MAKE) check-clock)
 	$(call signoff_part,targets,$(MAKE) targets)
-	$(call signoff_part,floorplan,python3 scripts/check_floorplan.py --def $(FINAL_DEF))
+	$(call signoff_part,pin_order,$(MAKE) check-pin-order)
+	$(call signoff_part,floorplan,$(MAKE) ci-floorplan)
 	$(call signoff_part,failing_cases,$(MAKE) check-cases equiv-case)
 	@echo "verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
 	@column -t -s "$$(printf '\t')" $(PARTS_DIR)/parts.tsv | cut -c 1-100
@@ -116,8 +117,50 @@ EARLY_INPUT := $(or $(strip $(FLOW_PLACED_DEF)),$(SYNTH_NETLIST))
 ci-early: $(EARLY_INPUT)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT) --out $(BUILD)/ci/early
 
-ci-floorplan:
-	python3 scripts/check_floorplan.py
+# The chains are stitched on the clock tree, so the floorplan and scan targets are held on the final layout
+ci-floorplan: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF)
+	python3 scripts/scan_chain_report.py $(FINAL_DEF)
+
+# Pin order, outline and pin places of the final layout against release 1.1's committed report
+PIN_ORDER_REFERENCE := tests/cases/pin_order_release_1.1.tsv
+.PHONY: check-pin-order check-pin-order-case
+check-pin-order: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/pin_report.py $(FINAL_DEF) --out $(CHECKS_DIR)/pin_order.tsv
+	@if diff <(grep -v '^#' $(PIN_ORDER_REFERENCE)) <(grep -v '^#' $(CHECKS_DIR)/pin_order.tsv) > $(CHECKS_DIR)/pin_order.diff; \
+	then echo "pin order: $$(grep -vc '^#' $(CHECKS_DIR)/pin_order.tsv) lines equal to $(PIN_ORDER_REFERENCE)"; \
+	else head -n 20 $(CHECKS_DIR)/pin_order.diff; echo "pin order: FAILED, differs from $(PIN_ORDER_REFERENCE)"; exit 1; fi
+
+# Show that the pin order check fails on the final layout with probe_data[0] moved up the west edge
+check-cases: check-pin-order-case
+check-pin-order-case: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/pin_order_case
+	sed -E '/^    - probe_data\[0\] \+ NET/,/FIXED/ s/FIXED \( (-?[0-9]+) (-?[0-9]+) \)/FIXED ( \1 90000 )/' $(FINAL_DEF) \
+		> $(CHECKS_DIR)/pin_order_case/moved_pin.def
+	@if cmp -s $(FINAL_DEF) $(CHECKS_DIR)/pin_order_case/moved_pin.def; then echo "the case moved no pin"; exit 1; fi
+	@if $(MAKE) --no-print-directory check-pin-order FINAL_DEF=$(CHECKS_DIR)/pin_order_case/moved_pin.def \
+		CHECKS_DIR=$(CHECKS_DIR)/pin_order_case > $(CHECKS_DIR)/pin_order_case/run.log 2>&1; then \
+		cat $(CHECKS_DIR)/pin_order_case/run.log; echo "the pin order check passed a moved pin"; exit 1; fi
+	@grep "probe_data\[0\]" $(CHECKS_DIR)/pin_order_case/pin_order.diff | head -n 2
+	@grep "pin order: FAILED" $(CHECKS_DIR)/pin_order_case/run.log
+
+# Picture of the scan chains in shift order over the placed cells of the final layout
+.PHONY: scan-picture
+scan-picture: $(FINAL_DEF)
+	python3 scripts/scan_chain_report.py $(FINAL_DEF) --out $(BUILD)/scan_chains.tsv
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --style placed --width 900 \
+		--chains $(BUILD)/scan_chains.tsv --png doc/images/scan_chains.png
+	@size=$$(stat -c %s doc/images/scan_chains.png); echo "doc/images/scan_chains.png: $$size bytes"; [ $$size -lt 300000 ]
+
+# Show that the scan order check fails on a chain that takes a clock leaf in two runs
+.PHONY: check-scan-order-case
+check-cases: check-scan-order-case
+check-scan-order-case:
+	@echo "scan order of tests/cases/scan_order_split_leaf.def, which must fail"
+	@if python3 scripts/scan_chain_report.py tests/cases/scan_order_split_leaf.def --chains 1 \
+		> $(BUILD)/scan_order_case.log; then cat $(BUILD)/scan_order_case.log; echo "the scan order check passed a split leaf"; exit 1; fi
+	@grep "FAIL: 1 chains take a clock leaf in more than one run" $(BUILD)/scan_order_case.log
 
 FORCE:
 
@@ -145,6 +188,8 @@ handoff-reports: $(HANDOFF_DEF)
 		{ echo "$(call handoff_header,scripts/clock_report.tcl)"; cat $(BUILD)/handoff/clock_$$corner.txt; } \
 			> handoff/clock_$$corner.txt; \
 	done
+	python3 scripts/scan_chain_report.py $(HANDOFF_DEF) --out handoff/scan_chains.tsv \
+		--header "$(call handoff_header,scripts/scan_chain_report.py)"
 	python3 scripts/clock_tree_report.py --def $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --out handoff/clock_tree.txt \
 		--header "$(call handoff_header,scripts/clock_tree_report.py)"
 	@echo "hold-buffer share"
