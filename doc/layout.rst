@@ -1,7 +1,7 @@
 Layout flow
 ===========
 
-The layout is built by five stages, each a Tcl script in ``flow/`` that the router runs with OpenROAD's commands.
+The layout is built by six stages, each a Tcl script in ``flow/`` that the router runs with OpenROAD's commands.
 Each stage starts from the database that the stage before it saved, and writes its own database and DEF to ``build/layout/``.
 ``flow/flow.mk`` holds the make rules, and a stage is run again only when the content of one of its inputs changes: its script, its settings, the shared scripts, the constraints, the platform's views that it reads, the router's version and thread count, or the stage before it.
 Each stage's digest of these is ``build/layout/N_stage.sha256``, and ``build/layout/environment.txt`` holds the version and thread count.
@@ -11,14 +11,15 @@ The thread count is fixed at four in ``flow/flow.mk``, whatever the environment 
 Stage           Target                  Work
 =============== ======================= ===================================================================
 1_floorplan     ``make floorplan``      outline, banks, notch blockages, scan flop swap, taps, power grid, pins
-2_place         ``make place``          arm read registers, global placement, port buffers, repair, scan stitching
-3_cts           ``make cts``            clock tree, bank clocks on the register tree, setup and hold repair
+2_place         ``make place``          arm read registers, global placement, port buffers, repair
+3_cts           ``make cts``            clock tree, bank clocks on the register tree, scan chains on the tree, setup and hold repair
 4_route         ``make route``          global routing, repair on global routes, detailed routing, extraction
+4_recover       ``make recover``        threshold swaps, smaller sizes and removal of unneeded hold cells on the extracted routed database
 5_final         ``make final``          fill, extraction, reports
 =============== ======================= ===================================================================
 
 ``make gds`` streams the final DEF to ``build/layout/alaotra_cf.gds``, ``make layout-picture`` draws the floorplan picture and ``make routed-picture`` the routed one (``doc/images/alaotra_cf.png``).
-The settings are kept by stage in ``flow/settings/``: ``floorplan.tcl``, ``pdn.tcl``, ``place.tcl``, ``cts.tcl`` and ``route.tcl``.
+The settings are kept by stage in ``flow/settings/``: ``floorplan.tcl``, ``pdn.tcl``, ``place.tcl``, ``cts.tcl``, ``route.tcl`` and ``recover.tcl``.
 The floorplan's sizes are derived in ``floorplan.rst``.
 
 Hand-off views
@@ -78,8 +79,11 @@ Report in ``build/layout/reports/``               Content
 ``bank_clock_lead.txt``                           each bank's clock arrival against its command registers
 ``3_cts_clock_arrivals.txt``                      arrivals by region and role, insertion, skew, port offset
 ``5_final_clock_arrivals.txt``                    the same on extracted wires
-``4_route_summary.txt``, ``5_final_summary.txt``  the figures that the gate reads, one a line
-``4_route_drc.rpt``, ``5_final_drc.rpt``          the router's violations, empty when there are none
+``*_summary.txt`` of route, recover and final      the figures that the gate reads, one a line
+``3_cts_hold_before_repair.tsv``, ``.rpt``         hold misses by class before repair, and each class's worst path
+``4_recover_changes.txt``                         every cell that the recovery swapped, resized, removed or added
+``4_recover_hold.tsv``                            hold paths under 10 ps by class after the recovery
+``*_drc.rpt``                                     the router's violations, empty when there are none
 ``*_placement.json``                              placement faults, written only when there are some
 ``*_constraints.log``                             the timer's warnings on reading the constraints again
 ``*_unconstrained.rpt``                           the endpoints that no timing check reaches
@@ -91,7 +95,7 @@ Global routing stops the route stage on any overflow, so detailed routing never 
 The route and final stages end by writing their summaries, after the database, the DEF and the netlist are written,
 so the checks behind a summary cannot change the layout.
 The final stage counts the router's violations on the filled layout with a check-only pass of the detailed router.
-``make route-gate`` and ``make final-gate`` run ``flow/stage_gate.py`` on the summary.
+``make route-gate``, ``make recover-gate`` and ``make final-gate`` run ``flow/stage_gate.py`` on the summary.
 The gate fails on every figure below that shows a fault, unless ``signoff/pending`` has a row whose key is
 ``alaotra_cf:`` followed by the sign-off check that covers the figure, alone or with an item (``alaotra_cf:grid`` or
 ``alaotra_cf:grid:buffers``).
@@ -130,52 +134,69 @@ The gate must fail on each of the six fault figures, fail on the summary with on
 faults when each check has a pending row.
 The case writes into ``build/checks/gate_case/`` and never into the layout directory.
 
-``make ci-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF, and ``make check-floorplan-case`` shows that the check fails on a bank turned away from its channel (``tests/cases/floorplan_turned_bank.def``, written by ``tests/cases/make_floorplan_case.py``).
+``make ci-floorplan`` runs ``scripts/check_floorplan.py`` on the final DEF, and ``make check-floorplan-case`` shows that the check fails on a bank turned away from its channel (``tests/cases/floorplan_turned_bank.def``, written by ``tests/cases/make_floorplan_case.py``).
 
-Functional ECO
---------------
+Scan chains
+-----------
 
-Release 1.1 restarts the error count at each sync (``interface.rst``, section Status packets).
-It is built as a functional ECO on the routed database of release 1.0 (commit 6053403), whose RTL, testbench and scripts stay as they were, so that ``make`` still rebuilds that database and ``make signoff`` still signs it off.
-The change itself lives in ``eco/``:
+The flops are swapped for scan flops in the floorplan stage, and the 16 chains are stitched in the clock tree stage,
+after the tree is built and the banks are hung on it, and before any timing repair (``flow/scan_stitch.tcl`` and
+``flow/scan_order.py``).
+Each flop's leaf is the buffer or clock gate that drives its clock pin.
+The flops are sorted into the three regions by where they stand, and each region gets chains in proportion to its flops,
+as in release 1.1.
+Within a region, the flops are grouped by leaf, and the order visits the nearest leaf not yet visited, starting from the
+region's first scan input pin.
+It stays on one of the tree's two branches until that branch has no leaf left in the region, so that a chain crosses
+between branches at most once.
+Within a leaf the flops follow one another nearest first, from where the chain enters the leaf.
+The region's order is then cut into chains of equal length, so a chain may start or end inside a leaf.
+Every flop's scan input is thus driven from a flop on the same leaf, except at the first flop of each leaf, where the
+two leaves usually share all of the tree but their last buffers.
+No lock-up latch is placed: the chains cross between the branches three times, and none of those crossings missed
+hold before repair (``runs/release_1.2_recovery.rst``).
+The scan flops are locked in place after the stitch, so that later legalization keeps each flop in its chain's region.
 
-=================================== ===========================================================================
-File                                Content
-=================================== ===========================================================================
-``error_count_since_sync.patch``    the change to the RTL, the testbench, its list of runs and the reference model
-``changed_registers.txt``           the registers whose next state the patch changes
-=================================== ===========================================================================
+``flow/scan_order.py`` prints each chain's length, its leaves and the runs that they make, and the crossings between
+branches.
+``scripts/scan_chain_report.py`` traces the chains in a DEF from ``scan_in`` to ``scan_out`` and fails when a chain
+takes a clock leaf in more than one run; ``make ci-floorplan`` runs it on the final layout, and
+``make check-scan-order-case`` shows it failing on ``tests/cases/scan_order_split_leaf.def``.
+``make handoff`` writes its report of the final layout to ``handoff/scan_chains.tsv``.
 
-The base has no spare cells, so this is an all-layer ECO: the new gates take free sites in the rows, and the touched nets are routed again on every routing layer.
-``make eco`` runs these steps, each again only when the content of its inputs changes:
+Recovery on the routed database
+-------------------------------
 
-=============================== =============================== =====================================================
-Step                            Output in ``build/eco/``        Work
-=============================== =============================== =====================================================
-``make eco-source``             ``source/design.json``          copy of the sources with the patch applied, which must apply exactly (``scripts/eco_source.py``)
-synthesis                       ``synth/alaotra_cf.v``          the patched RTL with the release's script and constraints
-cones                           ``layout/cone.tcl``             fan-in cones of the changed registers in that netlist, back to registers, banks and ports (``flow/eco_cone.py``)
-``make eco-layout``             ``layout/4_route.odb``          the ECO stage, ``flow/eco.tcl``, on ``build/layout/4_route.odb``
-\                               ``layout/5_final.def``          fill, extraction and reports with the release's ``flow/5_final.tcl``
-``make eco-gds``                ``layout/alaotra_cf.gds``       the GDS, as for the release
-=============================== =============================== =====================================================
+The stage ``4_recover`` (``flow/4_recover.tcl``, settings in ``flow/settings/recover.tcl``) starts from the routed
+database and the routing stage's extraction, and changes only cells that are neither clock-tree cells (on a clock
+net, or clock gates), port buffers (on a net with a port) nor scan flops.
+Each change is kept only while the worst setup slack at the slow corner stays at the margin (``recover_setup_margin``,
+10 ps), or at the routed slack where that is lower.
 
-The ECO stage works as follows:
+#. Every LVT and SLVT cell is swapped to its RVT twin of the same footprint, best setup slack first.
+   A swap needs no new routing.
+#. Cells with at least the margin and the routing allowance (``recover_route_allowance``, 30 ps) of setup slack are
+   downsized to the smallest cell of the same function, pins and threshold that keeps the margin, and whose inputs load
+   their drivers no more.
+   A size that breaks a slew, capacitance or fanout limit is taken back.
+#. Each hold cell, best hold slack first, has its loads moved onto its input net, and is removed where the hold slack
+   at those loads stays at 1 ps (``recover_hold_margin``) and the setup margin holds.
+   The moved net is then timed without its wire, which makes its paths early and the check err on the side of hold.
+   A hold cell that is a port's buffer stays.
+#. The resized cells are legalized with every other cell locked, the nets whose pins changed lose their wires, and
+   global and detailed routing run incrementally.
+#. The result is extracted again.
+   Where the new routes miss setup or hold, setup is repaired on the failing paths and hold with delay cells at the ends
+   that miss, and their nets are routed again.
 
-#. Each register or port that feeds a new cone gets a tap buffer (``BUFx2``) of its own at the driver, and the cone reads the tap.
-   The release's net thus gains one short load.
-#. The cones' gates and nets are created as synthesis wrote them, with the prefix ``eco_``.
-   Register names are the same in both netlists, and gate and net names are not used to match anything.
-#. The data pin of each changed register moves to its new cone, and the gates that then drive nothing are swept back through the old cone.
-   Registers, clock cells, taps and fill are never swept.
-#. Each new gate is placed at the centre of what it connects to, and legalised while every other cell is locked.
-#. With every other cell and net marked ``dont_touch``, the new gates are sized and buffered on placement estimates, and hold is repaired on their paths.
-#. The placement status of every other cell is restored, the wires of every net whose pins changed are removed, and global and detailed routing run incrementally.
+``build/layout/reports/4_recover_changes.txt`` lists every cell swapped, resized, removed or added.
+``scripts/leakage_report.tcl`` sums the standard cells' leakage at the typical corner by threshold.
 
-``build/eco/layout/reports/eco_changes.txt`` lists every cell added and removed and every net routed again.
-Sign-off's configuration ``signoff/alaotra_cf_eco.toml`` holds the ECO against the release's routed DEF in its ``[frozen]`` table, lists the removed cells, and bounds the changes with goals that were derived from the cones' sizes.
+Release 1.1's functional ECO
+----------------------------
 
-Two things in the stage are there because a first attempt failed.
-Connecting the cones straight to the release's register outputs loaded the decoder's nets (``work_valid``, ``status_valid`` and others) with longer wires, and the flow's own final timing read ``u_decoder.work_mask[2]`` at -33.9 ps, where the release has +6.0 ps at the same corner.
-With the taps, the worst path is the release's own again (``u_ingress.probe_ready_local``, +6.0 ps in the flow).
-Hold repair without the ``dont_touch`` marks padded near-zero endpoints all over the block and added 1,121 delay cells, so the stage holds every release cell and net out of repair.
+Release 1.1 restarted the error count at each sync with a functional ECO on the routed database of release 1.0: the
+changed registers' fan-in cones were copied from the patched netlist into the routed database behind tap buffers, the
+old cones swept, and the touched nets routed again.
+That method, its scripts and its sign-off configuration stand at commit ``9365c9b``, which still builds release 1.1.
+Since release 1.2 the change is part of the RTL.
