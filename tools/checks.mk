@@ -68,8 +68,8 @@ check-reset-case: $(CELL_MODELS_MADE)
 	@grep -m 3 "unknown control output\|not both low" $(RESET_CASE_DIR)/run.log
 	@tail -n 1 $(RESET_CASE_DIR)/run.log | grep "RESET X FAIL"
 
-# Scan shift on a layout netlist, by default the placed one, with the stitch's own listing of the chains
-SCAN_DEF ?= $(LAYOUT_DIR)/2_place.def
+# Scan shift on a layout netlist, by default the final one, with the stitch's own listing of the chains
+SCAN_DEF ?= $(LAYOUT_DIR)/5_final.def
 SCAN_LISTING ?= $(LAYOUT_DIR)/scan_chains.txt
 SCAN_DIR := $(CHECKS_DIR)/scan/$(basename $(notdir $(SCAN_DEF)))
 SCAN_SIM = $(CHECK_SIM) --top scan_shift_tb $(CHECK_CELL_LIBRARIES) $(foreach file,$(MACRO_MODELS),-v $(file)) \
