@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import Def  # noqa: E402
 
-CHAIN_CELLS = ("BUF", "HB", "INV", "DLL")
+CHAIN_CELLS = ("BUF", "HB", "INV", "CKINV", "DLL")
 LEAF_OUTPUTS = ("Y", "GCLK")
 
 
