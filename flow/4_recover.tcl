@@ -102,6 +102,30 @@ puts "recover: $swaps cells swapped to RVT"
 report_worst_slack -max
 report_worst_slack -min
 
+# Setup slack of the worst path through a net, at its driver
+proc net_setup_slack {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slack [get_property $pin slack_max]
+      return [expr {$slack eq "INF" ? 1e30 : $slack}]
+    }
+  }
+  return 1e30
+}
+
+# Setup slack of the worst path through any net of a cell, since each of them is routed again if it changes
+proc nets_setup_slack {inst} {
+  set worst [cell_setup_slack [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$iterm isInputSignal]} {
+      set worst [expr {min($worst, [net_setup_slack $net])}]
+    }
+  }
+  return $worst
+}
+
 # Input pin capacitance of a cell, the larger of the two corners
 proc input_caps {master_name} {
   if {![info exists ::input_cap_cache($master_name)]} {
@@ -135,8 +159,8 @@ proc loads_no_more {smaller master_name} {
 global_route -start_incremental
 
 # Downsize to the smallest cell of the same function, pins and threshold that keeps the setup floor, best setup
-# slack first. A cell needs the routing allowance beyond the margin, since its nets are routed again and a new
-# route can run longer. Hold cells are left to the next step.
+# slack first. Every net of the cell needs the routing allowance beyond the margin, since its nets are routed
+# again and a new route can run longer. Hold cells are left to the next step.
 set families [dict create]
 set size_pattern {^(.+?)x(\d+(?:p\d+)?)(f|DC)?_ASAP7_75t_(R|L|SL)$}
 foreach lib [$db getLibs] {
@@ -169,7 +193,7 @@ foreach inst [$block getInsts] {
   if {[llength $smaller] == 0} {
     continue
   }
-  set slack [cell_setup_slack $name]
+  set slack [nets_setup_slack $inst]
   if {$slack >= $recover_setup_margin + $recover_route_allowance} {
     lappend candidates [list $name $slack $master_name $smaller]
   }
@@ -209,6 +233,34 @@ foreach entry [lreverse $resizes] {
 }
 set resizes [lreverse $kept]
 puts "recover: $undone resizes taken back for electrical limits"
+
+# A size taken back loads its driver again, so take back the resizes on and beside the paths that are now under
+# the floor
+for {set round 0} {$round < 8 && [worst_setup] < $setup_floor} {incr round} {
+  set near [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 500] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        dict set near [get_full_name [get_cells -of_objects $other]] 1
+      }
+    }
+  }
+  set kept [list]
+  foreach entry $resizes {
+    lassign $entry name from to
+    if {[dict exists $near [string map {"\\" ""} $name]]} {
+      replace_cell [$block findInst $name] $from
+    } else {
+      lappend kept $entry
+    }
+  }
+  puts "recover: [expr {[llength $resizes] - [llength $kept]}] resizes near paths under the floor taken back"
+  if {[llength $kept] == [llength $resizes]} {
+    break
+  }
+  set resizes $kept
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits_file
 set resized [list]
 foreach entry $resizes {
@@ -249,8 +301,10 @@ foreach entry [lsort -real -decreasing -index 1 $hold_candidates] {
   set inst [$block findInst $name]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  # A hold cell at a port is that port's buffer, and stays
-  if {[llength [$output getBTerms]] > 0 || [llength [$input getBTerms]] > 0} {
+  # A hold cell at a port is that port's buffer, and stays. Its input net is routed again on removal, so it needs
+  # the routing allowance as a resized cell does.
+  if {[llength [$output getBTerms]] > 0 || [llength [$input getBTerms]] > 0
+      || [net_setup_slack $input] < $recover_setup_margin + $recover_route_allowance} {
     continue
   }
   set loads [list]
@@ -345,20 +399,32 @@ place_alone $resized
 puts $report "summary swapped $swaps resized [llength $resized] removed [llength $removable] rerouted [dict size $touched]"
 route_again $touched $results/reports/4_recover_drc.rpt
 
-# Mend what the new routes missed: setup by sizing and buffering on the paths under the floor, hold with delay
-# cells at the ends that miss, with their nets routed again
-if {[sta::worst_slack_cmd min] < 0 || [worst_setup] < $setup_floor} {
+# Mend what the new routes missed: slew and load limits, setup by sizing and buffering on the paths under the
+# floor, aiming at the margin, hold with delay cells at the ends under the margin, with their nets routed again
+proc limit_violations {file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+set violations [limit_violations $results/reports/4_recover_limits.rpt]
+puts "recover: $violations pins over a slew, capacitance or fanout limit after routing"
+if {[sta::worst_slack_cmd min] * 1e12 < $recover_hold_margin || [worst_setup] < $setup_floor || $violations > 0} {
   global_route -start_incremental
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  if {[worst_setup] < $setup_floor} {
-    repair_timing -setup -setup_margin $setup_floor -skip_pin_swap -skip_gate_cloning
+  if {$violations > 0} {
+    repair_design
   }
-  if {[sta::worst_slack_cmd min] < 0} {
+  if {[worst_setup] < $setup_floor} {
+    repair_timing -setup -setup_margin $recover_setup_margin -skip_pin_swap -skip_gate_cloning
+  }
+  if {[sta::worst_slack_cmd min] * 1e12 < $recover_hold_margin} {
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 0 -hold_missed_only -skip_size_down
+    repair_timing -hold -hold_margin $recover_hold_margin -hold_missed_only -skip_size_down
     set_dont_use $hold_cells
   }
   set changed [list]
@@ -384,6 +450,7 @@ if {[sta::worst_slack_cmd min] < 0 || [worst_setup] < $setup_floor} {
   route_again $touched $results/reports/4_recover_drc.rpt
 }
 close $report
+puts "recover: [limit_violations $results/reports/4_recover_limits.rpt] pins over a slew, capacitance or fanout limit"
 
 # Record what the gate holds against the pending list
 report_tns -max

@@ -9,9 +9,10 @@ set recover_setup_margin 10
 # a new route can run longer
 set recover_route_allowance 30
 
-# Hold slack that a hold cell's removal must leave on every path through it, on the delay that the cell and
-# its input wire add. The wire that then joins driver and load is not in that delay, so a picosecond is kept.
-set recover_hold_margin 1
+# Hold slack at the fast corner that a hold cell's removal must leave, and that the mend after routing repairs
+# to. Sign-off's timing read 252 ends up to 1.9 ps below the flow's own on the first recovered layout, all
+# of them ends that the flow had at 0 to 2 ps, so 3 ps are kept.
+set recover_hold_margin 3
 
 # Threshold of the cells that swaps go to
 set recover_vt R
