@@ -3,7 +3,9 @@
 # SLVT buffers, which take about a third off the insertion delay at the slow corner; they are about
 # 2% of the cells
 set cts_root_buffer BUFx24_ASAP7_75t_SL
-set cts_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# The smaller sizes serve the leaves. With BUFx12 as the smallest, 1,097 of the 1,319 tree buffers were BUFx12
+# leaves, and the tree drew 12.1 of the standard cells' 43.3 mW at the workload.
+set cts_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_cluster_size 32
 set cts_cluster_diameter 50
 set cts_buffer_distance 80
