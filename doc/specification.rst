@@ -204,7 +204,7 @@ The error counter counts every dropped entry and rejected command through a regi
 In release 1.1 it restarts at zero at the edge that executes a sync, the same edge at which the status packet takes the count.
 The drain that every command waits for includes the error step register and the counter's carry, so at that edge no error is on its way to the counter, and none is lost or counted in two packets.
 Release 1.0 (commit 6053403) never restarts the counter, and each of its packets gives the errors since reset.
-The change was made as an ECO on the routed database of release 1.0, as described in ``layout.rst``.
+Release 1.1 made the change as an ECO on the routed database of release 1.0 (commit 9365c9b), and release 1.2 has it in the RTL.
 
 Memories, clocks, reset and test
 --------------------------------

@@ -139,7 +139,8 @@ Release 1.1
 ~~~~~~~~~~~
 
 Release 1.1 restarts the error count at each sync (``interface.rst``, section Status packets).
-Its testbench is this one with the patch ``eco/error_count_since_sync.patch`` applied, which ``make eco-source`` does in a copy under ``build/eco/source/``.
+It was built as an ECO whose patch, ``eco/error_count_since_sync.patch`` at commit ``9365c9b``, changed this testbench in a copy.
+Since release 1.2 the patched testbench is the one in ``tb/``, held equal to the locked copy by sign-off's ``lock`` check, and the RTL, the model and its case file carry the change too.
 The patch changes the reference model so that a sync takes the count into its packet and then sets it to zero, and the checks of ``+test=conflicts`` now expect the count of each interval (8, 12, 720, 4 and 0) instead of a running total.
 It also adds a twelfth run, ``+test=errors +seed=12``, written from the interface page.
 Every packet of that run is compared with the reference model and with a count that the test works out from its own stimulus:
@@ -163,7 +164,7 @@ Every packet of that run is compared with the reference model and with a count t
 
 The same run fails on the release 1.0 RTL, as it must: its first packet after a sync reports 10 errors where the interface gives 3.
 
-The patch also brings the Python model (``model/cf_model.py``) and its case file ``tests/cases/model_identity.json`` to the new rule, and its self-test gains a section on the count per interval (``python3 model/cf_model.py --self-test`` in ``build/eco/source``, 7,277 checks, 0 failures).
+The patch also brings the Python model (``model/cf_model.py``) and its case file ``tests/cases/model_identity.json`` to the new rule, and its self-test gains a section on the count per interval (``python3 model/cf_model.py --self-test``, 7,277 checks, 0 failures).
 
 On the patched sources, with the ECO's sign-off configuration (``signoff run signoff/alaotra_cf_eco.toml --only lock,design,bench,gatesim,coverage,mutants``, at commit ``c72b7a1``), all twelve runs pass in 7.4 s of simulation, and so do the gate-level runs on the patched synthesis and on the ECO's final netlist.
 Coverage is 99.5% of lines (1,455 of 1,463) and 98.5% of branches (537 of 545), with nothing uncovered in the decoder or the counters.
