@@ -27,8 +27,20 @@ source $::env(LAYOUT_FLOW)/read_registers.tcl
 global_placement -skip_io -density $place_density \
   -pad_left $cell_pad_sites -pad_right $cell_pad_sites
 
-# Put a buffer on every port
+# Put a buffer on every port, and keep each one through the repairs that follow, which may otherwise take a port
+# buffer out for setup and leave the port meeting logic
 buffer_ports -buffer_cell $port_buffer
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 
 # Place again for timing and routes
 global_placement -timing_driven -routability_driven -skip_initial_place \
