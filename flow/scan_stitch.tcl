@@ -170,6 +170,8 @@ proc free_scan_output {block name} {
       break
     }
     set master [[$driver getMaster] getName]
+    # The port buffer is kept from repair; this one drives the constant that the chain replaces
+    $driver setDoNotTouch 0
     if {[string match TIE* $master]} {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
