@@ -57,17 +57,19 @@ Constraints
 
 Every stage reads ``constraints/func.sdc`` with ``SCAN_EN_FREE=1``, so that the scan shift paths get hold repair.
 ``scan_en`` is held constant in both sign-off modes, so ``flow/flow_constraints.tcl`` excludes the paths from it from repair.
-It also leaves out setup into the scan flops' ``SI`` pins at the functional period, because the functional mode selects no scan path and the shift mode times them at 5 ns; hold into ``SI`` is still repaired.
-Without it, hold buffers on a scan path read as a setup miss of 8.4 ps at 714 ps in the flow's own reports (route stage before commit 437776a).
+Setup into the scan flops' ``SI`` pins is timed at the functional period, as sign-off's ``func`` mode times it, although that mode selects no scan path.
 From the clock tree stage on, ``::clock_tree_built`` is set and the constraints are read again, so that port budgets count from the mean clock arrival of the built tree.
+From then on the flow also repairs hold from the inputs against a minimum input delay of -10 ps instead of 0, because sign-off counts the budgets at FF from a register clocked 6.5 ps earlier than the flow's two-corner session takes (``runs/release_1.2_recovery.rst``).
+Every port's buffer is marked ``dont_touch`` once it is placed, so that no repair takes it out.
 
 During global placement the east arm's channels and spine are held to 35% density (``east_arm_density``), because over
 the banks only M6 runs east and west and logic that spills into the arm from the corner quadrant overflows the arm's inner
 end; the cap is lifted before legalization.
 
 Repair keeps the logic as synthesis wrote it: setup repair swaps no pins and rebuilds no cones, so only sizes, buffers and inverter pairs change.
-The flow adds no SLVT cell, so the SLVT share stays that of the synthesized netlist.
-Hold repair may use the HB delay cells, which every other step leaves alone.
+The flow adds no SLVT cell but the clock tree's, so the SLVT share stays near that of the synthesized netlist.
+Hold repair may use the HB delay cells, which every other step leaves alone, and adds no margin beyond the
+constraints' 8 ps: it aims at 0 and pads no end that meets hold.
 
 Reports and gates
 -----------------
@@ -95,7 +97,7 @@ Global routing stops the route stage on any overflow, so detailed routing never 
 The route and final stages end by writing their summaries, after the database, the DEF and the netlist are written,
 so the checks behind a summary cannot change the layout.
 The final stage counts the router's violations on the filled layout with a check-only pass of the detailed router.
-``make route-gate``, ``make recover-gate`` and ``make final-gate`` run ``flow/stage_gate.py`` on the summary.
+``make route-gate``, ``make recover-gate`` and ``make final-gate`` run ``flow/stage_gate.py`` on the summary; CI holds the recovery and final stages to it, since the recovery stage routes the block last and mends the routing stage's own hold misses.
 The gate fails on every figure below that shows a fault, unless ``signoff/pending`` has a row whose key is
 ``alaotra_cf:`` followed by the sign-off check that covers the figure, alone or with an item (``alaotra_cf:grid`` or
 ``alaotra_cf:grid:buffers``).
@@ -175,19 +177,24 @@ Each change is kept only while the worst setup slack at the slow corner stays at
 
 #. Every LVT and SLVT cell is swapped to its RVT twin of the same footprint, best setup slack first.
    A swap needs no new routing.
-#. Cells with at least the margin and the routing allowance (``recover_route_allowance``, 30 ps) of setup slack are
-   downsized to the smallest cell of the same function, pins and threshold that keeps the margin, and whose inputs load
-   their drivers no more.
-   A size that breaks a slew, capacitance or fanout limit is taken back.
+#. Cells whose nets all have at least the margin and the routing allowance (``recover_route_allowance``, 30 ps) of
+   setup slack are downsized to the smallest cell of the same function, pins and threshold that keeps the margin, and
+   whose inputs load their drivers no more.
+   The allowance is there because the changed nets are routed again, and the detailed router then moves the wires
+   beside them too.
+   A size that breaks a slew, capacitance or fanout limit is taken back, and so are the sizes beside any path that
+   this leaves under the margin.
 #. Each hold cell, best hold slack first, has its loads moved onto its input net, and is removed where the hold slack
-   at those loads stays at 1 ps (``recover_hold_margin``) and the setup margin holds.
+   at those loads stays at 3 ps (``recover_hold_margin``), the worst setup slack does not fall, and its input net has
+   the routing allowance.
    The moved net is then timed without its wire, which makes its paths early and the check err on the side of hold.
    A hold cell that is a port's buffer stays.
 #. The resized cells are legalized with every other cell locked, the nets whose pins changed lose their wires, and
    global and detailed routing run incrementally.
 #. The result is extracted again.
-   Where the new routes miss setup or hold, setup is repaired on the failing paths and hold with delay cells at the ends
-   that miss, and their nets are routed again.
+   Where the new routes break a slew, capacitance or fanout limit, leave setup under the margin or hold under 3 ps,
+   the limits are repaired, setup on the failing paths and hold with delay cells at the ends under 3 ps, and their
+   nets are routed again.
 
 ``build/layout/reports/4_recover_changes.txt`` lists every cell swapped, resized, removed or added.
 ``scripts/leakage_report.tcl`` sums the standard cells' leakage at the typical corner by threshold.
