@@ -142,5 +142,5 @@ Departures from the plan
      - Shown by
    * - D1
      - The clock tree has three balanced branches from the concave corner, one for each region (M9).
-     - The tree builder's own topology is kept: one root at the concave corner and two branches, a west one that serves the corner quadrant and the north arm, and an east one that serves the east arm and the corner quadrant's east end. It meets the skew and insertion targets with margin (43.2 ps of 60, an estimate that counts each bank from its clock pin, and 317.2 ps of 380, ``handoff/clock_SS.txt``), so the three-branch tree was not built.
+     - The tree builder's own topology is kept: one root at the concave corner and two branches, a west one that serves the corner quadrant and most of the north arm, and an east one that serves the east arm and the east ends of the corner quadrant and the north arm. It meets the skew and insertion targets (54.2 ps of 60 in release 1.2, an estimate that counts each bank from its clock pin, and 307.2 ps of 380, ``handoff/clock_SS.txt``), so the three-branch tree was not built.
      - ``handoff/clock_tree.txt``, ``handoff/clock_SS.txt`` (``make handoff``); ``floorplan.rst``, section Tree as built

@@ -159,65 +159,73 @@ Tree as built
 ~~~~~~~~~~~~~
 
 ``make handoff`` traces the tree from ``clk`` through the final DEF with ``scripts/clock_tree_report.py`` and writes ``handoff/clock_tree.txt``.
-The figures here come from that report on the layout of commit 70db28f.
-The ``clk`` pin lies 0.4 um from the concave corner, and the root buffer (BUFx24) is placed beside it at (194.5, 98.4) um, in the corner quadrant.
-The root drives one BUFx16f at (172.2, 84.6) um, and the tree splits into two branches one level below that:
+The figures here come from that report on the release 1.2 layout (``runs/release_1.2.rst``).
+The ``clk`` pin lies 0.4 um from the concave corner, and the root buffer (BUFx24) is placed beside it at (195.3, 98.4) um, in the corner quadrant.
+The root drives one BUFx16f at (144.3, 76.8) um, and the tree splits into two branches one level below that:
 
-- The west branch starts at (104.8, 85.2) um and serves the corner quadrant's 14,601 western flops and the north arm (6,110 flops and 15 banks), through 1,227 buffers and 232 clock gates.
-- The east branch starts at (225.9, 60.9) um and serves the east arm (1,966 flops and 16 banks), the corner quadrant's eastern 1,059 flops and the east end of the north arm (77 flops and bank 17), through 178 buffers and 17 clock gates.
+- The west branch starts at (93.9, 76.8) um and serves the corner quadrant's 11,704 western flops and most of the north arm (4,002 flops and 9 banks), through 1,183 buffers and 216 clock gates.
+- The east branch starts at (195.5, 75.7) um and serves the east arm (1,965 flops and 16 banks), the corner quadrant's eastern 3,958 flops and the east end of the north arm (2,202 flops and 7 banks), through 419 buffers and 33 clock gates.
 
 Cells and sinks are counted in the region that holds their centre:
 
 ================  ========  ============  ===========  ======  =====  ===========
 Region            Buffers   Bank buffers  Clock gates  Flops   Banks  Sink levels
 ================  ========  ============  ===========  ======  =====  ===========
-North arm         466       15            73           6,187   16     8 to 11
-East arm          130       16            16           1,984   16     8 to 10
-Corner quadrant   811       1             160          15,660  none   9 to 10
+North arm         550       16            76           6,204   16     6 to 10
+East arm          149       16            16           1,965   16     7 to 10
+Corner quadrant   905       none          157          15,662  none   8 to 10
 ================  ========  ============  ===========  ======  =====  ===========
 
 A level counts the buffers and clock gates from ``clk`` to a sink, so a bank counts its own buffer.
-The tree has 1,407 buffers (the tree builder's 1,375 and the 32 bank buffers), no inverters and 249 clock gates, and no clock cell lies in the notch quadrant.
+The tree has 1,604 buffers (the tree builder's 1,572 and the 32 bank buffers), no inverters and 249 clock gates, and no clock cell lies in the notch quadrant.
+Most of the tree's buffers are BUFx6f and BUFx8 in SLVT (976 and 347 of them), since the tree builder may use those sizes from release 1.2 on (``flow/settings/cts.tcl``).
 The plan called for three balanced branches from the concave corner, one for each region (``design_review.rst``, finding M9).
-The tree builder kept its own topology instead, so the north arm has no branch of its own and is reached through the corner quadrant, and both branches share the corner quadrant.
-The targets are met with this tree (``handoff/clock_SS.txt``: 317.2 ps of insertion delay, and 43.2 ps of skew at SS, an estimate that counts each bank from its clock pin), so it was not rebuilt, and ``design_review.rst`` lists the departure (D1).
+The tree builder kept its own topology instead, so the north arm has no branch of its own and is reached through the corner quadrant, and both branches share the corner quadrant and the north arm.
+The targets are met with this tree (``handoff/clock_SS.txt``: 307.2 ps of insertion delay, and 54.2 ps of skew at SS, an estimate that counts each bank from its clock pin), so it was not rebuilt, and ``design_review.rst`` lists the departure (D1).
 
 Bank clock lead and hold cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``handoff/clock_SS.txt`` and ``handoff/clock_FF.txt`` give each bank's lead over the earliest of its own command registers.
-In the fast corner, where the bank's hold requirement binds, the early lead is 3.8 to 17.8 ps, and 25 of the 32 banks lead by less than 14 ps.
+In the fast corner, where the bank's hold requirement binds, the early lead is 5.8 to 16.6 ps, and 24 of the 32 banks lead by less than 14 ps.
 The lead is the delay of the command registers' clock gate and of the gated branch below it, less the bank's own buffer.
 The tree builder sizes each gate for its branch, so behind a strong gate the gated branch is short, and where the gate sits among its registers even the fastest bank buffer leads by less than 14 ps.
 Hold repair pads the inputs of those banks instead.
-At the slow corner the lead is larger (11.2 to 28.5 ps late), because the bank's buffer slows more than the SLVT tree, and it adds to the skew.
+At the slow corner the lead is larger (8.3 to 29.5 ps late), because the bank's buffer slows more than the SLVT tree, and it adds to the skew.
 
 ``handoff/hold_buffers.txt`` places every chain of hold cells by where it ends or starts, on the same layout:
 
 ==========================================  =====  ==========  ====================
 Place                                       Cells  Area, um2   Share of cell area
 ==========================================  =====  ==========  ====================
-Bank inputs                                 1,068  62.8        0.37%
-Scan inputs of scan flops                   6,434  377.9       2.20%
-Behind input ports                          362    25.1        0.15%
+Bank inputs                                 201    11.85       0.07%
+Scan inputs of scan flops                   79     5.50        0.03%
+Behind input ports                          134    13.21       0.08%
 Ahead of output ports                       0      0           0%
-Elsewhere (register to register)            991    66.0        0.38%
-All                                         8,855  531.8       3.10%
+Elsewhere (register to register)            361    33.61       0.20%
+All                                         775    64.17       0.39%
 ==========================================  =====  ==========  ====================
 
-Most of the hold cells sit on the scan paths, because the flow leaves ``scan_en`` free so that shift paths get hold repair, and a scan flop's ``SI`` is driven straight from its neighbour's output.
-The bank inputs take about an eighth of the hold cells' area.
+In release 1.1 the scan inputs took 6,434 of the 8,855 hold cells, because the chains were stitched before the tree
+existed and a flop's ``SI`` was often driven from a flop on another branch.
+With the chains stitched leaf by leaf on the tree, and the hold cells that the extracted timing does not need removed,
+the scan inputs take 79 (``runs/release_1.2_recovery.rst``).
 The bank's view gives no internal clock latency, so a bank counts from its clock pin, and every lead, skew and arrival at a bank is an estimate that rests on the bank's typical-only view.
 
 Scan chains
 -----------
 
 Every flop is replaced by its scan twin (``SDFHx*``, same size and threshold) after the floorplan, keeping its name.
-After global placement the flops are sorted into the three quadrants by where they lie, and the 16 chains are shared out in proportion to each quadrant's flops, at least one each.
-Each quadrant is cut into vertical strips of equal flop count, one per chain, and each chain runs up the west half of its strip and back down the east half.
-Both ends of every chain are then near the south edge, where its ``scan_in`` and ``scan_out`` pins are, so the scan ports meet their functional budget of 320 ps.
-Every scan flop is then fixed in place (FIRM), because the legalization that follows the clock tree and each repair moved flops up to 16 um in the layouts before commit 639f7ad, and could push a flop near a quadrant's edge out of its chain's region.
-The scan flop masters are on the repair's don't-use list, so no flop is resized after it is fixed.
-Each ``scan_out`` pin is driven by a buffer of its own (``scan_out_buffer_N``) placed at the pin, because the port buffers are placed before the chains exist and sign-off wants a buffer at every port.
+The chains are stitched in the clock tree stage, once the tree is built, so that each flop's scan input is driven from
+a flop on the same clock leaf wherever the chain allows (``layout.rst``, Scan chains).
+The flops are sorted into the three quadrants by where they lie, and the 16 chains are shared out in proportion to each
+quadrant's flops, at least one each, as in release 1.1.
+Within a quadrant the order visits the nearest clock leaf not yet visited, one branch of the tree at a time, and the
+flops of a leaf nearest first, and the quadrant's order is cut into chains of equal length.
+Every scan flop is then fixed in place (FIRM), so that the legalization that follows each repair keeps each flop in its
+chain's quadrant.
+Each ``scan_out`` pin is driven by a buffer of its own (``scan_out_buffer_N``) placed at the pin, because the port
+buffers are placed before the chains exist and sign-off wants a buffer at every port.
 Chains 0 upward take the north arm, then the corner, then the east arm.
 Because the flops keep only QN, each chain inverts between cells.
+``handoff/scan_chains.tsv`` lists each chain's flops in shift order with their leaves.
