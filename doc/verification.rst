@@ -176,6 +176,21 @@ It does not catch the clear one edge late, which no sequence at the ports can sh
 The run checks saturation at 65,540 errors, not at exactly 65,535, and neither of its resets falls on the edge of a status packet.
 Some older tests still make several random draws in one argument list (such as two ``fresh_key`` calls for one beat), so which key goes into which slot may differ between simulators, although the number of draws does not.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 keeps release 1.1's function, and its testbench is release 1.1's, locked: ``tb/`` must equal the locked
+copy, which sign-off's ``lock`` check compares, so no test was changed or added in this release.
+All 12 runs pass on release 1.2's RTL and on its synthesized and final netlists, and coverage and mutants are as given
+in ``runs/release_1.2.rst``.
+The four survivors (6, 21, 106 and 108) stay listed with the reasons in the table above, since a better test would
+need a change to the locked bench.
+
+The layout changes of this release are checked by the project's own scripts: the scan shift simulation shifts a
+pattern through all 16 chains of the final netlist, ``scripts/scan_chain_report.py`` fails on a chain that takes a
+clock leaf in more than one run (``make check-scan-order-case``), and ``make check-pin-order`` holds the pins to release
+1.1's committed report and fails on a moved pin (``make check-pin-order-case``).
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
