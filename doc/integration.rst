@@ -5,18 +5,15 @@ Alaotra-CF is delivered as one hardened, flat block in ASAP7 for a 1.4 GHz clock
 This page gives what you need to place it in the accelerator without reading its sources: its views, its outline and
 pins, and the clock, timing, reset, scan and power requirements at its boundary.
 The ports and their protocols are in ``interface.rst``.
-The block delivered is release 1.1, the ECO of release 1.0 that restarts the error count at each sync; its views
-and reports are written from the ECO's final layout (``build/eco/layout/``).
-Figures on this page come from the layouts that ``make signoff`` built and signed off from a clean checkout of commit
-9365c9b, the release 1.1 commit (``runs/release_1.1.rst``); each names the run or report that gave it.
-The ECO changed no pin, outline, clock cell or placed cell of release 1.0, so the outline, pins and clock figures are
-those of release 1.0 as well, to within 0.1 ps.
+The block delivered is release 1.2, which has release 1.1's function, outline, pins, pin order and port budgets, with
+fewer cells and less power; its views and reports are written from its final layout (``build/layout/``).
+Figures on this page come from the layout that ``make signoff`` built and signed off from a clean checkout of commit
+@REL@, the release 1.2 commit (``runs/release_1.2.rst``); each names the run or report that gave it.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/eco/layout/views/`` from the ECO's final layout (``make eco-views``
-alone; ``make views`` writes release 1.0's into ``build/layout/views/``):
+``make handoff`` writes every view into ``build/layout/views/`` from the final layout (``make views`` alone):
 
 ========================  ============================================================================================
 File                      Content
@@ -100,11 +97,11 @@ buffer sits beside it (``floorplan.rst``, section Tree as built).
 =========================================================  ==============  ==============
 Figure                                                     SS              FF
 =========================================================  ==============  ==============
-Mean arrival at the flops (midway between early and late)  279.1 ps        183.3 ps
-Insertion delay, latest sink (late)                        317.2 ps        208.8 ps
-Skew over every flop and bank clock pin (late)             43.2 ps         33.7 ps
-Port registers, furthest from the mean arrival             9.2 ps          4.7 ps
-Bank lead over its own command registers                   11.2 to 28.5    3.8 to 17.8
+Mean arrival at the flops (midway between early and late)  264.3 ps        170.7 ps
+Insertion delay, latest sink (late)                        307.2 ps        196.8 ps
+Skew over every flop and bank clock pin (late)             54.2 ps         37.8 ps
+Port registers, furthest from the mean arrival             14.9 ps         12.4 ps
+Bank lead over its own command registers                   8.3 to 29.5     5.8 to 16.6
                                                            ps (late)       ps (early)
 =========================================================  ==============  ==============
 
@@ -120,21 +117,24 @@ bank clock pin stays within the 60 ps target, and the hold and setup slack that 
 =========================================================  ==============  ==============
 Figure                                                     SS              FF
 =========================================================  ==============  ==============
-Bank clock pins, late arrival                              274.0 to        175.1 to
-                                                           297.5 ps        192.7 ps
-Flop clock pins, late arrival                              290.1 to        187.8 to
-                                                           317.2 ps        208.8 ps
-Internal latency that keeps the skew within 60 ps          up to 52.6 ps   up to 55.1 ps
-Worst hold slack into a bank's inputs                      57.2 ps         10.2 ps
-Worst setup slack from a bank's outputs                    72.5 ps         197.4 ps
+Bank clock pins, late arrival                              253.0 to        159.0 to
+                                                           279.0 ps        175.5 ps
+Flop clock pins, late arrival                              269.7 to        170.1 to
+                                                           307.2 ps        196.8 ps
+Internal latency that keeps the skew within 60 ps          up to 50.6 ps   up to 54.5 ps
+Worst hold slack into a bank's inputs                      59.3 ps         3.2 ps
+Worst setup slack from a bank's outputs                    13.0 ps         208.8 ps
 =========================================================  ==============  ==============
 
-An internal latency of up to 52.6 ps therefore keeps the skew target at both corners.
+An internal latency of up to 50.6 ps therefore keeps the skew target at both corners.
 It delays the bank's own clock, so it takes as much from the hold slack into the bank's inputs and from the setup slack
 of the read paths, and gives as much to the setup slack into the inputs.
-Hold binds first: at FF the worst bank input (``u_xbar.g_bank[30]``, ``wd_in[4]``) has 10.2 ps, so a memory with more
-than about 10 ps of internal latency needs hold cells on the bank inputs, or a tree that clocks the banks earlier by the
+Hold binds first: at FF the worst bank input (``u_xbar.g_bank[18]``, ``wd_in[60]``) has 3.2 ps, so a memory with more
+than about 3 ps of internal latency needs hold cells on the bank inputs, or a tree that clocks the banks earlier by the
 difference.
+The read paths come next: at SS the worst has 13.0 ps of setup slack, which a latency of more than 13 ps uses up.
+Release 1.1 left 10.2 ps of hold there; release 1.2 removed the hold cells that its own timing did not need, so a
+memory with internal latency needs them back.
 These slacks are the clock report's own, with the 5% derates and the final SPEF, and they count the bank's 50 ps hold
 time from its view.
 To balance the block at the top, treat its registers as clocked at the mean arrival above after the edge at the
@@ -157,10 +157,13 @@ Ports                                      Input delay (min, max)  Output delay 
 Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs with 5 fF of load.
 Every input and output is registered at the pin, and the ready outputs and ``bitmap_valid`` come from registers that
 drive only the pin.
-The budgets are met with the hold slack and setup slack of the whole sign-off (``runs/signoff_closure.rst``).
+The budgets are met with the hold slack and setup slack of the whole sign-off (``runs/release_1.2.rst``).
 
-Measured on the netlist with its SPEF (``runs/views_usage.rst``), each port group needs the following, counted from
-the clock edge at the ``clk`` pin without the clock uncertainty; the worst port of the group is given:
+Measured on release 1.0's netlist with its SPEF (``runs/views_usage.rst``, commit 6053403), each port group needed the
+following, counted from the clock edge at the ``clk`` pin without the clock uncertainty; the worst port of the group is
+given.
+These were not measured again on release 1.2, whose clock arrives 12 to 15 ps earlier at the flops, so take them as a
+guide and time the top against release 1.2's models:
 
 ==========  ============================  ==============  ==============
 Group       Figure                        SS              FF
@@ -204,24 +207,27 @@ scan flops have only an inverting output:
 ==========  ===========  ==============
 Chains      Region       Flops each
 ==========  ===========  ==============
-0 to 3      north arm    1,546 to 1,547
+0 to 3      north arm    1,551
 4 to 14     corner       1,423 to 1,424
-15          east arm     1,984
+15          east arm     1,965
 ==========  ===========  ==============
 
-The chains are stitched by location, so their order changes with every layout.
-``build/layout/scan_chains.txt`` lists each chain's flops in shift order for pattern generation, and the scan shift
-simulation of ``make signoff`` shifts a pattern through all 16 chains of the final netlist.
+The chains are stitched on the clock tree as built, leaf by leaf (``layout.rst``, Scan chains), so their order
+changes with every layout.
+``handoff/scan_chains.tsv`` lists each chain's length and ports, and its flops in shift order with each flop's clock
+leaf, for pattern generation.
+No chain has a lock-up latch.
+The scan shift simulation of ``make signoff`` shifts a pattern through all 16 chains of the final netlist.
 No pattern set or fault coverage is delivered with the block.
 
 Power
 -----
 
 The block has one supply, ``VDD`` at 0.7 V nominal, with ``VSS``.
-At the workload, the clean ``make signoff`` of commit 9365c9b gives 281.3 mW at TT for release 1.1, of which 237.0 mW
-(7.4 mW a bank) is in the 32 banks and 44.3 mW in the standard cells, and a worst static drop of 1.72% (12.1 mV) over
-both rails, with the block fed at its M9 pins from ideal supplies (``runs/release_1.1.rst``); release 1.0 gave the
-same to 0.01 mW.
+At the workload, the clean ``make signoff`` of release 1.2 gives 278.8 mW at TT, of which 237.0 mW (7.4 mW a bank) is
+in the 32 banks and 41.8 mW in the standard cells, and a worst static drop of 1.72% (12.1 mV, on ``VSS``), with the
+block fed at its M9 pins from ideal supplies (``runs/release_1.2.rst``); release 1.1 gave 281.3 mW, 44.3 mW of it in
+the standard cells, and the same drop.
 Both are estimates, since the banks' power comes from their abstract view, with no layout behind it.
 Sign-off's drop analysis counts each bank at that 7.4 mW, more than the specification's 3.5 mW a bank.
 
@@ -232,29 +238,31 @@ block's M9 pins.
 Reports
 -------
 
-``make handoff`` writes the views and four reports from the ECO's final layout into ``handoff/``, each headed by the rule,
+``make handoff`` writes the views and five reports from the final layout into ``handoff/``, each headed by the rule,
 the DEF and the commit that wrote it:
 
 ===========================  ====================================================================================
-Report                       Main figures (ECO layout of commit 9365c9b)
+Report                       Main figures (release 1.2 layout)
 ===========================  ====================================================================================
-``pin_order.tsv``            526 signal pins: 409 west, 83 and 1 on the notch edges, 33 south
-``clock_SS.txt``,            each bank's arrival and lead, flops by region and role, 317.2 ps insertion delay and
-``clock_FF.txt``             43.2 ps skew at SS, port registers within 9.2 ps of the mean arrival
-``clock_tree.txt``           root at the concave corner, two branches, 1,407 buffers, 249 clock gates, 11 levels
-``hold_buffers.txt``         3.10% of cell area in 8,855 hold cells: 0.37% at bank inputs, 2.20% at scan inputs,
-                             0.15% behind input ports, 0.39% elsewhere
+``pin_order.tsv``            526 signal pins: 409 west, 83 and 1 on the notch edges, 33 south, as in release 1.1
+``clock_SS.txt``,            each bank's arrival and lead, flops by region and role, 307.2 ps insertion delay and
+``clock_FF.txt``             54.2 ps skew at SS, port registers within 14.9 ps of the mean arrival
+``clock_tree.txt``           root at the concave corner, two branches, 1,604 buffers, 249 clock gates, 10 levels
+``hold_buffers.txt``         0.39% of cell area in 775 hold cells: 0.07% at bank inputs, 0.03% at scan inputs,
+                             0.08% behind input ports, 0.20% elsewhere
+``scan_chains.tsv``          16 chains of 1,423 to 1,965 flops, each flop in shift order with its clock leaf,
+                             and no lock-up latch
 ===========================  ====================================================================================
 
 What the top owes the block
 ---------------------------
 
-- ``clk`` at 1.4 GHz on its M6 pin, with the top's registers balanced to the block's mean arrival (279.1 ps at SS,
-  183.3 ps at FF), or the difference taken from the port budgets.
+- ``clk`` at 1.4 GHz on its M6 pin, with the top's registers balanced to the block's mean arrival (264.3 ps at SS,
+  170.7 ps at FF), or the difference taken from the port budgets.
 - Every input within its budget from the mean arrival, and every output's load path within its budget.
 - A 5% cell-delay derate on the timing model's delay arcs.
-- Hold margin of its own: the block has +6.6 ps of hold slack at FF, and a block timed flat inside a top can read
-  hold a few ps worse than alone.
+- Hold margin of its own: the block has +1.1 ps of hold slack at FF, and a block timed flat inside a top can read
+  hold a few ps worse than alone, so time the block flat with the top before tape-out.
 - ``rst_n`` synchronous to ``clk``, and a full configuration and commit after every reset.
 - ``scan_en`` held low in functional operation.
 - ``VDD`` and ``VSS`` on every M9 strap, with at most 1.28% of static drop from the bumps to the straps.

@@ -40,6 +40,8 @@ run5b, scan inputs timed at 714 ps     final         +3.7        0           2.9
 run6, BUFx6f leaves                    final         +4.9        0           3.1         --          0          16,496 um2    ``release_1.2_recovery.rst``
 run6, timing sign-off                  sign-off      +8.2        0           -6.1        --          --         16,496 um2    ``release_1.2_recovery.rst``
 run7, input hold against -10 ps        final         +4.7        0           3.1         --          0          16,554 um2    ``release_1.2_recovery.rst``
+e20cbcc, clean make signoff, PASS      sign-off      +7.0        0           1.1         --          0          16,513 um2    ``release_1.2.rst``
+2ff1c6e, release bars, PASS           sign-off      +7.0        0           1.1         --          0          16,513 um2    ``release_1.2.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
