@@ -30,18 +30,18 @@ ECO 1, cones on register outputs       ECO final     -264.6      --          7.3
 ECO 2, release cells held              ECO final     -33.9       --          7.0         --          --         --            ``eco_error_count.rst``
 ECO 3, tap buffers, c72b7a1            ECO final     +6.0        0           7.0         --          0          --            ``eco_error_count.rst``
 ECO 3, c72b7a1, ECO configuration      sign-off      +9.7        0           7.2         --          0          17,162 um2    ``eco_error_count.rst``
-base, release 1.1's flow                route         +12.6       0           6.8         --          0          17,172 um2    ``release_1.2_recovery.rst``
-scan1, chains on the tree              final         +10.1       0           7.5         --          0          16,834 um2    ``release_1.2_recovery.rst``
-scan2, hold margins 0                  final         +11.8       0           9.9         --          0          16,847 um2    ``release_1.2_recovery.rst``
-expB, bank lead aimed at 24 ps         final         +10.4       0           9.6         --          0          16,784 um2    ``release_1.2_recovery.rst``
-scan4, first recovery stage            final         +7.5        0           0.2         --          0          16,609 um2    ``release_1.2_recovery.rst``
-scan4, whole sign-off                  sign-off      -60.0       -0.060      -1.9        --          0          16,609 um2    ``release_1.2_recovery.rst``
-run5b, scan inputs timed at 714 ps     final         +3.7        0           2.9         --          0          16,639 um2    ``release_1.2_recovery.rst``
-run6, BUFx6f leaves                    final         +4.9        0           3.1         --          0          16,496 um2    ``release_1.2_recovery.rst``
-run6, timing sign-off                  sign-off      +8.2        0           -6.1        --          --         16,496 um2    ``release_1.2_recovery.rst``
-run7, input hold against -10 ps        final         +4.7        0           3.1         --          0          16,554 um2    ``release_1.2_recovery.rst``
-e20cbcc, clean make signoff, PASS      sign-off      +7.0        0           1.1         --          0          16,513 um2    ``release_1.2.rst``
-2ff1c6e, release bars, PASS           sign-off      +7.0        0           1.1         --          0          16,513 um2    ``release_1.2.rst``
+base, release 1.1's flow               route         +12.6       0           6.8         --          0          17,172        um2
+scan1, chains on the tree              final         +10.1       0           7.5         --          0          16,834        um2
+scan2, hold margins 0                  final         +11.8       0           9.9         --          0          16,847        um2
+expB, bank lead aimed at 24 ps         final         +10.4       0           9.6         --          0          16,784        um2
+scan4, first recovery stage            final         +7.5        0           0.2         --          0          16,609        um2
+scan4, whole sign-off                  sign-off      -60.0       -0.060      -1.9        --          0          16,609        um2
+run5b, scan inputs timed at 714 ps     final         +3.7        0           2.9         --          0          16,639        um2
+run6, BUFx6f leaves                    final         +4.9        0           3.1         --          0          16,496        um2
+run6, timing sign-off                  sign-off      +8.2        0           -6.1        --          --         16,496        um2
+run7, input hold against -10 ps        final         +4.7        0           3.1         --          0          16,554        um2
+e20cbcc, clean make signoff, PASS      sign-off      +7.0        0           1.1         --          0          16,513        um2
+2ff1c6e, release bars, PASS            sign-off      +7.0        0           1.1         --          0          16,513        um2
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
