@@ -2,8 +2,10 @@
 
 # Clock clk at 1.4 GHz
 create_clock -name clk -period 714 [get_ports clk]
-set_clock_uncertainty -setup 20 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+set setup_uncertainty 20
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # Leave scan_en free where the layout flow asks (SCAN_EN_FREE=1), so that shift paths get hold repair
 if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {

@@ -2,8 +2,10 @@
 
 # Clock clk at 200 MHz
 create_clock -name clk -period 5000 [get_ports clk]
-set_clock_uncertainty -setup 20 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+set setup_uncertainty 20
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # Shift mode: hold scan_en high so that every scan flop loads its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

@@ -1,6 +1,7 @@
 # Clock arrival report
 
-# Fails on a missed skew or insertion target (exit 1) and on anything it cannot read or time (exit 2).
+# Fails on a missed skew or insertion target or a bank latency window that misses (exit 1), and on anything it
+# cannot read or time (exit 2). CLOCK_BANK_WINDOW="low high" in ps replaces the SDC's window.
 # Seen failing on tests/cases/clock_skewed.def (make check-clock-case): 370.9 ps of skew against 60.
 proc fail {message} {
   puts "clock_report: ERROR: $message"
@@ -405,56 +406,206 @@ try {
   say ""
 
   # Find the SRAM internal clock latencies, added to every bank's clock pin, that keep the skew within its target.
-  # The skew is convex in the latency, so the latencies that meet it form one range, searched in 0.1 ps steps.
+  # The skew is the widest of four spreads, flop to flop, bank to bank and the two between them, and only the last
+  # two move with the latency, so the latencies that meet it form one range.
   set sram_late [lmap row $rows {expr {[lindex $row 0] eq "sram" ? [lindex $row 4] : [continue]}}]
   lassign [stats $sram_late] sram_low - sram_high
-  set allowed [list]
-  for {set step -2000} {$step <= 4000} {incr step} {
-    set latency [expr {$step / 10.0}]
-    set spread [expr {max($flop_high, $sram_high + $latency) - min($flop_low, $sram_low + $latency)}]
-    if {$spread <= $skew_target + 1e-9} {
-      lappend allowed $latency
-    }
+  proc skew_at {latency} {
+    expr {max($::flop_high, $::sram_high + $latency) - min($::flop_low, $::sram_low + $latency)}
   }
-  if {[llength $allowed] == 0} {
-    fail "no SRAM internal latency keeps the skew within $skew_target ps"
+  set skew_lowest [expr {$flop_high - $sram_low - $skew_target}]
+  set skew_highest [expr {$skew_target - $sram_high + $flop_low}]
+  if {$flop_high - $flop_low > $skew_target || $sram_high - $sram_low > $skew_target || $skew_lowest > $skew_highest} {
+    say [format "SRAM internal clock latency that keeps the skew within %.0f ps: none (estimate)" $skew_target]
+  } else {
+    say [format "SRAM internal clock latency that keeps the skew within %.0f ps: %.1f to %.1f ps (estimate)" \
+      $skew_target $skew_lowest $skew_highest]
   }
-  say [format "SRAM internal clock latency that keeps the skew within %.0f ps: %.1f to %.1f ps (estimate)" \
-    $skew_target [lindex $allowed 0] [lindex $allowed end]]
   say [format "  from bank clock pins at %.1f to %.1f ps and flops at %.1f to %.1f ps, late arrivals" \
     $sram_low $sram_high $flop_low $flop_high]
+  say ""
 
-  # Read the worst hold slack into the banks' inputs and the worst setup slack from their outputs at this corner.
-  # An internal latency moves the bank's own clock later, so it takes as much from that hold slack and from that
-  # setup slack, and gives as much to the setup slack into the inputs.
-  set hold_worst ""
-  set hold_pin ""
-  set read_worst ""
+  # Take the latency window and what the constraints carry of it
+  foreach name {bank_latency_window hold_uncertainty setup_uncertainty bank_clock_pins read_clock_pins} {
+    if {![info exists ::$name]} {
+      fail "the SDC sets no $name"
+    }
+  }
+  proc window_ends {text source} {
+    if {[llength $text] != 2 || ![string is double -strict [lindex $text 0]] ||
+        ![string is double -strict [lindex $text 1]]} {
+      fail "$source is '$text', not two numbers in ps"
+    }
+    lassign $text low high
+    if {$low < 0 || $high < $low} {
+      fail "$source is '$text', not 0 <= low <= high"
+    }
+    list [expr {double($low)}] [expr {double($high)}]
+  }
+  set carried [lindex [window_ends $bank_latency_window "bank_latency_window in the SDC"] 1]
+  if {[info exists ::env(CLOCK_BANK_WINDOW)] && $::env(CLOCK_BANK_WINDOW) ne ""} {
+    lassign [window_ends $::env(CLOCK_BANK_WINDOW) CLOCK_BANK_WINDOW] window_low window_high
+    set window_source CLOCK_BANK_WINDOW
+  } else {
+    lassign [window_ends $bank_latency_window "bank_latency_window in the SDC"] window_low window_high
+    set window_source "bank_latency_window in the SDC"
+  }
+
+  # Check that the SDC's pin lists hold every bank clock pin and every register that a bank's outputs reach
+  set carried_banks [lmap pin $bank_clock_pins {get_full_name $pin}]
+  foreach pin $sram_pins {
+    if {[get_full_name $pin] ni $carried_banks} {
+      fail "bank clock pin [get_full_name $pin] is not in the SDC's bank_clock_pins"
+    }
+  }
+  set carried_reads [dict create]
+  foreach pin $read_clock_pins {
+    dict set carried_reads [get_full_name [$pin instance]] 1
+  }
+  dict for {cell value} $arm_read {
+    if {![dict exists $carried_reads $cell]} {
+      fail "read register $cell is not in the SDC's read_clock_pins"
+    }
+  }
+
+  # Read each path of a full timing report: startpoint, endpoint, clock uncertainty and slack
+  proc timed_paths {args} {
+    with_output_to_variable text [list report_checks {*}$args -format full -digits 3]
+    set paths [list]
+    foreach chunk [lrange [split [string map [list "Startpoint: " \x01] $text] \x01] 1 end] {
+      set uncertainty 0.0
+      regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $chunk -> uncertainty
+      if {![regexp {^(\S+)} $chunk -> start] || ![regexp {Endpoint: (\S+)} $chunk -> end] ||
+          ![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $chunk -> slack]} {
+        fail "path report not parsed: [string range $chunk 0 400]"
+      }
+      lappend paths [list $start $end [expr {abs($uncertainty)}] $slack]
+    }
+    return $paths
+  }
+
+  # Read the worst hold pin of each bank and the uncertainty that its path carries
+  set hold_zero ""
   foreach pin $sram_pins {
     set bank_cell [$pin instance]
+    set bank_worst ""
     foreach input [get_pins -of_objects $bank_cell -filter "direction == input && lib_pin_name != clk"] {
       set slack [get_property $input slack_min]
       if {![string is double -strict $slack] || abs($slack) > 1e5} {
         continue
       }
-      if {$hold_worst eq "" || $slack < $hold_worst} {
-        set hold_worst $slack
-        set hold_pin [get_full_name $input]
+      if {$bank_worst eq "" || $slack < [lindex $bank_worst 1]} {
+        set bank_worst [list $input $slack]
       }
     }
+    if {$bank_worst eq ""} {
+      fail "no hold slack at any input of [get_full_name $bank_cell]"
+    }
+    lassign $bank_worst input slack
+    set paths [timed_paths -path_delay min -to $input]
+    if {[llength $paths] != 1 || abs([lindex $paths 0 3] - $slack) > 0.01} {
+      fail "hold path to [get_full_name $input] does not give its slack of $slack ps"
+    }
+    set extra [expr {[lindex $paths 0 2] - $hold_uncertainty}]
+    if {abs($extra - $carried) > 0.01} {
+      fail "hold uncertainty at [get_full_name $pin] is [lindex $paths 0 2] ps, not $hold_uncertainty + $carried"
+    }
+    if {$hold_zero eq "" || $slack + $extra < $hold_zero} {
+      set hold_zero [expr {$slack + $extra}]
+      set hold_pin [get_full_name $input]
+    }
   }
-  if {$hold_worst eq ""} {
-    fail "no hold slack read at any bank input"
+
+  # Read the worst path from the banks into each register that they reach
+  set read_paths [timed_paths -path_delay max -from $sram_pins -group_path_count 1000000 -endpoint_path_count 1]
+  set read_ends [lsort -unique [lmap path $read_paths {lindex $path 1}]]
+  if {[llength $read_ends] != [dict size $arm_read]} {
+    fail "read setup reached [llength $read_ends] registers, the banks' outputs reach [dict size $arm_read]"
   }
-  with_output_to_variable read_paths {report_checks -path_delay max -from $sram_pins -format end -group_path_count 1}
-  if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $read_paths -> read_worst]} {
-    fail "setup slack from the bank outputs not parsed: $read_paths"
+  set read_zero ""
+  foreach path $read_paths {
+    lassign $path start end uncertainty slack
+    set extra [expr {$uncertainty - $setup_uncertainty}]
+    if {abs($extra - $carried) > 0.01} {
+      fail "setup uncertainty at $end is $uncertainty ps, not $setup_uncertainty + $carried"
+    }
+    if {$read_zero eq "" || $slack + $extra < $read_zero} {
+      set read_zero [expr {$slack + $extra}]
+      set read_path "$start to $end"
+    }
   }
-  say [format "  hold slack into the bank inputs at %s: worst %.1f ps (%s), so an internal latency above %.1f ps\
- needs hold cells there" $corner $hold_worst $hold_pin [expr {max($hold_worst, 0.0)}]]
-  say [format "  setup slack from the bank outputs at %s: worst %.1f ps, which the same latency takes away" \
-    $corner $read_worst]
-  say "  note: the timer's figures here have no set_clock_latency on the bank, and the bank's view is typical only"
+
+  # Read the setup into the same registers from every other startpoint, which carries the same uncertainty
+  set read_inputs [list]
+  foreach pin $read_clock_pins {
+    lappend read_inputs {*}[get_pins -of_objects [$pin instance] -filter "direction == input && lib_pin_name != CLK"]
+  }
+  set other_starts [list]
+  foreach start [get_fanin -to $read_inputs -startpoints_only -flat] {
+    if {[$start is_top_level_port] || [get_property [$start instance] ref_name] ne $sram_master} {
+      lappend other_starts $start
+    }
+  }
+  set other_paths [timed_paths -path_delay max -from $other_starts -to $read_inputs]
+  if {[llength $other_paths] != 1} {
+    fail "no setup path into the read registers from startpoints other than the banks"
+  }
+  lassign [lindex $other_paths 0] other_start other_end - other_slack
+
+  # Judge both ends of the window. Every slack here falls by exactly the latency and the skew is convex in it, so
+  # the ends bound the whole window.
+  set limits [list \
+    [list "hold slack into the bank inputs" $hold_zero $hold_pin] \
+    [list "setup slack of the read data" $read_zero $read_path]]
+  say [format "bank latency window %.1f to %.1f ps, from %s" $window_low $window_high $window_source]
+  say [format "  the SDC carries L = %.1f ps: hold uncertainty %.1f ps on %d bank clock pins and setup uncertainty\
+ %.1f ps on %d read register clock pins, against the clock's %.1f and %.1f ps" $carried \
+    [expr {$hold_uncertainty + $carried}] [llength $bank_clock_pins] [expr {$setup_uncertainty + $carried}] \
+    [llength $read_clock_pins] $hold_uncertainty $setup_uncertainty]
+  say [format "  so the timer's slacks count L = %.1f ps, and a slack at L is the timer's plus %.1f ps less L" \
+    $carried $carried]
+  set low_label [format "L = %.1f" $window_low]
+  set high_label [format "L = %.1f" $window_high]
+  say [format "%-44s %9s %9s %9s  %s" "limit at $corner" $low_label $high_label "widest L" "worst"]
+  set missed [list]
+  set widest ""
+  foreach limit $limits {
+    lassign $limit name zero worst
+    say [format "  %-42s %9.1f %9.1f %9.1f  %s" $name [expr {$zero - $window_low}] [expr {$zero - $window_high}] \
+      $zero $worst]
+    foreach latency [list $window_low $window_high] {
+      if {$zero - $latency < 0} {
+        lappend missed [format "%s %.1f ps at L = %.1f" $name [expr {$zero - $latency}] $latency]
+      }
+    }
+    if {$widest eq "" || $zero < [lindex $widest 0]} {
+      set widest [list $zero $name]
+    }
+  }
+  say [format "  %-42s %9.1f %9.1f %9.1f" "skew, at most [format %.0f $skew_target] ps" [skew_at $window_low] \
+    [skew_at $window_high] $skew_highest]
+  foreach latency [list $window_low $window_high] {
+    if {[skew_at $latency] > $skew_target} {
+      lappend missed [format "skew %.1f ps at L = %.1f" [skew_at $latency] $latency]
+    }
+  }
+  if {$skew_highest < [lindex $widest 0]} {
+    set widest [list $skew_highest skew]
+  }
+  if {[llength $missed] == 0} {
+    say [format "window %.1f to %.1f ps at %s  met" $window_low $window_high $corner]
+  } else {
+    set failed 1
+    say [format "window %.1f to %.1f ps at %s  MISSED  (%s)" $window_low $window_high $corner [join $missed ", "]]
+  }
+  if {[skew_at 0.0] > $skew_target || [lindex $widest 0] < 0} {
+    say [format "widest window at %s  none, since L = 0 already misses" $corner]
+  } else {
+    say [format "widest window at %s  0 to %.1f ps, set by the %s" $corner {*}$widest]
+  }
+  say [format "  setup slack into the read registers from other startpoints: worst %.1f ps (%s to %s), with the\
+ same %.1f ps of uncertainty, which those paths do not need" $other_slack $other_start $other_end $carried]
+  say "  note: every bank figure rests on the bank's typical-only view and is an estimate"
   say ""
 
   # Compare the port registers with the mean arrival of the flops, midway between early and late as the port
