@@ -24,10 +24,11 @@ $(CELL_MODELS_MADE): $(KIT_CELL_MODELS)
 	@touch $@
 
 .PHONY: checks check-cases check-reset check-reset-rtl check-reset-netlist check-reset-case \
-	check-scan check-scan-case check-clock check-clock-case
+	check-scan check-scan-case check-clock check-clock-case check-clock-window-case
 
 checks: check-reset check-scan check-clock
-check-cases: check-reset-case check-scan-case check-clock-case check-floorplan-case check-gate-case
+check-cases: check-reset-case check-scan-case check-clock-case check-clock-window-case check-floorplan-case \
+	check-gate-case
 
 # Reset from unknown state: $(1) run name, $(2) design files, $(3) plusargs
 RESET_DIR := $(CHECKS_DIR)/reset
@@ -125,7 +126,7 @@ check-clock: $(foreach run,$(CLOCK_RUNS),$(CLOCK_LAYOUT_DIR)/$(firstword $(subst
 		echo "clock report of $$stage at $$corner"; \
 		if $(call clock_run,$(CLOCK_LAYOUT_DIR)/$$stage.def,$$spef,$$corner,$(FUNC_SDC),$${stage}_$$corner); then :; \
 		else failed=1; fi; \
-		grep "^skew\|^insertion\|^port registers\|^clock_report" $(CLOCK_DIR)/$${stage}_$$corner.log \
+		grep "^skew\|^insertion\|^window\|^widest\|^port registers\|^clock_report" $(CLOCK_DIR)/$${stage}_$$corner.log \
 			|| tail -n 5 $(CLOCK_DIR)/$${stage}_$$corner.log; \
 	done; \
 	[ $$failed = 0 ]
@@ -137,3 +138,17 @@ check-clock-case:
 	@if $(call clock_run,tests/cases/clock_skewed.def,,SS,tests/cases/clock_skewed.sdc,case); then \
 		echo "the clock report passed the skewed case"; exit 1; fi
 	@grep "^skew.*MISSED" $(CLOCK_DIR)/case.log
+
+# Show that the clock report fails the final layout at FF on a bank latency window of 0 to 60 ps. It must fail on the
+# window line as a missed target, not on an error.
+CLOCK_FINAL := $(LAYOUT_DIR)/5_final
+
+check-clock-window-case: $(CLOCK_FINAL).def
+	@mkdir -p $(CLOCK_DIR)
+	@echo "clock report of $(CLOCK_FINAL).def at FF with a bank latency window of 0 to 60 ps, which must fail"
+	@CLOCK_BANK_WINDOW="0 60" $(call clock_run,$(CLOCK_FINAL).def,$(CLOCK_FINAL).spef,FF,$(FUNC_SDC),window_case); \
+	status=$$?; \
+	if [ $$status = 0 ]; then echo "the clock report passed the 60 ps window"; exit 1; fi; \
+	grep "^window 0.0 to 60.0 ps at FF  MISSED" $(CLOCK_DIR)/window_case.log \
+		|| { tail -n 5 $(CLOCK_DIR)/window_case.log; exit 1; }; \
+	[ $$status = 1 ] || { echo "the clock report ended with status $$status, not 1"; exit 1; }
