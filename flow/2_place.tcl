@@ -42,6 +42,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Add the spare cell clusters where the first placement put the flops
+source $::env(LAYOUT_FLOW)/spares.tcl
+
 # Place again for timing and routes
 global_placement -timing_driven -routability_driven -skip_initial_place \
   -density $place_density -pad_left $cell_pad_sites -pad_right $cell_pad_sites

@@ -31,7 +31,7 @@ proc worst_setup {} {
 set setup_floor [expr {min($recover_setup_margin, [worst_setup])}]
 puts [format "recover: setup floor %.2f ps" $setup_floor]
 
-# Hold the clock tree, the port buffers and the scan flops as they are
+# Hold the clock tree, the port buffers, the scan flops and the spare cells as they are
 proc is_held {inst} {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master] || [string match ICG* $master] || [$inst isDoNotTouch]} {
@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
     incr held
   }
 }
-puts "recover: $held clock-tree cells, port buffers and scan flops held"
+puts "recover: $held clock-tree cells, port buffers, scan flops and spare cells held"
 
 # Setup slack of the worst path through a cell, at its outputs
 proc cell_setup_slack {name} {

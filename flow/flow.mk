@@ -45,7 +45,7 @@ LAYOUT_COMMON := flow/flow.mk flow/load.tcl flow/parasitics.tcl flow/settings/fl
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/1_floorplan.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl flow/settings/pdn.tcl
-PLACE_INPUTS := $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_COMMON) flow/2_place.tcl flow/read_registers.tcl \
+PLACE_INPUTS := $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_COMMON) flow/2_place.tcl flow/read_registers.tcl flow/spares.tcl flow/spare_sites.py \
 	flow/settings/place.tcl flow/flow_constraints.tcl flow/paths_by_unit.py
 CTS_INPUTS := $(LAYOUT_DIR)/2_place.def $(LAYOUT_COMMON) flow/3_cts.tcl flow/settings/place.tcl \
 	flow/scan_stitch.tcl flow/scan_order.py flow/hold_classes.tcl \
