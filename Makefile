@@ -90,6 +90,7 @@ signoff:
 	$(call signoff_part,targets,$(MAKE) targets)
 	$(call signoff_part,pin_order,$(MAKE) check-pin-order)
 	$(call signoff_part,floorplan,$(MAKE) ci-floorplan)
+	$(call signoff_part,spares,$(MAKE) check-spares)
 	$(call signoff_part,failing_cases,$(MAKE) check-cases equiv-case)
 	@echo "verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
 	@column -t -s "$$(printf '\t')" $(PARTS_DIR)/parts.tsv | cut -c 1-100
@@ -172,7 +173,7 @@ HANDOFF_SPEF := $(LAYOUT_DIR)/5_final.spef
 handoff_header = \# written by make handoff ($(1)) from $(HANDOFF_DEF) of commit $(HANDOFF_COMMIT)
 
 .PHONY: handoff handoff-reports
-handoff: views handoff-reports
+handoff: views handoff-reports handoff-spares
 
 handoff-reports: $(HANDOFF_DEF)
 	@mkdir -p handoff $(BUILD)/handoff

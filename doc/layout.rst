@@ -11,7 +11,7 @@ The thread count is fixed at four in ``flow/flow.mk``, whatever the environment 
 Stage           Target                  Work
 =============== ======================= ===================================================================
 1_floorplan     ``make floorplan``      outline, banks, notch blockages, scan flop swap, taps, power grid, pins
-2_place         ``make place``          arm read registers, global placement, port buffers, repair
+2_place         ``make place``          arm read registers, global placement, port buffers, spare cells, repair
 3_cts           ``make cts``            clock tree, bank clocks on the register tree, scan chains on the tree, setup and hold repair
 4_route         ``make route``          global routing, repair on global routes, detailed routing, extraction
 4_recover       ``make recover``        threshold swaps, smaller sizes and removal of unneeded hold cells on the extracted routed database
@@ -198,6 +198,95 @@ Each change is kept only while the worst setup slack at the slow corner stays at
 
 ``build/layout/reports/4_recover_changes.txt`` lists every cell swapped, resized, removed or added.
 ``scripts/leakage_report.tcl`` sums the standard cells' leakage at the typical corner by threshold.
+
+Spare cells
+-----------
+
+Spare cells are placed in clusters, so that a later fix can be made by changing metal alone.
+The placement stage adds them after the first global placement (``flow/spares.tcl``), when the flops have found
+their places and before the timing-driven placement, which then packs the logic around them.
+The script lists the rows, every fixed cell (taps, the arm read registers), every bank grown by its row halo, the
+hard blockages and the scan flops, and ``flow/spare_sites.py`` chooses the cluster centres on a 4 um grid of free
+points: each new centre is the one that covers the most flops not yet within 30 um of a centre
+(``spare_cover_radius``), until every flop is covered.
+Each cluster's cells then go onto the free sites nearest its centre, widest first, and are held ``FIRM``, so that no
+later legalization moves them.
+The 40 um target leaves 10 um for the flops that timing-driven placement and the clock tree stage move after the
+centres are chosen.
+
+The mix of a cluster follows the cells that release 1.1's ECO added (``runs/eco_error_count.rst``): 86 gates in the
+new cones, of which 39 inverters, 20 AND gates, 11 OR gates and 16 AND-OR and OR-AND gates, and 42 ``BUFx2`` taps on
+the registers that fed them.
+A cluster keeps about those shares, with buffers for taps and flops for new state:
+
+==============  ==================  =====  ====================================================
+Kind            Cell                Count  Use
+==============  ==================  =====  ====================================================
+``flop``        ``SDFHx1`` (RVT)    6      new state, clocked and in a scan chain
+``inv``         ``INVx2``           12     inversions, and pairs as buffers
+``buf``         ``BUFx2``           10     taps on release nets, as in release 1.1's ECO
+``and2``        ``AND2x2``          6      gating terms
+``and3``        ``AND3x1``          2
+``or2``         ``OR2x2``           4
+``or3``         ``OR3x1``           2
+``oa211``       ``OA211x2``         3      complex terms (the ECO's AND-OR and OR-AND gates)
+``ao331``       ``AO331x1``         3
+``tielo``       ``TIELOx1``         3      tie the inputs low
+==============  ==================  =====  ====================================================
+
+Every cell is RVT, since a threshold cannot be changed in metal, and RVT leaks least.
+A cluster holds 48 logic cells in 5.76 um2, and release 1.1's ECO would have taken its cells from five clusters, a number set by its 42 taps.
+With 37 clusters the spares take 213.1 um2, 1.28% of the standard-cell area, within the 1.0% to 2.0% that is asked
+for.
+
+The inputs of every spare gate and the D input of every spare flop are tied low through the cluster's three tie
+cells, about 31 inputs each, and the gate outputs are left open.
+The spare gates, the tie cells and the tie nets are ``dont_touch``, so no repair, recovery or removal step takes them.
+The spare flops are not: the tree builder stops on a ``dont_touch`` flop.
+They take the ungated clock and ``scan_en`` when they are created, the tree builder balances them like every other
+sink, and the scan stitch puts them into the chains.
+An ECO can therefore use a spare flop by moving its D input from the tie net to new logic and by loading its QN, which
+also stays in its chain, with no change to the tree or the chain order.
+The cost is 222 flops on the tree.
+The recovery stage holds them as scan flops, and repair may size them as it sizes any scan flop.
+
+``scripts/spare_report.py`` measures both targets on a DEF and fails when the spare share leaves 1.0% to 2.0% or a
+flop of the logic lies more than 40 um from the centroid of the nearest cluster.
+It also fails on a spare in a bank's keep-out, a spare gate input that is not on a tie net, or a gate output that is
+connected.
+``make check-spares`` runs it on the placed and the final layout, and ``make check-spare-case`` shows it failing on
+the placed layout with one cluster taken out (``tests/cases/remove_spare_cluster.py``).
+``make handoff`` writes ``handoff/spare_cells.tsv``, one row for each spare with its cell, place, cluster and tie
+nets, and ``doc/images/spare_cells.png`` shows the clusters.
+
+Metal-only ECO with the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO keeps every base layer as it is: the cells, their places and orientations, the taps, fill and
+every layer of the cells' own layouts.
+The power grid on M8 and M9, and the pins, stay frozen too.
+Only the signal routing on M2 to M7 and its vias change, which are the layers that the router uses for signals
+(``min_signal_layer`` and ``max_signal_layer`` in ``flow/settings/floorplan.tcl``).
+
+#. Synthesize the changed RTL, and find the cones that differ from the release netlist.
+#. Map each new gate onto a spare of the same function in the nearest cluster, and each new register onto a spare
+   flop.
+#. In a script on ``5_final.odb``, disconnect each used spare input from its tie net and connect it to its new net, and
+   connect the used outputs.
+   Disconnect the release pins that the change takes off their nets.
+   A tie cell stays even when none of its inputs is left.
+#. Call ``global_route -start_incremental``, destroy the wires of every net whose pins changed
+   (``odb::dbWire_destroy``), call ``global_route -end_incremental``, and run ``detailed_route`` with the signal layers
+   of the release.
+   No cell is placed again, so ``detailed_placement`` is not run.
+#. Run the final stage (fill, extraction and reports) on the result, and stream the GDS.
+
+The result is checked by a sign-off configuration of its own, as release 1.1's ECO was, with the changed RTL's
+synthesis as ``files.synth`` for equivalence and a ``[frozen]`` table that starts from the release database and keeps
+``base_layers``, ``placement``, ``pins``, ``pin_order`` and ``outline``, with M8, M9 and their vias among the frozen
+layers.
+``base_layers`` fails on any cell that is added, removed or moved, so a change that needs more than the spares near
+it is an all-layer ECO.
 
 Release 1.1's functional ECO
 ----------------------------

@@ -238,3 +238,51 @@ check-gate-case: $(LAYOUT_DIR)/4_route.def
 FLOW_CI_TARGETS := recover-gate
 FLOW_PLACED_DEF := $(LAYOUT_DIR)/2_place.def
 FLOW_SIGNOFF_TARGETS := $(LAYOUT_DIR)/5_final.def $(LAYOUT_DIR)/$(TOP).gds
+# Spare cells: area share, flop reach, keep-outs and tie connections on the placed and final layouts
+SPARE_DIR := $(BUILD)/checks/spares
+SPARE_STAGES := 2_place 5_final
+
+.PHONY: check-spares check-spare-case
+
+check-spares: $(foreach stage,$(SPARE_STAGES),$(LAYOUT_DIR)/$(stage).def)
+	@mkdir -p $(SPARE_DIR)
+	@failed=0; \
+	for stage in $(SPARE_STAGES); do \
+		echo "spare report of $$stage"; \
+		python3 scripts/spare_report.py $(LAYOUT_DIR)/$$stage.def --lef $(LAYOUT_LEFS) > $(SPARE_DIR)/$$stage.log; \
+		status=$$?; \
+		grep "^spare_report: \(ok\|MISSED\|ERROR\|PASS\|FAIL\)" $(SPARE_DIR)/$$stage.log || tail -n 5 $(SPARE_DIR)/$$stage.log; \
+		[ $$status = 0 ] || failed=1; \
+	done; \
+	[ $$failed = 0 ]
+
+# Show that the spare report fails on the placed layout with the cluster taken out that alone reaches the most flops
+SPARE_CASE_DIR := $(BUILD)/checks/spare_case
+
+check-spare-case: $(LAYOUT_DIR)/2_place.def
+	@rm -rf $(SPARE_CASE_DIR) && mkdir -p $(SPARE_CASE_DIR)
+	python3 tests/cases/remove_spare_cluster.py --def $(LAYOUT_DIR)/2_place.def --lef $(LAYOUT_LEFS) \
+		--out $(SPARE_CASE_DIR)/2_place_without_cluster.def
+	@echo "spare report of $(SPARE_CASE_DIR)/2_place_without_cluster.def, which must fail"
+	@python3 scripts/spare_report.py $(SPARE_CASE_DIR)/2_place_without_cluster.def --lef $(LAYOUT_LEFS) \
+		> $(SPARE_CASE_DIR)/report.log; status=$$?; \
+	if [ $$status != 1 ]; then \
+		tail -n 5 $(SPARE_CASE_DIR)/report.log; echo "the spare report exited $$status without a cluster, not 1"; exit 1; fi
+	@grep "^spare_report: MISSED  flop distance" $(SPARE_CASE_DIR)/report.log
+	@tail -n 1 $(SPARE_CASE_DIR)/report.log
+
+# Picture of the spare clusters over the final layout, each with the reach that the flops must be within
+.PHONY: spare-picture
+spare-picture: $(LAYOUT_DIR)/5_final.def
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(LAYOUT_DIR)/5_final.def --lef $(LAYOUT_LEFS) \
+		--style spares --width 900 --png doc/images/spare_cells.png
+	@size=$$(stat -c %s doc/images/spare_cells.png); echo "doc/images/spare_cells.png: $$size bytes"; [ $$size -lt 300000 ]
+
+# Hand-off table of the spares, a row a spare with its place and tie nets, for make handoff-reports to run
+.PHONY: handoff-spares
+handoff-spares: $(LAYOUT_DIR)/5_final.def
+	@mkdir -p handoff $(BUILD)/handoff
+	python3 scripts/spare_report.py $(LAYOUT_DIR)/5_final.def --lef $(LAYOUT_LEFS) --tsv handoff/spare_cells.tsv \
+		--header "$(call handoff_header,scripts/spare_report.py)" > $(BUILD)/handoff/spare_cells.log \
+		|| { cat $(BUILD)/handoff/spare_cells.log; exit 1; }
+	@tail -n 1 $(BUILD)/handoff/spare_cells.log

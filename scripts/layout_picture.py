@@ -9,6 +9,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+import spare_report
+
 # Layer, fill colour, frame colour, dither pattern
 STYLES = {
     "floorplan": [
@@ -41,7 +43,14 @@ STYLES = {
         ("M6", 0xa040a0, 0xa040a0, 0),
         ("M7", 0x30a0b0, 0x30a0b0, 0),
     ],
+    "spares": [
+        ("M4.OBS", 0x2c4a66, 0x9fd3ff, 0),
+        ("PLACEMENT_BLK", 0x553344, 0x885566, 5),
+    ],
 }
+SPARE_COLOUR = 0xff40ff
+FLOP_COLOUR = 0x384048
+CLUSTER_COLOUR = 0xffd040
 
 
 def hsv(hue):
@@ -52,6 +61,16 @@ def hsv(hue):
     red, green, blue = [(255, rising, 0), (falling, 255, 0), (0, 255, rising), (0, falling, 255), (rising, 0, 255),
                         (255, 0, falling)][sector]
     return (red << 16) | (green << 8) | blue
+
+
+def outline(view, shape, colour, dither):
+    """A marker over the view in one colour, hollow with dither pattern 1."""
+    marker = lay.Marker(view)
+    marker.set(shape)
+    marker.color = colour
+    marker.frame_color = colour
+    marker.dither_pattern = dither
+    return marker
 
 
 def main():
@@ -65,6 +84,10 @@ def main():
                         help="render this many pixels a side for each pixel, so that dense wiring shades instead of filling")
     parser.add_argument("--mark-prefix", help="mark every placed instance whose name starts with this")
     parser.add_argument("--chains", help="scan chain report (scripts/scan_chain_report.py); draw each chain in shift order")
+    parser.add_argument("--mark-spares", action="store_true",
+                        help="outline every spare cell; the spares style always does, with the flops and clusters")
+    parser.add_argument("--cluster-radius", type=float, default=40.0,
+                        help="radius in um of the circle drawn round each spare cluster in the spares style")
     args = parser.parse_args()
 
     # Load the DEF with the technology, cell and bank LEFs
@@ -158,6 +181,35 @@ def main():
             marker.dither_pattern = 0
             markers.append(marker)
         print(f"layout_picture: {len(chains)} scan chains drawn")
+
+    # Outline the spare cells, and in the spares style draw the flops faintly and each cluster's reach
+    if args.mark_spares or args.style == "spares":
+        spare_report.PROGRAM[0] = "layout_picture"
+        try:
+            macros = spare_report.read_lefs(args.lef)
+            design = spare_report.read_def(args.def_file)
+            placed = spare_report.sort_components(design, macros)
+        except spare_report.Unreadable as error:
+            sys.exit(f"layout_picture: {error}")
+        if not placed["spares"]:
+            sys.exit(f"layout_picture: no spare cell in {args.def_file}")
+        _, centroids = spare_report.cluster_centroids(placed["spares"])
+        if args.style == "spares":
+            # Draw the die outline from the top cell alone, since the cells' own outlines would fill the core
+            for index in layout.layer_indexes():
+                if layout.get_info(index).name == "OUTLINE":
+                    for shape in top.shapes(index).each():
+                        markers.append(outline(view, shape.dpolygon, 0xffffff, 1))
+            for _, x, y in placed["flops"]:
+                markers.append(outline(view, db.DBox(x - 0.1, y - 0.1, x + 0.1, y + 0.1), FLOP_COLOUR, 0))
+            for x, y in centroids.values():
+                reach = db.DBox(x - args.cluster_radius, y - args.cluster_radius,
+                                x + args.cluster_radius, y + args.cluster_radius)
+                markers.append(outline(view, db.DPolygon.ellipse(reach, 90), CLUSTER_COLOUR, 1))
+                markers.append(outline(view, db.DBox(x - 1.0, y - 1.0, x + 1.0, y + 1.0), CLUSTER_COLOUR, 0))
+        for spare in placed["spares"].values():
+            markers.append(outline(view, db.DBox(*spare["box"]), SPARE_COLOUR, 1))
+        print(f"layout_picture: {len(placed['spares'])} spare cells in {len(centroids)} clusters marked")
 
     # Keep the picture's shape to the die's
     box = view.active_cellview().layout().top_cell().dbbox()

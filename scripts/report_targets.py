@@ -15,6 +15,7 @@ import sys
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp5)")
 HOLD_DELAY_CELL = re.compile(r"^HB\d+xp67_ASAP7_75t_")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
+SPARE_NAME = re.compile(r"^spare_c\d+_")
 
 
 def fail(message):
@@ -160,6 +161,8 @@ def main():
     vt_counts = {}
     unknown = set()
     hold_names = set()
+    spare_cells = 0
+    spare_area = 0.0
     for name, master in components:
         if master.startswith("fakeram") or PHYSICAL_ONLY.match(master):
             continue
@@ -172,6 +175,9 @@ def main():
             continue
         cells += 1
         cell_area += sizes[master]
+        if SPARE_NAME.match(name):
+            spare_cells += 1
+            spare_area += sizes[master]
         vt_counts[vt.group(1)] = vt_counts.get(vt.group(1), 0) + 1
         if name.startswith(options.hold_prefix) or HOLD_DELAY_CELL.match(master):
             hold_cells += 1
@@ -186,6 +192,9 @@ def main():
     figures = {
         "cells": cells,
         "cell_area_um2": round(cell_area, 2),
+        "spare_cells": spare_cells,
+        "spare_area_um2": round(spare_area, 2),
+        "cell_area_without_spares_um2": round(cell_area - spare_area, 2),
         "hold_buffers": hold_cells,
         "hold_buffer_area_um2": round(hold_area, 2),
         "hold_buffer_share_pct": round(100.0 * hold_area / cell_area, 3),
