@@ -27,7 +27,7 @@ $(CELL_MODELS_MADE): $(KIT_CELL_MODELS)
 	check-scan check-scan-case check-clock check-clock-case check-clock-window-case
 
 checks: check-reset check-scan check-clock
-check-cases: check-reset-case check-scan-case check-clock-case check-clock-window-case check-floorplan-case \
+check-cases: check-reset-case check-scan-case check-clock-case check-clock-window-case check-floorplan-case check-spare-case \
 	check-gate-case
 
 # Reset from unknown state: $(1) run name, $(2) design files, $(3) plusargs
