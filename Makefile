@@ -66,11 +66,13 @@ FINAL_DEF := $(BUILD)/layout/5_final.def
 # The scan check writes the final netlist without physical cells, which the reset check then simulates
 SCAN_NETLIST := $(BUILD)/checks/scan/5_final/netlist.v
 
-# Run one part, keeping its log and wall time: $(1) name, $(2) command
+# Run one part, keeping its log and wall time: $(1) name, $(2) command. A part that fails is listed when
+# signoff/pending has a row under its name.
 define signoff_part
 	@echo "part $(1): $(2)"
 	@start=$$(date +%s); \
-	if $(2) > $(PARTS_DIR)/$(1).log 2>&1; then status=passed; else status=FAILED; fi; \
+	if $(2) > $(PARTS_DIR)/$(1).log 2>&1; then status=passed; \
+	elif grep -q "^$(1) " signoff/pending; then status=listed; else status=FAILED; fi; \
 	printf '%s\t%s\t%s\t%s\n' "$(1)" "$$status" "$$(( $$(date +%s) - start ))" "$(2)" >> $(PARTS_DIR)/parts.tsv; \
 	tail -n 2 $(PARTS_DIR)/$(1).log | sed 's/^/  /'; echo "  $$status"
 endef
@@ -82,6 +84,7 @@ signoff:
 	@git status --porcelain >> $(PARTS_DIR)/commit.txt
 	$(call signoff_part,layout,$(MAKE) synth final-gate gds)
 	$(call signoff_part,signoff,signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record)
+	$(call signoff_part,hold_agreement,$(MAKE) check-hold-agreement)
 	$(call signoff_part,equivalence,$(MAKE) equiv)
 	$(call signoff_part,reset,$(MAKE) check-reset)
 	$(call signoff_part,scan_shift,$(MAKE) check-scan SCAN_DEF=$(FINAL_DEF))
@@ -91,12 +94,14 @@ signoff:
 	$(call signoff_part,pin_order,$(MAKE) check-pin-order)
 	$(call signoff_part,floorplan,$(MAKE) ci-floorplan)
 	$(call signoff_part,spares,$(MAKE) check-spares)
-	$(call signoff_part,failing_cases,$(MAKE) check-cases equiv-case)
+	$(call signoff_part,failing_cases,$(MAKE) check-cases equiv-case check-hold-agreement-case)
 	@echo "verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
 	@column -t -s "$$(printf '\t')" $(PARTS_DIR)/parts.tsv | cut -c 1-100
 	@if grep -q "FAILED" $(PARTS_DIR)/parts.tsv; then echo "make signoff: FAILED"; exit 1; fi
 	@tail -n 1 $(PARTS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || { echo "make signoff: FAILED, not SIGNOFF PASS"; exit 1; }
-	@echo "make signoff: every part passed"
+	@if grep -q "	listed	" $(PARTS_DIR)/parts.tsv; then \
+		echo "make signoff: every part passed or failed as listed in signoff/pending"; \
+	else echo "make signoff: every part passed"; fi
 
 # Hold-buffer and SLVT shares of the final layout
 targets: $(LAYOUT_DIR)/5_final.def

@@ -386,8 +386,7 @@ proc route_again {touched drc_report} {
     -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer -verbose 1
   write_db $::results/4_recover.odb
   write_def $::results/4_recover.def
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::results/4_recover.spef
+  extract_spef $::results/4_recover.def $::results/4_recover.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $::results/4_recover.spef
   }
@@ -408,9 +407,14 @@ proc limit_violations {file} {
   close $handle
   return [regexp -all -line {\(VIOLATED\)} $text]
 }
-set violations [limit_violations $results/reports/4_recover_limits.rpt]
-puts "recover: $violations pins over a slew, capacitance or fanout limit after routing"
-if {[sta::worst_slack_cmd min] * 1e12 < $recover_hold_margin || [worst_setup] < $setup_floor || $violations > 0} {
+# Mend again where the mend's own new routes leave a path under the floor, up to recover_mend_rounds times
+for {set round 1} {$round <= $recover_mend_rounds} {incr round} {
+  set violations [limit_violations $results/reports/4_recover_limits.rpt]
+  puts "recover: $violations pins over a slew, capacitance or fanout limit after routing"
+  if {[sta::worst_slack_cmd min] * 1e12 >= $recover_hold_margin && [worst_setup] >= $setup_floor && $violations == 0} {
+    break
+  }
+  puts "recover: mend round $round"
   global_route -start_incremental
   set masters [dict create]
   foreach inst [$block getInsts] {

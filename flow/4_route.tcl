@@ -48,8 +48,7 @@ write_db $results/4_route.odb
 write_def $results/4_route.def
 
 # Time the routed wires and record what the gate holds against the pending list
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/4_route.spef
+extract_spef $results/4_route.def $results/4_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $results/4_route.spef
 }

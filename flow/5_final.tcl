@@ -15,8 +15,8 @@ global_connect
 check_placement -verbose
 
 # Extract and time both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_final.spef
+write_def $results/5_final.def
+extract_spef $results/5_final.def $results/5_final.spef
 # Annotate each corner, since a single read leaves the fast corner without wires
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_final.spef
@@ -34,7 +34,6 @@ source $::env(LAYOUT_FLOW)/clock_report.tcl
 clock_report $results/reports/5_final_clock_arrivals.txt
 
 write_db $results/5_final.odb
-write_def $results/5_final.def
 write_verilog $results/5_final.v
 
 # Count the router's violations on the filled layout without routing, then record what the gate holds

@@ -40,7 +40,7 @@ $(LAYOUT_DIR)/environment.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout environment changed: $$(tr '\n' ' ' < $@)"; fi
 
 # Every stage follows the content of these, besides its own scripts and the stage before it
-LAYOUT_COMMON := flow/flow.mk flow/load.tcl flow/parasitics.tcl flow/settings/floorplan.tcl $(SDC_FILES) \
+LAYOUT_COMMON := flow/flow.mk flow/load.tcl flow/parasitics.tcl flow/extract.tcl flow/settings/floorplan.tcl $(SDC_FILES) \
 	$(LAYOUT_DIR)/environment.txt $(LAYOUT_PLATFORM)
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.py flow/pins.py flow/1_floorplan.tcl \

@@ -10,9 +10,14 @@ set recover_setup_margin 10
 set recover_route_allowance 30
 
 # Hold slack at the fast corner that a hold cell's removal must leave, and that the mend after routing repairs
-# to. Sign-off's timing read 252 ends up to 1.9 ps below the flow's own on the first recovered layout, all
-# of them ends that the flow had at 0 to 2 ps, so 3 ps are kept.
-set recover_hold_margin 3
+# to. With sign-off's extraction the flow reads hold within 0.2 ps of sign-off, except at the inputs of banks whose
+# clock buffer sign-off's timer loads with the whole pin capacitance, up to 0.8 ps worse on the release 1.2
+# layout, so 1 ps is kept.
+set recover_hold_margin 1
 
 # Threshold of the cells that swaps go to
 set recover_vt R
+
+# Rounds of mending after the new routes. The mend's own routes move the wires beside them too, and on the first
+# release 1.3 layout they left two paths at 4.2 ps, under the floor, after one round.
+set recover_mend_rounds 2
