@@ -152,3 +152,36 @@ check-clock-window-case: $(CLOCK_FINAL).def
 	grep "^window 0.0 to 60.0 ps at FF  MISSED" $(CLOCK_DIR)/window_case.log \
 		|| { tail -n 5 $(CLOCK_DIR)/window_case.log; exit 1; }; \
 	[ $$status = 1 ] || { echo "the clock report ended with status $$status, not 1"; exit 1; }
+
+# Hold at FF in the flow's own timing against sign-off's, end by end, on the final layout. The 100 worst sign-off
+# hold ends must agree within 0.5 ps. Run it after a sign-off run of the same layout and constraints.
+HOLD_DIR := $(CHECKS_DIR)/hold
+HOLD_LAYOUT ?= $(LAYOUT_DIR)/5_final.odb
+HOLD_SPEF ?= $(LAYOUT_DIR)/5_final.spef
+HOLD_SIGNOFF ?= $(BUILD)/signoff/$(TOP)/timing/func/FF/sta.tsv
+
+.PHONY: check-hold-agreement check-hold-agreement-case
+
+$(HOLD_DIR)/flow_hold.tsv: $(HOLD_LAYOUT) $(HOLD_SPEF) $(FUNC_SDC) constraints/common.sdc scripts/hold_agreement.tcl
+	@mkdir -p $(HOLD_DIR)
+	@echo "hold of $(HOLD_LAYOUT) at FF in the flow's timing"
+	@PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_FLOW=$(CURDIR)/flow LAYOUT_THREADS=$(TOOL_THREADS) \
+		HOLD_DB=$(abspath $(HOLD_LAYOUT)) HOLD_SPEF=$(abspath $(HOLD_SPEF)) HOLD_SDC=$(abspath $(FUNC_SDC)) \
+		HOLD_OUT=$(abspath $@) \
+		timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/hold_agreement.tcl > $(HOLD_DIR)/flow_hold.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(HOLD_DIR)/flow_hold.log; exit 1; }
+	@grep "^hold_agreement:" $(HOLD_DIR)/flow_hold.log
+
+check-hold-agreement: $(HOLD_DIR)/flow_hold.tsv $(HOLD_SIGNOFF)
+	@echo "agreement with $(HOLD_SIGNOFF)"
+	python3 scripts/hold_agreement.py --flow $< --signoff $(HOLD_SIGNOFF) --table $(HOLD_DIR)/agreement.tsv
+
+# Show that the comparison fails when the flow reads every hold slack 1 ps better, as the router's own extraction
+# made it read release 1.2's layout
+check-hold-agreement-case: $(HOLD_DIR)/flow_hold.tsv $(HOLD_SIGNOFF)
+	python3 tests/cases/shift_hold_slacks.py $< --ps 1.0 --out $(HOLD_DIR)/flow_hold_shifted.tsv
+	@echo "agreement of the shifted table, which must fail"
+	@if python3 scripts/hold_agreement.py --flow $(HOLD_DIR)/flow_hold_shifted.tsv --signoff $(HOLD_SIGNOFF) \
+		--table $(HOLD_DIR)/agreement_shifted.tsv > $(HOLD_DIR)/case.log 2>&1; then \
+		tail -n 3 $(HOLD_DIR)/case.log; echo "the comparison passed a table 1 ps off"; exit 1; fi
+	@grep "^hold_agreement: FAILED" $(HOLD_DIR)/case.log
