@@ -16,9 +16,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Time the routed wires as the routing stage extracted them
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/4_route.spef
-}
+read_extracted $results/4_route.spef
 report_worst_slack -max
 report_worst_slack -min
 set report [open $results/reports/4_recover_changes.txt w]
@@ -387,9 +385,7 @@ proc route_again {touched drc_report} {
   write_db $::results/4_recover.odb
   write_def $::results/4_recover.def
   extract_spef $::results/4_recover.def $::results/4_recover.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::results/4_recover.spef
-  }
+  read_extracted $::results/4_recover.spef
   report_worst_slack -max
   report_worst_slack -min
 }

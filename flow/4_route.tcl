@@ -49,9 +49,7 @@ write_def $results/4_route.def
 
 # Time the routed wires and record what the gate holds against the pending list
 extract_spef $results/4_route.def $results/4_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/4_route.spef
-}
+read_extracted $results/4_route.spef
 report_worst_slack -max
 report_worst_slack -min
 source $::env(LAYOUT_FLOW)/stage_summary.tcl

@@ -18,9 +18,7 @@ check_placement -verbose
 write_def $results/5_final.def
 extract_spef $results/5_final.def $results/5_final.spef
 # Annotate each corner, since a single read leaves the fast corner without wires
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_final.spef
-}
+read_extracted $results/5_final.spef
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -21,3 +21,16 @@ proc extract_spef {def spef} {
   }
   puts "extracted [file tail $def] into [file tail $spef]"
 }
+
+# Annotate both corners with an extracted SPEF, then read the constraints again. The port budgets count from the
+# register nearest the mean clock arrival, and the register that the stage picked on its starting wires was clocked
+# 7.3 ps earlier at SS than the one that sign-off picks on the extracted tree, so the flow read input paths' setup that
+# much better.
+proc read_extracted {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  uplevel #0 [list read_sdc $::env(LAYOUT_SDC)]
+  set_propagated_clock [all_clocks]
+  uplevel #0 [list source $::env(LAYOUT_FLOW)/flow_constraints.tcl]
+}

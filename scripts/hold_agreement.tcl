@@ -69,10 +69,9 @@ try {
   source $flow/flow_constraints.tcl
   source $flow/parasitics.tcl
 
-  # Annotate each corner with the extracted wires
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef_file
-  }
+  # Annotate each corner with the extracted wires, and read the constraints again as the flow's stages do
+  set ::env(LAYOUT_SDC) $sdc_file
+  read_extracted $spef_file
   puts "hold_agreement: parasitics [file tail $spef_file] at both corners"
 
   # Write the worst hold path of each endpoint at the fast corner
