@@ -5,10 +5,11 @@ Alaotra-CF is delivered as one hardened, flat block in ASAP7 for a 1.4 GHz clock
 This page gives what you need to place it in the accelerator without reading its sources: its views, its outline and
 pins, and the clock, timing, reset, scan and power requirements at its boundary.
 The ports and their protocols are in ``interface.rst``.
-The block delivered is release 1.2, which has release 1.1's function, outline, pins, pin order and port budgets, with
-fewer cells and less power; its views and reports are written from its final layout (``build/layout/``).
-Figures on this page come from the layout that ``make signoff`` built and signed off from a clean checkout of commit
-@REL@, the release 1.2 commit (``runs/release_1.2.rst``); each names the run or report that gave it.
+The block delivered is release 1.3, which has release 1.2's function, outline, pins, pin order and port budgets, with
+spare cells for metal-only changes and timing closed for a bank internal clock latency of 0 to 10 ps; its views and
+reports are written from its final layout (``build/layout/``).
+Figures on this page come from the layout that ``make signoff`` built from a clean checkout of commit 8a3304b, whose
+layout the release commit keeps unchanged (``runs/release_1.3.rst``); each names the run or report that gave it.
 
 Views
 -----
@@ -44,7 +45,8 @@ Use the views with these points in mind:
   optimistic at SS.
 - The models are written in ``func`` mode with ``scan_en`` held low, so ``scan_en`` has no arc and scan shift has no
   model. Time shift on the netlist.
-- The flow extracts once, so the SS, TT and FF models and the SPEF rest on the same RC.
+- The flow extracts once, with the extraction that sign-off uses, so the SS, TT and FF models and the SPEF rest on
+  the same RC.
 - The flat constraints take each port delay from the clock arrival at one of the block's registers, as
   ``at_mean_arrival`` sets it, so they serve the netlist and not the model.
 - Every arc that passes through a bank rests on the bank's typical-only view and is an estimate. No port path starts
@@ -97,11 +99,11 @@ buffer sits beside it (``floorplan.rst``, section Tree as built).
 =========================================================  ==============  ==============
 Figure                                                     SS              FF
 =========================================================  ==============  ==============
-Mean arrival at the flops (midway between early and late)  264.3 ps        170.7 ps
-Insertion delay, latest sink (late)                        307.2 ps        196.8 ps
-Skew over every flop and bank clock pin (late)             54.2 ps         37.8 ps
-Port registers, furthest from the mean arrival             14.9 ps         12.4 ps
-Bank lead over its own command registers                   8.3 to 29.5     5.8 to 16.6
+Mean arrival at the flops (midway between early and late)  294.4 ps        192.4 ps
+Insertion delay, latest sink (late)                        338.8 ps        226.7 ps
+Skew over every flop and bank clock pin (late)             51.1 ps         36.5 ps
+Port registers, furthest from the mean arrival             10.3 ps         6.6 ps
+Bank lead over its own command registers                   8.5 to 33.3     0.1 to 17.2
                                                            ps (late)       ps (early)
 =========================================================  ==============  ==============
 
@@ -109,36 +111,68 @@ The skew and every bank figure count each bank from its clock pin, since the ban
 latency, so they are estimates.
 The timing models carry the clock latency in their arcs.
 
-The memory that replaces the bank's view will have some internal clock latency, which adds to every bank's arrival.
-``make handoff`` computes from the arrivals above the range of that latency for which the skew over every flop and
-bank clock pin stays within the 60 ps target, and the hold and setup slack that the latency moves
-(``scripts/clock_report.tcl``; all of it is an estimate):
+The memory that replaces the bank's view may delay its own clock by 0 to 10 ps after its clock pin.
+A latency L moves the bank's clock later, so it takes L from the hold slack into the bank's inputs and from the setup
+slack of the read data that the bank launches, and gives L to the setup slack into its inputs and to the hold slack
+from its outputs.
+The block must meet timing at both corners for every L from 0 to 10 ps, with the skew over every flop and bank clock
+pin within 60 ps.
 
-=========================================================  ==============  ==============
-Figure                                                     SS              FF
-=========================================================  ==============  ==============
-Bank clock pins, late arrival                              253.0 to        159.0 to
-                                                           279.0 ps        175.5 ps
-Flop clock pins, late arrival                              269.7 to        170.1 to
-                                                           307.2 ps        196.8 ps
-Internal latency that keeps the skew within 60 ps          up to 50.6 ps   up to 54.5 ps
-Worst hold slack into a bank's inputs                      59.3 ps         3.2 ps
-Worst setup slack from a bank's outputs                    13.0 ps         208.8 ps
-=========================================================  ==============  ==============
+The constraints carry the window's upper end (``bank_latency_window`` in ``constraints/common.sdc``).
+The hold uncertainty at the 32 bank clock pins is the clock's 8 ps plus 10 ps, and the setup uncertainty at the clock
+pins of the 512 read registers (``u_xbar.g_arm*.u_chain.rd_data*``) is the clock's 20 ps plus 10 ps.
+Every hold figure at a bank input and every setup figure at a read register, in the layout flow and in sign-off, is
+therefore its figure at L = 10 ps.
+Note that the added setup uncertainty also applies to the read registers' other paths, from the ``select_copy``
+registers and the scan inputs, which do not depend on the bank.
 
-An internal latency of up to 50.6 ps therefore keeps the skew target at both corners.
-It delays the bank's own clock, so it takes as much from the hold slack into the bank's inputs and from the setup slack
-of the read paths, and gives as much to the setup slack into the inputs.
-Hold binds first: at FF the worst bank input (``u_xbar.g_bank[18]``, ``wd_in[60]``) has 3.2 ps, so a memory with more
-than about 3 ps of internal latency needs hold cells on the bank inputs, or a tree that clocks the banks earlier by the
-difference.
-The read paths come next: at SS the worst has 13.0 ps of setup slack, which a latency of more than 13 ps uses up.
-Release 1.1 left 10.2 ps of hold there; release 1.2 removed the hold cells that its own timing did not need, so a
-memory with internal latency needs them back.
-These slacks are the clock report's own, with the 5% derates and the final SPEF, and they count the bank's 50 ps hold
-time from its view.
+The skew cannot be carried by the constraints, so the clock report (``scripts/clock_report.tcl``, run by
+``make check-clock`` and ``make handoff``) moves every bank clock pin by L.
+At each corner it gives the hold slack into the bank inputs, the setup slack of the read data and the skew at both
+ends of the window, and fails when a slack is negative or the skew is over 60 ps at either end.
+Both slacks fall by exactly L and the skew is convex in L, so the two ends bound the whole window.
+The report also gives the widest window from 0 that the layout allows, up to the smallest of the two slacks at L = 0
+and the latency at which the skew reaches 60 ps.
+Hold binds at FF and the read data at SS, and the report on the release layout (``handoff/clock_FF.txt`` and
+``handoff/clock_SS.txt``) gives:
+
+=========================================  ======  ============  ============  ============
+Limit                                      Corner  L = 0         L = 10 ps     Widest L
+=========================================  ======  ============  ============  ============
+Hold slack into the bank inputs            FF      11.1 ps       1.1 ps        11.1 ps
+Setup slack of the read data               SS      32.7 ps       22.7 ps       32.7 ps
+Skew over every flop and bank clock pin    SS      51.1 ps       41.1 ps       48.8 ps
+Skew over every flop and bank clock pin    FF      36.5 ps       35.9 ps       41.3 ps
+=========================================  ======  ============  ============  ============
+
+Sign-off reads the hold into the bank inputs 0.4 to 0.8 ps worse than the flow at most banks (``signoff/pending``,
+row ``hold_agreement``), and its worst hold slack at FF, at a bank input with the 10 ps carried, is +0.4 ps
+(``u_xbar.g_bank[10]``, ``addr_in[6]``).
+The memory may therefore have up to 10.4 ps of internal latency, a limit set by the hold into the bank inputs at FF
+as sign-off reads it; the read data would allow 32.7 ps and the skew 41.3 ps.
+The worst of the read registers' other paths has 22.8 ps of setup slack at SS, with the 10 ps that it does not
+need.
+
+The window is closed by hold cells at the bank inputs, with the bank clock lead of release 1.2 kept.
+A larger lead would also buy hold there, and the read data and the setup into the banks (282 ps at SS) could afford
+it, but the banks are the earliest sinks, and the skew at SS, judged at L = 0 where the banks are earliest, has only
+8.9 ps left below 60 ps.
+The hold cells at the bank inputs are 1,532 cells and 112.1 um2 (0.67% of the cell area), against 201 cells in
+release 1.2.
+Every figure here rests on the bank's typical-only view and is an estimate.
+
+Release 1.2's final layout was built before the constraints carried the window, and it misses the window.
+``make check-clock`` on that layout with these constraints gives 3.2 ps of hold slack into the bank inputs at FF at
+L = 0 and -6.8 ps at L = 10 (``u_xbar.g_bank[18]``, ``wd_in[60]``), so it allows only 0 to 3.2 ps.
+Its read data has 13.0 and 3.0 ps of setup slack at SS, and its skew is 54.2 and 44.2 ps at SS and 37.8 and 27.8 ps
+at FF.
+The worst of its read registers' other paths, from a ``select_copy`` register, has 6.9 ps of setup slack at SS.
+
 To balance the block at the top, treat its registers as clocked at the mean arrival above after the edge at the
 ``clk`` pin, since the port budgets count from there.
+That arrival is 30.1 ps later at SS and 21.7 ps later at FF than release 1.2's (264.3 and 170.7 ps), because the tree
+has two more levels (sinks at levels 10 to 12, against 6 to 10, ``handoff/clock_tree.txt``), so a top balanced to
+release 1.2 must move its clock by that much.
 
 Timing at the ports
 -------------------
@@ -207,9 +241,9 @@ scan flops have only an inverting output:
 ==========  ===========  ==============
 Chains      Region       Flops each
 ==========  ===========  ==============
-0 to 3      north arm    1,551
-4 to 14     corner       1,423 to 1,424
-15          east arm     1,965
+0 to 3      north arm    1,567 to 1,568
+4 to 14     corner       1,430 to 1,431
+15          east arm     2,049
 ==========  ===========  ==============
 
 The chains are stitched on the clock tree as built, leaf by leaf (``layout.rst``, Scan chains), so their order
@@ -217,8 +251,23 @@ changes with every layout.
 ``handoff/scan_chains.tsv`` lists each chain's length and ports, and its flops in shift order with each flop's clock
 leaf, for pattern generation.
 No chain has a lock-up latch.
+The chains hold the 222 spare flops too (section Spare cells).
 The scan shift simulation of ``make signoff`` shifts a pattern through all 16 chains of the final netlist.
 No pattern set or fault coverage is delivered with the block.
+
+Spare cells
+-----------
+
+The block holds 37 clusters of spare cells for metal-only changes after tape-out, 1,887 cells in 213.1 um2 (1.28% of
+the standard-cell area), and every flop of the logic lies within 35.4 um of a cluster's centre.
+A cluster holds 6 scan flops, 12 inverters, 10 buffers, 8 AND gates, 6 OR gates, 6 AND-OR and OR-AND gates and 3 tie
+cells, all RVT (``layout.rst``, Spare cells).
+The gates' inputs are tied low and their outputs are open; the spare flops are clocked from the tree, sit in the scan
+chains and hold a tied-low input.
+``handoff/spare_cells.tsv`` lists every spare with its cell, place, cluster and tie nets, and
+``doc/images/spare_cells.png`` shows the clusters.
+The spares are in the netlist, the timing models and the power figures, and the equivalence check and LVS pass with
+them.
 
 Power
 -----

@@ -185,16 +185,20 @@ Each change is kept only while the worst setup slack at the slow corner stays at
    A size that breaks a slew, capacitance or fanout limit is taken back, and so are the sizes beside any path that
    this leaves under the margin.
 #. Each hold cell, best hold slack first, has its loads moved onto its input net, and is removed where the hold slack
-   at those loads stays at 3 ps (``recover_hold_margin``), the worst setup slack does not fall, and its input net has
+   at those loads stays at 1 ps (``recover_hold_margin``), the worst setup slack does not fall, and its input net has
    the routing allowance.
    The moved net is then timed without its wire, which makes its paths early and the check err on the side of hold.
    A hold cell that is a port's buffer stays.
 #. The resized cells are legalized with every other cell locked, the nets whose pins changed lose their wires, and
    global and detailed routing run incrementally.
 #. The result is extracted again.
-   Where the new routes break a slew, capacitance or fanout limit, leave setup under the margin or hold under 3 ps,
-   the limits are repaired, setup on the failing paths and hold with delay cells at the ends under 3 ps, and their
+   Where the new routes break a slew, capacitance or fanout limit, leave setup under the margin or hold under 1 ps,
+   the limits are repaired, setup on the failing paths and hold with delay cells at the ends under 1 ps, and their
    nets are routed again.
+   The mend's own routes move the wires beside them too, so it runs a second time where they leave a path under the
+   margin (``recover_mend_rounds``).
+
+The 1 ps of hold margin covers what sign-off reads worse than the flow (``runs/release_1.3_hold_agreement.rst``).
 
 ``build/layout/reports/4_recover_changes.txt`` lists every cell swapped, resized, removed or added.
 ``scripts/leakage_report.tcl`` sums the standard cells' leakage at the typical corner by threshold.
@@ -287,6 +291,19 @@ synthesis as ``files.synth`` for equivalence and a ``[frozen]`` table that start
 layers.
 ``base_layers`` fails on any cell that is added, removed or moved, so a change that needs more than the spares near
 it is an all-layer ECO.
+
+Extraction
+----------
+
+The routing, recovery and final stages extract the DEF that they have just written with OpenROAD's extraction, on the
+platform's rules and via resistances, as sign-off does (``flow/extract.tcl``, called by ``extract_spef`` in
+``flow/parasitics.tcl``), and read the SPEF at both corners.
+The router's own extraction gave 8% more wire capacitance on release 1.2's final layout, which made the flow read hold
+up to 2.9 ps better than sign-off.
+After each extraction the stage reads the constraints again (``read_extracted``), because the port budgets count from
+the register nearest the mean clock arrival, and the register picked on the stage's starting wires was clocked 7.3 ps
+earlier at SS than the one that sign-off picks on the extracted tree.
+One extraction takes about a minute.
 
 Release 1.1's functional ECO
 ----------------------------

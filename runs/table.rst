@@ -42,6 +42,13 @@ run6, timing sign-off                  sign-off      +8.2        0           -6.
 run7, input hold against -10 ps        final         +4.7        0           3.1         --          0          16,554        um2
 e20cbcc, clean make signoff, PASS      sign-off      +7.0        0           1.1         --          0          16,513        um2
 2ff1c6e, release bars, PASS            sign-off      +7.0        0           1.1         --          0          16,513        um2
+r13b, spares and window                final         +7.2        0           3.1         --          0          16,836 um2    ``release_1.3_development.rst``
+r13b, timing sign-off                  sign-off      +6.1        0           0.6         --          --         16,836 um2    ``release_1.3_development.rst``
+r13c, OpenROAD's extraction            final         +4.2        0           1.1         --          0          --            ``release_1.3_development.rst``
+r13d, two rounds of mending            final         +5.8        0           1.1         --          0          16,827 um2    ``release_1.3_development.rst``
+r13d, timing sign-off                  sign-off      +3.5        0           0.3         --          --         16,827 um2    ``release_1.3_development.rst``
+r13e, constraints after extraction     final         +8.6        0           1.1         --          0          16,827 um2    ``release_1.3_development.rst``
+r13e, timing sign-off                  sign-off      +9.0        0           0.4         --          --         16,827 um2    ``release_1.3_development.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
