@@ -182,10 +182,10 @@ layout-picture: $(LAYOUT_DIR)/1_floorplan.def
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(LAYOUT_DIR)/1_floorplan.def --lef $(LAYOUT_LEFS) \
 		--style floorplan --width 900 --png doc/images/floorplan.png
 
-# Picture of the routed block for the README, kept under 300 kB
+# Picture of the routed block for the README, with the spare cells marked, kept under 300 kB
 routed-picture: $(LAYOUT_DIR)/5_final.def
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(LAYOUT_DIR)/5_final.def --lef $(LAYOUT_LEFS) \
-		--style routed --width 900 --oversampling 3 --png doc/images/$(TOP).png
+		--style routed --width 900 --oversampling 3 --mark-spares --png doc/images/$(TOP).png
 	@size=$$(stat -c %s doc/images/$(TOP).png); echo "doc/images/$(TOP).png: $$size bytes"; [ $$size -lt 300000 ]
 
 # Show that the floorplan check fails on a bank turned away from its channel
