@@ -104,11 +104,12 @@ check-scan-case: $(SCAN_DIR)/scan_chains.svh $(CELL_MODELS_MADE)
 		--listing $(SCAN_LISTING) --table $(SCAN_DIR)/broken_chains.txt --header $(SCAN_DIR)/broken.svh; then \
 		echo "the trace passed the broken chain"; exit 1; fi
 
-# Clock report after routing and on the final layout, at the slow and fast corners, with each stage's SPEF. The tree
-# stage is left out: its placement estimates read the insertion delay about 40 ps longer than the extracted wires do.
+# Clock report on the final layout, at the slow and fast corners, with its SPEF. The routing stage is left out: the
+# recovery stage after it mends the hold into the bank inputs that the latency window needs, and changes no clock
+# cell. The tree stage's placement estimates read the insertion delay about 40 ps longer than the extracted wires do.
 CLOCK_DIR := $(CHECKS_DIR)/clock
 CLOCK_LAYOUT_DIR ?= $(LAYOUT_DIR)
-CLOCK_RUNS ?= 4_route:SS 4_route:FF 5_final:SS 5_final:FF
+CLOCK_RUNS ?= 5_final:SS 5_final:FF
 
 # Report one stage at one corner: $(1) DEF, $(2) SPEF or nothing, $(3) corner, $(4) SDC, $(5) report name
 define clock_run
