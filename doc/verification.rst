@@ -191,6 +191,28 @@ pattern through all 16 chains of the final netlist, ``scripts/scan_chain_report.
 clock leaf in more than one run (``make check-scan-order-case``), and ``make check-pin-order`` holds the pins to release
 1.1's committed report and fails on a moved pin (``make check-pin-order-case``).
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 keeps the RTL and the locked testbench of release 1.2, so no test was changed or added, and the four
+survivors stay listed.
+The spare flops sit in the scan chains, and the scan shift simulation shifts its pattern through them with the other
+flops; they take no part in the functional runs, since their D inputs are tied low and no logic reads them.
+The equivalence check of the final netlist passes with the spares in.
+
+The new layout checks each have a failing case:
+
+==========================================  ========================================================================
+Check                                       Failing case
+==========================================  ========================================================================
+``make check-spares``: spare share and      ``make check-spare-case``: the placed layout without the cluster that
+flop reach                                  alone reaches 402 flops, 47.1 um from the nearest other cluster
+``make check-clock``: SRAM latency window   ``make check-clock-window-case``: the final layout at FF against a window
+                                            of 0 to 60 ps
+``make check-hold-agreement``: the flow's   ``make check-hold-agreement-case``: the flow's slacks moved by 1 ps, as
+hold against sign-off's                     the router's own extraction moved them
+==========================================  ========================================================================
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
