@@ -191,13 +191,13 @@ Ports                                      Input delay (min, max)  Output delay 
 Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs with 5 fF of load.
 Every input and output is registered at the pin, and the ready outputs and ``bitmap_valid`` come from registers that
 drive only the pin.
-The budgets are met with the hold slack and setup slack of the whole sign-off (``runs/release_1.2.rst``).
+The budgets are met with the hold slack and setup slack of the whole sign-off (``runs/release_1.3.rst``).
 
 Measured on release 1.0's netlist with its SPEF (``runs/views_usage.rst``, commit 6053403), each port group needed the
 following, counted from the clock edge at the ``clk`` pin without the clock uncertainty; the worst port of the group is
 given.
-These were not measured again on release 1.2, whose clock arrives 12 to 15 ps earlier at the flops, so take them as a
-guide and time the top against release 1.2's models:
+These were not measured again on releases 1.2 and 1.3, whose clock arrives at the flops 12 to 15 ps earlier and 7 to
+18 ps later than release 1.0's, so take them as a guide and time the top against release 1.3's models:
 
 ==========  ============================  ==============  ==============
 Group       Figure                        SS              FF
@@ -273,10 +273,10 @@ Power
 -----
 
 The block has one supply, ``VDD`` at 0.7 V nominal, with ``VSS``.
-At the workload, the clean ``make signoff`` of release 1.2 gives 278.8 mW at TT, of which 237.0 mW (7.4 mW a bank) is
-in the 32 banks and 41.8 mW in the standard cells, and a worst static drop of 1.72% (12.1 mV, on ``VSS``), with the
-block fed at its M9 pins from ideal supplies (``runs/release_1.2.rst``); release 1.1 gave 281.3 mW, 44.3 mW of it in
-the standard cells, and the same drop.
+At the workload, the clean ``make signoff`` of release 1.3 gives 279.2 mW at TT, of which 237.0 mW (7.4 mW a bank) is
+in the 32 banks and 42.2 mW in the standard cells, 0.4 mW of it in the spares, and a worst static drop of 1.72%
+(12.1 mV, on ``VSS``), with the block fed at its M9 pins from ideal supplies (``runs/release_1.3.rst``); release 1.2
+gave 278.8 mW, 41.8 mW of it in the standard cells, and the same drop.
 Both are estimates, since the banks' power comes from their abstract view, with no layout behind it.
 Sign-off's drop analysis counts each bank at that 7.4 mW, more than the specification's 3.5 mW a bank.
 
@@ -287,31 +287,35 @@ block's M9 pins.
 Reports
 -------
 
-``make handoff`` writes the views and five reports from the final layout into ``handoff/``, each headed by the rule,
+``make handoff`` writes the views and six reports from the final layout into ``handoff/``, each headed by the rule,
 the DEF and the commit that wrote it:
 
 ===========================  ====================================================================================
-Report                       Main figures (release 1.2 layout)
+Report                       Main figures (release 1.3 layout)
 ===========================  ====================================================================================
 ``pin_order.tsv``            526 signal pins: 409 west, 83 and 1 on the notch edges, 33 south, as in release 1.1
-``clock_SS.txt``,            each bank's arrival and lead, flops by region and role, 307.2 ps insertion delay and
-``clock_FF.txt``             54.2 ps skew at SS, port registers within 14.9 ps of the mean arrival
-``clock_tree.txt``           root at the concave corner, two branches, 1,604 buffers, 249 clock gates, 10 levels
-``hold_buffers.txt``         0.39% of cell area in 775 hold cells: 0.07% at bank inputs, 0.03% at scan inputs,
-                             0.08% behind input ports, 0.20% elsewhere
-``scan_chains.tsv``          16 chains of 1,423 to 1,965 flops, each flop in shift order with its clock leaf,
+``clock_SS.txt``,            each bank's arrival and lead, flops by region and role, 338.8 ps insertion delay and
+``clock_FF.txt``             51.1 ps skew at SS, port registers within 10.3 ps of the mean arrival, and the SRAM
+                             latency window with its slack at both ends
+``clock_tree.txt``           root at the concave corner, two branches, 1,760 buffers, 249 clock gates, 12 levels
+``hold_buffers.txt``         1.05% of cell area in 2,275 hold cells: 0.67% at bank inputs, 0.03% at scan inputs,
+                             0.09% behind input ports, 0.26% elsewhere; the spares apart
+``scan_chains.tsv``          16 chains of 1,430 to 2,049 flops, each flop in shift order with its clock leaf,
                              and no lock-up latch
+``spare_cells.tsv``          1,887 spare cells in 37 clusters, each with its cell, place, cluster and tie nets
 ===========================  ====================================================================================
 
 What the top owes the block
 ---------------------------
 
-- ``clk`` at 1.4 GHz on its M6 pin, with the top's registers balanced to the block's mean arrival (264.3 ps at SS,
-  170.7 ps at FF), or the difference taken from the port budgets.
+- ``clk`` at 1.4 GHz on its M6 pin, with the top's registers balanced to the block's mean arrival (294.4 ps at SS,
+  192.4 ps at FF), or the difference taken from the port budgets.
 - Every input within its budget from the mean arrival, and every output's load path within its budget.
 - A 5% cell-delay derate on the timing model's delay arcs.
-- Hold margin of its own: the block has +1.1 ps of hold slack at FF, and a block timed flat inside a top can read
-  hold a few ps worse than alone, so time the block flat with the top before tape-out.
+- Hold margin of its own: the block has +0.4 ps of hold slack at FF with 10 ps of SRAM latency carried, and a block
+  timed flat inside a top can read hold a few ps worse than alone, so time the block flat with the top before
+  tape-out.
+- SRAMs whose internal clock latency is 0 to 10 ps (``Clock``).
 - ``rst_n`` synchronous to ``clk``, and a full configuration and commit after every reset.
 - ``scan_en`` held low in functional operation.
 - ``VDD`` and ``VSS`` on every M9 strap, with at most 1.28% of static drop from the bumps to the straps.
