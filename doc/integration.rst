@@ -159,6 +159,10 @@ it, but the banks are the earliest sinks, and the skew at SS, judged at L = 0 wh
 8.9 ps left below 60 ps.
 The hold cells at the bank inputs are 1,532 cells and 112.1 um2 (0.67% of the cell area), against 201 cells in
 release 1.2.
+The report moves every bank by the same L.
+Banks whose latencies differ within the window give no more skew on this layout: at SS the latest sink is a flop
+(338.8 ps) and the earliest a bank at L = 0 (287.6 ps), and the latest bank at L = 10 ps (326.8 ps) stays below that
+flop; at FF the same holds (219.4 ps against 226.7 ps).
 Every figure here rests on the bank's typical-only view and is an estimate.
 
 Release 1.2's final layout was built before the constraints carried the window, and it misses the window.
