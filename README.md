@@ -6,111 +6,121 @@ The build side of a join loads it with keys from a 128-bit stream, and the probe
 256-bit stream and gets back one bit a key, in order, on a 64-bit bitmap stream.
 It is one flat block in ASAP7 at 1.4 GHz (714 ps), with three probe lanes, in an L-shaped outline whose missing
 northeast quarter holds the join engine.
-Release 1.2 re-implements release 1.1's function in the same outline and pins with fewer cells and less power: the
-scan chains follow the clock tree, hold is repaired only where the final tree misses it, and a recovery stage on the
-routed database swaps thresholds, downsizes and removes hold cells that are not needed.
+Release 1.3 lays out release 1.2's function again in the same outline and pins, with 37 clusters of spare cells for
+metal-only changes after tape-out, and with timing closed for an SRAM internal clock latency of 0 to 10 ps.
 
 ![Routed layout](doc/images/alaotra_cf.png)
 
-The picture shows the routed block of release 1.2 (commit `2ff1c6e`): the east arm (banks 0 to 15) on the right, the
-north arm (banks 16 to 31) at the top left, and the logic in the corner quadrant.
-`make routed-picture` draws it, and `make scan-picture` draws the scan chains over the placement
+The picture shows the routed block of release 1.3 (commit `faba02a`): the east arm (banks 0 to 15) on the right, the
+north arm (banks 16 to 31) at the top left, the logic in the corner quadrant, and the spare clusters as magenta
+marks.
+`make routed-picture` draws it, `make spare-picture` draws the clusters with their 40 um reach
+(`doc/images/spare_cells.png`), and `make scan-picture` the scan chains over the placement
 (`doc/images/scan_chains.png`).
 
 ## Targets and results
 
 Each target is the specification's (`doc/specification.rst`, Budgets).
-The figures are those of release 1.2 (commit `2ff1c6e`), from the clean `make signoff` of commit `e20cbcc`, whose tree
-differs from the release only in `runs/signoff.csv`, which that run wrote again byte for byte (`runs/release_1.2.rst`);
-each row names the check or the part of `make signoff` that measured it.
+The figures are those of release 1.3 (commit `faba02a`), from the clean `make signoff` of commit `fb9b889`, whose
+layout files the release keeps unchanged (`runs/release_1.3.rst`); each row names the check or the part of
+`make signoff` that measured it.
 Figures marked with an asterisk rest on the SRAM's typical-only view or abstract power and are estimates.
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Clock | 714 ps (1.4 GHz) | setup slack +7.0 ps at SS, hold slack +1.1 ps at FF* | `e20cbcc`, clean `make signoff` (sign-off `slack`) |
-| Probe rate, random keys | at least 80% of peak | 91.3% | `e20cbcc`, clean `make signoff` (sign-off `bench`, `+test=workload +seed=1`) |
-| Insert rate, empty to 90% load | at least 50 keys per 100 cycles | 57.9 | `e20cbcc`, clean `make signoff` (sign-off `bench`, `+test=fill +seed=2`) |
-| Conflict-free probe latency | at most 13 cycles | 13 | `e20cbcc`, clean `make signoff` (sign-off `bench`, `+test=latency +seed=3`) |
-| Clock skew over flops and SRAM clock pins | at most 60 ps | 54.2 ps late at SS, 37.8 ps early at FF* | `e20cbcc`, clean `make signoff` (`clock` part, final stage) |
-| Clock insertion delay | at most 380 ps | 307.2 ps late at SS, 196.8 ps early at FF | `e20cbcc`, clean `make signoff` (`clock` part, final stage) |
-| Port registers from the mean clock arrival | within 30 ps | 14.9 ps at SS | `e20cbcc`, clean `make signoff` (sign-off `clocks`, port skew) |
-| Hold buffers | under 7% of cell area | 0.39% (0.07% at bank inputs, 0.03% at scan inputs, 0.08% behind input ports, 0.20% elsewhere) | `e20cbcc`, clean `make signoff` (`targets` part); `handoff/hold_buffers.txt` |
-| SLVT cells | at most 28% | 2.60% | `e20cbcc`, clean `make signoff` (`targets` part) |
-| Static IR drop | at most 3% per rail | 1.72% (12.1 mV) on VSS* | `e20cbcc`, clean `make signoff` (sign-off `ir`) |
-| Starting utilization over the L | 63% | 63.0% (placed: 67.9%) | `e20cbcc`, clean `make signoff` (`floorplan` part) |
-| Die area (locked goal) | 77,700 to 77,800 um2 | 77,782 um2 | `e20cbcc`, clean `make signoff` (sign-off `goals`) |
-| Cell count | about 85,000 (size check: at most 1.5 times the locked 170,000) | 87,068 synthesized, 97,845 in the final layout | `e20cbcc`, clean `make signoff` (sign-off `size`; `targets` part) |
-| Line and branch coverage | at least 90% each | 99.5%, 98.5% | `e20cbcc`, clean `make signoff` (sign-off `coverage`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `e20cbcc`, clean `make signoff` (sign-off `mutants`) |
-| DRC, LVS | no marker beyond a stock block's; clean | 0 judged markers; pass | `e20cbcc`, clean `make signoff` (sign-off `drc`, `lvs`) |
-| Power at the workload | none; sign-off's record holds it within 2% | 278.8 mW at TT, 237.0 mW of it in the banks* | `e20cbcc`, clean `make signoff` (sign-off `power`) |
+| Clock | 714 ps (1.4 GHz) | setup slack +9.0 ps at SS, hold slack +0.4 ps at FF*, with 10 ps of SRAM latency carried | `fb9b889`, clean `make signoff` (sign-off `slack`) |
+| Probe rate, random keys | at least 80% of peak | 91.3% | `fb9b889`, clean `make signoff` (sign-off `bench`, `+test=workload +seed=1`) |
+| Insert rate, empty to 90% load | at least 50 keys per 100 cycles | 57.9 | `fb9b889`, clean `make signoff` (sign-off `bench`, `+test=fill +seed=2`) |
+| Conflict-free probe latency | at most 13 cycles | 13 | `fb9b889`, clean `make signoff` (sign-off `bench`, `+test=latency +seed=3`) |
+| Clock skew over flops and SRAM clock pins, with each SRAM's internal latency | at most 60 ps | 51.1 ps late at SS, 36.5 ps early at FF, at most 51.1 ps for any latency from 0 to 10 ps* | `fb9b889`, clean `make signoff` (`clock` part) |
+| Clock insertion delay | at most 380 ps | 338.8 ps late at SS, 226.7 ps early at FF | `fb9b889`, clean `make signoff` (`clock` part) |
+| Port registers from the mean clock arrival | within 30 ps | 10.3 ps at SS | `fb9b889`, clean `make signoff` (sign-off `clocks`, port skew) |
+| Hold buffers | under 7% of cell area | 1.05% (0.67% at bank inputs, 0.03% at scan inputs, 0.09% behind input ports, 0.26% elsewhere) | `fb9b889`, clean `make signoff` (`targets` part); `handoff/hold_buffers.txt` |
+| SLVT cells | at most 28% | 2.67% | `fb9b889`, clean `make signoff` (`targets` part) |
+| Static IR drop | at most 3% per rail | 1.72% (12.1 mV) on VSS* | `fb9b889`, clean `make signoff` (sign-off `ir`) |
+| Starting utilization over the L | 63% | 63.0% (placed: 68.5%) | `fb9b889`, clean `make signoff` (`floorplan` part) |
+| Die area (locked goal) | 77,700 to 77,800 um2 | 77,782 um2 | `fb9b889`, clean `make signoff` (sign-off `goals`) |
+| Cell count | about 85,000 (size check: at most 1.5 times the locked 170,000) | 87,068 synthesized, 101,423 in the final layout with 1,887 spares | `fb9b889`, clean `make signoff` (sign-off `size`; `targets` part) |
+| Line and branch coverage | at least 90% each | 99.5%, 98.5% | `fb9b889`, clean `make signoff` (sign-off `coverage`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `fb9b889`, clean `make signoff` (sign-off `mutants`) |
+| DRC, LVS | no marker beyond a stock block's; clean | 0 judged markers; pass | `fb9b889`, clean `make signoff` (sign-off `drc`, `lvs`) |
+| Power at the workload | none; sign-off's record holds it within 2% | 279.2 mW at TT, 237.0 mW of it in the banks* | `fb9b889`, clean `make signoff` (sign-off `power`) |
 
-The skew counts each SRAM from its clock pin, since the SRAM's view has no internal clock latency, so it is an estimate.
-Up to 50.6 ps of internal latency keeps it within 60 ps at both corners, but more than about 3 ps needs hold cells at
-the bank inputs, since release 1.2 removed those that its own timing did not need (`doc/integration.rst`, Clock).
+### Release 1.3's own targets
 
-### Release 1.2's own targets
-
-| Item | Release 1.1 | Release 1.2 target | Release 1.2 result | Commit and run |
+| Item | Release 1.2 | Release 1.3 target | Release 1.3 result | Commit and run |
 |---|---|---|---|---|
-| Hold cells on scan-input paths | 6,434 (377.94 um2) | at most 1,600 | 79 (5.50 um2) | `e20cbcc`, clean `make signoff` (`targets` part) |
-| Hold-cell share of cell area | 3.10% | at most 1.5% | 0.39% (775 cells, 64.17 um2) | `e20cbcc`, clean `make signoff` (`targets` part) |
-| Standard-cell area | 17,162.12 um2 | at most 16,900 um2 | 16,512.77 um2 (97,845 cells) | `e20cbcc`, clean `make signoff` (`targets` part) |
-| Standard-cell power at the workload, TT | 44.3 mW | at most 43.0 mW, leakage apart | 41.8 mW, of which 0.10 mW leakage* | `e20cbcc`, clean `make signoff` (sign-off `power`, less the banks' 237.0 mW) |
-| Setup slack at SS in sign-off | +9.7 ps | at least +5 ps | +7.0 ps | `e20cbcc`, clean `make signoff` (sign-off `slack`) |
-| Hold slack at FF in sign-off | +7.2 ps | at least 0 | +1.1 ps | `e20cbcc`, clean `make signoff` (sign-off `slack`) |
-| Pin order, outline, port budgets | `handoff/pin_order.tsv`, 77,782 um2 | equal | equal: 527 lines of the pin report, 77,782 um2, the same constraints | `e20cbcc`, clean `make signoff` (`pin_order` part, sign-off `goals`, `sdc`) |
+| Setup at SS in sign-off | +7.0 ps | at least +5 ps | +9.0 ps | `fb9b889`, clean `make signoff` (sign-off `slack`) |
+| Hold at FF in sign-off | +1.1 ps | at least 0 | +0.4 ps, with 10 ps of SRAM latency carried | `fb9b889`, clean `make signoff` (sign-off `slack`) |
+| SRAM latency window, hold and read setup | 0 to 3.2 ps | 0 to 10 ps at least | 0 to 10.4 ps (hold into the bank inputs at FF in sign-off; read data 32.7 ps, skew 41.3 ps) | `fb9b889`, clean `make signoff` (sign-off `slack`, `clock` part); `doc/integration.rst`, Clock |
+| Standard-cell area without the spares | 16,512.77 um2 | at most 16,900 um2 | 16,614.08 um2 | `fb9b889`, clean `make signoff` (`targets` part) |
+| Spare area | none | 1.0% to 2.0% of standard-cell area | 213.09 um2, 1.28% (37 clusters, 1,887 cells) | `fb9b889`, clean `make signoff` (`spares` part) |
+| Flop to nearest spare cluster | none | at most 40 um | 35.4 um | `fb9b889`, clean `make signoff` (`spares` part) |
+| Hold-cell share of cell area | 0.39% | at most 1.5% | 1.05% (2,275 cells, 176.27 um2) | `fb9b889`, clean `make signoff` (`targets` part) |
+| Standard-cell power at the workload, TT | 41.8 mW | at most 43.0 mW | 42.2 mW* | `fb9b889`, clean `make signoff` (sign-off `power`, less the banks) |
+| Flow and sign-off hold, 100 worst ends | up to 1.9 ps apart | within 0.5 ps, or a `tool:` row | up to 0.76 ps apart, all at bank inputs; listed as `hold_agreement` with a `tool:` reason | `fb9b889`, clean `make signoff` (`hold_agreement` part); `runs/release_1.3_hold_agreement.rst` |
+| Pin order, outline, port budgets | release 1.1's | equal | equal: the pin report, 77,782 um2, the same port budgets | `fb9b889`, clean `make signoff` (`pin_order` part, sign-off `goals`) |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `2ff1c6e`.
-Its function is release 1.1's: the error count per sync interval is now in the RTL, the reference model and its case
-file, and `tb/` holds release 1.1's testbench, locked, with all 12 runs.
-No other RTL change went in.
-Release 1.1's ECO (its patch, sign-off configuration, make rules and CI steps) left main, and stands at commit
-`9365c9b`.
+Release 1.3 is commit `faba02a`.
+Its function is release 1.2's: `rtl/` and `tb/` are unchanged, and `tb/` equals the locked testbench.
+The block is laid out again from synthesis with the same outline, pins, pin order and port budgets:
 
-The block is laid out again from synthesis with the same outline, pins and pin order (held to release 1.1's report by
-`make check-pin-order`), and the same constraints and port budgets:
-
-- The 16 chains are stitched in the clock tree stage, leaf by leaf on the tree as built, with the regions and chain
-  lengths of release 1.1 (1,425 to 1,968 flops, a spread of 543), and no lock-up latch (`doc/layout.rst`, Scan
-  chains); `handoff/scan_chains.tsv` gives every chain in shift order with each flop's leaf.
-- Hold is repaired only in the clock tree stage and after routing, with no margin beyond the constraints' 8 ps there,
-  and the recovery stage keeps 3 ps, which a sign-off run showed to be needed (`runs/release_1.2_recovery.rst`, Hold
-  margin).
-- The recovery stage `4_recover` swaps LVT and SLVT cells to RVT, downsizes, and removes hold cells where the worst
-  setup slack keeps 10 ps, then routes the changed nets again and mends what the new routes miss
-  (`doc/layout.rst`, Recovery on the routed database).
-- The tree builder may use BUFx6f and BUFx8 leaves, which took the standard cells' power at the workload from 43.3 to
-  41.6 mW on the same flow.
+- Spare cells: 37 clusters of 51 cells each, placed after global placement where they cover every flop within 30 um,
+  with their inputs tied low, their outputs open, and the gates held from every repair step; their 6 scan flops a
+  cluster are clocked and sit in the chains (`doc/layout.rst`, Spare cells, which also gives the metal-only ECO that
+  uses them). `handoff/spare_cells.tsv` lists every spare.
+- SRAM latency window: the constraints carry 10 ps of SRAM internal clock latency as extra uncertainty at the bank
+  clock pins and the read registers, so that the flow and sign-off time the window's upper end, and the clock report
+  judges the skew at both ends (`doc/integration.rst`, Clock). The window is closed by 1,532 hold cells at the bank
+  inputs, with release 1.2's bank clock lead.
+- Flow and sign-off: the routed stages extract with OpenROAD's extraction as sign-off does, and read the constraints
+  again after each extraction, since the router's own extraction read hold up to 2.9 ps better than sign-off and the
+  port budgets' reference register was picked before the SPEF (`runs/release_1.3_hold_agreement.rst`,
+  `runs/release_1.3_development.rst`). The recovery stage keeps 1 ps of hold margin, against 3 ps.
 
 Its runs, each in a clean checkout with an empty build folder, beside the locked limits and testbench so that the lock
-check was judged (`runs/release_1.2.rst`):
+check was judged (`runs/release_1.3.rst`):
 
 | Run | Command | Verdict | Record |
 |---|---|---|---|
-| Clean sign-off | `make signoff` (on `e20cbcc`, which differs only in the recorded `runs/signoff.csv`, which this run wrote again byte for byte) | SIGNOFF PASS alaotra_cf, 28 passed; every part passed | `runs/release_1.2.rst` |
-| Release bars | `signoff run signoff/alaotra_cf.toml -j 4 --release` (on `2ff1c6e`) | SIGNOFF PASS alaotra_cf, 29 passed (record: 17 of 17) | `runs/release_1.2.rst` |
-| Hand-off reports | `make handoff` (on `e20cbcc`) | written from the final layout, committed in `handoff/` | `runs/release_1.2.rst` |
-| CI | `bash .ci/run`, with an empty `HOME` (on `e20cbcc`) | 15 passed, 0 failed | `runs/release_1.2.rst` |
+| Clean sign-off | `make signoff` (on `fb9b889`) | SIGNOFF PASS alaotra_cf, 28 passed; every part passed but `hold_agreement`, which failed as listed in `signoff/pending` | `runs/release_1.3.rst` |
+| Release bars | `signoff run signoff/alaotra_cf.toml -j 4 --release` (on `faba02a`) | SIGNOFF PASS alaotra_cf, 29 passed (record: 17 of 17) | `runs/release_1.3.rst` |
+| Hand-off reports | `make handoff` (on `fb9b889`) | written from the final layout, committed in `handoff/` | `runs/release_1.3.rst` |
+| CI | `bash .ci/run`, with an empty `HOME` (on `fb9b889`) | 16 passed, 0 failed | `runs/release_1.3.rst` |
 
 Closed in this release:
 
-- Release 1.1's function in the RTL, with the locked testbench.
-- Scan chains ordered on the clock tree, the scan chain report for pattern generation, and its check.
-- Hold repair at its cause, each class's cause and fix written down (`runs/release_1.2_recovery.rst`).
-- The recovery stage on the routed database.
-- The size check's ceiling of 170,000 cells is given with its reason in the specification's budget table, and the
-  pending row that read it as the planned size is gone.
+- Spare cells for metal-only ECOs, with their check, its failing case and their hand-off table.
+- Timing closed for 0 to 10 ps of SRAM internal clock latency, with the window in the constraints and in the clock
+  report, and its failing case.
+- The cause of the hold gap between the flow and sign-off, and the flow's fix at it.
 
 Open in this release:
 
-- No release bar failed, and `signoff/pending` is empty.
-- Hold at FF has 1.1 ps in sign-off: the recovery stage keeps 3 ps in the flow, and sign-off reads about 2 ps less.
-- A memory with more than about 3 ps of internal clock latency needs hold cells at the bank inputs again, where
-  release 1.1 allowed about 10 ps (`doc/integration.rst`, Clock).
+- The flow and sign-off differ by up to 0.76 ps of hold at the inputs of 17 banks, because sign-off's timer loads
+  those banks' clock buffers with the whole pin capacitance (`signoff/pending`, row `hold_agreement`).
+- The clock tree has two more levels than release 1.2's and arrives about 30 ps later at the flops, so a top
+  balanced to release 1.2 must move its clock (`doc/integration.rst`, Clock); the spare flops on the ungated clock
+  are the likely cause, but no layout without them was made.
 - The open items below.
+
+## Release 1.2
+
+Release 1.2 is commit `2ff1c6e`: release 1.1's function in the RTL, the scan chains ordered on the clock tree, hold
+repaired at its cause and a recovery stage on the routed database, signed off with SIGNOFF PASS in one clean
+`make signoff` and in its `--release` run (`runs/release_1.2.rst`, `runs/release_1.2_recovery.rst`).
+It rebuilds from a checkout of its commit with the commands of its own README.
+
+| Item | Release 1.2 (`2ff1c6e`) | Release 1.3 (`faba02a`) |
+|---|---|---|
+| Cells, standard-cell area | 97,845, 16,512.77 um2 | 101,423, 16,614.08 um2 without the spares, 213.09 um2 of spares |
+| Hold cells (bank inputs, scan inputs, input ports, other) | 775 (201, 79, 134, 361) | 2,275 (1,532, 70, 152, 521) |
+| SRAM latency window | 0 to 3.2 ps | 0 to 10.4 ps |
+| Setup at SS, hold at FF in sign-off | +7.0 ps, +1.1 ps | +9.0 ps, +0.4 ps |
+| Skew, insertion at SS | 54.2 ps, 307.2 ps | 51.1 ps, 338.8 ps |
+| Standard-cell power at the workload | 41.8 mW | 42.2 mW |
 
 ## Release 1.1 and release 1.0
 
@@ -130,11 +140,11 @@ release 1.0's layout, then `make eco` for release 1.1's, and `make signoff` for 
 ## Status
 
 The design is complete at full size, routed in the outline fixed at RTL freeze.
-The clean `make signoff` of commit `e20cbcc` (`runs/release_1.2.rst`) ends with:
+The clean `make signoff` of commit `fb9b889` (`runs/release_1.3.rst`) ends with:
 
 ```
 verdict: SIGNOFF PASS alaotra_cf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-make signoff: every part passed
+make signoff: every part passed or failed as listed in signoff/pending
 ```
 
 Sign-off is the installed `signoff` command; only its SIGNOFF PASS is signed off.
@@ -146,8 +156,8 @@ Sign-off is the installed `signoff` command; only its SIGNOFF PASS is signed off
 | RTL | 21 modules at full size, `LANES` = 3 from the cell count; release 1.1's error count is in `rtl/cf_packet_decoder.sv` |
 | Testbench | release 1.1's, locked, 12 runs, all passing; coverage, mutants and gate-level simulation pass at sign-off |
 | Constraints | `func` and `shift` modes, every exception with its reason |
-| Layout | six stages from synthesis to GDS in about 6 minutes on four threads, no router violation, timing met at every corner |
-| Hand-off | `make handoff`: views, pin order, clock reports, clock tree, hold-buffer share and scan chains (`doc/integration.rst`) |
+| Layout | six stages from synthesis to GDS in about 11 minutes on four threads, with 37 spare clusters, no router violation, timing met at every corner for 0 to 10 ps of SRAM latency |
+| Hand-off | `make handoff`: views, pin order, clock reports, clock tree, hold-buffer share, scan chains and spare cells (`doc/integration.rst`) |
 
 ### RTL freeze
 
@@ -156,7 +166,7 @@ The RTL was frozen at commit `9b1b8bd`, and its one change since is release 1.1'
 The outline was fixed from the frozen RTL's synthesized netlist (87,375 cells, 13,690 um2 of cells by their LEF sizes,
 at 63.0% starting utilization over the L with the banks), and `flow/settings/floorplan.tcl` holds it since commit
 `c6614c6` (`runs/signoff_full.rst`, section RTL freeze).
-Release 1.2's synthesis gives 87,100 cells and again 63.0% starting utilization.
+Release 1.3's synthesis gives 87,100 cells and again 63.0% starting utilization.
 The locked limits fix the same die (`die_area_um2` between 77,700 and 77,800 um2):
 
 | Item | Value | Run |
@@ -165,7 +175,7 @@ The locked limits fix the same die (`die_area_um2` between 77,700 and 77,800 um2
 | Core area of the L (three quarters of W x H) | 57,382 um2 | clean `make signoff`, layout part |
 | Die (bounding box, as sign-off measures it) | 393.552 x 197.64 um = 77,782 um2 | clean `make signoff` (`die_area_um2`) |
 | Starting utilization over the L | 63.0% (cells and banks over the L's core area) | clean `make signoff`, floorplan part |
-| Placed utilization over the L | 67.9% (final DEF) | clean `make signoff`, floorplan part |
+| Placed utilization over the L | 68.5% (final DEF) | clean `make signoff`, floorplan part |
 
 `doc/floorplan.rst` derives these sizes.
 
@@ -177,21 +187,27 @@ The locked limits fix the same die (`die_area_um2` between 77,700 and 77,800 um2
 - The clock tree keeps the tree builder's own topology: its root at the concave corner and two branches, the north
   arm reached through the corner quadrant, in place of the plan's three branches, one a region
   (`doc/floorplan.rst`, Tree as built; `doc/design_review.rst`, D1).
-- The input registers of the streams are clocked up to 25 ps after the mean arrival that the port budgets count from,
-  so they keep 134 delay cells; clocking them earlier would need a tree of the project's own
-  (`runs/release_1.2_recovery.rst`).
+- The input registers of the streams are clocked after the mean arrival that the port budgets count from, so they
+  keep 152 delay cells; clocking them earlier would need a tree of the project's own (`runs/release_1.2_recovery.rst`).
 - Routing the recovery stage's changed nets again moves the wires beside them and cost up to 20 ps of setup in the
   development runs, which the stage mends; so it downsizes only where every net of the cell has 40 ps of slack.
 - Every SRAM timing, power and IR figure is an estimate, since the SRAM has a typical-only view, no internal clock
-  latency and abstract power.
+  latency (the constraints carry 10 ps of it) and abstract power.
+- The flow and sign-off differ by up to 0.76 ps of hold at bank inputs, a `tool:` row in `signoff/pending`
+  (`runs/release_1.3_hold_agreement.rst`).
+- The clock tree is two levels deeper than release 1.2's, 30 ps longer at SS, and the cause is not proven.
+- The metal-only ECO that uses the spares is described (`doc/layout.rst`, Spare cells) but not yet run.
+- The clock report's skewed failing case (`make check-clock-case`) fails on its skew line as it must, but then stops
+  with an error, since its small constraints have no latency window; `make check-clock-window-case` shows the window's
+  own failure.
 - The IR drop is the block's own, fed from ideal supplies at its M9 pins; the top's bumps are not known.
 - One extraction serves every corner, in sign-off and in the views; no fast-RC or slow-RC extraction was run.
 - Sign-off's DRC runs on 160 of the die's 800 windows.
 - No test pattern set or fault coverage comes with the scan chains; the shift simulation checks the chains only.
 - The testbench runs `LANES` = 3 only, since a bench may not override parameters.
 - The timing models hold `scan_en` low, so they have no arc from it; shift is timed on the netlist.
-- The port requirements in `doc/integration.rst` were measured on release 1.0's views, and the views of release 1.2
-  were not read again by a top.
+- The port requirements in `doc/integration.rst` were measured on release 1.0's views, and the views of releases 1.2
+  and 1.3 were not read again by a top.
 - Release 1.1's testbench run `+test=errors` checks saturation at 65,540 errors, not at exactly 65,535, and neither of
   its resets falls on the edge of a status packet; some older tests draw two random keys in one argument list
   (`doc/verification.rst`, Release 1.1).
@@ -204,26 +220,27 @@ stage gates (routing, recovery and final), every equivalence proof, early sign-o
 project's own checks with their failing cases, and prints how many steps passed.
 It does not run the whole sign-off, the views or `make model`.
 
-A new user builds and checks release 1.2 with these commands, in order, from the checkout's root:
+A new user builds and checks release 1.3 with these commands, in order, from the checkout's root:
 
-| Step | Command | What it does | Time (`e20cbcc`, `2ff1c6e`) |
+| Step | Command | What it does | Time (`fb9b889`, `faba02a`) |
 |---|---|---|---|
 | 1 | `mkdir -p /var/cache/alaotra-cf/build && ln -sfn /var/cache/alaotra-cf/build build` | puts the build folder outside the checkout | 0 s |
-| 2 | `make synth final-gate gds` | synthesis, the six layout stages with the final gate, and the GDS (`doc/layout.rst`) | 371 s |
-| 3 | `make handoff` | the hand-off views into `build/layout/views/`, and the reports into `handoff/` | 52 s |
-| 4 | `make equiv checks check-cases targets ci-floorplan check-pin-order` | equivalence, the reset, scan shift and clock checks, their failing cases, the hold-buffer and SLVT shares, the floorplan, scan order and pin order checks | about 210 s |
-| 5 | `make signoff` | all of it again from a clean build, with the whole sign-off with `--record`, each part timed | 4,352 s |
-| 6 | `signoff run signoff/alaotra_cf.toml -j 4 --release --out build/signoff-release` | the release bars | 3,886 s |
-| 7 | `bash .ci/run` | the CI steps (needs root for `apt-get`) | 1,165 s |
+| 2 | `make synth final-gate gds` | synthesis, the six layout stages with the final gate, and the GDS (`doc/layout.rst`) | 630 s |
+| 3 | `make handoff` | the hand-off views into `build/layout/views/`, and the reports into `handoff/` | 54 s |
+| 4 | `make equiv checks check-cases targets ci-floorplan check-pin-order check-spares` | equivalence, the reset, scan shift and clock checks, their failing cases, the hold-buffer and SLVT shares, the floorplan, scan order, pin order and spare checks | about 211 s |
+| 5 | `make signoff` | all of it again from a clean build, with the whole sign-off with `--record` and the hold comparison, each part timed | 4,794 s |
+| 6 | `signoff run signoff/alaotra_cf.toml -j 4 --release --out build/signoff-release` | the release bars | 3,961 s |
+| 7 | `bash .ci/run` | the CI steps (needs root for `apt-get`) | 1,452 s |
 
-The times are those of the same commands in the clean clones of `runs/release_1.2.rst`, which ran side by side on one
-machine of 15 cores; the commands were not run again as one sequence.
+The times are those of the same commands in the clean clones of `runs/release_1.3.rst`, some of which ran side by side
+on one machine of 15 cores; the commands were not run again as one sequence.
 Step 4's time is the sum of the same parts of `make signoff`.
 
 The layout stages are rerun when the content of their inputs changes, and use four threads (`LAYOUT_THREADS`);
 sign-off runs four checks at a time (`SIGNOFF_JOBS`).
 `make signoff` rebuilds the layout, runs the sign-off command with `--record`, then every own check on the final layout,
-and fails unless every part passes and the verdict is SIGNOFF PASS.
+and fails unless every part passes, or fails under a row of its own name in `signoff/pending`, and the verdict is
+SIGNOFF PASS.
 Its logs and `parts.tsv`, the time and state of each part, are in `build/signoff_parts/`.
 Other targets:
 
@@ -231,7 +248,9 @@ Other targets:
 |---|---|
 | `make views` | the hand-off views alone |
 | `make recover` | the layout through the recovery stage |
-| `make scan-picture`, `make routed-picture` | the pictures in `doc/images/` |
+| `make scan-picture`, `make routed-picture`, `make spare-picture` | the pictures in `doc/images/` |
+| `make check-spares`, `make check-spare-case` | the spare share, flop reach and tie connections, and the check's failing case |
+| `make check-hold-agreement` | the flow's hold against sign-off's, end by end, after a sign-off run |
 | `make check-pin-order` | the pin order, pin places and outline against release 1.1's report |
 | `make ci-function` | sign-off's lock, design, bench, coverage and mutants checks |
 | `make model` | the Murphi protocol models, outside CI |
@@ -242,8 +261,8 @@ The project needs these installed tools:
   is signed off.
 - The synthesis, place-and-route, simulation and equivalence tools named in [`tools/README.rst`](tools/README.rst),
   with their versions and the steps each one runs.
-- OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME` (`/opt/orfs/flow`), KLayout's Python module
-  (`$PYTHON_EXE`), Verilator, and rumur for `make model`.
+- OpenROAD (`openroad`), which extracts the routed stages, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`
+  (`/opt/orfs/flow`), KLayout's Python module (`$PYTHON_EXE`), Verilator, and rumur for `make model`.
 
 ## Repository
 
