@@ -546,11 +546,17 @@ try {
       lappend other_starts $start
     }
   }
-  set other_paths [timed_paths -path_delay max -from $other_starts -to $read_inputs]
-  if {[llength $other_paths] != 1} {
+  # A small design may feed its read registers from the banks alone
+  set other_paths [list]
+  if {[llength $other_starts]} {
+    set other_paths [timed_paths -path_delay max -from $other_starts -to $read_inputs]
+  }
+  if {[llength $other_starts] && [llength $other_paths] != 1} {
     fail "no setup path into the read registers from startpoints other than the banks"
   }
-  lassign [lindex $other_paths 0] other_start other_end - other_slack
+  if {[llength $other_paths]} {
+    lassign [lindex $other_paths 0] other_start other_end - other_slack
+  }
 
   # Judge both ends of the window. Every slack here falls by exactly the latency and the skew is convex in it, so
   # the ends bound the whole window.
@@ -603,8 +609,12 @@ try {
   } else {
     say [format "widest window at %s  0 to %.1f ps, set by the %s" $corner {*}$widest]
   }
-  say [format "  setup slack into the read registers from other startpoints: worst %.1f ps (%s to %s), with the\
+  if {[llength $other_paths]} {
+    say [format "  setup slack into the read registers from other startpoints: worst %.1f ps (%s to %s), with the\
  same %.1f ps of uncertainty, which those paths do not need" $other_slack $other_start $other_end $carried]
+  } else {
+    say "  no startpoint other than the banks reaches the read registers"
+  }
   say "  note: every bank figure rests on the bank's typical-only view and is an estimate"
   say ""
 
