@@ -136,9 +136,12 @@ check-clock: $(foreach run,$(CLOCK_RUNS),$(CLOCK_LAYOUT_DIR)/$(firstword $(subst
 check-clock-case:
 	@mkdir -p $(CLOCK_DIR)
 	@echo "clock report of tests/cases/clock_skewed.def, which must fail"
-	@if $(call clock_run,tests/cases/clock_skewed.def,,SS,tests/cases/clock_skewed.sdc,case); then \
-		echo "the clock report passed the skewed case"; exit 1; fi
-	@grep "^skew.*MISSED" $(CLOCK_DIR)/case.log
+	@$(call clock_run,tests/cases/clock_skewed.def,,SS,tests/cases/clock_skewed.sdc,case); status=$$?; \
+	if [ $$status = 0 ]; then echo "the clock report passed the skewed case"; exit 1; fi; \
+	grep "^skew.*MISSED" $(CLOCK_DIR)/case.log && grep "^clock_report: FAIL: target missed" $(CLOCK_DIR)/case.log \
+		|| { tail -n 5 $(CLOCK_DIR)/case.log; exit 1; }; \
+	[ $$status = 1 ] || { echo "the clock report ended with status $$status, not 1"; exit 1; }; \
+	echo "clock report of the skewed case: exit $$status"
 
 # Show that the clock report fails the final layout at FF on a bank latency window of 0 to 60 ps. It must fail on the
 # window line as a missed target, not on an error.
