@@ -144,3 +144,47 @@ Departures from the plan
      - The clock tree has three balanced branches from the concave corner, one for each region (M9).
      - The tree builder's own topology is kept: one root at the concave corner and two branches, a west one that serves the corner quadrant and most of the north arm, and an east one that serves the east arm and the east ends of the corner quadrant and the north arm. It meets the skew and insertion targets (54.2 ps of 60 in release 1.2, an estimate that counts each bank from its clock pin, and 307.2 ps of 380, ``handoff/clock_SS.txt``), so the three-branch tree was not built.
      - ``handoff/clock_tree.txt``, ``handoff/clock_SS.txt`` (``make handoff``); ``floorplan.rst``, section Tree as built
+
+Release 1.4: the duplicates flag as a metal-only ECO
+----------------------------------------------------
+
+The new status bit, its RTL change and the ECO plan were reviewed before the ECO was designed, by a reviewer who had no part in them and received the requirements, the rule, the RTL change and the plan.
+The reviewer worked overflow, duplicates next to a sync, syncs back to back, resets in mid-build, duplicates within a beat, in a merge beat and against the stash, error drops, a clear between syncs and the engine's gated clock through them, on the RTL and with a directed bench of its own.
+The rule and the plan as first written are in the second column; what was changed is in the third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - E1 (serious)
+     - The plan cut the new logic at a net ``decide_valid & duplicate``, which the release netlist does not hold. The only release net of the duplicate function is ``u_engine._21380_`` (``decide_valid & ~duplicate``, 17 ps of setup slack at SS), and the nearest spares are 19 um from its driver; a tap there was estimated at about +4 ps.
+     - The engine gives the decoder ``decide_valid & ~duplicate`` and ``decide_valid``, which the decoder registers, so the cut is that net itself and its tap is one flop's pin. The tap's cost is measured on the extracted ECO layout and recorded (``runs/release_1.4_eco.rst``): it is the ECO's worst path, and release 1.4 misses its own setup target of +5 ps.
+     - ECO stage reports; sign-off ``slack`` on the ECO configuration
+   * - E2 (serious)
+     - The draft made bit [3] predictable when no overflow happened in the interval ahead of its last insert. An item lost at overflow in one interval and inserted again in the next is stored, not dropped, with no overflow in that interval, and no port shows when an overflow happened.
+     - The bit is specified only for a packet whose overflow bit is clear and whose interval holds no sweep or no insert ahead of its last sweep (``interface.rst``, Status packets). The model and the bench leave the bit open otherwise.
+     - bench ``+test=errors`` (duplicates part); model self-test
+   * - E3 (minor)
+     - "The later one is dropped": when the earlier of two equal items is parked and re-queued behind the later one, the earlier is dropped.
+     - The interface now says that one of the equal items is stored and every other one dropped. The bit and the item count do not depend on which.
+     - none needed; the item count checks of the bench
+   * - E4 (minor)
+     - A zero covers its own interval only. Keys A, A before one sync and B, C before the next give a zero in the second packet for a build that holds A twice, and duplicates inserted before a commit show in the first packet after it.
+     - The interface says that a join engine needs a zero in every packet since the commit or clear, the last with overflow clear, and a sync right after the commit or clear whose bit it ignores.
+     - bench ``+test=errors`` (packets before and after a clear and a commit)
+   * - E5 (minor)
+     - The plan put the model and bench changes nowhere; the released bench fails on the patched RTL (reserved bits set), and changing it in place would break release 1.3's bench.
+     - The bench, model and model case changes are in ``eco/duplicates_flag.patch`` with the RTL change, and apply to the copy only.
+     - ``make ci-eco-function``; the release bench on release 1.3
+   * - E6 (minor)
+     - The argument that a sync cannot miss a drop was left unfinished and the RTL comment said one cycle. The earliest sync executes at edge D+3 for a drop decided in cycle D, with the flag set at D+2, so the margin is exactly one edge.
+     - The comment and the specification give the two edges and say that no stage may be added on the path.
+     - bench ``+test=errors`` (duplicates in the beat before a sync)
+   * - E7 (minor)
+     - The plan had no hand-off step, so the spare table would still list the used spares as free with tied inputs.
+     - ``make handoff`` writes every report and view from the ECO's layout, and the spare table marks the used spares and their functions.
+     - ``handoff/spare_cells.tsv``, ``handoff/mask_changes.tsv``

@@ -179,7 +179,7 @@ Bits        Field
 [0]         Configured
 [1]         Overflow
 [2]         Forced pass-all
-[3]         Zero
+[3]         Duplicates (from release 1.4; zero in release 1.3 and earlier)
 [7:4]       Stash entries in use, 0 to 8
 [15:8]      Kick limit
 [31:16]     Error count
@@ -201,6 +201,31 @@ Because a sync, like every command, executes only after every earlier build entr
 Apart from the errors past saturation and those that a reset discards, no error is lost or counted in two packets.
 This rule holds from release 1.1.
 Release 1.0 (commit 6053403) never restarts the count: each of its packets gives the errors counted since reset, saturating at 65,535.
+
+Bit [3] is one when at least one item was dropped as a duplicate (see `Inserting`_) in the same interval as the error count: since the previous sync executed, or since reset if no sync has executed since then.
+This covers an item equal to one stored in a bucket or the stash and an item equal to one on its way in, including the other key of the same beat and another pair of the same merge beat.
+The bit clears at the edge that executes the sync, with the count, so a duplicate belongs to the packet of the first sync that follows its beat on the build stream, even when that beat is next to the sync on either side.
+Of two syncs back to back, the second reports a duplicate only if one of the beats between them was dropped as such.
+A clear or commit sweep leaves the bit unchanged, and a reset clears it.
+A duplicate is still not an error and is not counted.
+A drop for any other reason (an unconfigured filter, a merge pair with a zero fingerprint, a reserved beat or a rejected command) never sets it.
+
+Until overflow every inserted item is stored, so an item is dropped as a duplicate exactly when it equals an item inserted earlier since the last clear sweep.
+Once overflow has happened, an item that was lost, or displaced and lost, is not found by a later equal item, and which items are lost depends on the eviction order.
+Bit [3] is therefore predictable, and means what follows, only for a packet whose overflow bit is clear and whose interval holds either no sweep or no insert ahead of its last sweep.
+For such a packet:
+
+* A zero proves that no two keys inserted since the later of the previous sync and the last sweep were equal, because the later of two equal keys gives an item equal to a stored one and is dropped as a duplicate.
+  It also proves that none of them equals a key inserted between the last sweep and the previous sync.
+* A one means that at least one item equalled another: two equal keys, two equal merge pairs, a key and a merge pair of the same item, or two different keys that give the same item (a false positive of the filter).
+
+A zero covers its own interval only.
+A join engine that takes its unique-key path for a whole build must therefore see bit [3] at zero in every packet since the commit or clear that started the build, and the overflow bit clear in the last of them.
+Because a sweep leaves the bit as it was, duplicates inserted before the commit or clear show in the first packet after it: issue a sync right after the commit or clear, and ignore its bit [3].
+With the overflow bit set, a one still means that an item was dropped as a duplicate, but a zero proves nothing.
+
+The duplicates bit holds from release 1.4.
+Release 1.3 (commit faba02a) and earlier send bit [3] as zero.
 
 Inserting
 ---------
@@ -264,7 +289,7 @@ Two probe keys on one bank in one cycle     Both are served, one a cycle later (
 Probe of a bucket being inserted            Cannot happen: a probe batch starts only after every earlier build entry, evictions included, has completed
 Two inserts on one bucket                   Served in arrival order; the second sees the first's write
 An eviction walk and a new key, one bucket  Served one after the other, in either order; the stored set is the same, placement may differ
-Duplicate keys in flight together           The later one is dropped
+Duplicate keys in flight together           One is stored and every other one is dropped
 A command and traffic                       The command takes effect between the build entries before and after it; probe batches see the state before or after it, by the order of the batches
 Build and probe batches                     Whole batches, alternating when both wait; order between the streams is free
 Status packet and bitmap words              Stream order, as above

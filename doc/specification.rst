@@ -206,6 +206,16 @@ The drain that every command waits for includes the error step register and the 
 Release 1.0 (commit 6053403) never restarts the counter, and each of its packets gives the errors since reset.
 Release 1.1 made the change as an ECO on the routed database of release 1.0 (commit 9365c9b), and release 1.2 has it in the RTL.
 
+From release 1.4, bit [3] of a status packet is the duplicates flag (``doc/interface.rst``, Status packets).
+The insert engine gives the decoder its decision stage's ``decide_valid`` and ``decide_valid & ~duplicate``, which the decoder registers on arrival (``decision_seen`` with the reset, ``decision_unique_seen`` without), and a decision that was valid and not unique is a drop.
+``duplicates_seen`` takes the drop, is cleared with priority by ``sync_go`` and by the reset, and the status register takes it into bit [3] at the ``sync_go`` edge, as it takes the error count.
+A drop decided in cycle D sets the flag at edge D+2.
+The engine's ``idle`` register is low in cycles D and D+1, because ``decide_valid`` is part of ``busy``, so the earliest sync executes at edge D+3 and its packet holds the drop.
+No stage may be added on that path, because the margin is exactly the edge at D+2.
+``decide_valid`` is part of the engine's clock gate enable, so the gate stays open in the cycle after every decision, and a drop is one pulse of the decoder's clock.
+Release 1.3 (commit faba02a) and earlier send bit [3] as zero.
+Release 1.4 makes the change as a metal-only ECO on the final layout of release 1.3 (``doc/layout.rst``, Metal-only ECO), and the RTL change is the patch ``eco/duplicates_flag.patch``.
+
 Memories, clocks, reset and test
 --------------------------------
 
