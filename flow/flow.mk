@@ -278,11 +278,3 @@ spare-picture: $(LAYOUT_DIR)/5_final.def
 		--style spares --width 900 --png doc/images/spare_cells.png
 	@size=$$(stat -c %s doc/images/spare_cells.png); echo "doc/images/spare_cells.png: $$size bytes"; [ $$size -lt 300000 ]
 
-# Hand-off table of the spares, a row a spare with its place and tie nets, for make handoff-reports to run
-.PHONY: handoff-spares
-handoff-spares: $(LAYOUT_DIR)/5_final.def
-	@mkdir -p handoff $(BUILD)/handoff
-	python3 scripts/spare_report.py $(LAYOUT_DIR)/5_final.def --lef $(LAYOUT_LEFS) --tsv handoff/spare_cells.tsv \
-		--header "$(call handoff_header,scripts/spare_report.py)" > $(BUILD)/handoff/spare_cells.log \
-		|| { cat $(BUILD)/handoff/spare_cells.log; exit 1; }
-	@tail -n 1 $(BUILD)/handoff/spare_cells.log

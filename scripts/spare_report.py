@@ -255,6 +255,50 @@ def sort_components(design, macros):
     return {"spares": spares, "flops": flops, "banks": banks, "spare_area": spare_area, "cell_area": cell_area}
 
 
+def read_used(path, spares, pin_net, outputs_of):
+    """The spares that the ECO's bind table gives a function, with the function and the output net of each gate."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"missing bind table {path}")
+    columns = ["spare", "cell", "function", "x_um", "y_um", "pin", "net", "farthest_um"]
+    used = {}
+    others = set()
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != columns:
+        raise Unreadable(f"{path} does not begin with the header {' '.join(columns)} (tab-separated)")
+    for number, line in enumerate(lines[1:], start=2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            raise Unreadable(f"{path} line {number} has {len(fields)} tab-separated fields, not {len(columns)}")
+        row = dict(zip(columns, fields))
+        name, function = row["spare"], " ".join(row["function"].split())
+
+        # Rows of release registers whose D moves are not spares
+        if not SPARE_NAME.match(name):
+            others.add(name)
+            continue
+
+        # Hold the table to the layout so that a table of another ECO is never read
+        if name not in spares:
+            raise Unreadable(f"{path} line {number}: {name} is not a spare of the layout")
+        if row["cell"] != spares[name]["master"]:
+            raise Unreadable(f"{path} line {number}: {name} is a {spares[name]['master']} in the layout, "
+                             f"not a {row['cell']}")
+        if pin_net.get((name, row["pin"])) != row["net"]:
+            raise Unreadable(f"{path} line {number}: {name}/{row['pin']} is on "
+                             f"{pin_net.get((name, row['pin']), 'no net')} in the layout, not on {row['net']}")
+        entry = used.setdefault(name, {"function": function, "outputs": []})
+        if entry["function"] != function:
+            raise Unreadable(f"{path} line {number}: {name} has two functions, {entry['function']} and {function}")
+        if function.startswith("gate ") and row["pin"] in outputs_of(row["cell"]):
+            entry["outputs"].append(f"{row['pin']}={row['net']}")
+    if not used:
+        raise Unreadable(f"{path} names no spare")
+    return used, others
+
+
 def cluster_centroids(spares):
     """Each cluster's cells and the mean of their centres."""
     clusters = {}
@@ -296,6 +340,15 @@ def report(args):
         raise Unreadable("no standard-cell area outside the spares")
     progress(f"{len(spares)} spares, {len(flops)} flops of the logic, {len(banks)} banks")
 
+    # Take the spares that the ECO binds out of the free pool
+    used = {}
+    if args.used:
+        used, others = read_used(args.used, spares, design["pin_net"],
+                                 lambda master: {pin for pin, direction in macros[master]["pins"].items()
+                                                 if direction == "OUTPUT"})
+        progress(f"{counted(len(used), 'spare')} used in {args.used}"
+                 + (f", {counted(len(others), 'release register')} of it left out" if others else ""))
+
     # List the clusters
     clusters, centroids = cluster_centroids(spares)
     print("spare_report: cluster  cells  flops  gates  ties  area_um2     x_um     y_um")
@@ -313,18 +366,49 @@ def report(args):
     for spare in spares.values():
         kind_counts[spare["kind"]] = kind_counts.get(spare["kind"], 0) + 1
     print("spare_report: kinds " + ", ".join(f"{kind} {count}" for kind, count in sorted(kind_counts.items())))
+    if used:
+        used_counts = {}
+        for name in used:
+            used_counts[spares[name]["cluster"]] = used_counts.get(spares[name]["cluster"], 0) + 1
+        by_cluster = sorted(used_counts.items(), key=lambda item: int(item[0]))
+        print("spare_report: used by cluster " + ", ".join(f"c{cluster} {count}" for cluster, count in by_cluster))
+        print("spare_report: used " + sample([f"{name} ({used[name]['function']})" for name in used], len(used)))
     checks = []
 
     # Compare the spare area with the rest of the standard cells
     share = 100.0 * spare_area / cell_area
     print(f"spare_report: spare area {spare_area:.2f} um2 in {len(spares)} cells and {len(clusters)} clusters, "
           f"standard cells without spares {cell_area:.2f} um2")
-    checks.append((args.min_share <= share <= args.max_share, "spare share",
-                   f"spare share {share:.3f}% of the standard-cell area (limit {args.min_share}% to {args.max_share}%)",
-                   []))
+    if used:
+        # The used spares now carry logic, so they count with the standard cells
+        used_area = sum(macros[spares[name]["master"]]["width"] * macros[spares[name]["master"]]["height"]
+                        for name in used)
+        free_area = spare_area - used_area
+        logic_area = cell_area + used_area
+        free_share = 100.0 * free_area / logic_area
+        print(f"spare_report: free spare area {free_area:.2f} um2 in {len(spares) - len(used)} cells, "
+              f"used spares {used_area:.2f} um2 in {len(used)} cells, "
+              f"standard cells with the used spares {logic_area:.2f} um2")
+        checks.append((None, "free spare share",
+                       f"free spare share {free_share:.3f}% of the standard-cell area with the used spares counted "
+                       f"as logic (no target on the ECO layout)", []))
+    else:
+        checks.append((args.min_share <= share <= args.max_share, "spare share",
+                       f"spare share {share:.3f}% of the standard-cell area (limit {args.min_share}% to "
+                       f"{args.max_share}%)", []))
 
     # Find each flop's nearest cluster
     points = sorted(centroids.items())
+    if used:
+        # Measure to the centroid of each cluster's free spares, and only where a gate or flop is still free
+        free = {name: spare for name, spare in spares.items() if name not in used}
+        free_clusters, free_centroids = cluster_centroids(free)
+        points = sorted((cluster, centroid) for cluster, centroid in free_centroids.items()
+                        if any(free[name]["kind"] not in TIE_KINDS for name in free_clusters[cluster]))
+        if not points:
+            raise Unreadable("no cluster has a free gate or flop left")
+        used_flops = [(name, *spares[name]["centre"]) for name in sorted(used) if FLOP.match(spares[name]["master"])]
+        flops = flops + used_flops
     distances = []
     for name, x, y in flops:
         distance, cluster = min((math.hypot(x - cx, y - cy), cluster) for cluster, (cx, cy) in points)
@@ -332,9 +416,16 @@ def report(args):
     distances.sort(reverse=True)
     beyond = sum(1 for entry in distances if entry[0] > args.max_distance)
     worst = distances[0]
-    checks.append((beyond == 0, "flop distance",
-                   f"flop distance {worst[0]:.2f} um to the nearest cluster at worst, {beyond} of {len(flops)} flops "
-                   f"beyond {args.max_distance} um",
+    if used:
+        reach = (None, "free spare reach",
+                 f"free spare reach {worst[0]:.2f} um at worst, from each of {len(flops)} flops (the "
+                 f"{counted(len(used_flops), 'used spare flop')} among them) to the centroid of the free spares of the "
+                 f"nearest of {len(points)} clusters with a free gate or flop (no target on the ECO layout)")
+    else:
+        reach = (beyond == 0, "flop distance",
+                 f"flop distance {worst[0]:.2f} um to the nearest cluster at worst, {beyond} of {len(flops)} flops "
+                 f"beyond {args.max_distance} um")
+    checks.append((*reach,
                    ["the ten flops farthest from a cluster:"]
                    + [f"{distance:7.2f} um  c{cluster}  ({x:.2f}, {y:.2f})  {name.replace(chr(92), '')}"
                       for distance, name, x, y, cluster in distances[:10]]))
@@ -390,6 +481,8 @@ def report(args):
         if (spare["kind"] == "flop") != bool(FLOP.match(spare["master"])) or \
                 (spare["kind"] in TIE_KINDS) != spare["master"].startswith(("TIELO", "TIEHI")):
             faults.append(f"{name} is a {spare['master']}, which its kind {spare['kind']} does not name")
+        if name in used:
+            continue
         for pin, direction in sorted(pins.items()):
             net = pin_net.get((name, pin))
             alone = net is None or all(instance == name and other == pin for instance, other in nets[net])
@@ -427,12 +520,13 @@ def report(args):
     checks.append((not faults, "connections",
                    f"{counted(len(faults), 'connection fault')}: every spare gate input on a tie net of its cluster, "
                    f"every gate output open, spare flops' D tied and CLK and SE on driven nets "
-                   f"({len(tie_nets)} tie nets)",
+                   f"({len(tie_nets)} tie nets"
+                   + (f", {counted(len(used), 'used spare')} left out)" if used else ")"),
                    faults[:10] + ([f"and {len(faults) - 10} more"] if len(faults) > 10 else [])))
 
     # Report each check with its detail
     for ok, _, message, details in checks:
-        print(f"spare_report: {'ok     ' if ok else 'MISSED '} {message}")
+        print(f"spare_report: {'info   ' if ok is None else 'ok     ' if ok else 'MISSED '} {message}")
         for line in details:
             print(f"spare_report:         {line}")
 
@@ -440,20 +534,29 @@ def report(args):
     if args.tsv:
         with open(args.tsv, "w") as out:
             out.write((args.header or f"# written by scripts/spare_report.py from {args.def_file}").rstrip("\n") + "\n")
-            out.write("instance\tcell\tx_um\ty_um\tcluster\tinputs\n")
+            out.write("instance\tcell\tx_um\ty_um\tcluster\tinputs" + ("\tused\tfunction" if args.used else "")
+                      + "\n")
             for name in sorted(spares, key=lambda name: (int(spares[name]["cluster"]), spares[name]["kind"],
                                                          int(name.rsplit("_", 1)[1]))):
                 spare = spares[name]
                 inputs = " ".join(f"{pin}={pin_net.get((name, pin), '-')}"
                                   for pin, direction in sorted(macros[spare["master"]]["pins"].items())
                                   if direction == "INPUT") or "-"
-                out.write(f"{name}\t{spare['master']}\t{spare['centre'][0]:.3f}\t{spare['centre'][1]:.3f}\t"
-                          f"{spare['cluster']}\t{inputs}\n")
+                row = f"{name}\t{spare['master']}\t{spare['centre'][0]:.3f}\t{spare['centre'][1]:.3f}\t" \
+                      f"{spare['cluster']}\t{inputs}"
+                if args.used and name in used:
+                    row += "\tyes\t" + " ".join([used[name]["function"]] + used[name]["outputs"])
+                elif args.used:
+                    row += "\tno\t-"
+                out.write(row + "\n")
         progress(f"wrote {args.tsv} ({len(spares)} spares)")
 
-    misses = [label for ok, label, _, _ in checks if not ok]
+    misses = [label for ok, label, _, _ in checks if ok is False]
     summary = (f"{len(spares)} spares in {len(clusters)} clusters, share {share:.3f}%, "
                f"worst flop {worst[0]:.2f} um")
+    if used:
+        summary = (f"{len(spares)} spares in {len(clusters)} clusters, {len(used)} used, free share {free_share:.3f}%, "
+                   f"free reach {worst[0]:.2f} um, both without a target")
     if misses:
         print(f"spare_report: FAIL: {', '.join(misses)} ({summary})")
         return 1
@@ -473,6 +576,9 @@ def main():
                         help="farthest that a flop may be from its nearest cluster's centroid, in um")
     parser.add_argument("--tsv", help="hand-off table of the spares to write")
     parser.add_argument("--header", help="comment line to put at the head of the table")
+    parser.add_argument("--used", metavar="FILE",
+                        help="ECO bind table; its spares leave the free pool, whose share and reach are printed "
+                             "without a target")
     args = parser.parse_args()
     try:
         return report(args)
