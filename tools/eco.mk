@@ -21,10 +21,16 @@ eco-equiv: $(EQUIV_DIR)/eco.pass
 
 $(EQUIV_DIR)/eco.pass: private RTL_FILES = $(ECO_RTL_FILES)
 $(EQUIV_DIR)/eco.pass: private SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(EQUIV_DIR)/eco.pass: $(ECO_LAYOUT_DIR)/5_final.def $(ECO_SYNTH_NETLIST) tools/tools.mk tools/eco.mk tools/equiv_remove_ports.py
+# The spare flops that hold the new registers keep their spare names in the layout. The check's copy of the netlist
+# takes the registers' names from the patched synthesis, so that its hints pair them; a first run without the
+# renaming had no answer after 20 minutes.
+$(EQUIV_DIR)/eco.pass: $(ECO_LAYOUT_DIR)/5_final.def $(ECO_SYNTH_NETLIST) tools/tools.mk tools/eco.mk tools/equiv_remove_ports.py \
+		tools/equiv_rename_registers.py
 	@rm -f $@
 	$(call equiv_reference,eco,--remove-port scan_out)
-	python3 tools/equiv_remove_ports.py $(ECO_LAYOUT_DIR)/5_final.v $(EQUIV_DIR)/eco/netlist.v scan_out
+	python3 tools/equiv_remove_ports.py $(ECO_LAYOUT_DIR)/5_final.v $(EQUIV_DIR)/eco/without_scan.v scan_out
+	python3 tools/equiv_rename_registers.py $(EQUIV_DIR)/eco/without_scan.v $(EQUIV_DIR)/eco/netlist.v \
+		--bind $(ECO_LAYOUT_DIR)/bind.tsv --synth $(ECO_SYNTH_NETLIST)
 	$(call equiv_run,eco,echo "constants: {scan_en: 0}";,0)
 
 # Show that the ECO's check finds a fault: its final netlist with bitmap_valid inverted must come out not equivalent
@@ -35,9 +41,11 @@ eco-equiv-case: $(EQUIV_DIR)/eco_case.pass
 $(EQUIV_DIR)/eco_case.pass: private RTL_FILES = $(ECO_RTL_FILES)
 $(EQUIV_DIR)/eco_case.pass: private SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(EQUIV_DIR)/eco_case.pass: $(ECO_LAYOUT_DIR)/5_final.def $(ECO_SYNTH_NETLIST) tools/tools.mk tools/eco.mk \
-		tools/equiv_remove_ports.py tools/equiv_flip_output.py
+		tools/equiv_remove_ports.py tools/equiv_rename_registers.py tools/equiv_flip_output.py
 	@rm -f $@
 	$(call equiv_reference,eco_case,--remove-port scan_out)
 	python3 tools/equiv_remove_ports.py $(ECO_LAYOUT_DIR)/5_final.v $(EQUIV_DIR)/eco_case/without_scan.v scan_out
-	python3 tools/equiv_flip_output.py $(EQUIV_DIR)/eco_case/without_scan.v $(EQUIV_DIR)/eco_case/netlist.v bitmap_valid
+	python3 tools/equiv_rename_registers.py $(EQUIV_DIR)/eco_case/without_scan.v $(EQUIV_DIR)/eco_case/renamed.v \
+		--bind $(ECO_LAYOUT_DIR)/bind.tsv --synth $(ECO_SYNTH_NETLIST)
+	python3 tools/equiv_flip_output.py $(EQUIV_DIR)/eco_case/renamed.v $(EQUIV_DIR)/eco_case/netlist.v bitmap_valid
 	$(call equiv_run,eco_case,echo "constants: {scan_en: 0}";,1)
