@@ -271,26 +271,58 @@ every layer of the cells' own layouts.
 The power grid on M8 and M9, and the pins, stay frozen too.
 Only the signal routing on M2 to M7 and its vias change, which are the layers that the router uses for signals
 (``min_signal_layer`` and ``max_signal_layer`` in ``flow/settings/floorplan.tcl``).
+Release 1.4 is such an ECO, and ``make eco`` runs it on the final layout of release 1.3 (``flow/eco.mk``):
 
-#. Synthesize the changed RTL, and find the cones that differ from the release netlist.
-#. Map each new gate onto a spare of the same function in the nearest cluster, and each new register onto a spare
-   flop.
-#. In a script on ``5_final.odb``, disconnect each used spare input from its tie net and connect it to its new net, and
-   connect the used outputs.
-   Disconnect the release pins that the change takes off their nets.
-   A tie cell stays even when none of its inputs is left.
-#. Call ``global_route -start_incremental``, destroy the wires of every net whose pins changed
-   (``odb::dbWire_destroy``), call ``global_route -end_incremental``, and run ``detailed_route`` with the signal layers
-   of the release.
-   No cell is placed again, so ``detailed_placement`` is not run.
-#. Run the final stage (fill, extraction and reports) on the result, and stream the GDS.
+#. ``eco_source.py`` applies ``eco/duplicates_flag.patch`` to a copy of the sources in ``build/eco/source``, and
+   synthesis writes the patched netlist to ``build/eco/synth``.
+#. ``flow/eco_cut.py`` walks back from the D pins of the registers in ``eco/changed_registers.txt`` through the
+   patched netlist until it meets nets that the release netlist already holds.
+   It compares signatures over 512 random columns of register, port and SRAM values, adds solver columns (Z3) where a
+   net stays constant under random values, and proves each match with ABC before it takes it, since a net can differ
+   from its match only on rare values (``sync_go`` and ``decide_valid & ~duplicate`` both look like constants to
+   random columns).
+   The walk leaves out the release nets in ``ECO_AVOID``, whose setup slack would not carry a new load (the reasons
+   are in ``flow/eco.mk``).
+   The result is a small module of the cone between the cut nets and the D pins (``build/eco/layout/cone.v``).
+#. ``flow/eco_map.py`` maps that module onto the spare mix's types alone with Yosys and ABC.
+#. ``flow/eco_bind.py`` binds each mapped gate and new register to a free spare of its type, nearest the weighted
+   centre of the drivers and spares it joins, in four passes.
+   A release net counts eight times as much as a new one, so that a long wire lands on a new net, which only the new
+   logic loads, and the input named in ``ECO_TIGHT`` counts 32 times.
+   It writes the edits as ``bind.tcl`` and the table ``bind.tsv``.
+#. ``flow/eco.tcl`` reads the release's ``5_final.odb``, moves each used spare pin from its tie net to its new net,
+   moves ``status_data[3]``'s D pin to the new function, and takes the wires off every net whose pins moved
+   (``eco_changed_nets.txt``).
+   The spares and tie nets are ``dont_touch``, which is lifted for each move and set again after it.
+   It stops if the cell count changes.
+#. ``flow/eco_route.tcl`` routes the changed nets alone.
+   The router moves neighbouring wires whatever their wire type, so in a scratch session from the edited DEF every other
+   routed net is turned into special wiring of the same shapes, and global and detailed routing then see them as fixed.
+   ``flow/eco_splice.py`` copies only the changed nets' new wires into the edited DEF, so every other net keeps its
+   wiring byte for byte.
+#. ``flow/eco_final.tcl`` extracts and times the result and writes the netlist and reports, without new fill, and
+   ``flow/gds.py`` streams the GDS.
 
-The result is checked by a sign-off configuration of its own, as release 1.1's ECO was, with the changed RTL's
-synthesis as ``files.synth`` for equivalence and a ``[frozen]`` table that starts from the release database and keeps
-``base_layers``, ``placement``, ``pins``, ``pin_order`` and ``outline``, with M8, M9 and their vias among the frozen
-layers.
-``base_layers`` fails on any cell that is added, removed or moved, so a change that needs more than the spares near
-it is an all-layer ECO.
+The old next-state gate of ``status_data[3]`` stays in place with its output disconnected, and so do the tie cells,
+which keep their remaining pins.
+The spares keep their names, so the three used flops appear in the netlist as ``spare_c13_flop_4``
+(``decision_seen``), ``spare_c26_flop_5`` (``decision_unique_seen``) and ``spare_c11_flop_3``
+(``duplicates_seen``), still in their scan chains.
+``handoff/spare_cells.tsv`` marks the used spares and their functions.
+
+The stage used 12 spares: 3 SDFHx1, 3 INVx2, 4 AND2x2, 1 OA211x2 and 1 OR2x2, in clusters 11, 13, 14 and 26.
+It changed 29 nets, 9 of them new, and the mask comparison (``scripts/mask_changes.py``) finds M2 to M7 and V1 to V6
+changed, 12 masks, and every other layer equal.
+The ECO is checked by ``signoff/alaotra_cf_eco.toml``, with the patched synthesis as ``files.synth`` and a
+``[frozen]`` table from the release's final layout that keeps ``base_layers``, ``placement``, ``clock_tree``,
+``ports``, ``pins``, ``pin_order`` and ``outline``.
+
+Hold and setup misses of such an ECO can be mended only by routing and by spares, since a hold cell or a diode would
+change the base layers.
+The new logic's worst cost is the tap on ``u_engine._21380_`` (``decide_valid & ~duplicate``), the only release net of
+the duplicate decision, which had 17 ps of setup slack at SS: the nearest spare flop stands 19 um from its driver, and
+the tap's 4 fF of wire takes about 17 ps from the paths through it into ``entry_write_pending``
+(``runs/release_1.4_eco.rst``).
 
 Extraction
 ----------
