@@ -130,9 +130,10 @@ $(ECO_VIEWS_DIR)/$(TOP).spef: $(ECO_LAYOUT_DIR)/5_final.def
 	@mkdir -p $(@D)
 	cp $(ECO_LAYOUT_DIR)/5_final.spef $@
 
-# Picture of the ECO's routed block, with the spare cells marked
+# Picture of the ECO's routed block, with the spare cells marked and the used ones larger
 .PHONY: eco-picture
 eco-picture: $(ECO_LAYOUT_DIR)/5_final.def
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(ECO_LAYOUT_DIR)/5_final.def --lef $(LAYOUT_LEFS) \
-		--style routed --width 900 --oversampling 3 --mark-spares --png doc/images/$(TOP)_eco.png
+		--style routed --width 900 --oversampling 3 --mark-spares --mark-used $(ECO_LAYOUT_DIR)/bind.tsv \
+		--png doc/images/$(TOP)_eco.png
 	@size=$$(stat -c %s doc/images/$(TOP)_eco.png); echo "doc/images/$(TOP)_eco.png: $$size bytes"; [ $$size -lt 300000 ]

@@ -51,6 +51,7 @@ STYLES = {
 SPARE_COLOUR = 0xff40ff
 FLOP_COLOUR = 0x384048
 CLUSTER_COLOUR = 0xffd040
+USED_COLOUR = 0xffff00
 
 
 def hsv(hue):
@@ -86,6 +87,7 @@ def main():
     parser.add_argument("--chains", help="scan chain report (scripts/scan_chain_report.py); draw each chain in shift order")
     parser.add_argument("--mark-spares", action="store_true",
                         help="outline every spare cell; the spares style always does, with the flops and clusters")
+    parser.add_argument("--mark-used", help="an ECO's bind table (flow/eco_bind.py); mark the spares that it uses")
     parser.add_argument("--cluster-radius", type=float, default=40.0,
                         help="radius in um of the circle drawn round each spare cluster in the spares style")
     args = parser.parse_args()
@@ -210,6 +212,21 @@ def main():
         for spare in placed["spares"].values():
             markers.append(outline(view, db.DBox(*spare["box"]), SPARE_COLOUR, 1))
         print(f"layout_picture: {len(placed['spares'])} spare cells in {len(centroids)} clusters marked")
+
+    # Mark the spares that an ECO uses, larger and in their own colour
+    if args.mark_used:
+        text = open(args.def_file).read()
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        used = {line.split("\t")[0] for line in open(args.mark_used).read().splitlines()[1:]
+                if line.startswith("spare_")}
+        places = {name: (int(x) / units, int(y) / units) for name, x, y in
+                  re.findall(r"^\s*- (spare_\S+) \S+ \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text, re.M)
+                  if name in used}
+        if len(places) != len(used):
+            sys.exit(f"layout_picture: {len(used) - len(places)} used spares of {args.mark_used} are not placed")
+        for x, y in places.values():
+            markers.append(outline(view, db.DBox(x - 2.0, y - 2.0, x + 2.0, y + 2.0), USED_COLOUR, 0))
+        print(f"layout_picture: {len(places)} used spares marked")
 
     # Keep the picture's shape to the die's
     box = view.active_cellview().layout().top_cell().dbbox()
