@@ -5,16 +5,18 @@ Alaotra-CF is delivered as one hardened, flat block in ASAP7 for a 1.4 GHz clock
 This page gives what you need to place it in the accelerator without reading its sources: its views, its outline and
 pins, and the clock, timing, reset, scan and power requirements at its boundary.
 The ports and their protocols are in ``interface.rst``.
-The block delivered is release 1.3, which has release 1.2's function, outline, pins, pin order and port budgets, with
-spare cells for metal-only changes and timing closed for a bank internal clock latency of 0 to 10 ps; its views and
-reports are written from its final layout (``build/layout/``).
-Figures on this page come from the layout that ``make signoff`` built from a clean checkout of commit 8a3304b, whose
-layout the release commit keeps unchanged (``runs/release_1.3.rst``); each names the run or report that gave it.
+The block delivered is release 1.4: release 1.3's layout with the duplicates bit of the status packet added as a
+metal-only ECO, which changes 12 masks (M2 to M7 and V1 to V6) and keeps every other layer, the outline, the pins,
+the pin order and the port budgets.
+Its views and reports are written from the ECO's final layout (``build/eco/layout/``).
+Figures on this page come from the layouts that ``make signoff`` built from a clean checkout of commit 76c8bc0
+(``runs/release_1.4.rst``); each names the run or report that gave it.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/layout/views/`` from the final layout (``make views`` alone):
+``make handoff`` writes every view into ``build/eco/layout/views/`` from the ECO's final layout (``make eco-views``
+alone):
 
 ========================  ============================================================================================
 File                      Content
@@ -51,6 +53,29 @@ Use the views with these points in mind:
   ``at_mean_arrival`` sets it, so they serve the netlist and not the model.
 - Every arc that passes through a bank rests on the bank's typical-only view and is an estimate. No port path starts
   or ends at a bank.
+
+Release 1.4's change
+--------------------
+
+Release 1.4 changes the block's function in one bit: bit [3] of a status packet, zero up to release 1.3, is set when
+an item was dropped as a duplicate in the packet's interval (``interface.rst``, Status packets).
+A join engine that reads it must also read the overflow bit, and must see zero in every packet since the commit or
+clear that started a build before it takes its unique-key path.
+
+The change is made in the metal layers alone, so a chip that was taped out with release 1.3 takes it with new masks for
+these layers only (``handoff/mask_changes.tsv``, from ``scripts/mask_changes.py`` on release 1.3's GDS and the ECO's):
+
+=========  ==========================  ==========================================================
+Layers     Changed                     Area of the difference
+=========  ==========================  ==========================================================
+M2 to M7   yes, 6 masks                1.52, 2.82, 5.55, 2.67, 2.27 and 0.23 um2
+V1 to V6   yes, 6 masks                0.091, 0.170, 0.040, 0.052, 0.014 and 0.002 um2
+all other  no                          0 (wells, fins, gates, active, implants, LIG, LISD, V0, M1, V7, M8, V8, M9, pins)
+=========  ==========================  ==========================================================
+
+Twelve of the 37 spare clusters' cells are used (``handoff/spare_cells.tsv``, column ``used``), and 1,875 spares stay
+free, 1.27% of the cell area, within 35.4 um of every flop, for later changes.
+The timing views, the netlist and the SPEF change with the new nets; the abstract, the outline and the pins do not.
 
 Outline and pins
 ----------------

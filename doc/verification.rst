@@ -213,6 +213,62 @@ flop reach                                  alone reaches 402 flops, 47.1 um fro
 hold against sign-off's                     the router's own extraction moved them
 ==========================================  ========================================================================
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds the duplicates bit of the status packet (``interface.rst``, Status packets) as a metal-only ECO on
+release 1.3.
+The locked testbench in ``tb/`` stays release 1.3's, and ``eco/duplicates_flag.patch`` changes a copy of it with the
+RTL, so the ECO's sign-off configuration runs the patched bench on the patched sources (``build/eco/source``).
+The patch brings the reference model to the new rule: it sets the flag when it drops an item as a duplicate, clears it
+at a sync and at a reset, leaves it through a sweep, and compares bit [3] of every packet, which the old check held at
+zero.
+It leaves the bit unchecked in a packet whose overflow bit is set, or whose interval has a sweep after inserts while
+an overflow was possible; it knows that no overflow was possible when at most eight items were inserted since the last
+sweep or an earlier packet ruled it out.
+The ``overflow`` run and the two ``random`` runs leave 5, 5 and 2 packets open so; every other packet is checked.
+
+The sign-off limits allow twelve bench runs, so the duplicates test runs inside the twelfth, ``+test=errors``, after
+the error-count test, and can also run alone as ``+test=duplicates``.
+Its checks are written from the interface page, and each prints the bit and the error count it expects:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Stimulus and expected packets
+   * - Unconfigured drops
+     - Equal keys, four equal merge pairs, a reserved beat and zero-fingerprint pairs while unconfigured: bit 0 with 7, 4 and 0 errors
+   * - Before and after a sync
+     - Duplicates ahead of a sync, after it, and of a key still on its way in across the sync, and intervals with none, also as one-beat batches around a probe batch (8 packets)
+   * - Within one beat
+     - The same key twice in one key beat, and a merge pair naming another pair's item by its other bucket in one merge beat
+   * - Next to a sync
+     - Every pair of eight beat kinds around a sync (key beat, sync, key beat), 64 triples: new keys, four kinds of duplicate, a reserved beat, zero-fingerprint pairs and an unknown opcode, each beat at the first edge with ``build_ready`` high
+   * - Syncs back to back
+     - Bits 1, 0, 1, 0, 0, 1, 0, again behind a 300-edge stall of ``bitmap_ready``
+   * - Errors that are no duplicates
+     - On a configured filter, a reserved beat of stored keys, equal zero-fingerprint pairs, an unknown opcode and a row out of range: bit 0 with 7 errors; a row write that unconfigures the filter makes stored keys errors (bit 0), and after the commit the same keys are new, then duplicates
+   * - Clear between syncs
+     - A duplicate before a clear still shows; keys after a clear equal to ones before it give 0; a duplicate after it gives 1; a clear alone gives 0; a duplicate before a commit gives 1
+   * - Stashed items
+     - Ten items on one empty bucket pair with a kick limit of 3 and a zero alternate matrix, two of them in the stash (checked), each inserted again in its own interval as key 0, key 1 or a merge pair: bit 1 in all ten packets, the stash still at 2
+   * - Resets
+     - Resets of 1 to 4 edges at a build transfer among duplicates, and a single-edge reset at the edge that transfers a packet showing a duplicate; after each, a probe batch and a build beat of two equal keys with a sync are offered from the release on, both accepted at the first edge with ready high, and the first packet shows bit 0 with 2 errors
+
+On the release 1.3 RTL the run fails, as it must: its first packet after a duplicate reports bit [3] = 0 where the
+interface gives 1 (``status packet tag 238 (0300000500008001): duplicates 0, expected 1``), and the ``fill``,
+``overflow`` and ``conflicts`` runs fail there too.
+The checks that expect 0 were each seen to fail on RTL variants in a scratch folder, not kept in the repository: a flag
+without reset, a flag that a sweep also clears, error drops that set it, a flag set on every stored item, the bit stuck
+at 1, the registered decision stuck, the sync's clear inverted or stuck, the drop inverted and the drop two edges late.
+Two variants pass every run, and no sequence at the ports can tell them from the design: the set taking priority over
+the sync's clear (a drop cannot pulse at the sync's edge) and the registered decision without its reset (it is loaded
+at every edge of the reset).
+The patched Python model (``model/cf_model.py``) follows the rule, and its self-test gains a section on it (7,285
+checks, 0 failures, ``python3 model/cf_model.py --self-test``).
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
