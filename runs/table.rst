@@ -49,6 +49,13 @@ r13d, two rounds of mending            final         +5.8        0           1.1
 r13d, timing sign-off                  sign-off      +3.5        0           0.3         --          --         16,827 um2    ``release_1.3_development.rst``
 r13e, constraints after extraction     final         +8.6        0           1.1         --          0          16,827 um2    ``release_1.3_development.rst``
 r13e, timing sign-off                  sign-off      +9.0        0           0.4         --          --         16,827 um2    ``release_1.3_development.rst``
+eco run 1, first proved cut            ECO final     -43.2       -0.196      1.1         --          0          16,827 um2    ``release_1.4_eco.rst``
+eco run 2, counter nets avoided        ECO final     -37.5       -0.038      1.1         --          0          16,827 um2    ``release_1.4_eco.rst``
+eco run 3, stored and park taps        ECO final     -47.4       -0.080      1.1         --          0          16,827 um2    ``release_1.4_eco.rst``
+eco run 4, enable buffers avoided      ECO final     -4.6        -0.005      1.1         --          0          16,827 um2    ``release_1.4_eco.rst``
+eco run 5, mux on one AO331            ECO final     -9.9        -0.010      1.1         --          0          16,827 um2    ``release_1.4_eco.rst``
+eco run 6, decide_valid copy moved     ECO final     +0.4        0           1.1         --          0          16,827 um2    ``release_1.4_eco.rst``
+ebcafe1, ECO sign-off, PASS            sign-off      +3.0        0           0.4         --          0          16,827 um2    ``release_1.4.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
