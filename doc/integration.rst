@@ -76,6 +76,10 @@ all other  no                          0 (wells, fins, gates, active, implants, 
 Twelve of the 37 spare clusters' cells are used (``handoff/spare_cells.tsv``, column ``used``), and 1,875 spares stay
 free, 1.27% of the cell area, within 35.4 um of every flop, for later changes.
 The timing views, the netlist and the SPEF change with the new nets; the abstract, the outline and the pins do not.
+The ECO takes the block's worst setup slack at SS from +9.0 to +3.0 ps in sign-off, on the path from the sync decode
+into ``status_data[3]`` and on the paths through the duplicate decision's new tap (``runs/release_1.4_eco.rst``), and
+leaves hold at FF at +0.4 ps with 10 ps of SRAM latency carried; the clock tree, its arrivals and the port budgets are
+release 1.3's.
 
 Outline and pins
 ----------------
@@ -225,8 +229,8 @@ The budgets are met with the hold slack and setup slack of the whole sign-off (`
 Measured on release 1.0's netlist with its SPEF (``runs/views_usage.rst``, commit 6053403), each port group needed the
 following, counted from the clock edge at the ``clk`` pin without the clock uncertainty; the worst port of the group is
 given.
-These were not measured again on releases 1.2 and 1.3, whose clock arrives at the flops 12 to 15 ps earlier and 7 to
-18 ps later than release 1.0's, so take them as a guide and time the top against release 1.3's models:
+These were not measured again on releases 1.2 to 1.4, whose clock arrives at the flops 12 to 15 ps earlier and 7 to
+18 ps later than release 1.0's, so take them as a guide and time the top against release 1.4's models:
 
 ==========  ============================  ==============  ==============
 Group       Figure                        SS              FF
@@ -293,8 +297,10 @@ A cluster holds 6 scan flops, 12 inverters, 10 buffers, 8 AND gates, 6 OR gates,
 cells, all RVT (``layout.rst``, Spare cells).
 The gates' inputs are tied low and their outputs are open; the spare flops are clocked from the tree, sit in the scan
 chains and hold a tied-low input.
-``handoff/spare_cells.tsv`` lists every spare with its cell, place, cluster and tie nets, and
-``doc/images/spare_cells.png`` shows the clusters.
+Release 1.4's ECO uses 12 of them, and 1,875 stay free, 1.27% of the standard-cell area, with every flop within
+35.4 um of a cluster that still has a free cell (the ``eco_spares`` part of ``make signoff``).
+``handoff/spare_cells.tsv`` lists every spare with its cell, place, cluster and input nets, and whether the ECO uses
+it; ``doc/images/spare_cells.png`` shows the clusters and ``doc/images/alaotra_cf_eco.png`` the used ones.
 The spares are in the netlist, the timing models and the power figures, and the equivalence check and LVS pass with
 them.
 
@@ -302,10 +308,10 @@ Power
 -----
 
 The block has one supply, ``VDD`` at 0.7 V nominal, with ``VSS``.
-At the workload, the clean ``make signoff`` of release 1.3 gives 279.2 mW at TT, of which 237.0 mW (7.4 mW a bank) is
-in the 32 banks and 42.2 mW in the standard cells, 0.4 mW of it in the spares, and a worst static drop of 1.72%
-(12.1 mV, on ``VSS``), with the block fed at its M9 pins from ideal supplies (``runs/release_1.3.rst``); release 1.2
-gave 278.8 mW, 41.8 mW of it in the standard cells, and the same drop.
+At the workload, the ECO's sign-off in the clean ``make signoff`` of release 1.4 gives 279.2 mW at TT, of which
+237.0 mW (7.4 mW a bank) is in the 32 banks and 42.2 mW in the standard cells, and a worst static drop of 1.72%
+(12.1 mV, on ``VSS``), with the block fed at its M9 pins from ideal supplies (``runs/release_1.4.rst``), as release 1.3
+gave; release 1.2 gave 278.8 mW, 41.8 mW of it in the standard cells, and the same drop.
 Both are estimates, since the banks' power comes from their abstract view, with no layout behind it.
 Sign-off's drop analysis counts each bank at that 7.4 mW, more than the specification's 3.5 mW a bank.
 
@@ -316,11 +322,11 @@ block's M9 pins.
 Reports
 -------
 
-``make handoff`` writes the views and six reports from the final layout into ``handoff/``, each headed by the rule,
-the DEF and the commit that wrote it:
+``make handoff`` writes the views and seven reports from the ECO's final layout into ``handoff/``, each headed by the
+rule, the DEF and the commit that wrote it:
 
 ===========================  ====================================================================================
-Report                       Main figures (release 1.3 layout)
+Report                       Main figures (release 1.4 layout)
 ===========================  ====================================================================================
 ``pin_order.tsv``            526 signal pins: 409 west, 83 and 1 on the notch edges, 33 south, as in release 1.1
 ``clock_SS.txt``,            each bank's arrival and lead, flops by region and role, 338.8 ps insertion delay and
@@ -331,7 +337,10 @@ Report                       Main figures (release 1.3 layout)
                              0.09% behind input ports, 0.26% elsewhere; the spares apart
 ``scan_chains.tsv``          16 chains of 1,430 to 2,049 flops, each flop in shift order with its clock leaf,
                              and no lock-up latch
-``spare_cells.tsv``          1,887 spare cells in 37 clusters, each with its cell, place, cluster and tie nets
+``spare_cells.tsv``          1,887 spare cells in 37 clusters, each with its cell, place, cluster and input nets,
+                             and whether the ECO uses it and for what (12 used)
+``mask_changes.tsv``         each GDS layer of release 1.3 against release 1.4, changed or not, with the area of
+                             the difference: M2 to M7 and V1 to V6 changed, every other layer equal
 ===========================  ====================================================================================
 
 What the top owes the block
