@@ -269,6 +269,15 @@ at every edge of the reset).
 The patched Python model (``model/cf_model.py``) follows the rule, and its self-test gains a section on it (7,285
 checks, 0 failures, ``python3 model/cf_model.py --self-test``).
 
+On the patched sources, the ECO's sign-off configuration passes all 12 runs (9.2 s of simulation), the gate-level runs
+on the patched synthesis and on the ECO's final netlist, coverage of 99.5% of lines (1,465 of 1,473) and 98.5% of
+branches (542 of 550), and mutants as before (28 of 30 over all modules, 18 of 20 in control logic), with the same four
+survivors (``runs/release_1.4.rst``).
+No mutant of that draw, nor of a second draw with another seed (26 of 30, 16 of 20, survivors in older logic only), fell
+on the new logic, so no survivor there asked for a better test.
+The scan shift simulation and the four-state reset check pass on the ECO's final netlist, with the three used spare
+flops in their chains.
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
