@@ -52,7 +52,7 @@ STATUS_FIELDS = (
     ("configured", 0, 1),
     ("overflow", 1, 1),
     ("forced_pass_all", 2, 1),
-    ("zero_3", 3, 1),
+    ("duplicates", 3, 1),
     ("stash", 4, 4),
     ("kick_limit", 8, 8),
     ("error_count", 16, 16),
@@ -121,6 +121,11 @@ class CuckooFilterModel:
     has run since the last clear; after a walk the overflow flag and the stash
     count are unknown (None) until a status packet is observed. Before overflow
     every item is stored, and after it every probe returns one.
+
+    The duplicates flag of a status packet is predicted only while every
+    insert of its interval met a known stored set: no overflow can have
+    happened by the packet, and no sweep of the interval followed inserts
+    made while overflow was possible.
     """
 
     def __init__(self, lanes=4):
@@ -140,6 +145,9 @@ class CuckooFilterModel:
         self.error_count = 0
         self.status_queue = []
         self.clear()
+        self.duplicates = False
+        self.duplicates_open = False
+        self.interval_inserts = False
 
     def clear(self):
         self.items = set()
@@ -153,6 +161,12 @@ class CuckooFilterModel:
         self.component_items = {}
         self.component_buckets = {}
         self.excess = 0
+
+    def sweep(self):
+        # A sweep after inserts that may have met an overflow hides which of them were duplicates
+        if self.interval_inserts and self.overflow is not False:
+            self.duplicates_open = True
+        self.clear()
 
     def count_error(self):
         self.error_count = min(self.error_count + 1, ERROR_COUNT_MAX)
@@ -191,18 +205,21 @@ class CuckooFilterModel:
             self.alt_rows[argument] = value & 0xFFFF
             self.configured = False
         elif opcode == OP_COMMIT:
-            self.clear()
+            self.sweep()
             self.configured = True
         elif opcode == OP_CLEAR:
-            self.clear()
+            self.sweep()
         elif opcode == OP_KICK_LIMIT:
             self.kick_limit = min(value & 0xFF, MAX_KICK_LIMIT)
         elif opcode == OP_MODE:
             self.forced_pass_all = bool(value & 1)
         elif opcode == OP_SYNC:
-            # The packet takes the errors since the previous sync, and the count restarts
+            # The packet takes the errors and duplicates since the previous sync, and both restart
             self.status_queue.append(self.status(tag))
             self.error_count = 0
+            self.duplicates = False
+            self.duplicates_open = False
+            self.interval_inserts = False
         else:
             self.count_error()
 
@@ -222,7 +239,9 @@ class CuckooFilterModel:
         self.insert_item(make_item(index, fp, self.alt_rows), index)
 
     def insert_item(self, item, first):
+        self.interval_inserts = True
         if item in self.items:
+            self.duplicates = True
             return
         fp, low, high = item
         second = low if first == high else high
@@ -324,6 +343,7 @@ class CuckooFilterModel:
         value = (int(self.configured)
                  | overflow << 1
                  | int(self.forced_pass_all) << 2
+                 | int(self.duplicates) << 3
                  | stash << 4
                  | self.kick_limit << 8
                  | self.error_count << 16
@@ -336,6 +356,8 @@ class CuckooFilterModel:
             mask &= ~field_mask("stash")
         if self.overflow is not False:
             mask &= ~field_mask("item_count")
+        if self.overflow is not False or self.duplicates_open:
+            mask &= ~field_mask("duplicates")
         return Status(value & mask, mask, tag & 0xFF)
 
     def take_status(self):
@@ -717,6 +739,95 @@ def self_test():
     model.insert_pair(0x10, 0)
     model.command(OP_SYNC)
     test.check(packet_errors() == [1], "a reset discards the errors counted before it")
+
+    # Each packet shows whether a duplicate was dropped since the previous sync, or since reset
+    test.section("duplicates flag per sync interval")
+    model = CuckooFilterModel()
+    load(model, identity_key, identity_alt)
+
+    def packet_flags():
+        return [(decode_status(packet.value)["duplicates"], packet.mask & field_mask("duplicates") != 0)
+                for packet in model.take_status()]
+
+    def pair_of(index, fp):
+        return index | fp << 13
+
+    first = 0x1234_5678
+    second = 0x0ABC_0123
+    third = 0x0765_4321
+    model.insert_key(first)
+    model.insert_key(first)
+    model.command(OP_SYNC, tag=1)
+    model.command(OP_SYNC, tag=2)
+    model.insert_key(second)
+    model.command(OP_SYNC, tag=3)
+    model.insert_key(first)
+    model.command(OP_SYNC, tag=4)
+    test.check(packet_flags() == [(1, True), (0, True), (0, True), (1, True)],
+               "duplicates before a sync, none, a new key, and a key stored before the sync")
+    model.build_beat(KIND_KEYS, third << 64 | third, keep=0b11)
+    model.command(OP_SYNC)
+    model.build_beat(KIND_PAIRS, pair_of(0x0321 ^ 0x1765, 0x3B2A) << 96 | pair_of(0x0321, 0x3B2A), keep=0b1001)
+    model.command(OP_SYNC)
+    test.check(packet_flags() == [(1, True), (1, True)], "duplicates within one key beat and one merge beat")
+    test.check(model.error_count == 0 and model.item_count == 4, "duplicates are neither errors nor items")
+
+    # Drops for other reasons are errors, not duplicates
+    model.build_beat(KIND_RESERVED, first << 64 | first)
+    model.build_beat(KIND_PAIRS, 0x0321 << 96 | 0x0321 << 64 | 0x0321 << 32 | 0x0321, keep=0xF)
+    model.command(0xEE)
+    model.command(OP_WRITE_KEY_ROW, 0, 0, identity_key[0])
+    model.insert_key(first)
+    model.insert_pair(0x1678, 0x91A2)
+    model.command(OP_SYNC)
+    packets = model.take_status()
+    test.check([decode_status(packet.value)["duplicates"] for packet in packets] == [0]
+               and decode_status(packets[0].value)["error_count"] == 8,
+               "reserved beats, zero fingerprints, bad opcodes and unconfigured drops are not duplicates")
+
+    # A sweep neither sets nor clears the flag
+    model.command(OP_COMMIT)
+    model.insert_key(first)
+    model.command(OP_SYNC)
+    model.insert_key(first)
+    model.command(OP_CLEAR)
+    model.command(OP_SYNC)
+    model.insert_key(second)
+    model.command(OP_CLEAR)
+    model.insert_key(second)
+    model.command(OP_SYNC)
+    model.command(OP_CLEAR)
+    model.command(OP_SYNC)
+    test.check(packet_flags() == [(0, True), (1, True), (0, True), (0, True)],
+               "a key new after the commit, a duplicate before a clear, a key again after a clear, a clear alone")
+
+    # A reset clears the flag
+    model.insert_key(second)
+    model.insert_key(second)
+    model.reset()
+    load(model, identity_key, identity_alt)
+    model.command(OP_SYNC)
+    test.check(packet_flags() == [(0, True)], "a reset discards the duplicates before it")
+
+    # Not predicted once an overflow is possible, until a sync after a sweep that no insert preceded
+    model = CuckooFilterModel()
+    load(model, identity_key, [1 << row for row in range(ALT_ROWS - 1)] + [0])
+    same_pair = [(fp << 13) | 0x0055 for fp in range(0x0800, 0x10000, 0x0800)]
+    for key in same_pair[:10]:
+        model.insert_key(key)
+    test.check(model.overflow is None, "a walk on one bucket pair")
+    model.insert_key(same_pair[0])
+    model.command(OP_SYNC)
+    model.insert_key(same_pair[1])
+    model.command(OP_CLEAR)
+    model.insert_key(same_pair[1])
+    model.command(OP_SYNC)
+    model.command(OP_CLEAR)
+    model.insert_key(same_pair[2])
+    model.insert_key(same_pair[2])
+    model.command(OP_SYNC)
+    test.check(packet_flags() == [(0, False), (0, False), (1, True)],
+               "open after a walk and across a sweep that followed inserts, predicted after a clean sweep")
 
     # Overflow with a kick limit of zero: 32 items share one bucket pair
     test.section("overflow with a kick limit of zero")

@@ -87,6 +87,8 @@ module alaotra_cf
   logic               engine_idle;
   logic               overflow;
   logic [1:0]         stored_count;
+  logic               decision_valid;
+  logic               decision_unique;
   logic               status_valid;
   logic [WORD_W-1:0]  status_data;
   logic [TAG_W-1:0]   status_tag;
@@ -213,6 +215,8 @@ module alaotra_cf
     .overflow(overflow),
     .stash_valid(stash_valid),
     .stored_count(stored_count),
+    .decision_valid(decision_valid),
+    .decision_unique(decision_unique),
     .clear(clear),
     .sweep_active(sweep_active),
     .sweep_row(sweep_row),
@@ -334,7 +338,9 @@ module alaotra_cf
     .stash_index(stash_index),
     .stash_other(stash_other),
     .overflow(overflow),
-    .stored_count(stored_count)
+    .stored_count(stored_count),
+    .decision_valid(decision_valid),
+    .decision_unique(decision_unique)
   );
 
   // Share each lane's requester port with the insert engine. The lanes are

@@ -48,7 +48,9 @@ module cf_insert_engine
   output logic [STASH_ENTRIES-1:0][IDX_W-1:0]     stash_index,
   output logic [STASH_ENTRIES-1:0][IDX_W-1:0]     stash_other,
   output logic                                    overflow,
-  output logic [1:0]                              stored_count
+  output logic [1:0]                              stored_count,
+  output logic                                    decision_valid,
+  output logic                                    decision_unique
 );
 
   localparam int IN_FLIGHT = 8;
@@ -884,6 +886,10 @@ module cf_insert_engine
   end
 
   assign stored_count = {1'b0, stored};
+
+  // Decisions for the duplicates flag: an item that is not unique is dropped
+  assign decision_valid = decide_valid;
+  assign decision_unique = decide_valid & ~duplicate;
 
   // ---------------------------------------------------------------------------
   // Retry entries

@@ -35,6 +35,8 @@ module cf_packet_decoder
   input  logic                     overflow,
   input  logic [STASH_ENTRIES-1:0] stash_valid,
   input  logic [1:0]               stored_count,
+  input  logic                     decision_valid,
+  input  logic                     decision_unique,
   output logic                     clear,
 
   // Clear sweep
@@ -113,6 +115,10 @@ module cf_packet_decoder
   logic                     error_carrying;
   logic                     item_carrying;
   logic [3:0]               stash_used;
+  logic                     decision_seen;
+  logic                     decision_unique_seen;
+  logic                     duplicate_pending;
+  logic                     duplicates_seen;
 
   // Port transfer
   assign port_accept = build_valid & build_ready_local;
@@ -365,6 +371,31 @@ module cf_packet_decoder
     .carrying(item_carrying)
   );
 
+  // Duplicates flag. The engine's decision is registered first, like the
+  // error step, and a drop is a decision that was not unique. A drop decided
+  // in cycle D sets the flag at edge D+2, and the earliest sync executes at
+  // edge D+3, so no stage may be added on this path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decision_seen <= 1'b0;
+    end else begin
+      decision_seen <= decision_valid;
+    end
+    decision_unique_seen <= decision_unique;
+  end
+
+  assign duplicate_pending = decision_seen & ~decision_unique_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      duplicates_seen <= 1'b0;
+    end else if (sync_go) begin
+      duplicates_seen <= 1'b0;
+    end else if (duplicate_pending) begin
+      duplicates_seen <= 1'b1;
+    end
+  end
+
   // Status packet
   always_comb begin
     stash_used = '0;
@@ -386,7 +417,7 @@ module cf_packet_decoder
   always_ff @(posedge clk) begin
     if (sync_go) begin
       status_tag <= command_tag;
-      status_data <= {4'd0, 4'(LANES), item_count, error_count, kick_limit, stash_used, 1'b0, forced, overflow, configured};
+      status_data <= {4'd0, 4'(LANES), item_count, error_count, kick_limit, stash_used, duplicates_seen, forced, overflow, configured};
     end
   end
 

@@ -58,6 +58,8 @@ package cf_tb_pkg;
     int       stash_high;
     int       kick_limit;
     int       errors;
+    bit       duplicates;
+    bit       duplicates_open;
     int       items;
     int       serial;
     int       epoch;
@@ -218,6 +220,11 @@ package cf_tb_pkg;
     bit     items[int];
     int     item_total;
     int     errors;
+    bit     duplicates;
+    bit     duplicates_open;
+    bit     interval_inserts;
+    int     duplicates_checked;
+    int     duplicates_unchecked;
     int     serial;
     int     epoch;
     int     lanes;
@@ -228,6 +235,8 @@ package cf_tb_pkg;
       lanes = -1;
       problem = "";
       epoch = 0;
+      duplicates_checked = 0;
+      duplicates_unchecked = 0;
       reset_state();
     endfunction
 
@@ -241,9 +250,16 @@ package cf_tb_pkg;
       forced = 0;
       errors = 0;
       sweep();
+      duplicates = 0;
+      duplicates_open = 0;
+      interval_inserts = 0;
     endfunction
 
+    // Which items were stored before a sweep is certain only if no overflow can have
+    // happened, so a sweep after an uncertain insert leaves the interval's duplicates open
     function void sweep();
+      if (interval_inserts && overflow != OVF_CLEAR)
+        duplicates_open = 1;
       items.delete();
       item_total = 0;
       stash_low = 0;
@@ -259,8 +275,11 @@ package cf_tb_pkg;
     endfunction
 
     function void insert(int id);
-      if (items.exists(id))
+      interval_inserts = 1;
+      if (items.exists(id)) begin
+        duplicates = 1;
         return;
+      end
       items[id] = 1;
       item_total++;
       serial++;
@@ -345,13 +364,18 @@ package cf_tb_pkg;
           status.stash_high = stash_high;
           status.kick_limit = kick_limit;
           status.errors = errors;
+          status.duplicates = duplicates;
+          status.duplicates_open = duplicates_open;
           status.items = item_total;
           status.serial = serial;
           status.epoch = epoch;
           statuses.push_back(status);
 
-          // Restart the count at the edge that takes the packet's fields
+          // Restart the count and the duplicates flag at the edge that takes the packet's fields
           errors = 0;
+          duplicates = 0;
+          duplicates_open = 0;
+          interval_inserts = 0;
         end
         default:
           count_error();
@@ -400,7 +424,7 @@ package cf_tb_pkg;
         why = $sformatf("configured %0d, expected %0d", data[0], wanted.configured);
       else if (data[2] != wanted.forced)
         why = $sformatf("forced pass-all %0d, expected %0d", data[2], wanted.forced);
-      else if (data[3] != 0 || data[63:60] != 0)
+      else if (data[63:60] != 0)
         why = "reserved bits set";
       else if (int'(data[15:8]) != wanted.kick_limit)
         why = $sformatf("kick limit %0d, expected %0d", data[15:8], wanted.kick_limit);
@@ -416,8 +440,16 @@ package cf_tb_pkg;
         why = $sformatf("item count %0d, expected %0d", data[55:32], wanted.items);
       else if (lanes_seen < 2 || lanes_seen > 4 || (lanes >= 0 && lanes_seen != lanes))
         why = $sformatf("lanes %0d", lanes_seen);
+      else if (!overflow_seen && !wanted.duplicates_open && data[3] != wanted.duplicates)
+        why = $sformatf("duplicates %0d, expected %0d", data[3], wanted.duplicates);
       if (why != "")
         return why;
+
+      // After an overflow the stored set depends on the eviction order
+      if (overflow_seen || wanted.duplicates_open)
+        duplicates_unchecked++;
+      else
+        duplicates_checked++;
 
       // Learn what the packet tells about overflow and the stash
       lanes = lanes_seen;
