@@ -26,6 +26,11 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
+# The same derate grows the SRAM's setup and hold requirements. Check arcs take their own factor, hold from the
+# early set and setup from the late set, so both are 1.10.
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+
 # Bank internal clock latency
 # The memory may delay its own clock by 0 to 10 ps, which its view leaves out. That latency takes as much from the
 # hold check into a bank and from the setup check of the read data that it launches, so both carry the window's

@@ -7,8 +7,8 @@ set hold_uncertainty 8
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
-# Shift mode: hold scan_en high so that every scan flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan_en is left free at the shift clock, so that this mode times the shift paths, the capture paths and the
+# scan enable itself into every scan flop and clock gate test pin, at both corners.
 
 source [file join [file dirname [info script]] common.sdc]
 
