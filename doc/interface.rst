@@ -107,6 +107,7 @@ Merge pairs (``build_kind`` = 1)
    A pair holds a bucket index in bits [12:0] and a fingerprint in bits [28:13]; bits [31:29] are ignored.
    ``build_keep[j]`` tells whether pair j is present, and present pairs are inserted in the order 0 to 3.
    The item is ``(fp, {index, index ^ alt(fp)})``.
+   The pair's index is the item's ``i1``, and ``index ^ alt(fp)`` its ``i2``.
    A pair with a fingerprint of zero is dropped and counted as an error.
    Merging is meaningful only between filters loaded with the same coefficients.
    The join engine must load the same coefficients before it merges, because the filter cannot check this.
@@ -261,6 +262,7 @@ The last word of a batch has ``bitmap_last`` set.
 An empty batch yields exactly one word with ``bitmap_count`` = 0 and ``bitmap_last`` set.
 A word with ``bitmap_count`` = 0 is always the last word of its batch.
 A batch whose bits have all left in earlier words when its last beat arrives also ends with such a word.
+Such a word meets the latency bound, counted from the edge that accepts the last beat of its batch.
 A word never holds bits of two batches.
 
 Where a batch's bits are split into words is not part of this interface.
