@@ -38,28 +38,6 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-# ECO on the release's routed database: the patched copy of the sources, its synthesis and equivalence, and the
-# metal-only stage on the spare cells
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCE := $(ECO_DIR)/source
-ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_DIR)/source.sha256: FORCE
-	$(call digest,$(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(call design_list,[d["model"]]) \
-		scripts/eco_source.py)
-
-$(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha256
-	python3 scripts/eco_source.py --patch $(ECO_PATCHES) --out $(ECO_SOURCE)
-
-include tools/eco.mk
-include flow/eco.mk
-
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
@@ -117,81 +95,13 @@ signoff:
 	$(call signoff_part,floorplan,$(MAKE) ci-floorplan)
 	$(call signoff_part,spares,$(MAKE) check-spares)
 	$(call signoff_part,failing_cases,$(MAKE) check-cases equiv-case check-hold-agreement-case)
-	$(call signoff_part,eco_layout,$(MAKE) eco)
-	$(call signoff_part,eco_signoff,signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record)
-	$(call signoff_part,eco_equivalence,$(MAKE) eco-equiv eco-equiv-case)
-	$(call signoff_part,eco_reset,$(MAKE) eco-reset)
-	$(call signoff_part,eco_scan_shift,$(MAKE) eco-scan)
-	$(call signoff_part,eco_reset_final,$(MAKE) eco-reset-final)
-	$(call signoff_part,eco_clock,$(MAKE) eco-clock)
-	$(call signoff_part,eco_targets,$(MAKE) eco-targets)
-	$(call signoff_part,eco_pin_order,$(MAKE) check-pin-order FINAL_DEF=$(ECO_FINAL_DEF) CHECKS_DIR=$(ECO_CHECKS_DIR))
-	$(call signoff_part,eco_floorplan,$(MAKE) ci-floorplan FINAL_DEF=$(ECO_FINAL_DEF))
-	$(call signoff_part,eco_spares,$(MAKE) eco-spares)
-	$(call signoff_part,eco_masks,$(MAKE) eco-masks check-mask-case)
-	@echo "release 1.3 verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
-	@echo "release 1.4 verdict: $$(tail -n 1 $(PARTS_DIR)/eco_signoff.log)"
+	@echo "verdict: $$(tail -n 1 $(PARTS_DIR)/signoff.log)"
 	@column -t -s "$$(printf '\t')" $(PARTS_DIR)/parts.tsv | cut -c 1-100
 	@if grep -q "FAILED" $(PARTS_DIR)/parts.tsv; then echo "make signoff: FAILED"; exit 1; fi
-	@for log in signoff eco_signoff; do \
-		tail -n 1 $(PARTS_DIR)/$$log.log | grep -q "^SIGNOFF PASS" || { echo "make signoff: FAILED, $$log not SIGNOFF PASS"; exit 1; }; \
-	done
+	@tail -n 1 $(PARTS_DIR)/signoff.log | grep -q "^SIGNOFF PASS" || { echo "make signoff: FAILED, not SIGNOFF PASS"; exit 1; }
 	@if grep -q "	listed	" $(PARTS_DIR)/parts.tsv; then \
 		echo "make signoff: every part passed or failed as listed in signoff/pending"; \
 	else echo "make signoff: every part passed"; fi
-
-# Own checks on the ECO: reset on the patched RTL, and scan shift, reset, clock, targets, spares and masks on its
-# final layout, each writing into build/eco/checks/
-ECO_FINAL_DEF := $(ECO_LAYOUT_DIR)/5_final.def
-ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_SCAN_NETLIST := $(ECO_CHECKS_DIR)/scan/5_final/netlist.v
-
-.PHONY: eco-checks eco-reset eco-scan eco-reset-final eco-clock eco-targets eco-spares eco-masks ci-eco-function
-eco-checks: eco-reset eco-scan eco-reset-final eco-clock eco-targets eco-spares eco-masks
-
-eco-reset: $(ECO_SOURCE)/design.json
-	$(MAKE) check-reset-rtl CHECKS_DIR=$(ECO_CHECKS_DIR) RTL_FILES='$(ECO_RTL_FILES)'
-
-eco-scan: $(ECO_FINAL_DEF)
-	$(MAKE) check-scan SCAN_DEF=$(ECO_FINAL_DEF) CHECKS_DIR=$(ECO_CHECKS_DIR)
-
-eco-reset-final: eco-scan
-	$(MAKE) check-reset-netlist RESET_NETLIST=$(ECO_SCAN_NETLIST) RESET_RUN=final CHECKS_DIR=$(ECO_CHECKS_DIR)
-
-eco-clock: $(ECO_FINAL_DEF)
-	$(MAKE) check-clock CLOCK_LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR)
-
-eco-targets: $(ECO_FINAL_DEF)
-	python3 scripts/report_targets.py $(ECO_FINAL_DEF) --json $(ECO_LAYOUT_DIR)/reports/targets.json
-
-# Share and reach of the spares that the ECO left free: figures, with no target
-eco-spares: $(ECO_FINAL_DEF)
-	@mkdir -p $(ECO_CHECKS_DIR)/spares
-	python3 scripts/spare_report.py $(ECO_FINAL_DEF) --lef $(LAYOUT_LEFS) --used $(ECO_LAYOUT_DIR)/bind.tsv \
-		> $(ECO_CHECKS_DIR)/spares/5_final.log || { tail -n 5 $(ECO_CHECKS_DIR)/spares/5_final.log; exit 1; }
-	@grep "^spare_report:" $(ECO_CHECKS_DIR)/spares/5_final.log | tail -n 8
-
-# Mask layers that the ECO changes against release 1.3, and the release's GDS against itself, which must show none
-eco-masks: $(ECO_LAYOUT_DIR)/$(TOP).gds $(LAYOUT_DIR)/$(TOP).gds
-	@mkdir -p $(ECO_CHECKS_DIR)/masks
-	$(PICTURE_PYTHON) scripts/mask_changes.py $(LAYOUT_DIR)/$(TOP).gds $(LAYOUT_DIR)/$(TOP).gds --expect-same \
-		--tsv $(ECO_CHECKS_DIR)/masks/release_itself.tsv
-	$(PICTURE_PYTHON) scripts/mask_changes.py $(LAYOUT_DIR)/$(TOP).gds $(ECO_LAYOUT_DIR)/$(TOP).gds \
-		--tsv $(ECO_CHECKS_DIR)/masks/mask_changes.tsv
-
-# Show that the mask comparison fails on the release's GDS with one square added on the active layer
-.PHONY: check-mask-case
-check-mask-case: $(LAYOUT_DIR)/$(TOP).gds
-	@mkdir -p $(ECO_CHECKS_DIR)/mask_case
-	$(PICTURE_PYTHON) tests/cases/shift_gds_shape.py --gds $(LAYOUT_DIR)/$(TOP).gds \
-		--out $(ECO_CHECKS_DIR)/mask_case/extra_active.gds
-	@$(PICTURE_PYTHON) scripts/mask_changes.py $(LAYOUT_DIR)/$(TOP).gds $(ECO_CHECKS_DIR)/mask_case/extra_active.gds \
-		--tsv $(ECO_CHECKS_DIR)/mask_case/mask_changes.tsv --expect-same > $(ECO_CHECKS_DIR)/mask_case/run.log 2>&1; \
-	status=$$?; tail -n 1 $(ECO_CHECKS_DIR)/mask_case/run.log; \
-	[ $$status = 1 ] || { echo "the mask comparison ended with status $$status on an added square, not 1"; exit 1; }
-
-ci-eco-function: $(ECO_SOURCE)/design.json
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/eco_function
 
 # Hold-buffer and SLVT shares of the final layout
 targets: $(LAYOUT_DIR)/5_final.def
@@ -263,26 +173,20 @@ FORCE:
 # Reports for the integrator, written into handoff/ from the final layout and committed
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git status --porcelain -- design.json Makefile rtl constraints \
 	flow scripts tools signoff | grep -q . && echo ' with uncommitted changes')
-HANDOFF_DEF := $(ECO_FINAL_DEF)
-HANDOFF_SPEF := $(ECO_LAYOUT_DIR)/5_final.spef
+HANDOFF_DEF := $(FINAL_DEF)
+HANDOFF_SPEF := $(LAYOUT_DIR)/5_final.spef
 handoff_header = \# written by make handoff ($(1)) from $(HANDOFF_DEF) of commit $(HANDOFF_COMMIT)
 
-.PHONY: handoff handoff-reports handoff-spares handoff-masks
-handoff: eco-views handoff-reports handoff-spares handoff-masks
+.PHONY: handoff handoff-reports handoff-spares
+handoff: views handoff-reports handoff-spares
 
-# Table of the spares, a row a spare with its place and its tie or functional nets, the ECO's marked as used
+# Table of the spares, a row a spare with its place and its tie nets
 handoff-spares: $(HANDOFF_DEF)
 	@mkdir -p handoff $(BUILD)/handoff
-	python3 scripts/spare_report.py $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) --used $(ECO_LAYOUT_DIR)/bind.tsv \
+	python3 scripts/spare_report.py $(HANDOFF_DEF) --lef $(LAYOUT_LEFS) \
 		--tsv handoff/spare_cells.tsv --header "$(call handoff_header,scripts/spare_report.py)" \
 		> $(BUILD)/handoff/spare_cells.log || { cat $(BUILD)/handoff/spare_cells.log; exit 1; }
 	@tail -n 1 $(BUILD)/handoff/spare_cells.log
-
-# Mask layers that the ECO changes against release 1.3
-handoff-masks: eco-masks
-	@mkdir -p handoff
-	{ echo "$(call handoff_header,scripts/mask_changes.py)"; cat $(ECO_CHECKS_DIR)/masks/mask_changes.tsv; } \
-		> handoff/mask_changes.tsv
 
 handoff-reports: $(HANDOFF_DEF)
 	@mkdir -p handoff $(BUILD)/handoff
