@@ -56,7 +56,7 @@ Constraints
 -----------
 
 Every stage reads ``constraints/func.sdc`` with ``SCAN_EN_FREE=1``, so that the scan shift paths get hold repair.
-``scan_en`` is held constant in both sign-off modes, so ``flow/flow_constraints.tcl`` excludes the paths from it from repair.
+Sign-off times ``scan_en`` only in the ``shift`` mode, at 200 MHz, so ``flow/flow_constraints.tcl`` repairs hold from it and leaves its setup at 714 ps untimed.
 Setup into the scan flops' ``SI`` pins is timed at the functional period, as sign-off's ``func`` mode times it, although that mode selects no scan path.
 From the clock tree stage on, ``::clock_tree_built`` is set and the constraints are read again, so that port budgets count from the mean clock arrival of the built tree.
 From then on the flow also repairs hold from the inputs against a minimum input delay of -10 ps instead of 0, because sign-off counts the budgets at FF from a register clocked 6.5 ps earlier than the flow's two-corner session takes (``runs/release_1.2_recovery.rst``).
@@ -66,7 +66,8 @@ During global placement the east arm's channels and spine are held to 35% densit
 the banks only M6 runs east and west and logic that spills into the arm from the corner quadrant overflows the arm's inner
 end; the cap is lifted before legalization.
 
-Repair keeps the logic as synthesis wrote it: setup repair swaps no pins and rebuilds no cones, so only sizes, buffers and inverter pairs change.
+Setup repair may swap pins and rebuild cones of logic as well as size and buffer cells.
+With the logic held as synthesis wrote it, the paths from ``probe_keep`` to the ingress's lane selects, nine gates behind the port buffer, stayed 11 ps short of setup at SS (``runs/release_1.5_development.rst``), and the equivalence check proves the rebuilt netlist against the RTL.
 The flow adds no SLVT cell but the clock tree's, so the SLVT share stays near that of the synthesized netlist.
 Hold repair may use the HB delay cells, which every other step leaves alone, and adds no margin beyond the
 constraints' 8 ps: it aims at 0 and pads no end that meets hold.
@@ -118,8 +119,8 @@ Figure                              Source, and what counts as a fault          
 
 The constraints are read again for the last two figures as sign-off's functional mode has them, with ``scan_en``
 held low.
-The flow itself leaves ``scan_en`` free and cuts its paths (``flow/flow_constraints.tcl``), which would otherwise
-leave the scan enable pin of every flop without a check.
+The flow itself leaves ``scan_en`` free and times only hold from it (``flow/flow_constraints.tcl``), since its setup
+is judged by sign-off's ``shift`` mode, and with ``scan_en`` held low the scan enable pin of every flop would have no check.
 
 The gate also fails when the summary is missing or cannot be read, when a line is not a figure, and when a figure is
 missing or unknown.

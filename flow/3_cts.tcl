@@ -163,7 +163,7 @@ report_clock_skew
 source $::env(LAYOUT_FLOW)/bank_clock_report.tcl
 
 # Repair setup, then hold with the delay cells
-repair_timing -setup -setup_margin $setup_margin_cts -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin_cts
 source $::env(LAYOUT_FLOW)/hold_classes.tcl
 hold_classes $results/reports/3_cts_hold_before_repair.tsv 0 $results/reports/3_cts_hold_before_repair.rpt
 unset_dont_use $hold_cells

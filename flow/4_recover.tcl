@@ -420,7 +420,7 @@ for {set round 1} {$round <= $recover_mend_rounds} {incr round} {
     repair_design
   }
   if {[worst_setup] < $setup_floor} {
-    repair_timing -setup -setup_margin $recover_setup_margin -skip_pin_swap -skip_gate_cloning
+    repair_timing -setup -setup_margin $recover_setup_margin -skip_gate_cloning
   }
   if {[sta::worst_slack_cmd min] * 1e12 < $recover_hold_margin} {
     unset_dont_use $hold_cells

@@ -25,7 +25,7 @@ report_worst_slack -min
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_route -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin_route
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_route -hold_missed_only
 set_dont_use $hold_cells

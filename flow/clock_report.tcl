@@ -17,7 +17,7 @@ proc clock_report {path} {
       dict set port_pins [get_full_name $start] 1
     }
   }
-  # Take scan_en out, since it reaches every flop and is held constant in every sign-off mode
+  # Take scan_en out, since it reaches every flop and is held low in the functional mode
   set inputs [list]
   foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ne "scan_en"} {

@@ -1,8 +1,13 @@
 # Flow-only constraints
 
-# The flow leaves scan_en free so that shift paths get hold repair, but every sign-off mode holds it
-# constant, so its own paths are not repaired here.
-set_false_path -from [get_ports scan_en]
+# The flow leaves scan_en free so that shift paths get hold repair. Sign-off times scan_en only in the shift mode,
+# at 200 MHz with a 1 ns input budget, so the flow repairs hold from it but leaves its setup at the functional
+# period untimed.
+set_false_path -setup -from [get_ports scan_en]
+
+# Repair slew to 300 ps, 20 ps under the cells' own limit, because sign-off's extraction read two coefficient
+# register inputs at the limit where the flow had them under it
+set_max_transition 300 [current_design]
 
 # Repair hold from the inputs against a minimum input delay 10 ps under the budget's. Sign-off picks the register
 # that the port budgets count from at each corner alone, and at FF it picked one clocked 6.5 ps earlier than
@@ -10,5 +15,5 @@ set_false_path -from [get_ports scan_en]
 # where the flow had them at +3 ps or more.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set flow_inputs [all_inputs -no_clocks]
-  set_input_delay {*}[at_mean_arrival clk] -min -10 [lsearch -all -inline -not -exact $flow_inputs [get_ports scan_en]]
+  set_input_delay {*}[at_mean_arrival clk] -min -10 $flow_inputs
 }

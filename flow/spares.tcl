@@ -48,7 +48,17 @@ puts [exec python3 $::env(LAYOUT_FLOW)/spare_sites.py --input $results/spare_sit
 
 # Create the cells where the search put them, held so that no later placement moves them
 set clock_net [[$block findBTerm clk] getNet]
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Take scan_en behind its port buffer, since the shift mode times it as a switching input
+set scan_enable NULL
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  set port_buffer_inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$port_buffer_inst getMaster] getName]]} {
+    set scan_enable [[$port_buffer_inst findITerm Y] getNet]
+  }
+}
+if {$scan_enable eq "NULL"} {
+  error "spares: scan_en has no port buffer"
+}
 set spare_cells [dict create]
 set listing [open $results/spare_sites.txt r]
 while {[gets $listing line] >= 0} {
