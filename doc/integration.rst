@@ -218,8 +218,11 @@ Ports                                      Input delay (min, max)  Output delay 
 =========================================  ======================  ========================
 ``probe_*``, ``build_*``, ``rst_n``        0, 320 ps               0, 320 ps
 ``bitmap_*``                               0, 250 ps               0, 250 ps
-``scan_*``                                 0, 320 ps               0, 320 ps
+``scan_in``, ``scan_out``                  0, 320 ps               0, 320 ps
 =========================================  ======================  ========================
+
+``scan_en`` is held low in ``func`` mode, so it has no budget there.
+It is timed in ``shift`` mode at 200 MHz, where every port has a budget of 0 to 1,000 ps.
 
 Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs with 5 fF of load.
 Every input and output is registered at the pin, and the ready outputs and ``bitmap_valid`` come from registers that
@@ -266,7 +269,8 @@ Reset).
 Scan
 ----
 
-``scan_en`` high selects shift, which is timed on ``clk`` at 200 MHz (``shift`` mode, ``constraints/shift.sdc``).
+``scan_en`` high selects shift.
+The ``shift`` mode (``constraints/shift.sdc``) times ``clk`` at 200 MHz with ``scan_en`` free, so it covers the shift and capture paths and ``scan_en`` itself into every scan flop and clock gate, with a budget of 0 to 1,000 ps on every port.
 It must be held low in functional operation.
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, all on the south edge, and invert between cells, since the
 scan flops have only an inverting output:

@@ -221,6 +221,7 @@ Memories, clocks, reset and test
 
 Each bank is one ``fakeram_256x64`` (16.72 x 42 um, all pins on its west edge in M4, 218 ps clock to output, 50 ps setup and hold).
 The macro has a typical view only, so its timing is derated by 10% and every SRAM timing figure is an estimate.
+The derate covers its setup and hold checks as well as its delays, so every bank input needs 55 ps of setup and of hold.
 Its clock is never gated, and ``ce_in`` is driven only for a granted access or the sweep.
 Its output holds until the next access, so the arm read register captures it directly and the bank slice has no read register.
 The platform's behavioural model ORs a write into the old word, and the project's simulations use a model that overwrites (``tb/fakeram_256x64.v``).
@@ -231,7 +232,7 @@ There is one clock, ``clk``, in two modes:
 Mode       Period      Conditions
 =========  ==========  ======================================================================
 ``func``   714 ps      Setup uncertainty 20 ps, hold 8 ps, 5% OCV, SS 0.63 V 100 C, hold also at FF
-``shift``  5 ns        ``scan_en`` held at one
+``shift``  5 ns        ``scan_en`` free, so that shift, capture and ``scan_en`` itself are timed; uncertainty, OCV and corners as ``func``
 =========  ==========  ======================================================================
 
 Clock gates stand behind the wrapper ``cf_clock_gate``, with the test enable tied to ``scan_en``.
