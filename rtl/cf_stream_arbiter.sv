@@ -63,13 +63,16 @@ module cf_stream_arbiter (
 
   // Ready permission for this edge. A free filter lets both sides in, and
   // the probe side wins a tie because the decoder can hold a build beat.
+  // A side that takes its last beat here stops, as an owner does, when the
+  // other side waits or has its first beat taken at this same edge, because
+  // build_held shows such a beat only after the edge.
   always_comb begin
     probe_pass = 1'b0;
     build_pass = 1'b0;
     case (owner)
       OWNER_FREE: begin
-        probe_pass = probe_accept | ~build_accept;
-        build_pass = ~probe_accept;
+        probe_pass = probe_accept ? ~(probe_last & (build_accept | build_waiting)) : ~build_accept;
+        build_pass = ~probe_accept & ~(build_accept & build_last & probe_waiting);
       end
       OWNER_PROBE: begin
         probe_pass = ~probe_yield;
@@ -113,6 +116,8 @@ module cf_stream_arbiter (
     p_drained = probe_idle & ~p_accept & ~(|probe_recent);
     b_drained = build_idle & ~b_accept & ~(|build_recent);
 
+    // A side just handed the filter keeps it until it takes the beat it
+    // offered, even when the other side's valid rises meanwhile
     result.owner = owner;
     case (owner)
       OWNER_FREE: begin
@@ -125,7 +130,7 @@ module cf_stream_arbiter (
       OWNER_PROBE: begin
         if (p_yield) begin
           result.owner = OWNER_PROBE_DRAIN;
-        end else if (p_boundary & p_drained & ~build_waiting) begin
+        end else if (p_boundary & p_drained & ~build_waiting & ~probe_fresh) begin
           result.owner = OWNER_FREE;
         end
       end
@@ -137,7 +142,7 @@ module cf_stream_arbiter (
       OWNER_BUILD: begin
         if (b_yield) begin
           result.owner = OWNER_BUILD_DRAIN;
-        end else if (b_boundary & b_drained & ~probe_waiting) begin
+        end else if (b_boundary & b_drained & ~probe_waiting & ~build_fresh) begin
           result.owner = OWNER_FREE;
         end
       end
