@@ -111,6 +111,7 @@ module alaotra_cf
   logic [SEQ_W:0]                     batch_end_pos;
   logic [2:0]                         retire_count;
   logic                               record_room;
+  logic                               output_held;
 
   // Lane results
   logic [LANES-1:0][ARMS-1:0]            result_valid;
@@ -263,7 +264,8 @@ module alaotra_cf
     .batch_end_valid(batch_end_valid),
     .batch_end_pos(batch_end_pos),
     .retire_count(retire_count),
-    .record_room(record_room)
+    .record_room(record_room),
+    .output_held(output_held)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -423,6 +425,7 @@ module alaotra_cf
     .status_ready(status_ready),
     .bitmap_ready(bitmap_ready),
     .bitmap_valid(bitmap_valid),
+    .output_held(output_held),
     .bitmap_data(bitmap_data),
     .bitmap_status(bitmap_status),
     .bitmap_last(bitmap_last),

@@ -28,6 +28,7 @@ module cf_bitmap_packer
   output logic                                  status_ready,
   input  logic                                  bitmap_ready,
   output logic                                  bitmap_valid,
+  output logic                                  output_held,
   output logic [WORD_W-1:0]                     bitmap_data,
   output logic                                  bitmap_status,
   output logic                                  bitmap_last,
@@ -625,6 +626,15 @@ module cf_bitmap_packer
   always_ff @(posedge clk) begin
     bitmap_valid <= valid_next;
     bitmap_valid_local <= valid_next;
+  end
+
+  // Tell the ingress that a word waited at the port at this edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_held <= 1'b0;
+    end else begin
+      output_held <= bitmap_valid_local & ~bitmap_ready;
+    end
   end
 
   assign bitmap_data = out_word.data;

@@ -34,7 +34,8 @@ module cf_probe_ingress
   output logic                               batch_end_valid,
   output logic [SEQ_W:0]                     batch_end_pos,
   input  logic [2:0]                         retire_count,
-  input  logic                               record_room
+  input  logic                               record_room,
+  input  logic                               output_held
 );
 
   localparam int CARRY = PROBE_KEYS - 1;
@@ -42,6 +43,9 @@ module cf_probe_ingress
   localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int ROB_COUNT_W = $clog2(ROB_ENTRIES + 1);
   localparam int KEYS_HELD_MAX = 3 * LANES - PROBE_KEYS;
+  localparam int ENTRY_CYCLES = 9;
+  localparam int IN_USE_LIMIT = ENTRY_CYCLES * LANES;
+  localparam bit BEAT_FITS = LANES >= PROBE_KEYS;
   localparam int HELD_W = 5;
   localparam int PICK_COPIES = 4;
   localparam int COPY_W = KEY_W / PICK_COPIES;
@@ -82,6 +86,13 @@ module cf_probe_ingress
   logic                           rob_open;
   logic [ROB_COUNT_W-1:0]         rob_count;
   logic [ROB_COUNT_W-1:0]         rob_count_next;
+  logic [LANES:0]                 rob_room;
+  logic [LANES:0]                 rob_room_whole;
+  logic                           rob_open_whole;
+  logic                           rob_room_held;
+  logic                           bitmap_held;
+  logic                           rob_stay;
+  logic                           rob_arrive;
   logic [LANES-1:0][ARMS-1:0][CREDIT_W-1:0] in_lane;
   logic [LANES-1:0][ARMS-1:0][CREDIT_W-1:0] in_lane_next;
 
@@ -136,7 +147,7 @@ module cf_probe_ingress
   assign open_lanes_next = lane_rank_next[LANES-1] + 3'(lane_open_next[LANES-1]);
 
   // Take the head beat only when the carry leaves this cycle and the rest fits in it
-  assign allow = allow_q & rob_open;
+  assign allow = allow_q;
   assign take = allow & record_room & head_valid & (open_lanes >= 3'(carry_count))
                 & (3'(carry_count) + head_keys <= open_lanes + 3'(CARRY));
   assign offered = take ? 3'(carry_count) + head_keys : 3'(carry_count);
@@ -346,7 +357,14 @@ module cf_probe_ingress
   assign ready_arrive = (held_stay == 2'd0) & (KEYS_HELD_MAX >= PROBE_KEYS)
                         & (keys_stay <= HELD_W'(KEYS_HELD_MAX - PROBE_KEYS));
 
-  assign ready_next = rst_n & port_allow & ~rst & probe_open & (arrive ? ready_arrive : ready_stay);
+  // A beat that goes to the lanes whole in the cycle it is taken may use
+  // one more cycle of the bound, so it is taken with LANES more entries in
+  // use. That holds when the keys held here leave in the cycle before it.
+  assign rob_stay = rob_open | (rob_open_whole & BEAT_FITS & (keys_stay <= HELD_W'(LANES)));
+  assign rob_arrive = rob_open | (rob_open_whole & BEAT_FITS & (keys_stay + HELD_W'(PROBE_KEYS) <= HELD_W'(LANES)));
+
+  assign ready_next = rst_n & port_allow & ~rst & probe_open
+                      & (arrive ? ready_arrive & rob_arrive : ready_stay & rob_stay);
 
   // Give the pin a register of its own; the twin drives the loads inside
   always_ff @(posedge clk) begin
@@ -398,9 +416,28 @@ module cf_probe_ingress
     end
   end
 
-  // Reorder buffer entries in use, counted from the registered allocation;
-  // the margin covers the keys allocated in this cycle
+  // Reorder buffer entries in use, counted from the registered allocation.
+  // A key that meets no bank conflict is in use for nine cycles, from the
+  // cycle it goes to a lane to the cycle before it retires, so LANES keys a
+  // cycle keep 9 x LANES entries in use. The port takes a beat only while no
+  // more are in use, and never holds a taken key back for the buffer: the
+  // count lags the port by three cycles, in which at most as many keys are
+  // handed on as can retire, so every key taken retires on time whenever
+  // the entries ahead of it complete on time.
   assign rob_count_next = rob_count + ROB_COUNT_W'(alloc_valid ? alloc_count : 3'd0) - ROB_COUNT_W'(retire_count);
+
+  // While the bitmap port holds a word, the keys taken wait for it anyway,
+  // so the port takes them up to the buffer's size less the keys that can
+  // follow the count. The count closes the port again once words flow.
+  assign rob_room_held = rob_count_next <= ROB_COUNT_W'(ROB_ENTRIES - 5 * LANES);
+
+  // Compare for every count handed on in this cycle, which then picks one
+  always_comb begin
+    for (int count = 0; count <= LANES; count++) begin
+      rob_room[count] = rob_count_next <= ROB_COUNT_W'(IN_USE_LIMIT + LANES - count);
+      rob_room_whole[count] = rob_count_next <= ROB_COUNT_W'(IN_USE_LIMIT + 2 * LANES - count);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -410,13 +447,25 @@ module cf_probe_ingress
       open_lanes <= '0;
       rob_count <= '0;
       rob_open <= 1'b0;
+      rob_open_whole <= 1'b0;
+      bitmap_held <= 1'b0;
     end else begin
       in_lane <= in_lane_next;
       lane_open <= lane_open_next;
       lane_rank <= lane_rank_next;
       open_lanes <= open_lanes_next;
       rob_count <= rob_count_next;
-      rob_open <= rob_count_next <= ROB_COUNT_W'(ROB_ENTRIES - 2 * LANES);
+      bitmap_held <= output_held;
+      rob_open <= bitmap_held ? rob_room_held : rob_room[issued];
+      rob_open_whole <= rob_room_whole[issued];
+    end
+  end
+
+  // Never use more entries than the buffer holds
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (rob_count <= ROB_COUNT_W'(ROB_ENTRIES))
+        else $error("ingress: %0d reorder buffer entries in use", rob_count);
     end
   end
 
