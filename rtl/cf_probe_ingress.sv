@@ -46,6 +46,7 @@ module cf_probe_ingress
   localparam int ENTRY_CYCLES = 9;
   localparam int IN_USE_LIMIT = ENTRY_CYCLES * LANES;
   localparam bit BEAT_FITS = LANES >= PROBE_KEYS;
+  localparam int ISSUED_W = $clog2(LANES + 1);
   localparam int HELD_W = 5;
   localparam int PICK_COPIES = 4;
   localparam int COPY_W = KEY_W / PICK_COPIES;
@@ -456,8 +457,8 @@ module cf_probe_ingress
       open_lanes <= open_lanes_next;
       rob_count <= rob_count_next;
       bitmap_held <= output_held;
-      rob_open <= bitmap_held ? rob_room_held : rob_room[issued];
-      rob_open_whole <= rob_room_whole[issued];
+      rob_open <= bitmap_held ? rob_room_held : rob_room[ISSUED_W'(issued)];
+      rob_open_whole <= rob_room_whole[ISSUED_W'(issued)];
     end
   end
 
