@@ -53,7 +53,30 @@ foreach inst [$block getInsts] {
     incr held
   }
 }
-puts "recover: $held clock-tree cells, port buffers, scan flops and spare cells held"
+
+# Hold the buffer tree of scan_en too, since the functional timing here does not bind it: swaps and smaller sizes
+# there had left chains of 33 buffers, 5.3 ns deep, which missed setup in the shift mode
+set scan_nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $scan_nets] > 0} {
+  set net [lindex $scan_nets 0]
+  set scan_nets [lrange $scan_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![info exists keep([$inst getName])]} {
+      set keep([$inst getName]) 1
+      incr held
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend scan_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "recover: $held clock-tree cells, port buffers, scan flops, spare cells and scan_en buffers held"
 
 # Setup slack of the worst path through a cell, at its outputs
 proc cell_setup_slack {name} {

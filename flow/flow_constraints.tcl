@@ -1,9 +1,10 @@
 # Flow-only constraints
 
 # The flow leaves scan_en free so that shift paths get hold repair. Sign-off times scan_en only in the shift mode,
-# at 200 MHz with a 1 ns input budget, so the flow repairs hold from it but leaves its setup at the functional
-# period untimed.
-set_false_path -setup -from [get_ports scan_en]
+# at 200 MHz with a 1 ns input budget, so the flow gives its paths two functional cycles for setup, which still
+# asks for a buffer tree of about 1 ns, and times hold from it at the same edge as every other path.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
 
 # Repair slew to 300 ps, 20 ps under the cells' own limit, because sign-off's extraction read two coefficient
 # register inputs at the limit where the flow had them under it
