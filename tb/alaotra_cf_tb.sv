@@ -104,8 +104,10 @@ module alaotra_cf_tb;
   stream_unit open_probe;
   stream_unit open_build;
   stream_unit last_build_unit;
-  bit         tie_neutral;
   int         ties;
+  bit         ties_allowed;
+  bit         build_tied;
+  longint     tie_edge;
 
   // Probe source
   probe_beat_t probe_current;
@@ -134,6 +136,7 @@ module alaotra_cf_tb;
 
   // Port rules in force
   bit          probe_blocked;
+  bit          probe_blocked_tie;
   bit          build_blocked;
   longint      blocked_last_edge;
   longint      blocked_wait_edge;
@@ -299,6 +302,12 @@ module alaotra_cf_tb;
                      edge_count, blocked_last_edge, blocked_wait_edge));
       probe_blocked = 0;
     end
+    if (probe_blocked_tie) begin
+      if (probe_ready !== 1'b0)
+        fail($sformatf("probe_ready high after edge %0d, which accepted the last beat of the probe batch that tied with a build batch at edge %0d",
+                       edge_count, tie_edge));
+      probe_blocked_tie = 0;
+    end
     if (build_blocked && build_ready !== 1'b0) begin
       fail($sformatf("build_ready high after edge %0d, after the build batch that ended at edge %0d while a probe beat waited from edge %0d",
                      edge_count, blocked_last_edge, blocked_wait_edge));
@@ -357,7 +366,8 @@ module alaotra_cf_tb;
       end
       if (build_wait > 0) begin
         build_wait--;
-      end else if (!(!build_mid_batch && probe_offering && probe_offer_first && probe_now_ready &&
+      end else if (ties_allowed ||
+                   !(!build_mid_batch && probe_offering && probe_offer_first && probe_now_ready &&
                      build_now_ready)) begin
         build_offering = 1;
         build_current = source.build_queue[0];
@@ -392,7 +402,8 @@ module alaotra_cf_tb;
       end
       if (probe_wait > 0) begin
         probe_wait--;
-      end else if (!(!probe_mid_batch && build_offering && build_offer_first && build_now_ready &&
+      end else if (ties_allowed ||
+                   !(!probe_mid_batch && build_offering && build_offer_first && build_now_ready &&
                      probe_now_ready)) begin
         probe_offering = 1;
         probe_current = source.probe_queue[0];
@@ -495,7 +506,16 @@ module alaotra_cf_tb;
     if (keep_build_edges && build_ready === 1'b1 && !build_valid && source.build_queue.size() > 0)
       build_idle_ready++;
 
-    // Port rules for the stream arbiter
+    // Port rules for the stream arbiter. A build batch whose first beat ties with a probe
+    // batch's waits for the whole probe batch.
+    if (probe_fire && build_fire && open_probe == null && open_build == null) begin
+      build_tied = 1;
+      tie_edge = t;
+    end
+    if (probe_fire && probe_current.last && build_tied) begin
+      probe_blocked_tie = 1;
+      build_tied = 0;
+    end
     if (probe_fire && probe_current.last && build_offering && !build_fire && build_offer_first &&
         build_pending_since <= t - 1) begin
       probe_blocked = 1;
@@ -562,14 +582,10 @@ module alaotra_cf_tb;
       void'(source.build_queue.pop_front());
     end
 
-    // Two batches started at one edge: order free
+    // Two batches started at one edge: the probe batch first
     if (probe_new && build_new) begin
-      stream_unit p;
-      p = units[units.size() - 2];
-      if (!p.is_probe)
+      if (!units[units.size() - 2].is_probe)
         stop("bench: tie bookkeeping");
-      p.tied = 1;
-      p.tie_neutral = tie_neutral;
       ties++;
     end
 
@@ -583,7 +599,9 @@ module alaotra_cf_tb;
     open_build = null;
     model.reset_state();
     probe_blocked = 0;
+    probe_blocked_tie = 0;
     build_blocked = 0;
+    build_tied = 0;
     sweep_watch = 0;
     bitmap_stalled = 0;
     deferred_bits.delete();
@@ -648,14 +666,10 @@ module alaotra_cf_tb;
         while (u.evaluated < u.keys.size()) begin
           int p;
           p = model.predict(u.keys[u.evaluated]);
-          if (u.tied && !u.tie_neutral)
-            p = PRED_ANY;
           u.prediction.push_back(p);
           u.key_epoch.push_back(model.epoch);
           u.evaluated++;
         end
-        if (u.tied && model_index + 1 < units.size())
-          apply_unit(units[model_index + 1]);
         if (!u.closed)
           break;
       end else begin
@@ -714,15 +728,13 @@ module alaotra_cf_tb;
       stream_unit b;
       status_expect_t wanted;
       string why;
-      b = null;
-      if (!u.is_probe)
-        b = u;
-      else if (u.tied && head + 1 < units.size() && !units[head + 1].is_probe)
-        b = units[head + 1];
-      if (b == null) begin
-        fail($sformatf("status packet ahead of the words of probe batch tag %0d", u.tag));
+
+      // Stop at an order fault, since no later transfer can be matched to its batch
+      if (u.is_probe) begin
+        stop($sformatf("status packet ahead of the words of probe batch tag %0d", u.tag));
         return;
       end
+      b = u;
       if (b.statuses_sent >= b.statuses.size()) begin
         fail($sformatf("status packet tag %0d with no sync outstanding", bitmap_tag));
         return;
@@ -761,7 +773,7 @@ module alaotra_cf_tb;
 
     // Result word
     if (!u.is_probe) begin
-      fail($sformatf("probe word tag %0d ahead of an earlier build batch or its status packet",
+      stop($sformatf("probe word tag %0d ahead of an earlier build batch or its status packet",
                      bitmap_tag));
       return;
     end
@@ -1492,7 +1504,6 @@ module alaotra_cf_tb;
       ready_low_left = 0;
 
       // Offer on both streams from the release on, so both are taken at the first edge
-      tie_neutral = 1;
       source.fresh_keys(6, first);
       source.push_probe_batch(first, 0);
       beats.delete();
@@ -1506,7 +1517,6 @@ module alaotra_cf_tb;
       if (last_probe_start != rise_edge + 1 || last_build_start != rise_edge + 1)
         fail($sformatf("first beats after reset taken at edges %0d and %0d, readies high from edge %0d",
                        last_probe_start, last_build_start, rise_edge));
-      tie_neutral = 0;
       wait_quiet();
       sync_wait(d);
       show_status("after reset", d);
@@ -1954,6 +1964,56 @@ module alaotra_cf_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // ------------------------------------------------------------------
+  // Order between the streams
+  // ------------------------------------------------------------------
+
+  // Wait until nothing is outstanding and both readies are high
+  task automatic wait_free();
+    longint deadline;
+    wait_quiet();
+    deadline = edge_count + 2000;
+    while (probe_ready !== 1'b1 || build_ready !== 1'b1) begin
+      step();
+      if (edge_count > deadline)
+        stop("both readies not high with nothing outstanding");
+    end
+  endtask
+
+  function automatic bit [63:0] pick_member(ref bit [63:0] members[$]);
+    return members[rng.below(members.size())];
+  endfunction
+
+  // Offer a random probe batch and a random build batch from one edge on with the arbiter free,
+  // so that their first beats tie
+  task automatic paired_start(ref bit [63:0] members[$]);
+    bit [63:0] keys[$];
+    bit [63:0] added[$];
+    int        probe_idle;
+    int        build_idle;
+    int        first;
+    int        length;
+
+    wait_free();
+    probe_idle = probe_idle_percent;
+    build_idle = build_idle_percent;
+    probe_idle_percent = 0;
+    build_idle_percent = 0;
+    length = 1 + rng.below(60);
+    for (int i = 0; i < length; i++)
+      keys.push_back(rng.chance(50) ? pick_member(members) : source.fresh_key());
+    first = source.probe_queue.size();
+    source.push_probe_batch(keys, rng.below(2), 10, 20);
+    source.probe_queue[first].gap = 0;
+    source.fresh_keys(1 + rng.below(20), added);
+    source.push_keys(added, 1 + rng.below(8), rng.chance(40), source.take_sync_tag());
+    foreach (added[i])
+      members.push_back(added[i]);
+    run_cycles(2);
+    probe_idle_percent = probe_idle;
+    build_idle_percent = build_idle;
+  endtask
+
   // Backpressure and switching between the streams
   task automatic test_switch();
     bit [63:0]   members[$];
@@ -2129,6 +2189,7 @@ module alaotra_cf_tb;
     ready_percent = 70;
     probe_idle_percent = 20;
     build_idle_percent = 20;
+    ties_allowed = 1;
     for (int b = 0; b < 60; b++) begin
       if (rng.chance(50)) begin
         int length;
@@ -2149,6 +2210,8 @@ module alaotra_cf_tb;
         beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'(rng.below(2)), 8'd0));
         source.push_build_batch(beats);
       end
+      if (rng.chance(15))
+        paired_start(members);
       run_cycles(rng.below(40));
     end
     wait_quiet();
@@ -2157,6 +2220,7 @@ module alaotra_cf_tb;
     source.push_build_batch(beats);
     sync_wait(d);
     show_status("after mixed traffic", d);
+    ties_allowed = 0;
     probe_idle_percent = 0;
     build_idle_percent = 0;
     ready_mode = READY_ALWAYS;
@@ -2371,6 +2435,7 @@ module alaotra_cf_tb;
     ready_percent = 60 + rng.below(40);
     probe_idle_percent = rng.below(30);
     build_idle_percent = rng.below(30);
+    ties_allowed = 1;
     for (int step_number = 0; step_number < 150; step_number++) begin
       int choice;
       choice = rng.below(100);
@@ -2420,6 +2485,8 @@ module alaotra_cf_tb;
         ready_mode = rng.below(3);
         ready_percent = 20 + rng.below(80);
       end
+      if (rng.chance(10))
+        paired_start(members);
       run_cycles(rng.below(60));
     end
     wait_quiet();
@@ -2501,7 +2568,6 @@ module alaotra_cf_tb;
     assert_reset_on(stream, length);
 
     // Both streams offer from the release on, so both are taken at the first edge
-    tie_neutral = 1;
     seen = status_data.size();
     source.fresh_keys(5, keys);
     source.push_probe_batch(keys, 0);
@@ -2513,7 +2579,6 @@ module alaotra_cf_tb;
     if (last_probe_start != rise_edge + 1 || last_build_start != rise_edge + 1)
       fail($sformatf("first beats after reset taken at edges %0d and %0d, readies high from edge %0d",
                      last_probe_start, last_build_start, rise_edge));
-    tie_neutral = 0;
     counts = {4};
     expect_errors("first packet after the reset", seen, counts);
   endtask
@@ -2932,7 +2997,6 @@ module alaotra_cf_tb;
     dup_item_used.delete();
 
     // Both streams offer from the release on; the unconfigured filter drops both keys as errors
-    tie_neutral = 1;
     seen = status_data.size();
     source.fresh_keys(5, keys);
     source.push_probe_batch(keys, 0);
@@ -2943,7 +3007,6 @@ module alaotra_cf_tb;
     source.push_build_batch(beats);
     wait_ready_rise();
     dup_check_first_access();
-    tie_neutral = 0;
     expect_duplicates("first packet after the reset", seen);
   endtask
 
@@ -3375,8 +3438,11 @@ module alaotra_cf_tb;
     last_build_unit = null;
     sweep_unit = null;
     sweep_syncs = 0;
-    tie_neutral = 0;
     ties = 0;
+    ties_allowed = 0;
+    build_tied = 0;
+    tie_edge = 0;
+    probe_blocked_tie = 0;
     probe_offering = 0;
     probe_offer_first = 0;
     probe_mid_batch = 0;
