@@ -178,6 +178,8 @@ module alaotra_cf_tb;
   bit          build_offer_armed;
   longint      last_probe_start;
   longint      last_build_start;
+  longint      probe_starts[$];
+  longint      build_starts[$];
   longint      first_beat_edge[2];
   longint      last_beat_edge[2];
   longint      build_first_offer_edge;
@@ -613,6 +615,7 @@ module alaotra_cf_tb;
       open_probe = new(1, t, beat.tag);
       units.push_back(open_probe);
       last_probe_start = t;
+      probe_starts.push_back(t);
     end
     for (int k = 0; k < 4; k++)
       if (beat.keep[k]) begin
@@ -637,6 +640,7 @@ module alaotra_cf_tb;
       open_build = last_build_unit;
       units.push_back(open_build);
       last_build_start = t;
+      build_starts.push_back(t);
     end
     open_build.beats.push_back(beat);
     if (beat.last) begin
@@ -1968,6 +1972,27 @@ module alaotra_cf_tb;
   // Order between the streams
   // ------------------------------------------------------------------
 
+  // Probe batch with a chosen tag and number of keys a beat
+  function automatic void push_tagged_probes(bit [63:0] keys[$], bit [7:0] tag, int keys_per_beat);
+    probe_beat_t beat;
+    int          i;
+    i = 0;
+    do begin
+      for (int k = 0; k < 4; k++)
+        beat.data[64*k +: 64] = rng.next64();
+      beat.keep = 0;
+      for (int k = 0; k < keys_per_beat && i < keys.size(); k++) begin
+        beat.data[64*k +: 64] = keys[i];
+        beat.keep[k] = 1'b1;
+        i++;
+      end
+      beat.tag = tag;
+      beat.last = (i >= keys.size());
+      beat.gap = 0;
+      source.probe_queue.push_back(beat);
+    end while (i < keys.size());
+  endfunction
+
   // Wait until nothing is outstanding and both readies are high
   task automatic wait_free();
     longint deadline;
@@ -1983,6 +2008,228 @@ module alaotra_cf_tb;
   function automatic bit [63:0] pick_member(ref bit [63:0] members[$]);
     return members[rng.below(members.size())];
   endfunction
+
+  // Offer probe batch P (tag 2, one beat of three keys) and build batch B from one edge on
+  // with the arbiter free, and probe batch P2 (tag 102) right behind P. P goes first,
+  // probe_ready falls at the edge that takes P, and P2 sees the effect of B.
+  task automatic tie_case(string label, build_beat_t beats[$], bit [63:0] second[$],
+                          ref bit [63:0] members[$]);
+    bit [63:0] first[$];
+    int        ties_before;
+
+    wait_free();
+    probe_starts.delete();
+    build_starts.delete();
+    first.push_back(pick_member(members));
+    first.push_back(source.fresh_key());
+    first.push_back(pick_member(members));
+    push_tagged_probes(first, 8'd2, 4);
+    push_tagged_probes(second, 8'd102, 2);
+    source.push_build_batch(beats);
+    ties_before = ties;
+    wait_quiet();
+    $display("[%0d] tie with %s: P at edge %0d, B at edge %0d, P2 at edge %0d", edge_count, label,
+             probe_starts[0], build_starts[0], probe_starts[1]);
+    if (ties != ties_before + 1 || probe_starts[0] != build_starts[0])
+      stop($sformatf("bench: P and B (%s) were not taken at one edge", label));
+  endtask
+
+  task automatic test_tie();
+    bit [63:0]   members[$];
+    bit [63:0]   added[$];
+    bit [63:0]   second[$];
+    build_beat_t beats[$];
+    bit [63:0]   d;
+    int          only;
+
+    if (edge_count == 0) begin
+      power_up();
+      configure();
+    end
+    only = -1;
+    void'($value$plusargs("tie_case=%d", only));
+    ties_allowed = 1;
+    ready_mode = READY_ALWAYS;
+    source.fresh_keys(100, members);
+    source.push_keys(members, 10);
+    sync_wait(d);
+
+    for (int variant = 0; variant < 6; variant++) begin
+      if (only >= 0 && variant != only)
+        continue;
+      beats.delete();
+      second.delete();
+      case (variant)
+        0: begin
+          // Sync: its packet follows the words of P and precedes those of P2
+          beats.push_back(sync_beat());
+          for (int i = 0; i < 4; i++)
+            second.push_back(rng.chance(50) ? pick_member(members) : source.fresh_key());
+          tie_case("a sync", beats, second, members);
+        end
+        1: begin
+          // Forced pass-all: P2 reads ones for keys never inserted
+          beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'd1, 8'd0));
+          source.fresh_keys(4, second);
+          tie_case("forced pass-all", beats, second, members);
+          beats.delete();
+          beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'd0, 8'd0));
+          source.push_build_batch(beats);
+        end
+        2: begin
+          // Two new keys: P2 finds them
+          source.fresh_keys(2, added);
+          beats.push_back(source.key_beat(added[0], added[1], 2'b11));
+          second = added;
+          second.push_back(source.fresh_key());
+          second.push_back(pick_member(members));
+          tie_case("a beat of two new keys", beats, second, members);
+          foreach (added[i])
+            members.push_back(added[i]);
+        end
+        3: begin
+          // Two beats of new keys
+          source.fresh_keys(4, added);
+          beats.push_back(source.key_beat(added[0], added[1], 2'b11));
+          beats.push_back(source.key_beat(added[2], added[3], 2'b11));
+          tie_case("two beats of new keys", beats, added, members);
+          foreach (added[i])
+            members.push_back(added[i]);
+        end
+        4: begin
+          // New keys and a sync in two beats
+          source.fresh_keys(2, added);
+          beats.push_back(source.key_beat(added[0], added[1], 2'b11));
+          beats.push_back(sync_beat());
+          second = added;
+          second.push_back(pick_member(members));
+          second.push_back(source.fresh_key());
+          tie_case("new keys and a sync", beats, second, members);
+          foreach (added[i])
+            members.push_back(added[i]);
+        end
+        default: begin
+          // Clear: P2 no longer finds stored keys
+          beats.push_back(source.command_beat(OP_CLEAR, 8'd0, rng.next64(), 8'd0));
+          for (int i = 0; i < 4; i++)
+            second.push_back(pick_member(members));
+          tie_case("a clear", beats, second, members);
+          members.delete();
+        end
+      endcase
+    end
+    ties_allowed = 0;
+  endtask
+
+  // A build batch BA ends while probe batch P1 (one beat) waits, and build batch B2 is first
+  // offered d edges after the edge L that takes BA's last beat, with probe batch P2 (one beat)
+  // right behind P1. Returns the edges that took P1, B2 and P2, and the edge that first offered B2.
+  task automatic handover_trial(int d, ref bit [63:0] members[$], output longint last_edge,
+                                output longint p1_edge, output longint b2_offer,
+                                output longint b2_edge, output longint p2_edge);
+    bit [63:0]   keys[$];
+    bit [63:0]   added[$];
+    bit [63:0]   one[$];
+    build_beat_t beats[$];
+    longint      deadline;
+
+    wait_free();
+    probe_starts.delete();
+    build_starts.delete();
+    source.fresh_keys(6, keys);
+    source.push_keys(keys, 3);
+    deadline = edge_count + 1000;
+    while (build_starts.size() == 0) begin
+      step();
+      if (edge_count > deadline)
+        stop("bench: first build beat not taken");
+    end
+
+    // P1 and P2 queue behind the build batch
+    one.delete();
+    one.push_back(pick_member(members));
+    one.push_back(source.fresh_key());
+    push_tagged_probes(one, 8'd11, 4);
+    source.fresh_keys(2, added);
+    one = added;
+    one.push_back(pick_member(members));
+    push_tagged_probes(one, 8'd111, 4);
+    while (open_build != null) begin
+      step();
+      if (edge_count > deadline)
+        stop("bench: last build beat not taken");
+    end
+    last_edge = last_beat_edge[1];
+    foreach (keys[i])
+      members.push_back(keys[i]);
+
+    // B2 is offered from edge L + d: a push after the step at edge E reaches the port at E + 2
+    while (edge_count < last_edge + d - 2)
+      step();
+    beats.delete();
+    beats.push_back(source.key_beat(added[0], added[1], 2'b11));
+    build_offer_armed = 1;
+    source.push_build_batch(beats);
+    wait_quiet();
+    foreach (added[i])
+      members.push_back(added[i]);
+    if (probe_starts.size() != 2 || build_starts.size() != 2)
+      stop("bench: handover trial did not take two batches on each stream");
+    p1_edge = probe_starts[0];
+    p2_edge = probe_starts[1];
+    b2_edge = build_starts[1];
+    b2_offer = build_first_offer_edge;
+  endtask
+
+  // Probe side takes the filter while B2 starts to wait. The switch edge cannot be seen at the
+  // ports, so a first trial offers B2 late and measures when P1 is taken after L, and the
+  // offsets up to one edge past that are swept; the run fails unless some trial offered B2
+  // first at exactly the edge before the edge that took P1.
+  task automatic test_handover();
+    bit [63:0] members[$];
+    bit [63:0] d;
+    longint    last_edge;
+    longint    p1_edge;
+    longint    b2_offer;
+    longint    b2_edge;
+    longint    p2_edge;
+    int        delay;
+    int        hits;
+
+    if (edge_count == 0) begin
+      power_up();
+      configure();
+    end
+    ready_mode = READY_ALWAYS;
+    source.fresh_keys(100, members);
+    source.push_keys(members, 10);
+    sync_wait(d);
+
+    handover_trial(60, members, last_edge, p1_edge, b2_offer, b2_edge, p2_edge);
+    delay = int'(p1_edge - last_edge);
+    $display("[%0d] handover: P1 taken %0d edges after the last build beat, with B2 late", edge_count,
+             delay);
+    if (b2_offer <= p1_edge)
+      stop("bench: B2 of the first handover trial was offered before P1 was taken");
+    hits = 0;
+    for (int offset = 1; offset <= delay + 1; offset++) begin
+      handover_trial(offset, members, last_edge, p1_edge, b2_offer, b2_edge, p2_edge);
+      $display("[%0d] handover: L %0d, B2 offered from %0d, P1 taken at %0d, B2 at %0d, P2 at %0d",
+               edge_count, last_edge, b2_offer, p1_edge, b2_edge, p2_edge);
+      if (b2_edge < p1_edge)
+        fail($sformatf("B2 taken at edge %0d ahead of P1 at edge %0d, which waited when the build batch ended at edge %0d",
+                       b2_edge, p1_edge, last_edge));
+      else if (b2_offer < p1_edge && p2_edge < b2_edge)
+        fail($sformatf("P2 taken at edge %0d ahead of B2 at edge %0d, which waited from edge %0d when P1 was taken at edge %0d",
+                       p2_edge, b2_edge, b2_offer, p1_edge));
+      if (p1_edge - b2_offer == 1)
+        hits++;
+    end
+    $display("[%0d] handover: %0d trials offered B2 first at the edge before P1 was taken", edge_count,
+             hits);
+    if (hits == 0)
+      fail("bench: no handover trial offered B2 first at the edge before P1 was taken");
+  endtask
 
   // Offer a random probe batch and a random build batch from one edge on with the arbiter free,
   // so that their first beats tie
@@ -3519,7 +3766,13 @@ module alaotra_cf_tb;
       "reset":     test_reset();
       "overflow":  test_overflow();
       "edges":     test_edges();
-      "switch":    test_switch();
+      "switch": begin
+        test_switch();
+        test_tie();
+        test_handover();
+      end
+      "tie":       test_tie();
+      "handover":  test_handover();
       "conflicts": test_conflicts();
       "random":    test_random();
       "errors": begin
