@@ -167,6 +167,15 @@ module alaotra_cf_tb;
   longint      max_latency;
   longint      phase_latency;
   bit          latency_enforced;
+  longint      probe_key_serial;
+  bit          window_on;
+  longint      window_from_edge;
+  longint      window_from_serial;
+  longint      window_keys_checked;
+  int          window_misses;
+  string       window_first_miss;
+  int          window_histogram[int];
+  longint      ready_rise_edge;
   int          latency_misses;
   string       first_latency_miss;
   longint      probe_keys_accepted;
@@ -334,11 +343,13 @@ module alaotra_cf_tb;
   function automatic void drive();
     bit probe_now_ready;
     bit build_now_ready;
+    bit previous_ready;
 
     probe_now_ready = (probe_ready === 1'b1);
     build_now_ready = (build_ready === 1'b1);
 
     // Bitmap sink
+    previous_ready = bitmap_ready;
     if (ready_low_left > 0) begin
       bitmap_ready = 1'b0;
       ready_low_left--;
@@ -357,6 +368,8 @@ module alaotra_cf_tb;
           bitmap_ready = 1'b1;
       endcase
     end
+    if (!previous_ready && bitmap_ready)
+      ready_rise_edge = edge_count + 1;
 
     // Build source first, so that the probe source sees its choice
     if (!build_offering && source.build_queue.size() > 0) begin
@@ -621,6 +634,8 @@ module alaotra_cf_tb;
       if (beat.keep[k]) begin
         open_probe.keys.push_back(beat.data[64*k +: 64]);
         open_probe.key_edge.push_back(t);
+        open_probe.key_serial.push_back(probe_key_serial);
+        probe_key_serial++;
         probe_keys_accepted++;
         if (first_probe_edge < 0)
           first_probe_edge = t;
@@ -810,13 +825,31 @@ module alaotra_cf_tb;
       int     index;
       int     p;
       longint latency;
+      bit     in_window;
       index = u.delivered + j;
       p = u.prediction[index];
       latency = t - u.key_edge[index];
-      if (latency > max_latency)
-        max_latency = latency;
-      if (latency > phase_latency)
-        phase_latency = latency;
+      in_window = window_on && u.key_edge[index] >= window_from_edge &&
+                  u.key_serial[index] >= window_from_serial;
+      if (latency_enforced || in_window) begin
+        if (latency > max_latency)
+          max_latency = latency;
+        if (latency > phase_latency)
+          phase_latency = latency;
+      end
+      if (in_window) begin
+        window_keys_checked++;
+        if (window_histogram.exists(int'(latency)))
+          window_histogram[int'(latency)]++;
+        else
+          window_histogram[int'(latency)] = 1;
+        if (latency > LATENCY_BOUND) begin
+          if (window_misses == 0)
+            window_first_miss = $sformatf("key %0d of batch tag %0d accepted at edge %0d left at edge %0d (%0d edges)",
+                                          index, u.tag, u.key_edge[index], t, latency);
+          window_misses++;
+        end
+      end
       if (latency_enforced && latency > LATENCY_BOUND) begin
         if (latency_misses == 0)
           first_latency_miss = $sformatf("key %0d of batch tag %0d accepted at edge %0d left at edge %0d (%0d edges)",
@@ -1280,11 +1313,147 @@ module alaotra_cf_tb;
     $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
     phase_latency = 0;
 
+    test_stall_latency();
+    test_burst_latency();
+
     $display("FIGURE conflict_free_latency_cycles %0d", max_latency);
     latency_enforced = 0;
     if (latency_misses > 0)
       fail($sformatf("%0d keys over %0d edges, the first: %s", latency_misses, LATENCY_BOUND,
                      first_latency_miss));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Probe latency after a backlog
+  // ------------------------------------------------------------------
+
+  function automatic void open_window(longint from_edge, longint from_serial);
+    window_on = 1;
+    window_from_edge = from_edge;
+    window_from_serial = from_serial;
+    window_keys_checked = 0;
+    window_misses = 0;
+    window_first_miss = "";
+    window_histogram.delete();
+    phase_latency = 0;
+  endfunction
+
+  // Print the latency of every key in the window and fail on any over the bound
+  function automatic void close_window(string label, longint least_keys);
+    string text;
+    window_on = 0;
+    text = "";
+    foreach (window_histogram[latency])
+      text = {text, $sformatf(" %0d:%0d", latency, window_histogram[latency])};
+    $display("[%0d] %s: %0d keys in the window, edges:keys%s", edge_count, label,
+             window_keys_checked, text);
+    if (window_keys_checked < least_keys)
+      fail($sformatf("bench: %s: only %0d keys in the window, %0d planned", label,
+                     window_keys_checked, least_keys));
+    if (window_misses > 0)
+      fail($sformatf("%s: %0d of %0d keys over %0d edges, the first: %s", label, window_misses,
+                     window_keys_checked, LATENCY_BOUND, window_first_miss));
+  endfunction
+
+  // Keys of the rotation, a quarter of them stored first so that the bits are mixed
+  task automatic rotation_keys(int count, ref int position, ref bit [63:0] keys[$]);
+    bit [63:0] stored[$];
+    bit [63:0] d;
+    keys.delete();
+    source.bank_rotation_keys(count, keys, position);
+    foreach (keys[i]) begin
+      bit [15:0] fp;
+      bit [12:0] i1;
+      bit [12:0] i2;
+      int        number;
+      model.hash.key_item(keys[i], fp, i1, i2);
+      number = position - count + i;
+      if (int'(i1[12] ? i2[11:8] : i1[11:8]) != number % 16 ||
+          int'(i1[12] ? i1[11:8] : i2[11:8]) != (5 * number + 3) % 16)
+        stop("bench: rotation key in the wrong bank");
+      if (rng.chance(25))
+        stored.push_back(keys[i]);
+    end
+    source.push_keys(stored, 64);
+    sync_wait(d);
+  endtask
+
+  task automatic test_stall_latency();
+    bit [63:0] keys[$];
+    int        position;
+    longint    start_serial;
+    longint    rise_serial;
+    longint    stall_edge;
+    longint    deadline;
+    bit        enforced;
+
+    if (edge_count == 0) begin
+      power_up();
+      configure();
+    end
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    ready_mode = READY_ALWAYS;
+    position = 0;
+    rotation_keys(4200, position, keys);
+
+    // Full rate, then bitmap_ready low for 150 edges, then high for good
+    $display("[%0d] conflict-free keys at full rate across a bitmap stall", edge_count);
+    start_serial = probe_key_serial;
+    source.push_probes(keys, 256, 0);
+    deadline = edge_count + 5000;
+    while (probe_key_serial < start_serial + 600) begin
+      step();
+      if (edge_count > deadline)
+        stop("bench: 600 probe keys not taken");
+    end
+    stall_edge = edge_count;
+    ready_low_left = 150;
+    while (ready_rise_edge <= stall_edge) begin
+      step();
+      if (edge_count > stall_edge + 200)
+        stop("bench: bitmap_ready did not rise after the stall");
+    end
+    rise_serial = probe_key_serial;
+    open_window(ready_rise_edge + LATENCY_AFTER_STALL_EDGES, 0);
+    $display("[%0d] bitmap_ready rose at edge %0d, %0d keys taken before it; bound from edge %0d",
+             edge_count, ready_rise_edge, rise_serial - start_serial, window_from_edge);
+    wait_quiet();
+    if (probe_key_serial - rise_serial < 3000)
+      stop($sformatf("bench: only %0d keys offered after bitmap_ready rose",
+                     probe_key_serial - rise_serial));
+    close_window("latency after a bitmap stall", 2500);
+    latency_enforced = enforced;
+  endtask
+
+  task automatic test_burst_latency();
+    bit [63:0] keys[$];
+    bit [63:0] all[$];
+    int        position;
+    longint    start_serial;
+    bit        enforced;
+
+    if (edge_count == 0) begin
+      power_up();
+      configure();
+    end
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    ready_mode = READY_ALWAYS;
+    position = 0;
+    rotation_keys(3200, position, keys);
+
+    // Random keys meet bank conflicts, and the rotation that follows meets none
+    $display("[%0d] 1500 random keys, then conflict-free keys at full rate", edge_count);
+    source.fresh_keys(1500, all);
+    foreach (keys[i])
+      all.push_back(keys[i]);
+    start_serial = probe_key_serial;
+    open_window(0, start_serial + 1499 + LATENCY_AFTER_BURST_KEYS);
+    source.push_probes(all, 256, 0);
+    wait_quiet();
+    close_window("latency after a burst of bank conflicts", 3200 - LATENCY_AFTER_BURST_KEYS);
+    latency_enforced = enforced;
   endtask
 
   task automatic probe_and_wait(bit [63:0] keys[$], int extra_fresh);
@@ -3722,6 +3891,14 @@ module alaotra_cf_tb;
     max_latency = 0;
     phase_latency = 0;
     latency_enforced = 0;
+    probe_key_serial = 0;
+    window_on = 0;
+    window_from_edge = 0;
+    window_from_serial = 0;
+    window_keys_checked = 0;
+    window_misses = 0;
+    window_first_miss = "";
+    ready_rise_edge = 0;
     latency_misses = 0;
     first_latency_miss = "";
     probe_keys_accepted = 0;
@@ -3762,6 +3939,8 @@ module alaotra_cf_tb;
       "workload":  test_workload();
       "fill":      test_fill();
       "latency":   test_latency();
+      "stall_latency": test_stall_latency();
+      "burst_latency": test_burst_latency();
       "reconfig":  test_reconfig();
       "reset":     test_reset();
       "overflow":  test_overflow();

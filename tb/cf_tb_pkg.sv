@@ -7,6 +7,11 @@ package cf_tb_pkg;
   localparam int SLOTS = 32768;
   localparam int STASH_ENTRIES = 8;
 
+  // Start of the probe latency bound after a bitmap stall (edges after bitmap_ready rose) and
+  // after a burst of bank conflicts (keys after the last conflicting key)
+  localparam int LATENCY_AFTER_STALL_EDGES = 50;
+  localparam int LATENCY_AFTER_BURST_KEYS = 200;
+
   // Build stream kinds and command opcodes
   localparam bit [1:0] KIND_KEYS = 2'd0;
   localparam bit [1:0] KIND_MERGE = 2'd1;
@@ -481,6 +486,7 @@ package cf_tb_pkg;
     bit [7:0]       tag;
     bit [63:0]      keys[$];
     longint         key_edge[$];
+    longint         key_serial[$];
     int             prediction[$];
     int             key_epoch[$];
     int             evaluated;
@@ -788,6 +794,34 @@ package cf_tb_pkg;
             void'(recent.pop_front());
           count--;
         end
+      end
+    endfunction
+
+    // Keys whose buckets follow a fixed order of the 16 east banks and of the 16 north banks,
+    // so that any 16 keys in a row use 16 different banks in each arm
+    function void bank_rotation_keys(int count, ref bit [63:0] keys[$], ref int position);
+      repeat (count) begin
+        bit [3:0]  east;
+        bit [3:0]  north;
+        bit [28:0] h;
+        bit [12:0] step;
+        bit        north_first;
+        int        tries;
+        east = 4'(position);
+        north = 4'(5 * position + 3);
+        tries = 0;
+        do begin
+          h = 29'(rng.next64());
+          step = model.hash.alt(h[28:13]);
+          tries++;
+        end while ((h[28:13] == 0 || step[11:8] != (east ^ north)) && tries < 100000);
+        if (tries >= 100000)
+          model.problem = "alternate matrix gives no bank step";
+        north_first = rng.chance(50);
+        h[12] = north_first;
+        h[11:8] = north_first ? north : east;
+        keys.push_back(key_with_hash(h));
+        position++;
       end
     endfunction
 
