@@ -2162,13 +2162,18 @@ module alaotra_cf_tb;
     end while (i < keys.size());
   endfunction
 
-  // Wait until nothing is outstanding and both readies are high
+  // Wait until nothing is outstanding and both readies have been high for two cycles. Traffic
+  // counts as finished in the cycle of its last transfer, when the readies still show the
+  // state before it, so one high cycle does not mean the arbiter is free.
   task automatic wait_free();
     longint deadline;
+    int     high;
     wait_quiet();
     deadline = edge_count + 2000;
-    while (probe_ready !== 1'b1 || build_ready !== 1'b1) begin
+    high = 0;
+    while (high < 2) begin
       step();
+      high = (probe_ready === 1'b1 && build_ready === 1'b1) ? high + 1 : 0;
       if (edge_count > deadline)
         stop("both readies not high with nothing outstanding");
     end
