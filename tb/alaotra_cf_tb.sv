@@ -104,8 +104,10 @@ module alaotra_cf_tb;
   stream_unit open_probe;
   stream_unit open_build;
   stream_unit last_build_unit;
-  bit         tie_neutral;
   int         ties;
+  bit         ties_allowed;
+  bit         build_tied;
+  longint     tie_edge;
 
   // Probe source
   probe_beat_t probe_current;
@@ -134,6 +136,7 @@ module alaotra_cf_tb;
 
   // Port rules in force
   bit          probe_blocked;
+  bit          probe_blocked_tie;
   bit          build_blocked;
   longint      blocked_last_edge;
   longint      blocked_wait_edge;
@@ -164,6 +167,15 @@ module alaotra_cf_tb;
   longint      max_latency;
   longint      phase_latency;
   bit          latency_enforced;
+  longint      probe_key_serial;
+  bit          window_on;
+  longint      window_from_edge;
+  longint      window_from_serial;
+  longint      window_keys_checked;
+  int          window_misses;
+  string       window_first_miss;
+  int          window_histogram[int];
+  longint      ready_rise_edge;
   int          latency_misses;
   string       first_latency_miss;
   longint      probe_keys_accepted;
@@ -175,6 +187,8 @@ module alaotra_cf_tb;
   bit          build_offer_armed;
   longint      last_probe_start;
   longint      last_build_start;
+  longint      probe_starts[$];
+  longint      build_starts[$];
   longint      first_beat_edge[2];
   longint      last_beat_edge[2];
   longint      build_first_offer_edge;
@@ -299,6 +313,12 @@ module alaotra_cf_tb;
                      edge_count, blocked_last_edge, blocked_wait_edge));
       probe_blocked = 0;
     end
+    if (probe_blocked_tie) begin
+      if (probe_ready !== 1'b0)
+        fail($sformatf("probe_ready high after edge %0d, which accepted the last beat of the probe batch that tied with a build batch at edge %0d",
+                       edge_count, tie_edge));
+      probe_blocked_tie = 0;
+    end
     if (build_blocked && build_ready !== 1'b0) begin
       fail($sformatf("build_ready high after edge %0d, after the build batch that ended at edge %0d while a probe beat waited from edge %0d",
                      edge_count, blocked_last_edge, blocked_wait_edge));
@@ -323,11 +343,13 @@ module alaotra_cf_tb;
   function automatic void drive();
     bit probe_now_ready;
     bit build_now_ready;
+    bit previous_ready;
 
     probe_now_ready = (probe_ready === 1'b1);
     build_now_ready = (build_ready === 1'b1);
 
     // Bitmap sink
+    previous_ready = bitmap_ready;
     if (ready_low_left > 0) begin
       bitmap_ready = 1'b0;
       ready_low_left--;
@@ -346,6 +368,8 @@ module alaotra_cf_tb;
           bitmap_ready = 1'b1;
       endcase
     end
+    if (!previous_ready && bitmap_ready)
+      ready_rise_edge = edge_count + 1;
 
     // Build source first, so that the probe source sees its choice
     if (!build_offering && source.build_queue.size() > 0) begin
@@ -357,7 +381,8 @@ module alaotra_cf_tb;
       end
       if (build_wait > 0) begin
         build_wait--;
-      end else if (!(!build_mid_batch && probe_offering && probe_offer_first && probe_now_ready &&
+      end else if (ties_allowed ||
+                   !(!build_mid_batch && probe_offering && probe_offer_first && probe_now_ready &&
                      build_now_ready)) begin
         build_offering = 1;
         build_current = source.build_queue[0];
@@ -392,7 +417,8 @@ module alaotra_cf_tb;
       end
       if (probe_wait > 0) begin
         probe_wait--;
-      end else if (!(!probe_mid_batch && build_offering && build_offer_first && build_now_ready &&
+      end else if (ties_allowed ||
+                   !(!probe_mid_batch && build_offering && build_offer_first && build_now_ready &&
                      probe_now_ready)) begin
         probe_offering = 1;
         probe_current = source.probe_queue[0];
@@ -495,7 +521,16 @@ module alaotra_cf_tb;
     if (keep_build_edges && build_ready === 1'b1 && !build_valid && source.build_queue.size() > 0)
       build_idle_ready++;
 
-    // Port rules for the stream arbiter
+    // Port rules for the stream arbiter. A build batch whose first beat ties with a probe
+    // batch's waits for the whole probe batch.
+    if (probe_fire && build_fire && open_probe == null && open_build == null) begin
+      build_tied = 1;
+      tie_edge = t;
+    end
+    if (probe_fire && probe_current.last && build_tied) begin
+      probe_blocked_tie = 1;
+      build_tied = 0;
+    end
     if (probe_fire && probe_current.last && build_offering && !build_fire && build_offer_first &&
         build_pending_since <= t - 1) begin
       probe_blocked = 1;
@@ -562,14 +597,10 @@ module alaotra_cf_tb;
       void'(source.build_queue.pop_front());
     end
 
-    // Two batches started at one edge: order free
+    // Two batches started at one edge: the probe batch first
     if (probe_new && build_new) begin
-      stream_unit p;
-      p = units[units.size() - 2];
-      if (!p.is_probe)
+      if (!units[units.size() - 2].is_probe)
         stop("bench: tie bookkeeping");
-      p.tied = 1;
-      p.tie_neutral = tie_neutral;
       ties++;
     end
 
@@ -583,7 +614,9 @@ module alaotra_cf_tb;
     open_build = null;
     model.reset_state();
     probe_blocked = 0;
+    probe_blocked_tie = 0;
     build_blocked = 0;
+    build_tied = 0;
     sweep_watch = 0;
     bitmap_stalled = 0;
     deferred_bits.delete();
@@ -595,11 +628,14 @@ module alaotra_cf_tb;
       open_probe = new(1, t, beat.tag);
       units.push_back(open_probe);
       last_probe_start = t;
+      probe_starts.push_back(t);
     end
     for (int k = 0; k < 4; k++)
       if (beat.keep[k]) begin
         open_probe.keys.push_back(beat.data[64*k +: 64]);
         open_probe.key_edge.push_back(t);
+        open_probe.key_serial.push_back(probe_key_serial);
+        probe_key_serial++;
         probe_keys_accepted++;
         if (first_probe_edge < 0)
           first_probe_edge = t;
@@ -619,6 +655,7 @@ module alaotra_cf_tb;
       open_build = last_build_unit;
       units.push_back(open_build);
       last_build_start = t;
+      build_starts.push_back(t);
     end
     open_build.beats.push_back(beat);
     if (beat.last) begin
@@ -648,14 +685,10 @@ module alaotra_cf_tb;
         while (u.evaluated < u.keys.size()) begin
           int p;
           p = model.predict(u.keys[u.evaluated]);
-          if (u.tied && !u.tie_neutral)
-            p = PRED_ANY;
           u.prediction.push_back(p);
           u.key_epoch.push_back(model.epoch);
           u.evaluated++;
         end
-        if (u.tied && model_index + 1 < units.size())
-          apply_unit(units[model_index + 1]);
         if (!u.closed)
           break;
       end else begin
@@ -714,15 +747,13 @@ module alaotra_cf_tb;
       stream_unit b;
       status_expect_t wanted;
       string why;
-      b = null;
-      if (!u.is_probe)
-        b = u;
-      else if (u.tied && head + 1 < units.size() && !units[head + 1].is_probe)
-        b = units[head + 1];
-      if (b == null) begin
-        fail($sformatf("status packet ahead of the words of probe batch tag %0d", u.tag));
+
+      // Stop at an order fault, since no later transfer can be matched to its batch
+      if (u.is_probe) begin
+        stop($sformatf("status packet ahead of the words of probe batch tag %0d", u.tag));
         return;
       end
+      b = u;
       if (b.statuses_sent >= b.statuses.size()) begin
         fail($sformatf("status packet tag %0d with no sync outstanding", bitmap_tag));
         return;
@@ -761,7 +792,7 @@ module alaotra_cf_tb;
 
     // Result word
     if (!u.is_probe) begin
-      fail($sformatf("probe word tag %0d ahead of an earlier build batch or its status packet",
+      stop($sformatf("probe word tag %0d ahead of an earlier build batch or its status packet",
                      bitmap_tag));
       return;
     end
@@ -794,13 +825,31 @@ module alaotra_cf_tb;
       int     index;
       int     p;
       longint latency;
+      bit     in_window;
       index = u.delivered + j;
       p = u.prediction[index];
       latency = t - u.key_edge[index];
-      if (latency > max_latency)
-        max_latency = latency;
-      if (latency > phase_latency)
-        phase_latency = latency;
+      in_window = window_on && u.key_edge[index] >= window_from_edge &&
+                  u.key_serial[index] >= window_from_serial;
+      if (latency_enforced || in_window) begin
+        if (latency > max_latency)
+          max_latency = latency;
+        if (latency > phase_latency)
+          phase_latency = latency;
+      end
+      if (in_window) begin
+        window_keys_checked++;
+        if (window_histogram.exists(int'(latency)))
+          window_histogram[int'(latency)]++;
+        else
+          window_histogram[int'(latency)] = 1;
+        if (latency > LATENCY_BOUND) begin
+          if (window_misses == 0)
+            window_first_miss = $sformatf("key %0d of batch tag %0d accepted at edge %0d left at edge %0d (%0d edges)",
+                                          index, u.tag, u.key_edge[index], t, latency);
+          window_misses++;
+        end
+      end
       if (latency_enforced && latency > LATENCY_BOUND) begin
         if (latency_misses == 0)
           first_latency_miss = $sformatf("key %0d of batch tag %0d accepted at edge %0d left at edge %0d (%0d edges)",
@@ -1264,11 +1313,147 @@ module alaotra_cf_tb;
     $display("[%0d] largest latency in this phase %0d", edge_count, phase_latency);
     phase_latency = 0;
 
+    test_stall_latency();
+    test_burst_latency();
+
     $display("FIGURE conflict_free_latency_cycles %0d", max_latency);
     latency_enforced = 0;
     if (latency_misses > 0)
       fail($sformatf("%0d keys over %0d edges, the first: %s", latency_misses, LATENCY_BOUND,
                      first_latency_miss));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Probe latency after a backlog
+  // ------------------------------------------------------------------
+
+  function automatic void open_window(longint from_edge, longint from_serial);
+    window_on = 1;
+    window_from_edge = from_edge;
+    window_from_serial = from_serial;
+    window_keys_checked = 0;
+    window_misses = 0;
+    window_first_miss = "";
+    window_histogram.delete();
+    phase_latency = 0;
+  endfunction
+
+  // Print the latency of every key in the window and fail on any over the bound
+  function automatic void close_window(string label, longint least_keys);
+    string text;
+    window_on = 0;
+    text = "";
+    foreach (window_histogram[latency])
+      text = {text, $sformatf(" %0d:%0d", latency, window_histogram[latency])};
+    $display("[%0d] %s: %0d keys in the window, edges:keys%s", edge_count, label,
+             window_keys_checked, text);
+    if (window_keys_checked < least_keys)
+      fail($sformatf("bench: %s: only %0d keys in the window, %0d planned", label,
+                     window_keys_checked, least_keys));
+    if (window_misses > 0)
+      fail($sformatf("%s: %0d of %0d keys over %0d edges, the first: %s", label, window_misses,
+                     window_keys_checked, LATENCY_BOUND, window_first_miss));
+  endfunction
+
+  // Keys of the rotation, a quarter of them stored first so that the bits are mixed
+  task automatic rotation_keys(int count, ref int position, ref bit [63:0] keys[$]);
+    bit [63:0] stored[$];
+    bit [63:0] d;
+    keys.delete();
+    source.bank_rotation_keys(count, keys, position);
+    foreach (keys[i]) begin
+      bit [15:0] fp;
+      bit [12:0] i1;
+      bit [12:0] i2;
+      int        number;
+      model.hash.key_item(keys[i], fp, i1, i2);
+      number = position - count + i;
+      if (int'(i1[12] ? i2[11:8] : i1[11:8]) != number % 16 ||
+          int'(i1[12] ? i1[11:8] : i2[11:8]) != (5 * number + 3) % 16)
+        stop("bench: rotation key in the wrong bank");
+      if (rng.chance(25))
+        stored.push_back(keys[i]);
+    end
+    source.push_keys(stored, 64);
+    sync_wait(d);
+  endtask
+
+  task automatic test_stall_latency();
+    bit [63:0] keys[$];
+    int        position;
+    longint    start_serial;
+    longint    rise_serial;
+    longint    stall_edge;
+    longint    deadline;
+    bit        enforced;
+
+    if (edge_count == 0) begin
+      power_up();
+      configure();
+    end
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    ready_mode = READY_ALWAYS;
+    position = 0;
+    rotation_keys(4200, position, keys);
+
+    // Full rate, then bitmap_ready low for 150 edges, then high for good
+    $display("[%0d] conflict-free keys at full rate across a bitmap stall", edge_count);
+    start_serial = probe_key_serial;
+    source.push_probes(keys, 256, 0);
+    deadline = edge_count + 5000;
+    while (probe_key_serial < start_serial + 600) begin
+      step();
+      if (edge_count > deadline)
+        stop("bench: 600 probe keys not taken");
+    end
+    stall_edge = edge_count;
+    ready_low_left = 150;
+    while (ready_rise_edge <= stall_edge) begin
+      step();
+      if (edge_count > stall_edge + 200)
+        stop("bench: bitmap_ready did not rise after the stall");
+    end
+    rise_serial = probe_key_serial;
+    open_window(ready_rise_edge + LATENCY_AFTER_STALL_EDGES, 0);
+    $display("[%0d] bitmap_ready rose at edge %0d, %0d keys taken before it; bound from edge %0d",
+             edge_count, ready_rise_edge, rise_serial - start_serial, window_from_edge);
+    wait_quiet();
+    if (probe_key_serial - rise_serial < 3000)
+      stop($sformatf("bench: only %0d keys offered after bitmap_ready rose",
+                     probe_key_serial - rise_serial));
+    close_window("latency after a bitmap stall", 2500);
+    latency_enforced = enforced;
+  endtask
+
+  task automatic test_burst_latency();
+    bit [63:0] keys[$];
+    bit [63:0] all[$];
+    int        position;
+    longint    start_serial;
+    bit        enforced;
+
+    if (edge_count == 0) begin
+      power_up();
+      configure();
+    end
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    ready_mode = READY_ALWAYS;
+    position = 0;
+    rotation_keys(3200, position, keys);
+
+    // Random keys meet bank conflicts, and the rotation that follows meets none
+    $display("[%0d] 1500 random keys, then conflict-free keys at full rate", edge_count);
+    source.fresh_keys(1500, all);
+    foreach (keys[i])
+      all.push_back(keys[i]);
+    start_serial = probe_key_serial;
+    open_window(0, start_serial + 1499 + LATENCY_AFTER_BURST_KEYS);
+    source.push_probes(all, 256, 0);
+    wait_quiet();
+    close_window("latency after a burst of bank conflicts", 3200 - LATENCY_AFTER_BURST_KEYS);
+    latency_enforced = enforced;
   endtask
 
   task automatic probe_and_wait(bit [63:0] keys[$], int extra_fresh);
@@ -1492,7 +1677,6 @@ module alaotra_cf_tb;
       ready_low_left = 0;
 
       // Offer on both streams from the release on, so both are taken at the first edge
-      tie_neutral = 1;
       source.fresh_keys(6, first);
       source.push_probe_batch(first, 0);
       beats.delete();
@@ -1506,7 +1690,6 @@ module alaotra_cf_tb;
       if (last_probe_start != rise_edge + 1 || last_build_start != rise_edge + 1)
         fail($sformatf("first beats after reset taken at edges %0d and %0d, readies high from edge %0d",
                        last_probe_start, last_build_start, rise_edge));
-      tie_neutral = 0;
       wait_quiet();
       sync_wait(d);
       show_status("after reset", d);
@@ -1954,6 +2137,304 @@ module alaotra_cf_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // ------------------------------------------------------------------
+  // Order between the streams
+  // ------------------------------------------------------------------
+
+  // Probe batch with a chosen tag and number of keys a beat
+  function automatic void push_tagged_probes(bit [63:0] keys[$], bit [7:0] tag, int keys_per_beat);
+    probe_beat_t beat;
+    int          i;
+    i = 0;
+    do begin
+      for (int k = 0; k < 4; k++)
+        beat.data[64*k +: 64] = rng.next64();
+      beat.keep = 0;
+      for (int k = 0; k < keys_per_beat && i < keys.size(); k++) begin
+        beat.data[64*k +: 64] = keys[i];
+        beat.keep[k] = 1'b1;
+        i++;
+      end
+      beat.tag = tag;
+      beat.last = (i >= keys.size());
+      beat.gap = 0;
+      source.probe_queue.push_back(beat);
+    end while (i < keys.size());
+  endfunction
+
+  // Wait until nothing is outstanding and both readies have been high for two cycles. Traffic
+  // counts as finished in the cycle of its last transfer, when the readies still show the
+  // state before it, so one high cycle does not mean the arbiter is free.
+  task automatic wait_free();
+    longint deadline;
+    int     high;
+    wait_quiet();
+    deadline = edge_count + 2000;
+    high = 0;
+    while (high < 2) begin
+      step();
+      high = (probe_ready === 1'b1 && build_ready === 1'b1) ? high + 1 : 0;
+      if (edge_count > deadline)
+        stop("both readies not high with nothing outstanding");
+    end
+  endtask
+
+  function automatic bit [63:0] pick_member(ref bit [63:0] members[$]);
+    return members[rng.below(members.size())];
+  endfunction
+
+  // Offer probe batch P (tag 2, one beat of three keys) and build batch B from one edge on
+  // with the arbiter free, and probe batch P2 (tag 102) right behind P. P goes first,
+  // probe_ready falls at the edge that takes P, and P2 sees the effect of B.
+  task automatic tie_case(string label, build_beat_t beats[$], bit [63:0] second[$],
+                          ref bit [63:0] members[$]);
+    bit [63:0] first[$];
+    int        ties_before;
+
+    wait_free();
+    probe_starts.delete();
+    build_starts.delete();
+    first.push_back(pick_member(members));
+    first.push_back(source.fresh_key());
+    first.push_back(pick_member(members));
+    push_tagged_probes(first, 8'd2, 4);
+    push_tagged_probes(second, 8'd102, 2);
+    source.push_build_batch(beats);
+    ties_before = ties;
+    wait_quiet();
+    $display("[%0d] tie with %s: P at edge %0d, B at edge %0d, P2 at edge %0d", edge_count, label,
+             probe_starts[0], build_starts[0], probe_starts[1]);
+    if (ties != ties_before + 1 || probe_starts[0] != build_starts[0])
+      stop($sformatf("bench: P and B (%s) were not taken at one edge", label));
+  endtask
+
+  task automatic test_tie();
+    bit [63:0]   members[$];
+    bit [63:0]   added[$];
+    bit [63:0]   second[$];
+    build_beat_t beats[$];
+    bit [63:0]   d;
+    int          only;
+
+    if (edge_count == 0) begin
+      power_up();
+      configure();
+    end
+    only = -1;
+    void'($value$plusargs("tie_case=%d", only));
+    ties_allowed = 1;
+    ready_mode = READY_ALWAYS;
+    source.fresh_keys(100, members);
+    source.push_keys(members, 10);
+    sync_wait(d);
+
+    for (int variant = 0; variant < 6; variant++) begin
+      if (only >= 0 && variant != only)
+        continue;
+      beats.delete();
+      second.delete();
+      case (variant)
+        0: begin
+          // Sync: its packet follows the words of P and precedes those of P2
+          beats.push_back(sync_beat());
+          for (int i = 0; i < 4; i++)
+            second.push_back(rng.chance(50) ? pick_member(members) : source.fresh_key());
+          tie_case("a sync", beats, second, members);
+        end
+        1: begin
+          // Forced pass-all: P2 reads ones for keys never inserted
+          beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'd1, 8'd0));
+          source.fresh_keys(4, second);
+          tie_case("forced pass-all", beats, second, members);
+          beats.delete();
+          beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'd0, 8'd0));
+          source.push_build_batch(beats);
+        end
+        2: begin
+          // Two new keys: P2 finds them
+          source.fresh_keys(2, added);
+          beats.push_back(source.key_beat(added[0], added[1], 2'b11));
+          second = added;
+          second.push_back(source.fresh_key());
+          second.push_back(pick_member(members));
+          tie_case("a beat of two new keys", beats, second, members);
+          foreach (added[i])
+            members.push_back(added[i]);
+        end
+        3: begin
+          // Two beats of new keys
+          source.fresh_keys(4, added);
+          beats.push_back(source.key_beat(added[0], added[1], 2'b11));
+          beats.push_back(source.key_beat(added[2], added[3], 2'b11));
+          tie_case("two beats of new keys", beats, added, members);
+          foreach (added[i])
+            members.push_back(added[i]);
+        end
+        4: begin
+          // New keys and a sync in two beats
+          source.fresh_keys(2, added);
+          beats.push_back(source.key_beat(added[0], added[1], 2'b11));
+          beats.push_back(sync_beat());
+          second = added;
+          second.push_back(pick_member(members));
+          second.push_back(source.fresh_key());
+          tie_case("new keys and a sync", beats, second, members);
+          foreach (added[i])
+            members.push_back(added[i]);
+        end
+        default: begin
+          // Clear: P2 no longer finds stored keys
+          beats.push_back(source.command_beat(OP_CLEAR, 8'd0, rng.next64(), 8'd0));
+          for (int i = 0; i < 4; i++)
+            second.push_back(pick_member(members));
+          tie_case("a clear", beats, second, members);
+          members.delete();
+        end
+      endcase
+    end
+    ties_allowed = 0;
+  endtask
+
+  // A build batch BA ends while probe batch P1 (one beat) waits, and build batch B2 is first
+  // offered d edges after the edge L that takes BA's last beat, with probe batch P2 (one beat)
+  // right behind P1. Returns the edges that took P1, B2 and P2, and the edge that first offered B2.
+  task automatic handover_trial(int d, ref bit [63:0] members[$], output longint last_edge,
+                                output longint p1_edge, output longint b2_offer,
+                                output longint b2_edge, output longint p2_edge);
+    bit [63:0]   keys[$];
+    bit [63:0]   added[$];
+    bit [63:0]   one[$];
+    build_beat_t beats[$];
+    longint      deadline;
+
+    wait_free();
+    probe_starts.delete();
+    build_starts.delete();
+    source.fresh_keys(6, keys);
+    source.push_keys(keys, 3);
+    deadline = edge_count + 1000;
+    while (build_starts.size() == 0) begin
+      step();
+      if (edge_count > deadline)
+        stop("bench: first build beat not taken");
+    end
+
+    // P1 and P2 queue behind the build batch
+    one.delete();
+    one.push_back(pick_member(members));
+    one.push_back(source.fresh_key());
+    push_tagged_probes(one, 8'd11, 4);
+    source.fresh_keys(2, added);
+    one = added;
+    one.push_back(pick_member(members));
+    push_tagged_probes(one, 8'd111, 4);
+    while (open_build != null) begin
+      step();
+      if (edge_count > deadline)
+        stop("bench: last build beat not taken");
+    end
+    last_edge = last_beat_edge[1];
+    foreach (keys[i])
+      members.push_back(keys[i]);
+
+    // B2 is offered from edge L + d: a push after the step at edge E reaches the port at E + 2
+    while (edge_count < last_edge + d - 2)
+      step();
+    beats.delete();
+    beats.push_back(source.key_beat(added[0], added[1], 2'b11));
+    build_offer_armed = 1;
+    source.push_build_batch(beats);
+    wait_quiet();
+    foreach (added[i])
+      members.push_back(added[i]);
+    if (probe_starts.size() != 2 || build_starts.size() != 2)
+      stop("bench: handover trial did not take two batches on each stream");
+    p1_edge = probe_starts[0];
+    p2_edge = probe_starts[1];
+    b2_edge = build_starts[1];
+    b2_offer = build_first_offer_edge;
+  endtask
+
+  // Probe side takes the filter while B2 starts to wait. The switch edge cannot be seen at the
+  // ports, so a first trial offers B2 late and measures when P1 is taken after L, and the
+  // offsets up to one edge past that are swept; the run fails unless some trial offered B2
+  // first at exactly the edge before the edge that took P1.
+  task automatic test_handover();
+    bit [63:0] members[$];
+    bit [63:0] d;
+    longint    last_edge;
+    longint    p1_edge;
+    longint    b2_offer;
+    longint    b2_edge;
+    longint    p2_edge;
+    int        delay;
+    int        hits;
+
+    if (edge_count == 0) begin
+      power_up();
+      configure();
+    end
+    ready_mode = READY_ALWAYS;
+    source.fresh_keys(100, members);
+    source.push_keys(members, 10);
+    sync_wait(d);
+
+    handover_trial(60, members, last_edge, p1_edge, b2_offer, b2_edge, p2_edge);
+    delay = int'(p1_edge - last_edge);
+    $display("[%0d] handover: P1 taken %0d edges after the last build beat, with B2 late", edge_count,
+             delay);
+    if (b2_offer <= p1_edge)
+      stop("bench: B2 of the first handover trial was offered before P1 was taken");
+    hits = 0;
+    for (int offset = 1; offset <= delay + 1; offset++) begin
+      handover_trial(offset, members, last_edge, p1_edge, b2_offer, b2_edge, p2_edge);
+      $display("[%0d] handover: L %0d, B2 offered from %0d, P1 taken at %0d, B2 at %0d, P2 at %0d",
+               edge_count, last_edge, b2_offer, p1_edge, b2_edge, p2_edge);
+      if (b2_edge < p1_edge)
+        fail($sformatf("B2 taken at edge %0d ahead of P1 at edge %0d, which waited when the build batch ended at edge %0d",
+                       b2_edge, p1_edge, last_edge));
+      else if (b2_offer < p1_edge && p2_edge < b2_edge)
+        fail($sformatf("P2 taken at edge %0d ahead of B2 at edge %0d, which waited from edge %0d when P1 was taken at edge %0d",
+                       p2_edge, b2_edge, b2_offer, p1_edge));
+      if (p1_edge - b2_offer == 1)
+        hits++;
+    end
+    $display("[%0d] handover: %0d trials offered B2 first at the edge before P1 was taken", edge_count,
+             hits);
+    if (hits == 0)
+      fail("bench: no handover trial offered B2 first at the edge before P1 was taken");
+  endtask
+
+  // Offer a random probe batch and a random build batch from one edge on with the arbiter free,
+  // so that their first beats tie
+  task automatic paired_start(ref bit [63:0] members[$]);
+    bit [63:0] keys[$];
+    bit [63:0] added[$];
+    int        probe_idle;
+    int        build_idle;
+    int        first;
+    int        length;
+
+    wait_free();
+    probe_idle = probe_idle_percent;
+    build_idle = build_idle_percent;
+    probe_idle_percent = 0;
+    build_idle_percent = 0;
+    length = 1 + rng.below(60);
+    for (int i = 0; i < length; i++)
+      keys.push_back(rng.chance(50) ? pick_member(members) : source.fresh_key());
+    first = source.probe_queue.size();
+    source.push_probe_batch(keys, rng.below(2), 10, 20);
+    source.probe_queue[first].gap = 0;
+    source.fresh_keys(1 + rng.below(20), added);
+    source.push_keys(added, 1 + rng.below(8), rng.chance(40), source.take_sync_tag());
+    foreach (added[i])
+      members.push_back(added[i]);
+    run_cycles(2);
+    probe_idle_percent = probe_idle;
+    build_idle_percent = build_idle;
+  endtask
+
   // Backpressure and switching between the streams
   task automatic test_switch();
     bit [63:0]   members[$];
@@ -2129,6 +2610,7 @@ module alaotra_cf_tb;
     ready_percent = 70;
     probe_idle_percent = 20;
     build_idle_percent = 20;
+    ties_allowed = 1;
     for (int b = 0; b < 60; b++) begin
       if (rng.chance(50)) begin
         int length;
@@ -2149,6 +2631,8 @@ module alaotra_cf_tb;
         beats.push_back(source.command_beat(OP_MODE, 8'd0, 64'(rng.below(2)), 8'd0));
         source.push_build_batch(beats);
       end
+      if (rng.chance(15))
+        paired_start(members);
       run_cycles(rng.below(40));
     end
     wait_quiet();
@@ -2157,6 +2641,7 @@ module alaotra_cf_tb;
     source.push_build_batch(beats);
     sync_wait(d);
     show_status("after mixed traffic", d);
+    ties_allowed = 0;
     probe_idle_percent = 0;
     build_idle_percent = 0;
     ready_mode = READY_ALWAYS;
@@ -2371,6 +2856,7 @@ module alaotra_cf_tb;
     ready_percent = 60 + rng.below(40);
     probe_idle_percent = rng.below(30);
     build_idle_percent = rng.below(30);
+    ties_allowed = 1;
     for (int step_number = 0; step_number < 150; step_number++) begin
       int choice;
       choice = rng.below(100);
@@ -2420,6 +2906,8 @@ module alaotra_cf_tb;
         ready_mode = rng.below(3);
         ready_percent = 20 + rng.below(80);
       end
+      if (rng.chance(10))
+        paired_start(members);
       run_cycles(rng.below(60));
     end
     wait_quiet();
@@ -2501,7 +2989,6 @@ module alaotra_cf_tb;
     assert_reset_on(stream, length);
 
     // Both streams offer from the release on, so both are taken at the first edge
-    tie_neutral = 1;
     seen = status_data.size();
     source.fresh_keys(5, keys);
     source.push_probe_batch(keys, 0);
@@ -2513,7 +3000,6 @@ module alaotra_cf_tb;
     if (last_probe_start != rise_edge + 1 || last_build_start != rise_edge + 1)
       fail($sformatf("first beats after reset taken at edges %0d and %0d, readies high from edge %0d",
                      last_probe_start, last_build_start, rise_edge));
-    tie_neutral = 0;
     counts = {4};
     expect_errors("first packet after the reset", seen, counts);
   endtask
@@ -2932,7 +3418,6 @@ module alaotra_cf_tb;
     dup_item_used.delete();
 
     // Both streams offer from the release on; the unconfigured filter drops both keys as errors
-    tie_neutral = 1;
     seen = status_data.size();
     source.fresh_keys(5, keys);
     source.push_probe_batch(keys, 0);
@@ -2943,7 +3428,6 @@ module alaotra_cf_tb;
     source.push_build_batch(beats);
     wait_ready_rise();
     dup_check_first_access();
-    tie_neutral = 0;
     expect_duplicates("first packet after the reset", seen);
   endtask
 
@@ -3375,8 +3859,11 @@ module alaotra_cf_tb;
     last_build_unit = null;
     sweep_unit = null;
     sweep_syncs = 0;
-    tie_neutral = 0;
     ties = 0;
+    ties_allowed = 0;
+    build_tied = 0;
+    tie_edge = 0;
+    probe_blocked_tie = 0;
     probe_offering = 0;
     probe_offer_first = 0;
     probe_mid_batch = 0;
@@ -3409,6 +3896,14 @@ module alaotra_cf_tb;
     max_latency = 0;
     phase_latency = 0;
     latency_enforced = 0;
+    probe_key_serial = 0;
+    window_on = 0;
+    window_from_edge = 0;
+    window_from_serial = 0;
+    window_keys_checked = 0;
+    window_misses = 0;
+    window_first_miss = "";
+    ready_rise_edge = 0;
     latency_misses = 0;
     first_latency_miss = "";
     probe_keys_accepted = 0;
@@ -3449,11 +3944,19 @@ module alaotra_cf_tb;
       "workload":  test_workload();
       "fill":      test_fill();
       "latency":   test_latency();
+      "stall_latency": test_stall_latency();
+      "burst_latency": test_burst_latency();
       "reconfig":  test_reconfig();
       "reset":     test_reset();
       "overflow":  test_overflow();
       "edges":     test_edges();
-      "switch":    test_switch();
+      "switch": begin
+        test_switch();
+        test_tie();
+        test_handover();
+      end
+      "tie":       test_tie();
+      "handover":  test_handover();
       "conflicts": test_conflicts();
       "random":    test_random();
       "errors": begin
