@@ -171,6 +171,8 @@ module alaotra_cf_tb;
   bit          window_on;
   longint      window_from_edge;
   longint      window_from_serial;
+  longint      window_anchor_serial;
+  longint      window_anchor_gap;
   longint      window_keys_checked;
   int          window_misses;
   string       window_first_miss;
@@ -635,6 +637,8 @@ module alaotra_cf_tb;
         open_probe.keys.push_back(beat.data[64*k +: 64]);
         open_probe.key_edge.push_back(t);
         open_probe.key_serial.push_back(probe_key_serial);
+        if (window_on && probe_key_serial == window_anchor_serial)
+          window_from_edge = t + window_anchor_gap;
         probe_key_serial++;
         probe_keys_accepted++;
         if (first_probe_edge < 0)
@@ -1331,6 +1335,8 @@ module alaotra_cf_tb;
     window_on = 1;
     window_from_edge = from_edge;
     window_from_serial = from_serial;
+    window_anchor_serial = -1;
+    window_anchor_gap = 0;
     window_keys_checked = 0;
     window_misses = 0;
     window_first_miss = "";
@@ -1448,11 +1454,14 @@ module alaotra_cf_tb;
     source.fresh_keys(1500, all);
     foreach (keys[i])
       all.push_back(keys[i]);
+    // Check every key accepted at least the interface's gap after the edge that accepted the last random key
     start_serial = probe_key_serial;
-    open_window(0, start_serial + 1499 + LATENCY_AFTER_BURST_KEYS);
+    open_window(longint'(1) << 62, start_serial + 1500);
+    window_anchor_serial = start_serial + 1499;
+    window_anchor_gap = LATENCY_AFTER_CONFLICT_BASE + LATENCY_AFTER_CONFLICT_PER_LANE * model.lanes;
     source.push_probes(all, 256, 0);
     wait_quiet();
-    close_window("latency after a burst of bank conflicts", 3200 - LATENCY_AFTER_BURST_KEYS);
+    close_window("latency after a burst of bank conflicts", 2800);
     latency_enforced = enforced;
   endtask
 
@@ -3900,6 +3909,7 @@ module alaotra_cf_tb;
     window_on = 0;
     window_from_edge = 0;
     window_from_serial = 0;
+    window_anchor_serial = -1;
     window_keys_checked = 0;
     window_misses = 0;
     window_first_miss = "";

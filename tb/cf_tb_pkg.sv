@@ -7,10 +7,12 @@ package cf_tb_pkg;
   localparam int SLOTS = 32768;
   localparam int STASH_ENTRIES = 8;
 
-  // Start of the probe latency bound after a bitmap stall (edges after bitmap_ready rose) and
-  // after a burst of bank conflicts (keys after the last conflicting key)
-  localparam int LATENCY_AFTER_STALL_EDGES = 50;
-  localparam int LATENCY_AFTER_BURST_KEYS = 200;
+  // Start of the probe latency bound after a bitmap stall (edges after the first edge with
+  // bitmap_ready high) and after a burst of bank conflicts (edges after the edge that accepted
+  // the last conflicting key, 18 + 12 x LANES), as the interface gives them
+  localparam int LATENCY_AFTER_STALL_EDGES = 4;
+  localparam int LATENCY_AFTER_CONFLICT_BASE = 18;
+  localparam int LATENCY_AFTER_CONFLICT_PER_LANE = 12;
 
   // Build stream kinds and command opcodes
   localparam bit [1:0] KIND_KEYS = 2'd0;
