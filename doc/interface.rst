@@ -279,10 +279,12 @@ The build and probe streams never use the filter at the same time.
 The stream arbiter gives the filter to one side for a whole batch, drains it, and switches only at a batch boundary.
 The probe side is drained when every accepted key's result has reached the bitmap packer, and the build side when the insert engine holds no item and has no bank access queued or in flight.
 When both sides wait, it alternates between them batch by batch, and when only one waits, that side keeps the filter without a drain between its batches.
-If the first beats of both streams are accepted at the same edge, the probe batch goes first.
-The order between the two streams is therefore free, and a join engine that needs a build to finish before probing must wait for the status packet of a sync command at the end of the build.
+If the first beats of both streams are accepted at the same edge, the probe batch goes first, and the decoder holds the build beat until the switch.
+Batches of the two streams take effect in the order of the edges that accept their first beats, and a probe batch first when both first beats are accepted at one edge.
 
+The other side is waiting when its valid was high without a transfer at the edge before, or when its first beat was accepted in a tie.
 When the other side is waiting, the ready output of the active side falls at the edge that accepts its last beat, so a batch that follows directly is not started before the switch.
+Which stream's batch is accepted first is the arbiter's choice, so a join engine that needs a build to finish before probing must wait for the status packet of a sync command at the end of the build.
 
 ==========================================  ==============================================================================
 Requests that meet                          Outcome
@@ -293,7 +295,7 @@ Two inserts on one bucket                   Served in arrival order; the second 
 An eviction walk and a new key, one bucket  Served one after the other, in either order; the stored set is the same, placement may differ
 Duplicate keys in flight together           One is stored and every other one is dropped
 A command and traffic                       The command takes effect between the build entries before and after it; probe batches see the state before or after it, by the order of the batches
-Build and probe batches                     Whole batches, alternating when both wait; order between the streams is free
+Build and probe batches                     Whole batches, in the order of their first beats, probe first in a tie
 Status packet and bitmap words              Stream order, as above
 Reset and any of these                      Reset discards all that is in flight (see below)
 ==========================================  ==============================================================================
@@ -329,5 +331,13 @@ Probe latency without bank conflicts               at most 13 cycles, from the e
 Insert rate, empty filter to 90% load              at least one key per two cycles on average
 =================================================  ==========================================================
 
-The latency bound holds for every key, including the first key of a word, and when the probe input pauses in mid-word.
-With fewer than four lanes, a source that offers more than ``LANES`` keys a cycle is held back at the port by ``probe_ready``, and the bound still holds for every key that is accepted.
+The latency bound holds for a key accepted at edge e when all of these hold:
+
+* ``bitmap_ready`` is high from edge e - 4 until the word with the key's bit is transferred.
+* Neither the key nor any key accepted in the 18 + 12 x ``LANES`` edges before edge e (54 at three lanes, 66 at four) meets a bank conflict.
+  A key meets a bank conflict when one of its two bucket reads waits for another request, in its arm queue or at a bank.
+* Every probe batch in flight holds at least ``LANES`` keys, and no status packet leaves in the meantime.
+
+It holds for the first key of a word and when the probe input pauses in mid-word.
+After a stall of the bitmap stream or a burst of bank conflicts, ``probe_ready`` holds keys back at the port until the keys in flight have caught up, so the bound applies again from the edges above even while the source offers keys at full rate.
+With fewer than four lanes, a source that offers more than ``LANES`` keys a cycle is held back at the port by ``probe_ready``.

@@ -77,7 +77,12 @@ Probe path
 
 The ingress registers each probe beat at the west edge and hands one key a cycle to each lane.
 With fewer than four lanes it carries up to three keys into the next cycle, so that a beat of four keys does not take two cycles on three lanes.
-Each key gets a 7-bit sequence number in batch order, and the ingress stalls when the 128-entry reorder buffer has no free entry.
+Each key gets a 7-bit sequence number in batch order.
+``probe_ready`` also falls while the 128-entry reorder buffer is behind its schedule, so that a backlog drains instead of delaying every later key.
+A key handed to a lane in cycle j is allocated in cycle j + 1 and can first retire in cycle j + 9, so full rate keeps 9 x ``LANES`` entries in use.
+A beat taken at edge e is judged on the count in use four cycles earlier plus the keys handed on three cycles earlier, and is taken only if they number at most 10 x ``LANES`` (11 x ``LANES`` for a beat that reaches the lanes whole in its own cycle).
+Summed over the twelve cycles to its retire, that leaves no backlog ahead of the beat's keys, so each retires in its first retire cycle.
+While a word waits at the bitmap port the limit is 128 - 5 x ``LANES`` entries, because the bound does not apply then and the buffer must not overflow.
 ``probe_ready`` is high in a cycle only if the keys held in the ingress after the previous edge (the carry and every beat not yet handed to the lanes, with a beat accepted at that edge counted as four keys) number at most 3 x ``LANES`` - 4.
 The last key of an accepted beat then reaches a lane at most one cycle after the first, and a source faster than ``LANES`` keys a cycle waits at the port: at three lanes the ingress takes three beats of four keys in four cycles.
 
@@ -257,7 +262,7 @@ Item                      Derivation
 Stage time                714 ps less 20 ps setup uncertainty and the 5% late derate leaves about 660 ps for clock-to-output, logic, wire and setup
 SRAM read stage           218 ps clock to output, 240 ps with the 10% derate, leaves about 400 ps for the AND-OR chain and the spine to the arm read register (estimate: the SRAM's view is typical only)
 Probe latency             11 edges to the bitmap output register, transfer at edge 12, bound 13
-Probe rate                The probe-path unit testbench gave 87% of peak at four lanes and 91% at three on random keys (commit e97dad4), against 80%
+Probe rate                The workload run gives 82.1% of peak at three lanes on random keys (commit 6d8820e) and 84.1% at four with the top's ``LANES`` set to 4 in a copy, against 80%; holding keys at the port while the reorder buffer is behind its schedule takes about 9 points at three lanes and 4 at four
 Insert rate               58 to 61% keys a cycle in the insert engine's unit testbench (1.65 to 1.72 cycles per key, commit e97dad4), against 2 cycles
 Macro area                32 x 702.24 = 22,472 um2 (16.72 x 42 um each)
 Outline                   0.75 W H = (cell area + 22,472 um2) / 0.63 with H = W / 2; the frozen RTL's 13,690 um2 of cells give W = 391.2 um, rounded up to 391.392 um
