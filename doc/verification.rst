@@ -25,7 +25,8 @@ The model holds the coefficients that the run loaded, the set of stored items, a
 It computes the H3 hashes, turns every key and merge pair into its item, drops duplicates, and counts items and errors exactly.
 A probe bit depends only on the set of items and on pass-all, so the model predicts every bit exactly until the filter can overflow.
 
-The model applies the batches of both streams in the order their first beats were accepted, which is the order of the stream arbiter.
+The model applies the batches of both streams in the order their first beats were accepted, a probe batch first when both are accepted at one edge.
+After such a tie, the bench also checks that ``probe_ready`` is low at the edge after the one that takes the probe batch's last beat.
 Each probe bit is compared in order within its batch, wherever the design splits the batch into words.
 
 Where the interface leaves a choice to the design, the model keeps a range instead of a value:
@@ -35,8 +36,6 @@ Where the interface leaves a choice to the design, the model keeps a range inste
 * Once overflow is possible, a probe of a key that is not stored may return one.
   Such a bit is held back and must be explained by an overflow flag in the next status packet; if that packet shows no overflow, the bit fails.
 * A status packet settles the bounds: its overflow flag, stash count and item count become the model's state.
-* A probe batch and a build batch whose first beats are accepted at the same edge may be served in either order.
-  The bits of that probe batch are then left unchecked, unless the run made both orders give the same result (the access right after reset).
 
 Checks at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -64,6 +63,10 @@ Checks at the ports
        The run ends with a reset while 14 short batches wait behind a stalled ``bitmap_ready``, followed by twelve 8-key batches, each alone in flight.
        The 235 keys sent ahead of that backlog were chosen from the present packer's batch-end records, so that the ends recorded before the reset fall inside those batches.
        Any key over 13 edges fails, and the largest is printed as ``FIGURE conflict_free_latency_cycles``.
+       Two phases then check the bound after a backlog, on keys that meet no bank conflict (any 16 in a row use 16 different east and 16 different north banks) offered at full rate in beats of four.
+       In the first, ``bitmap_ready`` is held low for 150 edges and raised for good while 3,300 more keys are offered, and every key accepted from the fourth edge after the rise is held to 13 edges.
+       In the second, 1,500 random keys (with bank conflicts) come first, and every key accepted 18 + 12 x ``LANES`` edges or more after the last of them is held to 13 edges.
+       Each phase prints a histogram of the latencies in its window.
        In every run, a word that does not end its batch and still has room for ``LANES`` more bits fails if it leaves before its oldest key has waited 13 edges.
      - R4, M8
    * - ``+test=reconfig +seed=4``
@@ -89,13 +92,17 @@ Checks at the ports
      - Empty batches alone, back to back and of several empty beats, batches of 60 to 68 keys, batches whose later beats carry other tags (the first beat's tag must be used), every probe keep pattern, pauses in mid-word with and without backpressure, a three-key build, every ``build_keep`` pattern of keys and merge pairs, and commands with any ``build_keep``.
      - R4, M5, S4
    * - ``+test=switch +seed=8``
-     - ``bitmap_ready`` low for 3,000 edges, batches of up to three keys that pile up behind short stalls of ``bitmap_ready``, long random stalls, probe batches back to back while a build batch waits (the later batches probe the build's keys), build batches back to back while a probe batch waits (which must not see the second build), one stream alone in one batch and in one-beat batches (which must be taken at the same pace, within 25%, since that side keeps the filter), and both streams at random with mode changes.
+     - ``bitmap_ready`` low for 3,000 edges, batches of up to three keys that pile up behind short stalls of ``bitmap_ready``, long random stalls, probe batches back to back while a build batch waits (the later batches probe the build's keys), build batches back to back while a probe batch waits (which must not see the second build), one stream alone in one batch and in one-beat batches (which must be taken at the same pace, within 25%, since that side keeps the filter), and both streams at random with mode changes, with ties.
+       Two directed cases check the order between the streams.
+       In the first, a one-beat probe batch and a build batch are taken at one edge with the arbiter free, and a second probe batch follows at once; the build batch is a sync, forced pass-all, a beat of new keys, two beats of new keys, new keys with a sync, or a clear, and the second probe batch must see it.
+       In the second, a build batch ends while a one-beat probe batch waits, and the next build batch is first offered at each edge up to one past the edge that takes the probe batch; in the trial that offers it exactly one edge before, ``probe_ready`` must fall with the probe batch, and the build batch must go ahead of the probe batch that follows.
+       The run fails unless that trial happened.
      - S3
    * - ``+test=conflicts +seed=9``
      - Keys and pairs while unconfigured, the reserved kind, unknown opcodes, rows out of range (configuration kept), zero-fingerprint pairs, duplicates in one beat and in flight, keys that give the same item (same hash, swapped buckets, raw fingerprints zero and one), two to four probe keys of one beat on one bank, and three inserts on one bucket back to back.
      - R1
    * - ``+test=random +seed=10`` and ``+test=random +seed=11``
-     - Everything legal at random: both streams, merges, commands, reloads, resets and bitmap backpressure.
+     - Everything legal at random: both streams, ties between them, merges, commands, reloads, resets and bitmap backpressure.
      -
 
 To run the bench outside signoff, build it with Verilator from the project's root and run each entry:
