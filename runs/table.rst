@@ -56,6 +56,13 @@ eco run 4, enable buffers avoided      ECO final     -4.6        -0.005      1.1
 eco run 5, mux on one AO331            ECO final     -9.9        -0.010      1.1         --          0          16,827 um2    ``release_1.4_eco.rst``
 eco run 6, decide_valid copy moved     ECO final     +0.4        0           1.1         --          0          16,827 um2    ``release_1.4_eco.rst``
 ebcafe1, ECO sign-off, PASS            sign-off      +3.0        0           0.4         --          0          16,827 um2    ``release_1.4.rst``
+r15 trial 1, new constraints           final         -10.8       -0.580      1.0         16          0          16,903 um2    ``release_1.5_development.rst``
+r15 trial 1, timing sign-off           sign-off      -9.8        --          -26.1       --          --         16,903 um2    ``release_1.5_development.rst``
+r15 trial 2, scan_en and slew          final         -11.5       -0.673      1.2         --          0          --            ``release_1.5_development.rst``
+r15 trial 3, cones rebuilt             final         +5.0        0           1.2         --          0          --            ``release_1.5_development.rst``
+r15 trial 3, timing sign-off           sign-off      -76.2       --          0.4         --          --         --            ``release_1.5_development.rst``
+r15 run 1, release RTL                 final         +6.0        0           1.1         12          0          17,017 um2    ``release_1.5_development.rst``
+r15 run 1, timing sign-off             sign-off      +5.9        0           0.5         --          --         17,017 um2    ``release_1.5_development.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
