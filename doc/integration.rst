@@ -5,18 +5,16 @@ Alaotra-CF is delivered as one hardened, flat block in ASAP7 for a 1.4 GHz clock
 This page gives what you need to place it in the accelerator without reading its sources: its views, its outline and
 pins, and the clock, timing, reset, scan and power requirements at its boundary.
 The ports and their protocols are in ``interface.rst``.
-The block delivered is release 1.4: release 1.3's layout with the duplicates bit of the status packet added as a
-metal-only ECO, which changes 12 masks (M2 to M7 and V1 to V6) and keeps every other layer, the outline, the pins,
-the pin order and the port budgets.
-Its views and reports are written from the ECO's final layout (``build/eco/layout/``).
-Figures on this page come from the layouts that ``make signoff`` built from a clean checkout of commit 76c8bc0
-(``runs/release_1.4.rst``); each names the run or report that gave it.
+The block delivered is release 1.5, laid out from synthesis in the outline, with the pins, pin order and port budgets
+of the earlier releases.
+Its views and reports are written from the final layout (``build/layout/``).
+Figures on this page come from the layout that ``make signoff`` built from a clean checkout of commit @SIGNOFF_COMMIT@
+(``runs/release_1.5.rst``); each names the run or report that gave it.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/eco/layout/views/`` from the ECO's final layout (``make eco-views``
-alone):
+``make handoff`` writes every view into ``build/layout/views/`` from the final layout (``make views`` alone):
 
 ========================  ============================================================================================
 File                      Content
@@ -54,32 +52,22 @@ Use the views with these points in mind:
 - Every arc that passes through a bank rests on the bank's typical-only view and is an estimate. No port path starts
   or ends at a bank.
 
-Release 1.4's change
---------------------
+Release 1.5's changes
+---------------------
 
-Release 1.4 changes the block's function in one bit: bit [3] of a status packet, zero up to release 1.3, is set when
-an item was dropped as a duplicate in the packet's interval (``interface.rst``, Status packets).
-A join engine that reads it must also read the overflow bit, and must see zero in every packet since the commit or
-clear that started a build before it takes its unique-key path.
+Release 1.5 keeps release 1.4's function, the duplicates bit included, and changes the block at its ports in three
+ways (``interface.rst``):
 
-The change is made in the metal layers alone, so a chip that was taped out with release 1.3 takes it with new masks for
-these layers only (``handoff/mask_changes.tsv``, from ``scripts/mask_changes.py`` on release 1.3's GDS and the ECO's):
+- Batches of the two streams take effect in the order in which their first beats are accepted, a probe batch first in
+  a tie, and the active side's ready falls with its last beat whenever the other side waits. Release 1.4 could start
+  a probe batch ahead of a tied or waiting build batch.
+- The 13-cycle probe latency bound holds again after a stall of ``bitmap_ready`` or a burst of bank conflicts, from
+  the edges given in ``interface.rst`` (Rates and latency), because ``probe_ready`` now holds keys back while the keys
+  in flight catch up. The sustained rate on random keys falls from 91.3% to 82.1% of peak at three lanes.
+- The SRAM's setup and hold checks carry its 10% derate (55 ps), and ``scan_en`` is timed in the ``shift`` mode.
 
-=========  ==========================  ==========================================================
-Layers     Changed                     Area of the difference
-=========  ==========================  ==========================================================
-M2 to M7   yes, 6 masks                1.52, 2.82, 5.55, 2.67, 2.27 and 0.23 um2
-V1 to V6   yes, 6 masks                0.091, 0.170, 0.040, 0.052, 0.014 and 0.002 um2
-all other  no                          0 (wells, fins, gates, active, implants, LIG, LISD, V0, M1, V7, M8, V8, M9, pins)
-=========  ==========================  ==========================================================
-
-Twelve of the 37 spare clusters' cells are used (``handoff/spare_cells.tsv``, column ``used``), and 1,875 spares stay
-free, 1.27% of the cell area, within 35.4 um of every flop, for later changes.
-The timing views, the netlist and the SPEF change with the new nets; the abstract, the outline and the pins do not.
-The ECO takes the block's worst setup slack at SS from +9.0 to +3.0 ps in sign-off, on the path from the sync decode
-into ``status_data[3]`` and on the paths through the duplicate decision's new tap (``runs/release_1.4_eco.rst``), and
-leaves hold at FF at +0.4 ps with 10 ps of SRAM latency carried; the clock tree, its arrivals and the port budgets are
-release 1.3's.
+The layout is new, so every view and report changes, every mask differs from release 1.4's, and the spare cells are
+all free again.
 
 Outline and pins
 ----------------

@@ -272,7 +272,8 @@ every layer of the cells' own layouts.
 The power grid on M8 and M9, and the pins, stay frozen too.
 Only the signal routing on M2 to M7 and its vias change, which are the layers that the router uses for signals
 (``min_signal_layer`` and ``max_signal_layer`` in ``flow/settings/floorplan.tcl``).
-Release 1.4 is such an ECO, and ``make eco`` runs it on the final layout of release 1.3 (``flow/eco.mk``):
+Release 1.4 is such an ECO, on the final layout of release 1.3.
+Its stage stays in the tree (``flow/eco.mk``, ``flow/eco_*``), outside the build and CI since release 1.5 laid the block out again, and ``make eco`` runs it at commit 58c77e9:
 
 #. ``eco_source.py`` applies ``eco/duplicates_flag.patch`` to a copy of the sources in ``build/eco/source``, and
    synthesis writes the patched netlist to ``build/eco/synth``.

@@ -219,7 +219,7 @@ The engine's ``idle`` register is low in cycles D and D+1, because ``decide_vali
 No stage may be added on that path, because the margin is exactly the edge at D+2.
 ``decide_valid`` is part of the engine's clock gate enable, so the gate stays open in the cycle after every decision, and a drop is one pulse of the decoder's clock.
 Release 1.3 (commit faba02a) and earlier send bit [3] as zero.
-Release 1.4 makes the change as a metal-only ECO on the final layout of release 1.3 (``doc/layout.rst``, Metal-only ECO), and the RTL change is the patch ``eco/duplicates_flag.patch``.
+Release 1.4 made the change as a metal-only ECO on the final layout of release 1.3 (commit 58c77e9, with the RTL change as the patch ``eco/duplicates_flag.patch``), and release 1.5 has it in the RTL.
 
 Memories, clocks, reset and test
 --------------------------------

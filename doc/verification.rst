@@ -223,11 +223,10 @@ hold against sign-off's                     the router's own extraction moved th
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 adds the duplicates bit of the status packet (``interface.rst``, Status packets) as a metal-only ECO on
-release 1.3.
-The locked testbench in ``tb/`` stays release 1.3's, and ``eco/duplicates_flag.patch`` changes a copy of it with the
-RTL, so the ECO's sign-off configuration runs the patched bench on the patched sources (``build/eco/source``).
-The patch brings the reference model to the new rule: it sets the flag when it drops an item as a duplicate, clears it
+Release 1.4 added the duplicates bit of the status packet (``interface.rst``, Status packets) as a metal-only ECO on
+release 1.3, with its bench and model change in ``eco/duplicates_flag.patch``; since release 1.5 both are in ``tb/``
+and the RTL.
+The reference model follows the rule: it sets the flag when it drops an item as a duplicate, clears it
 at a sync and at a reset, leaves it through a sweep, and compares bit [3] of every packet, which the old check held at
 zero.
 It leaves the bit unchecked in a packet whose overflow bit is set, or whose interval has a sweep after inserts while
