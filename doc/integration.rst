@@ -8,7 +8,7 @@ The ports and their protocols are in ``interface.rst``.
 The block delivered is release 1.5, laid out from synthesis in the outline, with the pins, pin order and port budgets
 of the earlier releases.
 Its views and reports are written from the final layout (``build/layout/``).
-Figures on this page come from the layout that ``make signoff`` built from a clean checkout of commit @SIGNOFF_COMMIT@
+Figures on this page come from the layout that ``make signoff`` built from a clean checkout of commit 94e33e9
 (``runs/release_1.5.rst``); each names the run or report that gave it.
 
 Views
