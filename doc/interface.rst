@@ -270,7 +270,7 @@ A word is sent as soon as it holds 64 bits, when its batch ends, and when its ol
 A word shorter than 64 bits that does not end its batch leaves at the last edge that keeps its oldest bit within the bound, and not earlier, unless it has no room for another ``LANES`` bits.
 
 Status packets and bitmap words leave in stream order.
-A status packet follows every word of every probe batch accepted before the build batch that holds its sync command, and precedes every word of later probe batches.
+A status packet follows every word of every probe batch that takes effect before the build batch that holds its sync command, a probe batch tied with it included, and precedes every word of later probe batches.
 
 Ordering and conflicts
 ----------------------
@@ -283,6 +283,7 @@ If the first beats of both streams are accepted at the same edge, the probe batc
 Batches of the two streams take effect in the order of the edges that accept their first beats, and a probe batch first when both first beats are accepted at one edge.
 
 The other side is waiting when its valid was high without a transfer at the edge before, or when its first beat was accepted in a tie.
+When the active side's batch has drained and the other side is not waiting, the filter is released, and the other side's ready output rises one edge later; a batch that the released side starts at that edge goes ahead of it.
 When the other side is waiting, the ready output of the active side falls at the edge that accepts its last beat, so a batch that follows directly is not started before the switch.
 Which stream's batch is accepted first is the arbiter's choice, so a join engine that needs a build to finish before probing must wait for the status packet of a sync command at the end of the build.
 

@@ -185,7 +185,8 @@ Stream arbiter
 ~~~~~~~~~~~~~~
 
 The arbiter has five states: free, probe, probe draining, build and build draining.
-When the owner is drained, between batches, and the other side does not wait, the arbiter is free and both ready outputs are high.
+When the owner is drained, between batches, and the other side does not wait, the arbiter becomes free.
+The ready outputs are registered, so the ready output of the side that did not own the filter rises one edge after the arbiter becomes free, and a side that starts waiting at that edge is served after any batch that the other side starts at the next edge.
 If both sides' first beats are taken at the same edge, the probe side goes first and the decoder holds the build beat.
 The owner gives up at a batch boundary when the other side waits, so its ready output falls at the edge that accepts its last beat.
 The probe side is drained when every accepted key's reorder entry has been written by both arms, and the build side when the insert engine is idle with no request queued or read in flight.
