@@ -2414,6 +2414,175 @@ module alaotra_cf_tb;
       fail("bench: no handover trial offered B2 first at the edge before P1 was taken");
   endtask
 
+  // Probe batch P1 (tag 21, three one-key beats) holds the filter alone and drains, and a
+  // one-beat sync batch B is first offered at edge L + offset, where L took P1's last beat.
+  // With second set, probe batch P2 (tag 121, twenty one-key beats) is offered from L + 1.
+  // Returns the first edge after L with build_ready high, V, the first edge at or after V with
+  // build_ready high, the edges that took B and P2's beats, and the edges of P2's last word and
+  // of B's status packet.
+  task automatic release_trial(int offset, bit second, bit [63:0] first_keys[$],
+                               bit [63:0] second_keys[$], output longint last_edge,
+                               output longint high_edge, output longint offer_edge,
+                               output longint ready_edge,
+                               output longint build_edge, output longint second_first,
+                               output longint second_last, output longint second_word,
+                               output longint status_at);
+    build_beat_t beats[$];
+    bit [7:0]    tag;
+    longint      deadline;
+    longint      t;
+    bit          pushed;
+
+    wait_free();
+    probe_starts.delete();
+    build_starts.delete();
+    push_tagged_probes(first_keys, 8'd21, 1);
+    deadline = edge_count + 1000;
+    while (probe_starts.size() == 0 || open_probe != null) begin
+      step();
+      if (edge_count > deadline)
+        stop("bench: P1 not taken");
+    end
+    last_edge = last_beat_edge[0];
+    if (second)
+      push_tagged_probes(second_keys, 8'd121, 1);
+
+    // Offer B from edge L + offset, and watch the ports until the traffic has finished. A push
+    // after the step at edge E reaches the port at E + 2.
+    tag = source.take_sync_tag();
+    pushed = 0;
+    high_edge = -1;
+    offer_edge = -1;
+    ready_edge = -1;
+    second_word = -1;
+    status_at = -1;
+    deadline = edge_count + 4000;
+    while (!pushed || !quiet()) begin
+      if (!pushed && edge_count >= last_edge + offset - 2) begin
+        beats.push_back(source.command_beat(OP_SYNC, 8'd0, rng.next64(), tag));
+        source.push_build_batch(beats);
+        pushed = 1;
+      end
+      step();
+      t = edge_count + 1;
+      if (high_edge < 0 && build_ready === 1'b1)
+        high_edge = t;
+      if (offer_edge < 0 && build_valid)
+        offer_edge = t;
+      if (offer_edge >= 0 && ready_edge < 0 && build_ready === 1'b1)
+        ready_edge = t;
+      if (bitmap_valid === 1'b1 && bitmap_ready) begin
+        if (!bitmap_status && bitmap_tag == 8'd121)
+          second_word = t;
+        if (bitmap_status && bitmap_tag == tag)
+          status_at = t;
+      end
+      if (edge_count > deadline)
+        stop("bench: release trial did not finish");
+    end
+    if (build_starts.size() != 1 || probe_starts.size() != (second ? 2 : 1) || status_at < 0)
+      stop("bench: release trial did not take its batches");
+    build_edge = build_starts[0];
+    second_first = second ? probe_starts[1] : -1;
+    second_last = second ? last_beat_edge[0] : -1;
+  endtask
+
+  // The probe side is released while the build side starts to offer B. The release edge cannot
+  // be seen at the ports, so a first trial offers B late and measures the edge G at which
+  // build_ready is first high after L. By the release rule the filter was released at G - 2,
+  // and B first offered at G - 2 was not waiting there, so it must be taken at G. That edge is
+  // placed by the rule itself, so every trial is also held to the rule's port consequences: B is
+  // taken at the first edge with build_ready high, within two edges of V when V is not before
+  // G - 2, never inside a probe batch, and after P2 drains, with its packet behind P2's words.
+  // A design whose build_ready rose at the release edge itself moves G one edge early, and the
+  // trial at G - 2 then finds B waiting and taken late, which the two-edge bound catches.
+  task automatic test_release();
+    bit [63:0] members[$];
+    bit [63:0] first_keys[$];
+    bit [63:0] second_keys[$];
+    bit [63:0] d;
+    longint    last_edge;
+    longint    high_edge;
+    longint    offer_edge;
+    longint    ready_edge;
+    longint    build_edge;
+    longint    second_first;
+    longint    second_last;
+    longint    second_word;
+    longint    status_at;
+    longint    free_edge;
+    int        rise;
+    int        handover;
+    int        hits;
+
+    if (edge_count == 0) begin
+      power_up();
+      configure();
+    end
+    ready_mode = READY_ALWAYS;
+    source.fresh_keys(60, members);
+    source.push_keys(members, 10);
+    sync_wait(d);
+
+    // Keep the same probe keys in every trial, so that every drain takes as long
+    for (int i = 0; i < 3; i++)
+      first_keys.push_back(i == 1 ? source.fresh_key() : pick_member(members));
+    for (int i = 0; i < 20; i++)
+      second_keys.push_back(rng.chance(50) ? pick_member(members) : source.fresh_key());
+
+    // Measure the rise with B late
+    release_trial(60, 0, first_keys, second_keys, last_edge, high_edge, offer_edge, ready_edge, build_edge,
+                  second_first, second_last, second_word, status_at);
+    rise = int'(high_edge - last_edge);
+    $display("[%0d] release: build_ready high %0d edges after P1's last beat with B late", edge_count,
+             rise);
+    hits = 0;
+    handover = -1;
+    for (int second = 0; second < 2; second++)
+      for (int offset = rise - 5; offset <= rise + 1; offset++) begin
+        if (offset < 1)
+          continue;
+        release_trial(offset, second, first_keys, second_keys, last_edge, high_edge, offer_edge, ready_edge,
+                      build_edge, second_first, second_last, second_word, status_at);
+        free_edge = last_edge + rise - 2;
+        $display("[%0d] release: %s L %0d, B offered from %0d, build_ready high at %0d, B at %0d, P2 at %0d to %0d, P2 word at %0d, packet at %0d",
+                 edge_count, second ? "with P2," : "alone,", last_edge, offer_edge, ready_edge,
+                 build_edge, second_first, second_last, second_word, status_at);
+        if (offer_edge != last_edge + offset)
+          stop($sformatf("bench: B offered from edge %0d, not %0d", offer_edge, last_edge + offset));
+        if (build_edge != ready_edge)
+          fail($sformatf("B taken at edge %0d, not at edge %0d, the first edge with build_ready high after it was offered at edge %0d",
+                         build_edge, ready_edge, offer_edge));
+        if (second && second_first < build_edge && build_edge <= second_last)
+          fail($sformatf("B taken at edge %0d inside probe batch P2, taken from edge %0d to %0d",
+                         build_edge, second_first, second_last));
+        if (!second && offer_edge >= free_edge) begin
+          if (build_edge > offer_edge + 2)
+            fail($sformatf("B offered from edge %0d, with the filter released at edge %0d, was taken only at edge %0d",
+                           offer_edge, free_edge, build_edge));
+          if (build_edge < last_edge + rise)
+            fail($sformatf("B taken at edge %0d, before build_ready rose on a late B at edge %0d",
+                           build_edge, last_edge + rise));
+          if (offer_edge == free_edge && build_edge == last_edge + rise)
+            hits++;
+        end
+        if (second && second_first <= build_edge) begin
+          if (status_at < second_word)
+            fail($sformatf("B's status packet at edge %0d ahead of P2's word at edge %0d", status_at,
+                           second_word));
+          if (handover < 0)
+            handover = int'(build_edge - second_last);
+          else if (build_edge - second_last != handover)
+            fail($sformatf("B taken %0d edges after P2's last beat at edge %0d, against %0d in the first trial with P2",
+                           build_edge - second_last, second_last, handover));
+        end
+      end
+    $display("[%0d] release: %0d trials offered B first at the release edge, B taken %0d edges after P2's last beat",
+             edge_count, hits, handover);
+    if (hits == 0)
+      fail("bench: no release trial offered B first at the release edge");
+  endtask
+
   // Offer a random probe batch and a random build batch from one edge on with the arbiter free,
   // so that their first beats tie
   task automatic paired_start(ref bit [63:0] members[$]);
@@ -3964,9 +4133,11 @@ module alaotra_cf_tb;
         test_switch();
         test_tie();
         test_handover();
+        test_release();
       end
       "tie":       test_tie();
       "handover":  test_handover();
+      "release":   test_release();
       "conflicts": test_conflicts();
       "random":    test_random();
       "errors": begin
