@@ -188,3 +188,27 @@ The rule and the plan as first written are in the second column; what was change
      - The plan had no hand-off step, so the spare table would still list the used spares as free with tied inputs.
      - ``make handoff`` writes every report and view from the ECO's layout, and the spare table marks the used spares and their functions.
      - ``handoff/spare_cells.tsv``, ``handoff/mask_changes.tsv``
+
+Release 1.5: the stream order and the probe admission rule
+----------------------------------------------------------
+
+The order rule of the stream arbiter and the admission rule of the probe ingress, with the conditions of the latency bound, were reviewed after their RTL had been written and tested, by a reviewer who had no part in them and received the requirements, the interface and the specification.
+The reviewer worked the admission arithmetic cycle by cycle, the whole-beat rule at four lanes, the word hold of a fresh head key, the carry at three lanes, the buffer's peak under the relaxed limit while a word waits, ties with one- and two-beat build batches and the waiting rule, and ran directed cases on copies of the bench: bitmap stalls of 1 to 150 edges, bursts of 50 to 1,500 keys on one bank pair, and the workload at batch sizes of 4 to 256 keys over 24 seeds, at two, three and four lanes.
+None of these broke the bound, overflowed the buffer or took the rate under 80% (81.4% to 82.4% at three lanes, 83.7% to 84.7% at four).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - F1 (minor)
+     - The specification said that when the owner has drained and the other side does not wait, the arbiter is free and both ready outputs are high. The ready outputs are registered: a build side whose valid rises at the edge that frees the arbiter sees ``build_ready`` low at the next edge, and a probe batch offered at that edge is taken alone and goes first.
+     - The specification and the interface say that the other side's ready output rises one edge after the filter is released, and that a batch that the released side starts at that edge goes ahead of it. The order of effect was already the order of the first beats.
+     - bench ``+test=switch`` (release of the filter, also ``+test=release``)
+   * - F2 (minor)
+     - The status packet rule placed a sync's packet after the words of probe batches accepted before its build batch and before those of later ones, which leaves a probe batch tied with the build batch in neither.
+     - The rule now follows the order of effect: the packet follows the words of a probe batch tied with its build batch.
+     - bench ``+test=switch`` (tie with a sync)

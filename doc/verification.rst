@@ -97,6 +97,8 @@ Checks at the ports
        In the first, a one-beat probe batch and a build batch are taken at one edge with the arbiter free, and a second probe batch follows at once; the build batch is a sync, forced pass-all, a beat of new keys, two beats of new keys, new keys with a sync, or a clear, and the second probe batch must see it.
        In the second, a build batch ends while a one-beat probe batch waits, and the next build batch is first offered at each edge up to one past the edge that takes the probe batch; in the trial that offers it exactly one edge before, ``probe_ready`` must fall with the probe batch, and the build batch must go ahead of the probe batch that follows.
        The run fails unless that trial happened.
+       A third case checks the release of the filter: a probe batch holds the filter alone and drains, and a one-beat sync batch is first offered at each edge from five before to one after the edge at which ``build_ready`` rises on a late offer, alone and with a second probe batch offered right behind the first.
+       Every trial must take the build beat at the first edge with ``build_ready`` high, within two edges of its offer once the filter is released, never inside a probe batch, and with its status packet behind the second batch's words; the run fails unless one trial offered the build beat at the release edge.
      - S3
    * - ``+test=conflicts +seed=9``
      - Keys and pairs while unconfigured, the reserved kind, unknown opcodes, rows out of range (configuration kept), zero-fingerprint pairs, duplicates in one beat and in flight, keys that give the same item (same hash, swapped buckets, raw fingerprints zero and one), two to four probe keys of one beat on one bank, and three inserts on one bucket back to back.
@@ -110,6 +112,7 @@ To run the bench outside signoff, build it with Verilator from the project's roo
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal --top-module alaotra_cf_tb -Mdir build/tb/obj \
+       -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
        $(RTL files of design.json) tb/fakeram_256x64.v tb/cf_tb_pkg.sv tb/alaotra_cf_tb.sv
    build/tb/obj/Valaotra_cf_tb +test=reset +seed=5 +period_ns=0.714
 
