@@ -120,17 +120,29 @@ foreach entry $bank_leads {
   set bank_pin [get_pins "[$inst getName]/clk"]
   set register_pins [get_pins [lmap name $names {string cat $name /CLK}]]
   set best ""
+  set slowest ""
   foreach cell $sram_clock_buffers {
     replace_cell [$block findInst $buffer] $cell
     set earliest [tcl::mathfunc::min {*}[lmap pin $register_pins {get_property $pin arrival_min_rise}]]
     set lead_ps [expr {$earliest - [get_property $bank_pin arrival_min_rise]}]
+    set earliest_late [tcl::mathfunc::min {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+    set lead_slow_ps [expr {$earliest_late - [get_property $bank_pin arrival_max_rise]}]
     set miss [expr {abs($lead_ps - $sram_clock_lead)}]
-    if {$best eq "" || $miss < [lindex $best 1]} {
-      set best [list $cell $miss $lead_ps]
+    if {$lead_slow_ps <= $sram_clock_lead_slow_max && ($best eq "" || $miss < [lindex $best 1])} {
+      set best [list $cell $miss $lead_ps $lead_slow_ps]
+    }
+    if {$slowest eq "" || $lead_slow_ps < [lindex $slowest 3]} {
+      set slowest [list $cell $miss $lead_ps $lead_slow_ps]
     }
   }
+
+  # Take the smallest slow-corner lead where no buffer keeps within the bound
+  if {$best eq ""} {
+    set best $slowest
+  }
   replace_cell [$block findInst $buffer] [lindex $best 0]
-  puts [format "clock tree: %s leads by %.1f ps behind %s" [$inst getName] [lindex $best 2] [lindex $best 0]]
+  puts [format "clock tree: %s leads by %.1f ps at the fast corner and %.1f ps at the slow one behind %s" \
+    [$inst getName] [lindex $best 2] [lindex $best 3] [lindex $best 0]]
 }
 detailed_placement
 

@@ -23,6 +23,11 @@ set cts_max_skew 30
 # fast corner. The LVT sizes are there because, behind sized clock gates, the gated branch is too fast for
 # the RVT buffers to lead it by much.
 set sram_clock_lead 14
+
+# The lead at the slow corner, over the latest of the bank's command registers, is held to 20 ps, since it adds to
+# the registers' own skew against the 60 ps over registers and banks; a buffer aimed at the fast corner alone led
+# banks 18 and 19 by 32 ps at SS, and the skew came to 60.9 ps.
+set sram_clock_lead_slow_max 20
 set sram_clock_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
   BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
