@@ -106,6 +106,22 @@ The tree of ``scan_en`` is 12 buffers deep at most, and sign-off's timing and el
 The worst hold end is a bank input at FF, with 55 ps of derated hold and 18 ps of uncertainty; ``scan_en`` has 3,345 ps
 of setup slack at SS in the shift mode.
 
+The clean ``make signoff`` of run 1's commit (94e33e9) then failed its clock part, and CI its clock step, on the skew
+over flops and banks at SS:
+
+::
+
+   skew (estimate)      60.9 ps  target  60.0  MISSED  (earliest u_xbar.g_bank[19].u_slice.u_sram.u_ram/clk, latest u_xbar.g_bank[17].u_slice.data_in[37]$_DFF_P_/CLK)
+   window 0.0 to 10.0 ps at SS  MISSED  (skew 60.9 ps at L = 0.0)
+
+The clock tree stage sizes each bank's clock buffer for a lead of 14 ps over its command registers at FF.
+Banks 18 and 19 got 13.7 ps there but 32.2 ps at SS, where the buffer's delay and the tree's scale apart, and the
+banks are the earliest sinks, so their lead at SS adds to the flops' own 38.7 ps of skew.
+The stage now takes, among the buffers that keep the lead at SS within 20 ps, the one nearest the target at FF (commit
+be938b1), and that clean run was stopped.
+Run 2 redid the layout from the clock tree stage: every bank leads by at most 20.1 ps at SS, the skew is 50.5 ps at
+SS and 41.7 ps at FF, and the hold cells at the bank inputs went from 1,989 to 2,030 for the smaller leads at FF.
+
 ================================  ===========  ==========  ==========  =============  ==============  ==========
 Run                               Setup (ps)   TNS (ps)    Hold (ps)   Cells (um2)    Hold cells      Sign-off
 ================================  ===========  ==========  ==========  =============  ==============  ==========
@@ -114,6 +130,7 @@ trial 2, scan_en and slew         -11.5        -672.5      +1.2        16,713.9 
 trial 3, cones rebuilt            +5.0         0           +1.2        16,826.0       (1.36%)         shift setup -76.2 ps
 trial 4, two cycles for scan_en   +5.0         0           +1.2        --             --              not run
 run 1, release RTL                +6.0         0           +1.1        16,804.2       2,935 (1.38%)   pass, +5.9 / +0.5 ps
+run 2, bank lead at SS capped     +8.7         0           +1.1        16,842.2       3,004 (1.43%)   pass, +8.5 / +0.7 ps
 ================================  ===========  ==========  ==========  =============  ==============  ==========
 
 Cell areas leave out the 1,887 spare cells.

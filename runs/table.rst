@@ -63,6 +63,8 @@ r15 trial 3, cones rebuilt             final         +5.0        0           1.2
 r15 trial 3, timing sign-off           sign-off      -76.2       --          0.4         --          --         --            ``release_1.5_development.rst``
 r15 run 1, release RTL                 final         +6.0        0           1.1         12          0          17,017 um2    ``release_1.5_development.rst``
 r15 run 1, timing sign-off             sign-off      +5.9        0           0.5         --          --         17,017 um2    ``release_1.5_development.rst``
+r15 run 2, bank lead at SS capped      final         +8.7        0           1.1         6           0          17,055 um2    ``release_1.5_development.rst``
+be938b1, clean make signoff, PASS      sign-off      +8.5        0           0.7         --          0          17,055 um2    ``release_1.5.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
