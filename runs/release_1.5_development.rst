@@ -106,8 +106,8 @@ The tree of ``scan_en`` is 12 buffers deep at most, and sign-off's timing and el
 The worst hold end is a bank input at FF, with 55 ps of derated hold and 18 ps of uncertainty; ``scan_en`` has 3,345 ps
 of setup slack at SS in the shift mode.
 
-The clean ``make signoff`` of run 1's commit (94e33e9) then failed its clock part, and CI its clock step, on the skew
-over flops and banks at SS:
+On run 1's layout, ``make handoff`` in the working tree and CI's clock step on a clean clone of its commit (94e33e9)
+failed the clock report on the skew over flops and banks at SS:
 
 ::
 
@@ -118,7 +118,7 @@ The clock tree stage sizes each bank's clock buffer for a lead of 14 ps over its
 Banks 18 and 19 got 13.7 ps there but 32.2 ps at SS, where the buffer's delay and the tree's scale apart, and the
 banks are the earliest sinks, so their lead at SS adds to the flops' own 38.7 ps of skew.
 The stage now takes, among the buffers that keep the lead at SS within 20 ps, the one nearest the target at FF (commit
-be938b1), and that clean run was stopped.
+be938b1), and the clean ``make signoff`` of 94e33e9, then in its sign-off part, was stopped.
 Run 2 redid the layout from the clock tree stage: every bank leads by at most 20.1 ps at SS, the skew is 50.5 ps at
 SS and 41.7 ps at FF, and the hold cells at the bank inputs went from 1,989 to 2,030 for the smaller leads at FF.
 
