@@ -112,6 +112,8 @@ module alaotra_cf
   logic [2:0]                         retire_count;
   logic                               record_room;
   logic                               output_held;
+  logic                               status_queued;
+  logic                               batch_sent;
 
   // Lane results
   logic [LANES-1:0][ARMS-1:0]            result_valid;
@@ -265,7 +267,9 @@ module alaotra_cf
     .batch_end_pos(batch_end_pos),
     .retire_count(retire_count),
     .record_room(record_room),
-    .output_held(output_held)
+    .output_held(output_held),
+    .status_queued(status_queued),
+    .batch_sent(batch_sent)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -426,6 +430,8 @@ module alaotra_cf
     .bitmap_ready(bitmap_ready),
     .bitmap_valid(bitmap_valid),
     .output_held(output_held),
+    .status_queued(status_queued),
+    .batch_sent(batch_sent),
     .bitmap_data(bitmap_data),
     .bitmap_status(bitmap_status),
     .bitmap_last(bitmap_last),

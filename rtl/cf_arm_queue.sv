@@ -101,11 +101,13 @@ module cf_arm_queue #(
     head <= pop ? pop_head : stay_head;
   end
 
-  // Keep both pointers inside the ring
+  // Keep both pointers inside the ring, and never push into a full queue
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (read_pointer < POINTER_W'(RING) && write_pointer < POINTER_W'(RING))
         else $error("arm queue: pointer past the ring");
+      assert (!(ring_push & ~pop & (ring_count == COUNT_W'(RING))))
+        else $error("arm queue: push into a full queue");
     end
   end
 

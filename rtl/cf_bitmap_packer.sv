@@ -29,6 +29,8 @@ module cf_bitmap_packer
   input  logic                                  bitmap_ready,
   output logic                                  bitmap_valid,
   output logic                                  output_held,
+  output logic                                  status_queued,
+  output logic                                  batch_sent,
   output logic [WORD_W-1:0]                     bitmap_data,
   output logic                                  bitmap_status,
   output logic                                  bitmap_last,
@@ -634,6 +636,18 @@ module cf_bitmap_packer
       output_held <= 1'b0;
     end else begin
       output_held <= bitmap_valid_local & ~bitmap_ready;
+    end
+  end
+
+  // Tell the ingress that a status packet was queued, or that a word ending
+  // a batch or a status packet left, at this edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_queued <= 1'b0;
+      batch_sent <= 1'b0;
+    end else begin
+      status_queued <= status_valid & status_ready;
+      batch_sent <= bitmap_valid_local & bitmap_ready & out_word.last;
     end
   end
 

@@ -4,7 +4,7 @@ module cf_probe_ingress
   import cf_pkg::*;
 #(
   parameter int LANES = 4,
-  parameter int QUEUE_DEPTH = 6
+  parameter int QUEUE_DEPTH = 4
 ) (
   input  logic                               clk,
   input  logic                               rst,
@@ -35,7 +35,9 @@ module cf_probe_ingress
   output logic [SEQ_W:0]                     batch_end_pos,
   input  logic [2:0]                         retire_count,
   input  logic                               record_room,
-  input  logic                               output_held
+  input  logic                               output_held,
+  input  logic                               status_queued,
+  input  logic                               batch_sent
 );
 
   localparam int CARRY = PROBE_KEYS - 1;
@@ -48,6 +50,8 @@ module cf_probe_ingress
   localparam bit BEAT_FITS = LANES >= PROBE_KEYS;
   localparam int ISSUED_W = $clog2(LANES + 1);
   localparam int HELD_W = 5;
+  localparam int WORDS_AHEAD = 13;
+  localparam int WORDS_W = 6;
   localparam int PICK_COPIES = 4;
   localparam int COPY_W = KEY_W / PICK_COPIES;
 
@@ -73,6 +77,10 @@ module cf_probe_ingress
   logic                           ready_stay;
   logic                           ready_arrive;
   logic                           ready_next;
+  logic [WORDS_W-1:0]             words_due;
+  logic [WORDS_W-1:0]             words_stay;
+  logic                           words_room;
+  logic                           words_room_arrive;
 
   logic [CARRY-1:0][KEY_W-1:0]    carry;
   logic [1:0]                     carry_count;
@@ -364,8 +372,28 @@ module cf_probe_ingress
   assign rob_stay = rob_open | (rob_open_whole & BEAT_FITS & (keys_stay <= HELD_W'(LANES)));
   assign rob_arrive = rob_open | (rob_open_whole & BEAT_FITS & (keys_stay + HELD_W'(PROBE_KEYS) <= HELD_W'(LANES)));
 
+  // Words still to leave the bitmap port: one for each batch end taken at the
+  // pins and each status packet queued. Words leave one a cycle, so a beat
+  // waits at the pins while more of them are ahead of it than can leave
+  // before its own word is due. Without this a stream of short batches keeps
+  // any backlog that a stall leaves, since it needs the port every cycle.
+  // While the bitmap port holds a word the keys taken wait anyway, and the
+  // batch records limit what is taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      words_due <= '0;
+    end else begin
+      words_due <= words_stay + WORDS_W'(arrive & probe_last);
+    end
+  end
+
+  assign words_stay = words_due + WORDS_W'(status_queued) - WORDS_W'(batch_sent);
+  assign words_room = bitmap_held | (words_stay <= WORDS_W'(WORDS_AHEAD));
+  assign words_room_arrive = bitmap_held | (words_stay <= WORDS_W'(WORDS_AHEAD - 1));
+
   assign ready_next = rst_n & port_allow & ~rst & probe_open
-                      & (arrive ? ready_arrive & rob_arrive : ready_stay & rob_stay);
+                      & (arrive ? ready_arrive & rob_arrive & words_room_arrive
+                                : ready_stay & rob_stay & words_room);
 
   // Give the pin a register of its own; the twin drives the loads inside
   always_ff @(posedge clk) begin
@@ -402,15 +430,19 @@ module cf_probe_ingress
     batch_end_pos <= alloc_ptr + (SEQ_W + 1)'(carry_count) + (SEQ_W + 1)'(head_keys);
   end
 
-  // Credits: keys sent to a lane and not yet out of its arm queues. A lane
-  // stays open only if it has room for a key even when it gets one in this
-  // cycle, so the open flags need not wait for this cycle's choice.
+  // Credits: keys sent to a lane and not yet out of its arm queues. A key
+  // that meets no wait is counted for four cycles, so one key a cycle keeps
+  // QUEUE_DEPTH keys in a lane, and a lane with more is behind. Such a lane
+  // is passed over until it catches up, since lane 0, which the keys fill
+  // first, would otherwise keep its backlog while the input runs below the
+  // peak rate. The open flags allow for a key sent in this cycle, so they
+  // need not wait for this cycle's choice.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_open_next[lane] = 1'b1;
       for (int arm = 0; arm < ARMS; arm++) begin
         in_lane_next[lane][arm] = in_lane[lane][arm] + CREDIT_W'(key_valid[lane]) - CREDIT_W'(key_credit[lane][arm]);
-        if (in_lane[lane][arm] + CREDIT_W'(1) - CREDIT_W'(key_credit[lane][arm]) >= CREDIT_W'(QUEUE_DEPTH)) begin
+        if (in_lane[lane][arm] + CREDIT_W'(1) - CREDIT_W'(key_credit[lane][arm]) > CREDIT_W'(QUEUE_DEPTH)) begin
           lane_open_next[lane] = 1'b0;
         end
       end
