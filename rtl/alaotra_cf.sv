@@ -114,6 +114,7 @@ module alaotra_cf
   logic                               output_held;
   logic                               status_queued;
   logic                               batch_sent;
+  logic                               backlog;
 
   // Lane results
   logic [LANES-1:0][ARMS-1:0]            result_valid;
@@ -269,7 +270,8 @@ module alaotra_cf
     .record_room(record_room),
     .output_held(output_held),
     .status_queued(status_queued),
-    .batch_sent(batch_sent)
+    .batch_sent(batch_sent),
+    .backlog(backlog)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -432,6 +434,7 @@ module alaotra_cf
     .output_held(output_held),
     .status_queued(status_queued),
     .batch_sent(batch_sent),
+    .backlog(backlog),
     .bitmap_data(bitmap_data),
     .bitmap_status(bitmap_status),
     .bitmap_last(bitmap_last),

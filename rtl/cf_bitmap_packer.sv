@@ -31,6 +31,7 @@ module cf_bitmap_packer
   output logic                                  output_held,
   output logic                                  status_queued,
   output logic                                  batch_sent,
+  output logic                                  backlog,
   output logic [WORD_W-1:0]                     bitmap_data,
   output logic                                  bitmap_status,
   output logic                                  bitmap_last,
@@ -648,6 +649,19 @@ module cf_bitmap_packer
     end else begin
       status_queued <= status_valid & status_ready;
       batch_sent <= bitmap_valid_local & bitmap_ready & out_word.last;
+    end
+  end
+
+  // Mark the backlog of a stall, from a word held at the port until no word
+  // waits behind the output register and no entry is overdue. The words
+  // count misses the words that leave before their batch ends, and after a
+  // stall no such word is held to its deadline, so a backlog of long batches
+  // leaves more words than it counts.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog <= 1'b0;
+    end else begin
+      backlog <= (bitmap_valid_local & ~bitmap_ready) | (backlog & (skid_valid | head_late | word_stall));
     end
   end
 

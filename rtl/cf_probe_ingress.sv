@@ -4,7 +4,7 @@ module cf_probe_ingress
   import cf_pkg::*;
 #(
   parameter int LANES = 4,
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 5
 ) (
   input  logic                               clk,
   input  logic                               rst,
@@ -37,7 +37,8 @@ module cf_probe_ingress
   input  logic                               record_room,
   input  logic                               output_held,
   input  logic                               status_queued,
-  input  logic                               batch_sent
+  input  logic                               batch_sent,
+  input  logic                               backlog
 );
 
   localparam int CARRY = PROBE_KEYS - 1;
@@ -391,7 +392,8 @@ module cf_probe_ingress
   assign words_room = bitmap_held | (words_stay <= WORDS_W'(WORDS_AHEAD));
   assign words_room_arrive = bitmap_held | (words_stay <= WORDS_W'(WORDS_AHEAD - 1));
 
-  assign ready_next = rst_n & port_allow & ~rst & probe_open
+  // After a stall the port stays closed until its backlog has drained
+  assign ready_next = rst_n & port_allow & ~rst & probe_open & ~(backlog & ~bitmap_held)
                       & (arrive ? ready_arrive & rob_arrive & words_room_arrive
                                 : ready_stay & rob_stay & words_room);
 
@@ -432,17 +434,18 @@ module cf_probe_ingress
 
   // Credits: keys sent to a lane and not yet out of its arm queues. A key
   // that meets no wait is counted for four cycles, so one key a cycle keeps
-  // QUEUE_DEPTH keys in a lane, and a lane with more is behind. Such a lane
-  // is passed over until it catches up, since lane 0, which the keys fill
+  // four keys in a lane, and a lane with more is behind. Such a lane is
+  // passed over until it catches up, since lane 0, which the keys fill
   // first, would otherwise keep its backlog while the input runs below the
   // peak rate. The open flags allow for a key sent in this cycle, so they
-  // need not wait for this cycle's choice.
+  // need not wait for this cycle's choice, and a lane open on a flag one
+  // cycle old can reach QUEUE_DEPTH keys.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_open_next[lane] = 1'b1;
       for (int arm = 0; arm < ARMS; arm++) begin
         in_lane_next[lane][arm] = in_lane[lane][arm] + CREDIT_W'(key_valid[lane]) - CREDIT_W'(key_credit[lane][arm]);
-        if (in_lane[lane][arm] + CREDIT_W'(1) - CREDIT_W'(key_credit[lane][arm]) > CREDIT_W'(QUEUE_DEPTH)) begin
+        if (in_lane[lane][arm] + CREDIT_W'(1) - CREDIT_W'(key_credit[lane][arm]) > CREDIT_W'(QUEUE_DEPTH - 1)) begin
           lane_open_next[lane] = 1'b0;
         end
       end
@@ -494,11 +497,18 @@ module cf_probe_ingress
     end
   end
 
-  // Never use more entries than the buffer holds
+  // Never use more entries than the buffer holds, nor send a lane more keys
+  // than its queues hold
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (rob_count <= ROB_COUNT_W'(ROB_ENTRIES))
         else $error("ingress: %0d reorder buffer entries in use", rob_count);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int arm = 0; arm < ARMS; arm++) begin
+          assert (in_lane[lane][arm] <= CREDIT_W'(QUEUE_DEPTH))
+            else $error("ingress: lane %0d arm %0d holds %0d keys", lane, arm, in_lane[lane][arm]);
+        end
+      end
     end
   end
 

@@ -4,7 +4,7 @@ module cf_probe_lane
   import cf_pkg::*;
 #(
   parameter int LANE = 0,
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 5
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
