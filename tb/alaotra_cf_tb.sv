@@ -177,7 +177,19 @@ module alaotra_cf_tb;
   int          window_misses;
   string       window_first_miss;
   int          window_histogram[int];
+  bit          window_follow_conflicts;
+  longint      window_anchor_edge;
+  int          window_outside;
+  string       window_first_outside;
   longint      ready_rise_edge;
+  longint      ready_low_edge;
+
+  // Bank conflicts among probe keys, as the latency bound defines them
+  bit          conflict_watch;
+  longint      recent_edges[$];
+  bit [9:0]    recent_banks[$];
+  bit          conflict_edges[longint];
+  longint      last_conflict_edge;
   int          latency_misses;
   string       first_latency_miss;
   longint      probe_keys_accepted;
@@ -372,6 +384,8 @@ module alaotra_cf_tb;
     end
     if (!previous_ready && bitmap_ready)
       ready_rise_edge = edge_count + 1;
+    if (!bitmap_ready)
+      ready_low_edge = edge_count + 1;
 
     // Build source first, so that the probe source sees its choice
     if (!build_offering && source.build_queue.size() > 0) begin
@@ -625,6 +639,63 @@ module alaotra_cf_tb;
     deferred_epoch.delete();
   endfunction
 
+  // Edges after the last key with a bank conflict from which the latency bound holds
+  function automatic longint conflict_gap();
+    return LATENCY_AFTER_CONFLICT_BASE + LATENCY_AFTER_CONFLICT_PER_LANE * model.lanes;
+  endfunction
+
+  // A window that follows conflicts starts no earlier than the gap after the last of them
+  function automatic void mark_conflict(longint c);
+    conflict_edges[c] = 1;
+    if (c > last_conflict_edge)
+      last_conflict_edge = c;
+    if (window_on && window_follow_conflicts && window_anchor_edge >= 0 &&
+        c + conflict_gap() > window_from_edge) begin
+      if (window_keys_checked > 0)
+        fail($sformatf("bench: bank conflict at edge %0d after keys of the window were judged", c));
+      window_from_edge = c + conflict_gap();
+    end
+  endfunction
+
+  // Compare the banks of a key accepted at edge t with those of the keys accepted in the
+  // edges just before it and earlier in its own beat
+  function automatic void note_banks(bit [63:0] key, longint t);
+    bit [15:0] fp;
+    bit [12:0] i1;
+    bit [12:0] i2;
+    longint    oldest;
+    model.hash.key_item(key, fp, i1, i2);
+    while (recent_edges.size() > 0 && recent_edges[0] < t - CONFLICT_REACH_EDGES) begin
+      void'(recent_edges.pop_front());
+      void'(recent_banks.pop_front());
+    end
+    foreach (recent_edges[j])
+      if (recent_banks[j][4:0] == i1[12:8] || recent_banks[j][4:0] == i2[12:8] ||
+          recent_banks[j][9:5] == i1[12:8] || recent_banks[j][9:5] == i2[12:8]) begin
+        mark_conflict(recent_edges[j]);
+        mark_conflict(t);
+      end
+    recent_edges.push_back(t);
+    recent_banks.push_back({i2[12:8], i1[12:8]});
+
+    // Keep the record short
+    if (conflict_edges.first(oldest) && oldest < t - 4096)
+      conflict_edges.delete(oldest);
+  endfunction
+
+  // Why the bound does not cover a key accepted at edge e, or an empty string when it does.
+  // bitmap_ready must have been high since edge e - 4, and no key accepted after edge e - W,
+  // up to edge e itself, may meet a bank conflict.
+  function automatic string outside_bound(longint e);
+    longint c;
+    if (ready_low_edge >= e - LATENCY_AFTER_STALL_EDGES)
+      return $sformatf("bitmap_ready low at edge %0d", ready_low_edge);
+    c = e + 1;
+    if (conflict_edges.prev(c) && c > e - conflict_gap())
+      return $sformatf("a key accepted at edge %0d meets a bank conflict", c);
+    return "";
+  endfunction
+
   function automatic void accept_probe(probe_beat_t beat, longint t);
     if (open_probe == null) begin
       open_probe = new(1, t, beat.tag);
@@ -637,8 +708,14 @@ module alaotra_cf_tb;
         open_probe.keys.push_back(beat.data[64*k +: 64]);
         open_probe.key_edge.push_back(t);
         open_probe.key_serial.push_back(probe_key_serial);
-        if (window_on && probe_key_serial == window_anchor_serial)
+        if (conflict_watch)
+          note_banks(beat.data[64*k +: 64], t);
+        if (window_on && probe_key_serial == window_anchor_serial) begin
+          window_anchor_edge = t;
           window_from_edge = t + window_anchor_gap;
+          if (window_follow_conflicts && last_conflict_edge + window_anchor_gap > window_from_edge)
+            window_from_edge = last_conflict_edge + window_anchor_gap;
+        end
         probe_key_serial++;
         probe_keys_accepted++;
         if (first_probe_edge < 0)
@@ -842,6 +919,14 @@ module alaotra_cf_tb;
           phase_latency = latency;
       end
       if (in_window) begin
+        string why;
+        why = outside_bound(u.key_edge[index]);
+        if (why != "") begin
+          if (window_outside == 0)
+            window_first_outside = $sformatf("key %0d of batch tag %0d accepted at edge %0d: %s",
+                                             index, u.tag, u.key_edge[index], why);
+          window_outside++;
+        end
         window_keys_checked++;
         if (window_histogram.exists(int'(latency)))
           window_histogram[int'(latency)]++;
@@ -1341,7 +1426,21 @@ module alaotra_cf_tb;
     window_misses = 0;
     window_first_miss = "";
     window_histogram.delete();
+    window_follow_conflicts = 0;
+    window_anchor_edge = -1;
+    window_outside = 0;
+    window_first_outside = "";
+    conflict_watch = 1;
     phase_latency = 0;
+  endfunction
+
+  // Window that opens the gap after the edge that accepts the given key, and no earlier than
+  // the gap after the last key with a bank conflict
+  function automatic void open_burst_window(longint anchor_serial);
+    open_window(longint'(1) << 62, anchor_serial + 1);
+    window_anchor_serial = anchor_serial;
+    window_anchor_gap = conflict_gap();
+    window_follow_conflicts = 1;
   endfunction
 
   // Print the latency of every key in the window and fail on any over the bound
@@ -1356,6 +1455,9 @@ module alaotra_cf_tb;
     if (window_keys_checked < least_keys)
       fail($sformatf("bench: %s: only %0d keys in the window, %0d planned", label,
                      window_keys_checked, least_keys));
+    if (window_outside > 0)
+      fail($sformatf("bench: %s: %0d keys in the window outside the bound's conditions, the first: %s",
+                     label, window_outside, window_first_outside));
     if (window_misses > 0)
       fail($sformatf("%s: %0d of %0d keys over %0d edges, the first: %s", label, window_misses,
                      window_keys_checked, LATENCY_BOUND, window_first_miss));
@@ -1399,6 +1501,7 @@ module alaotra_cf_tb;
     end
     enforced = latency_enforced;
     latency_enforced = 0;
+    conflict_watch = 1;
     ready_mode = READY_ALWAYS;
     position = 0;
     rotation_keys(4200, position, keys);
@@ -1445,6 +1548,7 @@ module alaotra_cf_tb;
     end
     enforced = latency_enforced;
     latency_enforced = 0;
+    conflict_watch = 1;
     ready_mode = READY_ALWAYS;
     position = 0;
     rotation_keys(3200, position, keys);
@@ -1454,11 +1558,10 @@ module alaotra_cf_tb;
     source.fresh_keys(1500, all);
     foreach (keys[i])
       all.push_back(keys[i]);
-    // Check every key accepted at least the interface's gap after the edge that accepted the last random key
+    // Check every key accepted at least the interface's gap after the edge that accepted the
+    // last random key and after the last key with a bank conflict
     start_serial = probe_key_serial;
-    open_window(longint'(1) << 62, start_serial + 1500);
-    window_anchor_serial = start_serial + 1499;
-    window_anchor_gap = LATENCY_AFTER_CONFLICT_BASE + LATENCY_AFTER_CONFLICT_PER_LANE * model.lanes;
+    open_burst_window(start_serial + 1499);
     source.push_probes(all, 256, 0);
     wait_quiet();
     close_window("latency after a burst of bank conflicts", 2800);
@@ -4083,6 +4186,13 @@ module alaotra_cf_tb;
     window_misses = 0;
     window_first_miss = "";
     ready_rise_edge = 0;
+    ready_low_edge = -1;
+    conflict_watch = 0;
+    last_conflict_edge = -1;
+    window_follow_conflicts = 0;
+    window_anchor_edge = -1;
+    window_outside = 0;
+    window_first_outside = "";
     latency_misses = 0;
     first_latency_miss = "";
     probe_keys_accepted = 0;

@@ -14,6 +14,10 @@ package cf_tb_pkg;
   localparam int LATENCY_AFTER_CONFLICT_BASE = 18;
   localparam int LATENCY_AFTER_CONFLICT_PER_LANE = 12;
 
+  // Two probe keys accepted at most this many edges apart meet a bank conflict when they
+  // have a bucket in one bank
+  localparam int CONFLICT_REACH_EDGES = 3;
+
   // Build stream kinds and command opcodes
   localparam bit [1:0] KIND_KEYS = 2'd0;
   localparam bit [1:0] KIND_MERGE = 2'd1;
