@@ -179,6 +179,8 @@ module alaotra_cf_tb;
   int          window_histogram[int];
   bit          window_follow_conflicts;
   longint      window_anchor_edge;
+  longint      window_keys_accepted;
+  longint      window_last_word;
   int          window_outside;
   string       window_first_outside;
   longint      ready_rise_edge;
@@ -716,6 +718,8 @@ module alaotra_cf_tb;
           if (window_follow_conflicts && last_conflict_edge + window_anchor_gap > window_from_edge)
             window_from_edge = last_conflict_edge + window_anchor_gap;
         end
+        if (window_on && t >= window_from_edge && probe_key_serial >= window_from_serial)
+          window_keys_accepted++;
         probe_key_serial++;
         probe_keys_accepted++;
         if (first_probe_edge < 0)
@@ -927,6 +931,7 @@ module alaotra_cf_tb;
                                              index, u.tag, u.key_edge[index], why);
           window_outside++;
         end
+        window_last_word = t;
         window_keys_checked++;
         if (window_histogram.exists(int'(latency)))
           window_histogram[int'(latency)]++;
@@ -1404,6 +1409,9 @@ module alaotra_cf_tb;
 
     test_stall_latency();
     test_burst_latency();
+    test_stall_batches();
+    test_stall_sweep();
+    test_stall_status();
 
     $display("FIGURE conflict_free_latency_cycles %0d", max_latency);
     latency_enforced = 0;
@@ -1428,6 +1436,8 @@ module alaotra_cf_tb;
     window_histogram.delete();
     window_follow_conflicts = 0;
     window_anchor_edge = -1;
+    window_keys_accepted = 0;
+    window_last_word = -1;
     window_outside = 0;
     window_first_outside = "";
     conflict_watch = 1;
@@ -1565,6 +1575,309 @@ module alaotra_cf_tb;
     source.push_probes(all, 256, 0);
     wait_quiet();
     close_window("latency after a burst of bank conflicts", 2800);
+    latency_enforced = enforced;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Probe latency after a backlog, by batch size and beat shape
+  // ------------------------------------------------------------------
+
+  // The rotation runs on across the end of the pool, whose length is a multiple of 16
+  localparam int POOL_KEYS = 1216;
+  localparam int STALL_EDGES = 150;
+  localparam int LEAD_KEYS = 40;
+  localparam int QUEUED_BEATS = 8;
+  localparam int SWEEP_BURST_KEYS = 400;
+
+  bit [63:0] pool_keys[$];
+  int        pool_next;
+  int        pool_epoch;
+
+  // Build the pool of rotation keys once for the loaded coefficients, a quarter of it stored
+  task automatic ensure_pool();
+    int position;
+    if (pool_keys.size() == POOL_KEYS && pool_epoch == model.epoch)
+      return;
+    position = 0;
+    rotation_keys(POOL_KEYS, position, pool_keys);
+    pool_epoch = model.epoch;
+    pool_next = 0;
+  endtask
+
+  function automatic void next_rotation(int count, ref bit [63:0] keys[$]);
+    keys.delete();
+    repeat (count) begin
+      keys.push_back(pool_keys[pool_next]);
+      pool_next = (pool_next + 1) % POOL_KEYS;
+    end
+  endfunction
+
+  // Queue the next batch of rotation keys, its size taken from the list in turn
+  function automatic void push_rotation_batch(int sizes[$], bit [3:0] shape, ref int batch_number);
+    bit [63:0] keys[$];
+    int        one[$];
+    one.push_back(sizes[batch_number % sizes.size()]);
+    batch_number++;
+    next_rotation(one[0], keys);
+    source.push_shaped(keys, one, shape);
+  endfunction
+
+  function automatic void top_up(int sizes[$], bit [3:0] shape, ref int batch_number);
+    while (source.probe_queue.size() < QUEUED_BEATS)
+      push_rotation_batch(sizes, shape, batch_number);
+  endfunction
+
+  task automatic backlog_setup();
+    if (edge_count == 0) begin
+      power_up();
+      configure();
+    end
+    ready_mode = READY_ALWAYS;
+    probe_idle_percent = 0;
+    conflict_watch = 1;
+    ensure_pool();
+    wait_quiet();
+  endtask
+
+  // Offer rotation batches, a beat every edge, until the window has taken the planned keys
+  task automatic offer_window_keys(string label, int sizes[$], bit [3:0] shape, int planned,
+                                   ref int batch_number);
+    longint deadline;
+    deadline = edge_count + 20000;
+    while (window_keys_accepted < planned) begin
+      top_up(sizes, shape, batch_number);
+      step();
+      if (edge_count > deadline)
+        stop($sformatf("bench: %s: %0d of %0d keys taken in the window", label,
+                       window_keys_accepted, planned));
+    end
+    wait_quiet();
+  endtask
+
+  // Rotation keys, a beat every edge, with bitmap_ready low for 150 edges once the lead keys
+  // are taken and high for good after that. Every key accepted from the fourth edge after the
+  // rise is held to the bound.
+  task automatic stall_window(string label, int sizes[$], bit [3:0] shape, int planned);
+    longint start_serial;
+    longint stall_edge;
+    longint deadline;
+    int     batch_number;
+
+    $display("[%0d] %s", edge_count, label);
+    batch_number = 0;
+    start_serial = probe_key_serial;
+    deadline = edge_count + 2000;
+    while (probe_key_serial < start_serial + LEAD_KEYS) begin
+      top_up(sizes, shape, batch_number);
+      step();
+      if (edge_count > deadline)
+        stop($sformatf("bench: %s: lead keys not taken", label));
+    end
+
+    // Stall the bitmap stream and keep offering
+    stall_edge = edge_count;
+    ready_low_left = STALL_EDGES;
+    while (ready_rise_edge <= stall_edge) begin
+      top_up(sizes, shape, batch_number);
+      step();
+      if (edge_count > stall_edge + STALL_EDGES + 50)
+        stop("bench: bitmap_ready did not rise after the stall");
+    end
+    open_window(ready_rise_edge + LATENCY_AFTER_STALL_EDGES, 0);
+    $display("[%0d] bitmap_ready rose at edge %0d, %0d keys taken before it; bound from edge %0d",
+             edge_count, ready_rise_edge, probe_key_serial - start_serial, window_from_edge);
+    offer_window_keys(label, sizes, shape, planned, batch_number);
+    close_window(label, planned - planned / 10);
+  endtask
+
+  // Random keys in the given batches and beats, then rotation keys in the same shape. Every key
+  // accepted the gap or more after the last random key and after the last key with a bank
+  // conflict is held to the bound.
+  task automatic burst_window(string label, int burst, int sizes[$], bit [3:0] shape, int planned);
+    bit [63:0] keys[$];
+    longint    start_serial;
+    int        batch_number;
+
+    $display("[%0d] %s", edge_count, label);
+    source.fresh_keys(burst, keys);
+    start_serial = probe_key_serial;
+    open_burst_window(start_serial + burst - 1);
+    source.push_shaped(keys, sizes, shape);
+    batch_number = 0;
+    offer_window_keys(label, sizes, shape, planned, batch_number);
+    $display("[%0d] last random key at edge %0d, last bank conflict at edge %0d; bound from edge %0d",
+             edge_count, window_anchor_edge, last_conflict_edge, window_from_edge);
+    close_window(label, planned - planned / 10);
+  endtask
+
+  // One-key and two-key batches after a bitmap stall
+  task automatic test_stall_batches();
+    int  one[$];
+    int  two[$];
+    bit  enforced;
+
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    backlog_setup();
+    one.push_back(1);
+    two.push_back(2);
+    stall_window("one-key batches across a bitmap stall", one, 4'b0001, 1000);
+    stall_window("two-key batches across a bitmap stall", two, 4'b0011, 1000);
+    latency_enforced = enforced;
+  endtask
+
+  // Two-key batches after a burst of bank conflicts
+  task automatic test_burst_batches();
+    int  two[$];
+    bit  enforced;
+
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    backlog_setup();
+    two.push_back(2);
+    burst_window("1500 random keys in two-key batches, then conflict-free keys", 1500, two, 4'b0011,
+                 1000);
+    latency_enforced = enforced;
+  endtask
+
+  // Three-key beats in long batches and in one-beat batches after a burst of bank conflicts.
+  // With two lanes every beat needs two lane cycles.
+  task automatic test_beat_latency();
+    int  long_batch[$];
+    int  three[$];
+    bit  enforced;
+
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    backlog_setup();
+    long_batch.push_back(240);
+    three.push_back(3);
+    burst_window("1500 random keys in 240-key batches of three-key beats, then conflict-free keys",
+                 1500, long_batch, 4'b0111, 1000);
+    burst_window("1500 random keys in one-beat batches of three keys, then conflict-free keys",
+                 1500, three, 4'b0111, 1000);
+    latency_enforced = enforced;
+  endtask
+
+  // Each window holds batches of a single size, so that a long run of small batches follows
+  // the backlog. The sizes meet the shapes on a diagonal, shifted by two for the stall and by
+  // four for the burst, which leaves out the pairs of the cases above and gives every size
+  // two shapes.
+  function automatic bit [3:0] sweep_shape(int size_index, int shift);
+    bit [3:0] shapes[$];
+    shapes = {4'b0001, 4'b0011, 4'b0111, 4'b1111, 4'b1010};
+    return shapes[(size_index + shift) % shapes.size()];
+  endfunction
+
+  task automatic test_stall_sweep();
+    int       sizes[$];
+    int       one[$];
+    bit [3:0] shape;
+    bit       enforced;
+
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    backlog_setup();
+    sizes = {1, 2, 3, 4, 5, 8};
+    foreach (sizes[i]) begin
+      one.delete();
+      one.push_back(sizes[i]);
+      shape = sweep_shape(i, 2);
+      stall_window($sformatf("%0d-key batches in beats of keep %b across a bitmap stall", sizes[i],
+                             shape), one, shape, 800);
+    end
+    latency_enforced = enforced;
+  endtask
+
+  task automatic test_burst_sweep();
+    int       sizes[$];
+    int       one[$];
+    bit [3:0] shape;
+    bit       enforced;
+
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    backlog_setup();
+    sizes = {1, 2, 3, 4, 5, 8};
+    foreach (sizes[i]) begin
+      one.delete();
+      one.push_back(sizes[i]);
+      shape = sweep_shape(i, 4);
+      burst_window($sformatf("%0d random keys, then conflict-free keys, in %0d-key batches in beats of keep %b",
+                             SWEEP_BURST_KEYS, sizes[i], shape), SWEEP_BURST_KEYS, one, shape, 800);
+    end
+    latency_enforced = enforced;
+  endtask
+
+  // A sync waits behind a long probe batch that is still open when bitmap_ready falls, so its
+  // status packet leaves among the words held to the bound. One-key batches follow at full rate.
+  task automatic test_stall_status();
+    bit [63:0]   keys[$];
+    build_beat_t beats[$];
+    int          sizes[$];
+    int          one[$];
+    int          batch_number;
+    bit [7:0]    tag;
+    int          seen;
+    longint      start_serial;
+    longint      stall_edge;
+    longint      deadline;
+    longint      packet_edge;
+    bit          enforced;
+
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    backlog_setup();
+    $display("[%0d] a sync behind a probe batch open across a bitmap stall, then one-key batches",
+             edge_count);
+    next_rotation(240, keys);
+    sizes.push_back(240);
+    source.push_shaped(keys, sizes, 4'b0001);
+    start_serial = probe_key_serial;
+    deadline = edge_count + 2000;
+    while (probe_key_serial < start_serial + LEAD_KEYS) begin
+      step();
+      if (edge_count > deadline)
+        stop("bench: lead keys not taken");
+    end
+
+    // Stall, and offer the sync while the batch is open
+    stall_edge = edge_count;
+    ready_low_left = STALL_EDGES;
+    tag = source.take_sync_tag();
+    seen = status_data.size();
+    beats.push_back(source.command_beat(OP_SYNC, 8'd0, rng.next64(), tag));
+    source.push_build_batch(beats);
+    while (!build_offering) begin
+      step();
+      if (edge_count > stall_edge + 20)
+        stop("bench: sync not offered");
+    end
+    if (open_probe == null || source.probe_queue.size() == 0)
+      stop("bench: the probe batch closed before the sync was offered");
+    batch_number = 0;
+    one.push_back(1);
+    while (ready_rise_edge <= stall_edge) begin
+      top_up(one, 4'b0001, batch_number);
+      step();
+      if (edge_count > stall_edge + STALL_EDGES + 50)
+        stop("bench: bitmap_ready did not rise after the stall");
+    end
+    open_window(ready_rise_edge + LATENCY_AFTER_STALL_EDGES, 0);
+    $display("[%0d] bitmap_ready rose at edge %0d, %0d keys taken before it; bound from edge %0d",
+             edge_count, ready_rise_edge, probe_key_serial - start_serial, window_from_edge);
+    offer_window_keys("sync behind a stalled batch", one, 4'b0001, 800, batch_number);
+
+    // The packet must have left among the words of the window
+    packet_edge = -1;
+    for (int i = seen; i < status_data.size(); i++)
+      if (status_tag[i] == tag)
+        packet_edge = status_edge[i];
+    $display("[%0d] status packet at edge %0d, words of the window from edge %0d to %0d", edge_count,
+             packet_edge, window_from_edge, window_last_word);
+    if (packet_edge <= window_from_edge || packet_edge >= window_last_word)
+      stop("bench: the status packet did not leave among the words of the window");
+    close_window("one-key batches after a sync behind a stalled batch", 720);
     latency_enforced = enforced;
   endtask
 
@@ -4191,6 +4504,8 @@ module alaotra_cf_tb;
     last_conflict_edge = -1;
     window_follow_conflicts = 0;
     window_anchor_edge = -1;
+    window_keys_accepted = 0;
+    window_last_word = -1;
     window_outside = 0;
     window_first_outside = "";
     latency_misses = 0;
@@ -4235,6 +4550,12 @@ module alaotra_cf_tb;
       "latency":   test_latency();
       "stall_latency": test_stall_latency();
       "burst_latency": test_burst_latency();
+      "stall_batches": test_stall_batches();
+      "stall_sweep":   test_stall_sweep();
+      "stall_status":  test_stall_status();
+      "burst_batches": test_burst_batches();
+      "burst_sweep":   test_burst_sweep();
+      "beat_latency":  test_beat_latency();
       "reconfig":  test_reconfig();
       "reset":     test_reset();
       "overflow":  test_overflow();
@@ -4248,7 +4569,12 @@ module alaotra_cf_tb;
       "tie":       test_tie();
       "handover":  test_handover();
       "release":   test_release();
-      "conflicts": test_conflicts();
+      "conflicts": begin
+        test_conflicts();
+        test_burst_batches();
+        test_burst_sweep();
+        test_beat_latency();
+      end
       "random":    test_random();
       "errors": begin
         test_errors();

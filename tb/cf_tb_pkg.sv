@@ -733,6 +733,45 @@ package cf_tb_pkg;
         probe_queue.push_back(batch[j]);
     endfunction
 
+    // Probe batches whose sizes follow the list in turn, every beat with the keep pattern
+    // shape. The last beat of a batch keeps only the lanes that its remaining keys fill.
+    function void push_shaped(bit [63:0] keys[$], int sizes[$], bit [3:0] shape);
+      int i;
+      int n;
+      if (shape == 4'h0) begin
+        model.problem = "probe beat shape without keys";
+        return;
+      end
+      i = 0;
+      n = 0;
+      while (i < keys.size()) begin
+        int          batch_end;
+        bit [7:0]    tag;
+        probe_beat_t b;
+        batch_end = i + sizes[n % sizes.size()];
+        if (batch_end > keys.size())
+          batch_end = keys.size();
+        n++;
+        tag = next_batch_tag;
+        next_batch_tag++;
+        while (i < batch_end) begin
+          b.keep = 4'h0;
+          for (int k = 0; k < 4; k++) begin
+            b.data[64*k +: 64] = rng.next64();
+            if (shape[k] && i < batch_end) begin
+              b.data[64*k +: 64] = keys[i];
+              b.keep[k] = 1'b1;
+              i++;
+            end
+          end
+          b.tag = tag;
+          b.last = (i == batch_end);
+          b.gap = 0;
+          probe_queue.push_back(b);
+        end
+      end
+    endfunction
+
     // Split keys into probe batches of a given size
     function void push_probes(bit [63:0] keys[$], int keys_per_batch, int style,
                                         int gap_percent = 0, int gap_max = 1);
