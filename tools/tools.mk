@@ -19,21 +19,56 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 SIM_CELL_LIBRARIES := $(foreach file,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v),-v $(file))
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+# One run, true when it ends with BENCH PASS: $(1) RTL files, $(2) plusargs, $(3) log
+bench_run = $(SIM) sim --top $(BENCH_TOP) --seed 1 -nospecify $(SIM_CELL_LIBRARIES) $(1) $(MACRO_MODELS) $(BENCH_FILES) \
+	$(2) +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1 && [ "$$(tail -n 1 $(3))" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(3)
+
+# Name and plusargs of each run in RUNS (separated by semicolons), or of the runs in design.json
+BENCH_RUN_LIST := python3 -c 'import json, os; runs = [a.strip() for a in os.environ.get("RUNS", "").split(";") if a.strip()] \
+	or json.load(open("design.json"))["bench"]["plusargs"]; [print(a.replace(" ", ",").lstrip("+").replace(",+", ","), a) for a in runs]'
+
 $(BUILD)/bench/passed: $(BUILD)/bench/inputs.sha256
 	@rm -f $@
 	@failed=0; \
 	while read -r name args; do \
 		echo "bench run $$name"; \
-		if $(SIM) sim --top $(BENCH_TOP) --seed 1 -nospecify $(SIM_CELL_LIBRARIES) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
-			$$args +period_ns=$(BENCH_PERIOD_NS) > $(BUILD)/bench/$$name.log 2>&1 \
-			&& [ "$$(tail -n 1 $(BUILD)/bench/$$name.log)" = "BENCH PASS" ] \
-			&& ! grep -q "BENCH FAIL" $(BUILD)/bench/$$name.log; then \
+		if $(call bench_run,$(RTL_FILES),$$args,$(BUILD)/bench/$$name.log); then \
 			echo "  passed"; \
 		else \
 			echo "  FAILED, see $(BUILD)/bench/$$name.log"; failed=1; \
 		fi; \
-	done < <(python3 -c 'import json; [print(a.replace(" ", ",").lstrip("+").replace(",+", ","), a) for a in json.load(open("design.json"))["bench"]["plusargs"]]'); \
+	done < <(RUNS= $(BENCH_RUN_LIST)); \
 	[ $$failed = 0 ] && touch $@
+
+# Testbench on a copy of the top with another LANES default, since the bench sets no parameter. These runs are
+# outside sign-off, which takes the top as it stands. Example:
+#   make bench-lanes LANES=2 RUNS="+test=beat_latency +seed=3;+test=beat_latency +seed=4"
+LANES ?= 4
+RUNS ?=
+BENCH_LANES_DIR = $(BUILD)/bench_lanes$(LANES)
+BENCH_LANES_RTL = $(patsubst rtl/$(TOP).sv,$(BENCH_LANES_DIR)/$(TOP).sv,$(RTL_FILES))
+
+.PHONY: bench-lanes
+bench-lanes:
+	@case "$(LANES)" in 2|3|4) ;; *) echo "LANES must be 2, 3 or 4, not $(LANES)"; exit 1;; esac
+	@rm -rf $(BENCH_LANES_DIR) && mkdir -p $(BENCH_LANES_DIR)
+	sed -E 's/^(\s*parameter int LANES = )[0-9]+$$/\1$(LANES)/' rtl/$(TOP).sv > $(BENCH_LANES_DIR)/$(TOP).sv
+	@[ "$$(grep -c '^\s*parameter int LANES = $(LANES)$$' $(BENCH_LANES_DIR)/$(TOP).sv)" = 1 ] \
+		&& diff <(grep -v 'parameter int LANES' rtl/$(TOP).sv) <(grep -v 'parameter int LANES' $(BENCH_LANES_DIR)/$(TOP).sv) \
+		|| { echo "the LANES default of rtl/$(TOP).sv was not replaced"; exit 1; }
+	@failed=0; count=0; \
+	while read -r name args; do \
+		count=$$((count + 1)); \
+		echo "bench run $$name at $(LANES) lanes"; \
+		if $(call bench_run,$(BENCH_LANES_RTL),$$args,$(BENCH_LANES_DIR)/$$name.log); then \
+			echo "  passed"; \
+		else \
+			grep -m 1 "BENCH FAIL" $(BENCH_LANES_DIR)/$$name.log | sed 's/^/  /'; \
+			echo "  FAILED, see $(BENCH_LANES_DIR)/$$name.log"; failed=1; \
+		fi; \
+	done < <(RUNS='$(RUNS)' $(BENCH_RUN_LIST)); \
+	echo "$$count runs at $(LANES) lanes"; \
+	[ $$count -gt 0 ] && [ $$failed = 0 ]
 
 # Equivalence with the RTL, for the synthesised netlist and the final one of the layout
 EQUIV_DIR := $(BUILD)/equiv
