@@ -65,8 +65,9 @@ Checks at the ports
        Any key over 13 edges fails, and the largest is printed as ``FIGURE conflict_free_latency_cycles``.
        Two phases then check the bound after a backlog, on keys that meet no bank conflict (any 16 in a row use 16 different east and 16 different north banks) offered at full rate in beats of four.
        In the first, ``bitmap_ready`` is held low for 150 edges and raised for good while 3,300 more keys are offered, and every key accepted from the fourth edge after the rise is held to 13 edges.
-       In the second, 1,500 random keys (with bank conflicts) come first, and every key accepted 18 + 12 x ``LANES`` edges or more after the last of them is held to 13 edges.
+       In the second, 1,500 random keys (with bank conflicts) come first, and every key accepted 18 + 12 x ``LANES`` edges or more after the last of them, and after the last key with a bank conflict, is held to 13 edges.
        Each phase prints a histogram of the latencies in its window.
+       The run then checks the bound after a bitmap stall for small batches and every beat shape (``stall_batches``, ``stall_sweep`` and ``stall_status``, see `Latency after a backlog`_).
        In every run, a word that does not end its batch and still has room for ``LANES`` more bits fails if it leaves before its oldest key has waited 13 edges.
      - R4, M8
    * - ``+test=reconfig +seed=4``
@@ -102,6 +103,7 @@ Checks at the ports
      - S3
    * - ``+test=conflicts +seed=9``
      - Keys and pairs while unconfigured, the reserved kind, unknown opcodes, rows out of range (configuration kept), zero-fingerprint pairs, duplicates in one beat and in flight, keys that give the same item (same hash, swapped buckets, raw fingerprints zero and one), two to four probe keys of one beat on one bank, and three inserts on one bucket back to back.
+       The run then checks the bound after a burst of bank conflicts for small batches and every beat shape (``burst_batches``, ``burst_sweep`` and ``beat_latency``, see `Latency after a backlog`_).
      - R1
    * - ``+test=random +seed=10`` and ``+test=random +seed=11``
      - Everything legal at random: both streams, ties between them, merges, commands, reloads, resets and bitmap backpressure.
@@ -144,6 +146,102 @@ Mutant   Change                                                Why no run catche
 107      bit 19 of the item count held at zero                 needs over 524,288 stored items, while the filter overflows at 32,776
 109      a free retry entry's fields overwritten               the fields are loaded again when the entry is next admitted, and nothing reads them while it is free
 =======  ====================================================  ==================================================================
+
+Latency after a backlog
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These phases hold the probe latency bound to every batch size and beat shape after ``bitmap_ready`` has stalled or bank conflicts have built a backlog.
+They check the rule without the conditions on batch size and status packets that ``interface.rst`` (Rates and latency) still gives, so they ask more than that page as it stands.
+A key accepted at edge e must leave at most 13 edges later when ``bitmap_ready`` is high from edge e - 4 until its word is transferred, and when no key accepted after edge e - W, up to edge e itself, meets a bank conflict.
+Two probe keys meet a bank conflict when they are accepted at most three edges apart and have a bucket in one bank (bucket index bits [12:8]).
+W is 18 + 12 x ``LANES`` (``LATENCY_AFTER_CONFLICT_BASE`` and ``LATENCY_AFTER_CONFLICT_PER_LANE`` in ``tb/cf_tb_pkg.sv``).
+
+The bench records the banks of every probe key as it is accepted and judges each key of a window against these conditions.
+A key in a window that the conditions do not cover fails the run as a bench fault, and so does a window with fewer keys than its floor (nine tenths of the keys planned).
+A burst window starts W edges after the last random key, or after the last key with a bank conflict when that comes later, because the first conflict-free keys can share a bank with the last random ones.
+Every window prints a histogram of its latencies and fails with its first late key.
+
+The conflict-free keys come from a pool of 1,216 rotation keys, a quarter of which are stored, and every beat is offered at the first edge the source can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Plusargs
+     - Run
+     - Windows
+   * - ``+test=stall_batches``
+     - ``latency``
+     - One-key batches (``probe_keep`` 0001) and two-key batches (0011), one beat each, with ``bitmap_ready`` low for 150 edges after 40 keys. About 1,000 keys are judged from the fourth edge after the rise.
+   * - ``+test=stall_sweep``
+     - ``latency``
+     - The same stall with batches of 1, 2, 3, 4, 5 and 8 keys, one size a window, in beats of keep 0111, 1111, 1010, 0001, 0011 and 0111 in that order. About 800 keys a window.
+   * - ``+test=stall_status``
+     - ``latency``
+     - A sync is offered while a 240-key batch of one-key beats is open across the stall, so its status packet leaves among the judged words, and one-key batches follow. The run fails unless the packet leaves inside the window.
+   * - ``+test=burst_batches``
+     - ``conflicts``
+     - 1,500 random keys in two-key batches, then conflict-free keys in the same batches. About 1,000 keys are judged.
+   * - ``+test=burst_sweep``
+     - ``conflicts``
+     - 400 random keys, then conflict-free keys, in batches of 1, 2, 3, 4, 5 and 8 keys in beats of keep 1010, 0001, 0011, 0111, 1111 and 1010. About 800 keys a window.
+   * - ``+test=beat_latency``
+     - ``conflicts``
+     - 1,500 random keys in three-key beats (0111), then conflict-free keys in the same beats, once in 240-key batches and once in one-beat batches. At two lanes every beat needs two lane cycles.
+
+A window holds batches of a single size, because with the six sizes in turn every window passed on the present RTL at three lanes, where runs of one-key batches failed.
+The sweeps pair each size with two shapes, so that with the cases above every size and every shape is met, but not every pair.
+
+The bench may not set ``LANES``, so ``make bench-lanes LANES=N RUNS="+test=... +seed=...;..."`` runs it on a copy of the top with another default.
+Those runs are outside sign-off.
+
+Results on the present RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL of commit ``268c9fb`` fails these phases, and the ``latency`` and ``conflicts`` runs therefore fail until the RTL is mended.
+The simulator's runs (``make bench`` at three lanes, ``make bench-lanes`` at two and four) gave these windows, each with its histogram as edges:keys:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 58
+
+   * - Lanes
+     - Window
+     - Result
+   * - 3
+     - ``stall_batches``, one-key and two-key
+     - 14:1007 and 14:1014, every key at 14 edges
+   * - 3
+     - ``stall_sweep``, 1-key (0111) and 2-key (1111)
+     - 14:807 and 14:814, the other four windows pass
+   * - 3
+     - ``burst_batches``
+     - 15:1014
+   * - 3
+     - ``burst_sweep`` in the ``conflicts`` run, 5-key (1111)
+     - 13:656 14:164, which passes when the phase runs alone
+   * - 4
+     - ``stall_batches`` (seeds 3 and 4)
+     - 14:1007 and 14:1014
+   * - 4
+     - ``burst_batches`` (seeds 3 and 4)
+     - 14:1014 and 15:1014
+   * - 4
+     - ``beat_latency``, one-beat batches
+     - 15:1023
+   * - 4
+     - ``stall_sweep``, 1-key and 2-key
+     - 14:807 and 14:814
+   * - 2
+     - ``beat_latency``, 240-key batches (seeds 4, 5 and 6)
+     - 13:758 14:379, 13:760 14:380 and 13:758 14:379, one key in three late; seed 3 passes
+   * - 2
+     - ``beat_latency``, one-beat batches (seed 6)
+     - 13:682 14:341
+
+``stall_status`` and ``burst_sweep`` pass at all three lane counts when run alone (seed 3). At two lanes every phase passes at seed 3, and ``beat_latency`` fails at seeds 4, 5 and 6.
+The window checks were each seen to fail on a bench changed in a scratch copy, not kept in the repository: a stall window opened at the edge that starts the stall (keys outside the conditions and keys at 154 to 162 edges), a burst window opened 18 edges after the last conflict instead of W (keys outside the conditions), and windows offered an eighth of their keys (under the floor).
+The burst gap of 18 edges gave no late key on the present RTL, so the conflict judge and not the bound caught it.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -290,7 +388,7 @@ flops in their chains.
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``LANES`` other than the default, since the bench may not override parameters.
+* ``LANES`` other than the default in sign-off, since the bench may not override parameters. ``make bench-lanes`` runs it at two and four lanes outside sign-off.
 * In release 1.0, saturation of the error count at 65,535, which takes about 131,000 edges of reserved beats (release 1.1's ``+test=errors`` reaches it in about 65,500 edges with beats of four dropped pairs), and of the item count, which no run can reach.
 * Which slot an item takes, which item is lost at overflow, and the item count after overflow, none of which the interface defines.
 * The bitmap stream while ``bitmap_valid`` is low, and ``scan_out`` in functional mode, which the interface leaves undefined.
