@@ -104,7 +104,7 @@ module cf_arm_queue #(
   // Keep both pointers inside the ring, and never push into a full queue
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (read_pointer < POINTER_W'(RING) && write_pointer < POINTER_W'(RING))
+      assert (int'(read_pointer) < RING && int'(write_pointer) < RING)
         else $error("arm queue: pointer past the ring");
       assert (!(ring_push & ~pop & (ring_count == COUNT_W'(RING))))
         else $error("arm queue: push into a full queue");
