@@ -212,3 +212,31 @@ None of these broke the bound, overflowed the buffer or took the rate under 80% 
      - The status packet rule placed a sync's packet after the words of probe batches accepted before its build batch and before those of later ones, which leaves a probe batch tied with the build batch in neither.
      - The rule now follows the order of effect: the packet follows the words of a probe batch tied with its build batch.
      - bench ``+test=switch`` (tie with a sync)
+
+Release 1.6: the probe admission rule for every batch size and lane count
+-------------------------------------------------------------------------
+
+The words count, the lane rule and the interface's new conditions of the latency bound were reviewed after their RTL had been written and run on the directed sweeps, by a reviewer who had no part in them and received the requirements, the interface, the specification and the change.
+The reviewer added a checker that judges every key against the interface's two conditions and a mixed random test (batches of 0 to 8 keys, random ``probe_keep``, gaps, stalls, random ``bitmap_ready``, syncs, resets and bursts of random keys), worked the words count and the lane count cycle by cycle, searched the lane count and queue exhaustively, and ran about 1.2 million judged keys at two, three and four lanes.
+Outside stalls no key within the conditions was late, the words count returned to zero at every idle point and never passed 18, no bank request of a key clear of conflicts by the stated definition was refused, and the workload gave 90.8%, 83.6% and 82.0% at two, three and four lanes (81.9% to 83.6% over three more seeds).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - G1 (serious)
+     - After a stall, keys of a backlog retire late, so a word that does not end its batch is not held to its deadline and leaves as soon as the skid register frees. A backlog of batches longer than ``LANES`` keys then leaves more words than the ingress counts. At four lanes, with short batches of random shapes and syncs, a beat accepted 8 edges after ``bitmap_ready`` rose left 16 edges after it, with 13 words counted and 16 leaving ahead of it (three of seven seeds at three lanes and six of seven at four).
+     - After a stall the port stays closed until the packer sees no word waiting behind the output register, no word stalled and no overdue reorder-buffer entry (``doc/specification.rst``, Probe path).
+     - bench ``+test=mixed_latency``
+   * - G2 (minor)
+     - The specification said that a batch's last word leaves 12 edges after its last beat when nothing is ahead of it. Below four lanes a beat of four keys carries a key into the next cycle, and 400 isolated such batches left in 13 edges at two and three lanes, so the limit of 13 words has no edge to spare there.
+     - The derivation is given for the one-beat batch whose keys reach the lanes at once, and the specification says that the limit has no spare edge for a carried key and was checked by the latency phases at two, three and four lanes. No run missed the bound from it.
+     - bench ``+test=latency``, ``+test=conflicts``; ``make bench-lanes`` at two and four lanes
+   * - G3 (minor)
+     - The specification said that a lane never holds more than four keys. The open flag is a cycle old when it is used, and at four lanes a lane held five (seed 31, random segments). With queues four deep, only the round-robin bound on a head's refusals kept them from overflowing, with no margin at four lanes.
+     - The arm queues are five deep, the specification states the five keys, and the ingress asserts that no lane holds more than its queues.
+     - every bench run (assertions in the ingress and the arm queue)

@@ -52,22 +52,17 @@ Use the views with these points in mind:
 - Every arc that passes through a bank rests on the bank's typical-only view and is an estimate. No port path starts
   or ends at a bank.
 
-Release 1.5's changes
+Release 1.6's changes
 ---------------------
 
-Release 1.5 keeps release 1.4's function, the duplicates bit included, and changes the block at its ports in three
-ways (``interface.rst``):
+Release 1.6 keeps release 1.5's function, order rules and timing, and changes the block at its ports in one way
+(``interface.rst``, Rates and latency): the 13-cycle probe latency bound now holds for every batch size, beat shape
+and input rate, and when a status packet leaves between probe words. ``probe_ready`` also holds keys back while the
+words ahead at the bitmap port exceed their schedule, which a stream of batches shorter than ``LANES`` keys can
+cause, and a bank conflict is now stated by the keys' buckets, so that a join engine can check from its own keys
+whether the bound applies. The sustained rate on random keys is 83.6% of peak at three lanes (release 1.5: 82.1%).
 
-- Batches of the two streams take effect in the order in which their first beats are accepted, a probe batch first in
-  a tie, and the active side's ready falls with its last beat whenever the other side waits. Release 1.4 could start
-  a probe batch ahead of a tied or waiting build batch.
-- The 13-cycle probe latency bound holds again after a stall of ``bitmap_ready`` or a burst of bank conflicts, from
-  the edges given in ``interface.rst`` (Rates and latency), because ``probe_ready`` now holds keys back while the keys
-  in flight catch up. The sustained rate on random keys falls from 91.3% to 82.1% of peak at three lanes.
-- The SRAM's setup and hold checks carry its 10% derate (55 ps), and ``scan_en`` is timed in the ``shift`` mode.
-
-The layout is new, so every view and report changes, every mask differs from release 1.4's, and the spare cells are
-all free again.
+The layout is new, so every view and report changes, and the spare cells are all free.
 
 Outline and pins
 ----------------

@@ -332,13 +332,12 @@ Probe latency without bank conflicts               at most 13 cycles, from the e
 Insert rate, empty filter to 90% load              at least one key per two cycles on average
 =================================================  ==========================================================
 
-The latency bound holds for a key accepted at edge e when all of these hold:
+The latency bound holds for a key accepted at edge e when both of these hold:
 
 * ``bitmap_ready`` is high from edge e - 4 until the word with the key's bit is transferred.
 * Neither the key nor any key accepted in the 18 + 12 x ``LANES`` edges before edge e (54 at three lanes, 66 at four) meets a bank conflict.
-  A key meets a bank conflict when one of its two bucket reads waits for another request, in its arm queue or at a bank.
-* Every probe batch in flight holds at least ``LANES`` keys, and no status packet leaves in the meantime.
 
-It holds for the first key of a word and when the probe input pauses in mid-word.
+Two probe keys meet a bank conflict when they are accepted within three edges of each other and a bucket of one lies in the same bank as a bucket of the other, that is, when an ``i1`` or ``i2`` of one equals an ``i1`` or ``i2`` of the other in bits [12:8].
+The bound holds for every batch size, beat shape and input rate, for the first key of a word, when the probe input pauses in mid-word, and when a status packet leaves between the words of probe batches.
 After a stall of the bitmap stream or a burst of bank conflicts, ``probe_ready`` holds keys back at the port until the keys in flight have caught up, so the bound applies again from the edges above even while the source offers keys at full rate.
 With fewer than four lanes, a source that offers more than ``LANES`` keys a cycle is held back at the port by ``probe_ready``.

@@ -78,17 +78,38 @@ Probe path
 The ingress registers each probe beat at the west edge and hands one key a cycle to each lane.
 With fewer than four lanes it carries up to three keys into the next cycle, so that a beat of four keys does not take two cycles on three lanes.
 Each key gets a 7-bit sequence number in batch order.
-``probe_ready`` also falls while the 128-entry reorder buffer is behind its schedule, so that a backlog drains instead of delaying every later key.
+``probe_ready`` also falls while a part of the path behind the port is behind its schedule, so that a backlog drains instead of delaying every later key.
+Three parts can fall behind, and each has its own count.
+
+The reorder buffer holds 128 entries.
 A key handed to a lane in cycle j is allocated in cycle j + 1 and can first retire in cycle j + 9, so full rate keeps 9 x ``LANES`` entries in use.
 A beat taken at edge e is judged on the count in use four cycles earlier plus the keys handed on three cycles earlier, and is taken only if they number at most 10 x ``LANES`` (11 x ``LANES`` for a beat that reaches the lanes whole in its own cycle).
 Summed over the twelve cycles to its retire, that leaves no backlog ahead of the beat's keys, so each retires in its first retire cycle.
 While a word waits at the bitmap port the limit is 128 - 5 x ``LANES`` entries, because the bound does not apply then and the buffer must not overflow.
+
+The bitmap port sends one word a cycle, and every batch and every status packet needs a word of its own, so a stream of short batches can keep the port busy in every cycle.
+The ingress counts the words still to leave: one for each beat accepted with ``probe_last``, and one for each status packet that the packer queues, less one for each word that leaves with ``bitmap_last``.
+A one-beat batch whose keys all reach the lanes in the cycle after its beat leaves 12 edges after the beat when nothing is ahead of it, and the count falls one edge after a word leaves.
+A beat accepted at edge e therefore finds 13 words counted, those of the beats accepted at edges e - 13 to e - 1, when such batches arrive at every edge and none is late.
+A beat is accepted only while at most 13 words are counted, with a beat accepted at the edge before counted as a word.
+With fewer than four lanes a key carried into the next cycle leaves at edge 13, and the limit leaves no edge to spare for it.
+The limit was set from these counts and checked by the testbench's latency phases at two, three and four lanes.
+Words that leave before the end of their batch are not counted, so the limit alone does not cover a backlog of long batches.
+
+After a stall the port therefore stays closed until the stall's backlog has drained.
+The packer marks the backlog from a word held at the port until no word waits behind the output register, no word is stalled in the word register and no reorder-buffer entry is overdue, and ``probe_ready`` stays low while it is marked and no word is held.
+During the stall itself the words limit is lifted, and the batch records limit what is taken.
+
+A key counts against its lane from the cycle it is handed on to the cycle after its requests leave both arm queues, which is four cycles when it does not wait, so one key a cycle keeps four keys in a lane.
+A lane that holds more than four after this cycle is passed over in the next, so that the keys go to the other lanes until it has caught up.
+Without this, lane 0, which the ingress fills first, would keep a backlog for as long as the input stays below the peak rate.
+The open flag is a cycle old when it is used, so a lane can reach five keys, and an assertion checks that it never holds more.
+
 ``probe_ready`` is high in a cycle only if the keys held in the ingress after the previous edge (the carry and every beat not yet handed to the lanes, with a beat accepted at that edge counted as four keys) number at most 3 x ``LANES`` - 4.
 The last key of an accepted beat then reaches a lane at most one cycle after the first, and a source faster than ``LANES`` keys a cycle waits at the port: at three lanes the ingress takes three beats of four keys in four cycles.
 
 A lane hashes its key in two stages, computes the alternate bucket in a third, and writes one request into each of its two arm queues.
-Each queue is six deep, and a request can pass straight through an empty queue in the cycle it is written.
-A queue's credit returns five cycles after its entry leaves, so four entries cannot sustain a key a cycle, and the probe-path unit testbench (``tests/units/cf_probe_path_tb.sv``) measured 64% of peak at depth 4, 82% at 5 and 88% at 6 (runs written up at commit e97dad4).
+Each queue is five deep, since a lane never holds more than five keys, and a request can pass straight through an empty queue in the cycle it is written.
 Pass-all and the configured state are sampled per key when its requests are written, and such a key passes the queues without a bank request and returns one with the same latency.
 The stash must not change while a probe batch is in flight, which the stream arbiter guarantees.
 The lane keeps the fingerprint and sequence number of each request in a delay line matched to the fixed read latency.
@@ -263,7 +284,7 @@ Item                      Derivation
 Stage time                714 ps less 20 ps setup uncertainty and the 5% late derate leaves about 660 ps for clock-to-output, logic, wire and setup
 SRAM read stage           218 ps clock to output, 240 ps with the 10% derate, leaves about 400 ps for the AND-OR chain and the spine to the arm read register (estimate: the SRAM's view is typical only)
 Probe latency             11 edges to the bitmap output register, transfer at edge 12, bound 13
-Probe rate                The workload run gives 82.1% of peak at three lanes on random keys (commit 6d8820e) and 84.1% at four with the top's ``LANES`` set to 4 in a copy, against 80%; holding keys at the port while the reorder buffer is behind its schedule takes about 9 points at three lanes and 4 at four
+Probe rate                The workload run gives 83.6% of peak at three lanes on random keys (commit 6e5d54e), 82.0% at four and 90.8% at two with the top's ``LANES`` changed in a copy, against 80%; holding keys at the port while the path is behind its schedule takes about 8 points at three lanes and 6 at four
 Insert rate               58 to 61% keys a cycle in the insert engine's unit testbench (1.65 to 1.72 cycles per key, commit e97dad4), against 2 cycles
 Macro area                32 x 702.24 = 22,472 um2 (16.72 x 42 um each)
 Outline                   0.75 W H = (cell area + 22,472 um2) / 0.63 with H = W / 2; the frozen RTL's 13,690 um2 of cells give W = 391.2 um, rounded up to 391.392 um
