@@ -6,6 +6,7 @@ module alaotra_cf_tb;
   import cf_tb_pkg::*;
 
   localparam int LATENCY_BOUND = 13;
+  localparam int BACKLOG_EDGES = 30;
   localparam int READY_RISE_BOUND = 300;
   localparam int SWEEP_EDGES = 250;
   localparam int POWER_UP_GRACE = 2;
@@ -183,6 +184,10 @@ module alaotra_cf_tb;
   longint      window_last_word;
   int          window_outside;
   string       window_first_outside;
+  bit          window_skip_outside;
+  longint      window_keys_skipped;
+  longint      window_after_rise;
+  longint      window_after_conflict;
   longint      ready_rise_edge;
   longint      ready_low_edge;
 
@@ -698,6 +703,17 @@ module alaotra_cf_tb;
     return "";
   endfunction
 
+  // Count a judged key accepted soon after bitmap_ready rose or soon after the gap that follows
+  // a bank conflict
+  function automatic void count_backlog_key(longint e);
+    longint c;
+    if (e - ready_rise_edge < LATENCY_AFTER_STALL_EDGES + BACKLOG_EDGES)
+      window_after_rise++;
+    c = e + 1;
+    if (conflict_edges.prev(c) && c > e - conflict_gap() - BACKLOG_EDGES)
+      window_after_conflict++;
+  endfunction
+
   function automatic void accept_probe(probe_beat_t beat, longint t);
     if (open_probe == null) begin
       open_probe = new(1, t, beat.tag);
@@ -911,11 +927,19 @@ module alaotra_cf_tb;
       int     p;
       longint latency;
       bit     in_window;
+      string  why;
       index = u.delivered + j;
       p = u.prediction[index];
       latency = t - u.key_edge[index];
       in_window = window_on && u.key_edge[index] >= window_from_edge &&
                   u.key_serial[index] >= window_from_serial;
+      why = in_window ? outside_bound(u.key_edge[index]) : "";
+
+      // A mixed window leaves out the keys that the bound does not cover
+      if (in_window && why != "" && window_skip_outside) begin
+        window_keys_skipped++;
+        in_window = 0;
+      end
       if (latency_enforced || in_window) begin
         if (latency > max_latency)
           max_latency = latency;
@@ -923,8 +947,6 @@ module alaotra_cf_tb;
           phase_latency = latency;
       end
       if (in_window) begin
-        string why;
-        why = outside_bound(u.key_edge[index]);
         if (why != "") begin
           if (window_outside == 0)
             window_first_outside = $sformatf("key %0d of batch tag %0d accepted at edge %0d: %s",
@@ -933,6 +955,7 @@ module alaotra_cf_tb;
         end
         window_last_word = t;
         window_keys_checked++;
+        count_backlog_key(u.key_edge[index]);
         if (window_histogram.exists(int'(latency)))
           window_histogram[int'(latency)]++;
         else
@@ -1440,6 +1463,10 @@ module alaotra_cf_tb;
     window_last_word = -1;
     window_outside = 0;
     window_first_outside = "";
+    window_skip_outside = 0;
+    window_keys_skipped = 0;
+    window_after_rise = 0;
+    window_after_conflict = 0;
     conflict_watch = 1;
     phase_latency = 0;
   endfunction
@@ -1462,6 +1489,10 @@ module alaotra_cf_tb;
       text = {text, $sformatf(" %0d:%0d", latency, window_histogram[latency])};
     $display("[%0d] %s: %0d keys in the window, edges:keys%s", edge_count, label,
              window_keys_checked, text);
+    if (window_skip_outside)
+      $display("[%0d] %s: %0d keys outside the bound's conditions left out; of the keys judged, %0d within %0d edges of the bound's start after a stall and %0d after a bank conflict",
+               edge_count, label, window_keys_skipped, window_after_rise, BACKLOG_EDGES,
+               window_after_conflict);
     if (window_keys_checked < least_keys)
       fail($sformatf("bench: %s: only %0d keys in the window, %0d planned", label,
                      window_keys_checked, least_keys));
@@ -1878,6 +1909,151 @@ module alaotra_cf_tb;
     if (packet_edge <= window_from_edge || packet_edge >= window_last_word)
       stop("bench: the status packet did not leave among the words of the window");
     close_window("one-key batches after a sync behind a stalled batch", 720);
+    latency_enforced = enforced;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Probe latency in mixed traffic
+  // ------------------------------------------------------------------
+
+  localparam int MIXED_SEGMENTS = 100;
+  localparam int MIXED_LEAST_KEYS = 1200;
+  localparam int MIXED_LEAST_AFTER_STALL = 500;
+  localparam int MIXED_LEAST_AFTER_CONFLICT = 25;
+  localparam int MIXED_STALL_EDGES = 150;
+  localparam int MIXED_LONG_BATCH = 100;
+
+  // Queue one probe batch of 0 to 8 keys, now and then one of 9 to 100, with random keep
+  // patterns in most batches
+  function automatic void push_mixed_batch(bit random_keys, int gap_percent, int gap_max);
+    bit [63:0] keys[$];
+    int        size;
+    if (rng.chance(8))
+      size = 9 + rng.below(MIXED_LONG_BATCH - 8);
+    else
+      size = rng.below(9);
+    if (random_keys)
+      source.fresh_keys(size, keys);
+    else
+      next_rotation(size, keys);
+    source.push_probe_batch(keys, rng.chance(75) ? 1 : 0, gap_percent, gap_max);
+  endfunction
+
+  // Segments of probe batches offered without a break, each with a bitmap stall, a stretch of
+  // random bitmap_ready or neither, some opening with random keys, and syncs between the probe
+  // batches. Every key of the phase is judged against the bound's conditions, and the keys
+  // that they do not cover are left out.
+  task automatic test_mixed_latency();
+    bit          enforced;
+    int          gap_percent;
+    int          gap_max;
+    int          stall_edges;
+    int          random_ready_edges;
+    int          sync_percent;
+    int          tail_edges;
+    bit          wait_conflicts;
+    bit          disturbed;
+    longint      disturb_at;
+    longint      ready_until;
+    longint      random_until;
+    longint      segment_end;
+    longint      start_serial;
+    build_beat_t beats[$];
+
+    enforced = latency_enforced;
+    latency_enforced = 0;
+    backlog_setup();
+    build_idle_percent = 0;
+    ties_allowed = 1;
+
+    // Open the window once no earlier key can reach into it
+    run_cycles(int'(conflict_gap()));
+    start_serial = probe_key_serial;
+    open_window(edge_count + 1, start_serial);
+    window_skip_outside = 1;
+    $display("[%0d] mixed traffic: %0d segments with stalls, random keys and syncs", edge_count,
+             MIXED_SEGMENTS);
+
+    for (int segment = 0; segment < MIXED_SEGMENTS; segment++) begin
+
+      // Open some segments with random keys. In half of them the sink is disturbed only once
+      // the keys after the last bank conflict can be judged.
+      random_until = edge_count;
+      wait_conflicts = 0;
+      if (rng.chance(25)) begin
+        random_until = edge_count + 10 + rng.below(50);
+        wait_conflicts = rng.chance(50);
+      end
+      disturb_at = edge_count + 10 + rng.below(20);
+      disturbed = 0;
+
+      // Choose the sink: mostly a stall of up to 150 edges, else a short stall, random ready
+      // or ready throughout
+      stall_edges = 0;
+      random_ready_edges = 0;
+      if (rng.chance(62))
+        stall_edges = 1 + rng.below(MIXED_STALL_EDGES);
+      else
+        case (rng.below(4))
+          0: stall_edges = 1 + rng.below(4);
+          1: begin
+            random_ready_edges = 10 + rng.below(60);
+            ready_percent = 30 + rng.below(65);
+          end
+          default: ;
+        endcase
+      tail_edges = 10 + rng.below(40);
+
+      // Choose the gaps and syncs. Most segments run at full rate, which builds the largest
+      // backlog behind a stall.
+      gap_percent = 0;
+      if (rng.chance(25))
+        gap_percent = rng.chance(50) ? 10 : rng.below(100);
+      gap_max = 1 + rng.below(rng.chance(50) ? 3 : 20);
+      sync_percent = rng.chance(50) ? 0 : 5 + rng.below(20);
+
+      // Offer batches until the tail after the disturbance ends
+      while (!disturbed || edge_count < segment_end) begin
+        while (source.probe_queue.size() < QUEUED_BEATS) begin
+          if (rng.chance(sync_percent)) begin
+            beats.delete();
+            repeat (1 + rng.below(2))
+              beats.push_back(sync_beat());
+            source.push_build_batch(beats);
+          end
+          push_mixed_batch(edge_count < random_until, gap_percent, gap_max);
+        end
+        if (!disturbed && edge_count >= disturb_at &&
+            (!wait_conflicts || (edge_count >= random_until &&
+                                 edge_count >= last_conflict_edge + conflict_gap() + tail_edges))) begin
+          disturbed = 1;
+          ready_low_left = stall_edges;
+          if (random_ready_edges > 0)
+            ready_mode = READY_RANDOM;
+          ready_until = edge_count + random_ready_edges;
+          segment_end = edge_count + stall_edges + random_ready_edges + tail_edges;
+        end
+        if (disturbed && edge_count == ready_until)
+          ready_mode = READY_ALWAYS;
+        step();
+        if (edge_count > disturb_at + 20000)
+          stop($sformatf("bench: mixed segment %0d not finished", segment));
+      end
+      if (segment % 20 == 19)
+        $display("[%0d] mixed traffic: %0d segments, %0d keys taken, %0d judged", edge_count,
+                 segment + 1, probe_key_serial - start_serial, window_keys_checked);
+    end
+
+    wait_quiet();
+    $display("[%0d] mixed traffic: %0d keys taken", edge_count, probe_key_serial - start_serial);
+    close_window("mixed traffic", MIXED_LEAST_KEYS);
+    if (window_after_rise < MIXED_LEAST_AFTER_STALL)
+      fail($sformatf("bench: mixed traffic: only %0d keys judged soon after a stall, %0d planned",
+                     window_after_rise, MIXED_LEAST_AFTER_STALL));
+    if (window_after_conflict < MIXED_LEAST_AFTER_CONFLICT)
+      fail($sformatf("bench: mixed traffic: only %0d keys judged soon after a bank conflict, %0d planned",
+                     window_after_conflict, MIXED_LEAST_AFTER_CONFLICT));
+    window_skip_outside = 0;
     latency_enforced = enforced;
   endtask
 
@@ -4508,6 +4684,10 @@ module alaotra_cf_tb;
     window_last_word = -1;
     window_outside = 0;
     window_first_outside = "";
+    window_skip_outside = 0;
+    window_keys_skipped = 0;
+    window_after_rise = 0;
+    window_after_conflict = 0;
     latency_misses = 0;
     first_latency_miss = "";
     probe_keys_accepted = 0;
@@ -4556,6 +4736,7 @@ module alaotra_cf_tb;
       "burst_batches": test_burst_batches();
       "burst_sweep":   test_burst_sweep();
       "beat_latency":  test_beat_latency();
+      "mixed_latency": test_mixed_latency();
       "reconfig":  test_reconfig();
       "reset":     test_reset();
       "overflow":  test_overflow();
@@ -4576,6 +4757,10 @@ module alaotra_cf_tb;
         test_beat_latency();
       end
       "random":    test_random();
+      "random_latency": begin
+        test_random();
+        test_mixed_latency();
+      end
       "errors": begin
         test_errors();
         test_duplicates();
