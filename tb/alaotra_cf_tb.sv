@@ -690,6 +690,16 @@ module alaotra_cf_tb;
       conflict_edges.delete(oldest);
   endfunction
 
+  // Latest of the edges from e - span + 1 to e that accepted a key with a bank conflict, or -1.
+  // Look up every edge, because Verilator's prev() on an associative array finds nothing for
+  // an index that is not stored.
+  function automatic longint conflict_within(longint e, longint span);
+    for (longint c = e; c > e - span; c--)
+      if (conflict_edges.exists(c))
+        return c;
+    return -1;
+  endfunction
+
   // Why the bound does not cover a key accepted at edge e, or an empty string when it does.
   // bitmap_ready must have been high since edge e - 4, and no key accepted after edge e - W,
   // up to edge e itself, may meet a bank conflict.
@@ -697,8 +707,8 @@ module alaotra_cf_tb;
     longint c;
     if (ready_low_edge >= e - LATENCY_AFTER_STALL_EDGES)
       return $sformatf("bitmap_ready low at edge %0d", ready_low_edge);
-    c = e + 1;
-    if (conflict_edges.prev(c) && c > e - conflict_gap())
+    c = conflict_within(e, conflict_gap());
+    if (c >= 0)
       return $sformatf("a key accepted at edge %0d meets a bank conflict", c);
     return "";
   endfunction
@@ -706,11 +716,9 @@ module alaotra_cf_tb;
   // Count a judged key accepted soon after bitmap_ready rose or soon after the gap that follows
   // a bank conflict
   function automatic void count_backlog_key(longint e);
-    longint c;
     if (e - ready_rise_edge < LATENCY_AFTER_STALL_EDGES + BACKLOG_EDGES)
       window_after_rise++;
-    c = e + 1;
-    if (conflict_edges.prev(c) && c > e - conflict_gap() - BACKLOG_EDGES)
+    if (conflict_within(e, conflict_gap() + BACKLOG_EDGES) >= 0)
       window_after_conflict++;
   endfunction
 
