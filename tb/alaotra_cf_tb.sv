@@ -1967,12 +1967,33 @@ module alaotra_cf_tb;
     longint      segment_end;
     longint      start_serial;
     build_beat_t beats[$];
+    cf_random    run_rng;
+    cf_random    run_noise;
 
     enforced = latency_enforced;
     latency_enforced = 0;
-    backlog_setup();
+    ready_mode = READY_ALWAYS;
+    probe_idle_percent = 0;
     build_idle_percent = 0;
     ties_allowed = 1;
+
+    // Start from reset and draw from generators of the phase's own, so that the phase does
+    // not depend on the traffic before it. The random run draws several values in one
+    // argument list, whose order of evaluation differs between simulators.
+    if (edge_count == 0) begin
+      power_up();
+    end else begin
+      wait_quiet();
+      assert_reset(16);
+      wait_ready_rise();
+    end
+    run_rng = rng;
+    run_noise = noise;
+    rng = new(~64'(seed));
+    noise = new(~64'(seed) ^ 64'h5EED_0F_B17_5EED);
+    source.rng = rng;
+    configure();
+    backlog_setup();
 
     // Open the window once no earlier key can reach into it
     run_cycles(int'(conflict_gap()));
@@ -2063,6 +2084,9 @@ module alaotra_cf_tb;
                      window_after_conflict, MIXED_LEAST_AFTER_CONFLICT));
     window_skip_outside = 0;
     latency_enforced = enforced;
+    rng = run_rng;
+    noise = run_noise;
+    source.rng = rng;
   endtask
 
   task automatic probe_and_wait(bit [63:0] keys[$], int extra_fresh);
