@@ -55,7 +55,7 @@
       "+test=switch +seed=8",
       "+test=conflicts +seed=9",
       "+test=random +seed=10",
-      "+test=random_latency +seed=16",
+      "+test=random_latency +seed=31",
       "+test=errors +seed=12"
     ]
   },
