@@ -105,7 +105,7 @@ Checks at the ports
      - Keys and pairs while unconfigured, the reserved kind, unknown opcodes, rows out of range (configuration kept), zero-fingerprint pairs, duplicates in one beat and in flight, keys that give the same item (same hash, swapped buckets, raw fingerprints zero and one), two to four probe keys of one beat on one bank, and three inserts on one bucket back to back.
        The run then checks the bound after a burst of bank conflicts for small batches and every beat shape (``burst_batches``, ``burst_sweep`` and ``beat_latency``, see `Latency after a backlog`_).
      - R1
-   * - ``+test=random +seed=10`` and ``+test=random_latency +seed=16``
+   * - ``+test=random +seed=10`` and ``+test=random_latency +seed=31``
      - Everything legal at random: both streams, ties between them, merges, commands, reloads, resets and bitmap backpressure.
        The second run then checks the latency bound in mixed traffic (``mixed_latency``, see `Latency after a backlog`_).
      -
@@ -158,6 +158,8 @@ Two probe keys meet a bank conflict when they are accepted at most three edges a
 W is 18 + 12 x ``LANES`` (``LATENCY_AFTER_CONFLICT_BASE`` and ``LATENCY_AFTER_CONFLICT_PER_LANE`` in ``tb/cf_tb_pkg.sv``).
 
 The bench records the banks of every probe key as it is accepted and judges each key of a window against these conditions.
+It looks up each of the W edges before a key, because Verilator's ``prev()`` on an associative array finds nothing for an index that is not stored.
+Until that was changed, the conflict condition was never met under Verilator, which sign-off runs the bench in, although the windows of one batch size passed there either way.
 A key in a window that the conditions do not cover fails the run as a bench fault, and so does a window with fewer keys than its floor (nine tenths of the keys planned).
 The window of ``mixed_latency`` instead leaves such keys out and counts them, because its traffic puts keys outside the conditions on purpose.
 A burst window starts W edges after the last random key, or after the last key with a bank conflict when that comes later, because the first conflict-free keys can share a bank with the last random ones.
@@ -197,10 +199,13 @@ The conflict-free keys come from a pool of 1,216 rotation keys, a quarter of whi
 A window holds batches of a single size, because with the six sizes in turn every window passed on the present RTL at three lanes, where runs of one-key batches failed.
 The sweeps pair each size with two shapes, so that with the cases above every size and every shape is met, but not every pair.
 
-In ``mixed_latency`` the probe source is kept eight beats ahead, and the traffic runs without a break across 100 segments of about 9,000 to 13,000 edges in all.
-Each segment offers batches of 0 to 8 keys, and 8% of the batches hold 9 to 100 keys, in random ``probe_keep`` patterns that include empty beats and batches that end on an empty beat.
+``mixed_latency`` starts with a reset and a new set of coefficients, and it draws its traffic and ``bitmap_ready`` from generators of its own, seeded from the complement of ``+seed``.
+It therefore gives the same window alone and after the random traffic, whose own draws depend on the simulator's order of argument evaluation.
+The probe source is kept eight beats ahead, and the traffic runs without a break across 100 segments (10,800 to 13,400 edges for the phase alone at seeds 1 to 16).
+Each segment offers batches of 0 to 8 keys, and 8% of the batches hold 9 to 100 keys.
+Three batches in four use random ``probe_keep`` patterns, with empty beats and now and then an empty last beat, and the others use full beats.
 Most segments run at full rate, and a quarter add random gaps between beats.
-Half of the segments put syncs on the build stream between the probe batches, and their status packets leave among the judged words.
+Half of the segments put syncs on the build stream between the probe batches, one or two to a build batch.
 The keys come from the rotation pool, except that a quarter of the segments open with 10 to 60 edges of random keys, which meet bank conflicts.
 In each segment ``bitmap_ready`` then stalls for 1 to 150 edges (62% of the segments), stalls for 1 to 4 edges, is random for 10 to 70 edges, or stays high.
 In half of the segments with random keys the sink waits until the keys after the last bank conflict can be judged, so that the bound is also judged after a burst.
@@ -263,43 +268,48 @@ Mixed traffic
 The mixed window found a fault that the windows of one batch size had missed.
 On the RTL of commits ``268c9fb`` and ``6e5d54e``, a few keys accepted 4 to 7 edges after ``bitmap_ready`` rises leave 14 to 16 edges after their beat, and the run fails.
 The RTL of commit ``c699b9b`` passes.
-The run ``+test=random_latency +seed=16`` gave the results below, with ``make bench`` and ``make bench-lanes`` on the present RTL and with the bench's simulator command on a scratch copy of the older RTL, whose ``LANES`` default was replaced as ``make bench-lanes`` does.
+The run ``+test=random_latency +seed=31`` gave the results below, with ``make bench`` and ``make bench-lanes`` on the present RTL and with the bench's simulator command on a scratch copy of the older RTL, whose ``LANES`` default was replaced as ``make bench-lanes`` does.
 Each histogram is given as edges:keys.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 8 80
+   :widths: 22 8 70
 
    * - RTL
      - Lanes
      - Result
    * - ``c699b9b``
      - 2
-     - Passes, 2,028 keys judged, 12:249 13:1779 (36,237 edges)
+     - Passes, 2,094 keys judged, 12:258 13:1836 (39,128 edges)
    * - ``c699b9b``
      - 3
-     - Passes, 3,014 keys judged, 12:1337 13:1677 (31,800 edges)
+     - Passes, 3,438 keys judged, 12:1490 13:1948 (36,130 edges)
    * - ``c699b9b``
      - 4
-     - Passes, 3,445 keys judged, 12:1703 13:1742 (34,097 edges)
+     - Passes, 3,865 keys judged, 12:1966 13:1899 (36,479 edges)
    * - ``6e5d54e``
      - 3
-     - Fails, 5 of 3,749 keys late, 14:2 15:1 16:2, the first being key 0 of batch tag 181, accepted at edge 28128 and transferred at edge 28142
+     - Fails, 4 of 3,185 keys late, all at 14 edges
    * - ``6e5d54e``
      - 4
-     - Fails, 11 of 3,792 keys late, all at 14 edges
+     - Fails, 24 of 4,103 keys late, 14:17 15:5 16:2
    * - ``268c9fb`` (release 1.5)
      - 3
-     - Fails, 3 of 4,270 keys late, all at 14 edges
+     - Fails, 6 of 3,391 keys late, 14:2 15:3 16:1
    * - ``268c9fb`` (release 1.5)
      - 4
-     - Fails, 11 of 4,160 keys late, 14:5 15:3 16:3
+     - Fails, 25 of 3,960 keys late, 14:15 15:2 16:8
 
-The phase alone (``+test=mixed_latency``, seeds 1 to 8) passes on the present RTL at two, three and four lanes, with 1,543 to 4,402 keys judged, every one at 12 or 13 edges.
-It fails on ``6e5d54e`` at 5 of the 8 seeds at three lanes and at all 8 at four lanes, and on ``268c9fb`` at 4 of 8 and 7 of 8.
-At three lanes it therefore misses the fault at about half of the seeds, and seed 16 of the host run was chosen as one at which both older versions fail at three and four lanes.
+At three lanes the first late key on ``6e5d54e`` is key 4 of batch tag 245, accepted at edge 24497 and transferred at edge 24511.
+Built with Verilator 5.046 as shown above, the same run gives the same windows at three lanes on all three versions, and the twelve runs pass on the present RTL in 18.7 s (488,833 edges, against 17.8 s before this phase).
+Some runs take a different number of edges under Verilator (31,164 for this one).
 
-The mixed window was seen to fail on a bench changed in a scratch copy at seed 16 on the present RTL: without the condition on ``bitmap_ready`` (4,026 keys late), with the condition taken only up to the edge that accepts the key (3,956 keys late), with the bound started at the rise of ``bitmap_ready`` instead of four edges later (46 keys late, up to 34 edges), without the conflict judge (91 keys late, at 14 and 15 edges), and with 12 segments instead of 100 (412 keys judged, under the floor).
+The phase alone (``+test=mixed_latency``, seeds 1 to 16) passes on the present RTL at two, three and four lanes, with 1,763 to 3,831 keys judged, every one at 12 or 13 edges.
+It fails on ``6e5d54e`` at 9 of the 16 seeds at three lanes and at 15 at four lanes, and on ``268c9fb`` at 4 and 16.
+Over seeds 1 to 40 at three lanes it fails at 21 seeds on ``6e5d54e`` and at 13 on ``268c9fb``, so it misses the fault at about half of the seeds or more.
+Seed 31 was chosen for the host run as one at which both older versions fail at three and four lanes.
+
+The mixed window was seen to fail on a bench changed in a scratch copy, at seed 31 on the present RTL at three lanes: without the condition on ``bitmap_ready`` (3,754 keys late), with that condition taken only up to the edge that accepts the key (3,677 keys late), with the bound started at the rise of ``bitmap_ready`` instead of four edges later (58 keys late, up to 34 edges), without the conflict judge (113 keys late, up to 18 edges), and with 12 segments instead of 100 (510 keys judged, under the floor).
 With the conflict gap cut to 18 edges it still passes, so this window does not check the length of that gap.
 
 Release 1.1
