@@ -151,8 +151,7 @@ Mutant   Change                                                Why no run catche
 Latency after a backlog
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-These phases hold the probe latency bound to every batch size and beat shape after ``bitmap_ready`` has stalled or bank conflicts have built a backlog.
-They check the rule without the conditions on batch size and status packets that ``interface.rst`` (Rates and latency) still gives, so they ask more than that page as it stands.
+These phases hold the probe latency bound (``interface.rst``, Rates and latency) to every batch size and beat shape after ``bitmap_ready`` has stalled or bank conflicts have built a backlog.
 A key accepted at edge e must leave at most 13 edges later when ``bitmap_ready`` is high from edge e - 4 until its word is transferred, and when no key accepted after edge e - W, up to edge e itself, meets a bank conflict.
 Two probe keys meet a bank conflict when they are accepted at most three edges apart and have a bucket in one bank (bucket index bits [12:8]).
 W is 18 + 12 x ``LANES`` (``LATENCY_AFTER_CONFLICT_BASE`` and ``LATENCY_AFTER_CONFLICT_PER_LANE`` in ``tb/cf_tb_pkg.sv``).
@@ -196,7 +195,7 @@ The conflict-free keys come from a pool of 1,216 rotation keys, a quarter of whi
      - ``random_latency``
      - One window over 100 segments of mixed traffic, described below. The floors are 1,200 judged keys, 500 of them within 30 edges of the bound's start after a stall and 25 within 30 edges of it after a bank conflict.
 
-A window holds batches of a single size, because with the six sizes in turn every window passed on the present RTL at three lanes, where runs of one-key batches failed.
+A window holds batches of a single size, because with the six sizes in turn every window passed on release 1.5's RTL at three lanes, where runs of one-key batches failed.
 The sweeps pair each size with two shapes, so that with the cases above every size and every shape is met, but not every pair.
 
 ``mixed_latency`` starts with a reset and a new set of coefficients, and it draws its traffic and ``bitmap_ready`` from generators of its own, seeded from the complement of ``+seed``.
@@ -214,10 +213,11 @@ The window prints how many keys it judged and left out, and the histogram of the
 The bench may not set ``LANES``, so ``make bench-lanes LANES=N RUNS="+test=... +seed=...;..."`` runs it on a copy of the top with another default.
 Those runs are outside sign-off.
 
-Results on the present RTL
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+Results
+^^^^^^^
 
-The RTL of commit ``268c9fb`` fails these phases, and the ``latency`` and ``conflicts`` runs therefore fail until the RTL is mended.
+On the present RTL every window passes, with every judged key at 12 or 13 edges, in ``make bench`` at three lanes and in ``make bench-lanes`` at two and four lanes with the ``latency``, ``conflicts`` and ``workload`` runs, ``stall_batches`` and ``burst_batches`` at seeds 3 and 4, and ``beat_latency`` at seeds 3 to 6 (commit c699b9b).
+Release 1.5's RTL (commit ``268c9fb``) fails them.
 The simulator's runs (``make bench`` at three lanes, ``make bench-lanes`` at two and four) gave these windows, each with its histogram as edges:keys:
 
 .. list-table::
@@ -260,7 +260,7 @@ The simulator's runs (``make bench`` at three lanes, ``make bench-lanes`` at two
 
 ``stall_status`` and ``burst_sweep`` pass at all three lane counts when run alone (seed 3). At two lanes every phase passes at seed 3, and ``beat_latency`` fails at seeds 4, 5 and 6.
 The window checks were each seen to fail on a bench changed in a scratch copy, not kept in the repository: a stall window opened at the edge that starts the stall (keys outside the conditions and keys at 154 to 162 edges), a burst window opened 18 edges after the last conflict instead of W (keys outside the conditions), and windows offered an eighth of their keys (under the floor).
-The burst gap of 18 edges gave no late key on the present RTL, so the conflict judge and not the bound caught it.
+The burst gap of 18 edges gave no late key on release 1.5's RTL, so the conflict judge and not the bound caught it.
 
 Mixed traffic
 ^^^^^^^^^^^^^
