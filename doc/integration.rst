@@ -5,11 +5,11 @@ Alaotra-CF is delivered as one hardened, flat block in ASAP7 for a 1.4 GHz clock
 This page gives what you need to place it in the accelerator without reading its sources: its views, its outline and
 pins, and the clock, timing, reset, scan and power requirements at its boundary.
 The ports and their protocols are in ``interface.rst``.
-The block delivered is release 1.5, laid out from synthesis in the outline, with the pins, pin order and port budgets
+The block delivered is release 1.6, laid out from synthesis in the outline, with the pins, pin order and port budgets
 of the earlier releases.
 Its views and reports are written from the final layout (``build/layout/``).
-Figures on this page come from the layout that ``make signoff`` built from a clean checkout of commit 94e33e9
-(``runs/release_1.5.rst``); each names the run or report that gave it.
+Figures on this page come from the layout that ``make signoff`` built from a clean checkout of commit 226cb38
+(``runs/release_1.6.rst``); each names the run or report that gave it.
 
 Views
 -----
@@ -111,11 +111,11 @@ buffer sits beside it (``floorplan.rst``, section Tree as built).
 =========================================================  ==============  ==============
 Figure                                                     SS              FF
 =========================================================  ==============  ==============
-Mean arrival at the flops                                  305.9 ps        199.3 ps
-Insertion delay, latest sink                               354.7 ps        235.1 ps
-Skew over every flop and bank clock pin                    50.5 ps         41.7 ps
-Port registers, furthest from the mean arrival             18.0 ps         20.3 ps
-Bank lead over its own command registers                   -5.2 to 20.1    -0.6 to 15.1
+Mean arrival at the flops                                  295.5 ps        193.5 ps
+Insertion delay, latest sink                               337.8 ps        224.1 ps
+Skew over every flop and bank clock pin                    45.4 ps         36.4 ps
+Port registers, furthest from the mean arrival             8.2 ps          7.6 ps
+Bank lead over its own command registers                   -2.3 to 24.0    3.4 to 13.9
                                                            ps (late)       ps (early)
 =========================================================  ==============  ==============
 
@@ -151,28 +151,28 @@ Hold binds at FF and the read data at SS, and the report on the release layout (
 =========================================  ======  ============  ============  ============
 Limit                                      Corner  L = 0         L = 10 ps     Widest L
 =========================================  ======  ============  ============  ============
-Hold slack into the bank inputs            FF      11.3 ps       1.3 ps        11.3 ps
-Setup slack of the read data               SS      29.1 ps       19.1 ps       29.1 ps
-Skew over every flop and bank clock pin    SS      50.5 ps       40.5 ps       44.0 ps
-Skew over every flop and bank clock pin    FF      41.7 ps       33.4 ps       39.5 ps
+Hold slack into the bank inputs            FF      11.4 ps       1.4 ps        11.4 ps
+Setup slack of the read data               SS      27.7 ps       17.7 ps       27.7 ps
+Skew over every flop and bank clock pin    SS      45.4 ps       35.4 ps       45.0 ps
+Skew over every flop and bank clock pin    FF      36.4 ps       28.2 ps       43.1 ps
 =========================================  ======  ============  ============  ============
 
 Sign-off reads the hold into the bank inputs up to 0.78 ps worse than the flow (``signoff/pending``, row
 ``hold_agreement``), and its worst hold slack at FF, at a bank input with the 10 ps carried and the bank's 55 ps of
-derated hold, is +0.7 ps (``u_xbar.g_bank[5]``, ``wd_in[3]``).
+derated hold, is +0.7 ps (``u_xbar.g_bank[16]``, ``addr_in[3]``).
 The memory may therefore have up to 10.7 ps of internal latency, a limit set by the hold into the bank inputs at FF
-as sign-off reads it; the read data would allow 29.1 ps and the skew 39.5 ps.
-The worst of the read registers' other paths has 11.8 ps of setup slack at SS, with the 10 ps that it does not
+as sign-off reads it; the read data would allow 27.7 ps and the skew 43.1 ps.
+The worst of the read registers' other paths has 17.2 ps of setup slack at SS, with the 10 ps that it does not
 need.
 
-The window is closed by hold cells at the bank inputs: 2,030 cells and 161.9 um2 (0.95% of the cell area), against
+The window is closed by hold cells at the bank inputs: 2,128 cells and 174.4 um2 (1.03% of the cell area), against
 1,532 in release 1.3, since each bank input now needs 55 ps of hold.
 Each bank's clock buffer is sized for a lead of 14 ps over its command registers at FF, among the buffers that keep
 the lead at SS within 20 ps, because the banks are the earliest sinks and their lead at SS adds to the skew.
 The report moves every bank by the same L.
 Banks whose latencies differ within the window give no more skew on this layout: at SS the latest sink is a flop
-(354.7 ps) and the earliest a bank at L = 0 (304.2 ps), and the latest bank at L = 10 ps (341.5 ps) stays below that
-flop; at FF the same holds (232.1 ps against 235.1 ps).
+(337.8 ps) and the earliest a bank at L = 0 (292.3 ps), and the latest bank at L = 10 ps (333.8 ps) stays below that
+flop; at FF the same holds (222.9 ps against 224.1 ps).
 Every figure here rests on the bank's typical-only view and is an estimate.
 
 Release 1.2's final layout was built before the constraints carried the window, and it misses the window.
@@ -184,7 +184,7 @@ The worst of its read registers' other paths, from a ``select_copy`` register, h
 
 To balance the block at the top, treat its registers as clocked at the mean arrival above after the edge at the
 ``clk`` pin, since the port budgets count from there.
-Its tree has sinks at levels 9 to 13 (``handoff/clock_tree.txt``), so a top balanced to an earlier release must
+Its tree has sinks at levels 9 to 12 (``handoff/clock_tree.txt``), so a top balanced to an earlier release must
 move its clock to these arrivals.
 
 Timing at the ports
@@ -212,8 +212,8 @@ The budgets are met with the hold slack and setup slack of the whole sign-off (`
 Measured on release 1.0's netlist with its SPEF (``runs/views_usage.rst``, commit 6053403), each port group needed the
 following, counted from the clock edge at the ``clk`` pin without the clock uncertainty; the worst port of the group is
 given.
-These were not measured again on releases 1.2 to 1.5, whose clock arrives at the flops earlier or later than release
-1.0's by up to a few tens of ps, so take them as a guide and time the top against release 1.5's models:
+These were not measured again on releases 1.2 to 1.6, whose clock arrives at the flops earlier or later than release
+1.0's by up to a few tens of ps, so take them as a guide and time the top against release 1.6's models:
 
 ==========  ============================  ==============  ==============
 Group       Figure                        SS              FF
@@ -275,13 +275,13 @@ No pattern set or fault coverage is delivered with the block.
 Spare cells
 -----------
 
-The block holds 37 clusters of spare cells for metal-only changes after tape-out, 1,887 cells in 213.1 um2 (1.27% of
-the standard-cell area), and every flop of the logic lies within 34.1 um of a cluster's centre (``make check-spares``).
+The block holds 36 clusters of spare cells for metal-only changes after tape-out, 1,836 cells in 207.3 um2 (1.24% of
+the standard-cell area), and every flop of the logic lies within 33.0 um of a cluster's centre (``make check-spares``).
 A cluster holds 6 scan flops, 12 inverters, 10 buffers, 8 AND gates, 6 OR gates, 6 AND-OR and OR-AND gates and 3 tie
 cells, all RVT (``layout.rst``, Spare cells).
 The gates' inputs are tied low and their outputs are open; the spare flops are clocked from the tree, sit in the scan
 chains and hold a tied-low input.
-Every spare is free in release 1.5.
+Every spare is free in release 1.6.
 ``handoff/spare_cells.tsv`` lists every spare with its cell, place, cluster and input nets, and
 ``doc/images/spare_cells.png`` shows the clusters.
 The spares are in the netlist, the timing models and the power figures, and the equivalence check and LVS pass with
@@ -291,11 +291,10 @@ Power
 -----
 
 The block has one supply, ``VDD`` at 0.7 V nominal, with ``VSS``.
-At the workload, sign-off in the clean ``make signoff`` of release 1.5 gives 278.1 mW at TT, of which
-237.0 mW (7.4 mW a bank) is in the 32 banks and 41.1 mW in the standard cells, and a worst static drop of 1.72%
-(12.1 mV, on ``VSS``), with the block
-fed at its M9 pins from ideal supplies (``runs/release_1.5.rst``); release 1.4 gave 279.2 mW, 42.2 mW of it in the
-standard cells, and a drop of 1.72%.
+At the workload, sign-off in the clean ``make signoff`` of release 1.6 gives 278.4 mW at TT, of which
+237.0 mW (7.4 mW a bank) is in the 32 banks and 41.4 mW in the standard cells, and a worst static drop of 1.72%
+(12.1 mV, on ``VSS``), with the block fed at its M9 pins from ideal supplies (``runs/release_1.6.rst``); release 1.5
+gave 278.1 mW, 41.1 mW of it in the standard cells, and a drop of 1.72%.
 Both are estimates, since the banks' power comes from their abstract view, with no layout behind it.
 Sign-off's drop analysis counts each bank at that 7.4 mW, more than the specification's 3.5 mW a bank.
 
@@ -310,26 +309,26 @@ Reports
 rule, the DEF and the commit that wrote it:
 
 ===========================  ====================================================================================
-Report                       Main figures (release 1.5 layout)
+Report                       Main figures (release 1.6 layout)
 ===========================  ====================================================================================
 ``pin_order.tsv``            526 signal pins: 409 west, 83 and 1 on the notch edges, 33 south, as in release 1.1
-``clock_SS.txt``,            each bank's arrival and lead, flops by region and role, 354.7 ps insertion delay and
-``clock_FF.txt``             50.5 ps skew at SS, port registers within 18.0 ps of the mean arrival at SS and 20.3 ps
+``clock_SS.txt``,            each bank's arrival and lead, flops by region and role, 337.8 ps insertion delay and
+``clock_FF.txt``             45.4 ps skew at SS, port registers within 8.2 ps of the mean arrival at SS and 7.6 ps
                              at FF, and the SRAM latency window with its slack at both ends
-``clock_tree.txt``           root at the concave corner, one buffer that splits into a west branch (1,525 buffers,
-                             233 clock gates) and an east one (201 buffers, 16 clock gates), sinks at levels 9 to 13
-``hold_buffers.txt``         1.43% of cell area in 3,004 hold cells: 0.95% at bank inputs, 0.04% at scan inputs,
-                             0.03% behind input ports, 0.42% elsewhere; the spares apart
-``scan_chains.tsv``          16 chains of 1,430 to 2,083 flops, each flop in shift order with its clock leaf,
+``clock_tree.txt``           root at the concave corner, one buffer whose single branch (1,640 buffers, 249 clock
+                             gates) reaches every sink, sinks at levels 9 to 12
+``hold_buffers.txt``         1.37% of cell area in 2,796 hold cells: 1.03% at bank inputs, 0.02% at scan inputs,
+                             0.10% behind input ports, 0.23% elsewhere; the spares apart
+``scan_chains.tsv``          16 chains of 1,411 to 2,010 flops, each flop in shift order with its clock leaf,
                              and no lock-up latch
-``spare_cells.tsv``          1,887 spare cells in 37 clusters, each with its cell, place, cluster and input nets
+``spare_cells.tsv``          1,836 spare cells in 36 clusters, each with its cell, place, cluster and input nets
 ===========================  ====================================================================================
 
 What the top owes the block
 ---------------------------
 
-- ``clk`` at 1.4 GHz on its M6 pin, with the top's registers balanced to the block's mean arrival (305.9 ps at SS,
-  199.3 ps at FF), or the difference taken from the port budgets.
+- ``clk`` at 1.4 GHz on its M6 pin, with the top's registers balanced to the block's mean arrival (295.5 ps at SS,
+  193.5 ps at FF), or the difference taken from the port budgets.
 - Every input within its budget from the mean arrival, and every output's load path within its budget.
 - A 5% cell-delay derate on the timing model's delay arcs.
 - Hold margin of its own: the block has +0.7 ps of hold slack at FF with 10 ps of SRAM latency carried, and a block

@@ -284,7 +284,7 @@ Item                      Derivation
 Stage time                714 ps less 20 ps setup uncertainty and the 5% late derate leaves about 660 ps for clock-to-output, logic, wire and setup
 SRAM read stage           218 ps clock to output, 240 ps with the 10% derate, leaves about 400 ps for the AND-OR chain and the spine to the arm read register (estimate: the SRAM's view is typical only)
 Probe latency             11 edges to the bitmap output register, transfer at edge 12, bound 13
-Probe rate                The workload run gives 83.6% of peak at three lanes on random keys (commit 6e5d54e), 82.0% at four and 90.8% at two with the top's ``LANES`` changed in a copy, against 80%; holding keys at the port while the path is behind its schedule takes about 8 points at three lanes and 6 at four
+Probe rate                The workload run gives 83.6% of peak at three lanes on random keys (clean ``make signoff`` of commit 226cb38), 82.0% at four and 90.8% at two with ``make bench-lanes`` (commit c699b9b), against 80%; holding keys at the port while the path is behind its schedule takes about 8 points at three lanes and 6 at four
 Insert rate               58 to 61% keys a cycle in the insert engine's unit testbench (1.65 to 1.72 cycles per key, commit e97dad4), against 2 cycles
 Macro area                32 x 702.24 = 22,472 um2 (16.72 x 42 um each)
 Outline                   0.75 W H = (cell area + 22,472 um2) / 0.63 with H = W / 2; the frozen RTL's 13,690 um2 of cells give W = 391.2 um, rounded up to 391.392 um

@@ -124,17 +124,17 @@ To reduce a failure to its transfers, add ``+trace=FROM +trace_to=TO``: the run 
 Results
 ~~~~~~~
 
-Against the RTL of release 1.5 (commit be938b1, ``LANES`` = 3), with Verilator 5.046 as sign-off runs it, all twelve runs pass in the clean ``make signoff`` (``runs/release_1.5.rst``, 8.0 s of simulation in all).
+Against the RTL of release 1.6 (commit 226cb38, ``LANES`` = 3), with Verilator 5.046 as sign-off runs it, all twelve runs pass in the clean ``make signoff`` (``runs/release_1.6.rst``, 11.8 s of simulation in all).
 
 =======================================  ==================  =========================================================
 Figure                                   Value               Run
 =======================================  ==================  =========================================================
-``probe_rate_pct``                       82.1 (goal 80)      ``+test=workload +seed=1``
+``probe_rate_pct``                       83.6 (goal 80)      ``+test=workload +seed=1``
 ``insert_rate_pct``                      57.9 (goal 50)      ``+test=fill +seed=2``
 ``conflict_free_latency_cycles``         13 (bound 13)       ``+test=latency +seed=3``
 =======================================  ==================  =========================================================
 
-Coverage over all runs is 99.5% of lines (1,482 of 1,490) and 98.6% of branches (550 of 558).
+Coverage over all runs is 99.5% of lines (1,501 of 1,509) and 98.6% of branches (556 of 564).
 Of the 30 mutants drawn over all modules, 28 are caught and 3 more were replaced as proved equivalent; of the 20 in control logic, 18 are caught.
 The survivors change no output that a run can reach:
 
@@ -144,8 +144,8 @@ Mutant   Change                                                Why no run catche
 6        bank 9's access enable held at one                    adds idle reads of row 0 that the read chain never selects and that never write; sign-off's analysis of unused reads did not finish on this design
 21       the insert engine admits into another free retry      uses another free entry, never a busy one, so only timing changes (insert rate 55.6 instead of 57.9, above the goal)
          entry
-107      bit 19 of the item count held at zero                 needs over 524,288 stored items, while the filter overflows at 32,776
-109      a free retry entry's fields overwritten               the fields are loaded again when the entry is next admitted, and nothing reads them while it is free
+105      bit 19 of the item count held at zero                 needs over 524,288 stored items, while the filter overflows at 32,776
+107      a free retry entry's fields overwritten               the fields are loaded again when the entry is next admitted, and nothing reads them while it is free
 =======  ====================================================  ==================================================================
 
 Latency after a backlog

@@ -103,6 +103,7 @@ Hold cells (share)                     2,648 (1.28%)         2,796 (1.37%)
 
 The worst setup path of the second layout runs inside the insert engine (``u_engine.context_data[39]`` to
 ``u_engine.victim_loc[0]``), away from the changed logic.
-Release 1.5 synthesized to 87,412 cells; the four-deep queues of the first fix took 2,162 cells off, and the five-deep
-queues with the backlog rule gave 1,649 of them back (the ingress alone went from 3,242 to 3,408 cells).
+The cell counts in the table are the synthesis step's own (``build/synth/cells_by_unit.txt``); sign-off's size check
+counts 86,867 cells in the second netlist, against 87,412 in release 1.5's.
+The ingress went from 3,242 to 3,408 cells with the backlog rule.
 The clean sign-off of the release is in ``runs/release_1.6.rst``.

@@ -65,6 +65,9 @@ r15 run 1, release RTL                 final         +6.0        0           1.1
 r15 run 1, timing sign-off             sign-off      +5.9        0           0.5         --          --         17,017 um2    ``release_1.5_development.rst``
 r15 run 2, bank lead at SS capped      final         +8.7        0           1.1         6           0          17,055 um2    ``release_1.5_development.rst``
 be938b1, clean make signoff, PASS      sign-off      +8.5        0           0.7         --          0          17,055 um2    ``release_1.5.rst``
+6e5d54e, words and lane counts         final         +7.1        0           1.2         --          0          16,741 um2    ``release_1.6_development.rst``
+c699b9b, backlog rule, 5-deep queues   final         +4.3        0           1.1         --          0          16,910 um2    ``release_1.6_development.rst``
+226cb38, clean make signoff, PASS      sign-off      +4.4        0           0.7         --          0          16,910 um2    ``release_1.6.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;
