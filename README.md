@@ -6,110 +6,120 @@ The build side of a join loads it with keys from a 128-bit stream, and the probe
 256-bit stream and gets back one bit a key, in order, on a 64-bit bitmap stream.
 It is one flat block in ASAP7 at 1.4 GHz (714 ps), with three probe lanes, in an L-shaped outline whose missing
 northeast quarter holds the join engine.
-Release 1.5 orders the two streams' batches as the interface states, holds the 13-cycle probe latency after a stall or
-a burst of bank conflicts, times the SRAM's setup and hold checks with their derate and `scan_en` in the shift mode,
-and is laid out again from synthesis with release 1.4's duplicates bit in the RTL.
+Release 1.6 holds the 13-cycle probe latency after a stall or a burst of bank conflicts for every batch size, beat
+shape and input rate, states a bank conflict by the keys' buckets, and is laid out again from synthesis.
 
 ![Routed layout](doc/images/alaotra_cf.png)
 
-The picture shows the routed block of release 1.5 (commit `be938b1`): the east arm (banks 0 to 15) on the right, the north
-arm (banks 16 to 31) at the top left, the logic in the corner quadrant and the spare clusters as magenta marks.
+The picture shows the routed block of release 1.6 (drawn at commit `c699b9b`, whose layout files are those of the
+release): the east arm (banks 0 to 15) on the right, the north arm (banks 16 to 31) at the top left, the logic in
+the corner quadrant and the spare clusters as magenta marks.
 `make routed-picture` draws it; `make spare-picture` and `make scan-picture` draw its spare clusters
 (`doc/images/spare_cells.png`) and its scan chains (`doc/images/scan_chains.png`).
 
 ## Targets and results
 
 Each target is the specification's (`doc/specification.rst`, Budgets).
-The figures are those of release 1.5, from the clean `make signoff` of commit `be938b1` (`runs/release_1.5.rst`); each row
-names the check or the part of `make signoff` that measured it.
+The figures are those of release 1.6, from the clean `make signoff` of commit `226cb38` (`runs/release_1.6.rst`); each
+row names the check or the part of `make signoff` that measured it.
 Figures marked with an asterisk rest on the SRAM's typical-only view or abstract power and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 714 ps (1.4 GHz) | setup slack +8.5 ps at SS, hold slack +0.7 ps at FF*, with 10 ps of SRAM latency carried and the SRAM's 55 ps derated checks | sign-off `slack` |
-| Scan shift | 200 MHz | met, `scan_en` with 3.32 ns of setup slack at SS | sign-off `slack` (`shift` mode) |
-| Probe rate, random keys | at least 80% of peak | 82.1% | sign-off `bench` (`+test=workload +seed=1`) |
+| Clock | 714 ps (1.4 GHz) | setup slack +4.4 ps at SS, hold slack +0.7 ps at FF*, with 10 ps of SRAM latency carried and the SRAM's 55 ps derated checks | sign-off `slack` |
+| Scan shift | 200 MHz | met, `scan_en` with 3.31 ns of setup slack at SS | sign-off `slack` (`shift` mode) |
+| Probe rate, random keys | at least 80% of peak | 83.6% | sign-off `bench` (`+test=workload +seed=1`) |
 | Insert rate, empty to 90% load | at least 50 keys per 100 cycles | 57.9 | sign-off `bench` (`+test=fill +seed=2`) |
-| Conflict-free probe latency | at most 13 cycles | 13, also after a 150-edge stall of `bitmap_ready` and after 1,500 keys with bank conflicts, from the edges that the interface gives | sign-off `bench` (`+test=latency +seed=3`) |
-| Clock skew over flops and SRAM clock pins, with each SRAM's internal latency | at most 60 ps | 50.5 ps late at SS, 41.7 ps early at FF, at most 50.5 ps for any latency from 0 to 10 ps* | `clock` part |
-| Clock insertion delay | at most 380 ps | 354.7 ps late at SS, 235.1 ps early at FF | `clock` part |
-| Port registers from the mean clock arrival | within 30 ps | 24.2 ps | sign-off `clocks` (port skew) |
-| Hold buffers | under 7% of cell area | 1.43% (0.95% at bank inputs, 0.04% at scan inputs, 0.03% behind input ports, 0.42% elsewhere) | `targets` part; `handoff/hold_buffers.txt` |
-| SLVT cells | at most 28% | 2.38% | `targets` part |
+| Conflict-free probe latency | at most 13 cycles | 13, for every batch size and beat shape, also after a 150-edge stall of `bitmap_ready`, after bursts of bank conflicts and in mixed traffic, from the edges that the interface gives | sign-off `bench` (`+test=latency +seed=3`, `+test=conflicts +seed=9`, `+test=random_latency +seed=31`) |
+| Clock skew over flops and SRAM clock pins, with each SRAM's internal latency | at most 60 ps | 45.4 ps late at SS, 36.4 ps early at FF, at most 45.4 ps for any latency from 0 to 10 ps* | `clock` part |
+| Clock insertion delay | at most 380 ps | 337.8 ps late at SS, 224.1 ps early at FF | `clock` part |
+| Port registers from the mean clock arrival | within 30 ps | 18.3 ps | sign-off `clocks` (port skew) |
+| Hold buffers | under 7% of cell area | 1.37% (1.03% at bank inputs, 0.02% at scan inputs, 0.10% behind input ports, 0.23% elsewhere) | `targets` part; `handoff/hold_buffers.txt` |
+| SLVT cells | at most 28% | 2.28% | `targets` part |
 | Static IR drop | at most 3% per rail | 1.72% (12.1 mV) on VSS* | sign-off `ir` |
-| Starting utilization over the L | 63% | 63.0% (placed: 68.9%) | `floorplan` part |
+| Starting utilization over the L | 63% | 63.0% (placed: 68.6%) | `floorplan` part |
 | Die area (locked goal) | 77,700 to 77,800 um2 | 77,782 um2 | sign-off `goals` |
-| Cell count | about 85,000 (size check: at most 1.5 times the locked 170,000) | 87,412 synthesized, 103,309 in the final layout with 1,887 spares | sign-off `size`; `targets` part |
+| Cell count | about 85,000 (size check: at most 1.5 times the locked 170,000) | 86,867 synthesized, 102,274 in the final layout with 1,836 spares | sign-off `size`; `targets` part |
 | Line and branch coverage | at least 90% each | 99.5%, 98.6% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
 | DRC, LVS | no marker beyond a stock block's; clean | 0 judged markers; pass | sign-off `drc`, `lvs` |
-| Power at the workload | none; sign-off's record holds it within 2% | 278.1 mW at TT, 237.0 mW of it in the banks* | sign-off `power` |
+| Power at the workload | none; sign-off's record holds it within 2% | 278.4 mW at TT, 237.0 mW of it in the banks* | sign-off `power` |
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit `dedbc1a`.
-Its function is release 1.4's, duplicates bit included, with two rules of the interface now kept at the ports
-(`doc/interface.rst`, Ordering and conflicts, Rates and latency):
+Release 1.6 is commit `7e155ee`; its code and layout files are those of commit `226cb38`.
+It keeps release 1.5's function, order rules and timing, and mends the probe latency bound after a stall of
+`bitmap_ready` or a burst of bank conflicts for batches shorter than `LANES` keys and beats with fewer keys, which
+release 1.5's interface had left out (`doc/interface.rst`, Rates and latency; `doc/specification.rst`, Probe path):
 
-- The stream arbiter's free state applies the rule of its owner states: the active side's ready falls at its last beat
-  when the other side has a beat accepted at the same edge or waits, and a side that has just been given the filter
-  keeps it until it takes its beat. Batches of the two streams take effect in the order of their first beats, probe
-  first in a tie.
-- The ingress holds `probe_ready` low while the reorder buffer is behind its schedule, from a count that the
-  pipeline's cycles give (`doc/specification.rst`, Probe path), so a backlog left by a stall or by bank conflicts
-  drains. The bound holds from the fourth edge after `bitmap_ready` rises and 18 + 12 x `LANES` edges after the last
-  key with a bank conflict; the sustained rate on random keys falls from 91.3% to 82.1% of peak.
+- The ingress counts the words still to leave the bitmap port, one for each batch end and status packet, and takes a
+  beat only while at most 13 are ahead of it, because a stream of short batches keeps the port busy in every cycle.
+- After a stall the port stays closed until the stall's backlog has drained, because words that leave before their
+  batch ends are not counted.
+- A lane that holds more than four keys, one key a cycle's worth, is passed over until it catches up, because lane 0,
+  which the ingress fills first, kept a backlog at any rate below the peak. The arm queues are five deep, the most a
+  lane can hold.
 
-The constraints derate the SRAM's setup and hold checks by its 10% (55 ps), and the `shift` mode leaves `scan_en` free,
-so that it is timed into every scan flop and clock gate at 200 MHz.
-The flow changed with them (`runs/release_1.5_development.rst`): the spare flops take `scan_en` behind its port buffer,
-the flow repairs hold from `scan_en`, gives its setup two cycles and holds its buffer tree in the recovery stage, setup
-repair may rebuild cones of logic, slew is repaired to 300 ps, and each bank's clock buffer keeps its lead at SS within
-20 ps.
-The testbench is no longer locked: it orders tied batches, and gains the directed order cases, the release of the
-filter and the latency after a backlog, each seen to fail on release 1.4's RTL.
-A review of the order and admission rules found two faults in the documents, both mended (`doc/design_review.rst`,
-Release 1.5).
+The interface's bound now has two conditions, `bitmap_ready` high from four edges before the key and no bank conflict
+in the 18 + 12 x `LANES` edges before it, and a bank conflict is stated by the keys' buckets: two probe keys accepted
+within three edges of each other with buckets in one bank.
+The condition on batch sizes and status packets is gone.
+The testbench gains latency phases after stalls and bursts for every batch size and beat shape, and a mixed-traffic
+phase, each seen to fail on release 1.5's RTL (`doc/verification.rst`, Latency after a backlog), and
+`make bench-lanes` runs the bench on a copy of the top at two or four lanes.
+A review of the admission rule found three faults, one serious, all mended (`doc/design_review.rst`, Release 1.6).
+The layout is new from synthesis, with no change to the constraints or the flow (`runs/release_1.6_development.rst`).
 
-Its runs (`runs/release_1.5.rst`); the sign-off and CI ran in clean checkouts with empty build folders, beside the
+Its runs (`runs/release_1.6.rst`); the sign-off and CI ran in clean checkouts with empty build folders, beside the
 locked limits so that the lock check was judged, and the release bars in the working tree, whose final DEF equals the
 clean checkout's:
 
 | Run | Command | Verdict |
 |---|---|---|
-| Clean sign-off | `make signoff` (on `be938b1`) | SIGNOFF PASS alaotra_cf, 28 passed; every part passed but `hold_agreement`, which failed as listed in `signoff/pending` |
-| Release bars | `signoff run signoff/alaotra_cf.toml -j 4 --release` (on `dedbc1a`) | SIGNOFF PASS alaotra_cf, 29 passed (record: 17 of 17), `report.json` release: true |
-| Hand-off reports | `make handoff` (on `dedbc1a`) | written from the final layout, committed in `handoff/` |
-| CI | `bash .ci/run`, with an empty `HOME` (on `be938b1`) | 16 passed, 0 failed, 1,708 s |
+| Clean sign-off | `make signoff` (on `226cb38`) | SIGNOFF PASS alaotra_cf, 28 passed; every part passed but `hold_agreement`, which failed as listed in `signoff/pending` |
+| Release bars | `signoff run signoff/alaotra_cf.toml -j 4 --release` (on `7e155ee`) | SIGNOFF PASS alaotra_cf, 29 passed (record: 17 of 17), `report.json` release: true |
+| Hand-off reports | `make handoff` | written from the final layout, committed in `handoff/` |
+| CI | `bash .ci/run`, with an empty `HOME` (on `226cb38`) | 16 passed, 0 failed, 2,017 s |
 
-| Item | Release 1.4 (`58c77e9`) | Release 1.5 |
+| Item | Release 1.5 (`dedbc1a`) | Release 1.6 |
 |---|---|---|
-| Tied batches, waiting side | a probe batch after a tie or beside a waiting build side could start first | order of first beats, probe first in a tie |
-| Latency after a 150-edge `bitmap_ready` stall, full rate | 42 to 43 edges | 12 to 13 edges |
-| Latency after 1,500 keys with bank conflicts | 13 to 15 edges | 12 to 13 edges |
-| Sustained probe rate, random keys | 91.3% | 82.1% |
-| SRAM setup and hold check | 50 ps | 55 ps (derated) |
-| `scan_en` timed | in no mode | `shift` mode at SS and FF, 3.32 ns of setup slack |
-| Setup at SS, hold at FF in sign-off | +3.0 ps, +0.4 ps | +8.5 ps, +0.7 ps |
-| Standard-cell area without the spares | 16,614 um2 | 16,842 um2 |
-| Hold cells (share, at bank inputs) | 2,275 (1.05%, 1,532) | 3,004 (1.43%, 2,030) |
-| Skew, insertion at SS | 51.1 ps, 338.8 ps | 50.5 ps, 354.7 ps |
-| Power at the workload, TT | 279.2 mW, 42.2 mW in cells | 278.1 mW, 41.1 mW in cells |
-| Spares | 12 of 1,887 used | 1,887, all free |
+| Latency after a stall, one- and two-key batches | 14 edges | 12 edges |
+| Latency after a burst, two-key batches | 15 edges | 12 edges |
+| Latency in mixed traffic (`random_latency`, seed 31) | 6 of 3,391 judged keys over 13 edges, up to 15 | every key at 12 or 13 edges |
+| Sustained probe rate, random keys, at two, three and four lanes | 87.3%, 82.1%, 84.1% | 90.8%, 83.6%, 82.0% |
+| Arm queue entries | 6 | 5 |
+| Cells, synthesized and placed | 87,412, 103,309 | 86,867, 102,274 |
+| Setup at SS, hold at FF in sign-off | +8.5 ps, +0.7 ps | +4.4 ps, +0.7 ps |
+| Standard-cell area without the spares | 16,842 um2 | 16,703 um2 |
+| Hold cells (share, at bank inputs) | 3,004 (1.43%, 2,030) | 2,796 (1.37%, 2,128) |
+| Skew, insertion at SS | 50.5 ps, 354.7 ps | 45.4 ps, 337.8 ps |
+| Power at the workload, TT | 278.1 mW, 41.1 mW in cells | 278.4 mW, 41.4 mW in cells |
+| Spares | 1,887 in 37 clusters, 34.1 um | 1,836 in 36 clusters, 33.0 um |
 
 Closed in this release:
 
-- The free stream arbiter, with the order rule and the waiting rule in the interface, and its tests.
-- The probe latency after a backlog, with the conditions of the bound in the interface, and its tests.
-- The SRAM's derated setup and hold checks, met at both corners.
-- `scan_en` timed in the shift mode and met; the integration notes give its budget there.
-- The interface's first bucket of a merge pair, and the bound on a word of count 0.
+- The probe latency bound for every batch size, beat shape and input rate, with status packets in flight, at two,
+  three and four lanes, and its tests.
+- A bank conflict stated by the keys' buckets.
+- The rate figures of two, three and four lanes in the documents.
 
 Open in this release:
 
+- The mixed-traffic phase misses the old fault at about half of its seeds at three lanes; its seed in the bench was
+  chosen where it fails on release 1.5's RTL.
+- The bound has no spare edge for a key carried into the next cycle below four lanes, and the limit of 13 words rests
+  on the bench's phases and the review's runs, not on a proof.
 - The flow and sign-off still differ by up to 0.78 ps of hold at the inputs of some banks (`hold_agreement`), tried
   again in this release's clean run.
 - The open items below.
+
+## Release 1.5
+
+Release 1.5 is commit `dedbc1a`: the stream arbiter's order rules, the probe latency after a backlog for batches of at
+least `LANES` keys, the SRAM's derated checks and `scan_en` timed in the shift mode, laid out again from synthesis with
+release 1.4's duplicates bit in the RTL, and signed off with SIGNOFF PASS in one clean `make signoff` and in its
+`--release` run (`runs/release_1.5.rst`, `runs/release_1.5_development.rst`).
+Its setup at SS was +8.5 ps and its hold at FF +0.7 ps; the sustained probe rate on random keys was 82.1% of peak.
 
 ## Release 1.4
 
@@ -157,7 +167,7 @@ release 1.0's layout, then `make eco` for release 1.1's, and `make signoff` for 
 ## Status
 
 The design is complete at full size, routed in the outline fixed at RTL freeze.
-The clean `make signoff` of commit `be938b1` (`runs/release_1.5.rst`) ends with:
+The clean `make signoff` of commit `226cb38` (`runs/release_1.6.rst`) ends with:
 
 ```
 verdict: SIGNOFF PASS alaotra_cf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -171,20 +181,20 @@ Sign-off is the installed `signoff` command; only its SIGNOFF PASS is signed off
 | Specification, interface, review table | `doc/`, with every finding of the design reviews covered (`doc/design_review.rst`) |
 | Reference model and protocol models | `model/`; the Murphi models run by `make model`, outside CI |
 | RTL | 21 modules at full size, `LANES` = 3 from the cell count; the error count of release 1.1 and the duplicates bit of release 1.4 are in the RTL |
-| Testbench | 12 runs, all passing, with the order and latency cases of release 1.5; coverage, mutants and gate-level simulation pass at sign-off |
+| Testbench | 12 runs, all passing, with the order cases of release 1.5 and the latency phases of release 1.6; coverage, mutants and gate-level simulation pass at sign-off |
 | Constraints | `func` and `shift` modes, every exception with its reason; the shift mode times `scan_en` |
-| Layout | six stages from synthesis to GDS in about 13 minutes on four threads, with 37 spare clusters, no router violation, timing met at every corner for 0 to 10 ps of SRAM latency |
+| Layout | six stages from synthesis to GDS in about 16 minutes on four threads, with 36 spare clusters, no router violation, timing met at every corner for 0 to 10 ps of SRAM latency |
 | Hand-off | `make handoff`: views, pin order, clock reports, clock tree, hold-buffer share, scan chains and spare cells (`doc/integration.rst`) |
 
 ### RTL freeze
 
 The RTL was frozen at commit `9b1b8bd`. Its changes since are release 1.1's error count, which came into `rtl/` at
-commit `77d0efe` for release 1.2, and in release 1.5 the duplicates bit, the stream arbiter's free state and the
-probe admission rule.
+commit `77d0efe` for release 1.2, in release 1.5 the duplicates bit, the stream arbiter's free state and the
+probe admission rule, and in release 1.6 the admission rule's words and lane counts with five-deep arm queues.
 The outline was fixed from the frozen RTL's synthesized netlist (87,375 cells, 13,690 um2 of cells by their LEF sizes,
 at 63.0% starting utilization over the L with the banks), and `flow/settings/floorplan.tcl` holds it since commit
 `c6614c6` (`runs/signoff_full.rst`, section RTL freeze).
-Release 1.5's synthesis gives 87,412 cells and again 63.0% starting utilization.
+Release 1.6's synthesis gives 86,867 cells (sign-off's count) and again 63.0% starting utilization.
 The locked limits fix the same die (`die_area_um2` between 77,700 and 77,800 um2):
 
 | Item | Value | Run |
@@ -193,27 +203,29 @@ The locked limits fix the same die (`die_area_um2` between 77,700 and 77,800 um2
 | Core area of the L (three quarters of W x H) | 57,382 um2 | clean `make signoff`, layout part |
 | Die (bounding box, as sign-off measures it) | 393.552 x 197.64 um = 77,782 um2 | clean `make signoff` (`die_area_um2`) |
 | Starting utilization over the L | 63.0% (cells and banks over the L's core area) | clean `make signoff`, floorplan part |
-| Placed utilization over the L | 68.9% (final DEF) | clean `make signoff`, floorplan part |
+| Placed utilization over the L | 68.6% (final DEF) | clean `make signoff`, floorplan part |
 
 `doc/floorplan.rst` derives these sizes.
 
 ## Open items
 
-- The sustained probe rate on random keys is 82.1% of peak at three lanes against the floor of 80%, a thin margin;
-  four lanes give 84.1% in a copy of the top with `LANES` set to 4.
-- The latency bound's conditions leave out probe batches of fewer than `LANES` keys and status packets in flight,
-  which the admission rule's derivation does not cover; the latency run's short batches stay within 13 edges, but not
-  by construction. The conflict window of 18 + 12 x `LANES` edges rests on a bound on one key's wait whose
-  lane-reopen part is reasoned, not proved (`doc/specification.rst`, Probe path).
+- The sustained probe rate on random keys is 83.6% of peak at three lanes against the floor of 80%, and 82.0% at four
+  lanes in a copy of the top, thin margins.
+- The latency bound after a backlog rests on the admission counts and the stall's backlog rule, checked by the
+  bench's phases, `make bench-lanes` at two and four lanes and directed random runs, not proved; the limit of 13 words
+  leaves no edge to spare for a key carried into the next cycle below four lanes, and the conflict window of
+  18 + 12 x `LANES` edges is a measured bound (`doc/specification.rst`, Probe path). The mixed-traffic phase catches
+  release 1.5's fault at about half of its seeds at three lanes.
 - Four mutants survive and no test at the ports can catch them: an idle read enable, a choice between free retry
   entries, a counter bit that needs more items than the filter holds, and a write to a free retry entry
   (`doc/verification.rst`, Results).
 - Two RTL variants of the duplicates logic pass every bench run, since no sequence at the ports can tell them apart:
   the set taking priority over the sync's clear, and the registered decision without its reset
   (`doc/verification.rst`, Release 1.4).
-- The clock tree keeps the tree builder's own topology: its root at the concave corner and two branches, the north
-  arm reached through the corner quadrant, in place of the plan's three branches, one a region
-  (`doc/floorplan.rst`, Tree as built; `doc/design_review.rst`, D1).
+- The clock tree keeps the tree builder's own topology, in place of the plan's three branches, one a region: its root
+  at the concave corner and the north arm reached through the corner quadrant; in release 1.6 the root's buffer drives
+  a single branch that splits further down (`handoff/clock_tree.txt`; `doc/floorplan.rst`, Tree as built, for release
+  1.2's two branches; `doc/design_review.rst`, D1).
 - The input registers of the streams are clocked after the mean arrival that the port budgets count from, so they
   keep delay cells behind the input ports (47 cells); clocking them earlier would need a tree of the project's own
   (`runs/release_1.2_recovery.rst`).
@@ -224,13 +236,13 @@ The locked limits fix the same die (`die_area_um2` between 77,700 and 77,800 um2
 - Every SRAM timing, power and IR figure is an estimate, since the SRAM has a typical-only view, no internal clock
   latency (the constraints carry 10 ps of it) and abstract power.
 - The flow and sign-off differ by up to 0.78 ps of hold at bank inputs, a `tool:` row in `signoff/pending`, tried
-  again in this release's clean run (`runs/release_1.3_hold_agreement.rst`, `runs/release_1.5.rst`).
+  again in this release's clean run (`runs/release_1.3_hold_agreement.rst`, `runs/release_1.6.rst`).
 - The IR drop is the block's own, fed from ideal supplies at its M9 pins; the top's bumps are not known.
 - One extraction serves every corner, in sign-off and in the views; no fast-RC or slow-RC extraction was run.
 - Sign-off's DRC runs on 160 of the die's 800 windows.
 - No test pattern set or fault coverage comes with the scan chains; the shift simulation checks the chains only.
-- The 12 bench runs are at `LANES` = 3 only, since a bench may not override parameters; the four-lane runs of this
-  release were made on a copy of the top with its default changed, outside sign-off.
+- The 12 bench runs are at `LANES` = 3 only, since a bench may not override parameters; the two- and four-lane runs
+  of this release were made with `make bench-lanes` on a copy of the top with its default changed, outside sign-off.
 - The timing models hold `scan_en` low, so they have no arc from it; shift is timed on the netlist.
 - The port requirements in `doc/integration.rst` were measured on release 1.0's views, and the views of later
   releases were not read again by a top.
@@ -246,18 +258,18 @@ stage gates (routing, recovery and final), every equivalence proof, early sign-o
 project's own checks with their failing cases, and prints how many steps passed.
 It does not run the whole sign-off, the views or `make model`, which `make signoff` and `make handoff` run.
 
-A new user builds and checks release 1.5 with these commands, in order, from the checkout's root:
+A new user builds and checks release 1.6 with these commands, in order, from the checkout's root:
 
-| Step | Command | What it does | Time (`be938b1`) |
+| Step | Command | What it does | Time (`226cb38`) |
 |---|---|---|---|
 | 1 | `mkdir -p /var/cache/alaotra-cf/build && ln -sfn /var/cache/alaotra-cf/build build` | puts the build folder outside the checkout | 0 s |
-| 2 | `make synth final-gate gds` | synthesis, the six layout stages with the final gate, and the GDS (`doc/layout.rst`) | 797 s |
-| 3 | `make handoff` | the hand-off views into `build/layout/views/`, and the reports into `handoff/` | 49 s |
-| 4 | `make signoff` | all of it again from a clean build, with the sign-off run with `--record` and every own check, each part timed | 5,573 s |
-| 5 | `signoff run signoff/alaotra_cf.toml -j 4 --release --out build/signoff-release` | the release bars | 4,727 s |
-| 6 | `bash .ci/run` | the CI steps (needs root for `apt-get`) | 1,708 s |
+| 2 | `make synth final-gate gds` | synthesis, the six layout stages with the final gate, and the GDS (`doc/layout.rst`) | 940 s |
+| 3 | `make handoff` | the hand-off views into `build/layout/views/`, and the reports into `handoff/` | 54 s |
+| 4 | `make signoff` | all of it again from a clean build, with the sign-off run with `--record` and every own check, each part timed | 6,272 s |
+| 5 | `signoff run signoff/alaotra_cf.toml -j 4 --release --out build/signoff-release` | the release bars | 5,196 s |
+| 6 | `bash .ci/run` | the CI steps (needs root for `apt-get`) | 2,017 s |
 
-The times are those of the same commands in the runs of `runs/release_1.5.rst`, some of which ran side by side on one
+The times are those of the same commands in the runs of `runs/release_1.6.rst`, some of which ran side by side on one
 machine of 15 cores; the commands were not run again as one sequence.
 
 The layout stages are rerun when the content of their inputs changes, and use four threads (`LAYOUT_THREADS`);
@@ -271,6 +283,7 @@ Other targets:
 |---|---|
 | `make views` | the hand-off views alone |
 | `make bench` | the 12 testbench runs in the simulator |
+| `make bench-lanes LANES=2 RUNS="+test=beat_latency +seed=4"` | testbench runs on a copy of the top at two or four lanes, outside sign-off |
 | `make recover` | the layout through the recovery stage |
 | `make scan-picture`, `make routed-picture`, `make spare-picture` | the pictures in `doc/images/` |
 | `make check-spares`, `make check-spare-case` | the spare share, flop reach and tie connections, and the check's failing case |
