@@ -335,7 +335,7 @@ Insert rate, empty filter to 90% load              at least one key per two cycl
 The latency bound holds for a key accepted at edge e when both of these hold:
 
 * ``bitmap_ready`` is high from edge e - 4 until the word with the key's bit is transferred.
-* Neither the key nor any key accepted in the 18 + 12 x ``LANES`` edges before edge e (54 at three lanes, 66 at four) meets a bank conflict.
+* Neither the key, nor a key ahead of it in its beat, nor any key accepted in the 18 + 12 x ``LANES`` edges before edge e (54 at three lanes, 66 at four) meets a bank conflict.
 
 Two probe keys meet a bank conflict when they are accepted within three edges of each other and a bucket of one lies in the same bank as a bucket of the other, that is, when an ``i1`` or ``i2`` of one equals an ``i1`` or ``i2`` of the other in bits [12:8].
 The bound holds for every batch size, beat shape and input rate, for the first key of a word, when the probe input pauses in mid-word, and when a status packet leaves between the words of probe batches.

@@ -152,14 +152,16 @@ Latency after a backlog
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 These phases hold the probe latency bound (``interface.rst``, Rates and latency) to every batch size and beat shape after ``bitmap_ready`` has stalled or bank conflicts have built a backlog.
-A key accepted at edge e must leave at most 13 edges later when ``bitmap_ready`` is high from edge e - 4 until its word is transferred, and when no key accepted after edge e - W, up to edge e itself, meets a bank conflict.
+A key accepted at edge e must leave at most 13 edges later when ``bitmap_ready`` is high from edge e - 4 until its word is transferred, and when neither the key, nor a key ahead of it in its beat, nor any key accepted in the W edges before edge e meets a bank conflict.
 Two probe keys meet a bank conflict when they are accepted at most three edges apart and have a bucket in one bank (bucket index bits [12:8]).
 W is 18 + 12 x ``LANES`` (``LATENCY_AFTER_CONFLICT_BASE`` and ``LATENCY_AFTER_CONFLICT_PER_LANE`` in ``tb/cf_tb_pkg.sv``).
 
-The bench records the banks of every probe key as it is accepted and judges each key of a window against these conditions.
+The bench records the banks of every probe key as it is accepted and judges a key of a window when ``bitmap_ready`` has been high since edge e - 4 and no key accepted after edge e - W, up to edge e itself, meets a bank conflict.
+That reading differs from the interface's at both ends of the span.
+It leaves out every key of a beat in which any key meets a bank conflict, also the keys ahead of the conflicting ones, and it judges a key whose last conflict came exactly W edges before it, which the interface does not bound.
 It looks up each of the W edges before a key, because Verilator's ``prev()`` on an associative array finds nothing for an index that is not stored.
 Until that was changed, the conflict condition was never met under Verilator, which sign-off runs the bench in, although the windows of one batch size passed there either way.
-A key in a window that the conditions do not cover fails the run as a bench fault, and so does a window with fewer keys than its floor (nine tenths of the keys planned).
+A key in a window that the bench's reading does not cover fails the run as a bench fault, and so does a window with fewer keys than its floor (nine tenths of the keys planned).
 The window of ``mixed_latency`` instead leaves such keys out and counts them, because its traffic puts keys outside the conditions on purpose.
 A burst window starts W edges after the last random key, or after the last key with a bank conflict when that comes later, because the first conflict-free keys can share a bank with the last random ones.
 Every window prints a histogram of its latencies and fails with its first late key.
@@ -458,6 +460,7 @@ What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``LANES`` other than the default in sign-off, since the bench may not override parameters. ``make bench-lanes`` runs it at two and four lanes outside sign-off.
+* The latency of a key whose beat meets a bank conflict only in keys behind it. The interface bounds such a key, but the bench's windows leave it out (`Latency after a backlog`_). A judge that reads the interface's conditions key by key, applied in a scratch copy of the bench, found 923 such keys in 120 runs at two, three and four lanes, all within 13 edges (``runs/interface_beat_keys.rst``).
 * In release 1.0, saturation of the error count at 65,535, which takes about 131,000 edges of reserved beats (release 1.1's ``+test=errors`` reaches it in about 65,500 edges with beats of four dropped pairs), and of the item count, which no run can reach.
 * Which slot an item takes, which item is lost at overflow, and the item count after overflow, none of which the interface defines.
 * The bitmap stream while ``bitmap_valid`` is low, and ``scan_out`` in functional mode, which the interface leaves undefined.

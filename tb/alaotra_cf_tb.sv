@@ -700,9 +700,10 @@ module alaotra_cf_tb;
     return -1;
   endfunction
 
-  // Why the bound does not cover a key accepted at edge e, or an empty string when it does.
+  // Why a window leaves out a key accepted at edge e, or an empty string when it judges it.
   // bitmap_ready must have been high since edge e - 4, and no key accepted after edge e - W,
-  // up to edge e itself, may meet a bank conflict.
+  // up to edge e itself, may meet a bank conflict. This also leaves out a key whose beat meets
+  // a conflict only behind it, which the interface bounds.
   function automatic string outside_bound(longint e);
     longint c;
     if (ready_low_edge >= e - LATENCY_AFTER_STALL_EDGES)

@@ -61,8 +61,8 @@ release 1.5's interface had left out (`doc/interface.rst`, Rates and latency; `d
   lane can hold.
 
 The interface's bound now has two conditions, `bitmap_ready` high from four edges before the key and no bank conflict
-in the 18 + 12 x `LANES` edges before it, and a bank conflict is stated by the keys' buckets: two probe keys accepted
-within three edges of each other with buckets in one bank.
+on the key, on a key ahead of it in its beat or in the 18 + 12 x `LANES` edges before it, and a bank conflict is stated
+by the keys' buckets: two probe keys accepted within three edges of each other with buckets in one bank.
 The condition on batch sizes and status packets is gone.
 The testbench gains latency phases after stalls and bursts for every batch size and beat shape, and a mixed-traffic
 phase, each seen to fail on release 1.5's RTL (`doc/verification.rst`, Latency after a backlog), and
