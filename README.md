@@ -48,6 +48,8 @@ Figures marked with an asterisk rest on the SRAM's typical-only view or abstract
 ## Release 1.6
 
 Release 1.6 is commit `7e155ee`; its code and layout files are those of commit `226cb38`.
+The commits after it add documents, run records, the hand-off reports, the picture and `runs/signoff.csv`, and change
+one testbench comment, and no RTL, constraint or flow file.
 It keeps release 1.5's function, order rules and timing, and mends the probe latency bound after a stall of
 `bitmap_ready` or a burst of bank conflicts for batches shorter than `LANES` keys and beats with fewer keys, which
 release 1.5's interface had left out (`doc/interface.rst`, Rates and latency; `doc/specification.rst`, Probe path):
@@ -216,6 +218,9 @@ The locked limits fix the same die (`die_area_um2` between 77,700 and 77,800 um2
   leaves no edge to spare for a key carried into the next cycle below four lanes, and the conflict window of
   18 + 12 x `LANES` edges is a measured bound (`doc/specification.rst`, Probe path). The mixed-traffic phase catches
   release 1.5's fault at about half of its seeds at three lanes.
+- The bench's latency windows leave out a key whose beat meets a bank conflict only in keys behind it, which the
+  interface bounds, so sign-off does not judge such keys. A judge added to a scratch copy of the bench found 923 of them
+  in 120 runs at two, three and four lanes, all within 13 edges (`runs/interface_beat_keys.rst`).
 - Four mutants survive and no test at the ports can catch them: an idle read enable, a choice between free retry
   entries, a counter bit that needs more items than the filter holds, and a write to a free retry entry
   (`doc/verification.rst`, Results).
