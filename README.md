@@ -48,8 +48,8 @@ Figures marked with an asterisk rest on the SRAM's typical-only view or abstract
 ## Release 1.6
 
 Release 1.6 is commit `7e155ee`; its code and layout files are those of commit `226cb38`.
-The commits after it add documents, run records, the hand-off reports, the picture and `runs/signoff.csv`, and change
-one testbench comment, and no RTL, constraint or flow file.
+The commits after it add documents, run records, the hand-off reports, the picture and `runs/signoff.csv`, change one
+testbench comment and touch no RTL, constraint or flow file.
 It keeps release 1.5's function, order rules and timing, and mends the probe latency bound after a stall of
 `bitmap_ready` or a burst of bank conflicts for batches shorter than `LANES` keys and beats with fewer keys, which
 release 1.5's interface had left out (`doc/interface.rst`, Rates and latency; `doc/specification.rst`, Probe path):
