@@ -64,6 +64,9 @@ worst hold end is a bank input (``u_xbar.g_bank[16]``, ``addr_in[3]``) with 10 p
 The ``hold_agreement`` part was run again and failed as before, by 0.776 ps at
 ``u_xbar.g_bank[16].u_slice.u_sram.u_ram/addr_in[0]`` against the limit of 0.5 ps (mean difference 0.28 ps), so it
 stays listed with its ``tool:`` reason.
+It was tried again on the same layout in the working tree at commit aa2472b, with a new
+``signoff run signoff/alaotra_cf.toml -j 4 --only slack`` (``PASS slack 36 of 36 items passed, 543 s``, setup
++4.4 ps, hold +0.67 ps) and ``make check-hold-agreement`` on that run's FF table, and gave 0.776 ps at the same end.
 The ``failing_cases`` part prints the hold comparison's own failing case (1.776 ps against 0.5 ps), which is the case
 failing as it should.
 
