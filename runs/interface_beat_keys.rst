@@ -22,7 +22,10 @@ Fix
 accepted in the 18 + 12 x ``LANES`` edges before edge e ... meets a bank conflict" (commit 1ee1741).
 The README and ``doc/verification.rst`` say the same, and ``doc/verification.rst`` states where the bench's own reading
 differs.
-The RTL, constraints and layout are release 1.6's, so no layout or sign-off run was made.
+The RTL, constraints and layout are release 1.6's, so no full sign-off run was made.
+``make bench`` passed its twelve runs at 1ee1741, and CI (``bash .ci/run`` with an empty ``HOME``, in a clean clone of
+aa2472b with an empty build folder) ended with ``16 passed, 0 failed`` in 1,463 s, its final DEF equal to release
+1.6's (``6b64776e...``).
 
 Runs
 ----
