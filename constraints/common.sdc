@@ -34,14 +34,17 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
 # Bank internal clock latency
 # The memory may delay its own clock by 0 to 10 ps, which its view leaves out. That latency takes as much from the
 # hold check into a bank and from the setup check of the read data that it launches, so both carry the window's
-# upper end as extra uncertainty at the clock pin that captures. A pin's uncertainty replaces the clock's, so the
-# clock's own is added in.
+# upper end as extra uncertainty at the clock pin that captures. A pin's uncertainty replaces the clock's for both
+# checks, and a check that the pin's list leaves out gets none, so each list gives both: the clock's own plus the
+# window on the side that the latency takes from, the clock's own on the other.
 set bank_latency_window {0 10}
 set bank_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] \
     -filter "lib_pin_name == clk"]
 set read_clock_pins [get_pins -of_objects [get_cells {u_xbar.g_arm*.u_chain.rd_data*}] -filter "lib_pin_name == CLK"]
+set_clock_uncertainty -setup $setup_uncertainty $bank_clock_pins
 set_clock_uncertainty -hold [expr {$hold_uncertainty + [lindex $bank_latency_window 1]}] $bank_clock_pins
 set_clock_uncertainty -setup [expr {$setup_uncertainty + [lindex $bank_latency_window 1]}] $read_clock_pins
+set_clock_uncertainty -hold $hold_uncertainty $read_clock_pins
 
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -133,6 +133,9 @@ pin within 60 ps.
 The constraints carry the window's upper end (``bank_latency_window`` in ``constraints/common.sdc``).
 The hold uncertainty at the 32 bank clock pins is the clock's 8 ps plus 10 ps, and the setup uncertainty at the clock
 pins of the 512 read registers (``u_xbar.g_arm*.u_chain.rd_data*``) is the clock's 20 ps plus 10 ps.
+A pin's uncertainty replaces the clock's for both checks, and a timer may give a check that the pin's constraint leaves
+out no uncertainty at all, so the constraints also give the bank clock pins the clock's 20 ps for setup and the read
+registers' clock pins the clock's 8 ps for hold; the clock report fails on a pin given one check's uncertainty alone.
 Every hold figure at a bank input and every setup figure at a read register, in the layout flow and in sign-off, is
 therefore its figure at L = 10 ps.
 Note that the added setup uncertainty also applies to the read registers' other paths, from the ``select_copy``

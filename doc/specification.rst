@@ -290,7 +290,7 @@ Macro area                32 x 702.24 = 22,472 um2 (16.72 x 42 um each)
 Outline                   0.75 W H = (cell area + 22,472 um2) / 0.63 with H = W / 2; the frozen RTL's 13,690 um2 of cells give W = 391.2 um, rounded up to 391.392 um
 Clock                     Skew at most 60 ps over every flop and SRAM clock pin, counting each SRAM's internal latency; insertion delay at most 380 ps
 SRAM hold                 55 ps of derated hold plus 8 ps uncertainty and up to 10 ps of the SRAM's internal clock latency against about 32 ps from a command register in the same channel; the SRAM clock pins lead their command registers by 0.1 to 17.2 ps at FF (8.5 to 33.3 ps at SS, ``handoff/clock_FF.txt`` and ``clock_SS.txt``), and HB delay cells repair the rest; every figure here is an estimate on the SRAM's typical-only view
-SRAM latency window       The SRAM may delay its own clock by 0 to 10 ps; the constraints add the 10 ps to the hold uncertainty at the SRAM clock pins and to the setup uncertainty at the arm read registers, and the clock report judges the skew at both ends (``integration.rst``, Clock)
+SRAM latency window       The SRAM may delay its own clock by 0 to 10 ps; the constraints add the 10 ps to the hold uncertainty at the SRAM clock pins and to the setup uncertainty at the arm read registers, give those pins the clock's own uncertainty for the other check, and the clock report judges the skew at both ends (``integration.rst``, Clock)
 Spare cells               1.0% to 2.0% of the standard-cell area, in clusters that leave no flop more than 40 um from one (``layout.rst``, Spare cells)
 Hold buffers              Under 7% of cell area
 Threshold voltage         SLVT at most 28% of cells; LVT unrestricted

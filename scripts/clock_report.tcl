@@ -1,8 +1,10 @@
 # Clock arrival report
 
 # Fails on a missed skew or insertion target or a bank latency window that misses (exit 1), and on anything it
-# cannot read or time (exit 2). CLOCK_BANK_WINDOW="low high" in ps replaces the SDC's window.
-# Seen failing on tests/cases/clock_skewed.def (make check-clock-case): 370.9 ps of skew against 60.
+# cannot read or time or an SDC that does not carry the latency window as stated (exit 2). CLOCK_BANK_WINDOW="low high" in ps replaces the SDC's window.
+# Seen failing on tests/cases/clock_skewed.def (make check-clock-case): 370.9 ps of skew against 60; and, with
+# tests/cases/clock_one_sided.sdc, on a pin list given one check's uncertainty alone (make
+# check-clock-uncertainty-case).
 proc fail {message} {
   puts "clock_report: ERROR: $message"
   exit 2
@@ -69,9 +71,41 @@ try {
   read_liberty [need_file $platform/lib/NLDM/${sram_master}.lib]
   read_def $def_file
 
-  # Time the built tree with the functional constraints
+  # Time the built tree with the functional constraints. Note what each set_clock_uncertainty gives a pin, since a
+  # pin's uncertainty replaces the clock's for both checks and a check that it leaves out gets the clock's in some
+  # timers and none in others.
+  set ::pin_uncertainty [dict create]
+  rename set_clock_uncertainty sdc_set_clock_uncertainty
+  proc set_clock_uncertainty {args} {
+    set checks [list]
+    set positional [list]
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      set arg [lindex $args $index]
+      switch -- $arg {
+        -setup - -hold { lappend checks [string range $arg 1 end] }
+        -rise - -fall {}
+        -from - -to - -rise_from - -fall_from - -rise_to - -fall_to { incr index }
+        default { lappend positional $arg }
+      }
+    }
+    if {[llength $checks] == 0} {
+      set checks {setup hold}
+    }
+    if {[llength $positional] == 2} {
+      foreach object [lindex $positional 1] {
+        if {![catch {get_full_name $object} name] && [llength [get_pins -quiet $name]] == 1} {
+          foreach check $checks {
+            dict set ::pin_uncertainty $name $check [lindex $positional 0]
+          }
+        }
+      }
+    }
+    uplevel 1 [list sdc_set_clock_uncertainty {*}$args]
+  }
   set ::clock_tree_built 1
   source $sdc_file
+  rename set_clock_uncertainty {}
+  rename sdc_set_clock_uncertainty set_clock_uncertainty
   set_propagated_clock [all_clocks]
   if {$spef_file ne ""} {
     read_spef $spef_file
@@ -468,6 +502,30 @@ try {
     }
   }
 
+  # Every pin that the SDC gives an uncertainty gets both checks'; the bank clock pins take the clock's setup
+  # uncertainty and the read registers' clock pins the clock's hold uncertainty, since the latency gives those checks
+  # slack
+  dict for {name checks} $::pin_uncertainty {
+    foreach check {setup hold} {
+      if {![dict exists $checks $check]} {
+        fail "the SDC gives $name a [lindex [dict keys $checks] 0] uncertainty alone, which leaves its $check check\
+ the clock's in some timers and none in others: give both -setup and -hold"
+      }
+    }
+  }
+  foreach {pins check value} [list $bank_clock_pins setup $setup_uncertainty $read_clock_pins hold $hold_uncertainty] {
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {![dict exists $::pin_uncertainty $name $check]} {
+        fail "the SDC gives $name no $check uncertainty"
+      }
+      set given [dict get $::pin_uncertainty $name $check]
+      if {![string is double -strict $given] || abs($given - $value) > 0.01} {
+        fail "$check uncertainty at $name is $given ps, not the clock's $value"
+      }
+    }
+  }
+
   # Read each path of a full timing report: startpoint, endpoint, clock uncertainty and slack
   proc timed_paths {args} {
     with_output_to_variable text [list report_checks {*}$args -format full -digits 3]
@@ -568,6 +626,8 @@ try {
  %.1f ps on %d read register clock pins, against the clock's %.1f and %.1f ps" $carried \
     [expr {$hold_uncertainty + $carried}] [llength $bank_clock_pins] [expr {$setup_uncertainty + $carried}] \
     [llength $read_clock_pins] $hold_uncertainty $setup_uncertainty]
+  say [format "  and the clock's own %.1f ps of setup uncertainty on the bank clock pins and %.1f ps of hold\
+ uncertainty on the read register clock pins" $setup_uncertainty $hold_uncertainty]
   say [format "  so the timer's slacks count L = %.1f ps, and a slack at L is the timer's plus %.1f ps less L" \
     $carried $carried]
   set low_label [format "L = %.1f" $window_low]

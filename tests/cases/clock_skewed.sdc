@@ -12,5 +12,7 @@ set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 set bank_latency_window {0 10}
 set bank_clock_pins [get_pins u_bank/clk]
 set read_clock_pins [get_pins u_read/CLK]
+set_clock_uncertainty -setup $setup_uncertainty $bank_clock_pins
 set_clock_uncertainty -hold [expr {$hold_uncertainty + [lindex $bank_latency_window 1]}] $bank_clock_pins
 set_clock_uncertainty -setup [expr {$setup_uncertainty + [lindex $bank_latency_window 1]}] $read_clock_pins
+set_clock_uncertainty -hold $hold_uncertainty $read_clock_pins
