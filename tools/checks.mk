@@ -24,11 +24,11 @@ $(CELL_MODELS_MADE): $(KIT_CELL_MODELS)
 	@touch $@
 
 .PHONY: checks check-cases check-reset check-reset-rtl check-reset-netlist check-reset-case \
-	check-scan check-scan-case check-clock check-clock-case check-clock-window-case
+	check-scan check-scan-case check-clock check-clock-case check-clock-uncertainty-case check-clock-window-case
 
 checks: check-reset check-scan check-clock
-check-cases: check-reset-case check-scan-case check-clock-case check-clock-window-case check-floorplan-case check-spare-case \
-	check-gate-case
+check-cases: check-reset-case check-scan-case check-clock-case check-clock-uncertainty-case check-clock-window-case \
+	check-floorplan-case check-spare-case check-gate-case
 
 # Reset from unknown state: $(1) run name, $(2) design files, $(3) plusargs
 RESET_DIR := $(CHECKS_DIR)/reset
@@ -142,6 +142,34 @@ check-clock-case:
 		|| { tail -n 5 $(CLOCK_DIR)/case.log; exit 1; }; \
 	[ $$status = 1 ] || { echo "the clock report ended with status $$status, not 1"; exit 1; }; \
 	echo "clock report of the skewed case: exit $$status"
+
+# Show that the clock report fails the same small design when a pin list of the SDC has one check's uncertainty alone
+check-clock-uncertainty-case:
+	@mkdir -p $(CLOCK_DIR)
+	@echo "clock report of tests/cases/clock_skewed.def with tests/cases/clock_one_sided.sdc, which must fail"
+	@$(call clock_run,tests/cases/clock_skewed.def,,SS,tests/cases/clock_one_sided.sdc,uncertainty_case); status=$$?; \
+	if [ $$status = 0 ]; then echo "the clock report passed the one-sided uncertainty"; exit 1; fi; \
+	grep "^clock_report: ERROR: the SDC gives u_bank/clk a hold uncertainty alone" $(CLOCK_DIR)/uncertainty_case.log \
+		|| { tail -n 5 $(CLOCK_DIR)/uncertainty_case.log; exit 1; }; \
+	echo "clock report of the one-sided uncertainty case: exit $$status"
+
+# The clock uncertainty that laypnr and OpenROAD give a check that a pin's constraint leaves out, on the small design
+# with the one-sided and the two-sided SDC (tools/README.rst, Clock uncertainty at a pin); it judges nothing
+UNCERTAINTY_DIR := $(CHECKS_DIR)/uncertainty
+
+.PHONY: uncertainty-paths
+uncertainty-paths:
+	@mkdir -p $(UNCERTAINTY_DIR)
+	@for tool in laypnr openroad; do \
+		for case in clock_one_sided clock_skewed; do \
+			flags="-exit"; if [ $$tool = openroad ]; then flags="-no_init -exit"; fi; \
+			log=$(UNCERTAINTY_DIR)/$${tool}_$$case.log; \
+			PLATFORM_DIR=$(PLATFORM_DIR) UNCERTAINTY_SDC=tests/cases/$$case.sdc \
+				timeout $(CHECK_TIMEOUT) $$tool $$flags scripts/uncertainty_paths.tcl > $$log 2>&1 \
+				|| { tail -n 5 $$log; exit 1; }; \
+			echo "$$tool, tests/cases/$$case.sdc:"; grep "^setup\|^hold\|clock uncertainty\|slack (" $$log; \
+		done; \
+	done
 
 # Show that the clock report fails the final layout at FF on a bank latency window of 0 to 60 ps. It must fail on the
 # window line as a missed target, not on an error.
