@@ -8,6 +8,8 @@ It is one flat block in ASAP7 at 1.4 GHz (714 ps), with three probe lanes, in an
 northeast quarter holds the join engine.
 Release 1.6 holds the 13-cycle probe latency after a stall or a burst of bank conflicts for every batch size, beat
 shape and input rate, states a bank conflict by the keys' buckets, and is laid out again from synthesis.
+Since release 1.6 the constraints give the bank clock pins and the read registers' clock pins the clock uncertainty of
+both checks, on the same layout.
 
 ![Routed layout](doc/images/alaotra_cf.png)
 
@@ -20,8 +22,9 @@ the corner quadrant and the spare clusters as magenta marks.
 ## Targets and results
 
 Each target is the specification's (`doc/specification.rst`, Budgets).
-The figures are those of release 1.6, from the clean `make signoff` of commit `226cb38` (`runs/release_1.6.rst`); each
-row names the check or the part of `make signoff` that measured it.
+The figures are from the clean `make signoff` of commit `0ae6705` (`runs/constraints_pin_uncertainty.rst`), whose
+final DEF is release 1.6's and whose sign-off figures equal those of release 1.6's clean run on `226cb38`
+(`runs/release_1.6.rst`); each row names the check or the part of `make signoff` that measured it.
 Figures marked with an asterisk rest on the SRAM's typical-only view or abstract power and are estimates.
 
 | Target | Limit | Result | Run |
@@ -45,11 +48,49 @@ Figures marked with an asterisk rest on the SRAM's typical-only view or abstract
 | DRC, LVS | no marker beyond a stock block's; clean | 0 judged markers; pass | sign-off `drc`, `lvs` |
 | Power at the workload | none; sign-off's record holds it within 2% | 278.4 mW at TT, 237.0 mW of it in the banks* | sign-off `power` |
 
+## Clock uncertainty at the bank and read register pins
+
+Commit `af76aa3` gives the bank clock pins and the read registers' clock pins the clock uncertainty of both checks,
+which closes `alaotra_cf:sdc:uncertainty/func` and `alaotra_cf:sdc:uncertainty/shift`.
+A `set_clock_uncertainty` on a pin replaces the clock's there.
+The constraints had given the 32 bank clock pins a hold uncertainty alone (the clock's 8 ps plus the SRAM's 10 ps of
+latency) and the 512 read registers' clock pins a setup uncertainty alone (20 plus 10 ps).
+Sign-off's timer gives a check that a pin's constraint leaves out no uncertainty, so in both modes sign-off had timed
+setup into the banks without the clock's 20 ps and hold into the read registers without its 8 ps; the router's timer
+gives that check the clock's uncertainty, so the flow had timed both as intended (`tools/README.rst`, Clock
+uncertainty at a pin).
+Now the bank clock pins also take the clock's 20 ps for setup and the read registers' clock pins its 8 ps for hold
+(`constraints/common.sdc`; `doc/integration.rst`, Clock).
+The clock report fails on a pin that the SDC gives one check's uncertainty alone; with release 1.6's constraints it
+fails on the final layout, and `make check-clock-uncertainty-case` is its failing case.
+Sign-off's `sdc` check passed both the old and the new constraints, so the clock report stands in for it here.
+
+The layout, built again from synthesis with the new constraints, has release 1.6's final DEF (`6b64776e...`), so every
+layout figure is release 1.6's.
+In sign-off's timer on that layout (`runs/constraints_pin_uncertainty.tcl`) the two checks lose exactly the clock's
+uncertainty and stay met; the block's worst setup and hold are other checks and do not move:
+
+| Check | Release 1.6's constraints | Now |
+|---|---|---|
+| Setup into the bank inputs, `func` at SS | +279.6 ps | +259.6 ps |
+| Hold into the read registers, `func` and `shift` at FF | +18.5 ps | +10.5 ps |
+| Setup into the bank inputs, `shift` at SS | +4,565.6 ps | +4,545.6 ps |
+| Worst setup at SS, worst hold at FF (sign-off `slack`) | +4.4 ps, +0.7 ps | +4.4 ps, +0.7 ps |
+
+| Run | Command | Verdict |
+|---|---|---|
+| Clean sign-off | `make signoff` (on `0ae6705`) | SIGNOFF PASS alaotra_cf, 28 passed; every part passed but `hold_agreement` (0.776 ps, as before), which failed as listed in `signoff/pending`; 5,415 s; `runs/signoff.csv` as committed |
+| CI | `bash .ci/run`, with an empty `HOME` (on `0ae6705`) | 16 passed, 0 failed, 1,791 s; final DEF `6b64776e...` |
+
+The release bars were not run again on this commit; the hand-off reports were written again by `make handoff` and
+change only in their headers and in the clock report's new line.
+
 ## Release 1.6
 
 Release 1.6 is commit `7e155ee`; its code and layout files are those of commit `226cb38`.
-The commits after it add documents, run records, the hand-off reports, the picture and `runs/signoff.csv`, change one
-testbench comment and touch no RTL, constraint or flow file.
+The commits after it up to `9f73ab5` add documents, run records, the hand-off reports, the picture and
+`runs/signoff.csv`, change one testbench comment and touch no RTL, constraint or flow file; commit `af76aa3` then
+changes the constraints (section Clock uncertainty at the bank and read register pins).
 It keeps release 1.5's function, order rules and timing, and mends the probe latency bound after a stall of
 `bitmap_ready` or a burst of bank conflicts for batches shorter than `LANES` keys and beats with fewer keys, which
 release 1.5's interface had left out (`doc/interface.rst`, Rates and latency; `doc/specification.rst`, Probe path):
@@ -169,7 +210,7 @@ release 1.0's layout, then `make eco` for release 1.1's, and `make signoff` for 
 ## Status
 
 The design is complete at full size, routed in the outline fixed at RTL freeze.
-The clean `make signoff` of commit `226cb38` (`runs/release_1.6.rst`) ends with:
+The clean `make signoff` of commit `0ae6705` (`runs/constraints_pin_uncertainty.rst`) ends with:
 
 ```
 verdict: SIGNOFF PASS alaotra_cf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -292,7 +333,9 @@ Other targets:
 | `make recover` | the layout through the recovery stage |
 | `make scan-picture`, `make routed-picture`, `make spare-picture` | the pictures in `doc/images/` |
 | `make check-spares`, `make check-spare-case` | the spare share, flop reach and tie connections, and the check's failing case |
-| `make check-clock` | the clock report at SS and FF, with the SRAM latency window |
+| `make check-clock` | the clock report at SS and FF, with the SRAM latency window and the uncertainty that the constraints give the bank and read register clock pins |
+| `make check-clock-uncertainty-case` | the clock report's failing case for a pin given one check's uncertainty alone |
+| `make uncertainty-paths` | what the router's timer and sign-off's give a check that a pin's uncertainty leaves out, on a small case (`tools/README.rst`) |
 | `make check-hold-agreement` | the flow's hold against sign-off's, end by end, after a sign-off run |
 | `make check-pin-order` | the pin order, pin places and outline against release 1.1's report |
 | `make ci-function` | sign-off's lock, design, bench, coverage and mutants checks |
