@@ -105,6 +105,14 @@ CI (``bash .ci/run`` with an empty ``HOME``, clean clone of 0ae6705, empty build
 1,791 s; its final DEF is ``6b64776e...``, and its step "own checks fail on their bad inputs" ran the new case
 ("clock report of the one-sided uncertainty case: exit 2").
 
+Release bars: ``signoff run signoff/alaotra_cf.toml -j 4 --release --out build/signoff-release`` in the working tree
+at 97c301c, whose final DEF is ``6b64776e...`` (3,889 s)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS alaotra_cf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``report.json`` gives release: true, with the same figures as the clean run.
+
 Not run
 -------
 

@@ -69,6 +69,7 @@ be938b1, clean make signoff, PASS      sign-off      +8.5        0           0.7
 c699b9b, backlog rule, 5-deep queues   final         +4.3        0           1.1         --          0          16,910 um2    ``release_1.6_development.rst``
 226cb38, clean make signoff, PASS      sign-off      +4.4        0           0.7         --          0          16,910 um2    ``release_1.6.rst``
 0ae6705, pin uncertainties, PASS       sign-off      +4.4        0           0.7         --          0          16,910 um2    ``constraints_pin_uncertainty.rst``
+97c301c, release bars, PASS           sign-off      +4.4        0           0.7         --          0          16,910 um2    ``constraints_pin_uncertainty.rst``
 =====================================  ============  ==========  ==========  ==========  ==========  =========  ============  ==========================================
 
 The overflow of the route rows counts the edges over the capacity that global routing keeps back for detailed routing;

@@ -63,6 +63,7 @@ Now the bank clock pins also take the clock's 20 ps for setup and the read regis
 (`constraints/common.sdc`; `doc/integration.rst`, Clock).
 The clock report fails on a pin that the SDC gives one check's uncertainty alone; with release 1.6's constraints it
 fails on the final layout, and `make check-clock-uncertainty-case` is its failing case.
+The report reads the functional constraints; the `shift` mode takes the same lines from `constraints/common.sdc`.
 Sign-off's `sdc` check passed both the old and the new constraints, so the clock report stands in for it here.
 
 The layout, built again from synthesis with the new constraints, has release 1.6's final DEF (`6b64776e...`), so every
@@ -80,10 +81,11 @@ uncertainty and stay met; the block's worst setup and hold are other checks and 
 | Run | Command | Verdict |
 |---|---|---|
 | Clean sign-off | `make signoff` (on `0ae6705`) | SIGNOFF PASS alaotra_cf, 28 passed; every part passed but `hold_agreement` (0.776 ps, as before), which failed as listed in `signoff/pending`; 5,415 s; `runs/signoff.csv` as committed |
+| Release bars | `signoff run signoff/alaotra_cf.toml -j 4 --release` (on `97c301c`, working tree, final DEF `6b64776e...`) | SIGNOFF PASS alaotra_cf, 29 passed (record: 17 of 17), `report.json` release: true; 3,889 s |
 | CI | `bash .ci/run`, with an empty `HOME` (on `0ae6705`) | 16 passed, 0 failed, 1,791 s; final DEF `6b64776e...` |
 
-The release bars were not run again on this commit; the hand-off reports were written again by `make handoff` and
-change only in their headers and in the clock report's new line.
+The hand-off reports were written again by `make handoff` and change only in their headers and in the clock report's
+new line.
 
 ## Release 1.6
 
